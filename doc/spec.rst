@@ -1,0 +1,1135 @@
+==========================
+Gelada-VOQ specification
+==========================
+
+Gelada-VOQ is the ingress buffer quad of our 64-port switch. Four identical
+ports each take one 320-bit beat a cycle on the west edge, check and store the
+cells in a shared, ECC-protected buffer, and keep them in virtual output
+queues per destination port and VC. The top level looks up each cell's
+destination, matches the four ports to eight east channels once per two-cycle
+slot, and drives the granted cells through a 4x8 crossbar to the east edge.
+Credits flow upstream per VC on the west edge and come back per destination
+and VC on the east edge.
+
+The design has two levels. ``voq_port`` is the hardened partition, placed four
+times as ``u_port0`` to ``u_port3`` from north to south. ``voq_quad`` is the
+top, and its own logic and SRAMs fill the east strip. Both levels are built in
+ASAP7 and close at 1.40625 GHz (711.1 ps) at SS, 0.63 V, 100 C with 5% OCV,
+with hold also checked at FF. The chip places sixteen quads.
+
+The ports, their timing and the registers are specified in Gelada-VOQ
+interface.
+
+Main figures
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - figure
+     - value
+     - derivation
+   * - core clock
+     - 1.40625 GHz, 711.1 ps
+     - 400 Gb/s over 320-bit beats is 1.25 GHz, plus 12.5% speedup
+   * - beat rate per port
+     - 450 Gb/s
+     - 320 bits x 1.40625 GHz
+   * - line rate per port
+     - 8 beats in 9 cycles
+     - 400 Gb/s of 450 Gb/s
+   * - slot
+     - 2 cycles, 1.422 ns
+     - one cell (two beats) per port per slot
+   * - cells per port
+     - 512, at most 383 committed
+     - 4 banks x 128
+   * - queues per port
+     - 4 x ``DESTS`` (256 at 64)
+     - one per destination group and VC
+   * - SRAMs
+     - 72
+     - 4 x (12 + 4) in the partitions, 8 in the top
+   * - cell latency
+     - 15 to 17 cycles, bound 19
+     - see `Pipeline and latency`_
+   * - credit latency
+     - 2 cycles, bound 4
+     - see `Pipeline and latency`_
+
+Clocks and modes
+================
+
+``clk_core`` (711.1 ps) clocks both partitions and the top. ``clk_reg``
+(5.0 ns, 200 MHz) clocks only the register port front end and is asynchronous
+to ``clk_core``. In the ``shift`` mode (``scan_en`` = 1) both clocks run at
+10 ns. The ``func`` mode has ``scan_en`` = 0. Setup uncertainty is 21 ps and
+hold uncertainty 8 ps in both modes.
+
+The register port is the only clock-domain crossing. It is a four-phase
+request and acknowledge handshake with two-flop synchronizers (``sync_2ff``)
+on the request level into ``clk_core`` and on the done level and the core
+ready level into ``clk_reg``. Address, write data and read data are held
+stable by the handshake and cross as qualified data. The constraints bound
+those data paths to one ``clk_core`` period instead of cutting them, so the
+data is settled long before the synchronized level arrives two or three cycles
+later.
+
+Every flop is clocked on the rising edge and has a synchronous reset or none,
+because the ASAP7 scan flops have no asynchronous reset. Control flops take
+the reset. Wide data registers carry none, and their contents are qualified by
+a valid bit that does.
+
+A slot is two core cycles. The slot phase is made once in the top and passed
+to every partition as a port (``al_phase``), so the partitions, the allocator
+and the crossbar agree on it. The partitions get a phase signal, not a divided
+clock.
+
+Cell format
+===========
+
+A cell is two consecutive beats on one VC. The first beat has ``rx_sop`` set
+and carries the header in bits 127 to 0 and payload bytes 0 to 23 above it.
+The second beat carries payload bytes 24 to 63. VC0 and VC1 carry requests,
+VC2 and VC3 responses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - bits
+     - field
+   * - beat0[9:0]
+     - destination ID (0 to 1023)
+   * - beat0[16:10]
+     - payload length in bytes, 1 to 64 (other values are forwarded, not checked)
+   * - beat0[95:17]
+     - opaque, forwarded unchanged
+   * - beat0[127:96]
+     - CRC-32
+   * - beat0[319:128]
+     - payload bytes 0 to 23, byte k at bits 128+8k+7 to 128+8k
+   * - beat1[319:0]
+     - payload bytes 24 to 63, byte k at bits 8(k-24)+7 to 8(k-24)
+
+The CRC-32 uses the IEEE 802.3 polynomial 0x04C11DB7 over the 608 other bits
+of the cell. The register starts at 0xFFFFFFFF and takes one message bit at a
+time in this order: beat0 bits 0 to 95 in increasing index, then beat0 bits
+128 to 319, then beat1 bits 0 to 319. For each bit b, the feedback is
+``reg[31] ^ b``, the register shifts left by one with a 0 in bit 0, and it is
+XORed with 0x04C11DB7 when the feedback is 1. The result is the complement of
+the register, stored with result bit i in beat0[96+i]. A cell is good when the
+recomputed value equals the field. Note that this is the non-reflected form,
+so the result differs from an Ethernet FCS over the same bytes.
+
+The cell leaves the east edge exactly as it arrived, all 640 bits. Bubbles come
+only between cells, and a port accepts a beat every cycle.
+
+Partition ``voq_port``
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - unit
+     - function
+   * - ``rx``
+     - input register, framing check, header fields
+   * - ``crc``
+     - CRC-32 over both beats, result one cycle after the second beat
+   * - ``ecc_enc``, ``ecc_dec``
+     - SEC-DED (72,64) Hsiao code on each 64-bit word
+   * - ``writer``
+     - holds arriving beats, picks the bank, writes both rows of a cell in one slot
+   * - ``freelist``
+     - a free bitmap per bank (4 x 128 cells), lowest free cell first
+   * - ``pending``
+     - in-order FIFO of cells waiting for their route result
+   * - ``queues``
+     - the VOQ table in flops, with head, tail, count, head destination and class of each queue
+   * - ``select``
+     - one request per channel per slot from the eligible queues
+   * - ``dequeue``
+     - turns a grant into two data reads and one descriptor read and moves the head
+   * - ``credits``
+     - per-VC credit pulses upstream and the credit checks
+   * - ``buffer``
+     - 4 banks, each three ``fakeram_256x128`` (cell data) and one ``fakeregfile_128x64`` (descriptors), behind wrappers
+
+Receive and check
+-----------------
+
+A cell is a beat with ``rx_sop`` = 1 followed in the next cycle by a beat with
+``rx_valid`` = 1, ``rx_sop`` = 0 and the same VC. Any other sequence is a
+framing error. The partial cell is dropped, the framing event is counted, and
+if its first beat had taken a credit the credit is returned. A second beat
+that follows no first beat is dropped and counted the same way.
+
+The first beat of a cell takes one credit of its VC. A first beat on a VC with
+no outstanding credit is a protocol error. It is counted and the cell is
+always dropped, never stored, so cells sent without credit can never crowd out
+credited ones.
+
+The CRC result is ready in cycle 3 of the latency table. A cell whose CRC
+fails, or whose route entry is invalid, is not linked. It is freed, its event
+is counted, and its credit is returned. When both apply, only the CRC error is
+counted.
+
+Route lookup and link
+---------------------
+
+The header's destination ID is in the ``rx`` register in cycle 1. The
+partition loads its route request (``rt_req_valid``, ``rt_req_dest``) so that
+it holds in the next cycle that is its turn on the route copy, cycle 2 or 3,
+and registers the result (``rt_rsp_port``, ``rt_rsp_valid``) at the end of the
+cycle after the turn. Meanwhile ``pending`` keeps the cell in arrival order.
+The cell is linked in the cycle after the result arrives, cycle 4 or 5, into
+the queue of its destination port and VC, once its CRC result (cycle 3) and
+its write are settled. Cells arrive at most one per slot and each finds a
+turn within two cycles, so ``pending`` holds at most two cells.
+
+Buffer and ECC
+--------------
+
+A cell address is {bank, slot}, 2 + 7 bits, so a port holds 512 cells. Each of
+the four banks has three 256x128 SRAMs for data and one 128x64 register file
+for descriptors. A cell takes two rows of its bank, one per beat. A beat is
+five 64-bit words, each encoded to 72 bits, so 360 bits fill one 384-bit row
+of the three SRAMs, and bits 383 to 360 are written as zero.
+
+On the read side a single-bit error is corrected and counted. A double-bit
+error sets the poison bit of that beat on the east edge and is counted. A beat
+gives at most one ECC event.
+
+For testing, an ECC injection can be armed per port through the register
+port. The next beat written to that port's buffer then has codeword bit 0 of
+word 0 flipped (single) or bits 0 and 1 (double), and the armed flag clears.
+Arming while the flag is already armed has no further effect, and when both
+kinds are armed the double error is injected and both flags clear. The
+injection is used by the next beat written even if that cell is later
+dropped.
+
+The descriptor of a cell holds its own length, VC and destination port, and a
+next field with its successor's cell address and destination port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - bits
+     - field
+   * - [6:0]
+     - length
+   * - [8:7]
+     - VC
+   * - [14:9]
+     - destination port
+   * - [23:15]
+     - next cell
+   * - [29:24]
+     - next cell's destination port
+   * - [63:30]
+     - zero
+
+Writes use the register file's write mask. The predecessor's next field is
+written in the cycle after a link and the new cell's own fields in the cycle
+after that, so there is one write a cycle and links come at least two cycles
+apart. The register file wrapper returns the old data for a read of a row
+written at the same edge, and the queue table never depends on such a read.
+
+Banks and the 383-cell cap
+--------------------------
+
+Each data bank is single-ported. A slot has at most one read (one cell, two
+rows, one bank) and one write (one cell, two rows, another bank). Reads have a
+fixed latency, because the crossbar select is timed from the grant, so reads
+never wait. The read bank of a slot is known in the slot's first cycle (cycle
+10), from the partition's grant register and the queue table, and the writer
+picks its bank for the same slot in that cycle. It picks a bank that has a
+free cell and is not read in that slot, preferring the bank with the most free
+cells, and takes the lowest free cell in it.
+
+The port never commits more than 383 cells, counting the cells it holds and
+the credits outstanding over all VCs. 383 is three banks less one cell. If
+only one bank had a free cell, the other three would be full and 384 cells
+would be held, so at least two banks always have a free cell and every write
+finds one other than the read bank. The 129 cells beyond the cap are the price
+of single-ported banks with a fixed read latency.
+
+The writer holds at most two cells, for slot alignment only. A cell is written
+by cycle 5 at the latest, long before its earliest possible read, which is
+clocked at the end of cycle 10. A cell that finds no bank is dropped and
+counted (no free cell), and its credit is returned. With the cap in place this
+never happens, so the testbench treats any such count as a failure.
+
+Queues
+------
+
+``DESTS`` (64 planned, also 32 or 16) sets the queues per channel to
+``DESTS``/8 per VC. At 64 each destination port and VC has its own queue,
+``q = d*4 + vc``, where ``d = 8*channel + port_in_channel``. Below 64 the
+destination ports of one channel share queues in groups of G = 64/``DESTS``
+(2 or 4), with ``q = (d/G)*4 + vc``, and such a queue is called shared.
+
+The queue table is the authority for every queue's state. For each of the
+4 x ``DESTS`` queues it holds head, tail, count, the head cell's destination
+port and the class bit. At ``DESTS`` = 64 that is 256 x (9 + 9 + 9 + 1) =
+7,168 flops, since the head destination is implied by the queue. Links and
+dequeues update it every cycle, and ``select`` reads only its registered
+state.
+
+The rules for links and dequeues meeting on one queue are these.
+
+* A grant decrements the count and releases the in-flight entry of an
+  unshared queue at the end of cycle 10. The descriptor read of the old head
+  is clocked at the same edge.
+* The descriptor output writes the new head and head destination straight
+  into the table at the end of cycle 11, so grants to one queue in
+  consecutive slots read successive cells.
+* When a link to a queue lands while that queue's last cell is being dequeued
+  (the link would write the next field of the cell being read), the new head
+  is taken from the link and not from the descriptor.
+* A cell linked at the end of cycle 4 can be requested from cycle 5.
+
+Select
+------
+
+For each of the 8 channels, ``select`` picks at most one queue a slot and
+loads the request register ``al_req`` (valid, class, VC and port in channel),
+which holds for the two cycles of the partition slot. A queue is eligible when
+all of these hold:
+
+* its count exceeds the requests in flight for it,
+* the east credit for its head destination and VC is available (the
+  partition's registered copy of ``credit_ok``),
+* for a shared queue, no request of it is in flight.
+
+An unshared queue may have up to three requests in flight, a shared queue one.
+A request counts as in flight from the edge that loads it until the edge that
+answers it. A request that is not granted, and a granted request of an
+unshared queue, is released at the end of cycle 10. A granted request of a
+shared queue is released only at the end of cycle 11, when the new head and
+its destination are in the table, so the next request names the right
+destination. Requests that the allocator did not grant are dropped, and
+``select`` asks again in the next slot.
+
+Three in flight are needed at ``DESTS`` = 64 because ``select`` evaluates every
+second cycle (cycles 5, 7, 9, 11 and so on for one stream) and a request made
+in cycle 5 is answered only at the end of cycle 10. With two allowed, a deep
+queue requests in cycles 5 and 7, is blocked in cycle 9, requests in 11 and 13
+and is blocked in 15. A single flow would then get two slots in three, 0.67
+beats a cycle or 300 Gb/s, short of the 400 Gb/s line rate. With three it
+requests in every slot. A shared queue, with one request in flight from cycle 5
+to the end of cycle 11, can request once in four slots, so at ``DESTS`` below 64
+a single flow reaches a quarter of the line rate. Uniform traffic, which
+spreads over many queues, is not affected.
+
+A queue is high class while its count exceeds its VC's threshold. In a normal
+slot ``select`` takes high-class queues first, with one round-robin pointer per
+class per channel. In a fair slot (see `Slot phase and fair slots`_) the class
+is ignored and a third round-robin pointer per channel is used. The request's
+class bit is sent as computed in either case. A pointer moves only when its
+request is granted, to one past the granted queue.
+
+Dequeue
+-------
+
+``dequeue`` turns the grant in the partition's grant register (cycle 10) into
+the read of the head cell. Row 0 is read at the end of cycle 10 and row 1 at
+the end of cycle 11, from the cell's bank. The read data register after the
+bank mux holds row 0 in cycle 12, the ECC decoder corrects it, and the output
+register ``xb_*`` holds beat 0 in cycle 13 and beat 1 in cycle 14. ``xb_port``
+is the destination port modulo 8. The cell is freed at the row-1 read, in
+cycle 12, to the free list and to the credit counters.
+
+Credits upstream
+----------------
+
+For each VC v the partition keeps out(v), the credits sent and not yet used by
+an arriving cell, and held(v), the cells accepted and not yet freed. It pulses
+``rx_credit[v]`` in a cycle when both of these hold:
+
+* held(v) + out(v) is below the VC's limit,
+* the total of held + out over all VCs, plus the pulses given to
+  lower-numbered VCs in the same cycle, is below 383.
+
+The per-VC limits only share out the total, so a limit can be changed in
+traffic, and the total can never pass 383 even when four VCs pass their own
+test in one cycle. Software must keep a port's four limits summing to at most
+383, and then the total test never binds. Limits reset to 0, so nothing is
+advertised after a reset until software writes them. A VC gets at most one
+pulse a cycle.
+
+Frees come from the row-1 read and from drops (CRC, route, framing and no free
+cell). Several frees of one VC in one cycle all count, and their pulses then
+follow one a cycle.
+
+Top ``voq_quad``
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - unit
+     - function
+   * - ``route``
+     - two copies of four ``fakeram7_256x32``, time-shared by slot phase
+   * - ``alloc``
+     - two-iteration round-robin (iSLIP) matching of 4 ports to 8 channels per slot
+   * - ``eastcredit``
+     - in-flight counter per destination port and VC (64 x 4 x 6 bits) and ``credit_ok``
+   * - ``xbar``
+     - source register per port, per channel a 4:1 mux and the output register
+   * - ``regs``
+     - register port front end (``clk_reg``), synchronizers, decoder, configuration and error counters
+   * - ``resets``
+     - reset synchronizers, reset pipelines, slot phase and fair-slot counter
+
+Route table
+-----------
+
+The route table has 1,024 entries (destination port, 6 bits, and a valid
+bit). There are two copies of four 256x32 SRAMs. Copy A serves ports 0 and 1,
+copy B ports 2 and 3. Destination ID bits 9 and 8 pick the SRAM in a copy and
+bits 7 to 0 the row. Bits 31 to 7 of a word are written as zero.
+
+Each copy is time-shared by slot phase. The even port of the pair owns the
+cycles in which ``slot_first`` is high and the odd port the others, and the
+quad tells each partition its turn on ``rt_turn``. A partition loads its route
+request so that it holds in its turn, so lookups never collide and wait at
+most one cycle. The SRAM is clocked at the end of the turn, and its output
+goes through the copy's 4:1 bank mux straight to the partitions' ``rt_rsp``
+pins in the next cycle, where they register it.
+
+A register write to entry e goes to SRAM e[9:8] of each copy in a cycle in
+which the port whose turn it is has no request for that SRAM. The two copies
+are written independently, and the access is done when both are written, so
+a write never delays a lookup. A register read uses copy A in the same way.
+With destinations spread over the four SRAMs a write rarely waits. When all
+used IDs sit in one SRAM, a write waits for a turn that its port leaves idle,
+which comes within about nine cycles at 8 beats in 9 cycles. During a longer
+burst at one beat a cycle the write waits until the burst ends.
+
+Slot phase and fair slots
+-------------------------
+
+``u_resets`` holds ``slot_first``, which toggles every cycle and is high in the
+first cycle of each quad slot. It drives ``al_phase`` of every partition. The
+partition registers it, so its copy marks the first cycle of each partition
+slot, one cycle after the quad slot starts. ``select`` evaluates in the second
+cycle of a partition slot, the request holds for the next partition slot and
+the allocator samples it at the end of that slot's first cycle.
+
+A fair-slot counter counts quad slots, and every eighth quad slot is fair.
+``al_fair`` is high when the quad slot two after the current one is fair, so
+the partition's registered copy is right in the cycle in which ``select``
+evaluates the request for that slot. Both the phase and the counter start from
+the synchronized reset, so they are the same after every reset.
+
+Allocator
+---------
+
+``alloc`` matches the four ports to the eight channels once per quad slot.
+The request register holds the partitions' requests in the slot's first
+cycle. A request is valid only while its destination and VC have
+``credit_ok`` in the quad's own current register. Iteration 1 is computed in
+the slot's first cycle and iteration 2 in its second, and the grant register
+pulses ``al_grant_valid`` and ``al_grant_chan`` to each matched port in the
+first cycle of the next quad slot.
+
+In each iteration every unmatched channel grants one requesting unmatched
+port, high class first and round-robin by the channel's grant pointer within a
+class. Every port that received grants accepts one, round-robin by its accept
+pointer. Iteration 2 matches only the ports and channels still free after
+iteration 1. Pointers move only on iteration-1 accepts, to one past the
+accepted port (grant pointer) or channel (accept pointer). In a fair slot the
+class is ignored and a separate set of grant and accept pointers is used.
+
+Each channel grants one port per slot and destination port d belongs to
+channel d/8, so a destination gets at most one grant per slot.
+
+Waiting bound for a low-class request
+-------------------------------------
+
+Without fair slots a low-class request can wait as long as high-class load
+lasts. Take a threshold of 16, ports 0 and 1 sending at line rate on VC0 to
+destinations 0 and 1 (both on channel 0, offered 1.78 times its rate), and
+port 2 holding one response cell for destination 2. The VC0 queues stay above
+threshold, so channel 0 sees high-class requests in every slot and port 2's
+low-class request never wins. A response cell in port 0 for channel 0 is not
+even requested. Fair slots bound both waits. We count in fair slots, one every
+8 quad slots (16 cycles), because the fair pointers move only there.
+
+*In the allocator.* Suppose port i requests channel j in every fair slot, and
+every other port that requests j does so in every fair slot (the congested
+case above). Channel j's fair grant pointer never passes a requesting port
+without that port accepting j in iteration 1, because it moves only to one
+past an accepted port. Once the pointer is at a port x, j grants x in every
+fair slot. Each time x accepts another channel instead, that channel lies
+between x's fair accept pointer and j, so the accept pointer moves at least
+one channel closer to j, and x accepts j within 8 fair slots. The pointer
+passes at most 3 other ports, so port i is granted within 4 x 8 = 32 fair
+slots, which is 256 quad slots or 512 cycles (364 ns).
+
+*In select.* Suppose queue q of channel j in port i is eligible at every fair
+slot. Channel j has K = 4 x ``DESTS``/8 queues per port (32 at 64). The fair
+pointer moves only on a granted fair request, and while q is eligible every
+such grant goes to a queue between the pointer and q. So q becomes the fair
+request after at most K - 1 granted fair requests of channel j, and port i
+requests channel j in every fair slot meanwhile. By the allocator's bound each
+of these K grants takes at most 32 fair slots, so q is granted within
+32 x 32 = 1,024 fair slots, that is 16,384 cycles or 11.7 us at ``DESTS`` = 64
+(5.8 us at 32 and 2.9 us at 16).
+
+These are worst cases under the stated conditions. In the example above
+ports 0 and 1 request only channel 0 and always accept it, so the grant
+pointer visits port 2 every second or third fair slot. Port 2's single-cell
+queue is also requested in normal slots, and each unanswered request keeps it
+in flight for the next two slots, so its requests fall every third slot and
+it finds one fair slot in three (8 and 3 have no common factor). Its cell then
+leaves within about 6 fair slots, roughly 100 cycles.
+
+The bound does not hold against request patterns timed exactly against the
+pointers. A port whose request for j comes and goes can be passed by the grant
+pointer, and a port whose request to another channel is timed against its
+accept pointer can refuse j repeatedly. A queue that is also requested in
+normal slots can likewise be kept in flight at every fair slot by another
+queue's eligibility changing at the right cycles. We know of no traffic that
+does this by itself, and the testbench checks the congested case.
+
+East credits
+------------
+
+``eastcredit`` keeps one 6-bit counter per destination port and VC, 256 in
+all. A grant increments the counter of its destination and VC, and a credit
+return on the east edge decrements it. A return to a counter that is zero
+before the cycle's updates is a protocol error. It leaves the counter as the
+grant alone would, and it is counted in ``ERR_EAST``. ``credit_ok`` for a
+destination and VC is the counter after this cycle's updates compared below
+the VC's east limit, registered and broadcast to all partitions, 256 bits.
+Because the bit reflects a grant before the next slot's iteration 1, a
+destination is never granted while its counter is at or above the limit, and
+the counter never passes the limit unless the limit is lowered in traffic.
+
+A destination port gets at most one grant per slot and a return comes on the
+channel of its destination, so a counter sees at most one increment and one
+decrement in a cycle.
+
+Crossbar
+--------
+
+Each port's 328-bit source register (valid, sop, VC, port in channel, poison
+and data) sits next to its partition and holds a beat in cycle 14. Per
+channel, a 4:1 mux and the output register sit at the channel's pins and hold
+the beat in cycle 15. The mux select is the granted port for the channel,
+delayed from the grant register (cycle 9) by five cycles and held for both
+beats. ``tx_valid`` is set only for a selected valid beat. The four source
+buses run the full height of the strip, so this one stage carries about
+700 um of wire (450 to 510 ps with repeaters, estimated), leaving about
+180 ps of the 690 ps after uncertainty.
+
+Registers
+---------
+
+``u_regs`` holds the register front end in the ``clk_reg`` domain and the
+register block in the ``clk_core`` domain: the upstream credit limits, the
+east limits, the thresholds, the ECC injection and the error counters. The
+route table lives in the route SRAMs. The map and the handshake are in the
+interface document (Gelada-VOQ interface, sections Register port and Register
+map). Every configuration register lives in the core domain and feeds the
+partitions on ``cfg_*`` pins, so a change takes effect at the next comparison
+and changing one in traffic is safe.
+
+Error counters are 16 bits and saturate. A write clears a counter and a read
+never does. When an event and a clearing write meet in one cycle, the write
+wins and the counter becomes 0.
+
+Pipeline and latency
+====================
+
+Beat 0 is on the west pins in cycle 0. Each row is the cycle in which a
+register holds the cell or an SRAM is read, in the best case (odd port, good
+phase). P marks the partition and T the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - cycle
+     - level
+     - register or access
+   * - 1
+     - P
+     - ``rx`` input register (beat 0)
+   * - 2
+     - P
+     - route request register, in the port's turn
+   * - 3
+     - T
+     - route SRAM output through the bank mux, on ``rt_rsp``; CRC result
+   * - 4
+     - P
+     - route result register, link
+   * - 5
+     - P
+     - queue table holds the cell, ``select`` evaluates
+   * - 6
+     - P
+     - request register ``al_req`` (cycles 6 and 7)
+   * - 7
+     - T
+     - allocator request register, iteration 1
+   * - 8
+     - T
+     - iteration 1 result, iteration 2
+   * - 9
+     - T
+     - grant register (``al_grant_valid``)
+   * - 10
+     - P
+     - partition grant register, row 0 read clocked
+   * - 11
+     - P
+     - row 0 SRAM output, row 1 read clocked
+   * - 12
+     - P
+     - read data register after the bank mux (row 0), row 1 SRAM output, cell freed
+   * - 13
+     - P
+     - ECC corrected, output register ``xb_*`` (beat 0)
+   * - 14
+     - T
+     - crossbar source register (beat 0)
+   * - 15
+     - T
+     - channel output register, beat 0 on the east pins
+
+The second beat follows one cycle behind, so it is on the east pins in cycle
+16. Partition slots are the cycle pairs {6, 7}, {8, 9}, {10, 11} in this table
+and quad slots are {7, 8}, {9, 10}.
+
+The route turn and the slot phase both come from ``slot_first``, so each port
+has only two arrival phases. A route turn starts at cycle 2 or 3, the link is
+one cycle after the result, and ``select`` must then wait for the second cycle
+of a partition slot, which falls on a ``slot_first`` cycle. The even port's
+turns are ``slot_first`` cycles, so after its link it always waits one more
+cycle. The odd port's turns are the other cycles, so it never does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - port
+     - cycle 2 is its turn
+     - cycle 2 is not its turn
+   * - odd (1, 3)
+     - 15
+     - 16
+   * - even (0, 2)
+     - 16
+     - 17
+
+The worst case is 17 cycles (12.1 ns) against the bound of 19 (13.5 ns), a
+margin of two cycles. A stage added later needs a reason and a recount.
+
+The cell is freed at the row-1 read in cycle 12, and its credit pulse is on
+the west pins by cycle 14, two cycles after the read against a bound of four.
+Several frees of one VC in one cycle (a read and up to two drops of later
+cells) push a pulse back by up to two cycles, which still meets the bound.
+
+Both figures are measured at the pins. Cell latency is the cycle of beat 0 on
+``tx`` minus the cycle of beat 0 on ``rx``. Credit latency is the cycle of the
+``rx_credit`` pulse minus the cycle of the cell's last-beat read, which the
+testbench infers as the cycle of beat 1 on ``tx`` minus 4. The offset is fixed
+because nothing after the row-1 read can wait: reads are never held back, the
+crossbar select is timed from the grant, and the read data register, the ECC
+output register, the source register and the channel output register follow
+one a cycle.
+
+Throughput and its measurement
+==============================
+
+At line rate each port offers 4 cells in 9 cycles, 0.89 cells per slot,
+against a read capacity of one cell per slot. The quad offers 32 beats in 9
+cycles, 3.56 beats a cycle, and each channel carries 0.44 cells per slot under
+uniform destinations. A slot has one read and one write per port, which
+covers it.
+
+The workload run defines the figure ``throughput_beats_per_9_cycles``. Each
+port's source offers exactly 8 beats in 9 cycles (four cells, then one idle
+cycle) whenever it holds a credit, on a VC chosen at random among those it
+holds a credit for, with uniform random destinations. The figure is 9 times
+the beats accepted per cycle, summed over the four ports, over a window after
+warm-up. The run uses 2,250 cycles of warm-up and a 4,500-cycle window, both
+multiples of 9, so a quad that accepts everything gives exactly 32.
+
+The upstream limits in this run are small, 24 cells per VC per port, so that a
+shortfall on the east side runs the west out of credit inside the window.
+Each port's pool is 4 x 24 = 96 cells. If the east side drains s beats in 9
+cycles fewer than a port offers, that port's held cells grow by s/2 cells
+every 9 cycles, and the pool is used up within 96 x 2 x 9 / s = 1,728/s cycles.
+After that the port accepts only what drains. A shortfall of 1 beat in 9 per
+port is thus fully inside the window and gives about 28 instead of 32, and
+any shortfall above 0.26 beats in 9 uses up the pool within the run's 6,750
+cycles and lowers the figure. With the full 383 cells the same 1-in-9
+shortfall would need about 6,900 cycles to show. The pool of 96 cells is still
+far above the credit loop, about 14 cycles plus the source's turnaround, or
+under 10 cells at one cell per slot.
+
+East limits in this run are 63, and the testbench's central stage returns
+each credit a short fixed time after the cell's last beat, so east credit
+never binds. The scoreboard checks that every accepted cell leaves intact and
+in order within its queue, and the run provides the switching activity for
+the power check. It prints no latency figure.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous, active-low pins. Each goes
+through a two-flop synchronizer in its own clock domain, whose first flop
+samples the pin. The synchronized core reset then passes a two-flop pipeline,
+one copy for each partition's ``rst_n`` and one for the top's own core logic,
+so all core logic enters and leaves reset at the same edge. Clocks must run
+during reset.
+
+The core logic leaves reset at the fourth ``clk_core`` rising edge after the
+first edge that samples ``rst_core_n`` high (the fifth if the pin rises close
+to an edge). The register front end runs from the second ``clk_reg`` rising
+edge after the first one that samples ``rst_reg_n`` high (the third if the pin
+rises close to an edge), and takes a ``reg_req`` sampled at that edge or
+later.
+
+A core reset alone
+------------------
+
+A core reset clears every queue, the free lists, the upstream credit state
+(held and out), the east counters, the configuration registers (limits to 0,
+thresholds to 0x1FF), the error counters, the ECC injection flags, the slot
+phase and the fair-slot counter. The route SRAMs and the buffer keep their
+contents, which nothing refers to any more. The route table must be written
+again after every core reset, since after power-up it holds random data,
+valid bits included.
+
+While the core is in reset no port takes a transfer. ``rx_credit`` stays low,
+``tx_valid`` stays low, beats on ``rx`` and credit returns on ``tx`` are
+ignored without a count, and the register port answers every access with
+``reg_err`` = 1 and does not perform it. The core drives a core ready level,
+low in reset, that crosses into ``clk_reg``. While the front end sees it low
+it answers every access, new or already waiting, with an error and drops its
+request level. The core's edge detector on the request level starts as if the
+level had already been seen high, so a request left high across a core reset
+is never taken.
+
+A core reset voids the credit state of the neighbours too. The upstream link
+layers must reset their credit state for this quad with the core and send no
+beat from the assertion of ``rst_core_n`` until they receive a credit after
+it. The central stage must reset with the core and return no credit after the
+reset for a cell sent before it. A return that still arrives finds its
+counter at zero, leaves it there and is counted. Because the upstream limits
+reset to 0, no credit goes out until software raises them, so the order in
+which the neighbours leave reset does not matter.
+
+A register-port reset alone
+---------------------------
+
+A register-port reset clears the front end and its request level. The
+configuration lives in the core domain and is untouched. The core sees the
+synchronized request fall. If the access has not been performed (a route
+access waiting for a free SRAM cycle, for example), it is cancelled. The core
+copies address, write flag and data into its own registers when it accepts a
+request, so a cancelled or completed access can never act on a later access's
+address. An access open at the reset is never acknowledged, and software must
+treat its outcome as unknown. While the front end is in reset ``reg_ack``
+stays low and ``reg_req`` is ignored.
+
+Minimum lengths
+---------------
+
+``rst_core_n`` must be low for at least 64 ``clk_core`` cycles and at least 8
+``clk_reg`` cycles. ``rst_reg_n`` must be low for at least 8 ``clk_reg``
+cycles.
+
+The ``clk_reg`` part of the core reset covers the register handshake. The
+front end must see core ready fall, or an access already forwarded would wait
+for a done that never comes. Core ready reaches the front end within 3
+``clk_reg`` cycles (two flops and up to one cycle of phase). The front end then
+closes the access and drops its request level (1 cycle). The request level
+falls through the core's synchronizer in under one ``clk_reg`` cycle (3
+``clk_core`` cycles, 2.1 ns). The done level, cleared by the reset, takes up
+to 3 ``clk_reg`` cycles to fall through its synchronizer. That is 3 + 1 + 1 +
+3 = 8 cycles, after which both sides of the handshake are idle when the core
+leaves reset.
+
+The ``clk_core`` part covers the reset path and the same handshake measured in
+core cycles. The synchronizer and the pipeline take up to 5 cycles to put the
+last flop in reset. At nominal clocks the 8 ``clk_reg`` cycles are 56.3
+``clk_core`` cycles. 5 + 56.3 rounds up to 64. The deepest pipeline of the
+design, 17 cycles, needs less, because every valid bit clears in the first
+cycle of reset. Both conditions are given because they differ when the clocks
+run at other rates (in the ``shift`` mode both run at 10 ns and 64 core cycles
+are then 64 ``clk_reg`` cycles).
+
+The register-port reset must last as long as the round trip it clears. The
+synchronizer takes 3 ``clk_reg`` cycles, the falling request reaches the core
+and the core drops done within one more, and the done level takes 3 cycles to
+fall through its synchronizer. 3 + 1 + 3 = 7, and we ask for 8 so that the
+front end takes a request from the first cycle in which it is out of reset.
+
+Bring-up order
+--------------
+
+After power-up or a core reset, software:
+
+1. holds ``rst_core_n`` and ``rst_reg_n`` low for their minimum lengths,
+   together with the neighbours' resets, and releases them,
+2. reads ``STATUS`` until the read succeeds (an access in the first cycles
+   after a core reset can still be refused),
+3. writes all 1,024 route entries,
+4. writes ``EAST_LIMIT`` and ``THRESHOLD``,
+5. confirms that the upstream link layers and the central stage are out of
+   reset,
+6. writes ``UP_LIMIT`` for every port and VC, which starts the credits.
+
+An access takes about 5 ``clk_reg`` cycles to its acknowledge, and the next
+may start 6 cycles after that, so writing the route table takes about
+1,024 x 11 x 5 ns = 56 us.
+
+Scan and clock gating
+=====================
+
+Scan is full. It is inserted after synthesis, with the scan flops swapped in
+after the floorplan and the chains stitched by location after the first global
+placement. Chains never mix the two clock domains, and none ends on a
+synchronizer's first stage. ``scan_en`` reaches the flops through a buffer
+tree. Shift runs at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - level
+     - chains
+     - ports
+   * - ``voq_port``
+     - 4, ``clk_core``
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - ``voq_quad``, partitions
+     - 16
+     - ``scan_in[4p+k]`` to ``u_port{p}`` chain k
+   * - ``voq_quad``, own logic
+     - 4, ``clk_core``
+     - ``scan_in[19:16]``
+   * - ``voq_quad``, own logic
+     - 1, ``clk_reg``
+     - ``scan_in[20]``
+
+The exact chain lengths are filled in here after scan insertion. As an
+estimate, a partition has about 11,000 flops, about 2,750 per chain, so one
+load takes about 27.5 us at 100 MHz. The top's own core flops give about
+1,700 per chain and the ``clk_reg`` chain a few hundred. The scan outputs are
+tied low in the RTL until stitching.
+
+Clock gates are the kit's ICG cells behind the ``clock_gate`` wrapper, with the
+test enable on ``scan_en`` so that every gated flop shifts. They gate the wide
+data registers, which load only with a valid beat.
+
+Size estimate
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 16 16
+
+   * - level
+     - flops
+     - other cells
+     - synthesized
+     - placed
+   * - ``voq_port``
+     - about 11,000 (queue table 7,200)
+     - about 44,000
+     - about 55,000
+     - about 70,000
+   * - ``voq_quad`` own
+     - about 7,000 (crossbar 3,900, credits 1,800)
+     - about 20,000
+     - about 27,000
+     - about 45,000
+
+The crossbar has 4 x 328 source and 8 x 328 output flops (3,936), and the east
+credits 64 x 4 x 6 counter bits and 256 ``credit_ok`` flops (1,792). Placed
+counts add repair buffers, the clock tree, taps and endcaps, and the repeaters
+on the crossbar trunks. In the top these come to about 11,000 taps and
+endcaps (2,600 rows of 270 nm in a 700 um strip) and about 3,300 trunk
+repeaters, so the top's placed count lies above the 36,000 of its logic
+estimate while its logic matches. The quad places about 4 x 70,000 + 45,000 =
+325,000 cells. The SLVT share is counted over placed cells other than taps,
+endcaps and fill.
+
+``DESTS`` is set at the first synthesis of each level, to the value (16, 32 or
+64) that comes nearest 70,000 placed partition cells, and the value and both
+counts are recorded in the runs. All figures in this section are estimates
+until then.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 16 14 8 8 12
+
+   * - use
+     - macro
+     - size (um)
+     - area (um2)
+     - per port
+     - top
+     - total
+   * - cell data
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 1,404
+     - 12
+     -
+     - 48
+   * - descriptors
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 281
+     - 4
+     -
+     - 16
+   * - route table
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 351
+     -
+     - 8
+     - 8
+
+All macro pins are on the left edge, on M4. The shipped model of the register
+file has wrong ports, so the project has its own behavioural models for all
+three. Timing that rests on these abstract SRAM views is an estimate.
+
+Floorplan
+=========
+
+The die is about 390 um wide and 700 um tall, 1.8 times as tall as wide, or
+0.273 mm2. The four partitions stack on the west side, ``u_port0`` at the
+north, each 270 um by 165 um with 12 um channels between them, which takes
+4 x 165 + 3 x 12 = 696 um of the height. The east strip is about 115 um wide,
+and 270 + 115 = 385 um leaves about 5 um for the seam.
+
+Partition
+---------
+
+A partition's macros take 12 x 1,404 + 4 x 281 = 17,980 um2, and its cells
+about 10,000 um2 (70,000 placed cells at about 0.14 um2 each). Together that
+is 27,980 um2 of 44,550 um2, 62.8%, against a target of 63%.
+
+The 12 data SRAMs stand in one row along the south edge, ordered by slice (the
+four banks' SRAMs of one 128-bit slice side by side) so that each slice's read
+mux is local. Pairs are mirrored so that their pins face a shared channel. The
+row is 12 x 16.72 = 201 um of SRAM plus six pin channels, about 225 um of the
+270 um width, and 84 um of the 165 um height. The wide write and read buses
+run east and west over the row on M6. Ingress logic (``rx``, ``crc``,
+``ecc_enc``, ``writer``) sits at the west end. The queue table, ``select``,
+``dequeue``, the ECC decoder and the boundary registers fill the band north of
+the row toward the east edge, and the descriptor register files sit next to
+the queue table.
+
+The ``rx_*`` pins (328) are on the west edge and all others (about 757) on the
+east edge facing the top. The east edge has 165 um, about 3,400 M4 tracks and
+2,600 M6 tracks, so pins are spread over both layers at about one track in
+eight.
+
+East strip
+----------
+
+The register port, its synchronizers and the clock, reset and scan pins sit
+at the north edge. Route copy A stands at the height of the port 0 and 1
+boundary, the allocator and ``eastcredit`` in the middle, and copy B at the
+port 2 and 3 boundary. Each port's crossbar source register sits next to its
+partition. Channels 0 to 7 take equal bands of the east edge from north to
+south, 87.5 um each, and each band holds its channel's muxes, output registers
+and credit inputs. The four 328-bit source buses run the full height on M5 and
+M7 in the middle of the strip.
+
+The strip is set by wiring, not by area. Its cells and macros take about
+8,000 um2 of 80,500 um2 (an estimate). About 1,900 wires run its height against
+about 3,500 usable vertical tracks in 115 um (about 2,400 on M5 at 48 nm pitch
+and 1,800 on M7 at 64 nm, less the power straps).
+
+Pins and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - edge
+     - pins
+     - layers
+   * - west
+     - ``rx*``, 4 x 328 = 1,312
+     - M4 and M6
+   * - east
+     - ``tx*``, 8 x 334 = 2,672, one band per channel
+     - M4 and M6
+   * - north, above the strip
+     - ``reg_*``, clocks, resets, ``scan_*``
+     - M5 and M7
+
+Partitions route signals on M2 to M6 and the top on M2 to M7, with M1 for
+cell pins only. M8 and M9 carry power.
+
+Clock tree
+==========
+
+``clk_core`` enters at the north edge above the east strip. A trunk runs to
+the middle of the strip, about 350 um, and an equal-length spine reaches each
+partition's clock pin (mid-height on its east edge) and the top's register
+groups. The top's leaves are balanced to the partitions' insertion delay,
+which their timing views state. The top's SRAMs hang on the register tree,
+not on a tree of their own. ``clk_reg`` has its own small tree at the north
+edge.
+
+Port budgets count from the mean clock arrival at the level's registers, so
+insertion delay costs them nothing, but every port register must lie within
+30 ps of that mean at every corner. That binds the 2,624 channel output
+registers spread along the whole east edge, and each partition's west-edge
+registers against its east-edge ones. A report of port-register arrival
+against the mean at every corner follows every clock tree run.
+
+The base flavour is LVT, for flops and clock buffers too. SLVT stays at or
+below 32% of cells by the project's own count, and RVT may recover leakage.
+
+Power plan
+==========
+
+Bumps for VDD and VSS cover the die on M9 and feed M9 and M8 straps. M7 straps
+carry the supply down to the partitions' M6 power pins and to the strip's own
+M5 and M6 grid. The static drop per rail is limited to 2%, and since the drops
+of the two levels add, the partition takes 0.5% (3.2 mV at 0.63 V) and the top
+1.5% (9.5 mV). The partition's share is small because its dense M6 grid is
+fed from M7 straps directly above it.
+
+The SRAM power assumptions are added to each macro in the power check. That is
+12 x 3.0 + 4 x 2.0 = 44 mW per partition and 8 x 1.2 = 9.6 mW in the top, or
+186 mW of SRAM power for the quad. The kit's SRAM views already state clock
+pin energy of their own, so this over-estimates. The logic's power comes from
+the workload run's activity.
+
+Partition port budgets
+======================
+
+The partition is timed alone against budgets at its pins, derived from the
+top's budgets and the stage table. All are counted from the mean clock
+arrival. The internal share is what remains of the 711.1 ps period after the
+budget and the 21 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - pins
+     - budget
+     - inside
+     - derivation
+   * - ``rx_*`` inputs
+     - 300 ps
+     - 390 ps
+     - the top's 250 ps plus the short wire from the die's west edge
+   * - ``rx_credit`` output
+     - 325 ps
+     - 365 ps
+     - the top's 285 ps plus the wire to the die's west edge
+   * - ``rt_rsp_*`` inputs
+     - 500 ps
+     - 190 ps
+     - route SRAM output through the quad's bank mux, straight across
+   * - all other inputs
+     - 450 ps
+     - 240 ps
+     - registered at both ends, a top flop plus up to about 400 um of wire
+   * - all other outputs
+     - 450 ps
+     - 240 ps
+     - registered at both ends, up to about 400 um of wire to a top flop
+
+The 400 um is the longest run from the middle of the strip (``alloc``,
+``eastcredit``) to the far corner of ``u_port0`` or ``u_port3``. ``rt_rsp_*``
+is the one input that is not registered in the top, because the route result
+must reach the partition's register in the cycle after the SRAM read to keep
+the latency table. The ``rx_*`` pins have no register in the top, so the top's
+west budgets pass straight through to the partition.
+
+Verification
+============
+
+The specification and a reference model in SystemVerilog come before the RTL.
+The quad's self-checking testbench ``voq_quad_tb`` is the only testbench, and
+it tests the partitions where they stand. It does not use DPI. Its runs are
+the workload above, a latency run (queues empty, channels idle, credit
+available, every arrival phase, both ports of a route copy active), error
+injection (CRC, invalid routes, credit violations, framing, single and double
+ECC errors), register traffic during cell traffic (route writes, limit
+changes in both orders), resets (each alone and both together, at the minimum
+length, from a random start state, in mid-traffic, in each cycle of a register
+transfer, and an access in the first cycle after each reset) and directed
+cases for the design's hazards. The project's own simulations at ``DESTS`` =
+32 and 16 cover the shared queues.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - figure
+     - printed by
+     - target
+   * - ``throughput_beats_per_9_cycles``
+     - workload run
+     - at least 32
+   * - ``cell_latency_max_cycles``
+     - latency run
+     - at most 19
+   * - ``credit_latency_max_cycles``
+     - latency run
+     - at most 4
+
+None of these is measured yet. The results and the runs that produced them are
+recorded in the runs table.
+
+Protocol models
+===============
+
+Two small Murphi models check the protocols before the RTL of those units is
+written. ``make model`` runs them outside CI with rumur, at the smallest size
+at which requests collide. The first models the credit protocol between
+upstream, the port, the top's east counters and the central stage as
+messages, and treats a message that a state does not expect as an error. It
+checks for overrun, loss and deadlock. The second models the request, grant
+and dequeue pipeline cycle by cycle with the queue table, the in-flight
+counts and the descriptor file, with links meeting dequeues and grants in
+consecutive slots, and with only the stalls and bypasses stated above. It
+checks ownership, data, order and deadlock.
+
+Findings of the models are recorded in this section when they have run.
+
+Known risks
+===========
+
+The crossbar trunks run 700 um, so each stage they need spends the latency
+bound. They get two stages in the top, kept near their ends.
+
+The queue table is updated every cycle and feeds ``select`` for eight
+channels, inside a partition limited to M6 and crowded by 16 macros. It stays
+in flops in the logic band next to the east edge, and ``select`` reads only
+registered state. The descriptor output has about 415 ps of the cycle left to
+write the new head into the table at the end of cycle 11.
+
+The latency table keeps two cycles of margin at worst, so a stage added later
+needs a reason and a recount.
