@@ -23,40 +23,19 @@ interface.
 Main figures
 ============
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 25 35
-
-   * - figure
-     - value
-     - derivation
-   * - core clock
-     - 1.40625 GHz, 711.1 ps
-     - 400 Gb/s over 320-bit beats is 1.25 GHz, plus 12.5% speedup
-   * - beat rate per port
-     - 450 Gb/s
-     - 320 bits x 1.40625 GHz
-   * - line rate per port
-     - 8 beats in 9 cycles
-     - 400 Gb/s of 450 Gb/s
-   * - slot
-     - 2 cycles, 1.422 ns
-     - one cell (two beats) per port per slot
-   * - cells per port
-     - 512, at most 383 committed
-     - 4 banks x 128
-   * - queues per port
-     - 4 x ``DESTS`` (256 at 64)
-     - one per destination group and VC
-   * - SRAMs
-     - 72
-     - 4 x (12 + 4) in the partitions, 8 in the top
-   * - cell latency
-     - 15 to 17 cycles, bound 19
-     - see `Pipeline and latency`_
-   * - credit latency
-     - 2 cycles, bound 4
-     - see `Pipeline and latency`_
+==================  ==========================  ===========================================================
+figure              value                       derivation
+==================  ==========================  ===========================================================
+core clock          1.40625 GHz, 711.1 ps       400 Gb/s over 320-bit beats is 1.25 GHz, plus 12.5% speedup
+beat rate per port  450 Gb/s                    320 bits x 1.40625 GHz
+line rate per port  8 beats in 9 cycles         400 Gb/s of 450 Gb/s
+slot                2 cycles, 1.422 ns          one cell (two beats) per port per slot
+cells per port      512, at most 383 committed  4 banks x 128
+queues per port     4 x ``DESTS`` (256 at 64)   one per destination group and VC
+SRAMs               72                          4 x (12 + 4) in the partitions, 8 in the top
+cell latency        15 to 17 cycles, bound 19   see `Pipeline and latency`_
+credit latency      2 cycles, bound 4           see `Pipeline and latency`_
+==================  ==========================  ===========================================================
 
 Clocks and modes
 ================
@@ -94,24 +73,16 @@ and carries the header in bits 127 to 0 and payload bytes 0 to 23 above it.
 The second beat carries payload bytes 24 to 63. VC0 and VC1 carry requests,
 VC2 and VC3 responses.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - bits
-     - field
-   * - beat0[9:0]
-     - destination ID (0 to 1023)
-   * - beat0[16:10]
-     - payload length in bytes, 1 to 64 (other values are forwarded, not checked)
-   * - beat0[95:17]
-     - opaque, forwarded unchanged
-   * - beat0[127:96]
-     - CRC-32
-   * - beat0[319:128]
-     - payload bytes 0 to 23, byte k at bits 128+8k+7 to 128+8k
-   * - beat1[319:0]
-     - payload bytes 24 to 63, byte k at bits 8(k-24)+7 to 8(k-24)
+==============  ==========================================================================
+bits            field
+==============  ==========================================================================
+beat0[9:0]      destination ID (0 to 1023)
+beat0[16:10]    payload length in bytes, 1 to 64 (other values are forwarded, not checked)
+beat0[95:17]    opaque, forwarded unchanged
+beat0[127:96]   CRC-32
+beat0[319:128]  payload bytes 0 to 23, byte k at bits 128+8k+7 to 128+8k
+beat1[319:0]    payload bytes 24 to 63, byte k at bits 8(k-24)+7 to 8(k-24)
+==============  ==========================================================================
 
 The CRC-32 uses the IEEE 802.3 polynomial 0x04C11DB7 over the 608 other bits
 of the cell. The register starts at 0xFFFFFFFF and takes one message bit at a
@@ -120,8 +91,7 @@ time in this order: beat0 bits 0 to 95 in increasing index, then beat0 bits
 ``reg[31] ^ b``, the register shifts left by one with a 0 in bit 0, and it is
 XORed with 0x04C11DB7 when the feedback is 1. The result is the complement of
 the register, stored with result bit i in beat0[96+i]. A cell is good when the
-recomputed value equals the field. Note that this is the non-reflected form,
-so the result differs from an Ethernet FCS over the same bytes.
+recomputed value equals the field.
 
 The cell leaves the east edge exactly as it arrived, all 640 bits. Bubbles come
 only between cells, and a port accepts a beat every cycle.
@@ -129,34 +99,21 @@ only between cells, and a port accepts a beat every cycle.
 Partition ``voq_port``
 ======================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - unit
-     - function
-   * - ``rx``
-     - input register, framing check, header fields
-   * - ``crc``
-     - CRC-32 over both beats, result one cycle after the second beat
-   * - ``ecc_enc``, ``ecc_dec``
-     - SEC-DED (72,64) Hsiao code on each 64-bit word
-   * - ``writer``
-     - holds arriving beats, picks the bank, writes both rows of a cell in one slot
-   * - ``freelist``
-     - a free bitmap per bank (4 x 128 cells), lowest free cell first
-   * - ``pending``
-     - in-order FIFO of cells waiting for their route result
-   * - ``queues``
-     - the VOQ table in flops, with head, tail, count, head destination and class of each queue
-   * - ``select``
-     - one request per channel per slot from the eligible queues
-   * - ``dequeue``
-     - turns a grant into two data reads and one descriptor read and moves the head
-   * - ``credits``
-     - per-VC credit pulses upstream and the credit checks
-   * - ``buffer``
-     - 4 banks, each three ``fakeram_256x128`` (cell data) and one ``fakeregfile_128x64`` (descriptors), behind wrappers
+========================  =================================================================================================================
+unit                      function
+========================  =================================================================================================================
+``rx``                    input register, framing check, header fields
+``crc``                   CRC-32 over both beats, result one cycle after the second beat
+``ecc_enc``, ``ecc_dec``  SEC-DED (72,64) Hsiao code on each 64-bit word
+``writer``                holds arriving beats, picks the bank, writes both rows of a cell in one slot
+``freelist``              a free bitmap per bank (4 x 128 cells), lowest free cell first
+``pending``               in-order FIFO of cells waiting for their route result
+``queues``                the VOQ table in flops, with head, tail, count, head destination and class of each queue
+``select``                one request per channel per slot from the eligible queues
+``dequeue``               turns a grant into two data reads and one descriptor read and moves the head
+``credits``               per-VC credit pulses upstream and the credit checks
+``buffer``                4 banks, each three ``fakeram_256x128`` (cell data) and one ``fakeregfile_128x64`` (descriptors), behind wrappers
+========================  =================================================================================================================
 
 Receive and check
 -----------------
@@ -214,24 +171,16 @@ dropped.
 The descriptor of a cell holds its own length, VC and destination port, and a
 next field with its successor's cell address and destination port.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - bits
-     - field
-   * - [6:0]
-     - length
-   * - [8:7]
-     - VC
-   * - [14:9]
-     - destination port
-   * - [23:15]
-     - next cell
-   * - [29:24]
-     - next cell's destination port
-   * - [63:30]
-     - zero
+=======  ============================
+bits     field
+=======  ============================
+[6:0]    length
+[8:7]    VC
+[14:9]   destination port
+[23:15]  next cell
+[29:24]  next cell's destination port
+[63:30]  zero
+=======  ============================
 
 Writes use the register file's write mask. The predecessor's next field is
 written in the cycle after a link and the new cell's own fields in the cycle
@@ -369,24 +318,16 @@ follow one a cycle.
 Top ``voq_quad``
 ================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - unit
-     - function
-   * - ``route``
-     - two copies of four ``fakeram7_256x32``, time-shared by slot phase
-   * - ``alloc``
-     - two-iteration round-robin (iSLIP) matching of 4 ports to 8 channels per slot
-   * - ``eastcredit``
-     - in-flight counter per destination port and VC (64 x 4 x 6 bits) and ``credit_ok``
-   * - ``xbar``
-     - source register per port, per channel a 4:1 mux and the output register
-   * - ``regs``
-     - register port front end (``clk_reg``), synchronizers, decoder, configuration and error counters
-   * - ``resets``
-     - reset synchronizers, reset pipelines, slot phase and fair-slot counter
+==============  ===============================================================================================
+unit            function
+==============  ===============================================================================================
+``route``       two copies of four ``fakeram7_256x32``, time-shared by slot phase
+``alloc``       two-iteration round-robin (iSLIP) matching of 4 ports to 8 channels per slot
+``eastcredit``  in-flight counter per destination port and VC (64 x 4 x 6 bits) and ``credit_ok``
+``xbar``        source register per port, per channel a 4:1 mux and the output register
+``regs``        register port front end (``clk_reg``), synchronizers, decoder, configuration and error counters
+``resets``      reset synchronizers, reset pipelines, slot phase and fair-slot counter
+==============  ===============================================================================================
 
 Route table
 -----------
@@ -554,58 +495,25 @@ Beat 0 is on the west pins in cycle 0. Each row is the cycle in which a
 register holds the cell or an SRAM is read, in the best case (odd port, good
 phase). P marks the partition and T the top.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 10 80
-
-   * - cycle
-     - level
-     - register or access
-   * - 1
-     - P
-     - ``rx`` input register (beat 0)
-   * - 2
-     - P
-     - route request register, in the port's turn
-   * - 3
-     - T
-     - route SRAM output through the bank mux, on ``rt_rsp``; CRC result
-   * - 4
-     - P
-     - route result register, link
-   * - 5
-     - P
-     - queue table holds the cell, ``select`` evaluates
-   * - 6
-     - P
-     - request register ``al_req`` (cycles 6 and 7)
-   * - 7
-     - T
-     - allocator request register, iteration 1
-   * - 8
-     - T
-     - iteration 1 result, iteration 2
-   * - 9
-     - T
-     - grant register (``al_grant_valid``)
-   * - 10
-     - P
-     - partition grant register, row 0 read clocked
-   * - 11
-     - P
-     - row 0 SRAM output, row 1 read clocked
-   * - 12
-     - P
-     - read data register after the bank mux (row 0), row 1 SRAM output, cell freed
-   * - 13
-     - P
-     - ECC corrected, output register ``xb_*`` (beat 0)
-   * - 14
-     - T
-     - crossbar source register (beat 0)
-   * - 15
-     - T
-     - channel output register, beat 0 on the east pins
+=====  =====  ============================================================================
+cycle  level  register or access
+=====  =====  ============================================================================
+1      P      ``rx`` input register (beat 0)
+2      P      route request register, in the port's turn
+3      T      route SRAM output through the bank mux on ``rt_rsp``, CRC result
+4      P      route result register, link
+5      P      queue table holds the cell, ``select`` evaluates
+6      P      request register ``al_req`` (cycles 6 and 7)
+7      T      allocator request register, iteration 1
+8      T      iteration 1 result, iteration 2
+9      T      grant register (``al_grant_valid``)
+10     P      partition grant register, row 0 read clocked
+11     P      row 0 SRAM output, row 1 read clocked
+12     P      read data register after the bank mux (row 0), row 1 SRAM output, cell freed
+13     P      ECC corrected, output register ``xb_*`` (beat 0)
+14     T      crossbar source register (beat 0)
+15     T      channel output register, beat 0 on the east pins
+=====  =====  ============================================================================
 
 The second beat follows one cycle behind, so it is on the east pins in cycle
 16. Partition slots are the cycle pairs {6, 7}, {8, 9}, {10, 11} in this table
@@ -618,19 +526,12 @@ of a partition slot, which falls on a ``slot_first`` cycle. The even port's
 turns are ``slot_first`` cycles, so after its link it always waits one more
 cycle. The odd port's turns are the other cycles, so it never does.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - port
-     - cycle 2 is its turn
-     - cycle 2 is not its turn
-   * - odd (1, 3)
-     - 15
-     - 16
-   * - even (0, 2)
-     - 16
-     - 17
+===========  ===================  =======================
+port         cycle 2 is its turn  cycle 2 is not its turn
+===========  ===================  =======================
+odd (1, 3)   15                   16
+even (0, 2)  16                   17
+===========  ===================  =======================
 
 The worst case is 17 cycles (12.1 ns) against the bound of 19 (13.5 ns), a
 margin of two cycles. A stage added later needs a reason and a recount.
@@ -781,21 +682,13 @@ front end takes a request from the first cycle in which it is out of reset.
 Bring-up order
 --------------
 
-After power-up or a core reset, software:
-
-1. holds ``rst_core_n`` and ``rst_reg_n`` low for their minimum lengths,
-   together with the neighbours' resets, and releases them,
-2. reads ``STATUS`` until the read succeeds (an access in the first cycles
-   after a core reset can still be refused),
-3. writes all 1,024 route entries,
-4. writes ``EAST_LIMIT`` and ``THRESHOLD``,
-5. confirms that the upstream link layers and the central stage are out of
-   reset,
-6. writes ``UP_LIMIT`` for every port and VC, which starts the credits.
-
-An access takes about 5 ``clk_reg`` cycles to its acknowledge, and the next
-may start 6 cycles after that, so writing the route table takes about
-1,024 x 11 x 5 ns = 56 us.
+Software brings the quad up in the order given in Gelada-VOQ interface,
+section Bring-up order. It reads ``STATUS`` until the read succeeds, writes
+all 1,024 route entries, then the east limits and thresholds, and raises the
+upstream limits last, once the neighbours are out of reset. An access takes
+about 5 ``clk_reg`` cycles to its acknowledge, and the next may start 6
+cycles after that, so writing the route table takes about 1,024 x 11 x 5 ns =
+56 us.
 
 Scan and clock gating
 =====================
@@ -806,25 +699,14 @@ placement. Chains never mix the two clock domains, and none ends on a
 synchronizer's first stage. ``scan_en`` reaches the flops through a buffer
 tree. Shift runs at 100 MHz.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 35 20 45
-
-   * - level
-     - chains
-     - ports
-   * - ``voq_port``
-     - 4, ``clk_core``
-     - ``scan_in[3:0]``, ``scan_out[3:0]``
-   * - ``voq_quad``, partitions
-     - 16
-     - ``scan_in[4p+k]`` to ``u_port{p}`` chain k
-   * - ``voq_quad``, own logic
-     - 4, ``clk_core``
-     - ``scan_in[19:16]``
-   * - ``voq_quad``, own logic
-     - 1, ``clk_reg``
-     - ``scan_in[20]``
+========================  ===============  ==========================================
+level                     chains           ports
+========================  ===============  ==========================================
+``voq_port``              4, ``clk_core``  ``scan_in[3:0]``, ``scan_out[3:0]``
+``voq_quad``, partitions  16               ``scan_in[4p+k]`` to ``u_port{p}`` chain k
+``voq_quad``, own logic   4, ``clk_core``  ``scan_in[19:16]``
+``voq_quad``, own logic   1, ``clk_reg``   ``scan_in[20]``
+========================  ===============  ==========================================
 
 The exact chain lengths are filled in here after scan insertion. As an
 estimate, a partition has about 11,000 flops, about 2,750 per chain, so one
@@ -839,25 +721,12 @@ data registers, which load only with a valid beat.
 Size estimate
 =============
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 30 16 16 16
-
-   * - level
-     - flops
-     - other cells
-     - synthesized
-     - placed
-   * - ``voq_port``
-     - about 11,000 (queue table 7,200)
-     - about 44,000
-     - about 55,000
-     - about 70,000
-   * - ``voq_quad`` own
-     - about 7,000 (crossbar 3,900, credits 1,800)
-     - about 20,000
-     - about 27,000
-     - about 45,000
+================  ===========================================  ============  ============  ============
+level             flops                                        other cells   synthesized   placed
+================  ===========================================  ============  ============  ============
+``voq_port``      about 11,000 (queue table 7,200)             about 44,000  about 55,000  about 70,000
+``voq_quad`` own  about 7,000 (crossbar 3,900, credits 1,800)  about 20,000  about 27,000  about 45,000
+================  ===========================================  ============  ============  ============
 
 The crossbar has 4 x 328 source and 8 x 328 output flops (3,936), and the east
 credits 64 x 4 x 6 counter bits and 256 ``credit_ok`` flops (1,792). Placed
@@ -877,38 +746,13 @@ until then.
 Memories
 --------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 22 16 14 8 8 12
-
-   * - use
-     - macro
-     - size (um)
-     - area (um2)
-     - per port
-     - top
-     - total
-   * - cell data
-     - ``fakeram_256x128``
-     - 16.72 x 84.0
-     - 1,404
-     - 12
-     -
-     - 48
-   * - descriptors
-     - ``fakeregfile_128x64``
-     - 8.36 x 33.6
-     - 281
-     - 4
-     -
-     - 16
-   * - route table
-     - ``fakeram7_256x32``
-     - 8.36 x 42.0
-     - 351
-     -
-     - 8
-     - 8
+===========  ======================  ============  ==========  ========  ===  =====
+use          macro                   size (um)     area (um2)  per port  top  total
+===========  ======================  ============  ==========  ========  ===  =====
+cell data    ``fakeram_256x128``     16.72 x 84.0  1,404       12        0    48
+descriptors  ``fakeregfile_128x64``  8.36 x 33.6   281         4         0    16
+route table  ``fakeram7_256x32``     8.36 x 42.0   351         0         8    8
+===========  ======================  ============  ==========  ========  ===  =====
 
 All macro pins are on the left edge, on M4. The shipped model of the register
 file has wrong ports, so the project has its own behavioural models for all
@@ -966,22 +810,13 @@ and 1,800 on M7 at 64 nm, less the power straps).
 Pins and layers
 ---------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 45 35
-
-   * - edge
-     - pins
-     - layers
-   * - west
-     - ``rx*``, 4 x 328 = 1,312
-     - M4 and M6
-   * - east
-     - ``tx*``, 8 x 334 = 2,672, one band per channel
-     - M4 and M6
-   * - north, above the strip
-     - ``reg_*``, clocks, resets, ``scan_*``
-     - M5 and M7
+======================  ==============================================  =========
+edge                    pins                                            layers
+======================  ==============================================  =========
+west                    ``rx*``, 4 x 328 = 1,312                        M4 and M6
+east                    ``tx*``, 8 x 334 = 2,672, one band per channel  M4 and M6
+north, above the strip  ``reg_*``, clocks, resets, ``scan_*``           M5 and M7
+======================  ==============================================  =========
 
 Partitions route signals on M2 to M6 and the top on M2 to M7, with M1 for
 cell pins only. M8 and M9 carry power.
@@ -1031,34 +866,15 @@ top's budgets and the stage table. All are counted from the mean clock
 arrival. The internal share is what remains of the 711.1 ps period after the
 budget and the 21 ps setup uncertainty.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 12 12 50
-
-   * - pins
-     - budget
-     - inside
-     - derivation
-   * - ``rx_*`` inputs
-     - 300 ps
-     - 390 ps
-     - the top's 250 ps plus the short wire from the die's west edge
-   * - ``rx_credit`` output
-     - 325 ps
-     - 365 ps
-     - the top's 285 ps plus the wire to the die's west edge
-   * - ``rt_rsp_*`` inputs
-     - 500 ps
-     - 190 ps
-     - route SRAM output through the quad's bank mux, straight across
-   * - all other inputs
-     - 450 ps
-     - 240 ps
-     - registered at both ends, a top flop plus up to about 400 um of wire
-   * - all other outputs
-     - 450 ps
-     - 240 ps
-     - registered at both ends, up to about 400 um of wire to a top flop
+====================  ======  ======  ===================================================================
+pins                  budget  inside  derivation
+====================  ======  ======  ===================================================================
+``rx_*`` inputs       300 ps  390 ps  the top's 250 ps plus the short wire from the die's west edge
+``rx_credit`` output  325 ps  365 ps  the top's 285 ps plus the wire to the die's west edge
+``rt_rsp_*`` inputs   500 ps  190 ps  route SRAM output through the quad's bank mux, straight across
+all other inputs      450 ps  240 ps  registered at both ends, a top flop plus up to about 400 um of wire
+all other outputs     450 ps  240 ps  registered at both ends, up to about 400 um of wire to a top flop
+====================  ======  ======  ===================================================================
 
 The 400 um is the longest run from the middle of the strip (``alloc``,
 ``eastcredit``) to the far corner of ``u_port0`` or ``u_port3``. ``rt_rsp_*``
@@ -1072,33 +888,30 @@ Verification
 
 The specification and a reference model in SystemVerilog come before the RTL.
 The quad's self-checking testbench ``voq_quad_tb`` is the only testbench, and
-it tests the partitions where they stand. It does not use DPI. Its runs are
-the workload above, a latency run (queues empty, channels idle, credit
-available, every arrival phase, both ports of a route copy active), error
-injection (CRC, invalid routes, credit violations, framing, single and double
-ECC errors), register traffic during cell traffic (route writes, limit
-changes in both orders), resets (each alone and both together, at the minimum
-length, from a random start state, in mid-traffic, in each cycle of a register
-transfer, and an access in the first cycle after each reset) and directed
-cases for the design's hazards. The project's own simulations at ``DESTS`` =
-32 and 16 cover the shared queues.
+it tests the partitions where they stand. It does not use DPI. Its runs are:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 45 25 30
+* ``workload``, the throughput run above,
+* ``latency``, with queues empty, channels idle and credit available, every
+  arrival phase and both ports of a route copy active,
+* ``errors``, with CRC errors, invalid routes, credit violations, framing
+  errors and single and double ECC errors,
+* ``registers``, register traffic during cell traffic, with route writes and
+  limit changes in both orders,
+* ``resets``, each reset alone and both together at the minimum length, from
+  a random start state, in mid-traffic and in each cycle of a register
+  transfer, with an access in the first cycle after each reset,
+* ``directed``, the cases listed in Gelada-VOQ design review.
 
-   * - figure
-     - printed by
-     - target
-   * - ``throughput_beats_per_9_cycles``
-     - workload run
-     - at least 32
-   * - ``cell_latency_max_cycles``
-     - latency run
-     - at most 19
-   * - ``credit_latency_max_cycles``
-     - latency run
-     - at most 4
+The project's own simulations at ``DESTS`` = 32 and 16 cover the shared
+queues, since the sign-off testbench cannot override the parameter.
+
+=================================  ============  ===========
+figure                             printed by    target
+=================================  ============  ===========
+``throughput_beats_per_9_cycles``  workload run  at least 32
+``cell_latency_max_cycles``        latency run   at most 19
+``credit_latency_max_cycles``      latency run   at most 4
+=================================  ============  ===========
 
 None of these is measured yet. The results and the runs that produced them are
 recorded in the runs table.
