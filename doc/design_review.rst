@@ -1,0 +1,193 @@
+========================
+Gelada-VOQ design review
+========================
+
+The plan of Gelada-VOQ was worked through with concrete cases before design
+work, and again after its first fixes. Each row below is a case that failed
+on the plan as it then stood, with its severity, the fix now in Gelada-VOQ
+specification, and the test or run that covers it. Runs named ``test=...``
+belong to the testbench ``voq_quad_tb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Queue (5, VC0) holds only H. H's descriptor read is clocked at the same
+       edge at which the link of N writes H's next field, so the read returns
+       a stale pointer. H is sent twice, N never, and its VC loses a credit.
+     - high
+     - When a link lands while a queue's last cell is dequeued, the table
+       takes the new head from the link. The table never relies on a read of a
+       row written at the same edge.
+     - ``test=directed``, a link at every offset from the dequeue (test to be
+       written), and the pipeline model
+   * - DR-2
+     - A queue holds H then N, and both requests are granted in consecutive
+       slots. With the next pointer registered before the table, the head
+       moves a cycle late and the second grant reads H again.
+     - high
+     - A grant decrements the count and releases its in-flight entry at one
+       edge, and the descriptor output writes the new head into the table at
+       the next.
+     - ``test=directed``, single-destination streams at full rate on every
+       port (test to be written), and the pipeline model
+   * - DR-3
+     - At ``DESTS`` = 32 a shared queue holds X for destination 0 and then Y
+       for destination 1. A second request still names destination 0, so Y
+       leaves without credit and destination 1's counter is later driven below
+       zero. Values such as 24 or 48 split a channel unevenly.
+     - high
+     - The next field carries the successor's destination, a shared queue has
+       one request in flight, and ``DESTS`` is 16, 32 or 64.
+     - The project's simulations at ``DESTS`` = 32 and 16 with a scoreboard of
+       east credits per destination (test to be written)
+   * - DR-4
+     - One queue holds all 512 cells. When credit returns no bank has a free
+       cell, the read bank is held back, and nothing is ever read. In a second
+       case a new cell on an idle channel waits without bound behind stalled
+       destinations.
+     - high
+     - No read is ever held back. The port commits at most 383 cells, so two
+       banks always have a free cell and a write always finds one other than
+       the read bank.
+     - ``test=directed``, the port filled to its cap with stalled destinations
+       and then released, with assertions on writes, reads before writes and
+       the writer's occupancy (test to be written)
+   * - DR-5
+     - Limits are 128 per VC. Software lowers VC1 to VC3 to 64 and raises VC0
+       to 320. Credits already sent cannot be recalled, so upstream may hold
+       704 and the last 192 cells find no room.
+     - high
+     - A credit goes out only while the total over all VCs is below 383. The
+       per-VC limits share that total.
+     - ``test=registers``, limits rewritten in traffic in both orders, no
+       drop and the totals checked (test to be written)
+   * - DR-6
+     - 20 cells for destination 12 are in flight east when a core reset clears
+       its counter, and their 20 returns wrap it to 44, which blocks the
+       destination for good. On the west the port advertises again while
+       upstream keeps its old credits. A core reset during a register transfer
+       can repeat the access.
+     - high
+     - A return to a counter at zero leaves it at zero and is counted. The
+       neighbours reset their credit state with the core. The register port
+       refuses accesses during a core reset, and counters clear by a write,
+       never by a read.
+     - ``test=resets`` with the neighbours reset as specified, stray returns,
+       and a core reset in each cycle of a register transfer (test to be
+       written)
+   * - DR-7
+     - With 64 destinations in use, IDs 0 to 63 all sit in SRAM 0 of each
+       route copy. At one beat a cycle that SRAM is never idle, so a write
+       given priority delays every later lookup, and three writes push the
+       latency to 20 cycles.
+     - high
+     - Each copy is time-shared by slot phase, and a write goes only in a
+       cycle in which the port whose turn it is does not read that SRAM. The
+       worst latency is 17 cycles.
+     - ``test=latency`` with route writes in progress, and ``test=registers``
+       at one beat a cycle with route writes that complete after the burst
+       (tests to be written)
+   * - DR-8
+     - The west and east output budgets were computed against the full
+       insertion delay from a north clock pin and missed by 40 to 250 ps. The
+       budgets count from the mean clock arrival, so that figure does not
+       stand, but the skew does: the 2,624 channel output registers along the
+       east edge and each partition's west and east registers must stay within
+       30 ps of the mean.
+     - medium
+     - A trunk to the middle of the strip and an equal-length spine. The
+       30 ps requirement on port registers is stated.
+     - Sign-off's clock checks at both levels, and the port-register skew
+       report after every clock tree run (script to be written)
+   * - DR-9
+     - The top's placed count was planned at 36,000. The 700 um strip has
+       about 2,600 rows with taps and endcaps, about 11,000 cells, and the
+       1,320 trunk nets need about 3,300 repeaters, so it places about 45,000.
+       Taps would also dilute an SLVT share counted over all cells.
+     - medium
+     - The estimate is corrected, and the SLVT share is counted over placed
+       cells other than taps, endcaps and fill.
+     - The project's cell count by kind at every placement (script to be
+       written)
+   * - DR-10
+     - The threshold is 16, and ports 0 and 1 send at line rate on VC0 to
+       destinations 0 and 1, both on channel 0. Their queues stay high class,
+       so a single response cell in port 2 for channel 0 never wins the
+       allocator, and one in port 0 is never even requested.
+     - high
+     - Every eighth quad slot is fair. ``select`` and ``alloc`` then ignore
+       the class and use their own pointers. The specification derives the
+       wait bound (512 cycles in the allocator and 11.7 us in ``select`` at
+       ``DESTS`` = 64, under persistent load).
+     - ``test=directed``, this traffic, with both response cells required to
+       leave within the bound (test to be written)
+   * - DR-11
+     - At ``DESTS`` = 32 a shared queue holds A for destination 0 and then B
+       for destination 1. A's grant releases the in-flight entry at the end of
+       cycle 10, but B's destination reaches the table only at the end of
+       cycle 11. ``select`` requests again in cycle 11 for destination 0, the
+       grant takes B, and destination 0 is charged for good.
+     - high
+     - A granted request of a shared queue is released only at the edge that
+       writes the new head and its destination.
+     - The project's simulations at ``DESTS`` = 32 and 16, with alternating
+       destinations in one shared queue (test to be written)
+   * - DR-12
+     - Credits went out as soon as reset ended. A link layer leaving reset 20
+       cycles later misses 20 pulses per VC, which are then lost for good, and
+       a VC whose limit is below that hangs. A cell sent before the route
+       table is written is routed by a random entry without any count.
+     - high
+     - The upstream limits reset to 0. Software writes all 1,024 route
+       entries, then the east limits and thresholds, and raises the upstream
+       limits only once the neighbours are out of reset.
+     - ``test=resets`` with the neighbours released late and a random route
+       table before bring-up (test to be written)
+   * - DR-13
+     - A write to route entry 5 waits for a free SRAM cycle during a burst.
+       A register-port reset of two cycles follows, and then a read of entry
+       9 changes the shared address. The old write lands on entry 9, and its
+       done is taken as the read's acknowledge.
+     - high
+     - The core copies address, write flag and data when it takes a request,
+       and cancels a waiting access when the request falls. ``rst_reg_n`` must
+       be low for at least 8 ``clk_reg`` cycles, which covers the round trip.
+     - ``test=resets``, a register-port reset in each cycle of a waiting
+       route write and then a read of another entry (test to be written)
+   * - DR-14
+     - All four limits are 128 and the total stands at 382. Each VC passes its
+       own test in one cycle, four pulses go out and the total reaches 386.
+       The 386th cell finds free cells only in the bank being read. Cells sent
+       without credit can also fill all 512 cells and crowd out credited ones.
+     - high
+     - Pulses in one cycle count those of lower-numbered VCs against 383, the
+       limits of a port must sum to at most 383, and a cell without credit is
+       always dropped.
+     - ``test=directed``, limits summing above 383 with all VCs freeing
+       together, and ``test=errors``, credit violations with the buffer near
+       full (tests to be written)
+   * - DR-15
+     - At ``DESTS`` = 64 port 0 sends only to destination 0 on VC0. With two
+       requests in flight the queue requests in cycles 5 and 7, misses 9,
+       requests in 11 and 13 and misses 15, so it gets two slots in three,
+       300 Gb/s on a 400 Gb/s port.
+     - high
+     - Up to three requests in flight per unshared queue. A shared queue below
+       64 still requests once in four slots, which the specification states.
+     - ``test=directed``, a single destination at line rate on every port
+       (test to be written)
+
+These were checked in the same way and hold: capacity at 8 beats
+in 9 cycles (one read and one write per slot, 0.44 cells per slot per
+channel), the stage table at 15 cycles best case, the credit pulse by cycle 14
+against 16, partition area at 62.8% of 270 by 165 um, edge pin counts,
+vertical tracks in the strip (about 1,900 wires against 3,500 usable on M5 and
+M7), the one-cycle crossbar trunk (450 to 510 ps), and a register-port reset
+alone.
