@@ -194,10 +194,10 @@ address          name                access  reset     meaning
 0x0400 + 4p + v  ``UP_LIMIT[p][v]``  RW      0         [8:0] upstream credit limit of port p, VC v, 0 to 383
 0x0410 + v       ``EAST_LIMIT[v]``   RW      0         [5:0] east credit limit per destination port for VC v, 0 to 63
 0x0414 + v       ``THRESHOLD[v]``    RW      0x1FF     [8:0] a queue of VC v is high class while its count exceeds this
-0x0418           ``ECC_INJECT``      W       0         [1:0] port, [2] arm a single error, [3] arm a double error; reads 0
+0x0418           ``ECC_INJECT``      W       0         [1:0] port, [2] arm a single error, [3] arm a double error, reads 0
 0x0419           ``STATUS``          R       1         [0] 1, the core is out of reset
-0x0420 + 8p + k  ``ERR[p][k]``       R, W0   0         [15:0] saturating error count of port p, event k below; any write clears
-0x0440           ``ERR_EAST``        R, W0   0         [15:0] saturating count of east credit returns to a count of zero
+0x0420 + 8p + k  ``ERR[p][k]``       R, W    0         [15:0] saturating error count of port p, event k below, cleared by any write
+0x0440           ``ERR_EAST``        R, W    0         [15:0] saturating count of east credit returns to a count of zero
 ===============  ==================  ======  ========  ===================================================================
 
 =  ======================  =====================================================================
