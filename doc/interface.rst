@@ -197,7 +197,7 @@ address          name                access  reset     meaning
 0x0418           ``ECC_INJECT``      W       0         [1:0] port, [2] arm a single error, [3] arm a double error, reads 0
 0x0419           ``STATUS``          R       1         [0] 1, the core is out of reset
 0x0420 + 8p + k  ``ERR[p][k]``       R, W    0         [15:0] saturating error count of port p, event k below, cleared by any write
-0x0440           ``ERR_EAST``        R, W    0         [15:0] saturating count of east credit returns to a count of zero
+0x0440           ``ERR_EAST``        R, W    0         [15:0] saturating count of east credit returns to a count of zero, cleared by any write
 ===============  ==================  ======  ========  ===================================================================
 
 =  ======================  =====================================================================

@@ -37,6 +37,9 @@ cell latency        15 to 17 cycles, bound 19   see `Pipeline and latency`_
 credit latency      2 cycles, bound 4           see `Pipeline and latency`_
 ==================  ==========================  ===========================================================
 
+The latencies here are the design's planned values. What the testbench
+measures is recorded with the run that measured it.
+
 Clocks and modes
 ================
 
