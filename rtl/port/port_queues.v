@@ -1,0 +1,176 @@
+// VOQ table of one port, held in flops.
+// Each queue keeps its cell count, head, tail and, where destination ports share the queue, the low
+// bits of its head cell's destination port. A link appends its cell at the end of its cycle, then
+// writes the predecessor's next field and the cell's own fields in the two cycles that follow. A grant
+// decrements the count, and one cycle later the next field read from the old head's descriptor becomes
+// the new head, unless that read came too early to see the link's write, in which case the link supplies it.
+module port_queues #(
+    parameter DESTS = 64
+) (
+    input  wire                clk_core,
+    input  wire                rst_n,
+    input  wire                link_valid,
+    input  wire [8:0]          link_cell,
+    input  wire [5:0]          link_dest,
+    input  wire [1:0]          link_vc,
+    input  wire [6:0]          link_len,
+    output wire                desc_write_enable,
+    output wire [8:0]          desc_write_cell,
+    output wire [63:0]         desc_write_data,
+    output wire [63:0]         desc_write_mask,
+    input  wire [63:0]         desc_read_data,
+    input  wire [DESTS*4-1:0]  queue_select,
+    input  wire                dequeue_valid,
+    input  wire [8:0]          read_cell,
+    output wire [DESTS*36-1:0] queue_count,
+    output wire [DESTS*36-1:0] queue_head,
+    output wire [DESTS*12-1:0] queue_port
+);
+
+    localparam QUEUES = DESTS * 4;
+    localparam QUEUE_BITS = $clog2(QUEUES);
+    localparam GROUP_BITS = $clog2(64 / DESTS);
+    localparam [63:0] NEXT_MASK = {34'd0, 15'h7fff, 15'd0};
+    localparam [63:0] OWN_MASK = {{34{1'b1}}, 15'd0, 15'h7fff};
+
+    reg       next_write;
+    reg       own_write;
+    reg [8:0] linked_cell;
+    reg [5:0] linked_dest;
+    reg [1:0] linked_vc;
+    reg [6:0] linked_len;
+    reg [8:0] linked_pred;
+    reg       linked_append;
+    reg       head_write_valid;
+    reg       head_forward;
+
+    // link decode
+    wire [QUEUE_BITS-1:0] link_queue = {link_dest[5:GROUP_BITS], link_vc};
+    wire [QUEUES-1:0]     link_hit = {{(QUEUES-1){1'b0}}, link_valid} << link_queue;
+
+    // new head after a grant
+    wire [8:0] head_write_cell = head_forward ? linked_cell : desc_read_data[23:15];
+
+    wire [QUEUES-1:0]   appending;
+    wire [QUEUES-1:0]   dequeue_last;
+    wire [9*QUEUES-1:0] tail_by_bit;
+
+    genvar q;
+    genvar b;
+    generate
+        for (q = 0; q < QUEUES; q = q + 1) begin : gen_queue
+            localparam [QUEUE_BITS-1:0] QUEUE = q;
+
+            reg [8:0] count;
+            reg [8:0] head;
+            reg [8:0] tail;
+
+            wire dequeue_hit = dequeue_valid & queue_select[q];
+            wire head_write_hit = head_write_valid & queue_select[q];
+            wire empty = (count == 9'd0);
+            wire single = (count == 9'd1);
+
+            // A link that meets the dequeue of the last cell starts the queue afresh.
+            wire empty_after = empty | (single & dequeue_hit);
+            wire link_first = link_hit[q] & empty_after;
+
+            always @(posedge clk_core) begin
+                if (!rst_n) begin
+                    count <= 9'd0;
+                end else if (link_hit[q] & !dequeue_hit) begin
+                    count <= count + 9'd1;
+                end else if (dequeue_hit & !link_hit[q]) begin
+                    count <= count - 9'd1;
+                end
+            end
+
+            always @(posedge clk_core) begin
+                if (link_first) begin
+                    head <= link_cell;
+                end else if (head_write_hit) begin
+                    head <= head_write_cell;
+                end
+            end
+
+            always @(posedge clk_core) begin
+                if (link_hit[q]) begin
+                    tail <= link_cell;
+                end
+            end
+
+            // port of the head cell within its channel
+            if (GROUP_BITS == 0) begin : gen_fixed_port
+                assign queue_port[3*q +: 3] = QUEUE[4:2];
+            end else begin : gen_shared_port
+                reg [GROUP_BITS-1:0] head_low;
+
+                always @(posedge clk_core) begin
+                    if (link_first) begin
+                        head_low <= link_dest[GROUP_BITS-1:0];
+                    end else if (head_write_hit & head_forward) begin
+                        head_low <= linked_dest[GROUP_BITS-1:0];
+                    end else if (head_write_hit) begin
+                        head_low <= desc_read_data[24 +: GROUP_BITS];
+                    end
+                end
+
+                assign queue_port[3*q +: 3] = {QUEUE[4-GROUP_BITS:2], head_low};
+            end
+
+            assign appending[q] = link_hit[q] & !empty_after;
+            assign dequeue_last[q] = dequeue_hit & single;
+
+            for (b = 0; b < 9; b = b + 1) begin : gen_tail_bit
+                assign tail_by_bit[QUEUES*b+q] = tail[b];
+            end
+
+            assign queue_count[9*q +: 9] = count;
+            assign queue_head[9*q +: 9] = head;
+        end
+    endgenerate
+
+    // predecessor of the linked cell
+    wire [8:0] old_tail;
+
+    generate
+        for (b = 0; b < 9; b = b + 1) begin : gen_old_tail
+            assign old_tail[b] = |(link_hit & tail_by_bit[QUEUES*b +: QUEUES]);
+        end
+    endgenerate
+
+    // descriptor write sequence
+    always @(posedge clk_core) begin
+        if (!rst_n) begin
+            next_write <= 1'b0;
+            own_write <= 1'b0;
+            head_write_valid <= 1'b0;
+        end else begin
+            next_write <= link_valid;
+            own_write <= next_write;
+            head_write_valid <= dequeue_valid & !(|dequeue_last);
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (link_valid) begin
+            linked_cell <= link_cell;
+            linked_dest <= link_dest;
+            linked_vc <= link_vc;
+            linked_len <= link_len;
+            linked_pred <= old_tail;
+            linked_append <= |appending;
+        end
+    end
+
+    // The register file returns old data when a row is read and written at the same edge, so a
+    // next field written in the grant's cycle is taken from the link register instead.
+    always @(posedge clk_core) begin
+        head_forward <= next_write & linked_append & (linked_pred == read_cell);
+    end
+
+    assign desc_write_enable = (next_write & linked_append) | own_write;
+    assign desc_write_cell = next_write ? linked_pred : linked_cell;
+    assign desc_write_data = {34'd0, linked_dest, linked_cell, linked_dest, linked_vc, linked_len};
+    assign desc_write_mask = next_write ? NEXT_MASK : OWN_MASK;
+
+endmodule

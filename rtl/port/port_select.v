@@ -1,0 +1,256 @@
+// Request selection for the eight east channels of one port.
+// In the second cycle of every partition slot each channel picks one eligible queue from registered
+// state: the high class first, round-robin within each class, or in a fair slot any class with a
+// pointer of its own. The pick loads the request register behind al_req and then ages through two
+// more registers, so that the grant of a request, five cycles after it was loaded, names its queue.
+module port_select #(
+    parameter DESTS = 64
+) (
+    input  wire                clk_core,
+    input  wire                rst_n,
+    input  wire                al_phase,
+    input  wire                al_fair,
+    input  wire [255:0]        credit_ok,
+    input  wire [35:0]         cfg_threshold,
+    input  wire [DESTS*36-1:0] queue_count,
+    input  wire [DESTS*12-1:0] queue_port,
+    input  wire                grant_valid,
+    input  wire [7:0]          grant_channel,
+    output wire [55:0]         al_req,
+    output wire [DESTS*4-1:0]  request_select,
+    output wire [7:0]          request_valid,
+    output wire [15:0]         request_vc,
+    output wire [23:0]         request_port
+);
+
+    localparam PER_CHANNEL = DESTS / 2;
+    localparam INDEX_BITS = $clog2(PER_CHANNEL);
+    localparam GROUP_BITS = $clog2(64 / DESTS);
+    localparam [INDEX_BITS-1:0] LAST_INDEX = {INDEX_BITS{1'b1}};
+    localparam integer LOW_PORT = (1 << GROUP_BITS) - 1;
+
+    reg         phase;
+    reg         fair;
+    reg [255:0] credit;
+    reg [35:0]  threshold;
+
+    // input registers
+    always @(posedge clk_core) begin
+        if (!rst_n) begin
+            phase <= 1'b0;
+            fair <= 1'b0;
+        end else begin
+            phase <= al_phase;
+            fair <= al_fair;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        credit <= credit_ok;
+        threshold <= cfg_threshold;
+    end
+
+    // The registered phase is high in the first cycle of a slot, so requests load at the end of the second.
+    wire load = !phase;
+
+    genvar c;
+    genvar j;
+    genvar b;
+    generate
+        for (c = 0; c < 8; c = c + 1) begin : gen_channel
+            localparam [2:0] CHANNEL = c;
+
+            reg                   recent_valid;
+            reg                   recent_fair;
+            reg                   recent_high;
+            reg [1:0]             recent_vc;
+            reg [2:0]             recent_port;
+            reg                   older_valid;
+            reg                   older_fair;
+            reg                   older_high;
+            reg [1:0]             older_vc;
+            reg [2:0]             older_port;
+            reg                   oldest_valid;
+            reg                   oldest_fair;
+            reg                   oldest_high;
+            reg [1:0]             oldest_vc;
+            reg [2:0]             oldest_port;
+            reg [PER_CHANNEL-1:0] oldest_queue;
+            reg [INDEX_BITS-1:0]  last_high;
+            reg [INDEX_BITS-1:0]  last_low;
+            reg [INDEX_BITS-1:0]  last_fair;
+
+            wire [INDEX_BITS-1:0] recent_index = {recent_port[2:GROUP_BITS], recent_vc};
+            wire [INDEX_BITS-1:0] older_index = {older_port[2:GROUP_BITS], older_vc};
+            wire [INDEX_BITS-1:0] oldest_index = {oldest_port[2:GROUP_BITS], oldest_vc};
+
+            wire [PER_CHANNEL-1:0]   hit_recent;
+            wire [PER_CHANNEL-1:0]   hit_older;
+            wire [PER_CHANNEL-1:0]   has_credit;
+            wire [PER_CHANNEL-1:0]   has_cells;
+            wire [PER_CHANNEL-1:0]   eligible;
+            wire [PER_CHANNEL-1:0]   high;
+            wire [2*PER_CHANNEL-1:0] queue_vc;
+            wire [3*PER_CHANNEL-1:0] port_bits;
+
+            // queue state
+            for (j = 0; j < PER_CHANNEL; j = j + 1) begin : gen_queue
+                localparam QUEUE = c * PER_CHANNEL + j;
+                localparam integer VC = j % 4;
+                localparam [INDEX_BITS-1:0] POSITION = j;
+                localparam integer GROUP_PORT = (j / 4) << GROUP_BITS;
+
+                wire [8:0] count = queue_count[9*QUEUE +: 9];
+                wire [2:0] port = queue_port[3*QUEUE +: 3];
+
+                assign hit_recent[j] = recent_valid & (recent_index == POSITION);
+                assign hit_older[j] = older_valid & (older_index == POSITION);
+                assign has_credit[j] = credit[{CHANNEL, GROUP_PORT[2:0] | (port & LOW_PORT[2:0]), VC[1:0]}];
+                assign has_cells[j] = (count != 9'd0);
+                assign high[j] = (count > threshold[9*VC +: 9]);
+                assign queue_vc[j] = VC[0];
+                assign queue_vc[PER_CHANNEL+j] = VC[1];
+                assign port_bits[j] = port[0];
+                assign port_bits[PER_CHANNEL+j] = port[1];
+                assign port_bits[2*PER_CHANNEL+j] = port[2];
+            end
+
+            // eligibility
+            if (GROUP_BITS == 0) begin : gen_unshared
+                // Up to three requests per queue: the two still in flight and the one being picked.
+                for (j = 0; j < PER_CHANNEL; j = j + 1) begin : gen_queue
+                    localparam QUEUE = c * PER_CHANNEL + j;
+
+                    wire [8:0] count = queue_count[9*QUEUE +: 9];
+                    wire       two_cells = (count > 9'd1);
+                    wire       three_cells = (count > 9'd2);
+                    wire       enough = (hit_recent[j] & hit_older[j]) ? three_cells : (hit_recent[j] | hit_older[j]) ? two_cells : has_cells[j];
+
+                    assign eligible[j] = has_credit[j] & enough;
+                end
+            end else begin : gen_shared
+                // A shared queue holds its only request until the edge that writes its new head destination.
+                reg oldest_granted;
+
+                always @(posedge clk_core) begin
+                    if (!rst_n) begin
+                        oldest_granted <= 1'b0;
+                    end else begin
+                        oldest_granted <= grant_valid & grant_channel[c] & oldest_valid;
+                    end
+                end
+
+                for (j = 0; j < PER_CHANNEL; j = j + 1) begin : gen_queue
+                    wire busy = hit_recent[j] | hit_older[j] | (oldest_granted & oldest_queue[j]);
+
+                    assign eligible[j] = has_credit[j] & has_cells[j] & !busy;
+                end
+            end
+
+            // round-robin picks
+            wire [PER_CHANNEL-1:0] pick_high;
+            wire [PER_CHANNEL-1:0] pick_low;
+            wire [PER_CHANNEL-1:0] pick_fair;
+
+            port_rr_pick #(
+                .WIDTH(PER_CHANNEL),
+                .INDEX_BITS(INDEX_BITS)
+            ) u_pick_high (
+                .request(eligible & high),
+                .last(last_high),
+                .grant(pick_high)
+            );
+
+            port_rr_pick #(
+                .WIDTH(PER_CHANNEL),
+                .INDEX_BITS(INDEX_BITS)
+            ) u_pick_low (
+                .request(eligible & ~high),
+                .last(last_low),
+                .grant(pick_low)
+            );
+
+            port_rr_pick #(
+                .WIDTH(PER_CHANNEL),
+                .INDEX_BITS(INDEX_BITS)
+            ) u_pick_fair (
+                .request(eligible),
+                .last(last_fair),
+                .grant(pick_fair)
+            );
+
+            wire any_eligible = |eligible;
+            wire any_high = |(eligible & high);
+            wire [PER_CHANNEL-1:0] pick = fair ? pick_fair : any_high ? pick_high : pick_low;
+            wire pick_class = fair ? |(pick_fair & high) : any_high;
+            wire [1:0] pick_vc;
+            wire [2:0] pick_port;
+
+            for (b = 0; b < 2; b = b + 1) begin : gen_pick_vc
+                assign pick_vc[b] = |(pick & queue_vc[b*PER_CHANNEL +: PER_CHANNEL]);
+            end
+
+            for (b = 0; b < 3; b = b + 1) begin : gen_pick_port
+                assign pick_port[b] = |(pick & port_bits[b*PER_CHANNEL +: PER_CHANNEL]);
+            end
+
+            // request record
+            always @(posedge clk_core) begin
+                if (!rst_n) begin
+                    recent_valid <= 1'b0;
+                    older_valid <= 1'b0;
+                    oldest_valid <= 1'b0;
+                    oldest_queue <= {PER_CHANNEL{1'b0}};
+                end else if (load) begin
+                    recent_valid <= any_eligible;
+                    older_valid <= recent_valid;
+                    oldest_valid <= older_valid;
+                    oldest_queue <= hit_older;
+                end
+            end
+
+            always @(posedge clk_core) begin
+                if (load) begin
+                    recent_fair <= fair;
+                    recent_high <= pick_class;
+                    recent_vc <= pick_vc;
+                    recent_port <= pick_port;
+                    older_fair <= recent_fair;
+                    older_high <= recent_high;
+                    older_vc <= recent_vc;
+                    older_port <= recent_port;
+                    oldest_fair <= older_fair;
+                    oldest_high <= older_high;
+                    oldest_vc <= older_vc;
+                    oldest_port <= older_port;
+                end
+            end
+
+            // pointers move on grants only
+            wire granted = grant_valid & grant_channel[c] & oldest_valid;
+
+            always @(posedge clk_core) begin
+                if (!rst_n) begin
+                    last_high <= LAST_INDEX;
+                    last_low <= LAST_INDEX;
+                    last_fair <= LAST_INDEX;
+                end else if (granted) begin
+                    if (oldest_fair) begin
+                        last_fair <= oldest_index;
+                    end else if (oldest_high) begin
+                        last_high <= oldest_index;
+                    end else begin
+                        last_low <= oldest_index;
+                    end
+                end
+            end
+
+            assign al_req[7*c +: 7] = {recent_valid, recent_high, recent_vc, recent_port};
+            assign request_select[PER_CHANNEL*c +: PER_CHANNEL] = oldest_queue;
+            assign request_valid[c] = oldest_valid;
+            assign request_vc[2*c +: 2] = oldest_vc;
+            assign request_port[3*c +: 3] = oldest_port;
+        end
+    endgenerate
+
+endmodule
