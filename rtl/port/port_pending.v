@@ -1,0 +1,157 @@
+// Cells between arrival and the queue table.
+// Each accepted cell takes an entry in a four-deep in-order FIFO and sends one
+// route request in this port's turn of the route table. The writer's outcome
+// and the CRC result reach the entry no later than the route result reaches
+// the pins, so the head entry and the route result are registered together:
+// a good cell as the link, a stored cell with a CRC error or an invalid route
+// as a drop that frees it and returns its credit.
+module port_pending (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        cell_accept,
+    input  wire [1:0]  cell_vc,
+    input  wire [6:0]  cell_length,
+    input  wire [9:0]  cell_dest,
+    input  wire        cell_good,
+
+    input  wire        crc_valid,
+    input  wire        crc_good,
+
+    input  wire        result_valid,
+    input  wire        result_stored,
+    input  wire [8:0]  result_cell,
+
+    output reg         rt_req_valid,
+    output reg  [9:0]  rt_req_dest,
+    input  wire        rt_turn,
+    input  wire [5:0]  rt_rsp_port,
+    input  wire        rt_rsp_valid,
+
+    output reg         link_valid,
+    output reg  [8:0]  link_cell,
+    output reg  [5:0]  link_dest,
+    output reg  [1:0]  link_vc,
+    output reg  [6:0]  link_len,
+
+    output reg         drop_valid,
+    output wire [8:0]  drop_cell,
+    output reg  [1:0]  drop_vc,
+    output reg         ev_crc,
+    output reg         ev_route
+);
+
+    reg  [7:0]  entry_vc;
+    reg  [27:0] entry_length;
+    reg  [3:0]  entry_stored;
+    reg  [35:0] entry_cell;
+    reg  [3:0]  entry_crc;
+
+    reg  [1:0]  accept_pointer;
+    reg  [1:0]  result_pointer;
+    reg  [1:0]  crc_entry;
+    reg  [1:0]  head_pointer;
+
+    reg         crc_expect;
+    reg         waiting;
+    reg         response_due;
+
+    wire        head_result;
+    wire        head_stored;
+    wire [8:0]  head_cell;
+    wire        head_crc;
+    wire        complete;
+
+    // entry fields, each written in cell order
+    always @(posedge clk) begin
+        if (cell_accept) begin
+            entry_vc[2*accept_pointer +: 2] <= cell_vc;
+            entry_length[7*accept_pointer +: 7] <= cell_length;
+        end
+        if (result_valid) begin
+            entry_stored[result_pointer] <= result_stored;
+            entry_cell[9*result_pointer +: 9] <= result_cell;
+        end
+        if (crc_expect) begin
+            entry_crc[crc_entry] <= crc_valid & crc_good;
+        end
+    end
+
+    // the CRC result follows a good second beat by one cycle
+    always @(posedge clk) begin
+        if (cell_good) begin
+            crc_entry <= accept_pointer - 2'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            accept_pointer <= 2'd0;
+            result_pointer <= 2'd0;
+            head_pointer <= 2'd0;
+            crc_expect <= 1'b0;
+        end else begin
+            if (cell_accept) begin
+                accept_pointer <= accept_pointer + 2'd1;
+            end
+            if (result_valid) begin
+                result_pointer <= result_pointer + 2'd1;
+            end
+            if (response_due) begin
+                head_pointer <= head_pointer + 2'd1;
+            end
+            crc_expect <= cell_good;
+        end
+    end
+
+    // route request in this port's turn
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rt_req_valid <= 1'b0;
+            rt_req_dest <= 10'd0;
+            waiting <= 1'b0;
+            response_due <= 1'b0;
+        end else begin
+            rt_req_valid <= (cell_accept | waiting) & ~rt_turn;
+            waiting <= (cell_accept | waiting) & rt_turn;
+            response_due <= rt_req_valid;
+            if (cell_accept) begin
+                rt_req_dest <= cell_dest;
+            end
+        end
+    end
+
+    // head entry completes with the route result
+    assign head_result = result_valid & (result_pointer == head_pointer);
+    assign head_stored = head_result ? result_stored : entry_stored[head_pointer];
+    assign head_cell = head_result ? result_cell : entry_cell[9*head_pointer +: 9];
+    assign head_crc = (crc_expect & (crc_entry == head_pointer)) ? (crc_valid & crc_good) : entry_crc[head_pointer];
+    assign complete = response_due & head_stored;
+
+    // link and drop registers, loaded with the route result
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            link_valid <= 1'b0;
+            drop_valid <= 1'b0;
+            drop_vc <= 2'd0;
+            ev_crc <= 1'b0;
+            ev_route <= 1'b0;
+        end else begin
+            link_valid <= complete & head_crc & rt_rsp_valid;
+            drop_valid <= complete & ~(head_crc & rt_rsp_valid);
+            drop_vc <= entry_vc[2*head_pointer +: 2];
+            ev_crc <= complete & ~head_crc;
+            ev_route <= complete & head_crc & ~rt_rsp_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        link_cell <= head_cell;
+        link_dest <= rt_rsp_port;
+        link_vc <= entry_vc[2*head_pointer +: 2];
+        link_len <= entry_length[7*head_pointer +: 7];
+    end
+
+    assign drop_cell = link_cell;
+
+endmodule
