@@ -36,7 +36,7 @@ module port_pending (
 
     output reg         drop_valid,
     output wire [8:0]  drop_cell,
-    output reg  [1:0]  drop_vc,
+    output wire [1:0]  drop_vc,
     output reg         ev_crc,
     output reg         ev_route
 );
@@ -133,25 +133,31 @@ module port_pending (
         if (!rst_n) begin
             link_valid <= 1'b0;
             drop_valid <= 1'b0;
-            drop_vc <= 2'd0;
             ev_crc <= 1'b0;
             ev_route <= 1'b0;
         end else begin
             link_valid <= complete & head_crc & rt_rsp_valid;
             drop_valid <= complete & ~(head_crc & rt_rsp_valid);
-            drop_vc <= entry_vc[2*head_pointer +: 2];
             ev_crc <= complete & ~head_crc;
             ev_route <= complete & head_crc & ~rt_rsp_valid;
         end
     end
 
     always @(posedge clk) begin
-        link_cell <= head_cell;
-        link_dest <= rt_rsp_port;
-        link_vc <= entry_vc[2*head_pointer +: 2];
-        link_len <= entry_length[7*head_pointer +: 7];
+        if (!rst_n) begin
+            link_cell <= 9'd0;
+            link_dest <= 6'd0;
+            link_vc <= 2'd0;
+            link_len <= 7'd0;
+        end else if (response_due) begin
+            link_cell <= head_cell;
+            link_dest <= rt_rsp_port;
+            link_vc <= entry_vc[2*head_pointer +: 2];
+            link_len <= entry_length[7*head_pointer +: 7];
+        end
     end
 
     assign drop_cell = link_cell;
+    assign drop_vc = link_vc;
 
 endmodule
