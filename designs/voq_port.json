@@ -1,0 +1,25 @@
+{
+  "top": "voq_port",
+  "files": ["rtl/common/*.v", "rtl/port/*.v"],
+  "inc": [],
+  "clocks": [{"port": "clk_core", "period_ns": 0.7111, "target_ns": 0.7111}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "voq_quad_tb",
+    "files": ["rtl/quad/*.v", "tb/voq_model_pkg.sv", "tb/voq_agents_pkg.sv", "tb/voq_quad_harness.sv", "tb/voq_quad_tb.sv"],
+    "inc": [],
+    "instance": "dut.u_port0",
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/voq_model_pkg.sv",
+  "macros": [
+    {"name": "fakeram_256x128", "model": "models/fakeram_256x128.v"},
+    {"name": "fakeregfile_128x64", "model": "models/fakeregfile_128x64.v"}
+  ],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["flow/constraints/voq_port.func.sdc", "flow/constraints/voq_port.shift.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

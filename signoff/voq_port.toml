@@ -1,0 +1,68 @@
+include = "signoff/voq_port.limits.toml"
+design = "designs/voq_port.json"
+
+[files]
+synth = "build/voq_port/synth/voq_port.v"
+def = "build/voq_port/final.def"
+gds = "build/voq_port/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/voq_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/voq_port.shift.sdc"]
+
+# Memories, with behavioural models of our own because the shipped register
+# file model has the wrong ports
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Port budgets, counted from the mean clock arrival
+# They follow from the top's budgets and the stage table, and the first entry
+# that matches a port binds.
+[[timing.port]]
+name = ["rx_valid", "rx_sop", "rx_vc*", "rx_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["rx_credit*"]
+modes = ["func"]
+output_ns = [0.0, 0.325]
+
+[[timing.port]]
+name = ["rt_rsp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0

@@ -1,0 +1,58 @@
+include = "signoff/voq_quad.limits.toml"
+design = "designs/voq_quad.json"
+
+[files]
+synth = "build/voq_quad/synth/voq_quad.v"
+def = "build/voq_quad/final.def"
+gds = "build/voq_quad/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/voq_quad.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/voq_quad.shift.sdc"]
+
+# The partition, hardened and placed four times
+[[macro]]
+name = "voq_port"
+lef = "build/voq_port/views/voq_port.lef"
+gds = "build/voq_port/final.gds"
+lib = { slow = "build/voq_port/views/voq_port_SS.lib", typical = "build/voq_port/views/voq_port_TT.lib", fast = "build/voq_port/views/voq_port_FF.lib" }
+
+# Memories, with behavioural models of our own because the shipped register
+# file model has the wrong ports
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken only by the two-flop synchronizer of its own clock"
+
+# Port budgets in the shift mode, which the specification leaves to us
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
