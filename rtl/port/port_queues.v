@@ -19,11 +19,13 @@ module port_queues #(
     output wire [63:0]         desc_write_data,
     output wire [63:0]         desc_write_mask,
     input  wire [63:0]         desc_read_data,
+    input  wire [35:0]         cfg_threshold,
     input  wire [DESTS*4-1:0]  queue_select,
     input  wire                dequeue_valid,
     input  wire [8:0]          read_cell,
     output wire [DESTS*36-1:0] queue_count,
     output wire [DESTS*36-1:0] queue_head,
+    output wire [DESTS*4-1:0]  queue_high,
     output wire [DESTS*12-1:0] queue_port
 );
 
@@ -43,6 +45,7 @@ module port_queues #(
     reg       linked_append;
     reg       head_write_valid;
     reg       head_forward;
+    reg [35:0] threshold;
 
     // link decode
     wire [QUEUE_BITS-1:0] link_queue = {link_dest[5:GROUP_BITS], link_vc};
@@ -61,9 +64,12 @@ module port_queues #(
         for (q = 0; q < QUEUES; q = q + 1) begin : gen_queue
             localparam [QUEUE_BITS-1:0] QUEUE = q;
 
+            localparam integer VC = q % 4;
+
             reg [8:0] count;
             reg [8:0] head;
             reg [8:0] tail;
+            reg       high;
 
             wire dequeue_hit = dequeue_valid & queue_select[q];
             wire head_write_hit = head_write_valid & queue_select[q];
@@ -74,13 +80,18 @@ module port_queues #(
             wire empty_after = empty | (single & dequeue_hit);
             wire link_first = link_hit[q] & empty_after;
 
+            wire [8:0] count_up = count + 9'd1;
+            wire [8:0] count_down = count - 9'd1;
+            wire [8:0] count_next = (link_hit[q] & !dequeue_hit) ? count_up : (dequeue_hit & !link_hit[q]) ? count_down : count;
+
+            // The class bit is registered from the next count, so selection needs no comparator.
             always @(posedge clk_core) begin
                 if (!rst_n) begin
                     count <= 9'd0;
-                end else if (link_hit[q] & !dequeue_hit) begin
-                    count <= count + 9'd1;
-                end else if (dequeue_hit & !link_hit[q]) begin
-                    count <= count - 9'd1;
+                    high <= 1'b0;
+                end else begin
+                    count <= count_next;
+                    high <= (count_next > threshold[9*VC +: 9]);
                 end
             end
 
@@ -126,6 +137,7 @@ module port_queues #(
 
             assign queue_count[9*q +: 9] = count;
             assign queue_head[9*q +: 9] = head;
+            assign queue_high[q] = high;
         end
     endgenerate
 
@@ -137,6 +149,10 @@ module port_queues #(
             assign old_tail[b] = |(link_hit & tail_by_bit[QUEUES*b +: QUEUES]);
         end
     endgenerate
+
+    always @(posedge clk_core) begin
+        threshold <= cfg_threshold;
+    end
 
     // descriptor write sequence
     always @(posedge clk_core) begin

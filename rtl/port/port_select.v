@@ -11,8 +11,8 @@ module port_select #(
     input  wire                al_phase,
     input  wire                al_fair,
     input  wire [255:0]        credit_ok,
-    input  wire [35:0]         cfg_threshold,
     input  wire [DESTS*36-1:0] queue_count,
+    input  wire [DESTS*4-1:0]  queue_high,
     input  wire [DESTS*12-1:0] queue_port,
     input  wire                grant_valid,
     input  wire [7:0]          grant_channel,
@@ -32,7 +32,6 @@ module port_select #(
     reg         phase;
     reg         fair;
     reg [255:0] credit;
-    reg [35:0]  threshold;
 
     // input registers
     always @(posedge clk_core) begin
@@ -47,7 +46,6 @@ module port_select #(
 
     always @(posedge clk_core) begin
         credit <= credit_ok;
-        threshold <= cfg_threshold;
     end
 
     // The registered phase is high in the first cycle of a slot, so requests load at the end of the second.
@@ -65,11 +63,13 @@ module port_select #(
             reg                   recent_high;
             reg [1:0]             recent_vc;
             reg [2:0]             recent_port;
+            reg [PER_CHANNEL-1:0] recent_queue;
             reg                   older_valid;
             reg                   older_fair;
             reg                   older_high;
             reg [1:0]             older_vc;
             reg [2:0]             older_port;
+            reg [PER_CHANNEL-1:0] older_queue;
             reg                   oldest_valid;
             reg                   oldest_fair;
             reg                   oldest_high;
@@ -80,16 +80,12 @@ module port_select #(
             reg [INDEX_BITS-1:0]  last_low;
             reg [INDEX_BITS-1:0]  last_fair;
 
-            wire [INDEX_BITS-1:0] recent_index = {recent_port[2:GROUP_BITS], recent_vc};
-            wire [INDEX_BITS-1:0] older_index = {older_port[2:GROUP_BITS], older_vc};
             wire [INDEX_BITS-1:0] oldest_index = {oldest_port[2:GROUP_BITS], oldest_vc};
 
-            wire [PER_CHANNEL-1:0]   hit_recent;
-            wire [PER_CHANNEL-1:0]   hit_older;
+            wire [PER_CHANNEL-1:0]   high = queue_high[PER_CHANNEL*c +: PER_CHANNEL];
             wire [PER_CHANNEL-1:0]   has_credit;
             wire [PER_CHANNEL-1:0]   has_cells;
             wire [PER_CHANNEL-1:0]   eligible;
-            wire [PER_CHANNEL-1:0]   high;
             wire [2*PER_CHANNEL-1:0] queue_vc;
             wire [3*PER_CHANNEL-1:0] port_bits;
 
@@ -97,17 +93,13 @@ module port_select #(
             for (j = 0; j < PER_CHANNEL; j = j + 1) begin : gen_queue
                 localparam QUEUE = c * PER_CHANNEL + j;
                 localparam integer VC = j % 4;
-                localparam [INDEX_BITS-1:0] POSITION = j;
                 localparam integer GROUP_PORT = (j / 4) << GROUP_BITS;
 
                 wire [8:0] count = queue_count[9*QUEUE +: 9];
                 wire [2:0] port = queue_port[3*QUEUE +: 3];
 
-                assign hit_recent[j] = recent_valid & (recent_index == POSITION);
-                assign hit_older[j] = older_valid & (older_index == POSITION);
                 assign has_credit[j] = credit[{CHANNEL, GROUP_PORT[2:0] | (port & LOW_PORT[2:0]), VC[1:0]}];
                 assign has_cells[j] = (count != 9'd0);
-                assign high[j] = (count > threshold[9*VC +: 9]);
                 assign queue_vc[j] = VC[0];
                 assign queue_vc[PER_CHANNEL+j] = VC[1];
                 assign port_bits[j] = port[0];
@@ -124,7 +116,7 @@ module port_select #(
                     wire [8:0] count = queue_count[9*QUEUE +: 9];
                     wire       two_cells = (count > 9'd1);
                     wire       three_cells = (count > 9'd2);
-                    wire       enough = (hit_recent[j] & hit_older[j]) ? three_cells : (hit_recent[j] | hit_older[j]) ? two_cells : has_cells[j];
+                    wire       enough = (recent_queue[j] & older_queue[j]) ? three_cells : (recent_queue[j] | older_queue[j]) ? two_cells : has_cells[j];
 
                     assign eligible[j] = has_credit[j] & enough;
                 end
@@ -141,7 +133,7 @@ module port_select #(
                 end
 
                 for (j = 0; j < PER_CHANNEL; j = j + 1) begin : gen_queue
-                    wire busy = hit_recent[j] | hit_older[j] | (oldest_granted & oldest_queue[j]);
+                    wire busy = recent_queue[j] | older_queue[j] | (oldest_granted & oldest_queue[j]);
 
                     assign eligible[j] = has_credit[j] & has_cells[j] & !busy;
                 end
@@ -200,12 +192,16 @@ module port_select #(
                     recent_valid <= 1'b0;
                     older_valid <= 1'b0;
                     oldest_valid <= 1'b0;
+                    recent_queue <= {PER_CHANNEL{1'b0}};
+                    older_queue <= {PER_CHANNEL{1'b0}};
                     oldest_queue <= {PER_CHANNEL{1'b0}};
                 end else if (load) begin
                     recent_valid <= any_eligible;
                     older_valid <= recent_valid;
                     oldest_valid <= older_valid;
-                    oldest_queue <= hit_older;
+                    recent_queue <= pick;
+                    older_queue <= recent_queue;
+                    oldest_queue <= older_queue;
                 end
             end
 
