@@ -1,5 +1,5 @@
 # Synthesis of one level with gatesyn
-# gatesyn tools/synth.tcl top=NAME files=LIST tech=TECH_TCL sdc=SDC out=DIR [blackbox=MODULE] [block_lib=LIB]
+# gatesyn tools/synth.tcl top=NAME files=LIST tech=TECH_TCL sdc=SDC out=DIR [blackbox=MODULE] [block_lib=LIB] [parameter=NAME=VALUE]
 
 foreach word $argv {
     if {![regexp {^(\w+)=(.*)$} $word -> key value]} {
@@ -13,6 +13,7 @@ foreach key {top files tech sdc out} {
 }
 set blackboxes [expr {[dict exists $options blackbox] ? [dict get $options blackbox] : {}}]
 set block_libs [expr {[dict exists $options block_lib] ? [dict get $options block_lib] : {}}]
+set parameters [expr {[dict exists $options parameter] ? [dict get $options parameter] : {}}]
 set repository [file normalize [file join [file dirname [info script]] ..]]
 file mkdir $out
 
@@ -31,7 +32,10 @@ set_dont_use $dont_use_cells
 read_lef $tech_lef {*}$cell_lefs {*}$macro_lefs
 flow_source [file join [file dirname $tech] rc.tcl]
 
-# Delay cells are usable for hold repair; synthesis gets a plain buffer at the ports and ties
+# Buffers that layout will add
+# The HB delay cells are the smallest buffers of the library and stay usable for
+# hold repair, so the estimate is told which buffers the ports and repair take.
+set_layout_estimate -port_buffer BUFx4_ASAP7_75t_L -figures {input_buffer BUFx2_ASAP7_75t_L repair_buffer BUFx2_ASAP7_75t_L}
 set_port_buffer BUFx2_ASAP7_75t_L
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
@@ -52,6 +56,9 @@ set read_options [list -top $top]
 foreach module $blackboxes {
     lappend read_options -blackbox $module
 }
+foreach parameter $parameters {
+    lappend read_options -parameter $parameter
+}
 read_rtl {*}$read_options {*}$rtl_files
 link_design $top
 
@@ -63,6 +70,11 @@ if {[llength $gates]} {
 
 # Constraints of the functional mode
 read_sdc -read_dir /opt/signoff $sdc
+
+# Port budgets count from the mean clock arrival at the registers, which the SDC
+# states only once the tree is built. A zero latency keeps the estimate from
+# taking the tree's depth off the outputs and giving it to the inputs.
+set_clock_latency 0 [all_clocks]
 
 synthesize -effort medium
 
