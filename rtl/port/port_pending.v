@@ -1,10 +1,10 @@
 // Cells between arrival and the queue table.
 // Each accepted cell takes an entry in a four-deep in-order FIFO and sends one
 // route request in this port's turn of the route table. The writer's outcome
-// and the CRC result reach the entry no later than the route result reaches
-// the pins, so the head entry and the route result are registered together:
-// a good cell as the link, a stored cell with a CRC error or an invalid route
-// as a drop that frees it and returns its credit.
+// and the CRC result fill the entry, and the route result, which returns in
+// order, completes the head entry. A good cell is registered as the link, and
+// a stored cell with a CRC error or an invalid route as a drop that frees it
+// and returns its credit.
 module port_pending (
     input  wire        clk,
     input  wire        rst_n,
@@ -55,10 +55,16 @@ module port_pending (
     reg         crc_expect;
     reg         waiting;
     reg         response_due;
+    reg         route_held;
+    reg         route_held_ok;
+    reg  [5:0]  route_held_port;
 
     wire        head_result;
+    wire        head_ready;
     wire        head_stored;
     wire [8:0]  head_cell;
+    wire        resolve;
+    wire        resolve_ok;
     wire        head_crc;
     wire        complete;
 
@@ -97,7 +103,7 @@ module port_pending (
             if (result_valid) begin
                 result_pointer <= result_pointer + 2'd1;
             end
-            if (response_due) begin
+            if (resolve) begin
                 head_pointer <= head_pointer + 2'd1;
             end
             crc_expect <= cell_good;
@@ -122,13 +128,33 @@ module port_pending (
     end
 
     // head entry completes with the route result
+    // The writer reports a cell in the cycle after its bank choice. When that
+    // is later than the route result, the result is held for one cycle and the
+    // link follows a cycle later, which still lands in time for the same
+    // request slot.
     assign head_result = result_valid & (result_pointer == head_pointer);
+    assign head_ready = (result_pointer != head_pointer) | head_result;
     assign head_stored = head_result ? result_stored : entry_stored[head_pointer];
     assign head_cell = head_result ? result_cell : entry_cell[9*head_pointer +: 9];
+    assign resolve = (response_due & head_ready) | route_held;
+    assign resolve_ok = route_held ? route_held_ok : rt_rsp_valid;
     assign head_crc = (crc_expect & (crc_entry == head_pointer)) ? (crc_valid & crc_good) : entry_crc[head_pointer];
-    assign complete = response_due & head_stored;
+    assign complete = resolve & head_stored;
 
-    // link and drop registers, loaded with the route result
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            route_held <= 1'b0;
+        end else begin
+            route_held <= response_due & ~head_ready;
+        end
+    end
+
+    always @(posedge clk) begin
+        route_held_ok <= rt_rsp_valid;
+        route_held_port <= rt_rsp_port;
+    end
+
+    // link and drop registers
     always @(posedge clk) begin
         if (!rst_n) begin
             link_valid <= 1'b0;
@@ -136,10 +162,10 @@ module port_pending (
             ev_crc <= 1'b0;
             ev_route <= 1'b0;
         end else begin
-            link_valid <= complete & head_crc & rt_rsp_valid;
-            drop_valid <= complete & ~(head_crc & rt_rsp_valid);
+            link_valid <= complete & head_crc & resolve_ok;
+            drop_valid <= complete & ~(head_crc & resolve_ok);
             ev_crc <= complete & ~head_crc;
-            ev_route <= complete & head_crc & ~rt_rsp_valid;
+            ev_route <= complete & head_crc & ~resolve_ok;
         end
     end
 
@@ -149,9 +175,9 @@ module port_pending (
             link_dest <= 6'd0;
             link_vc <= 2'd0;
             link_len <= 7'd0;
-        end else if (response_due) begin
+        end else if (resolve) begin
             link_cell <= head_cell;
-            link_dest <= rt_rsp_port;
+            link_dest <= route_held ? route_held_port : rt_rsp_port;
             link_vc <= entry_vc[2*head_pointer +: 2];
             link_len <= entry_length[7*head_pointer +: 7];
         end

@@ -32,7 +32,7 @@ module port_writer (
     output reg  [31:0]  write_address,
     output wire [359:0] write_data,
 
-    output wire         result_valid,
+    output reg          result_valid,
     output wire         result_stored,
     output wire [8:0]   result_cell,
 
@@ -65,13 +65,19 @@ module port_writer (
     wire         conflict;
     wire [3:0]   choice;
     wire         have;
+    wire [8:0]   chosen_cell;
+    wire         row1_write;
 
     reg  [3:0]   row1_enable;
-    reg  [6:0]   row1_slot;
+    reg  [8:0]   row1_cell;
     reg          row1_late;
 
-    reg          inject_bit0;
-    reg          inject_bit1;
+    reg          inject_single_armed;
+    reg          inject_double_armed;
+    reg          single_armed_before;
+    reg          double_armed_before;
+    wire         flip_bit0;
+    wire         flip_bit1;
     wire [359:0] selected_beat;
 
     integer i;
@@ -187,19 +193,22 @@ module port_writer (
         end
     end
 
+    assign chosen_cell = conflict ? second_cell : first_cell;
+    assign row1_write = |row1_enable;
+
     always @(posedge clk) begin
-        row1_slot <= result_cell[6:0];
+        row1_cell <= chosen_cell;
     end
 
     // write port, row 0 then row 1
     assign write_enable = alloc | row1_enable;
     assign selected_beat = (late | row1_late) ? second_beat : first_beat;
-    assign write_data = {selected_beat[359:2], selected_beat[1] ^ inject_bit1, selected_beat[0] ^ inject_bit0};
+    assign write_data = {selected_beat[359:2], selected_beat[1] ^ flip_bit1, selected_beat[0] ^ flip_bit0};
 
     always @(*) begin
         for (bank = 0; bank < 4; bank = bank + 1) begin
             if (row1_enable[bank]) begin
-                write_address[8*bank +: 8] = {row1_slot, 1'b1};
+                write_address[8*bank +: 8] = {row1_cell[6:0], 1'b1};
             end else begin
                 write_address[8*bank +: 8] = {lowest[7*bank +: 7], 1'b0};
             end
@@ -207,20 +216,37 @@ module port_writer (
     end
 
     // error injection on the next beat written
+    // The flags clear in the row 1 cycle, from registered state, because the
+    // row 0 write itself is decided too late in its cycle. A flag clears only
+    // if it was armed during that row 0 write.
+    assign flip_bit0 = (inject_single_armed | inject_double_armed) & ~row1_write;
+    assign flip_bit1 = inject_double_armed & ~row1_write;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            inject_bit0 <= 1'b0;
-            inject_bit1 <= 1'b0;
+            inject_single_armed <= 1'b0;
+            inject_double_armed <= 1'b0;
+            single_armed_before <= 1'b0;
+            double_armed_before <= 1'b0;
         end else begin
-            inject_bit0 <= inject_single | inject_double | (inject_bit0 & ~|write_enable);
-            inject_bit1 <= inject_double | (inject_bit1 & ~|write_enable);
+            inject_single_armed <= inject_single | (inject_single_armed & ~(row1_write & single_armed_before));
+            inject_double_armed <= inject_double | (inject_double_armed & ~(row1_write & double_armed_before));
+            single_armed_before <= inject_single_armed;
+            double_armed_before <= inject_double_armed;
         end
     end
 
-    // outcome of each accepted cell
-    assign result_valid = have | cell_bad;
-    assign result_stored = have & |choice;
-    assign result_cell = conflict ? second_cell : first_cell;
+    // outcome of each accepted cell, registered
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            result_valid <= 1'b0;
+        end else begin
+            result_valid <= have | cell_bad;
+        end
+    end
+
+    assign result_stored = row1_write;
+    assign result_cell = row1_cell;
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -52,6 +52,8 @@ module voq_port #(
     output wire         ev_frame
 );
 
+    reg                 reset_n;
+
     // receive
     wire                beat_valid;
     wire                beat_sop;
@@ -101,6 +103,7 @@ module voq_port #(
     wire [63:0]         desc_read_data;
     wire [DESTS*36-1:0] queue_count;
     wire [DESTS*36-1:0] queue_head;
+    wire [DESTS*4-1:0]  queue_high;
     wire [DESTS*12-1:0] queue_port;
     wire [DESTS*4-1:0]  request_select;
     wire [7:0]          request_valid;
@@ -134,10 +137,16 @@ module voq_port #(
 
     assign scan_out = 4'd0;
 
+    // The reset from the top's pipeline is registered once more here, so that
+    // its fan-out to every control flop of the partition gets a whole cycle.
+    always @(posedge clk_core) begin
+        reset_n <= rst_n;
+    end
+
     // receive and check
     port_rx u_rx (
         .clk         (clk_core),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .rx_valid    (rx_valid),
         .rx_sop      (rx_sop),
         .rx_vc       (rx_vc),
@@ -159,7 +168,7 @@ module voq_port #(
 
     port_crc u_crc (
         .clk        (clk_core),
-        .rst_n      (rst_n),
+        .rst_n      (reset_n),
         .beat_valid (beat_valid),
         .beat_sop   (beat_sop),
         .beat_data  (beat_data),
@@ -179,7 +188,7 @@ module voq_port #(
     // store
     port_writer u_writer (
         .clk           (clk_core),
-        .rst_n         (rst_n),
+        .rst_n         (reset_n),
         .scan_en       (scan_en),
         .al_phase      (al_phase),
         .beat_valid    (beat_valid),
@@ -208,7 +217,7 @@ module voq_port #(
 
     port_freelist u_freelist (
         .clk             (clk_core),
-        .rst_n           (rst_n),
+        .rst_n           (reset_n),
         .alloc           (alloc),
         .free_read_valid (free_read_valid),
         .free_read_cell  (free_read_cell),
@@ -221,7 +230,7 @@ module voq_port #(
     // route and link
     port_pending u_pending (
         .clk           (clk_core),
-        .rst_n         (rst_n),
+        .rst_n         (reset_n),
         .cell_accept   (cell_accept),
         .cell_vc       (beat_vc),
         .cell_length   (cell_length),
@@ -254,7 +263,7 @@ module voq_port #(
         .DESTS (DESTS)
     ) u_queues (
         .clk_core          (clk_core),
-        .rst_n             (rst_n),
+        .rst_n             (reset_n),
         .link_valid        (link_valid),
         .link_cell         (link_cell),
         .link_dest         (link_dest),
@@ -265,11 +274,13 @@ module voq_port #(
         .desc_write_data   (desc_write_data),
         .desc_write_mask   (desc_write_mask),
         .desc_read_data    (desc_read_data),
+        .cfg_threshold     (cfg_threshold),
         .queue_select      (queue_select),
         .dequeue_valid     (dequeue_valid),
         .read_cell         (read_cell),
         .queue_count       (queue_count),
         .queue_head        (queue_head),
+        .queue_high        (queue_high),
         .queue_port        (queue_port)
     );
 
@@ -277,12 +288,12 @@ module voq_port #(
         .DESTS (DESTS)
     ) u_select (
         .clk_core       (clk_core),
-        .rst_n          (rst_n),
+        .rst_n          (reset_n),
         .al_phase       (al_phase),
         .al_fair        (al_fair),
         .credit_ok      (credit_ok),
-        .cfg_threshold  (cfg_threshold),
         .queue_count    (queue_count),
+        .queue_high     (queue_high),
         .queue_port     (queue_port),
         .grant_valid    (grant_valid),
         .grant_channel  (grant_channel),
@@ -297,7 +308,7 @@ module voq_port #(
         .DESTS (DESTS)
     ) u_dequeue (
         .clk_core         (clk_core),
-        .rst_n            (rst_n),
+        .rst_n            (reset_n),
         .al_grant_valid   (al_grant_valid),
         .al_grant_chan    (al_grant_chan),
         .request_select   (request_select),
@@ -320,7 +331,7 @@ module voq_port #(
     // upstream credits
     port_credits u_credits (
         .clk          (clk_core),
-        .rst_n        (rst_n),
+        .rst_n        (reset_n),
         .limit        (cfg_credit_limit),
         .arrive_valid (cell_start),
         .arrive_vc    (beat_vc),
@@ -333,7 +344,7 @@ module voq_port #(
     // buffer
     port_buffer u_buffer (
         .clk               (clk_core),
-        .rst_n             (rst_n),
+        .rst_n             (reset_n),
         .scan_en           (scan_en),
         .read_start        (read_start),
         .read_cell         (read_cell),
@@ -354,7 +365,7 @@ module voq_port #(
 
     // read beats: row 0 leaves the buffer register in cycle 12, row 1 in 13
     always @(posedge clk_core) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             read_vc_held <= 2'd0;
             read_port_held <= 3'd0;
             out_valid <= 1'b0;
@@ -396,7 +407,7 @@ module voq_port #(
 
     // crossbar source register
     always @(posedge clk_core) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             xb_valid <= 1'b0;
             xb_sop <= 1'b0;
             xb_vc <= 2'd0;
