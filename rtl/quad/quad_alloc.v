@@ -1,0 +1,302 @@
+// Two-iteration iSLIP allocator that matches the four ports to the eight east channels once per quad slot.
+// The partitions' requests are registered with their east credit bits in the cycle before the slot.
+// Iteration 1 runs in the slot's first cycle and iteration 2, on the ports and channels still free, in
+// its second, and the grant register pulses in the first cycle of the next slot. Only iteration-1
+// accepts move the pointers, and every eighth slot ignores class and uses pointers of its own.
+module quad_alloc (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         slot_first,
+    input  wire         fair_ahead,
+    input  wire [223:0] al_req,
+    input  wire [255:0] credit_ok,
+    input  wire [255:0] credit_two,
+    output reg  [3:0]   al_grant_valid,
+    output reg  [11:0]  al_grant_chan,
+    output reg  [7:0]   channel_grant_valid,
+    output reg  [15:0]  channel_grant_port,
+    output reg  [23:0]  channel_grant_dest,
+    output reg  [15:0]  channel_grant_vc
+);
+
+    // Per-request vectors use bit 8p+c for port p and channel c.
+
+    reg  [31:0] request_valid;
+    reg  [31:0] request_high;
+    reg  [63:0] request_vc;
+    reg  [95:0] request_dest;
+    reg  [31:0] request_ok;
+    reg  [31:0] request_two;
+
+    reg  [3:0]  fair_delay;
+    wire        fair_slot;
+
+    reg  [31:0] grant_mask;
+    reg  [31:0] fair_grant_mask;
+    reg  [31:0] accept_mask;
+    reg  [31:0] fair_accept_mask;
+    wire [31:0] active_grant_mask;
+    wire [31:0] active_accept_mask;
+
+    wire [31:0] first_eligible;
+    wire [31:0] first_high;
+    wire [31:0] first_accepted;
+
+    reg  [31:0] held_match;
+    reg  [31:0] held_eligible;
+    reg  [31:0] held_high;
+
+    wire [3:0]  port_taken;
+    wire [7:0]  channel_taken;
+    wire [31:0] second_eligible;
+    wire [31:0] second_accepted;
+    wire [31:0] final_match;
+
+    wire [31:0] grant_mask_next;
+    wire [7:0]  channel_accepted;
+    wire [31:0] accept_mask_next;
+    wire [3:0]  port_accepted;
+
+    // Index of a one-hot vector, bit 0 giving zero
+    function [2:0] encode8;
+        input [7:1] onehot;
+        begin
+            encode8[0] = onehot[1] | onehot[3] | onehot[5] | onehot[7];
+            encode8[1] = onehot[2] | onehot[3] | onehot[6] | onehot[7];
+            encode8[2] = onehot[4] | onehot[5] | onehot[6] | onehot[7];
+        end
+    endfunction
+
+    function [1:0] encode4;
+        input [3:1] onehot;
+        begin
+            encode4[0] = onehot[1] | onehot[3];
+            encode4[1] = onehot[2] | onehot[3];
+        end
+    endfunction
+
+    // Fair flag of the current slot
+    // fair_ahead names the slot two ahead, so it is four cycles early here.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fair_delay <= 4'b0000;
+        end else begin
+            fair_delay <= {fair_delay[2:0], fair_ahead};
+        end
+    end
+
+    assign fair_slot = fair_delay[3];
+
+    // Request register with credit bits
+    // It loads in the last cycle of the previous slot and holds through both iterations. Every
+    // field is reset, because the grant logic selects on them and must not turn unknown after reset.
+    genvar p;
+    genvar c;
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : g_request_port
+            for (c = 0; c < 8; c = c + 1) begin : g_request_channel
+                wire [6:0]  field;
+                wire [31:0] channel_ok;
+                wire [31:0] channel_two;
+                wire [4:0]  credit_index;
+
+                assign field = al_req[56*p+7*c+6:56*p+7*c];
+                assign channel_ok = credit_ok[32*c+31:32*c];
+                assign channel_two = credit_two[32*c+31:32*c];
+                assign credit_index = {field[2:0], field[4:3]};
+
+                always @(posedge clk) begin
+                    if (!rst_n) begin
+                        request_valid[8*p+c] <= 1'b0;
+                        request_high[8*p+c] <= 1'b0;
+                        request_vc[2*(8*p+c)+1:2*(8*p+c)] <= 2'd0;
+                        request_dest[3*(8*p+c)+2:3*(8*p+c)] <= 3'd0;
+                        request_ok[8*p+c] <= 1'b0;
+                        request_two[8*p+c] <= 1'b0;
+                    end else if (!slot_first) begin
+                        request_valid[8*p+c] <= field[6];
+                        request_high[8*p+c] <= field[5];
+                        request_vc[2*(8*p+c)+1:2*(8*p+c)] <= field[4:3];
+                        request_dest[3*(8*p+c)+2:3*(8*p+c)] <= field[2:0];
+                        request_ok[8*p+c] <= channel_ok[credit_index];
+                        request_two[8*p+c] <= channel_two[credit_index];
+                    end
+                end
+
+                // Credit correction for the grant now in the grant register
+                // credit_ok does not count that grant yet, so the same destination and VC needs room for two.
+                wire same_as_granted;
+
+                assign same_as_granted = channel_grant_valid[c]
+                                       & (channel_grant_dest[3*c+2:3*c] == request_dest[3*(8*p+c)+2:3*(8*p+c)])
+                                       & (channel_grant_vc[2*c+1:2*c] == request_vc[2*(8*p+c)+1:2*(8*p+c)]);
+                assign first_eligible[8*p+c] = request_valid[8*p+c] & (same_as_granted ? request_two[8*p+c] : request_ok[8*p+c]);
+                assign first_high[8*p+c] = request_high[8*p+c] & ~fair_slot;
+            end
+        end
+    endgenerate
+
+    // Pointer sets
+    assign active_grant_mask = fair_slot ? fair_grant_mask : grant_mask;
+    assign active_accept_mask = fair_slot ? fair_accept_mask : accept_mask;
+
+    // Iteration 1
+    quad_alloc_match u_first (
+        .eligible    (first_eligible),
+        .high        (first_high),
+        .grant_mask  (active_grant_mask),
+        .accept_mask (active_accept_mask),
+        .accepted    (first_accepted)
+    );
+
+    // Iteration 1 result register
+    // Iteration 2 gets its eligible requests already cleared of the ports and channels matched here.
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : g_port_taken
+            assign port_taken[p] = |first_accepted[8*p+7:8*p];
+        end
+
+        for (c = 0; c < 8; c = c + 1) begin : g_channel_taken
+            assign channel_taken[c] = first_accepted[c] | first_accepted[8+c] | first_accepted[16+c] | first_accepted[24+c];
+        end
+
+        for (p = 0; p < 4; p = p + 1) begin : g_second_port
+            for (c = 0; c < 8; c = c + 1) begin : g_second_channel
+                assign second_eligible[8*p+c] = first_eligible[8*p+c] & ~port_taken[p] & ~channel_taken[c];
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            held_match <= 32'd0;
+            held_eligible <= 32'd0;
+            held_high <= 32'd0;
+        end else begin
+            held_match <= first_accepted;
+            held_eligible <= second_eligible;
+            held_high <= first_high;
+        end
+    end
+
+    // Pointer update on iteration-1 accepts
+    // The pointers move at the end of the slot's second cycle, from the registered iteration-1 result.
+    // Iteration 2 sees the old values, which are the same for the ports and channels it can still
+    // match. A pointer moves to one past the accepted port or channel, and the port that accepted a
+    // channel is the one the channel granted.
+    generate
+        for (c = 0; c < 8; c = c + 1) begin : g_grant_pointer
+            wire [3:0] picked;
+
+            assign picked = {held_match[24+c], held_match[16+c], held_match[8+c], held_match[c]};
+            assign channel_accepted[c] = |picked;
+            assign grant_mask_next[4*c] = 1'b0;
+            assign grant_mask_next[4*c+1] = picked[0];
+            assign grant_mask_next[4*c+2] = picked[0] | picked[1];
+            assign grant_mask_next[4*c+3] = picked[0] | picked[1] | picked[2];
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    grant_mask[4*c+3:4*c] <= 4'b1111;
+                    fair_grant_mask[4*c+3:4*c] <= 4'b1111;
+                end else if (!slot_first && channel_accepted[c]) begin
+                    if (fair_slot) begin
+                        fair_grant_mask[4*c+3:4*c] <= grant_mask_next[4*c+3:4*c];
+                    end else begin
+                        grant_mask[4*c+3:4*c] <= grant_mask_next[4*c+3:4*c];
+                    end
+                end
+            end
+        end
+
+        for (p = 0; p < 4; p = p + 1) begin : g_accept_pointer
+            wire [7:0] picked;
+            wire [7:0] above;
+
+            assign picked = held_match[8*p+7:8*p];
+            assign port_accepted[p] = |picked;
+            assign above[0] = 1'b0;
+
+            for (c = 1; c < 8; c = c + 1) begin : g_above
+                assign above[c] = above[c-1] | picked[c-1];
+            end
+
+            assign accept_mask_next[8*p+7:8*p] = above;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    accept_mask[8*p+7:8*p] <= 8'hFF;
+                    fair_accept_mask[8*p+7:8*p] <= 8'hFF;
+                end else if (!slot_first && port_accepted[p]) begin
+                    if (fair_slot) begin
+                        fair_accept_mask[8*p+7:8*p] <= accept_mask_next[8*p+7:8*p];
+                    end else begin
+                        accept_mask[8*p+7:8*p] <= accept_mask_next[8*p+7:8*p];
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    // Iteration 2 on the free ports and channels
+    quad_alloc_match u_second (
+        .eligible    (held_eligible),
+        .high        (held_high),
+        .grant_mask  (active_grant_mask),
+        .accept_mask (active_accept_mask),
+        .accepted    (second_accepted)
+    );
+
+    assign final_match = held_match | second_accepted;
+
+    // Grant register, one-cycle pulse in the next slot's first cycle
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : g_port_grant
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    al_grant_valid[p] <= 1'b0;
+                    al_grant_chan[3*p+2:3*p] <= 3'd0;
+                end else begin
+                    al_grant_valid[p] <= ~slot_first & (|final_match[8*p+7:8*p]);
+                    if (!slot_first) begin
+                        al_grant_chan[3*p+2:3*p] <= encode8(final_match[8*p+7:8*p+1]);
+                    end
+                end
+            end
+        end
+
+        for (c = 0; c < 8; c = c + 1) begin : g_channel_grant
+            wire [3:0] picked;
+            wire [2:0] dest;
+            wire [1:0] vc;
+
+            assign picked = {final_match[24+c], final_match[16+c], final_match[8+c], final_match[c]};
+            assign dest = ({3{picked[0]}} & request_dest[3*c+2:3*c])
+                        | ({3{picked[1]}} & request_dest[3*(8+c)+2:3*(8+c)])
+                        | ({3{picked[2]}} & request_dest[3*(16+c)+2:3*(16+c)])
+                        | ({3{picked[3]}} & request_dest[3*(24+c)+2:3*(24+c)]);
+            assign vc = ({2{picked[0]}} & request_vc[2*c+1:2*c])
+                      | ({2{picked[1]}} & request_vc[2*(8+c)+1:2*(8+c)])
+                      | ({2{picked[2]}} & request_vc[2*(16+c)+1:2*(16+c)])
+                      | ({2{picked[3]}} & request_vc[2*(24+c)+1:2*(24+c)]);
+
+            // The grant fields are reset too, so the partitions and the crossbar never see an unknown channel or port.
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    channel_grant_valid[c] <= 1'b0;
+                    channel_grant_port[2*c+1:2*c] <= 2'd0;
+                    channel_grant_dest[3*c+2:3*c] <= 3'd0;
+                    channel_grant_vc[2*c+1:2*c] <= 2'd0;
+                end else begin
+                    channel_grant_valid[c] <= ~slot_first & (|picked);
+                    if (!slot_first) begin
+                        channel_grant_port[2*c+1:2*c] <= encode4(picked[3:1]);
+                        channel_grant_dest[3*c+2:3*c] <= dest;
+                        channel_grant_vc[2*c+1:2*c] <= vc;
+                    end
+                end
+            end
+        end
+    endgenerate
+
+endmodule
