@@ -19,7 +19,7 @@
     {"name": "fakeregfile_128x64", "model": "models/fakeregfile_128x64.v"}
   ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["flow/constraints/voq_port.func.sdc", "flow/constraints/voq_port.shift.sdc"]},
+  "flow": {"config": null, "sdc": ["flow/constraints/voq_port.func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -24,7 +24,7 @@
     {"name": "fakeram7_256x32", "model": "models/fakeram7_256x32.v"}
   ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["flow/constraints/voq_quad.func.sdc", "flow/constraints/voq_quad.shift.sdc"]},
+  "flow": {"config": null, "sdc": ["flow/constraints/voq_quad.func.sdc"]},
   "goal": {"figure": "bench_throughput_beats_per_9_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

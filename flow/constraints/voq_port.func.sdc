@@ -68,8 +68,8 @@ set_output_delay {*}$core -min 0 [get_ports ev_*]
 set_input_delay {*}$core -max 450 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
-# Scan
-# With scan_en low nothing samples scan_in and nothing outside reads scan_out,
-# which only shows the last flop of a chain. Both are timed in the shift mode.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# Scan, timed like the other east-edge pins
+set_input_delay {*}$core -max 450 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 450 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
