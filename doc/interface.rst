@@ -174,12 +174,13 @@ An access to a register that does not wait is acknowledged about 5
 bound during a burst at one beat a cycle on both ports of a route copy (see
 the cases below). There is no timeout.
 
-The next ``reg_req`` must come at least 6 ``clk_reg`` cycles after
-``reg_ack``. The request level falls with the ack, the core drops done within
-4 ``clk_core`` cycles (under one ``clk_reg`` cycle), and done takes up to 3
-``clk_reg`` cycles to fall through its synchronizer, after which the front end
-is ready at the next edge. A ``reg_req`` earlier than 6 cycles may be ignored,
-and it is then never acknowledged.
+The front end holds one request. The next ``reg_req`` may come in any cycle
+after the one that carries ``reg_ack``. The front end latches it at once and
+raises its request level only when the done level of the previous access has
+fallen through its synchronizer (the core drops done within 4 ``clk_core``
+cycles of seeing the request low, and the fall takes up to 3 ``clk_reg``
+cycles to cross). A ``reg_req`` in the same cycle as ``reg_ack`` is ignored,
+because the access is still open in that cycle.
 
 Register map
 ============
@@ -309,7 +310,9 @@ Where requests meet
    * - A register access during a core reset
      - ``reg_ack`` with ``reg_err`` = 1, and the access is not performed.
    * - An access already waiting when a core reset starts
-     - ``reg_ack`` with ``reg_err`` = 1. It may or may not have been performed.
+     - ``reg_ack`` with ``reg_err`` = 1, or with ``reg_err`` = 0 when its done
+       level had crossed before the reset reached the front end. Either way it
+       may or may not have been performed.
        Everything it could change is cleared by the reset, except a route
        entry, which bring-up writes again.
    * - An access within 5 ``clk_reg`` cycles after ``rst_core_n`` rises
@@ -364,7 +367,7 @@ upstream link       reset its credit state for this quad with the core, and send
 central stage       accept a beat on every channel in every cycle
 central stage       return exactly one credit for each cell, on the cell's channel with its port and VC
 central stage       reset with the core, and return no credit after the reset for a cell sent before it
-register master     open one access at a time and leave 6 ``clk_reg`` cycles after ``reg_ack``
+register master     open one access at a time and wait for its ``reg_ack`` before the next ``reg_req``
 register master     treat the outcome of an access open at a register-port reset as unknown
 software            keep each port's four ``UP_LIMIT`` values summing to at most 383
 ==================  ==================================================================================
