@@ -1,0 +1,155 @@
+# Partition floorplan
+
+source [file join [file dirname [info script]] .. setup.tcl]
+
+read_libraries SS
+load_netlist
+read_constraints
+run_hook floorplan_begin
+
+# Area of the netlist
+set block [ord::get_db_block]
+set macro_area 0.0
+set cell_area 0.0
+set flops 0
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_L$} [$master getName] -> drive]} {
+        set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_L]
+        set scan_growth [expr {$scan_growth + [microns [expr {[$scan_master getWidth] - [$master getWidth]}]] * [microns [$master getHeight]]}]
+        incr flops
+    }
+}
+
+# Outline
+# The outline keeps the aspect of the stack in the top (270 by 165). Placed cells are
+# taken as the scan netlist plus 6% for repair buffers, taps and endcaps.
+set utilization 0.63
+set aspect [expr {165.0 / 270.0}]
+set placed_allowance 1.06
+set placed_area [expr {($cell_area + $scan_growth) * $placed_allowance}]
+set core_area [expr {($macro_area + $placed_area) / $utilization}]
+set row_height 0.27
+set site_width 0.054
+set core_width [snap [expr {sqrt($core_area / $aspect)}] [expr {4 * $site_width}]]
+set core_height [snap [expr {$core_area / $core_width}] $row_height]
+set margin_x 1.08
+set margin_y 0.54
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
+set channel [open [file join $reports floorplan.rpt] w]
+puts $channel "macro area        [format %.1f $macro_area] um2"
+puts $channel "netlist cells     [format %.1f $cell_area] um2"
+puts $channel "scan swap growth  [format %.1f $scan_growth] um2 ($flops flops)"
+puts $channel "placed estimate   [format %.1f $placed_area] um2 (x $placed_allowance)"
+puts $channel "core target       [format %.1f $core_area] um2 at [expr {100 * $utilization}]%"
+puts $channel "core              [format %.3f $core_width] x [format %.3f $core_height] um"
+puts $channel "die               [format %.3f $die_width] x [format %.3f $die_height] um"
+close $channel
+
+initialize_floorplan -site $place_site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source [file join $::env(FLOW_TECH) tracks.tcl]
+stage_settings
+
+# Data SRAM row
+# Ordered by slice, so that the four banks of one 128-bit slice stand together and
+# each slice's read mux stays local. Even positions are mirrored so that every pair
+# turns its pins (left edge, M4) into the channel between them.
+set sram_channel 4.32
+set halo 2.16
+set row_west [expr {$margin_x + 18.9}]
+set row_south [snap $margin_y 0.048]
+set srams {}
+foreach inst [find_instances fakeram_256x128 {^u_buffer\.bank\[\d\]\.u_slice\d\.}] {
+    regexp {bank\[(\d)\]\.u_slice(\d)} [string map {\\ {}} [$inst getName]] -> bank slice
+    lappend srams [list [expr {4 * $slice + $bank}] $inst]
+}
+if {[llength $srams] != 12} {
+    error "floorplan: expected 12 data SRAMs under u_buffer, found [llength $srams]"
+}
+set sram_width [microns [[[lindex $srams 0 1] getMaster] getWidth]]
+set sram_height [microns [[[lindex $srams 0 1] getMaster] getHeight]]
+foreach entry [lsort -integer -index 0 $srams] {
+    lassign $entry position inst
+    set pair [expr {$position / 2}]
+    set x [expr {$row_west + $pair * (2 * $sram_width + $sram_channel) + ($position % 2) * ($sram_width + $sram_channel)}]
+    set orientation [expr {$position % 2 ? "R0" : "MY"}]
+    place_macro -macro_name [$inst getName] -location [list $x $row_south] -orientation $orientation
+    $inst setPlacementStatus FIRM
+}
+set row_east [expr {$row_west + 6 * (2 * $sram_width + $sram_channel)}]
+set row_north [expr {$row_south + $sram_height}]
+
+# Descriptor register files
+# They stand against the north edge near its east end, beside the queue table, as two
+# mirrored pairs with their pins facing a shared channel.
+set regfiles {}
+foreach inst [find_instances fakeregfile_128x64 {^u_buffer\.bank\[\d\]\.u_desc\.}] {
+    regexp {bank\[(\d)\]} [string map {\\ {}} [$inst getName]] -> bank
+    lappend regfiles [list $bank $inst]
+}
+if {[llength $regfiles] != 4} {
+    error "floorplan: expected 4 descriptor register files under u_buffer, found [llength $regfiles]"
+}
+set regfile_width [microns [[[lindex $regfiles 0 1] getMaster] getWidth]]
+set regfile_height [microns [[[lindex $regfiles 0 1] getMaster] getHeight]]
+set regfile_east [expr {$margin_x + $core_width - 32.4}]
+set regfile_west [expr {$regfile_east - 2 * (2 * $regfile_width + $sram_channel)}]
+set regfile_south [expr {floor(($margin_y + $core_height - $regfile_height) / 0.048) * 0.048}]
+foreach entry [lsort -integer -index 0 $regfiles] {
+    lassign $entry position inst
+    set pair [expr {$position / 2}]
+    set x [expr {$regfile_west + $pair * (2 * $regfile_width + $sram_channel) + ($position % 2) * ($regfile_width + $sram_channel)}]
+    set orientation [expr {$position % 2 ? "R0" : "MY"}]
+    place_macro -macro_name [$inst getName] -location [list $x $regfile_south] -orientation $orientation
+    $inst setPlacementStatus FIRM
+}
+
+# Keep-outs
+# Rows stop a halo short of every macro. The mouths of the SRAM pin channels get a
+# soft blockage, so that global placement leaves room for the wires that leave them.
+foreach inst [concat [find_instances fakeram_256x128 {.}] [find_instances fakeregfile_128x64 {.}]] {
+    odb::dbBox_create $inst [dbu $halo] [dbu $halo] [dbu $halo] [dbu $halo]
+}
+for {set pair 0} {$pair < 6} {incr pair} {
+    set channel_west [expr {$row_west + $pair * (2 * $sram_width + $sram_channel) + $sram_width}]
+    create_blockage -region [list [expr {$channel_west - $halo}] [expr {$row_north + $halo}] \
+        [expr {$channel_west + $sram_channel + $halo}] [expr {$row_north + $halo + 6.48}]] -soft
+}
+
+# Pins
+# Receive pins face the link layer on the west edge and all others face the top's
+# strip on the east edge. The clock pin sits mid-height on the east edge, where the
+# top's spine arrives.
+set west_pins [get_ports {rx_*}]
+set east_pins {}
+foreach port [get_ports *] {
+    if {![string match rx_* [get_name $port]] && [get_name $port] ne "clk_core"} {
+        lappend east_pins $port
+    }
+}
+place_pin -pin_name clk_core -layer $pin_layer(east) -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
+set_io_pin_constraint -pin_names $west_pins -region left:*
+set_io_pin_constraint -pin_names $east_pins -region right:*
+place_pins -hor_layers [list $pin_layer(west) M6] -ver_layers M5 -corner_avoidance 2.0 -min_distance 4 -min_distance_in_tracks
+
+# Taps and endcaps
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $halo -halo_width_y $halo
+
+# Power grid
+source [file join [file dirname [info script]] pdn.tcl]
+
+run_hook floorplan_end
+report_design_area
+save_stage 1_floorplan

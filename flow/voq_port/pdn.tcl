@@ -1,0 +1,30 @@
+# Partition power grid, M1 to M6, with the supply pins on M6
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Rails and straps
+# M6 straps run across the whole partition and are its supply pins, so the top's M7
+# straps can drop onto them anywhere. The partition takes 0.5% of the drop, hence the
+# pitch of 5.4 um on both strap layers.
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAMs and register files
+# Their supply pins are M4 bars across the macro. M5 straps over each macro at a
+# finer pitch pick them up and join the core grid's M6 straps.
+define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeregfile_128x64} \
+    -halo {2.16 2.16 2.16 2.16} -grid_over_boundary
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+pdngen
