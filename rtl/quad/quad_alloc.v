@@ -21,6 +21,8 @@ module quad_alloc (
 
     // Per-request vectors use bit 8p+c for port p and channel c.
 
+    reg         reset_n;
+
     reg  [31:0] request_valid;
     reg  [31:0] request_high;
     reg  [63:0] request_vc;
@@ -75,10 +77,15 @@ module quad_alloc (
         end
     endfunction
 
+    // Local reset, one cycle behind the reset pipeline
+    always @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
     // Fair flag of the current slot
     // fair_ahead names the slot two ahead, so it is four cycles early here.
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             fair_delay <= 4'b0000;
         end else begin
             fair_delay <= {fair_delay[2:0], fair_ahead};
@@ -106,7 +113,7 @@ module quad_alloc (
                 assign credit_index = {field[2:0], field[4:3]};
 
                 always @(posedge clk) begin
-                    if (!rst_n) begin
+                    if (!reset_n) begin
                         request_valid[8*p+c] <= 1'b0;
                         request_high[8*p+c] <= 1'b0;
                         request_vc[2*(8*p+c)+1:2*(8*p+c)] <= 2'd0;
@@ -168,7 +175,7 @@ module quad_alloc (
     endgenerate
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             held_match <= 32'd0;
             held_eligible <= 32'd0;
             held_high <= 32'd0;
@@ -196,7 +203,7 @@ module quad_alloc (
             assign grant_mask_next[4*c+3] = picked[0] | picked[1] | picked[2];
 
             always @(posedge clk) begin
-                if (!rst_n) begin
+                if (!reset_n) begin
                     grant_mask[4*c+3:4*c] <= 4'b1111;
                     fair_grant_mask[4*c+3:4*c] <= 4'b1111;
                 end else if (!slot_first && channel_accepted[c]) begin
@@ -224,7 +231,7 @@ module quad_alloc (
             assign accept_mask_next[8*p+7:8*p] = above;
 
             always @(posedge clk) begin
-                if (!rst_n) begin
+                if (!reset_n) begin
                     accept_mask[8*p+7:8*p] <= 8'hFF;
                     fair_accept_mask[8*p+7:8*p] <= 8'hFF;
                 end else if (!slot_first && port_accepted[p]) begin
@@ -253,7 +260,7 @@ module quad_alloc (
     generate
         for (p = 0; p < 4; p = p + 1) begin : g_port_grant
             always @(posedge clk) begin
-                if (!rst_n) begin
+                if (!reset_n) begin
                     al_grant_valid[p] <= 1'b0;
                     al_grant_chan[3*p+2:3*p] <= 3'd0;
                 end else begin
@@ -282,7 +289,7 @@ module quad_alloc (
 
             // The grant fields are reset too, so the partitions and the crossbar never see an unknown channel or port.
             always @(posedge clk) begin
-                if (!rst_n) begin
+                if (!reset_n) begin
                     channel_grant_valid[c] <= 1'b0;
                     channel_grant_port[2*c+1:2*c] <= 2'd0;
                     channel_grant_dest[3*c+2:3*c] <= 3'd0;

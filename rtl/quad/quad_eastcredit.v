@@ -29,14 +29,6 @@ module quad_eastcredit (
 
     // East edge input register
     always @(posedge clk) begin
-        if (!rst_n) begin
-            return_valid_in <= 8'd0;
-        end else begin
-            return_valid_in <= return_valid;
-        end
-    end
-
-    always @(posedge clk) begin
         return_dest_in <= return_dest;
         return_vc_in <= return_vc;
     end
@@ -57,8 +49,22 @@ module quad_eastcredit (
 
     generate
         for (c = 0; c < 8; c = c + 1) begin : g_channel
+            reg         reset_n;
             wire [31:0] add;
             wire [31:0] take;
+
+            // Local reset of the channel, one cycle behind the reset pipeline
+            always @(posedge clk) begin
+                reset_n <= rst_n;
+            end
+
+            always @(posedge clk) begin
+                if (!reset_n) begin
+                    return_valid_in[c] <= 1'b0;
+                end else begin
+                    return_valid_in[c] <= return_valid[c];
+                end
+            end
 
             // Grant and return decode of the channel
             for (k = 0; k < 8; k = k + 1) begin : g_decode
@@ -85,7 +91,7 @@ module quad_eastcredit (
                     assign below_limit = (count_next < limit[6*v+5:6*v]);
 
                     always @(posedge clk) begin
-                        if (!rst_n) begin
+                        if (!reset_n) begin
                             count <= 6'd0;
                             credit_ok[32*c+4*k+v] <= 1'b0;
                             credit_two[32*c+4*k+v] <= 1'b0;
@@ -101,7 +107,7 @@ module quad_eastcredit (
             // Error event of the channel
             // A channel returns at most one credit a cycle, so one bit per channel counts every error.
             always @(posedge clk) begin
-                if (!rst_n) begin
+                if (!reset_n) begin
                     return_error[c] <= 1'b0;
                 end else begin
                     return_error[c] <= |floor_hit[32*c+31:32*c];

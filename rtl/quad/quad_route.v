@@ -23,6 +23,8 @@ module quad_route (
     output reg  [31:0] route_rdata
 );
 
+    reg        reset_n;
+
     // Register access state
     reg        need_a;
     reg        need_b;
@@ -49,6 +51,11 @@ module quad_route (
     wire [6:0]  read_entry_a;
     wire [6:0]  unused_read_entry_b;
 
+    // Local reset, one cycle behind the reset pipeline
+    always @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
     assign route_busy = need_a | need_b | read_wait | finished;
     assign start = route_req & ~route_busy;
     assign access_word = {25'd0, access_data};
@@ -62,7 +69,7 @@ module quad_route (
     assign finish = route_req & ~abandoned & (write_last | read_wait);
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             need_a <= 1'b0;
             need_b <= 1'b0;
             read_wait <= 1'b0;

@@ -32,11 +32,17 @@ module quad_xbar (
     genvar c;
     generate
         for (p = 0; p < 4; p = p + 1) begin : g_source
-            wire        source_clk;
+            reg          reset_n;
+            wire         source_clk;
             reg  [326:0] beat;
 
+            // Local reset beside the partition, one cycle behind the reset pipeline
             always @(posedge clk) begin
-                if (!rst_n) begin
+                reset_n <= rst_n;
+            end
+
+            always @(posedge clk) begin
+                if (!reset_n) begin
                     source_valid[p] <= 1'b0;
                 end else begin
                     source_valid[p] <= xb_valid[p];
@@ -61,6 +67,7 @@ module quad_xbar (
     // Channels
     generate
         for (c = 0; c < 8; c = c + 1) begin : g_channel
+            reg          reset_n;
             reg  [4:0]   delay_valid;
             reg  [9:0]   delay_port;
             reg  [3:0]   select;
@@ -69,10 +76,15 @@ module quad_xbar (
             wire         output_clk;
             reg  [326:0] beat;
 
+            // Local reset at the channel's pins, one cycle behind the reset pipeline
+            always @(posedge clk) begin
+                reset_n <= rst_n;
+            end
+
             // Grant delayed to the data
             // Beat 0 is muxed five cycles after the grant pulse and beat 1 six cycles after it.
             always @(posedge clk) begin
-                if (!rst_n) begin
+                if (!reset_n) begin
                     delay_valid <= 5'd0;
                 end else begin
                     delay_valid <= {delay_valid[3:0], grant_valid[c]};
@@ -89,7 +101,7 @@ module quad_xbar (
             assign select_next[3] = (delay_valid[3] & (delay_port[7:6] == 2'd3)) | (delay_valid[4] & (delay_port[9:8] == 2'd3));
 
             always @(posedge clk) begin
-                if (!rst_n) begin
+                if (!reset_n) begin
                     select <= 4'd0;
                 end else begin
                     select <= select_next;
@@ -103,7 +115,7 @@ module quad_xbar (
                             | ({327{select[3]}} & source_beat[1307:981]);
 
             always @(posedge clk) begin
-                if (!rst_n) begin
+                if (!reset_n) begin
                     tx_valid[c] <= 1'b0;
                 end else begin
                     tx_valid[c] <= |(select & source_valid);
