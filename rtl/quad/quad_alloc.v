@@ -60,7 +60,7 @@ module quad_alloc (
     wire [3:0]  port_accepted;
 
     // Index of a one-hot vector, bit 0 giving zero
-    function [2:0] encode8;
+    function automatic [2:0] encode8;
         input [7:1] onehot;
         begin
             encode8[0] = onehot[1] | onehot[3] | onehot[5] | onehot[7];
@@ -69,7 +69,7 @@ module quad_alloc (
         end
     endfunction
 
-    function [1:0] encode4;
+    function automatic [1:0] encode4;
         input [3:1] onehot;
         begin
             encode4[0] = onehot[1] | onehot[3];
