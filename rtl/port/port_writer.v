@@ -42,7 +42,7 @@ module port_writer (
 );
 
     reg          slot_first;
-    reg          late;
+    reg          delayed;
     reg          second_valid;
     reg  [1:0]   open_vc;
 
@@ -70,7 +70,7 @@ module port_writer (
 
     reg  [3:0]   row1_enable;
     reg  [8:0]   row1_cell;
-    reg          row1_late;
+    reg          row1_delayed;
 
     reg          inject_single_armed;
     reg          inject_double_armed;
@@ -175,21 +175,23 @@ module port_writer (
     end
 
     // bank choice in the slot's first cycle
+    // A cell whose first beat reaches the first register in a slot's second
+    // cycle is delayed by one cycle and written from the second register.
     assign read_onehot = read_start ? (4'd1 << read_bank) : 4'd0;
     assign conflict = |(read_onehot & first_bank);
     assign choice = conflict ? second_bank : first_bank;
-    assign have = slot_first & (cell_good | late);
+    assign have = slot_first & (cell_good | delayed);
     assign alloc = have ? choice : 4'd0;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            late <= 1'b0;
+            delayed <= 1'b0;
             row1_enable <= 4'd0;
-            row1_late <= 1'b0;
+            row1_delayed <= 1'b0;
         end else begin
-            late <= ~slot_first & cell_good;
+            delayed <= ~slot_first & cell_good;
             row1_enable <= alloc;
-            row1_late <= late;
+            row1_delayed <= delayed;
         end
     end
 
@@ -202,7 +204,7 @@ module port_writer (
 
     // write port, row 0 then row 1
     assign write_enable = alloc | row1_enable;
-    assign selected_beat = (late | row1_late) ? second_beat : first_beat;
+    assign selected_beat = (delayed | row1_delayed) ? second_beat : first_beat;
     assign write_data = {selected_beat[359:2], selected_beat[1] ^ flip_bit1, selected_beat[0] ^ flip_bit0};
 
     always @(*) begin
@@ -217,7 +219,7 @@ module port_writer (
 
     // error injection on the next beat written
     // The flags clear in the row 1 cycle, from registered state, because the
-    // row 0 write itself is decided too late in its cycle. A flag clears only
+    // row 0 write itself is decided late in its cycle. A flag clears only
     // if it was armed during that row 0 write.
     assign flip_bit0 = (inject_single_armed | inject_double_armed) & ~row1_write;
     assign flip_bit1 = inject_double_armed & ~row1_write;
