@@ -87,7 +87,8 @@ module quad_eastcredit (
                     assign floor_hit[32*c+4*k+v] = take[4*k+v] & empty;
                     assign count_up = add[4*k+v] & ~(take[4*k+v] & ~empty);
                     assign count_down = take[4*k+v] & ~empty & ~add[4*k+v];
-                    assign count_next = count_up ? count + 6'd1 : (count_down ? count - 6'd1 : count);
+                    // One adder for plus one, minus one or nothing
+                    assign count_next = count + {{5{count_down}}, count_up | count_down};
                     assign below_limit = (count_next < limit[6*v+5:6*v]);
 
                     always @(posedge clk) begin
