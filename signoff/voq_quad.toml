@@ -43,11 +43,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
+# Register port crossing
+# A four-phase handshake: the request level enters clk_core, and the done and
+# core ready levels enter clk_reg, each through a two-flop synchronizer. The
+# access and its result are held by the handshake and are loaded only under a
+# synchronized level.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_front.request"]
+reason = "request level of the register port handshake, into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.done", "u_regs.core_ready"]
+reason = "done and core ready levels of the register port, into clk_reg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_front.request_write", "u_regs.u_front.request_address", "u_regs.u_front.request_wdata"]
+reason = "the access, held while the request is up and copied by the core on the rising synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.result_err", "u_regs.result_rdata"]
+reason = "the result, held while done is up and taken by the front end on the rising synchronized done"
+
 # Resets
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
-modes = ["func"]
 reason = "asynchronous reset pins, each taken only by the two-flop synchronizer of its own clock"
 
 # Port budgets in the shift mode, which the specification leaves to us

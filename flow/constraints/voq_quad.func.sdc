@@ -73,7 +73,13 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rs
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # Scan
+# The scan pins get the shift mode's delays so that no pin is left without one.
 # With scan_en low nothing samples scan_in and nothing outside reads scan_out,
-# which only shows the last flop of a chain. Both are timed in the shift mode.
+# which only shows the last flop of a chain, so their paths are cut here and
+# timed in the shift mode.
+set_input_delay {*}$core -max 2000 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 2000 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
