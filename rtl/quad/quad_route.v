@@ -1,9 +1,8 @@
-// Route table: two copies of four 256x32 SRAMs, copy A for ports 0 and 1 and copy B for ports 2 and 3.
-// Each copy is time-shared by slot phase, the even port looking up in slot_first cycles and the odd
-// port in the others, and its output goes through a bank mux straight to both ports of the pair.
-// A register access takes a cycle in which the port whose turn it is does not read the target SRAM.
-// Writes go to both copies independently, reads use copy A, and once one copy is written the other
-// is always completed, even if the request is withdrawn, so the copies never stay different.
+// Route table in two copies of four 256x32 SRAMs, copy A for ports 0 and 1 and copy B for ports 2 and 3.
+// Each copy is time-shared by slot phase, the even port looking up in slot_first cycles and the odd port
+// in the others, and its bank mux drives both ports of the pair. A register access waits for a cycle in
+// which the port whose turn it is leaves the target SRAM idle, writes go to both copies and reads to copy A,
+// and once one copy is written the other is always completed, even if the request is withdrawn.
 module quad_route (
     input  wire        clk,
     input  wire        rst_n,
@@ -20,7 +19,7 @@ module quad_route (
     input  wire [6:0]  route_wdata,
     output wire        route_busy,
     output wire        route_done,
-    output reg  [31:0] route_rdata
+    output wire [31:0] route_rdata
 );
 
     reg        reset_n;
@@ -36,6 +35,7 @@ module quad_route (
     reg  [1:0] access_bank;
     reg  [7:0] access_row;
     reg  [6:0] access_data;
+    reg  [6:0] read_entry;
 
     wire       start;
     wire       partial;
@@ -106,9 +106,11 @@ module quad_route (
     // Read data, bits 31 to 7 read as zero
     always @(posedge clk) begin
         if (read_wait) begin
-            route_rdata <= {25'd0, read_entry_a};
+            read_entry <= read_entry_a;
         end
     end
+
+    assign route_rdata = {25'd0, read_entry};
 
     // Copy A, ports 0 and 1
     quad_route_copy u_copy_a (

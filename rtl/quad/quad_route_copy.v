@@ -29,7 +29,7 @@ module quad_route_copy (
     assign turn_valid = slot_first ? even_valid : odd_valid;
     assign turn_dest = slot_first ? even_dest : odd_dest;
 
-    // The lookup always has the SRAM; an access waits for a cycle that leaves it idle.
+    // A lookup always gets its SRAM, and an access waits for a cycle that leaves it idle.
     assign access_free = ~(turn_valid & (turn_dest[9:8] == access_bank));
 
     genvar k;
