@@ -1,8 +1,8 @@
 // Grant to read conversion for one port.
-// The grant pins are registered, and in that register's cycle the grant is matched to the oldest
-// request of its channel, which names one queue. The head of that queue becomes the read address
-// of the data and descriptor reads, and the same queue select drives the count decrement at the end
-// of that cycle and the head write at the end of the next one.
+// The grant pins are registered, and in that register's cycle the grant picks the oldest request
+// of its channel, which names one queue. Each channel's head of that queue is registered one cycle
+// ahead, so the read address is an 8:1 selection by the grant alone. The same request selects the
+// queue whose count drops at the end of the grant's cycle and whose head is written at the end of the next.
 module port_dequeue #(
     parameter DESTS = 64
 ) (
@@ -11,13 +11,16 @@ module port_dequeue #(
     input  wire                al_grant_valid,
     input  wire [2:0]          al_grant_chan,
     input  wire [DESTS*4-1:0]  request_select,
+    input  wire [DESTS*4-1:0]  request_next,
     input  wire [7:0]          request_valid,
     input  wire [15:0]         request_vc,
     input  wire [23:0]         request_port,
     input  wire [DESTS*36-1:0] queue_head,
-    output wire                grant_valid,
+    input  wire                head_write_valid,
+    input  wire [8:0]          head_write_cell,
     output wire [7:0]          grant_channel,
-    output wire [DESTS*4-1:0]  queue_select,
+    output wire [DESTS*4-1:0]  dequeue_select,
+    output wire [DESTS*4-1:0]  head_write_select,
     output wire                dequeue_valid,
     output wire                read_start,
     output wire [8:0]          read_cell,
@@ -29,25 +32,17 @@ module port_dequeue #(
 
     localparam PER_CHANNEL = DESTS / 2;
 
-    reg       grant_valid_reg;
-    reg [2:0] grant_chan_reg;
+    reg [7:0] grant_now;
     reg [7:0] granted_last;
 
-    // grant register
+    // The grant register holds the channel one-hot, so the queue selects are a single gate from it.
     always @(posedge clk_core) begin
         if (!rst_n) begin
-            grant_valid_reg <= 1'b0;
+            grant_now <= 8'd0;
         end else begin
-            grant_valid_reg <= al_grant_valid;
+            grant_now <= al_grant_valid ? (8'd1 << al_grant_chan) : 8'd0;
         end
     end
-
-    always @(posedge clk_core) begin
-        grant_chan_reg <= al_grant_chan;
-    end
-
-    wire [7:0] grant_decoded = 8'd1 << grant_chan_reg;
-    wire [7:0] grant_now = grant_valid_reg ? grant_decoded : 8'd0;
 
     // The request record only moves at the end of a slot, so it still names the granted queue
     // in the cycle after the grant, when the head is written.
@@ -59,18 +54,18 @@ module port_dequeue #(
         end
     end
 
-    wire [7:0] channel_select = grant_now | granted_last;
-
-    // per-channel head of the requested queue
-    wire [71:0] channel_head;
+    // head of the next oldest request, per channel
+    reg [71:0] channel_head;
 
     genvar c;
     genvar j;
     genvar b;
     generate
         for (c = 0; c < 8; c = c + 1) begin : gen_channel
-            wire [PER_CHANNEL-1:0] requested = request_select[PER_CHANNEL*c +: PER_CHANNEL];
+            wire [PER_CHANNEL-1:0]   requested = request_select[PER_CHANNEL*c +: PER_CHANNEL];
+            wire [PER_CHANNEL-1:0]   upcoming = request_next[PER_CHANNEL*c +: PER_CHANNEL];
             wire [9*PER_CHANNEL-1:0] heads = queue_head[9*PER_CHANNEL*c +: 9*PER_CHANNEL];
+            wire [8:0]               upcoming_head;
 
             for (b = 0; b < 9; b = b + 1) begin : gen_bit
                 wire [PER_CHANNEL-1:0] head_bit;
@@ -79,10 +74,19 @@ module port_dequeue #(
                     assign head_bit[j] = heads[9*j+b];
                 end
 
-                assign channel_head[9*c+b] = |(requested & head_bit);
+                assign upcoming_head[b] = |(upcoming & head_bit);
             end
 
-            assign queue_select[PER_CHANNEL*c +: PER_CHANNEL] = channel_select[c] ? requested : {PER_CHANNEL{1'b0}};
+            // A head written at this edge for the same queue, granted in the previous slot, is taken directly.
+            wire same_queue = |(requested & upcoming);
+            wire head_moves = head_write_valid & granted_last[c] & same_queue;
+
+            always @(posedge clk_core) begin
+                channel_head[9*c +: 9] <= head_moves ? head_write_cell : upcoming_head;
+            end
+
+            assign dequeue_select[PER_CHANNEL*c +: PER_CHANNEL] = grant_now[c] ? requested : {PER_CHANNEL{1'b0}};
+            assign head_write_select[PER_CHANNEL*c +: PER_CHANNEL] = granted_last[c] ? requested : {PER_CHANNEL{1'b0}};
         end
     endgenerate
 
@@ -107,24 +111,25 @@ module port_dequeue #(
         end
 
         for (b = 0; b < 9; b = b + 1) begin : gen_read_cell
-            assign read_cell[b] = |(grant_decoded & head_by_bit[8*b +: 8]);
+            assign read_cell[b] = |(grant_now & head_by_bit[8*b +: 8]);
         end
 
         for (b = 0; b < 2; b = b + 1) begin : gen_read_vc
-            assign read_vc[b] = |(grant_decoded & vc_by_bit[8*b +: 8]);
+            assign read_vc[b] = |(grant_now & vc_by_bit[8*b +: 8]);
         end
 
         for (b = 0; b < 3; b = b + 1) begin : gen_read_port
-            assign read_port[b] = |(grant_decoded & port_by_bit[8*b +: 8]);
+            assign read_port[b] = |(grant_now & port_by_bit[8*b +: 8]);
         end
     endgenerate
 
-    assign read_port[5:3] = grant_chan_reg;
+    assign read_port[3] = |(grant_now & 8'haa);
+    assign read_port[4] = |(grant_now & 8'hcc);
+    assign read_port[5] = |(grant_now & 8'hf0);
     assign read_start = |(grant_now & request_valid);
     assign dequeue_valid = read_start;
     assign desc_read_enable = read_start;
     assign desc_read_cell = read_cell;
-    assign grant_valid = grant_valid_reg;
-    assign grant_channel = grant_decoded;
+    assign grant_channel = grant_now;
 
 endmodule

@@ -1,9 +1,10 @@
 // VOQ table of one port, held in flops.
 // Each queue keeps its cell count, head, tail and, where destination ports share the queue, the low
-// bits of its head cell's destination port. A link appends its cell at the end of its cycle, then
-// writes the predecessor's next field and the cell's own fields in the two cycles that follow. A grant
-// decrements the count, and one cycle later the next field read from the old head's descriptor becomes
-// the new head, unless that read came too early to see the link's write, in which case the link supplies it.
+// bits of its head cell's destination port. A link updates count and head at the end of its cycle;
+// in the next cycle the table looks up the old tail, writes that cell's next field and updates the
+// tail, and in the cycle after that writes the cell's own fields. A grant decrements the count, and one
+// cycle later the next field of the old head becomes the new head, taken from the link register
+// instead when the descriptor read came too early to see the link's write.
 module port_queues #(
     parameter DESTS = 64
 ) (
@@ -19,13 +20,14 @@ module port_queues #(
     output wire [63:0]         desc_write_data,
     output wire [63:0]         desc_write_mask,
     input  wire [63:0]         desc_read_data,
-    input  wire [35:0]         cfg_threshold,
-    input  wire [DESTS*4-1:0]  queue_select,
+    input  wire [DESTS*4-1:0]  dequeue_select,
+    input  wire [DESTS*4-1:0]  head_write_select,
     input  wire                dequeue_valid,
     input  wire [8:0]          read_cell,
+    output wire                head_write_valid,
+    output wire [8:0]          head_write_cell,
     output wire [DESTS*36-1:0] queue_count,
     output wire [DESTS*36-1:0] queue_head,
-    output wire [DESTS*4-1:0]  queue_high,
     output wire [DESTS*12-1:0] queue_port
 );
 
@@ -35,26 +37,26 @@ module port_queues #(
     localparam [63:0] NEXT_MASK = {34'd0, 15'h7fff, 15'd0};
     localparam [63:0] OWN_MASK = {{34{1'b1}}, 15'd0, 15'h7fff};
 
-    reg       next_write;
-    reg       own_write;
-    reg [8:0] linked_cell;
-    reg [5:0] linked_dest;
-    reg [1:0] linked_vc;
-    reg [6:0] linked_len;
-    reg [8:0] linked_pred;
-    reg       linked_append;
-    reg       head_write_valid;
-    reg       head_forward;
-    reg [35:0] threshold;
+    reg                  next_write;
+    reg                  own_write;
+    reg [QUEUE_BITS-1:0] linked_queue;
+    reg [8:0]            linked_cell;
+    reg [5:0]            linked_dest;
+    reg [1:0]            linked_vc;
+    reg [6:0]            linked_len;
+    reg                  head_writing;
+    reg                  head_forward;
 
-    // link decode
+    // link decode, in the link's cycle and in the next
     wire [QUEUE_BITS-1:0] link_queue = {link_dest[5:GROUP_BITS], link_vc};
     wire [QUEUES-1:0]     link_hit = {{(QUEUES-1){1'b0}}, link_valid} << link_queue;
+    wire [QUEUES-1:0]     linked_hit = {{(QUEUES-1){1'b0}}, next_write} << linked_queue;
 
     // new head after a grant
-    wire [8:0] head_write_cell = head_forward ? linked_cell : desc_read_data[23:15];
+    assign head_write_valid = head_writing;
+    assign head_write_cell = head_forward ? linked_cell : desc_read_data[23:15];
 
-    wire [QUEUES-1:0]   appending;
+    wire [QUEUES-1:0]   several;
     wire [QUEUES-1:0]   dequeue_last;
     wire [9*QUEUES-1:0] tail_by_bit;
 
@@ -64,34 +66,39 @@ module port_queues #(
         for (q = 0; q < QUEUES; q = q + 1) begin : gen_queue
             localparam [QUEUE_BITS-1:0] QUEUE = q;
 
-            localparam integer VC = q % 4;
-
             reg [8:0] count;
             reg [8:0] head;
             reg [8:0] tail;
-            reg       high;
 
-            wire dequeue_hit = dequeue_valid & queue_select[q];
-            wire head_write_hit = head_write_valid & queue_select[q];
+            wire dequeue_hit = dequeue_select[q];
+            wire head_write_hit = head_writing & head_write_select[q];
             wire empty = (count == 9'd0);
             wire single = (count == 9'd1);
 
             // A link that meets the dequeue of the last cell starts the queue afresh.
-            wire empty_after = empty | (single & dequeue_hit);
-            wire link_first = link_hit[q] & empty_after;
+            wire link_first = link_hit[q] & (empty | (single & dequeue_hit));
 
-            wire [8:0] count_up = count + 9'd1;
-            wire [8:0] count_down = count - 9'd1;
-            wire [8:0] count_next = (link_hit[q] & !dequeue_hit) ? count_up : (dequeue_hit & !link_hit[q]) ? count_down : count;
+            // The count steps by toggling bits, so the late link and grant selects sit just before the flops.
+            wire [8:0] carry_up;
+            wire [8:0] borrow_down;
 
-            // The class bit is registered from the next count, so selection needs no comparator.
+            assign carry_up[0] = 1'b1;
+            assign borrow_down[0] = 1'b1;
+
+            for (b = 1; b < 9; b = b + 1) begin : gen_step
+                assign carry_up[b] = carry_up[b-1] & count[b-1];
+                assign borrow_down[b] = borrow_down[b-1] & !count[b-1];
+            end
+
+            wire count_up = link_hit[q] & !dequeue_hit;
+            wire count_down = dequeue_hit & !link_hit[q];
+            wire [8:0] count_toggle = ({9{count_up}} & carry_up) | ({9{count_down}} & borrow_down);
+
             always @(posedge clk_core) begin
                 if (!rst_n) begin
                     count <= 9'd0;
-                    high <= 1'b0;
                 end else begin
-                    count <= count_next;
-                    high <= (count_next > threshold[9*VC +: 9]);
+                    count <= count ^ count_toggle;
                 end
             end
 
@@ -104,8 +111,8 @@ module port_queues #(
             end
 
             always @(posedge clk_core) begin
-                if (link_hit[q]) begin
-                    tail <= link_cell;
+                if (linked_hit[q]) begin
+                    tail <= linked_cell;
                 end
             end
 
@@ -128,7 +135,7 @@ module port_queues #(
                 assign queue_port[3*q +: 3] = {QUEUE[4-GROUP_BITS:2], head_low};
             end
 
-            assign appending[q] = link_hit[q] & !empty_after;
+            assign several[q] = !empty & !single;
             assign dequeue_last[q] = dequeue_hit & single;
 
             for (b = 0; b < 9; b = b + 1) begin : gen_tail_bit
@@ -137,44 +144,40 @@ module port_queues #(
 
             assign queue_count[9*q +: 9] = count;
             assign queue_head[9*q +: 9] = head;
-            assign queue_high[q] = high;
         end
     endgenerate
 
-    // predecessor of the linked cell
-    wire [8:0] old_tail;
+    // Predecessor of the linked cell, looked up in the cycle after the link while the tail is still
+    // the old one. The link appended when its queue now holds more than one cell.
+    wire [8:0] linked_pred;
+    wire       linked_append = |(linked_hit & several);
 
     generate
-        for (b = 0; b < 9; b = b + 1) begin : gen_old_tail
-            assign old_tail[b] = |(link_hit & tail_by_bit[QUEUES*b +: QUEUES]);
+        for (b = 0; b < 9; b = b + 1) begin : gen_pred
+            assign linked_pred[b] = |(linked_hit & tail_by_bit[QUEUES*b +: QUEUES]);
         end
     endgenerate
-
-    always @(posedge clk_core) begin
-        threshold <= cfg_threshold;
-    end
 
     // descriptor write sequence
     always @(posedge clk_core) begin
         if (!rst_n) begin
             next_write <= 1'b0;
             own_write <= 1'b0;
-            head_write_valid <= 1'b0;
+            head_writing <= 1'b0;
         end else begin
             next_write <= link_valid;
             own_write <= next_write;
-            head_write_valid <= dequeue_valid & !(|dequeue_last);
+            head_writing <= dequeue_valid & !(|dequeue_last);
         end
     end
 
     always @(posedge clk_core) begin
         if (link_valid) begin
+            linked_queue <= link_queue;
             linked_cell <= link_cell;
             linked_dest <= link_dest;
             linked_vc <= link_vc;
             linked_len <= link_len;
-            linked_pred <= old_tail;
-            linked_append <= |appending;
         end
     end
 

@@ -12,12 +12,12 @@ module port_select #(
     input  wire                al_fair,
     input  wire [255:0]        credit_ok,
     input  wire [DESTS*36-1:0] queue_count,
-    input  wire [DESTS*4-1:0]  queue_high,
+    input  wire [35:0]         cfg_threshold,
     input  wire [DESTS*12-1:0] queue_port,
-    input  wire                grant_valid,
     input  wire [7:0]          grant_channel,
     output wire [55:0]         al_req,
     output wire [DESTS*4-1:0]  request_select,
+    output wire [DESTS*4-1:0]  request_next,
     output wire [7:0]          request_valid,
     output wire [15:0]         request_vc,
     output wire [23:0]         request_port
@@ -32,6 +32,7 @@ module port_select #(
     reg         phase;
     reg         fair;
     reg [255:0] credit;
+    reg [35:0]  threshold;
 
     // input registers
     always @(posedge clk_core) begin
@@ -46,6 +47,7 @@ module port_select #(
 
     always @(posedge clk_core) begin
         credit <= credit_ok;
+        threshold <= cfg_threshold;
     end
 
     // The registered phase is high in the first cycle of a slot, so requests load at the end of the second.
@@ -82,7 +84,7 @@ module port_select #(
 
             wire [INDEX_BITS-1:0] oldest_index = {oldest_port[2:GROUP_BITS], oldest_vc};
 
-            wire [PER_CHANNEL-1:0]   high = queue_high[PER_CHANNEL*c +: PER_CHANNEL];
+            wire [PER_CHANNEL-1:0]   high;
             wire [PER_CHANNEL-1:0]   has_credit;
             wire [PER_CHANNEL-1:0]   has_cells;
             wire [PER_CHANNEL-1:0]   eligible;
@@ -100,6 +102,7 @@ module port_select #(
 
                 assign has_credit[j] = credit[{CHANNEL, GROUP_PORT[2:0] | (port & LOW_PORT[2:0]), VC[1:0]}];
                 assign has_cells[j] = (count != 9'd0);
+                assign high[j] = (count > threshold[9*VC +: 9]);
                 assign queue_vc[j] = VC[0];
                 assign queue_vc[PER_CHANNEL+j] = VC[1];
                 assign port_bits[j] = port[0];
@@ -128,7 +131,7 @@ module port_select #(
                     if (!rst_n) begin
                         oldest_granted <= 1'b0;
                     end else begin
-                        oldest_granted <= grant_valid & grant_channel[c] & oldest_valid;
+                        oldest_granted <= grant_channel[c] & oldest_valid;
                     end
                 end
 
@@ -223,7 +226,7 @@ module port_select #(
             end
 
             // pointers move on grants only
-            wire granted = grant_valid & grant_channel[c] & oldest_valid;
+            wire granted = grant_channel[c] & oldest_valid;
 
             always @(posedge clk_core) begin
                 if (!rst_n) begin
@@ -243,6 +246,7 @@ module port_select #(
 
             assign al_req[7*c +: 7] = {recent_valid, recent_high, recent_vc, recent_port};
             assign request_select[PER_CHANNEL*c +: PER_CHANNEL] = oldest_queue;
+            assign request_next[PER_CHANNEL*c +: PER_CHANNEL] = older_queue;
             assign request_valid[c] = oldest_valid;
             assign request_vc[2*c +: 2] = oldest_vc;
             assign request_port[3*c +: 3] = oldest_port;
