@@ -49,8 +49,9 @@ module port_queues #(
 
     // link decode, in the link's cycle and in the next
     wire [QUEUE_BITS-1:0] link_queue = {link_dest[5:GROUP_BITS], link_vc};
-    wire [QUEUES-1:0]     link_hit = {{(QUEUES-1){1'b0}}, link_valid} << link_queue;
-    wire [QUEUES-1:0]     linked_hit = {{(QUEUES-1){1'b0}}, next_write} << linked_queue;
+    wire [QUEUES-1:0]     queue_one = {{(QUEUES-1){1'b0}}, 1'b1};
+    wire [QUEUES-1:0]     link_hit = link_valid ? (queue_one << link_queue) : {QUEUES{1'b0}};
+    wire [QUEUES-1:0]     linked_hit = next_write ? (queue_one << linked_queue) : {QUEUES{1'b0}};
 
     // new head after a grant
     assign head_write_valid = head_writing;
