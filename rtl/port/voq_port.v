@@ -103,15 +103,17 @@ module voq_port #(
     wire [63:0]         desc_read_data;
     wire [DESTS*36-1:0] queue_count;
     wire [DESTS*36-1:0] queue_head;
-    wire [DESTS*4-1:0]  queue_high;
     wire [DESTS*12-1:0] queue_port;
     wire [DESTS*4-1:0]  request_select;
+    wire [DESTS*4-1:0]  request_next;
     wire [7:0]          request_valid;
     wire [15:0]         request_vc;
     wire [23:0]         request_port;
-    wire                grant_valid;
     wire [7:0]          grant_channel;
-    wire [DESTS*4-1:0]  queue_select;
+    wire [DESTS*4-1:0]  dequeue_select;
+    wire [DESTS*4-1:0]  head_write_select;
+    wire                head_write_valid;
+    wire [8:0]          head_write_cell;
     wire                dequeue_valid;
 
     // read
@@ -274,13 +276,14 @@ module voq_port #(
         .desc_write_data   (desc_write_data),
         .desc_write_mask   (desc_write_mask),
         .desc_read_data    (desc_read_data),
-        .cfg_threshold     (cfg_threshold),
-        .queue_select      (queue_select),
+        .dequeue_select    (dequeue_select),
+        .head_write_select (head_write_select),
         .dequeue_valid     (dequeue_valid),
         .read_cell         (read_cell),
+        .head_write_valid  (head_write_valid),
+        .head_write_cell   (head_write_cell),
         .queue_count       (queue_count),
         .queue_head        (queue_head),
-        .queue_high        (queue_high),
         .queue_port        (queue_port)
     );
 
@@ -293,12 +296,12 @@ module voq_port #(
         .al_fair        (al_fair),
         .credit_ok      (credit_ok),
         .queue_count    (queue_count),
-        .queue_high     (queue_high),
+        .cfg_threshold  (cfg_threshold),
         .queue_port     (queue_port),
-        .grant_valid    (grant_valid),
         .grant_channel  (grant_channel),
         .al_req         (al_req),
         .request_select (request_select),
+        .request_next   (request_next),
         .request_valid  (request_valid),
         .request_vc     (request_vc),
         .request_port   (request_port)
@@ -307,25 +310,28 @@ module voq_port #(
     port_dequeue #(
         .DESTS (DESTS)
     ) u_dequeue (
-        .clk_core         (clk_core),
-        .rst_n            (reset_n),
-        .al_grant_valid   (al_grant_valid),
-        .al_grant_chan    (al_grant_chan),
-        .request_select   (request_select),
-        .request_valid    (request_valid),
-        .request_vc       (request_vc),
-        .request_port     (request_port),
-        .queue_head       (queue_head),
-        .grant_valid      (grant_valid),
-        .grant_channel    (grant_channel),
-        .queue_select     (queue_select),
-        .dequeue_valid    (dequeue_valid),
-        .read_start       (read_start),
-        .read_cell        (read_cell),
-        .read_vc          (read_vc),
-        .read_port        (read_port),
-        .desc_read_enable (desc_read_enable),
-        .desc_read_cell   (desc_read_cell)
+        .clk_core          (clk_core),
+        .rst_n             (reset_n),
+        .al_grant_valid    (al_grant_valid),
+        .al_grant_chan     (al_grant_chan),
+        .request_select    (request_select),
+        .request_next      (request_next),
+        .request_valid     (request_valid),
+        .request_vc        (request_vc),
+        .request_port      (request_port),
+        .queue_head        (queue_head),
+        .head_write_valid  (head_write_valid),
+        .head_write_cell   (head_write_cell),
+        .grant_channel     (grant_channel),
+        .dequeue_select    (dequeue_select),
+        .head_write_select (head_write_select),
+        .dequeue_valid     (dequeue_valid),
+        .read_start        (read_start),
+        .read_cell         (read_cell),
+        .read_vc           (read_vc),
+        .read_port         (read_port),
+        .desc_read_enable  (desc_read_enable),
+        .desc_read_cell    (desc_read_cell)
     );
 
     // upstream credits
