@@ -2,7 +2,7 @@
 // The grant pins are registered, and in that register's cycle the grant picks the oldest request
 // of its channel, which names one queue. Each channel's head of that queue is registered one cycle
 // ahead, so the read address is an 8:1 selection by the grant alone. The same request selects the
-// queue whose count drops at the end of the grant's cycle and whose head is written at the end of the next.
+// queue whose count drops at the end of the grant's cycle and whose head is written one cycle later.
 module port_dequeue #(
     parameter DESTS = 64
 ) (

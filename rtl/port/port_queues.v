@@ -1,10 +1,9 @@
 // VOQ table of one port, held in flops.
 // Each queue keeps its cell count, head, tail and, where destination ports share the queue, the low
-// bits of its head cell's destination port. A link updates count and head at the end of its cycle;
-// in the next cycle the table looks up the old tail, writes that cell's next field and updates the
-// tail, and in the cycle after that writes the cell's own fields. A grant decrements the count, and one
-// cycle later the next field of the old head becomes the new head, taken from the link register
-// instead when the descriptor read came too early to see the link's write.
+// bits of its head cell's destination port. A link updates count and head at the end of its cycle,
+// looks up the old tail and writes that cell's next field in the next cycle, and writes the new
+// cell's own fields in the cycle after. A grant decrements the count, and one cycle later the next field of the
+// old head becomes the new head, taken from the link register when the read came too early to see it.
 module port_queues #(
     parameter DESTS = 64
 ) (
