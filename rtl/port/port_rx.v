@@ -85,7 +85,7 @@ module port_rx (
             ev_frame <= 1'b0;
         end else begin
             ev_credit <= cell_start & ~credit_ok;
-            ev_frame <= (open & ~close_good) | stray;
+            ev_frame <= (open & open_accepted & ~close_good) | stray;
         end
     end
 
