@@ -111,7 +111,7 @@ unit                      function
 ``writer``                holds arriving beats, picks the bank, writes both rows of a cell in one slot
 ``freelist``              a free bitmap per bank (4 x 128 cells), lowest free cell first
 ``pending``               in-order FIFO of cells waiting for their route result
-``queues``                the VOQ table in flops, with head, tail, count, head destination and class of each queue
+``queues``                the VOQ table in flops, with head, tail and count of each queue
 ``select``                one request per channel per slot from the eligible queues
 ``dequeue``               turns a grant into two data reads and one descriptor read and moves the head
 ``credits``               per-VC credit pulses upstream and the credit checks
@@ -132,7 +132,12 @@ no outstanding credit is a protocol error. It is counted and the cell is
 always dropped, never stored, so cells sent without credit can never crowd out
 credited ones.
 
-The CRC result is ready in cycle 3 of the latency table. A cell whose CRC
+The CRC is linear, so ``crc`` splits it into one share per beat. In cycle 1,
+while the first beat is in the ``rx`` register, it computes that beat's share
+of the final value (with the second beat taken as zeros) and folds it with
+the received field into the value that the second beat's share must equal.
+In cycle 2 it compares the second beat's share with that value, and the
+result is registered for cycle 3 of the latency table. A cell whose CRC
 fails, or whose route entry is invalid, is not linked. It is freed, its event
 is counted, and its credit is returned. When both apply, only the CRC error is
 counted.
@@ -145,10 +150,14 @@ partition loads its route request (``rt_req_valid``, ``rt_req_dest``) so that
 it holds in the next cycle that is its turn on the route copy, cycle 2 or 3,
 and registers the result (``rt_rsp_port``, ``rt_rsp_valid``) at the end of the
 cycle after the turn. Meanwhile ``pending`` keeps the cell in arrival order.
-The cell is linked in the cycle after the result arrives, cycle 4 or 5, into
-the queue of its destination port and VC, once its CRC result (cycle 3) and
-its write are settled. Cells arrive at most one per slot and each finds a
-turn within two cycles, so ``pending`` holds at most two cells.
+The route result register is also the link register, so the cell is linked
+in the cycle after the result arrives, cycle 4 or 5, into the queue of its
+destination port and VC, once its CRC result (cycle 3) and its write are
+settled. When the writer reports the cell later than that (an even port
+whose turn came first), the result is held for one cycle and the link
+follows a cycle later, still in time for the same ``select`` evaluation.
+Links stay at least two cycles apart. Cells arrive at most one per slot and each finds a turn within two
+cycles, so ``pending`` holds at most two cells.
 
 Buffer and ECC
 --------------
@@ -224,13 +233,20 @@ Queues
 ``q = d*4 + vc``, where ``d = 8*channel + port_in_channel``. Below 64 the
 destination ports of one channel share queues in groups of G = 64/``DESTS``
 (2 or 4), with ``q = (d/G)*4 + vc``, and such a queue is called shared.
+Taken per channel c, the same number is ``q = c*(DESTS/2) + j`` with
+``j = (port_in_channel/G)*4 + vc``, so each channel's ``DESTS``/2 queues sit
+side by side and ``select`` and ``dequeue`` work on one slice of the table.
+For example, at ``DESTS`` = 32 destination 13 on VC2 is port 5 of channel 1
+and uses queue 1*16 + 2*4 + 2 = 26.
 
 The queue table is the authority for every queue's state. For each of the
-4 x ``DESTS`` queues it holds head, tail, count, the head cell's destination
-port and the class bit. At ``DESTS`` = 64 that is 256 x (9 + 9 + 9 + 1) =
-7,168 flops, since the head destination is implied by the queue. Links and
-dequeues update it every cycle, and ``select`` reads only its registered
-state.
+4 x ``DESTS`` queues it holds head, tail and count, 27 flops, so the table
+has 256 x 27 = 6,912 flops at ``DESTS`` = 64. The head cell's destination port
+is implied by an unshared queue. A shared queue also keeps the low bits of
+its head cell's port in channel (1 bit at 32, 2 at 16), loaded from the link
+or from the descriptor's next field. The class bit and the in-flight counts
+are not stored in the table (see `Select`_). Links and dequeues update the
+table every cycle, and ``select`` reads only its registered state.
 
 The rules for links and dequeues meeting on one queue are these.
 
@@ -240,9 +256,13 @@ The rules for links and dequeues meeting on one queue are these.
 * The descriptor output writes the new head and head destination straight
   into the table at the end of cycle 11, so grants to one queue in
   consecutive slots read successive cells.
-* When a link to a queue lands while that queue's last cell is being dequeued
-  (the link would write the next field of the cell being read), the new head
-  is taken from the link and not from the descriptor.
+* A link can meet the dequeue of the queue's last cell in two ways. If the
+  link lands at the edge that dequeues that cell, the queue starts afresh
+  with the linked cell as its head. If it lands one cycle earlier, the
+  predecessor's next field is written at the same edge at which the
+  descriptor read of the old head is clocked, and the register file returns
+  the old data. The table then takes the new head from its own link register
+  and not from the descriptor.
 * A cell linked at the end of cycle 4 can be requested from cycle 5.
 
 Select
@@ -267,6 +287,12 @@ its destination are in the table, so the next request names the right
 destination. Requests that the allocator did not grant are dropped, and
 ``select`` asks again in the next slot.
 
+The in-flight counts are not stored per queue. Each channel keeps the queues
+of its last three requests, one-hot over its slice of the table. The oldest
+is the one that a grant in the current partition slot answers, and the two
+younger ones are in flight. For a shared queue the oldest also counts while
+its grant has not yet written the new head.
+
 Three in flight are needed at ``DESTS`` = 64 because ``select`` evaluates every
 second cycle (cycles 5, 7, 9, 11 and so on for one stream) and a request made
 in cycle 5 is answered only at the end of cycle 10. With two allowed, a deep
@@ -278,12 +304,19 @@ to the end of cycle 11, can request once in four slots, so at ``DESTS`` below 64
 a single flow reaches a quarter of the line rate. Uniform traffic, which
 spreads over many queues, is not affected.
 
-A queue is high class while its count exceeds its VC's threshold. In a normal
+A queue is high class while its count exceeds its VC's threshold.
+``select`` compares the registered count with its own registered copy of the
+threshold in the cycle in which it evaluates, so no class bit is stored. In a normal
 slot ``select`` takes high-class queues first, with one round-robin pointer per
 class per channel. In a fair slot (see `Slot phase and fair slots`_) the class
 is ignored and a third round-robin pointer per channel is used. The request's
 class bit is sent as computed in either case. A pointer moves only when its
 request is granted, to one past the granted queue.
+
+Because the grant comes five cycles after the pick, a backlogged queue is
+picked again in the next two slots with its pointer still in place. A channel
+with several deep queues therefore serves them in runs of up to three cells,
+round-robin among the queues.
 
 Dequeue
 -------
@@ -295,6 +328,12 @@ bank mux holds row 0 in cycle 12, the ECC decoder corrects it, and the output
 register ``xb_*`` holds beat 0 in cycle 13 and beat 1 in cycle 14. ``xb_port``
 is the destination port modulo 8. The cell is freed at the row-1 read, in
 cycle 12, to the free list and to the credit counters.
+
+To keep the read address short, ``dequeue`` registers for each channel the
+head of the queue that the channel's next grant will take, one cycle ahead.
+The read cell in cycle 10 is then an 8:1 selection by the grant register.
+When that queue's head is written at the same edge, because it was also
+granted in the slot before, the register takes the new head directly.
 
 Credits upstream
 ----------------
@@ -357,6 +396,16 @@ used IDs sit in one SRAM, a write waits for a turn that its port leaves idle,
 which comes within about nine cycles at 8 beats in 9 cycles. During a longer
 burst at one beat a cycle the write waits until the burst ends.
 
+Once one copy of a write has been written, the other copy is always
+completed, even if the register port withdraws the access (after a
+register-port reset), so a withdrawn write never leaves the copies
+different. ``route`` answers with a one-cycle done only while the request is
+still raised, so a withdrawn access is never answered, and it takes no new
+access until the write in progress has finished. A core reset between the
+two copy writes can still leave the copies holding different entries,
+because the SRAMs keep their contents through the reset. Software writes all
+1,024 entries after every core reset, which covers it.
+
 Slot phase and fair slots
 -------------------------
 
@@ -377,9 +426,12 @@ Allocator
 ---------
 
 ``alloc`` matches the four ports to the eight channels once per quad slot.
-The request register holds the partitions' requests in the slot's first
-cycle. A request is valid only while its destination and VC have
-``credit_ok`` in the quad's own current register. Iteration 1 is computed in
+The request register loads the partitions' requests at the end of the cycle
+before the slot and holds them through both iterations. With each request it
+registers two bits of ``eastcredit`` for the request's destination and VC,
+``credit_ok`` (room for one more cell) and ``credit_two`` (room for two), and
+a request takes part only when the bit that applies is set (see
+`East credits`_). Iteration 1 is computed in
 the slot's first cycle and iteration 2 in its second, and the grant register
 pulses ``al_grant_valid`` and ``al_grant_chan`` to each matched port in the
 first cycle of the next quad slot.
@@ -389,7 +441,10 @@ port, high class first and round-robin by the channel's grant pointer within a
 class. Every port that received grants accepts one, round-robin by its accept
 pointer. Iteration 2 matches only the ports and channels still free after
 iteration 1. Pointers move only on iteration-1 accepts, to one past the
-accepted port (grant pointer) or channel (accept pointer). In a fair slot the
+accepted port (grant pointer) or channel (accept pointer). They are updated
+at the end of the slot's second cycle from the registered iteration-1
+result. Iteration 2 still sees the old pointers, which gives the same match,
+because it involves only ports and channels whose pointers do not move. In a fair slot the
 class is ignored and a separate set of grant and accept pointers is used.
 
 Each channel grants one port per slot and destination port d belongs to
@@ -454,9 +509,24 @@ before the cycle's updates is a protocol error. It leaves the counter as the
 grant alone would, and it is counted in ``ERR_EAST``. ``credit_ok`` for a
 destination and VC is the counter after this cycle's updates compared below
 the VC's east limit, registered and broadcast to all partitions, 256 bits.
-Because the bit reflects a grant before the next slot's iteration 1, a
-destination is never granted while its counter is at or above the limit, and
-the counter never passes the limit unless the limit is lowered in traffic.
+A second bit, ``credit_two``, is set while the counter plus one is below the
+limit, and only the allocator uses it.
+
+The allocator registers both bits with the requests at the end of the cycle
+before the slot, so they do not yet count the grant that the grant register
+holds in the slot's first cycle, which is the grant of the slot before. A
+request whose channel's grant register holds a grant for the same
+destination and VC therefore uses ``credit_two``, and every other request
+uses ``credit_ok``. For example, destination 5 on VC0 has an east limit of 2
+and a count of 1, and it is granted in slot s. The requests of slot s+1 still
+see a count of 1, so ``credit_ok`` alone would let a third cell through, but
+``credit_two`` (1 + 1 < 2 is false) holds it back. A destination is never
+granted while its counter is at or above the limit, and the counter never
+passes the limit unless the limit is lowered in traffic.
+
+``eastcredit`` registers each VC's east limit, and the limit less one for
+``credit_two``, so a new ``EAST_LIMIT`` takes effect one cycle after the
+register is written.
 
 A destination port gets at most one grant per slot and a return comes on the
 channel of its destination, so a counter sees at most one increment and one
@@ -485,11 +555,21 @@ route table lives in the route SRAMs. The map and the handshake are in the
 interface document (Gelada-VOQ interface, sections Register port and Register
 map). Every configuration register lives in the core domain and feeds the
 partitions on ``cfg_*`` pins, so a change takes effect at the next comparison
-and changing one in traffic is safe.
+and changing one in traffic is safe. The unit that compares against a value
+registers it first (``credits`` the upstream limits, ``select`` the
+thresholds, ``eastcredit`` the east limits), so a new value acts one cycle
+after the register is written.
 
 Error counters are 16 bits and saturate. A write clears a counter and a read
-never does. When an event and a clearing write meet in one cycle, the write
-wins and the counter becomes 0.
+never does. The event pulses of the partitions and of ``eastcredit`` are
+registered once in ``u_regs`` before they are counted, so a counter takes an
+event two cycles after its pulse. When an event and a clearing write reach a
+counter in the same cycle, the write wins and the counter becomes 0.
+
+No register is wider than 16 bits, so ``reg_rdata[31:16]`` is always 0, and
+the front end drives ``reg_rdata`` to 0 outside the cycle of ``reg_ack``. The
+front end holds one request, so the next access may start in the cycle after
+``reg_ack`` (Gelada-VOQ interface, section Register port).
 
 Pipeline and latency
 ====================
@@ -595,13 +675,22 @@ Resets
 ``rst_core_n`` and ``rst_reg_n`` are asynchronous, active-low pins. Each goes
 through a two-flop synchronizer in its own clock domain, whose first flop
 samples the pin. The synchronized core reset then passes a two-flop pipeline,
-one copy for each partition's ``rst_n`` and one for the top's own core logic,
-so all core logic enters and leaves reset at the same edge. Clocks must run
-during reset.
+one copy for each partition's ``rst_n`` and one for the top's own core logic.
+The register block and the slot phase take the top's copy directly. Every
+partition, and every other unit of the top (``route``, ``alloc``, and
+``eastcredit`` and ``xbar`` per channel and per source port), registers the
+reset once more next to its load, because its fan-out to thousands of control
+flops cannot be reached in the cycle after the pipeline. All of that logic
+therefore enters and leaves reset at one edge, one cycle after the register
+block and the slot phase. Clocks must run during reset.
 
-The core logic leaves reset at the fourth ``clk_core`` rising edge after the
-first edge that samples ``rst_core_n`` high (the fifth if the pin rises close
-to an edge). The register front end runs from the second ``clk_reg`` rising
+The register block and the slot phase leave reset at the fourth ``clk_core``
+rising edge after the first edge that samples ``rst_core_n`` high, and the
+rest of the core logic at the fifth (one edge later in both cases if the pin
+rises close to an edge). A beat on ``rx`` or a credit return on ``tx`` is
+taken from that fifth edge on. The slot phase starts in the same state after
+every reset, so the partitions, the allocator and the crossbar find the same
+alignment every time. The register front end runs from the second ``clk_reg`` rising
 edge after the first one that samples ``rst_reg_n`` high (the third if the pin
 rises close to an edge), and takes a ``reg_req`` sampled at that edge or
 later.
@@ -615,7 +704,9 @@ thresholds to 0x1FF), the error counters, the ECC injection flags, the slot
 phase and the fair-slot counter. The route SRAMs and the buffer keep their
 contents, which nothing refers to any more. The route table must be written
 again after every core reset, since after power-up it holds random data,
-valid bits included.
+valid bits included. A core reset that falls between the two copy writes of
+a route write leaves that entry different in the two copies, and the rewrite
+covers that too.
 
 While the core is in reset no port takes a transfer. ``rx_credit`` stays low,
 ``tx_valid`` stays low, beats on ``rx`` and credit returns on ``tx`` are
@@ -625,7 +716,10 @@ low in reset, that crosses into ``clk_reg``. While the front end sees it low
 it answers every access, new or already waiting, with an error and drops its
 request level. The core's edge detector on the request level starts as if the
 level had already been seen high, so a request left high across a core reset
-is never taken.
+is never taken. An access that was already waiting when the reset started is
+still answered normally if its done level crossed before core ready fell, and
+its effect may or may not remain (Gelada-VOQ interface, section Where
+requests meet).
 
 A core reset voids the credit state of the neighbours too. The upstream link
 layers must reset their credit state for this quad with the core and send no
@@ -645,8 +739,10 @@ synchronized request fall. If the access has not been performed (a route
 access waiting for a free SRAM cycle, for example), it is cancelled. The core
 copies address, write flag and data into its own registers when it accepts a
 request, so a cancelled or completed access can never act on a later access's
-address. An access open at the reset is never acknowledged, and software must
-treat its outcome as unknown. While the front end is in reset ``reg_ack``
+address. A route write that has already written one copy still writes the
+other, and ``route`` drops its done for a withdrawn access, so that done can
+never be taken as the acknowledge of a later access. An access open at the
+reset is never acknowledged, and software must treat its outcome as unknown. While the front end is in reset ``reg_ack``
 stays low and ``reg_req`` is ignored.
 
 Minimum lengths
@@ -668,9 +764,10 @@ to 3 ``clk_reg`` cycles to fall through its synchronizer. That is 3 + 1 + 1 +
 leaves reset.
 
 The ``clk_core`` part covers the reset path and the same handshake measured in
-core cycles. The synchronizer and the pipeline take up to 5 cycles to put the
-last flop in reset. At nominal clocks the 8 ``clk_reg`` cycles are 56.3
-``clk_core`` cycles. 5 + 56.3 rounds up to 64. The deepest pipeline of the
+core cycles. The synchronizer, the pipeline and the local reset register take
+up to 6 cycles to put the last flop in reset. At nominal clocks the 8
+``clk_reg`` cycles are 56.3 ``clk_core`` cycles, and 6 + 56.3 = 62.3, which
+64 covers. The deepest pipeline of the
 design, 17 cycles, needs less, because every valid bit clears in the first
 cycle of reset. Both conditions are given because they differ when the clocks
 run at other rates (in the ``shift`` mode both run at 10 ns and 64 core cycles
@@ -689,9 +786,11 @@ Software brings the quad up in the order given in Gelada-VOQ interface,
 section Bring-up order. It reads ``STATUS`` until the read succeeds, writes
 all 1,024 route entries, then the east limits and thresholds, and raises the
 upstream limits last, once the neighbours are out of reset. An access takes
-about 5 ``clk_reg`` cycles to its acknowledge, and the next may start 6
-cycles after that, so writing the route table takes about 1,024 x 11 x 5 ns =
-56 us.
+about 5 ``clk_reg`` cycles to its acknowledge. The next ``reg_req`` may come in
+the cycle after ``reg_ack``, and the front end raises it once the previous
+done level has fallen, so accesses in a row take about 8 ``clk_reg`` cycles
+each and writing the route table takes about 1,024 x 8 x 5 ns = 41 us
+(estimated).
 
 Scan and clock gating
 =====================
@@ -717,9 +816,16 @@ load takes about 27.5 us at 100 MHz. The top's own core flops give about
 1,700 per chain and the ``clk_reg`` chain a few hundred. The scan outputs are
 tied low in the RTL until stitching.
 
-Clock gates are the kit's ICG cells behind the ``clock_gate`` wrapper, with the
-test enable on ``scan_en`` so that every gated flop shifts. They gate the wide
-data registers, which load only with a valid beat.
+Clock gates are the kit's LVT integrated clock gate (``ICGx1_ASAP7_75t_L``)
+behind the ``clock_gate`` wrapper, with the test enable on ``scan_en`` so
+that every gated flop shifts. They gate the wide data registers, which load
+only with a valid beat: the writer's two beat registers, the read data
+register and the ``xb_*`` register in each partition, and the four source
+and eight output registers of the crossbar. The cell's latch is transparent
+while the clock is low, so every enable comes from a rising-edge flop. The
+kit has simulation models for its RVT cells only, so the project keeps its
+own model of this cell beside the memory models, and every simulation that
+contains a clock gate reads it.
 
 Size estimate
 =============
@@ -727,12 +833,13 @@ Size estimate
 ================  ===========================================  ============  ============  ============
 level             flops                                        other cells   synthesized   placed
 ================  ===========================================  ============  ============  ============
-``voq_port``      about 11,000 (queue table 7,200)             about 44,000  about 55,000  about 70,000
-``voq_quad`` own  about 7,000 (crossbar 3,900, credits 1,800)  about 20,000  about 27,000  about 45,000
+``voq_port``      about 11,000 (queue table 6,900)             about 44,000  about 55,000  about 70,000
+``voq_quad`` own  about 7,000 (crossbar 3,900, credits 2,000)  about 20,000  about 27,000  about 45,000
 ================  ===========================================  ============  ============  ============
 
 The crossbar has 4 x 328 source and 8 x 328 output flops (3,936), and the east
-credits 64 x 4 x 6 counter bits and 256 ``credit_ok`` flops (1,792). Placed
+credits 64 x 4 x 6 counter bits and 256 flops each for ``credit_ok`` and
+``credit_two`` (2,048). Placed
 counts add repair buffers, the clock tree, taps and endcaps, and the repeaters
 on the crossbar trunks. In the top these come to about 11,000 taps and
 endcaps (2,600 rows of 270 nm in a 700 um strip) and about 3,300 trunk
@@ -741,10 +848,13 @@ estimate while its logic matches. The quad places about 4 x 70,000 + 45,000 =
 325,000 cells. The SLVT share is counted over placed cells other than taps,
 endcaps and fill.
 
-``DESTS`` is set at the first synthesis of each level, to the value (16, 32 or
-64) that comes nearest 70,000 placed partition cells, and the value and both
-counts are recorded in the runs. All figures in this section are estimates
-until then.
+``DESTS`` is set to the value (16, 32 or 64) that comes nearest 70,000 placed
+partition cells, and the value and both counts are recorded in the runs. The
+first synthesis of both levels, at ``DESTS`` = 64 and on the RTL of its
+time, gave 69,920 cells with 11,371 flops for the partition and 37,337 for
+the top without its partitions (runs, First synthesis of both levels). It leaves the
+choice between 32 and 64 to the first placed count, so the figures in this
+section stay estimates until then.
 
 Memories
 --------
@@ -903,10 +1013,17 @@ it tests the partitions where they stand. It does not use DPI. Its runs are:
 * ``resets``, each reset alone and both together at the minimum length, from
   a random start state, in mid-traffic and in each cycle of a register
   transfer, with an access in the first cycle after each reset,
-* ``directed``, the cases listed in Gelada-VOQ design review.
+* ``link_dequeue``, a link meeting the dequeue of a queue's last cell at
+  every offset,
+* ``line_rate``, every port streaming to a single queue at line rate,
+* ``fill``, every port filled to its 383-cell cap behind stalled
+  destinations and then released,
+* ``fairness``, a response cell under saturating high-class load on its
+  channel, which must leave within the select bound.
 
-The project's own simulations at ``DESTS`` = 32 and 16 cover the shared
-queues, since the sign-off testbench cannot override the parameter.
+The shared queues at ``DESTS`` = 32 and 16 need simulations of their own,
+because the sign-off testbench cannot override the parameter. These do not
+exist yet.
 
 =================================  ============  ===========
 figure                             printed by    target
@@ -916,8 +1033,8 @@ figure                             printed by    target
 ``credit_latency_max_cycles``      latency run   at most 4
 =================================  ============  ===========
 
-None of these is measured yet. The results and the runs that produced them are
-recorded in the runs table.
+Each measured figure is recorded in the runs table with the run that
+produced it.
 
 Protocol models
 ===============
