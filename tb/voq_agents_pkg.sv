@@ -15,6 +15,7 @@ package voq_agents_pkg;
     bit tail_due;
     bit stopped;             // in reset: no beat until the chosen credit
     bit ignore_pulses = 1;   // before the first reset and while one takes hold
+    bit unruly;              // sends its queue even in reset, for boundary cases
 
     // generated traffic
     bit generate_cells;
@@ -90,7 +91,7 @@ package voq_agents_pkg;
         vc = current.tail_vc[1:0];
         data = current.beat1;
         if (counting) beats_counted++;
-      end else if (!stopped) begin
+      end else if (!stopped || unruly) begin
         chosen = null;
         if (queue.size() > 0 && queue[0].not_before <= cycle) begin
           chosen = queue[0];
@@ -157,6 +158,7 @@ package voq_agents_pkg;
     longint due;
     int port_in_channel;
     int vc;
+    bit counts;              // 0 for a return that the quad ignores in reset
   } credit_return_t;
 
   class voq_central;
@@ -174,6 +176,7 @@ package voq_agents_pkg;
     int delay_min = 6;
     int delay_max = 6;
     bit hold_returns;
+    bit forced_returns;      // returns go out even in reset, for boundary cases
     bit lenient;             // a core reset is taking hold: partial cells and old cells pass
     bit quiet;               // in reset after it took hold: no beat may appear
     bit watching;            // off until the first reset has acted
@@ -192,11 +195,12 @@ package voq_agents_pkg;
       hold_returns = 0;
     endfunction
 
-    function void add_return(int port_in_channel, int vc, longint due);
+    function void add_return(int port_in_channel, int vc, longint due, bit counts = 1);
       credit_return_t entry;
       entry.due = due;
       entry.port_in_channel = port_in_channel;
       entry.vc = vc;
+      entry.counts = counts;
       returns.push_back(entry);
     endfunction
 
@@ -252,13 +256,15 @@ package voq_agents_pkg;
         end
       end
 
-      if (!hold_returns && !quiet) begin
+      if ((!hold_returns && !quiet) || forced_returns) begin
         foreach (returns[i]) begin
           if (returns[i].due <= cycle) begin
             credit_valid = 1'b1;
             credit_vc = returns[i].vc[1:0];
             credit_port = returns[i].port_in_channel[2:0];
-            model.east_returned(channel * 8 + returns[i].port_in_channel, returns[i].vc);
+            if (returns[i].counts) begin
+              model.east_returned(channel * 8 + returns[i].port_in_channel, returns[i].vc);
+            end
             returns.delete(i);
             break;
           end

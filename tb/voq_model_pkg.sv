@@ -105,6 +105,8 @@ package voq_model_pkg;
     bit bad_crc;
     bit force_send;          // sent even without a credit
     longint not_before;      // earliest cycle for the first beat
+    int counted_as = -2;     // an error counter set by the run (-1 none), else from the shape
+    bit poison_either;       // the injected error may land on either beat
 
     // outcome, set when the cell is sent
     logic [63:0] allowed;    // destination ports it may leave on
@@ -120,6 +122,7 @@ package voq_model_pkg;
 
   class voq_model;
     int group = 1;           // destination ports per queue, for the order check
+    bit trace;
 
     // route table as software wrote it
     logic [6:0] route [ROUTE_IDS];
@@ -305,7 +308,13 @@ package voq_model_pkg;
       record.allowed = '0;
       record.must_drop = 0;
       record.may_drop = 0;
-      if (record.shape == SHAPE_TAIL_ONLY) begin
+      if (record.counted_as != -2) begin
+        // beats that a reset boundary cuts: the run knows what counts
+        record.must_drop = 1;
+        if (record.counted_as >= 0) begin
+          err_count[record.source][record.counted_as]++;
+        end
+      end else if (record.shape == SHAPE_TAIL_ONLY) begin
         record.must_drop = 1;
         err_count[record.source][ERR_FRAME]++;
       end else if (!with_credit) begin
@@ -339,6 +348,11 @@ package voq_model_pkg;
         end
       end
       cells[cell_key(record.source, record.serial)] = record;
+      if (trace) begin
+        $display("cycle %0d: port %0d sends cell %0d.%0d, id %0d, VC %0d, allowed %h, drop %0d/%0d",
+                 cycle, record.source, record.source, record.serial, record.id, record.vc, record.allowed,
+                 record.must_drop, record.may_drop);
+      end
     endfunction
 
     // A pulse on rx_credit of one port and VC
@@ -394,6 +408,10 @@ package voq_model_pkg;
       logic [319:0] mask1;
       int group_base;
 
+      if (trace) begin
+        $display("cycle %0d: channel %0d delivers cell %0d.%0d to destination %0d, VC %0d, poison %b",
+                 cycle0, channel, source, serial, dest, vc, poison);
+      end
       if (!cells.exists(key)) begin
         mismatch($sformatf("channel %0d: unknown or repeated cell (source %0d, serial %0d, destination %0d, VC %0d, id %0d)",
                            channel, source, serial, dest, vc, beat0[9:0]));
@@ -405,8 +423,8 @@ package voq_model_pkg;
       // A double error may leave word 0 of its beat uncorrected.
       mask0 = '1;
       mask1 = '1;
-      if (record.poison[0]) mask0[63:0] = '0;
-      if (record.poison[1]) mask1[63:0] = '0;
+      if (record.poison[0] || (record.poison_either && poison[0])) mask0[63:0] = '0;
+      if (record.poison[1] || (record.poison_either && poison[1])) mask1[63:0] = '0;
 
       if (record.void_cell && !in_reset_window) begin
         mismatch($sformatf("channel %0d: cell %0d.%0d from before the core reset left after it", channel, source, serial));
@@ -427,6 +445,9 @@ package voq_model_pkg;
       if (((beat0 ^ record.beat0) & mask0) != '0 || ((beat1 ^ record.beat1) & mask1) != '0) begin
         mismatch($sformatf("channel %0d: cell %0d.%0d data differs: beat 0 xor %h, beat 1 xor %h",
                            channel, source, serial, beat0 ^ record.beat0, beat1 ^ record.beat1));
+      end
+      if (record.poison_either && poison != 2'b00 && poison != 2'b11) begin
+        record.poison = poison;
       end
       if (poison != record.poison) begin
         mismatch($sformatf("channel %0d: cell %0d.%0d poison %b, expected %b", channel, source, serial, poison, record.poison));

@@ -113,6 +113,7 @@ module voq_quad_harness #(
     tx_credit_port = '0;
     model = new();
     model.group = GROUP;
+    model.trace = $test$plusargs("trace");
     for (int p = 0; p < PORTS; p++) begin
       upstream[p] = new(p, model);
     end
@@ -176,6 +177,10 @@ module voq_quad_harness #(
   // sampled at the second edge after the first that sees rst_reg_n high.
   int reg_wake = 2;
 
+  // The front end holds a reg_req that comes in any cycle after reg_ack.
+  int reg_gap = 1;
+  longint req_core_cycle;
+
   initial begin
     rst_core_n = 1'b1;
     rst_reg_n = 1'b1;
@@ -190,6 +195,8 @@ module voq_quad_harness #(
     @(negedge clk_core);
     rst_core_n = 1'b0;
     core_in_reset = 1;
+    core_reset_cycle = cycle;
+    core_reset_reg_cycle = reg_cycle;
     chaos = 0;
     model.core_reset();
     for (int p = 0; p < PORTS; p++) begin
@@ -233,23 +240,29 @@ module voq_quad_harness #(
     end
   endtask
 
+  longint core_reset_cycle;
+  longint core_reset_reg_cycle;
+
   // Minimum length: 64 core cycles and 8 register cycles.
-  task automatic core_reset_pulse();
-    longint core_start;
-    longint reg_start;
-    core_reset_begin();
-    core_start = cycle;
-    reg_start = reg_cycle;
-    while (cycle - core_start < 64 || reg_cycle - reg_start < 8) begin
+  task automatic core_reset_hold();
+    while (cycle - core_reset_cycle < 64 || reg_cycle - core_reset_reg_cycle < 8) begin
       @(negedge clk_core);
     end
+  endtask
+
+  task automatic core_reset_pulse();
+    core_reset_begin();
+    core_reset_hold();
     core_reset_end();
   endtask
+
+  longint reg_reset_cycle;
 
   task automatic reg_reset_begin();
     @(negedge clk_reg);
     rst_reg_n = 1'b0;
     reg_in_reset = 1;
+    reg_reset_cycle = reg_cycle;
     reg_resets++;
   endtask
 
@@ -299,6 +312,9 @@ module voq_quad_harness #(
 
   // ack monitor: one pulse per open access, none in a register-port reset
   always @(negedge clk_reg) begin
+    if (reg_watch && reg_ack && reg_in_reset && reg_cycle > reg_reset_cycle + 3) begin
+      mismatch($sformatf("register cycle %0d: reg_ack during a register-port reset", reg_cycle));
+    end
     if (reg_watch && reg_ack) begin
       if (!access_open) begin
         mismatch($sformatf("register cycle %0d: reg_ack with no access open", reg_cycle));
@@ -324,10 +340,12 @@ module voq_quad_harness #(
       @(negedge clk_reg);
     end
     reg_busy = 1;
-    while (reg_cycle < last_ack_cycle + 6 || reg_in_reset || reg_cycle < reg_release_cycle + reg_wake) begin
+    @(negedge clk_reg);
+    while (reg_cycle < last_ack_cycle + reg_gap || reg_in_reset || reg_cycle < reg_release_cycle + reg_wake) begin
       @(negedge clk_reg);
     end
     resets_at_start = reg_resets;
+    req_core_cycle = cycle;
     reg_req = 1'b1;
     reg_write = write;
     reg_addr = address[15:0];
@@ -482,27 +500,32 @@ module voq_quad_harness #(
     return id_for[dest][sram & 3];
   endfunction
 
-  // Writing the whole table takes about 56 us of simulated time, so runs
-  // that do not need it write only the entries their cells use.
+  // Writing the whole table takes about 56 us of simulated time, longer
+  // than every run together may take, so a run writes only the entries
+  // that its cells and register traffic use.
+  bit planned [ROUTE_IDS];
+
+  function automatic int use_id(int dest, int sram);
+    int entry = id_of(dest, sram);
+    planned[entry] = 1;
+    return entry;
+  endfunction
+
+  function automatic int use_invalid(int index);
+    int entry = invalid_ids[index];
+    planned[entry] = 1;
+    return entry;
+  endfunction
+
+  function automatic int use_spare(int sram, int index);
+    int entry = spare_ids[sram][index];
+    planned[entry] = 1;
+    return entry;
+  endfunction
+
   task automatic write_routes(bit all_entries);
     for (int e = 0; e < ROUTE_IDS; e++) begin
-      bit used = 0;
-      if (all_entries) begin
-        used = 1;
-      end else begin
-        for (int s = 0; s < 4; s++) begin
-          if (id_for[standard_route(e) & 63][s] == e && standard_route(e) >= 64) begin
-            used = 1;
-          end
-        end
-        if ((e & 63) == INVALID_LOW && (e >> 6) % 4 == 0) begin
-          used = 1;
-        end
-        if ((e & 63) == SPARE_LOW) begin
-          used = 1;
-        end
-      end
-      if (used) begin
+      if (all_entries || planned[e]) begin
         write_route(e, standard_route(e));
       end
     end
@@ -514,7 +537,6 @@ module voq_quad_harness #(
   int bring_east_limit [VCS];
   int bring_threshold [VCS];
   int bring_up_limit [PORTS][VCS];
-  bit bring_all_routes;
 
   task automatic set_plan(int up_limit, int east_limit);
     for (int v = 0; v < VCS; v++) begin
@@ -544,7 +566,7 @@ module voq_quad_harness #(
 
   task automatic bring_up();
     wait_status();
-    write_routes(bring_all_routes);
+    write_routes(0);
     for (int v = 0; v < VCS; v++) begin
       write_east_limit(v, bring_east_limit[v]);
       if (bring_threshold[v] != 'h1FF) begin
@@ -599,11 +621,27 @@ module voq_quad_harness #(
   // ------------------------------------------------------------------
   // traffic helpers
 
-  task automatic start_uniform(int port);
-    upstream[port].destinations.delete();
+  int traffic_ids [$];
+
+  // one ID per destination port, over all four route SRAMs
+  function automatic void plan_uniform();
+    traffic_ids.delete();
     for (int d = 0; d < DEST_PORTS; d++) begin
-      upstream[port].destinations.push_back(id_of(d, $urandom % 4));
+      traffic_ids.push_back(use_id(d, d % 4));
     end
+  endfunction
+
+  // fewer destinations, for runs that bring the quad up several times
+  function automatic void plan_spread(int count);
+    traffic_ids.delete();
+    for (int k = 0; k < count; k++) begin
+      int d = (k * DEST_PORTS / count + k) % DEST_PORTS;
+      traffic_ids.push_back(use_id(d, k % 4));
+    end
+  endfunction
+
+  task automatic start_uniform(int port);
+    upstream[port].destinations = traffic_ids;
     upstream[port].frame_pacing = 1;
     upstream[port].frame_phase = $urandom % 9;
     upstream[port].generate_cells = 1;
@@ -743,7 +781,7 @@ module voq_quad_harness #(
     real figure;
     power_on();
     set_plan(24, 63);
-    bring_all_routes = 1;
+    plan_uniform();
     set_return_delay(6, 6);
     bring_up();
 
@@ -782,7 +820,7 @@ module voq_quad_harness #(
     int count = 0;
     while (background_writes) begin
       int sram = count % 4;
-      int entry = spare_ids[sram][$urandom % spare_ids[sram].size()];
+      int entry = spare_ids[sram][$urandom % 2];
       write_route(entry, {1'b1, 6'($urandom)});
       count++;
     end
@@ -799,9 +837,9 @@ module voq_quad_harness #(
     foreach (ports[i]) begin
       int port = ports[i];
       int channel = (port + channel_shift) % CHANNELS;
-      int dest = channel * 8 + ($urandom % 8);
+      int dest = channel * 8 + (($urandom % 2) == 0 ? 2 : 5);
       int sram = sram_mode == 0 ? 0 : (sram_mode == 1 ? port : $urandom % 4);
-      void'(queue_cell(port, vc, id_of(dest, sram), start + offsets[i]));
+      void'(queue_cell(port, vc, use_id(dest, sram), start + offsets[i]));
     end
     while ((model.pending_cells() > 0 || !neighbours_idle()) && waited < 400) begin
       wait_cycles(1);
@@ -815,7 +853,12 @@ module voq_quad_harness #(
     int offsets [$];
     power_on();
     set_plan(4, 8);
-    bring_all_routes = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int sram = 0; sram < 4; sram++) begin
+        void'(use_id(8 * c + 2, sram));
+        void'(use_id(8 * c + 5, sram));
+      end
+    end
     set_return_delay(4, 4);
     bring_up();
     wait_cycles(20);
@@ -869,6 +912,812 @@ module voq_quad_harness #(
   endtask
 
   // ------------------------------------------------------------------
+  // shared steps of the directed runs
+
+  // Waits until every queued and due cell has left.
+  task automatic settle(int limit);
+    int waited = 0;
+    while ((model.pending_cells() > 0 || !neighbours_idle()) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      mismatch($sformatf("cycle %0d: %0d cells still due after %0d cycles", cycle, model.pending_cells(), limit));
+      void'(model.lost_cells());
+    end
+  endtask
+
+  task automatic wait_parity(int parity);
+    while (cycle % 2 != parity) begin
+      wait_cycles(1);
+    end
+  endtask
+
+  task automatic set_east_limits(int value);
+    for (int v = 0; v < VCS; v++) begin
+      write_east_limit(v, value);
+    end
+  endtask
+
+  // Waits until a port has used every credit and none has come back for a while.
+  task automatic wait_port_full(int port, int limit);
+    int quiet = 0;
+    int waited = 0;
+    while (quiet < 64 && waited < limit) begin
+      if (upstream[port].total_credits() == 0) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+      wait_cycles(1);
+      waited++;
+    end
+  endtask
+
+  function automatic int committed(int port);
+    int total = 0;
+    for (int v = 0; v < VCS; v++) begin
+      total += model.held[port][v] + model.outstanding[port][v];
+    end
+    return total;
+  endfunction
+
+  // bubbles on the west edge while a stream runs
+  bit count_bubbles;
+  int bubbles [PORTS];
+
+  always @(negedge clk_core) begin
+    if (count_bubbles) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (upstream[p].generate_cells && !rx_valid[p]) begin
+          bubbles[p]++;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // errors
+
+  task automatic run_errors();
+    voq_cell record;
+    int dests [PORTS];
+    int positions [4];
+    positions = '{3, 100, 200, 397};
+    power_on();
+    set_plan(8, 8);
+    bring_up_limit[3][3] = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      dests[p] = 16 * p + 1;
+      for (int sram = 0; sram < 4; sram++) begin
+        void'(use_id(dests[p], sram));
+      end
+      void'(use_invalid(p));
+    end
+    void'(use_id(61, 0));
+    set_return_delay(6, 10);
+    bring_up();
+
+    // CRC errors between good cells, in the header, the CRC field and both beats
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        void'(queue_cell(p, k % 3, id_of(dests[p], k), 0));
+        record = queue_cell(p, k % 3, id_of(dests[p], k), 0);
+        model.corrupt(record, positions[k]);
+      end
+    end
+    settle(2000);
+
+    // invalid routes, alone and with a CRC error (which alone counts)
+    for (int p = 0; p < PORTS; p++) begin
+      void'(queue_cell(p, 1, invalid_ids[p], 0));
+      record = queue_cell(p, 2, invalid_ids[p], 0);
+      model.corrupt(record, 150);
+      void'(queue_cell(p, 0, id_of(dests[p], 1), 0));
+    end
+    settle(2000);
+
+    // cells without credit: a VC that never had a limit, and one whose
+    // limit went to 0 while upstream still held eight credits
+    for (int k = 0; k < 2; k++) begin
+      record = queue_cell(3, 3, id_of(dests[3], k), 0);
+      record.force_send = 1;
+    end
+    void'(queue_cell(3, 0, id_of(dests[3], 2), 0));
+    write_up_limit(1, 2, 0);
+    for (int k = 0; k < 9; k++) begin
+      record = queue_cell(1, 2, id_of(dests[1], k % 4), 0);
+      record.force_send = 1;
+    end
+    settle(2000);
+    write_up_limit(1, 2, 8);
+
+    // framing: a lone first beat then a gap, a first beat after a first
+    // beat, a lone second beat, and a second beat on another VC
+    record = queue_cell(0, 0, id_of(dests[0], 0), 0);
+    record.shape = SHAPE_HEAD_ONLY;
+    while (!upstream[0].idle()) begin
+      wait_cycles(1);
+    end
+    wait_cycles(3);
+    void'(queue_cell(0, 0, id_of(dests[0], 1), 0));
+    record = queue_cell(1, 1, id_of(dests[1], 0), 0);
+    record.shape = SHAPE_HEAD_ONLY;
+    void'(queue_cell(1, 1, id_of(dests[1], 1), 0));
+    record = queue_cell(2, 0, id_of(dests[2], 0), 0);
+    record.shape = SHAPE_TAIL_ONLY;
+    void'(queue_cell(2, 0, id_of(dests[2], 1), 0));
+    record = queue_cell(3, 0, id_of(dests[3], 0), 0);
+    record.shape = SHAPE_VC_SPLIT;
+    record.tail_vc = 1;
+    void'(queue_cell(3, 0, id_of(dests[3], 1), 0));
+    settle(2000);
+
+    // ECC errors injected through the register port, one port idle at a time
+    reg_write_ok(ECC_INJECT_ADDR, 4 | 2);
+    void'(queue_cell(2, 0, id_of(dests[2], 2), 0));
+    model.err_count[2][ERR_ECC_CORR]++;
+    settle(1000);
+    reg_write_ok(ECC_INJECT_ADDR, 8 | 1);
+    record = queue_cell(1, 0, id_of(dests[1], 2), 0);
+    record.poison = 2'b01;
+    record.poison_either = 1;
+    model.err_count[1][ERR_ECC_UNCORR]++;
+    settle(1000);
+
+    // both kinds armed: one double error
+    reg_write_ok(ECC_INJECT_ADDR, 4 | 0);
+    reg_write_ok(ECC_INJECT_ADDR, 8 | 0);
+    record = queue_cell(0, 1, id_of(dests[0], 3), 0);
+    record.poison = 2'b01;
+    record.poison_either = 1;
+    void'(queue_cell(0, 1, id_of(dests[0], 2), 0));
+    model.err_count[0][ERR_ECC_UNCORR]++;
+    settle(1000);
+
+    // armed twice: one beat
+    reg_write_ok(ECC_INJECT_ADDR, 4 | 3);
+    reg_write_ok(ECC_INJECT_ADDR, 4 | 3);
+    void'(queue_cell(3, 2, id_of(dests[3], 1), 0));
+    void'(queue_cell(3, 2, id_of(dests[3], 2), 0));
+    model.err_count[3][ERR_ECC_CORR]++;
+    settle(1000);
+
+    // both kinds in one write
+    reg_write_ok(ECC_INJECT_ADDR, 12 | 2);
+    record = queue_cell(2, 1, id_of(dests[2], 3), 0);
+    record.poison = 2'b01;
+    record.poison_either = 1;
+    model.err_count[2][ERR_ECC_UNCORR]++;
+    settle(1000);
+
+    // east credit returns to a count of zero (destinations 61 and 13 are idle)
+    central[7].add_return(5, 1, cycle + 2);
+    central[1].add_return(5, 3, cycle + 4);
+    settle(100);
+
+    // the count stayed at zero: with a limit of 2 exactly two of three cells leave
+    write_east_limit(1, 2);
+    central[7].hold_returns = 1;
+    for (int k = 0; k < 3; k++) begin
+      void'(queue_cell(0, 1, id_of(61, 0), 0));
+    end
+    wait_cycles(200);
+    if (model.pending_cells() != 1) begin
+      mismatch($sformatf("%0d of 3 cells for destination 61 VC 1 still due at an east limit of 2, expected 1",
+                         model.pending_cells()));
+    end
+    central[7].hold_returns = 0;
+    settle(500);
+    write_east_limit(1, 8);
+
+    // counters: right, not cleared by a read, cleared by a write
+    check_counters(0);
+    check_counters(0);
+    check_counters(1);
+    finish_traffic(2000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // registers
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit err;
+    bit acked;
+    int unmapped [8];
+    int entry;
+    int spare;
+    int burst_ids [2];
+    longint burst_end;
+    bit write_done;
+    unmapped = '{'h041A, 'h041F, 'h0427, 'h043F, 'h0441, 'h0500, 'h8000, 'hFFFF};
+
+    power_on();
+    wait_status();
+
+    // reset values
+    reg_expect(STATUS_ADDR, 1, "STATUS");
+    reg_expect(ECC_INJECT_ADDR, 0, "ECC_INJECT");
+    for (int v = 0; v < VCS; v++) begin
+      reg_expect(THRESHOLD_BASE + v, 'h1FF, "THRESHOLD after reset");
+      reg_expect(EAST_LIMIT_BASE + v, 0, "EAST_LIMIT after reset");
+      for (int p = 0; p < PORTS; p++) begin
+        reg_expect(UP_LIMIT_BASE + 4 * p + v, 0, "UP_LIMIT after reset");
+      end
+    end
+    check_counters(0);
+
+    // bits outside a field are dropped
+    reg_write_ok(THRESHOLD_BASE + 1, 32'hFFFF_FE05);
+    reg_expect(THRESHOLD_BASE + 1, 5, "THRESHOLD[1] after a write with high bits");
+    reg_write_ok(EAST_LIMIT_BASE + 2, 32'hFFFF_FFC3);
+    reg_expect(EAST_LIMIT_BASE + 2, 3, "EAST_LIMIT[2] after a write with high bits");
+    reg_write_ok(UP_LIMIT_BASE + 13, 32'hFFFF_FE00);
+    reg_expect(UP_LIMIT_BASE + 13, 0, "UP_LIMIT[3][1] after a write with high bits");
+    spare = use_spare(1, 0);
+    model.route_write_started(spare, 7'h25);
+    reg_write_ok(ROUTE_BASE + spare, 32'hFFFF_FFA5);
+    model.route_write_done(spare);
+    reg_expect(ROUTE_BASE + spare, 32'h25, "ROUTE after a write with high bits");
+    reg_write_ok(THRESHOLD_BASE + 1, 'h1FF);
+    reg_write_ok(EAST_LIMIT_BASE + 2, 0);
+
+    // unmapped addresses, STATUS written, ECC_INJECT read
+    foreach (unmapped[i]) begin
+      for (int write = 0; write < 2; write++) begin
+        reg_access(write, unmapped[i], 32'h5A5A_0001, rdata, err, acked);
+        if (!acked || !err) begin
+          mismatch($sformatf("access (write %0d) to unmapped 0x%04h: acked %0d, reg_err %0d", write, unmapped[i], acked, err));
+        end
+      end
+    end
+    reg_access(1, STATUS_ADDR, 0, rdata, err, acked);
+    if (!acked || err) begin
+      mismatch($sformatf("write to STATUS: acked %0d, reg_err %0d", acked, err));
+    end
+    reg_expect(STATUS_ADDR, 1, "STATUS after a write");
+
+    // bring-up and traffic
+    set_plan(24, 16);
+    plan_uniform();
+    for (int p = 0; p < 2; p++) begin
+      burst_ids[p] = use_id(p == 0 ? 3 : 12, 0);
+    end
+    void'(use_id(2, 0));
+    void'(use_id(10, 1));
+    set_return_delay(6, 20);
+    bring_up();
+    for (int p = 0; p < PORTS; p++) begin
+      start_uniform(p);
+    end
+    wait_cycles(300);
+
+    // route entries rewritten under traffic: each lookup sees the old or the new entry
+    for (int i = 0; i < 6; i++) begin
+      int dest = (i * 11 + 3) % DEST_PORTS;
+      logic [6:0] original;
+      entry = id_of(dest, dest % 4);
+      original = standard_route(entry);
+      write_route(entry, {1'b1, 6'((dest + 17) % DEST_PORTS)});
+      reg_expect(ROUTE_BASE + entry, {25'b0, 1'b1, 6'((dest + 17) % DEST_PORTS)}, "route entry read in traffic");
+      wait_cycles(150);
+      write_route(entry, {1'b0, 6'(dest)});
+      wait_cycles(150);
+      write_route(entry, original);
+      wait_cycles(100);
+    end
+
+    // thresholds and east limits changed under traffic
+    write_threshold(0, 2);
+    write_threshold(2, 5);
+    write_east_limit(1, 2);
+    wait_cycles(400);
+    write_threshold(0, 'h1FF);
+    write_threshold(2, 'h1FF);
+    write_east_limit(1, 16);
+    wait_cycles(200);
+    stop_traffic();
+    drain(3000);
+
+    // DR-5: port 0 filled against stalled destinations, then one VC lowered
+    // and another raised, in both orders; the total must stay within 383
+    // and no cell may be dropped
+    hold_returns(1);
+    set_east_limits(2);
+    for (int v = 0; v < VCS; v++) begin
+      write_up_limit(0, v, v == 0 ? 95 : 96);
+    end
+    upstream[0].destinations.delete();
+    upstream[0].destinations.push_back(id_of(2, 0));
+    upstream[0].destinations.push_back(id_of(10, 1));
+    upstream[0].frame_pacing = 0;
+    upstream[0].generate_cells = 1;
+    wait_port_full(0, 3000);
+    if (committed(0) != PORT_CAP) begin
+      mismatch($sformatf("port 0 committed %0d cells and credits when full, expected %0d", committed(0), PORT_CAP));
+    end
+    for (int v = 1; v < VCS; v++) begin
+      write_up_limit(0, v, 21);
+    end
+    write_up_limit(0, 0, 320);
+    hold_returns(0);
+    set_east_limits(16);
+    wait_cycles(1500);
+
+    hold_returns(1);
+    set_east_limits(2);
+    wait_port_full(0, 3000);
+    for (int v = 1; v < VCS; v++) begin
+      write_up_limit(0, v, 95);
+    end
+    write_up_limit(0, 0, 95);
+    hold_returns(0);
+    set_east_limits(16);
+    wait_cycles(1500);
+    stop_traffic();
+    drain(4000);
+
+    // DR-7: a route write to the SRAM that a burst at one beat a cycle on
+    // both ports of copy A reads in every cycle completes after the burst
+    spare = use_spare(0, 0);
+    start_stream(0, 0, burst_ids[0]);
+    start_stream(1, 0, burst_ids[1]);
+    wait_cycles(200);
+    bubbles[0] = 0;
+    bubbles[1] = 0;
+    count_bubbles = 1;
+    write_done = 0;
+    fork
+      begin
+        write_route(spare, 7'h4B);
+        write_done = 1;
+      end
+    join_none
+    wait_cycles(400);
+    count_bubbles = 0;
+    burst_end = cycle;
+    stop_traffic();
+    upstream[0].vc_mask = 4'hF;
+    upstream[1].vc_mask = 4'hF;
+    wait (write_done);
+    if (last_ack_core_cycle < burst_end && bubbles[0] + bubbles[1] == 0) begin
+      mismatch($sformatf("a route write to a busy SRAM was acknowledged in cycle %0d, during a burst with no idle cycle", last_ack_core_cycle));
+    end else if (last_ack_core_cycle - burst_end > 200) begin
+      mismatch($sformatf("a route write finished %0d cycles after its burst ended", last_ack_core_cycle - burst_end));
+    end
+    $display("route write during the burst: acknowledged %0d cycles after the burst ended, %0d idle beats in the burst",
+             last_ack_core_cycle - burst_end, bubbles[0] + bubbles[1]);
+    reg_expect(ROUTE_BASE + spare, 32'h4B, "route entry written during a burst");
+
+    finish_traffic(4000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets
+
+  task automatic run_resets();
+    voq_cell record;
+    logic [31:0] data;
+    bit err;
+    bit acked;
+    longint release_cycle;
+    int spare_a;
+    int spare_b;
+    int spare_c;
+    int burst_ids [2];
+
+    // random start: the pins wander with both resets high, nothing is judged
+    chaos = 1;
+    fork
+      begin
+        repeat (40) begin
+          @(negedge clk_reg);
+          reg_req = $urandom;
+          reg_write = $urandom;
+          reg_addr = $urandom;
+          reg_wdata = $urandom;
+        end
+        reg_req = 1'b0;
+      end
+    join_none
+    wait_cycles(300);
+
+    // both resets together at their minimum lengths
+    both_resets_pulse();
+    reg_watch = 1;
+
+    set_plan(24, 16);
+    plan_spread(16);
+    spare_a = use_spare(0, 0);
+    spare_b = use_spare(0, 1);
+    spare_c = use_spare(0, 2);
+    burst_ids[0] = use_id(3, 0);
+    burst_ids[1] = use_id(12, 0);
+    set_return_delay(6, 12);
+    bring_up();
+    check_counters(1);
+
+    // an access in a core reset is refused; one just after it is refused
+    // or performed
+    core_reset_begin();
+    wait_cycles(16);
+    reg_access(0, STATUS_ADDR, 0, data, err, acked);
+    if (!acked || !err) begin
+      mismatch($sformatf("STATUS read in a core reset: acked %0d, reg_err %0d", acked, err));
+    end
+    reg_access(1, THRESHOLD_BASE, 5, data, err, acked);
+    if (!acked || !err) begin
+      mismatch($sformatf("THRESHOLD write in a core reset: acked %0d, reg_err %0d", acked, err));
+    end
+    core_reset_hold();
+    core_reset_end();
+    reg_access(1, THRESHOLD_BASE, 7, data, err, acked);
+    if (!acked) begin
+      mismatch("no reg_ack for a write in the first cycle after a core reset");
+    end
+    wait_status();
+    reg_expect(THRESHOLD_BASE, err ? 'h1FF : 7, "THRESHOLD[0] after a write just after a core reset");
+
+    // inputs at the edge where the core leaves reset: the fourth rising
+    // edge after the first that samples rst_core_n high takes them
+    core_reset_begin();
+    core_reset_hold();
+    release_cycle = cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      upstream[p].unruly = 1;
+      upstream[p].frame_pacing = 0;
+    end
+    record = model.new_cell(0, 0, id_of(3, 0));
+    record.not_before = release_cycle + 2;
+    record.force_send = 1;
+    record.counted_as = -1;
+    upstream[0].queue.push_back(record);
+    record = model.new_cell(1, 0, id_of(3, 0));
+    record.not_before = release_cycle + 4;
+    record.force_send = 1;
+    record.counted_as = ERR_CREDIT;
+    upstream[1].queue.push_back(record);
+    record = model.new_cell(2, 0, id_of(3, 0));
+    record.not_before = release_cycle + 3;
+    record.force_send = 1;
+    record.counted_as = ERR_FRAME;
+    upstream[2].queue.push_back(record);
+    central[0].forced_returns = 1;
+    central[1].forced_returns = 1;
+    central[0].add_return(0, 0, release_cycle + 3, 0);
+    central[1].add_return(0, 0, release_cycle + 4, 1);
+    core_reset_end();
+    wait_cycles(12);
+    for (int p = 0; p < PORTS; p++) begin
+      upstream[p].unruly = 0;
+    end
+    central[0].forced_returns = 0;
+    central[1].forced_returns = 0;
+    bring_up();
+    check_counters(1);
+
+    // a core reset in mid-traffic, with the neighbours reset alongside
+    for (int p = 0; p < PORTS; p++) begin
+      start_uniform(p);
+    end
+    wait_cycles(500);
+    core_reset_pulse();
+    bring_up();
+    for (int p = 0; p < PORTS; p++) begin
+      start_uniform(p);
+    end
+    wait_cycles(300);
+
+    // register-port resets in mid-traffic: an open access is cut, reg_req
+    // is ignored in the reset and at the first edge after it, and taken
+    // at the second
+    fork
+      reg_access(0, ROUTE_BASE + spare_c, 0, data, err, acked);
+    join_none
+    wait_reg_cycles(2);
+    reg_reset_pulse();
+    wait (!reg_busy);
+
+    reg_reset_begin();
+    wait_reg_cycles(3);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = STATUS_ADDR;
+    wait_reg_cycles(1);
+    reg_req = 1'b0;
+    wait_reg_cycles(4);
+    reg_reset_end();
+    wait_reg_cycles(20);
+
+    reg_reset_begin();
+    wait_reg_cycles(8);
+    reg_reset_end();
+    wait_reg_cycles(1);
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = THRESHOLD_BASE + 3;
+    reg_wdata = 3;
+    wait_reg_cycles(1);
+    reg_req = 1'b0;
+    wait_reg_cycles(20);
+    reg_expect(THRESHOLD_BASE + 3, 'h1FF, "THRESHOLD[3] after a write sampled at the first edge out of reset");
+
+    reg_reset_pulse();
+    reg_write_ok(THRESHOLD_BASE + 3, 9);
+    reg_expect(THRESHOLD_BASE + 3, 9, "THRESHOLD[3] after a write at the second edge out of reset");
+    reg_write_ok(THRESHOLD_BASE + 3, 'h1FF);
+    reg_expect(UP_LIMIT_BASE + 4 * 2 + 1, 24, "UP_LIMIT[2][1] after register-port resets");
+    reg_expect(EAST_LIMIT_BASE + 3, 16, "EAST_LIMIT[3] after register-port resets");
+    reg_expect(ROUTE_BASE + spare_c, standard_route(spare_c), "a route entry after register-port resets");
+    stop_traffic();
+    drain(3000);
+    check_credits_home();
+    check_counters(1);
+
+    // a core reset in each core cycle of a register access, from the
+    // reg_req to the fall of done; the access must end and never be
+    // repeated after the reset
+    for (int k = 0; k < 64; k++) begin
+      int kind = k % 3;
+      logic [6:0] old_value = model.route[spare_b];
+      logic [6:0] new_value = {1'b1, 6'(k)};
+      bit finished;
+      bit got_ack;
+      bit got_err;
+      logic [31:0] got_data;
+      finished = 0;
+      if (kind == 1) begin
+        model.route_write_started(spare_b, new_value);
+      end
+      fork
+        begin
+          bit fork_err;
+          bit fork_acked;
+          logic [31:0] fork_data;
+          if (kind == 0) begin
+            reg_access(1, THRESHOLD_BASE + 2, k + 1, fork_data, fork_err, fork_acked);
+          end else if (kind == 1) begin
+            reg_access(1, ROUTE_BASE + spare_b, {25'b0, new_value}, fork_data, fork_err, fork_acked);
+          end else begin
+            reg_access(0, STATUS_ADDR, 0, fork_data, fork_err, fork_acked);
+          end
+          got_ack = fork_acked;
+          got_err = fork_err;
+          got_data = fork_data;
+          finished = 1;
+        end
+      join_none
+      wait (access_open);
+      while (cycle < req_core_cycle + k) begin
+        wait_cycles(1);
+      end
+      core_reset_pulse();
+      wait (finished);
+      if (!got_ack) begin
+        mismatch($sformatf("an access met by a core reset %0d cycles after reg_req was never acknowledged", k));
+      end
+      if (kind == 2 && got_ack && !got_err && got_data != 1) begin
+        mismatch($sformatf("STATUS read %0h around a core reset", got_data));
+      end
+      wait_status();
+      reg_expect(THRESHOLD_BASE + 2, 'h1FF, $sformatf("THRESHOLD[2] after a core reset %0d cycles into its write", k));
+      if (kind == 1) begin
+        reg_read_ok(ROUTE_BASE + spare_b, data);
+        if (data != old_value && data != new_value) begin
+          mismatch($sformatf("route entry %0d reads %02h after a core reset met its write, expected %02h or %02h",
+                             spare_b, data, old_value, new_value));
+        end
+        model.route[spare_b] = data[6:0];
+        model.route_write_done(spare_b);
+      end
+    end
+
+    // a register-port reset while a route write waits for its SRAM: the
+    // write is cancelled or done, and a later read of another entry of
+    // that SRAM returns that entry
+    bring_up();
+    start_stream(0, 0, burst_ids[0]);
+    start_stream(1, 0, burst_ids[1]);
+    wait_cycles(100);
+    model.route_write_started(spare_a, 7'h68);
+    fork
+      reg_access(1, ROUTE_BASE + spare_a, 32'h68, data, err, acked);
+    join_none
+    wait_reg_cycles(12);
+    if (!access_open) begin
+      mismatch("a route write was acknowledged during a burst at one beat a cycle on its SRAM");
+    end
+    reg_reset_pulse();
+    wait (!reg_busy);
+    fork
+      reg_access(0, ROUTE_BASE + spare_c, 0, data, err, acked);
+    join_none
+    wait_cycles(300);
+    stop_traffic();
+    upstream[0].vc_mask = 4'hF;
+    upstream[1].vc_mask = 4'hF;
+    wait (!reg_busy);
+    if (!acked || err || data != standard_route(spare_c)) begin
+      mismatch($sformatf("route entry %0d read after a cut write: acked %0d, reg_err %0d, data %02h, expected %02h",
+                         spare_c, acked, err, data, standard_route(spare_c)));
+    end
+    reg_expect(ROUTE_BASE + spare_c, standard_route(spare_c), "route entry next to a cut write");
+    reg_read_ok(ROUTE_BASE + spare_a, data);
+    if (data != standard_route(spare_a) && data != 32'h68) begin
+      mismatch($sformatf("route entry %0d reads %02h after its write was cut", spare_a, data));
+    end
+    model.route[spare_a] = data[6:0];
+    model.route_write_done(spare_a);
+
+    finish_traffic(3000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // DR-1: a link meets the dequeue of the queue's last cell at every offset
+
+  task automatic run_link_dequeue();
+    int dests [PORTS];
+    power_on();
+    set_plan(8, 8);
+    for (int p = 0; p < PORTS; p++) begin
+      dests[p] = 8 * p + 3 + p;
+      void'(use_id(dests[p], p));
+    end
+    set_return_delay(4, 4);
+    bring_up();
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int offset = 2; offset <= 20; offset++) begin
+        for (int count = 2; count <= 3; count++) begin
+          longint start;
+          wait_parity(parity);
+          start = cycle + 1;
+          for (int p = 0; p < PORTS; p++) begin
+            int vc = (offset + p) % VCS;
+            void'(queue_cell(p, vc, id_of(dests[p], p), start));
+            void'(queue_cell(p, vc, id_of(dests[p], p), start + offset));
+            if (count == 3) begin
+              void'(queue_cell(p, vc, id_of(dests[p], p), start + offset + 2));
+            end
+          end
+          settle(300);
+          wait_cycles(4);
+        end
+      end
+    end
+    finish_traffic(1000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // DR-2 and a single flow at line rate: every port streams to one queue
+
+  task automatic run_line_rate();
+    int ids [2][PORTS];
+    power_on();
+    set_plan(40, 63);
+    for (int p = 0; p < PORTS; p++) begin
+      ids[0][p] = use_id(16 * p + 1, p);
+      ids[1][p] = use_id(16 * p + 14, 3 - p);
+    end
+    set_return_delay(3, 3);
+    bring_up();
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        start_stream(p, phase == 0 ? 0 : p, ids[phase][p]);
+      end
+      wait_cycles(300);
+      for (int p = 0; p < PORTS; p++) begin
+        upstream[p].beats_counted = 0;
+        upstream[p].counting = 1;
+      end
+      wait_cycles(900);
+      for (int p = 0; p < PORTS; p++) begin
+        upstream[p].counting = 0;
+        $display("phase %0d port %0d: %0d beats in 900 cycles", phase, p, upstream[p].beats_counted);
+        if (upstream[p].beats_counted != 900) begin
+          mismatch($sformatf("port %0d accepted %0d beats in 900 cycles of a single flow at line rate",
+                             p, upstream[p].beats_counted));
+        end
+      end
+      stop_traffic();
+      settle(1000);
+      for (int p = 0; p < PORTS; p++) begin
+        upstream[p].vc_mask = 4'hF;
+      end
+    end
+    finish_traffic(1000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // DR-4: every port filled to its 383-cell cap behind stalled destinations
+
+  task automatic run_fill();
+    int ids [PORTS][$];
+    power_on();
+    set_plan(0, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < VCS; v++) begin
+        bring_up_limit[p][v] = v == 0 ? 95 : 96;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        ids[p].push_back(use_id(8 * c + p, c));
+      end
+    end
+    set_return_delay(4, 8);
+    bring_up();
+    hold_returns(1);
+    for (int p = 0; p < PORTS; p++) begin
+      upstream[p].destinations = ids[p];
+      upstream[p].frame_pacing = 0;
+      upstream[p].generate_cells = 1;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_port_full(p, 4000);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      $display("port %0d holds %0d cells and %0d credits", p, committed(p) - upstream[p].total_credits(), upstream[p].total_credits());
+      if (committed(p) != PORT_CAP) begin
+        mismatch($sformatf("port %0d committed %0d cells and credits when full, expected %0d", p, committed(p), PORT_CAP));
+      end
+    end
+    stop_traffic();
+    set_east_limits(63);
+    hold_returns(0);
+    finish_traffic(6000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // a response cell under saturating request load on its channel
+
+  // The specification bounds the wait of an eligible queue in select at
+  // 1,024 fair slots, 16,384 cycles at DESTS = 64.
+  localparam int FAIR_BOUND = 16384;
+
+  task automatic run_fairness();
+    voq_cell response [2];
+    int ids [3];
+    longint start;
+    power_on();
+    set_plan(0, 63);
+    bring_threshold[0] = 16;
+    bring_up_limit[0][0] = 64;
+    bring_up_limit[1][0] = 64;
+    bring_up_limit[0][2] = 4;
+    bring_up_limit[2][2] = 4;
+    for (int d = 0; d < 3; d++) begin
+      ids[d] = use_id(d, d);
+    end
+    set_return_delay(4, 4);
+    bring_up();
+    for (int p = 0; p < 2; p++) begin
+      upstream[p].destinations.delete();
+      upstream[p].destinations.push_back(ids[0]);
+      upstream[p].destinations.push_back(ids[1]);
+      upstream[p].vc_mask = 4'b0001;
+      upstream[p].frame_pacing = 0;
+      upstream[p].generate_cells = 1;
+    end
+    wait_cycles(400);
+    response[0] = queue_cell(2, 2, ids[2], 0);
+    response[1] = queue_cell(0, 2, ids[2], 0);
+    start = cycle;
+    while ((response[0].tx_cycle == 0 || response[1].tx_cycle == 0) && cycle - start < FAIR_BOUND + 100) begin
+      wait_cycles(8);
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (response[i].tx_cycle == 0) begin
+        mismatch($sformatf("the response cell of port %0d did not leave within %0d cycles", response[i].source, FAIR_BOUND));
+      end else begin
+        $display("response cell of port %0d left %0d cycles after it arrived", response[i].source,
+                 response[i].tx_cycle - response[i].rx_cycle);
+      end
+    end
+    stop_traffic();
+    finish_traffic(4000);
+  endtask
+
+  // ------------------------------------------------------------------
   // run selection
 
   initial begin
@@ -888,6 +1737,23 @@ module voq_quad_harness #(
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();
+      "errors": run_errors();
+      "registers": run_registers();
+      "resets": run_resets();
+      "link_dequeue": run_link_dequeue();
+      "line_rate": run_line_rate();
+      "fill": run_fill();
+      "fairness": run_fairness();
+      "routedebug": begin
+        logic [31:0] data;
+        power_on();
+        wait_status();
+        write_routes(1);
+        for (int e = 0; e < 1024; e++) begin
+          reg_read_ok(e, data);
+          if (data != standard_route(e)) $display("entry %0d reads %h expected %h", e, data, standard_route(e));
+        end
+      end
       default: mismatch($sformatf("unknown run %s", test_name));
     endcase
     test_done = 1;
