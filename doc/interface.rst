@@ -158,7 +158,8 @@ An access starts with a one-cycle pulse on ``reg_req``, with ``reg_write``,
 ``reg_addr`` and ``reg_wdata`` valid in that cycle. It ends with a one-cycle
 pulse on ``reg_ack``, with ``reg_err`` and ``reg_rdata`` valid in that cycle.
 Only one access is open at a time, and a ``reg_req`` while one is open is
-ignored.
+ignored. ``reg_rdata`` is 0 in every cycle other than that of ``reg_ack``, and
+its bits 31 to 16 are always 0, since no register is wider than 16 bits.
 
 Inside, the front end captures the request and raises a request level, which
 crosses into ``clk_core`` through a two-flop synchronizer. On the rising edge
@@ -210,7 +211,7 @@ k  event                   counted when
 3  no free cell            a cell finds no bank to write (never expected, see below)
 4  ECC corrected           a beat read with a single-bit error
 5  ECC uncorrectable       a beat read with a double-bit error (sent with poison)
-6  framing                 a beat sequence that is not a cell
+6  framing                 a beat sequence that is not a cell, unless its first beat had no credit
 =  ======================  =====================================================================
 
 These rules complete the map:
@@ -250,8 +251,11 @@ Where requests meet
    * - Requests on one channel from several ports
      - One port is granted per channel per slot, and each port gets at most
        one channel.
-   * - A request whose east credit runs out before the allocator sees it
-     - It is not granted, and ``select`` asks again later.
+   * - A request whose east credit runs out before the allocator sees it,
+       including by the grant of the slot just before
+     - It is not granted, and ``select`` asks again later. The count of a
+       destination and VC never passes ``EAST_LIMIT`` unless the limit is
+       lowered in traffic.
    * - A route write and a lookup on one SRAM in one cycle
      - The lookup goes first. The write waits for a cycle in which the port
        whose turn it is does not read that SRAM, so no lookup is ever delayed.
@@ -290,7 +294,10 @@ Where requests meet
    * - Several VCs of one port due a pulse at the 383 total
      - Lower-numbered VCs go first, and the total is never passed.
    * - A counter event and a clearing write in one cycle
-     - The write wins and the counter becomes 0.
+     - The write wins and the counter becomes 0. A counter takes an event two
+       ``clk_core`` cycles after the unit that sees it, so an error caused
+       shortly before the write may still be counted after it (the order is
+       free there).
    * - A counter at 0xFFFF and another event
      - It stays at 0xFFFF.
    * - An ECC injection armed while one of the same kind is armed
@@ -303,6 +310,8 @@ Where requests meet
    * - A framing error after a first beat that took a credit
      - The partial cell is dropped, ``ERR[p][6]`` counts one, and the credit is
        returned.
+   * - A framing error after a first beat that had no credit
+     - The cell is dropped and only ``ERR[p][2]`` counts.
    * - A cell with a CRC error and an invalid route
      - Only ``ERR[p][0]`` counts. The credit is returned.
    * - A ``reg_req`` while an access is open
@@ -314,13 +323,16 @@ Where requests meet
        level had crossed before the reset reached the front end. Either way it
        may or may not have been performed.
        Everything it could change is cleared by the reset, except a route
-       entry, which bring-up writes again.
+       entry, which bring-up writes again. A route write cut between its two
+       copies leaves them different until then.
    * - An access within 5 ``clk_reg`` cycles after ``rst_core_n`` rises
      - It is either refused with ``reg_err`` = 1 and no effect, or performed
        (the order is free). Later accesses are performed.
    * - A register-port reset during a waiting route write
-     - The write is cancelled, or done if its SRAM cycle had already come. It
-       is never acknowledged, and no other entry is changed.
+     - The write is cancelled, or done if its SRAM cycle had already come. Once
+       one copy is written the other is written too, so the copies agree. It
+       is never acknowledged, and no other entry is changed. An access that
+       follows waits until that write has finished.
    * - A register-port reset during any other open access
      - The access is done or not, and never acknowledged. The configuration is
        untouched otherwise.
@@ -349,10 +361,12 @@ port                during and after a core reset                         during
 ``reg_*``           every access refused with ``reg_err`` = 1             ``reg_req`` ignored, ``reg_ack`` low
 ==================  ====================================================  ====================================
 
-The core logic runs from the fourth ``clk_core`` rising edge after the first
-edge that samples ``rst_core_n`` high, or the fifth if the pin rises close to
-an edge. It enters reset the same number of edges after the pin is sampled
-low, and runs normally until then.
+Every unit that handles cells and credits runs from the fifth ``clk_core``
+rising edge after the first edge that samples ``rst_core_n`` high, or the
+sixth if the pin rises close to an edge. A beat on ``rx{p}_*`` or a return on
+``tx{c}_credit_*`` sampled at that edge or later is taken. The register port's
+core side runs one edge earlier. Each part enters reset the same number of
+edges after the pin is sampled low, and runs normally until then.
 
 Neighbours' obligations
 =======================

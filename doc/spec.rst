@@ -130,7 +130,8 @@ that follows no first beat is dropped and counted the same way.
 The first beat of a cell takes one credit of its VC. A first beat on a VC with
 no outstanding credit is a protocol error. It is counted and the cell is
 always dropped, never stored, so cells sent without credit can never crowd out
-credited ones.
+credited ones. If such a cell also breaks the framing, only the credit
+violation is counted.
 
 The CRC is linear, so ``crc`` splits it into one share per beat. In cycle 1,
 while the first beat is in the ``rx`` register, it computes that beat's share
