@@ -25,8 +25,9 @@ belong to the testbench ``voq_quad_tb``.
      - When a link lands while a queue's last cell is dequeued, the table
        takes the new head from the link. The table never relies on a read of a
        row written at the same edge.
-     - ``test=directed``, a link at every offset from the dequeue (test to be
-       written), and the pipeline model
+     - ``test=link_dequeue``, a second and third cell linked at every offset
+       from 2 to 20 cycles behind the first, in both slot phases, and the
+       pipeline model
    * - DR-2
      - A queue holds H then N, and both requests are granted in consecutive
        slots. With the next pointer registered before the table, the head
@@ -35,8 +36,8 @@ belong to the testbench ``voq_quad_tb``.
      - A grant decrements the count and releases its in-flight entry at one
        edge, and the descriptor output writes the new head into the table at
        the next.
-     - ``test=directed``, single-destination streams at full rate on every
-       port (test to be written), and the pipeline model
+     - ``test=line_rate``, every port streaming to one queue at one beat a
+       cycle, and the pipeline model
    * - DR-3
      - At ``DESTS`` = 32 a shared queue holds X for destination 0 and then Y
        for destination 1. A second request still names destination 0, so Y
@@ -45,8 +46,8 @@ belong to the testbench ``voq_quad_tb``.
      - high
      - The next field carries the successor's destination, a shared queue has
        one request in flight, and ``DESTS`` is 16, 32 or 64.
-     - The project's simulations at ``DESTS`` = 32 and 16 with a scoreboard of
-       east credits per destination (test to be written)
+     - No test yet. It needs simulations at ``DESTS`` = 32 and 16 with a
+       scoreboard of east credits per destination, which do not exist.
    * - DR-4
      - One queue holds all 512 cells. When credit returns no bank has a free
        cell, the read bank is held back, and nothing is ever read. In a second
@@ -56,9 +57,10 @@ belong to the testbench ``voq_quad_tb``.
      - No read is ever held back. The port commits at most 383 cells, so two
        banks always have a free cell and a write always finds one other than
        the read bank.
-     - ``test=directed``, the port filled to its cap with stalled destinations
-       and then released, with assertions on writes, reads before writes and
-       the writer's occupancy (test to be written)
+     - ``test=fill``, every port filled to exactly 383 cells and credits
+       behind stalled destinations and then released, every cell checked on
+       the east edge. The assertions on writes, reads before writes and the
+       writer's occupancy are not written yet.
    * - DR-5
      - Limits are 128 per VC. Software lowers VC1 to VC3 to 64 and raises VC0
        to 320. Credits already sent cannot be recalled, so upstream may hold
@@ -66,8 +68,9 @@ belong to the testbench ``voq_quad_tb``.
      - high
      - A credit goes out only while the total over all VCs is below 383. The
        per-VC limits share that total.
-     - ``test=registers``, limits rewritten in traffic in both orders, no
-       drop and the totals checked (test to be written)
+     - ``test=registers``, port 0 full behind stalled destinations while its
+       limits are rewritten in both orders, with no drop and the total
+       checked against 383
    * - DR-6
      - 20 cells for destination 12 are in flight east when a core reset clears
        its counter, and their 20 returns wrap it to 44, which blocks the
@@ -79,9 +82,10 @@ belong to the testbench ``voq_quad_tb``.
        neighbours reset their credit state with the core. The register port
        refuses accesses during a core reset, and counters clear by a write,
        never by a read.
-     - ``test=resets`` with the neighbours reset as specified, stray returns,
-       and a core reset in each cycle of a register transfer (test to be
-       written)
+     - ``test=resets``, a core reset in mid-traffic with the neighbours reset
+       alongside, stray returns just after the reset, and a core reset in
+       each core cycle of a register access, and ``test=errors``, returns to
+       a count of zero
    * - DR-7
      - With 64 destinations in use, IDs 0 to 63 all sit in SRAM 0 of each
        route copy. At one beat a cycle that SRAM is never idle, so a write
@@ -91,9 +95,10 @@ belong to the testbench ``voq_quad_tb``.
      - Each copy is time-shared by slot phase, and a write goes only in a
        cycle in which the port whose turn it is does not read that SRAM. The
        worst latency is 17 cycles.
-     - ``test=latency`` with route writes in progress, and ``test=registers``
-       at one beat a cycle with route writes that complete after the burst
-       (tests to be written)
+     - ``test=latency``, with route writes running beside the measured
+       cells, and ``test=registers``, a route write to the SRAM that a burst
+       on both ports of copy A reads in every cycle, which must complete
+       after the burst
    * - DR-8
      - The west and east output budgets were computed against the full
        insertion delay from a north clock pin and missed by 40 to 250 ps. The
@@ -104,8 +109,8 @@ belong to the testbench ``voq_quad_tb``.
      - medium
      - A trunk to the middle of the strip and an equal-length spine. The
        30 ps requirement on port registers is stated.
-     - Sign-off's clock checks at both levels, and the port-register skew
-       report after every clock tree run (script to be written)
+     - Sign-off's clock checks at both levels. The port-register skew report
+       after every clock tree run does not exist yet.
    * - DR-9
      - The top's placed count was planned at 36,000. The 700 um strip has
        about 2,600 rows with taps and endcaps, about 11,000 cells, and the
@@ -114,8 +119,8 @@ belong to the testbench ``voq_quad_tb``.
      - medium
      - The estimate is corrected, and the SLVT share is counted over placed
        cells other than taps, endcaps and fill.
-     - The project's cell count by kind at every placement (script to be
-       written)
+     - The project's count of placed cells by kind, with the SLVT share,
+       which the partition's placement stage runs
    * - DR-10
      - The threshold is 16, and ports 0 and 1 send at line rate on VC0 to
        destinations 0 and 1, both on channel 0. Their queues stay high class,
@@ -126,8 +131,8 @@ belong to the testbench ``voq_quad_tb``.
        the class and use their own pointers. The specification derives the
        wait bound (512 cycles in the allocator and 11.7 us in ``select`` at
        ``DESTS`` = 64, under persistent load).
-     - ``test=directed``, this traffic, with both response cells required to
-       leave within the bound (test to be written)
+     - ``test=fairness``, this traffic, with both response cells required to
+       leave within 16,384 cycles
    * - DR-11
      - At ``DESTS`` = 32 a shared queue holds A for destination 0 and then B
        for destination 1. A's grant releases the in-flight entry at the end of
@@ -137,8 +142,8 @@ belong to the testbench ``voq_quad_tb``.
      - high
      - A granted request of a shared queue is released only at the edge that
        writes the new head and its destination.
-     - The project's simulations at ``DESTS`` = 32 and 16, with alternating
-       destinations in one shared queue (test to be written)
+     - No test yet. It needs simulations at ``DESTS`` = 32 and 16 with
+       alternating destinations in one shared queue, which do not exist.
    * - DR-12
      - Credits went out as soon as reset ended. A link layer leaving reset 20
        cycles later misses 20 pulses per VC, which are then lost for good, and
@@ -148,8 +153,10 @@ belong to the testbench ``voq_quad_tb``.
      - The upstream limits reset to 0. Software writes all 1,024 route
        entries, then the east limits and thresholds, and raises the upstream
        limits only once the neighbours are out of reset.
-     - ``test=resets`` with the neighbours released late and a random route
-       table before bring-up (test to be written)
+     - Every run checks each credit pulse against the limits written, so a
+       pulse before ``UP_LIMIT`` fails it, and ``test=resets`` brings the
+       quad up after several core resets. Neighbours released late and cells
+       sent before the route table is written are not tested yet.
    * - DR-13
      - A write to route entry 5 waits for a free SRAM cycle during a burst.
        A register-port reset of two cycles follows, and then a read of entry
@@ -159,8 +166,9 @@ belong to the testbench ``voq_quad_tb``.
      - The core copies address, write flag and data when it takes a request,
        and cancels a waiting access when the request falls. ``rst_reg_n`` must
        be low for at least 8 ``clk_reg`` cycles, which covers the round trip.
-     - ``test=resets``, a register-port reset in each cycle of a waiting
-       route write and then a read of another entry (test to be written)
+     - ``test=resets``, a register-port reset while a route write waits
+       during a burst, then a read of another entry of that SRAM. Resets in
+       the other cycles of a waiting write are not tested yet.
    * - DR-14
      - All four limits are 128 and the total stands at 382. Each VC passes its
        own test in one cycle, four pulses go out and the total reaches 386.
@@ -170,9 +178,10 @@ belong to the testbench ``voq_quad_tb``.
      - Pulses in one cycle count those of lower-numbered VCs against 383, the
        limits of a port must sum to at most 383, and a cell without credit is
        always dropped.
-     - ``test=directed``, limits summing above 383 with all VCs freeing
-       together, and ``test=errors``, credit violations with the buffer near
-       full (tests to be written)
+     - ``test=registers``, limits summing above 383 for a while with the total
+       checked, and ``test=errors``, credit violations with the buffer nearly
+       empty. All four VCs due a pulse in one cycle at a total of 382, and
+       credit violations with the buffer near full, are not tested yet.
    * - DR-15
      - At ``DESTS`` = 64 port 0 sends only to destination 0 on VC0. With two
        requests in flight the queue requests in cycles 5 and 7, misses 9,
@@ -181,8 +190,8 @@ belong to the testbench ``voq_quad_tb``.
      - high
      - Up to three requests in flight per unshared queue. A shared queue below
        64 still requests once in four slots, which the specification states.
-     - ``test=directed``, a single destination at line rate on every port
-       (test to be written)
+     - ``test=line_rate``, a single destination on every port at one beat a
+       cycle, 900 beats taken in 900 cycles on each
 
 These were checked in the same way and hold: capacity at 8 beats
 in 9 cycles (one read and one write per slot, 0.44 cells per slot per

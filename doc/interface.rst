@@ -312,6 +312,9 @@ Where requests meet
        returned.
    * - A framing error after a first beat that had no credit
      - The cell is dropped and only ``ERR[p][2]`` counts.
+   * - A first beat followed at once by a second beat on another VC
+     - One framing event. The partial cell and that beat are dropped, and the
+       credit is returned.
    * - A cell with a CRC error and an invalid route
      - Only ``ERR[p][0]`` counts. The credit is returned.
    * - A ``reg_req`` while an access is open

@@ -125,7 +125,9 @@ A cell is a beat with ``rx_sop`` = 1 followed in the next cycle by a beat with
 ``rx_valid`` = 1, ``rx_sop`` = 0 and the same VC. Any other sequence is a
 framing error. The partial cell is dropped, the framing event is counted, and
 if its first beat had taken a credit the credit is returned. A second beat
-that follows no first beat is dropped and counted the same way.
+that follows no first beat is dropped and counted the same way. A first beat
+followed at once by a second beat on another VC is one framing event, and
+that second beat is dropped with the partial cell.
 
 The first beat of a cell takes one credit of its VC. A first beat on a VC with
 no outstanding credit is a protocol error. It is counted and the cell is
@@ -167,7 +169,9 @@ A cell address is {bank, slot}, 2 + 7 bits, so a port holds 512 cells. Each of
 the four banks has three 256x128 SRAMs for data and one 128x64 register file
 for descriptors. A cell takes two rows of its bank, one per beat. A beat is
 five 64-bit words, each encoded to 72 bits, so 360 bits fill one 384-bit row
-of the three SRAMs, and bits 383 to 360 are written as zero.
+of the three SRAMs, and bits 383 to 360 are written as zero. The first beat
+goes to row 0 in the first cycle of a partition slot and the second beat to
+row 1 in the second cycle.
 
 On the read side a single-bit error is corrected and counted. A double-bit
 error sets the poison bit of that beat on the east edge and is counted. A beat
@@ -1016,7 +1020,7 @@ it tests the partitions where they stand. It does not use DPI. Its runs are:
   transfer, with an access in the first cycle after each reset,
 * ``link_dequeue``, a link meeting the dequeue of a queue's last cell at
   every offset,
-* ``line_rate``, every port streaming to a single queue at line rate,
+* ``line_rate``, every port streaming to a single queue at one beat a cycle,
 * ``fill``, every port filled to its 383-cell cap behind stalled
   destinations and then released,
 * ``fairness``, a response cell under saturating high-class load on its
