@@ -153,14 +153,14 @@ partition loads its route request (``rt_req_valid``, ``rt_req_dest``) so that
 it holds in the next cycle that is its turn on the route copy, cycle 2 or 3,
 and registers the result (``rt_rsp_port``, ``rt_rsp_valid``) at the end of the
 cycle after the turn. Meanwhile ``pending`` keeps the cell in arrival order.
-The route result register is also the link register, so the cell is linked
-in the cycle after the result arrives, cycle 4 or 5, into the queue of its
+The route result register is also the link register, so the cell is linked in
+the cycle after the result arrives, cycle 4 or 5, into the queue of its
 destination port and VC, once its CRC result (cycle 3) and its write are
-settled. When the writer reports the cell later than that (an even port
-whose turn came first), the result is held for one cycle and the link
-follows a cycle later, still in time for the same ``select`` evaluation.
-Links stay at least two cycles apart. Cells arrive at most one per slot and each finds a turn within two
-cycles, so ``pending`` holds at most two cells.
+settled. When the writer reports the cell later than that (an even port whose
+turn came first), the result is held for one cycle and the link follows a
+cycle later, still in time for the same ``select`` evaluation. Links stay at
+least two cycles apart. Cells arrive at most one per slot and each finds a
+turn within two cycles, so ``pending`` holds at most two cells.
 
 Buffer and ECC
 --------------
@@ -309,10 +309,10 @@ to the end of cycle 11, can request once in four slots, so at ``DESTS`` below 64
 a single flow reaches a quarter of the line rate. Uniform traffic, which
 spreads over many queues, is not affected.
 
-A queue is high class while its count exceeds its VC's threshold.
-``select`` compares the registered count with its own registered copy of the
-threshold in the cycle in which it evaluates, so no class bit is stored. In a normal
-slot ``select`` takes high-class queues first, with one round-robin pointer per
+A queue is high class while its count exceeds its VC's threshold. ``select``
+compares the registered count with its own registered copy of the threshold in
+the cycle in which it evaluates, so no class bit is stored. In a normal slot
+``select`` takes high-class queues first, with one round-robin pointer per
 class per channel. In a fair slot (see `Slot phase and fair slots`_) the class
 is ignored and a third round-robin pointer per channel is used. The request's
 class bit is sent as computed in either case. A pointer moves only when its
@@ -446,11 +446,11 @@ port, high class first and round-robin by the channel's grant pointer within a
 class. Every port that received grants accepts one, round-robin by its accept
 pointer. Iteration 2 matches only the ports and channels still free after
 iteration 1. Pointers move only on iteration-1 accepts, to one past the
-accepted port (grant pointer) or channel (accept pointer). They are updated
-at the end of the slot's second cycle from the registered iteration-1
-result. Iteration 2 still sees the old pointers, which gives the same match,
-because it involves only ports and channels whose pointers do not move. In a fair slot the
-class is ignored and a separate set of grant and accept pointers is used.
+accepted port (grant pointer) or channel (accept pointer). They are updated at
+the end of the slot's second cycle from the registered iteration-1 result.
+Iteration 2 still sees the old pointers, which gives the same match, because
+it involves only ports and channels whose pointers do not move. In a fair slot
+the class is ignored and a separate set of grant and accept pointers is used.
 
 Each channel grants one port per slot and destination port d belongs to
 channel d/8, so a destination gets at most one grant per slot.
@@ -684,8 +684,8 @@ one copy for each partition's ``rst_n`` and one for the top's own core logic.
 The register block and the slot phase take the top's copy directly. Every
 partition, and every other unit of the top (``route``, ``alloc``, and
 ``eastcredit`` and ``xbar`` per channel and per source port), registers the
-reset once more next to its load, because its fan-out to thousands of control
-flops cannot be reached in the cycle after the pipeline. All of that logic
+reset once more next to its load, because a single net from the pipeline could
+not reach its thousands of control flops within one cycle. All of that logic
 therefore enters and leaves reset at one edge, one cycle after the register
 block and the slot phase. Clocks must run during reset.
 
@@ -695,10 +695,10 @@ rest of the core logic at the fifth (one edge later in both cases if the pin
 rises close to an edge). A beat on ``rx`` or a credit return on ``tx`` is
 taken from that fifth edge on. The slot phase starts in the same state after
 every reset, so the partitions, the allocator and the crossbar find the same
-alignment every time. The register front end runs from the second ``clk_reg`` rising
-edge after the first one that samples ``rst_reg_n`` high (the third if the pin
-rises close to an edge), and takes a ``reg_req`` sampled at that edge or
-later.
+alignment every time. The register front end runs from the second ``clk_reg``
+rising edge after the first one that samples ``rst_reg_n`` high (the third if
+the pin rises close to an edge), and takes a ``reg_req`` sampled at that edge
+or later.
 
 A core reset alone
 ------------------
@@ -747,8 +747,9 @@ request, so a cancelled or completed access can never act on a later access's
 address. A route write that has already written one copy still writes the
 other, and ``route`` drops its done for a withdrawn access, so that done can
 never be taken as the acknowledge of a later access. An access open at the
-reset is never acknowledged, and software must treat its outcome as unknown. While the front end is in reset ``reg_ack``
-stays low and ``reg_req`` is ignored.
+reset is never acknowledged, and software must treat its outcome as unknown.
+While the front end is in reset ``reg_ack`` stays low and ``reg_req`` is
+ignored.
 
 Minimum lengths
 ---------------
@@ -771,12 +772,11 @@ leaves reset.
 The ``clk_core`` part covers the reset path and the same handshake measured in
 core cycles. The synchronizer, the pipeline and the local reset register take
 up to 6 cycles to put the last flop in reset. At nominal clocks the 8
-``clk_reg`` cycles are 56.3 ``clk_core`` cycles, and 6 + 56.3 = 62.3, which
-64 covers. The deepest pipeline of the
-design, 17 cycles, needs less, because every valid bit clears in the first
-cycle of reset. Both conditions are given because they differ when the clocks
-run at other rates (in the ``shift`` mode both run at 10 ns and 64 core cycles
-are then 64 ``clk_reg`` cycles).
+``clk_reg`` cycles are 56.3 ``clk_core`` cycles, and 6 + 56.3 = 62.3, which 64
+covers. The deepest pipeline of the design, 17 cycles, needs less, because
+every valid bit clears in the first cycle of reset. Both conditions are given
+because they differ when the clocks run at other rates (in the ``shift`` mode
+both run at 10 ns and 64 core cycles are then 64 ``clk_reg`` cycles).
 
 The register-port reset must last as long as the round trip it clears. The
 synchronizer takes 3 ``clk_reg`` cycles, the falling request reaches the core
@@ -791,8 +791,8 @@ Software brings the quad up in the order given in Gelada-VOQ interface,
 section Bring-up order. It reads ``STATUS`` until the read succeeds, writes
 all 1,024 route entries, then the east limits and thresholds, and raises the
 upstream limits last, once the neighbours are out of reset. An access takes
-about 5 ``clk_reg`` cycles to its acknowledge. The next ``reg_req`` may come in
-the cycle after ``reg_ack``, and the front end raises it once the previous
+about 5 ``clk_reg`` cycles to its acknowledge. The next ``reg_req`` may come
+in the cycle after ``reg_ack``, and the front end raises it once the previous
 done level has fallen, so accesses in a row take about 8 ``clk_reg`` cycles
 each and writing the route table takes about 1,024 x 8 x 5 ns = 41 us
 (estimated).
@@ -844,20 +844,19 @@ level             flops                                        other cells   syn
 
 The crossbar has 4 x 328 source and 8 x 328 output flops (3,936), and the east
 credits 64 x 4 x 6 counter bits and 256 flops each for ``credit_ok`` and
-``credit_two`` (2,048). Placed
-counts add repair buffers, the clock tree, taps and endcaps, and the repeaters
-on the crossbar trunks. In the top these come to about 11,000 taps and
-endcaps (2,600 rows of 270 nm in a 700 um strip) and about 3,300 trunk
-repeaters, so the top's placed count lies above the 36,000 of its logic
-estimate while its logic matches. The quad places about 4 x 70,000 + 45,000 =
-325,000 cells. The SLVT share is counted over placed cells other than taps,
-endcaps and fill.
+``credit_two`` (2,048). Placed counts add repair buffers, the clock tree, taps
+and endcaps, and the repeaters on the crossbar trunks. In the top these come
+to about 11,000 taps and endcaps (2,600 rows of 270 nm in a 700 um strip) and
+about 3,300 trunk repeaters, so the top's placed count lies above the 36,000
+of its logic estimate while its logic matches. The quad places about 4 x
+70,000 + 45,000 = 325,000 cells. The SLVT share is counted over placed cells
+other than taps, endcaps and fill.
 
 ``DESTS`` is set to the value (16, 32 or 64) that comes nearest 70,000 placed
 partition cells, and the value and both counts are recorded in the runs. The
-first synthesis of both levels, at ``DESTS`` = 64 and on the RTL of its
-time, gave 69,920 cells with 11,371 flops for the partition and 37,337 for
-the top without its partitions (runs, First synthesis of both levels). It leaves the
+first synthesis of both levels, at ``DESTS`` = 64 and on the RTL of its time,
+gave 69,920 cells with 11,371 flops for the partition and 37,337 for the top
+without its partitions (runs, First synthesis of both levels). It leaves the
 choice between 32 and 64 to the first placed count, so the figures in this
 section stay estimates until then.
 
