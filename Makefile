@@ -83,3 +83,99 @@ signoff-early-quad: $(QUAD_SYNTH)/voq_quad.v
 
 clean:
 	rm -rf $(BUILD)/voq_port $(BUILD)/voq_quad $(TECH_DIR) $(CELLS_DIR) $(SIGNOFF_EARLY_DIR)
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# Each stage reads the database of the stage before it and writes its own .odb
+# and .def under build/LEVEL/, so any stage can be run again on its own. The
+# partition's abstract and timing views come from its placed database, and the
+# top is placed with them until the partition routes.
+
+LAYOUT_THREADS := 8
+FLOW_HOOKS ?= tools/hooks
+PORT_DIR := $(BUILD)/voq_port
+QUAD_DIR := $(BUILD)/voq_quad
+PORT_VIEWS := $(PORT_DIR)/views
+FLOW_COMMON := flow/setup.tcl $(CELL_LISTS)
+
+.PHONY: port-floorplan port-scan port-place port-views quad-floorplan quad-scan quad-place \
+        layout pictures check-floorplan check-floorplan-case
+
+# $(call layout_stage,LEVEL,SCRIPT,LOG,MORE_ENVIRONMENT)
+layout_stage = mkdir -p $(BUILD)/$(1)/logs && \
+    FLOW_LEVEL=$(1) FLOW_TECH=$(TECH_DIR)/$(1) FLOW_RESULTS=$(BUILD)/$(1) \
+    FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v FLOW_SDC=flow/constraints/$(1).func.sdc \
+    FLOW_THREADS=$(LAYOUT_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) $(4) \
+    $(PNR) $(PNR_FLAGS) $(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log; test $${PIPESTATUS[0]} -eq 0
+
+QUAD_BLOCKS := FLOW_BLOCKS=voq_port FLOW_BLOCK_VIEWS=$(PORT_VIEWS)
+
+layout: port-place quad-place
+
+# Partition
+port-floorplan: $(PORT_DIR)/1_floorplan.odb
+port-scan: $(PORT_DIR)/2_scan_swap.odb
+port-place: $(PORT_DIR)/4_place.odb
+port-views: $(PORT_VIEWS)/voq_port.lef $(PORT_VIEWS)/voq_port_SS.lib $(PORT_VIEWS)/voq_port_TT.lib $(PORT_VIEWS)/voq_port_FF.lib
+
+$(PORT_DIR)/1_floorplan.odb: $(PORT_SYNTH)/voq_port.v flow/voq_port/floorplan.tcl flow/voq_port/pdn.tcl \
+                             $(FLOW_COMMON) $(TECH_DIR)/voq_port/tech.tcl flow/constraints/voq_port.func.sdc
+	$(call layout_stage,voq_port,flow/voq_port/floorplan.tcl,1_floorplan)
+
+$(PORT_DIR)/2_scan_swap.odb: $(PORT_DIR)/1_floorplan.odb flow/scan/swap.tcl
+	$(call layout_stage,voq_port,flow/scan/swap.tcl,2_scan_swap)
+
+$(PORT_DIR)/4_place.odb: $(PORT_DIR)/2_scan_swap.odb flow/voq_port/place.tcl flow/scan/stitch.tcl \
+                         flow/scan/trace.tcl flow/report/cell_counts.tcl
+	$(call layout_stage,voq_port,flow/voq_port/place.tcl,4_place)
+
+# One corner a session, so that each view has its own corner's clock-to-output
+$(PORT_VIEWS)/voq_port.lef $(PORT_VIEWS)/voq_port_SS.lib: $(PORT_DIR)/4_place.odb flow/voq_port/views.tcl
+	$(call layout_stage,voq_port,flow/voq_port/views.tcl,views_SS,VIEW_CORNER=SS)
+
+$(PORT_VIEWS)/voq_port_%.lib: $(PORT_DIR)/4_place.odb flow/voq_port/views.tcl
+	$(call layout_stage,voq_port,flow/voq_port/views.tcl,views_$*,VIEW_CORNER=$*)
+
+# Top
+quad-floorplan: $(QUAD_DIR)/1_floorplan.odb
+quad-scan: $(QUAD_DIR)/2_scan_swap.odb
+quad-place: $(QUAD_DIR)/4_place.odb
+
+$(QUAD_DIR)/1_floorplan.odb: $(QUAD_SYNTH)/voq_quad.v flow/voq_quad/floorplan.tcl flow/voq_quad/pdn.tcl \
+                             flow/voq_quad/bumps.tcl $(FLOW_COMMON) $(TECH_DIR)/voq_quad/tech.tcl \
+                             flow/constraints/voq_quad.func.sdc $(PORT_VIEWS)/voq_port.lef \
+                             $(PORT_VIEWS)/voq_port_SS.lib
+	$(call layout_stage,voq_quad,flow/voq_quad/floorplan.tcl,1_floorplan,$(QUAD_BLOCKS))
+
+$(QUAD_DIR)/2_scan_swap.odb: $(QUAD_DIR)/1_floorplan.odb flow/scan/swap.tcl
+	$(call layout_stage,voq_quad,flow/scan/swap.tcl,2_scan_swap,$(QUAD_BLOCKS))
+
+$(QUAD_DIR)/4_place.odb: $(QUAD_DIR)/2_scan_swap.odb flow/voq_quad/place.tcl flow/scan/stitch.tcl \
+                         flow/scan/trace.tcl flow/report/cell_counts.tcl
+	$(call layout_stage,voq_quad,flow/voq_quad/place.tcl,4_place,$(QUAD_BLOCKS))
+
+# Pictures of the placed levels, drawn by OpenROAD without a window
+pictures: runs/voq_port_placed.png runs/voq_quad_placed.png
+
+runs/voq_port_placed.png: $(PORT_DIR)/4_place.odb flow/report/picture.tcl flow/report/shrink_picture.py
+	FLOW_TECH=$(TECH_DIR)/voq_port PICTURE_DEF=$(PORT_DIR)/4_place.def PICTURE_FILE=$@ PICTURE_SHRINK=2 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/report/picture.tcl
+
+runs/voq_quad_placed.png: $(QUAD_DIR)/4_place.odb flow/report/picture.tcl flow/report/shrink_picture.py
+	FLOW_TECH=$(TECH_DIR)/voq_quad PICTURE_DEF=$(QUAD_DIR)/4_place.def PICTURE_FILE=$@ PICTURE_SHRINK=3 \
+	    PICTURE_LEFS=$(PORT_VIEWS)/voq_port.lef QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/report/picture.tcl
+
+# Floorplan and scan targets of the placed levels, and the check seen to fail on a
+# partition whose rx_data[0] pin was moved to the east edge
+check-floorplan: $(PORT_DIR)/4_place.odb $(QUAD_DIR)/4_place.odb check-floorplan-case
+	CHECK_LEVEL=voq_port CHECK_TECH=$(TECH_DIR)/voq_port CHECK_DEF=$(PORT_DIR)/4_place.def \
+	    openroad -no_init -no_splash -exit flow/check/floorplan_check.tcl
+	CHECK_LEVEL=voq_quad CHECK_TECH=$(TECH_DIR)/voq_quad CHECK_DEF=$(QUAD_DIR)/4_place.def \
+	    CHECK_LEFS=$(PORT_VIEWS)/voq_port.lef openroad -no_init -no_splash -exit flow/check/floorplan_check.tcl
+
+check-floorplan-case: $(PORT_DIR)/4_place.odb
+	CHECK_TECH=$(TECH_DIR)/voq_port CASE_SOURCE=$(PORT_DIR)/4_place.def CASE_OUTPUT=$(PORT_DIR)/pin_moved.def \
+	    openroad -no_init -no_splash -exit tests/cases/floorplan_pin_moved.tcl
+	! CHECK_LEVEL=voq_port CHECK_TECH=$(TECH_DIR)/voq_port CHECK_DEF=$(PORT_DIR)/pin_moved.def \
+	    openroad -no_init -no_splash -exit flow/check/floorplan_check.tcl > $(PORT_DIR)/pin_moved.log 2>&1
+	grep -q "FAIL pin rx_data\[0\] is not on the west edge" $(PORT_DIR)/pin_moved.log

@@ -14,6 +14,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # Every DFFHQN becomes the SDFH of the same drive. SDFH has only QN, like the flop it
 # replaces, so the data path keeps its sense and the chains invert at each stage.
 # SE goes to scan_en now, and SI stays open until the chains are stitched by location.
+# The new flop joins the placement guidance group of the old one.
 set swapped 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -27,9 +28,13 @@ foreach inst [$block getInsts] {
             lappend connections [[$iterm getMTerm] getName] $net
         }
     }
+    set group [$inst getGroup]
     $inst rename "${name}_swapped"
     set scan_inst [odb::dbInst_create $block $scan_master $name]
     odb::dbInst_destroy $inst
+    if {$group ne "NULL"} {
+        $group addInst $scan_inst
+    }
     foreach {pin net} $connections {
         [$scan_inst findITerm $pin] connect $net
     }

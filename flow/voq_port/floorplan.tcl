@@ -127,10 +127,7 @@ for {set pair 0} {$pair < 6} {incr pair} {
         [expr {$channel_west + $sram_channel + $halo}] [expr {$row_north + $halo + 6.48}]] -soft
 }
 
-# Pins
-# Receive pins face the link layer on the west edge and all others face the top's
-# strip on the east edge. The clock pin sits mid-height on the east edge, where the
-# top's spine arrives.
+# Pin groups
 set west_pins [get_ports {rx_*}]
 set east_pins {}
 foreach port [get_ports *] {
@@ -138,10 +135,20 @@ foreach port [get_ports *] {
         lappend east_pins $port
     }
 }
-place_pin -pin_name clk_core -layer $pin_layer(east) -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
-set_io_pin_constraint -pin_names $west_pins -region left:*
-set_io_pin_constraint -pin_names $east_pins -region right:*
-place_pins -hor_layers [list $pin_layer(west) M6] -ver_layers M5 -corner_avoidance 2.0 -min_distance 4 -min_distance_in_tracks
+
+# Placement guidance
+# The boundary registers, found by their ports, start next to their edge: the west
+# column beside the SRAM row for the receive side, a column along the east edge for
+# all others. Clock, reset and scan ports are left out.
+source [file join $flow_dir guidance.tcl]
+set boundary_width 16.2
+set west_registers [port_registers $west_pins]
+set east_registers [port_registers [get_ports {rt_* al_* credit_ok* xb_* cfg_* ev_*}]]
+guide west_boundary $west_registers 0 \
+    [list $margin_x $margin_y [expr {$margin_x + $boundary_width}] [expr {$margin_y + $core_height}]]
+guide east_boundary $east_registers 0 \
+    [list [expr {$margin_x + $core_width - $boundary_width}] $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+make_regions [file join $reports guidance.rpt]
 
 # Taps and endcaps
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
@@ -149,6 +156,15 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 
 # Power grid
 source [file join [file dirname [info script]] pdn.tcl]
+
+# Pins
+# Receive pins face the link layer on the west edge and all others face the top's
+# strip on the east edge. The clock pin sits mid-height on the east edge, where the
+# top's spine arrives. Pins go in after the grid, so that none lands on a strap.
+place_pin -pin_name clk_core -layer $pin_layer(east) -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
+set_io_pin_constraint -pin_names $west_pins -region left:*
+set_io_pin_constraint -pin_names $east_pins -region right:*
+place_pins -hor_layers [list $pin_layer(west) M6] -ver_layers M5 -corner_avoidance 2.0 -min_distance 4 -min_distance_in_tracks
 
 run_hook floorplan_end
 report_design_area

@@ -15,6 +15,10 @@ run_hook place_begin
 set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density 0.6
 
+# Guidance regions served global placement only
+source [file join $flow_dir guidance.tcl]
+lift_guidance
+
 # Scan chains by location
 unset_dont_touch [get_nets scan_en]
 set scan_chains {{clk_core 0} {clk_core 1} {clk_core 2} {clk_core 3}}
