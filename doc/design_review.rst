@@ -120,7 +120,7 @@ belong to the testbench ``voq_quad_tb``.
      - The estimate is corrected, and the SLVT share is counted over placed
        cells other than taps, endcaps and fill.
      - The project's count of placed cells by kind, with the SLVT share,
-       which the partition's placement stage runs
+       which the placement stage of each level runs
    * - DR-10
      - The threshold is 16, and ports 0 and 1 send at line rate on VC0 to
        destinations 0 and 1, both on channel 0. Their queues stay high class,
