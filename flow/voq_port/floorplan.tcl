@@ -64,7 +64,8 @@ stage_settings
 # Data SRAM row
 # Ordered by slice, so that the four banks of one 128-bit slice stand together and
 # each slice's read mux stays local. Even positions are mirrored so that every pair
-# turns its pins (left edge, M4) into the channel between them.
+# turns its pins (left edge, M4) into the channel between them. The row leaves a
+# column at the west edge for the receive registers.
 set sram_channel 4.32
 set halo 2.16
 set row_west [expr {$margin_x + 18.9}]
@@ -87,7 +88,6 @@ foreach entry [lsort -integer -index 0 $srams] {
     place_macro -macro_name [$inst getName] -location [list $x $row_south] -orientation $orientation
     $inst setPlacementStatus FIRM
 }
-set row_east [expr {$row_west + 6 * (2 * $sram_width + $sram_channel)}]
 set row_north [expr {$row_south + $sram_height}]
 
 # Descriptor register files

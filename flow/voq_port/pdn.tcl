@@ -28,3 +28,6 @@ add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}

@@ -1,0 +1,145 @@
+First placement of both levels
+==============================
+
+Both levels were placed at full size from the netlists of the first synthesis
+(record First synthesis of both levels), with ``make port-place port-views
+quad-place`` on eight threads. The partition was placed first, its abstract
+and its SS, TT and FF timing views were written from the placed database, and
+the top was placed with the four partitions as blocks. Timing is at SS with the
+functional constraints, which carry the 5% derates (10% on the SRAMs) and the
+21 ps setup uncertainty, on estimated wires and ideal clocks.
+
+Partition outline
+-----------------
+
+The floorplan stage takes the outline from the synthesized netlist. The cell
+area is counted from the LEF sizes, and each DFFHQN grows to the SDFH of the
+same drive (0.0729 um2 more each) in the scan swap.
+
+====================================  =============
+item                                  value
+====================================  =============
+macros (12 x 1,404.5 + 4 x 280.9)     17,977.3 um2
+netlist cells                         9,176.1 um2
+scan swap, 11,343 flops x 0.0729      826.9 um2
+placed cells, x 1.06 for repair       10,603.2 um2
+core at 63%, (17,977.3 + 10,603.2)    45,365.9 um2
+core, aspect 165 / 270, snapped       272.592 x 166.590 um
+die, with 1.08 and 0.54 um margins    274.752 x 167.670 um
+====================================  =============
+
+The top follows from it. The die is 4.32 + 274.752 + 4.32 + 115.02 = 398.4 um
+wide, snapped to 398.52, and 4 x 167.67 + 3 x 12 + 2 x 2.16 = 711.0 um tall,
+snapped to 711.18. That is an aspect of 1.78. The partitions take 65% of the
+die, and the east strip starts at x = 283.5 um.
+
+Results
+-------
+
+=============================  ======================  ======================
+figure                         ``voq_port``            ``voq_quad``
+=============================  ======================  ======================
+outline                        274.75 x 167.67 um      398.52 x 711.18 um
+utilization (cells, macros)    63.2%                   strip only
+WNS at SS                      -219.6 ps               +13.5 ps
+TNS at SS                      -12,934 ps              0
+logic cells                    57,421                  31,134
+buffers and inverters          20,299                  27,328
+clock cells (gates)            4                       12
+taps and endcaps               3,506                   10,876
+macros                         16                      12 (8 SRAMs, 4 blocks)
+SLVT share                     15.8%                   22.9%
+scan flops                     11,343                  7,725
+chains                         4 x 2,835 or 2,836      4 x 1,918 or 1,919, 52
+=============================  ======================  ======================
+
+The SLVT share is counted over placed standard cells other than taps, endcaps
+and fill. The partition places 81,246 cells for 69,483 synthesized, a ratio of
+1.17, of which the taps and endcaps are 3,506 and the ``scan_en`` tree 546.
+The top places 58,474 cells other than taps, well above the estimate of
+45,000. Repair added about 16,000 buffers to it, most of them repeaters on the
+1,312 crossbar source nets, each of which runs about 700 um to eight channel
+muxes. The estimate had 3,300.
+
+The chain lengths are these:
+
+=======  =========  =====  =================
+chain    clock      flops  wire (by hops)
+=======  =========  =====  =================
+0        clk_core   2,835  8.4 mm
+1        clk_core   2,836  9.8 mm
+2        clk_core   2,836  9.7 mm
+3        clk_core   2,836  7.0 mm
+16       clk_core   1,918  5.7 mm
+17       clk_core   1,918  4.8 mm
+18       clk_core   1,918  5.4 mm
+19       clk_core   1,919  5.6 mm
+20       clk_reg    52     0.2 mm
+=======  =========  =====  =================
+
+The floorplan check passes at both levels, and fails as it should on the
+partition with ``rx_data[0]`` moved to the east edge. The early sign-off run
+on the partition's placed DEF passes (taps, constraints, exceptions). On the
+top's it fails one item::
+
+    fail crossings/func: clk_core to clk_reg: no bound on the paths to u_regs.u_front.u_done_sync.meta$_DFF_P_/SI
+
+The ``clk_reg`` chain starts at that flop, and the functional constraints give
+``scan_in[20]`` a ``clk_core`` input delay. That port and ``scan_out[20]``
+belong on ``clk_reg``.
+
+Boundary registers of the partition
+-----------------------------------
+
+The first placement of the partition missed by 1,240 ps. Beside the bank
+select (below), the output registers ``xb_data`` had landed next to the data
+they take, for slice 0 in the south-west corner, about 260 um from their pins
+on the east edge::
+
+    xb_data   xb_data[51]   output_delay  slack -251.4  buffer 165.6  wire 258.5  distance 258.5
+
+The floorplan now finds the boundary registers by their ports and holds them,
+during global placement only, to a 16.2 um column at their edge: the 324
+receive registers on the west, beside the SRAM row, and 740 registers of the
+east ports on the east.
+
+===================  ===========  ===========
+figure               before       after
+===================  ===========  ===========
+WNS at SS            -1,240.0 ps  -219.6 ps
+TNS at SS            -373,908 ps  -12,934 ps
+buffers              19,786       20,299
+SLVT share           5.7%         15.8%
+===================  ===========  ===========
+
+The guidance regions of both levels are lifted after global placement. The
+legalizer keeps every cell that is not in a region's group out of the region,
+so repair buffers on the nets inside were pushed out, in the top by up to
+492 um. The scan swap also replaces each flop by a new instance, and the new
+flop now joins the group of the old one.
+
+What still misses
+-----------------
+
+The partition's misses are in the RTL's structure, not in the floorplan. The
+worst is the read bank select: ``u_buffer.out_bank`` is one register that
+drives the bank muxes of all 384 read bits along the 225 um SRAM row, and
+repair strings its net as a chain of buffers::
+
+    u_buffer.read_data  slack -219.6  logic 130.4  buffer 309.9  wire 369.6  buffers 10  distance 217.6  length 586.8
+
+One copy of the select register per slice would keep each net within about
+75 um. The ECC flags (``ev_ecc_corr``, ``xb_poison``) follow at -161 ps, with
+346 ps of logic after 313 um of wire, and ``u_select`` misses by up to 51 ps
+with 450 to 550 ps of logic from the queue counts.
+
+Not run or not checked
+----------------------
+
+The clock tree, routing, hold, IR drop and extraction were not run. The top's
+timing rests on views of the placed partition with ideal clocks, and every
+figure that involves an SRAM rests on its typical-only view, so these are
+estimates. The power grids pass OpenROAD's connectivity check at both levels,
+but their drop is not known yet. The bump map (209 bumps on a 36 um
+checkerboard, two M9 feed points under each pad) is written for the sign-off
+configuration and has not been used by it yet.
