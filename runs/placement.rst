@@ -41,23 +41,23 @@ figure                         ``voq_port``            ``voq_quad``
 =============================  ======================  ======================
 outline                        274.75 x 167.67 um      398.52 x 711.18 um
 utilization (cells, macros)    63.2%                   strip only
-WNS at SS                      -219.6 ps               +13.5 ps
-TNS at SS                      -12,934 ps              0
-logic cells                    57,421                  31,134
-buffers and inverters          20,299                  27,328
+WNS at SS                      -264.6 ps               -28.4 ps
+TNS at SS                      -17,467 ps              -517 ps
+logic cells                    57,252                  31,084
+buffers and inverters          21,910                  25,753
 clock cells (gates)            4                       12
 taps and endcaps               3,506                   10,876
 macros                         16                      12 (8 SRAMs, 4 blocks)
-SLVT share                     15.8%                   22.9%
+SLVT share                     18.1%                   20.6%
 scan flops                     11,343                  7,725
 chains                         4 x 2,835 or 2,836      4 x 1,918 or 1,919, 52
 =============================  ======================  ======================
 
 The SLVT share is counted over placed standard cells other than taps, endcaps
-and fill. The partition places 81,246 cells for 69,483 synthesized, a ratio of
-1.17, of which the taps and endcaps are 3,506 and the ``scan_en`` tree 546.
-The top places 58,474 cells other than taps, well above the estimate of
-45,000. Repair added about 16,000 buffers to it, most of them repeaters on the
+and fill. The partition places 82,688 cells for 69,483 synthesized, a ratio of
+1.19, of which the taps and endcaps are 3,506 and the ``scan_en`` tree 546.
+The top places 56,849 cells other than taps, well above the estimate of
+45,000. Repair added about 15,000 buffers to it, most of them repeaters on the
 1,312 crossbar source nets, each of which runs about 700 um to eight channel
 muxes. The estimate had 3,300.
 
@@ -66,14 +66,14 @@ The chain lengths are these:
 =======  =========  =====  =================
 chain    clock      flops  wire (by hops)
 =======  =========  =====  =================
-0        clk_core   2,835  8.4 mm
-1        clk_core   2,836  9.8 mm
-2        clk_core   2,836  9.7 mm
-3        clk_core   2,836  7.0 mm
-16       clk_core   1,918  5.7 mm
+0        clk_core   2,835  7.6 mm
+1        clk_core   2,836  9.9 mm
+2        clk_core   2,836  9.6 mm
+3        clk_core   2,836  6.9 mm
+16       clk_core   1,918  5.8 mm
 17       clk_core   1,918  4.8 mm
 18       clk_core   1,918  5.4 mm
-19       clk_core   1,919  5.6 mm
+19       clk_core   1,919  5.4 mm
 20       clk_reg    52     0.2 mm
 =======  =========  =====  =================
 
@@ -112,6 +112,10 @@ buffers              19,786       20,299
 SLVT share           5.7%         15.8%
 ===================  ===========  ===========
 
+The register files were then given denser M5 straps (below), which moved the
+pins and the placement a little: the partition ended at -264.6 ps and
+-17,467 ps, and the top, on the new views, at -28.4 ps.
+
 The guidance regions of both levels are lifted after global placement. The
 legalizer keeps every cell that is not in a region's group out of the region,
 so repair buffers on the nets inside were pushed out, in the top by up to
@@ -133,10 +137,28 @@ One copy of the select register per slice would keep each net within about
 346 ps of logic after 313 um of wire, and ``u_select`` misses by up to 51 ps
 with 450 to 550 ps of logic from the queue counts.
 
+The top misses by 28 ps on the allocator's request registers, 208 um from the
+request pins of ``u_port1``, and by 8 ps on the longest crossbar trunk, from
+the source register of ``u_port3`` to channel 0 (581 um, 8 repeaters).
+
+Supply drop, an estimate
+------------------------
+
+OpenROAD's static analysis of the placed partition, at 20% activity on every
+net and fed along its M6 straps, gave a worst drop of 8.7 mV, at three clock
+gates that still drive their whole gated nets before the tree. Elsewhere 99.9%
+of the supply pins lie within 2.4 mV, and the register files reached 9.4 mV
+with the SRAMs' strap pitch of 2.7 um. A register file draws about 8 mW from
+its view there, twice an SRAM's on a tenth of the area, so its M5 straps went
+to a pitch of 1.08 um, which brought it to 3.4 mV. The partition's share is
+3.2 mV, and sign-off adds 2.0 and 3.0 mW to each register file and SRAM on
+top of its own activity, so this is not settled.
+
 Not run or not checked
 ----------------------
 
-The clock tree, routing, hold, IR drop and extraction were not run. The top's
+The clock tree, routing, hold, the sign-off drop analysis and extraction were
+not run. The top's
 timing rests on views of the placed partition with ideal clocks, and every
 figure that involves an SRAM rests on its typical-only view, so these are
 estimates. The power grids pass OpenROAD's connectivity check at both levels,

@@ -205,6 +205,7 @@ while {[llength $loads] > 24} {
 foreach load $loads {
     [lindex $load 2] connect $enable_net
 }
+global_connect
 
 set channel [open [file join $reports scan_chains.rpt] w]
 puts $channel [format "%-6s %-10s %8s %12s" chain clock flops wire_um]

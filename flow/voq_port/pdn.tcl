@@ -20,12 +20,17 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAMs and register files
 # Their supply pins are M4 bars across the macro. M5 straps over each macro at a
-# finer pitch pick them up and join the core grid's M6 straps.
-define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeregfile_128x64} \
-    -halo {2.16 2.16 2.16 2.16} -grid_over_boundary
+# finer pitch pick them up and join the core grid's M6 straps. A register file
+# draws about 8 mW from its view at 20% activity, twice an SRAM's on a tenth of the
+# area, so its straps are 2.5 times as dense.
+define_pdn_grid -name memories -macro -cells fakeram_256x128 -halo {2.16 2.16 2.16 2.16} -grid_over_boundary
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+define_pdn_grid -name register_files -macro -cells fakeregfile_128x64 -halo {2.16 2.16 2.16 2.16} -grid_over_boundary
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
 
 pdngen
 foreach net {VDD VSS} {
