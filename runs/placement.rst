@@ -125,17 +125,24 @@ flop now joins the group of the old one.
 What still misses
 -----------------
 
-The partition's misses are in the RTL's structure, not in the floorplan. The
-worst is the read bank select: ``u_buffer.out_bank`` is one register that
-drives the bank muxes of all 384 read bits along the 225 um SRAM row, and
-repair strings its net as a chain of buffers::
+The partition's misses lie mostly in the RTL's structure. Two
+paths cross the SRAM row in one cycle. The ECC decode takes the read data
+registers, which stand by their slices, to the flags and the output registers
+on the east edge, with about 340 ps of logic and 330 ps of wire::
 
-    u_buffer.read_data  slack -219.6  logic 130.4  buffer 309.9  wire 369.6  buffers 10  distance 217.6  length 586.8
+    ev_ecc_corr         slack -264.6  logic 355.5  buffer 184.4  wire 327.5  gates 16  distance 168.7  length 480.3
+    xb_data             slack -222.2  logic 295.9  buffer 221.8  wire 308.3  gates 11  distance 221.9  length 445.7
+
+The read bank select ``u_buffer.out_bank`` is one register that drives the
+bank muxes of all 384 read bits along the 225 um row, and repair strings its
+net as a chain of buffers (52 of them in the first placement, 3 now)::
+
+    u_buffer.read_data  slack -127.5  logic 67.5   buffer 193.7  wire 238.9  gates 2   distance 172.1  length 484.2
 
 One copy of the select register per slice would keep each net within about
-75 um. The ECC flags (``ev_ecc_corr``, ``xb_poison``) follow at -161 ps, with
-346 ps of logic after 313 um of wire, and ``u_select`` misses by up to 51 ps
-with 450 to 550 ps of logic from the queue counts.
+75 um, and the ECC decode needs either a register stage where the words meet
+or its flags taken one cycle later. ``u_select`` misses by up to 89 ps with
+470 to 490 ps of logic from the queue counts.
 
 The top misses by 28 ps on the allocator's request registers, 208 um from the
 request pins of ``u_port1``, and by 8 ps on the longest crossbar trunk, from
@@ -158,10 +165,9 @@ Not run or not checked
 ----------------------
 
 The clock tree, routing, hold, the sign-off drop analysis and extraction were
-not run. The top's
-timing rests on views of the placed partition with ideal clocks, and every
+not run. The top's timing rests on views of the placed partition with ideal clocks, and every
 figure that involves an SRAM rests on its typical-only view, so these are
 estimates. The power grids pass OpenROAD's connectivity check at both levels,
-but their drop is not known yet. The bump map (209 bumps on a 36 um
+and the top's drop was not estimated. The bump map (209 bumps on a 36 um
 checkerboard, two M9 feed points under each pad) is written for the sign-off
 configuration and has not been used by it yet.
