@@ -37,6 +37,7 @@ module port_credits (
     reg [1:0] free_total;
     integer v;
     integer i;
+    integer w;
 
     always @(*) begin
         for (v = 0; v < 4; v = v + 1) begin
@@ -57,9 +58,9 @@ module port_credits (
 
     always @(*) begin
         pulse_total = 3'd0;
-        for (v = 0; v < 4; v = v + 1) begin
-            pulse[v] = (in_use[v] < limit_held[9*v +: 9]) && (room > {6'd0, pulse_total});
-            pulse_total = pulse_total + {2'd0, pulse[v]};
+        for (w = 0; w < 4; w = w + 1) begin
+            pulse[w] = (in_use[w] < limit_held[9*w +: 9]) && (room > {6'd0, pulse_total});
+            pulse_total = pulse_total + {2'd0, pulse[w]};
         end
     end
 
