@@ -1,6 +1,4 @@
-# Placement guidance by query: registers, and optionally their input cones, held to
-# regions during global placement. Repair and legalization would keep every other
-# cell out of the regions, so the place stage lifts them after global placement.
+# Placement guidance by query, for global placement
 
 set guided [dict create]
 set guidance {}
@@ -111,6 +109,8 @@ proc make_regions {report} {
     close $channel
 }
 
+# Repair and legalization would keep every cell outside a group out of its region,
+# so the regions go once global placement is done.
 proc lift_guidance {} {
     set block [ord::get_db_block]
     foreach group [$block getGroups] {

@@ -1,6 +1,6 @@
 # Scan chains stitched by location, and the scan_en buffer tree
-# Sourced after the first global placement. The level's script sets scan_chains to a
-# list of {clock_port index} pairs; chain index k runs from scan_in[k] to scan_out[k].
+# The place stage sets scan_chains to pairs of clock port and index, and chain k
+# runs from scan_in[k] to scan_out[k].
 
 set block [ord::get_db_block]
 

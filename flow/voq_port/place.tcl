@@ -1,4 +1,4 @@
-# Partition placement: global placement, scan chains, repair and legalization
+# Partition placement
 
 source [file join [file dirname [info script]] .. setup.tcl]
 

@@ -1,4 +1,4 @@
-# Top floorplan: partitions, east strip, route SRAMs, placement guidance and pins
+# Top floorplan
 
 source [file join [file dirname [info script]] .. setup.tcl]
 

@@ -1,4 +1,4 @@
-# Top placement: global placement, scan chains, repair and legalization
+# Top placement
 
 source [file join [file dirname [info script]] .. setup.tcl]
 
