@@ -41,14 +41,14 @@ figure                         ``voq_port``            ``voq_quad``
 =============================  ======================  ======================
 outline                        274.75 x 167.67 um      398.52 x 711.18 um
 utilization (cells, macros)    63.2%                   strip only
-WNS at SS                      -264.6 ps               -28.4 ps
-TNS at SS                      -17,467 ps              -517 ps
-logic cells                    57,252                  31,084
-buffers and inverters          21,910                  25,753
+WNS at SS                      -264.6 ps               -19.3 ps
+TNS at SS                      -17,467 ps              -139 ps
+logic cells                    57,252                  31,070
+buffers and inverters          21,910                  26,450
 clock cells (gates)            4                       12
 taps and endcaps               3,506                   10,876
 macros                         16                      12 (8 SRAMs, 4 blocks)
-SLVT share                     18.1%                   20.6%
+SLVT share                     18.1%                   21.4%
 scan flops                     11,343                  7,725
 chains                         4 x 2,835 or 2,836      4 x 1,918 or 1,919, 52
 =============================  ======================  ======================
@@ -56,7 +56,7 @@ chains                         4 x 2,835 or 2,836      4 x 1,918 or 1,919, 52
 The SLVT share is counted over placed standard cells other than taps, endcaps
 and fill. The partition places 82,688 cells for 69,483 synthesized, a ratio of
 1.19, of which the taps and endcaps are 3,506 and the ``scan_en`` tree 546.
-The top places 56,849 cells other than taps, well above the estimate of
+The top places 57,532 cells other than taps, well above the estimate of
 45,000. Repair added about 15,000 buffers to it, most of them repeaters on the
 1,312 crossbar source nets, each of which runs about 700 um to eight channel
 muxes. The estimate had 3,300.
@@ -114,7 +114,8 @@ SLVT share           5.7%         15.8%
 
 The register files were then given denser M5 straps (below), which moved the
 pins and the placement a little: the partition ended at -264.6 ps and
--17,467 ps, and the top, on the new views, at -28.4 ps.
+-17,467 ps. The top, on the new views and with denser straps over its route
+SRAMs, ended at -19.3 ps.
 
 The guidance regions of both levels are lifted after global placement. The
 legalizer keeps every cell that is not in a region's group out of the region,
@@ -144,9 +145,10 @@ One copy of the select register per slice would keep each net within about
 or its flags taken one cycle later. ``u_select`` misses by up to 89 ps with
 470 to 490 ps of logic from the queue counts.
 
-The top misses by 28 ps on the allocator's request registers, 208 um from the
-request pins of ``u_port1``, and by 8 ps on the longest crossbar trunk, from
-the source register of ``u_port3`` to channel 0 (581 um, 8 repeaters).
+The top misses by 19 ps on the allocator's request registers, 208 um from the
+request pins of ``u_port1`` and 300 um from those of ``u_port0``. The crossbar
+trunks, up to 580 um from a source register to a channel, meet with about 8
+repeaters each.
 
 Supply drop, an estimate
 ------------------------
@@ -161,13 +163,19 @@ to a pitch of 1.08 um, which brought it to 3.4 mV. The partition's share is
 3.2 mV, and sign-off adds 2.0 and 3.0 mW to each register file and SRAM on
 top of its own activity, so this is not settled.
 
+The top, fed at the bump map's feed points, drew 75 mW of its own at the same
+activity, with the partitions drawing nothing. The route SRAMs reached 10.8 mV
+with M5 straps at 2.7 um and 7.1 mV at 1.08 um, and the worst pins are again
+clock gates before the tree (10.2 mV). 99% of the pins lie within 3.9 mV,
+against the top's share of 9.5 mV. The partitions' own current, about four
+times the top's, still has to pass the M7 to M9 straps.
+
 Not run or not checked
 ----------------------
 
 The clock tree, routing, hold, the sign-off drop analysis and extraction were
 not run. The top's timing rests on views of the placed partition with ideal clocks, and every
 figure that involves an SRAM rests on its typical-only view, so these are
-estimates. The power grids pass OpenROAD's connectivity check at both levels,
-and the top's drop was not estimated. The bump map (209 bumps on a 36 um
+estimates. The power grids pass OpenROAD's connectivity check at both levels. The bump map (209 bumps on a 36 um
 checkerboard, two M9 feed points under each pad) is written for the sign-off
 configuration and has not been used by it yet.

@@ -30,9 +30,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -macro -cells voq_port -grid_over_boundary -halo {4.32 6.0 4.32 6.0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# Route SRAMs, whose supply pins are M4 bars across the macro
+# Route SRAMs
+# Their supply pins are M4 bars across the macro. Each draws several mW on 8.4 um of
+# width, so the M5 straps over it are as dense as over the partition's register files.
 define_pdn_grid -name memories -macro -cells fakeram7_256x32 -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
