@@ -130,7 +130,7 @@ $(PORT_DIR)/4_place.odb: $(PORT_DIR)/2_scan_swap.odb flow/voq_port/place.tcl flo
 	$(call layout_stage,voq_port,flow/voq_port/place.tcl,4_place)
 
 # One corner a session, so that each view has its own corner's clock-to-output
-$(PORT_VIEWS)/voq_port.lef $(PORT_VIEWS)/voq_port_SS.lib: $(PORT_DIR)/4_place.odb flow/voq_port/views.tcl
+$(PORT_VIEWS)/voq_port.lef $(PORT_VIEWS)/voq_port_SS.lib &: $(PORT_DIR)/4_place.odb flow/voq_port/views.tcl
 	$(call layout_stage,voq_port,flow/voq_port/views.tcl,views_SS,VIEW_CORNER=SS)
 
 $(PORT_VIEWS)/voq_port_%.lib: $(PORT_DIR)/4_place.odb flow/voq_port/views.tcl
