@@ -268,6 +268,10 @@ The rules for links and dequeues meeting on one queue are these.
   descriptor read of the old head is clocked, and the register file returns
   the old data. The table then takes the new head from its own link register
   and not from the descriptor.
+* A link writes the old tail's next field only when the queue holds another
+  cell after the link, because the tail of an empty queue names a freed cell
+  that may already sit in another queue. A link that meets the dequeue of
+  the last cell therefore writes no next field.
 * A cell linked at the end of cycle 4 can be requested from cycle 5.
 
 Select
@@ -1043,18 +1047,84 @@ produced it.
 Protocol models
 ===============
 
-Two small Murphi models check the protocols before the RTL of those units is
-written. ``make model`` runs them outside CI with rumur, at the smallest size
-at which requests collide. The first models the credit protocol between
-upstream, the port, the top's east counters and the central stage as
-messages, and treats a message that a state does not expect as an error. It
-checks for overrun, loss and deadlock. The second models the request, grant
-and dequeue pipeline cycle by cycle with the queue table, the in-flight
-counts and the descriptor file, with links meeting dequeues and grants in
-consecutive slots, and with only the stalls and bypasses stated above. It
-checks ownership, data, order and deadlock.
+Two small Murphi models check the credit protocol and the request, grant and
+dequeue pipeline. ``make model`` runs them outside CI with rumur on four
+threads, and it fails on any error and on a run longer than five minutes.
+The notes kept with the models (Protocol models) give their rules and traces
+in full.
 
-Findings of the models are recorded in this section when they have run.
+The credit model holds one port with two VCs and two destinations, a cap of
+2 cells (383 scaled down) and per-VC limits of 0 to 2, so the limits can sum
+above the cap. Pulses, cells and returns travel as counts on the wires with
+any delay, and software raises and lowers both kinds of limit at any time. A
+core reset clears the port, the east counters, the upstream link layer, the
+central stage and the wires, and each side then leaves reset on its own. A
+message that its receiver does not expect is an error: a pulse or a cell
+that reaches a side in reset, a cell without credit, or a return to an east
+counter at zero. The model checks credit conservation on both edges and the
+cap, and that from every state all cells can leave and every credit can come
+home. It folds the read and free of a cell into its grant and the east wire
+into the central stage, because both follow the grant after a fixed delay,
+and it drops CRC and route errors in one rule at arrival.
+
+The pipeline model is one partition, cycle by cycle, with four cells and two
+queues: queue 0 holds destination 0 and may have three requests in flight,
+and queue 1 is shared by destinations 1 and 2 and may have one. It has the
+queue table, the descriptor next fields, the free list and a two-iteration
+allocator over two ports and two channels. A link may land in any cycle that
+does not follow a link, and the other port's requests and the credit bits
+are free inputs, so every grant pattern is reached, grants to one queue in
+consecutive slots included. A reference copy of each queue's order is kept
+beside the tables. The model checks that every grant takes the oldest cell
+of its queue, that a request names the destination of the cell that its
+grant takes, that every cell is free, queued once or being read, and that
+the in-flight counts match the request registers. It leaves out the data
+rows, ECC, the bank choice, the classes, fair slots and the credit values,
+and it checks no liveness, because rumur's liveness pass did not finish in
+five minutes. An invariant covers deadlock instead: every request leaves the
+request registers within three slots, and a queue that holds a cell with
+nothing in flight can then request. The model writes a next field at the end
+of the link's own cycle, one cycle earlier than the RTL, so its link in the
+grant's cycle stands for a link one cycle before the grant in the RTL.
+
+========  =========  ========  ===============================
+model     states     run time  result
+========  =========  ========  ===============================
+credit    3,165,433  86 s      no error, liveness included
+pipeline  805,058    79 s      no error, safety only
+========  =========  ========  ===============================
+
+These figures come from ``make model`` at the commit that added the models.
+The checks found three counterexamples on rules that an earlier reading of
+the plan allowed. Each is now a rule of this specification, and each passes
+with it.
+
+* Shared queue release (pipeline). If a shared queue's in-flight entry is
+  released at the grant edge, ``select`` requests the queue again while the
+  head destination still names the granted cell, and the next grant takes
+  the following cell charged to the wrong destination. Releasing it at the
+  edge that writes the new head, as `Select`_ states, passes. This is
+  design review case DR-11.
+* Link meeting the last dequeue (pipeline). If the table takes the new head
+  from the descriptor regardless of links, the read returns a next field
+  that was never written, and the cell would be sent twice and its successor
+  lost. Taking the head from the link passes (DR-1).
+* Pulses in one cycle (credit). If each VC is compared with the cap without
+  the pulses given to lower VCs in the same cycle, two VCs pulse together
+  against a total of 1 and reach 3 against a cap of 2. Counting the lower
+  VCs' pulses passes (DR-14).
+
+Writing the models also fixed one rule that the plan left open, the
+condition on the old tail's next field in `Queues`_. The RTL follows it, and
+no counterexample was run for it. The model tests the count in the link's
+own cycle, so in the cycle of a grant it still writes the next field of the
+cell being read, which is harmless because that cell is not yet free.
+
+The reset order gave no counterexample. With the limits reset to 0 and
+raised only once every side is out of reset, no pulse, cell or return
+reaches a side in reset in any release order, and no return reaches a
+counter at zero. The floor on the east counters and ``ERR_EAST`` therefore
+act only when a neighbour breaks the reset rules.
 
 Known risks
 ===========
