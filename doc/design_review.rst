@@ -6,7 +6,9 @@ The plan of Gelada-VOQ was worked through with concrete cases before design
 work, and again after its first fixes. Each row below is a case that failed
 on the plan as it then stood, with its severity, the fix now in Gelada-VOQ
 specification, and the test or run that covers it. Runs named ``test=...``
-belong to the testbench ``voq_quad_tb``.
+belong to the testbench ``voq_quad_tb``. The three counterexamples of the
+protocol models (Gelada-VOQ specification, section Protocol models) fall on
+cases DR-1, DR-11 and DR-14 and are named in those rows.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +28,9 @@ belong to the testbench ``voq_quad_tb``.
        takes the new head from the link. The table never relies on a read of a
        row written at the same edge.
      - ``test=link_dequeue``, a second and third cell linked at every offset
-       from 2 to 20 cycles behind the first, in both slot phases, and the
-       pipeline model
+       from 2 to 20 cycles behind the first, in both slot phases. The
+       pipeline model's counterexample "link meeting the last dequeue" is
+       this case.
    * - DR-2
      - A queue holds H then N, and both requests are granted in consecutive
        slots. With the next pointer registered before the table, the head
@@ -70,7 +73,8 @@ belong to the testbench ``voq_quad_tb``.
        per-VC limits share that total.
      - ``test=registers``, port 0 full behind stalled destinations while its
        limits are rewritten in both orders, with no drop and the total
-       checked against 383
+       checked against 383, and the credit model, with limits changed at any
+       time
    * - DR-6
      - 20 cells for destination 12 are in flight east when a core reset clears
        its counter, and their 20 returns wrap it to 44, which blocks the
@@ -143,7 +147,8 @@ belong to the testbench ``voq_quad_tb``.
      - A granted request of a shared queue is released only at the edge that
        writes the new head and its destination.
      - No test yet. It needs simulations at ``DESTS`` = 32 and 16 with
-       alternating destinations in one shared queue, which do not exist.
+       alternating destinations in one shared queue, which do not exist. The
+       pipeline model's counterexample "shared queue release" is this case.
    * - DR-12
      - Credits went out as soon as reset ended. A link layer leaving reset 20
        cycles later misses 20 pulses per VC, which are then lost for good, and
@@ -155,8 +160,9 @@ belong to the testbench ``voq_quad_tb``.
        limits only once the neighbours are out of reset.
      - Every run checks each credit pulse against the limits written, so a
        pulse before ``UP_LIMIT`` fails it, and ``test=resets`` brings the
-       quad up after several core resets. Neighbours released late and cells
-       sent before the route table is written are not tested yet.
+       quad up after several core resets. The credit model releases the
+       neighbours in every order. Neighbours released late and cells sent
+       before the route table is written are not tested yet.
    * - DR-13
      - A write to route entry 5 waits for a free SRAM cycle during a burst.
        A register-port reset of two cycles follows, and then a read of entry
@@ -181,7 +187,8 @@ belong to the testbench ``voq_quad_tb``.
      - ``test=registers``, limits summing above 383 for a while with the total
        checked, and ``test=errors``, credit violations with the buffer nearly
        empty. All four VCs due a pulse in one cycle at a total of 382, and
-       credit violations with the buffer near full, are not tested yet.
+       credit violations with the buffer near full, are not tested yet. The
+       credit model's counterexample "pulses in one cycle" is this case.
    * - DR-15
      - At ``DESTS`` = 64 port 0 sends only to destination 0 on VC0. With two
        requests in flight the queue requests in cycles 5 and 7, misses 9,
