@@ -9,6 +9,26 @@ the top was placed with the four partitions as blocks. Timing is at SS with the
 functional constraints, which carry the 5% derates (10% on the SRAMs) and the
 21 ps setup uncertainty, on estimated wires and ideal clocks.
 
+Runs
+----
+
+Each run went through global placement, scan stitching, repair and detailed
+placement. Hold, routing overflow and DRC come only with the clock tree and the
+router, so they are not given. The area is that of cells and macros.
+
+====  ===========================================  =========  ==========  ==========  ==========
+run   netlist and change                           level      WNS (ps)    TNS (ps)    area (um2)
+====  ===========================================  =========  ==========  ==========  ==========
+1     first synthesis, first floorplan             voq_port   -1,240.0    -373,908    28,595
+2     as 1, boundary registers guided              voq_port   -219.6      -12,934     28,685
+3     as 2, denser straps over register files      voq_port   -264.6      -17,467     28,778
+3     as 2, on the views of run 3                  voq_quad   -19.3       -139        194,952
+4     synthesis of the RTL at commit 3268ea4       voq_port   -603.3      -184,706    28,196
+4     synthesis of the RTL at commit 3268ea4       voq_quad   -20.4       -77         192,222
+====  ===========================================  =========  ==========  ==========  ==========
+
+The figures below are those of run 3, and run 4 has its own section.
+
 Partition outline
 -----------------
 
@@ -149,6 +169,22 @@ The top misses by 19 ps on the allocator's request registers, 208 um from the
 request pins of ``u_port1`` and 300 um from those of ``u_port0``. The crossbar
 trunks, up to 580 um from a source register to a channel, meet with about 8
 repeaters each.
+
+The RTL at commit 3268ea4
+-------------------------
+
+Run 4 took the RTL as committed at 3268ea4 through synthesis and the same
+stages. The partition synthesizes to 66,675 cells, so its outline shrinks to
+272.81 x 166.59 um, and it places 77,559 cells at an SLVT share of 4.8%. It
+misses by 603 ps, on the same two paths across the SRAM row::
+
+    ev_ecc_corr         slack -603.3  logic 531.5  buffer 80.3   wire 591.2  gates 17  distance 281.2  length 769.2
+    u_buffer.read_data  slack -552.9  logic 46.4   buffer 1022.6 wire 89.6   buffers 64  distance 164.3  length 250.3
+
+The bank select is strung through 64 buffers again, so how far repair gets
+with that net depends on where placement leaves its loads. The top places
+53,820 cells other than taps and misses by 20 ps on the allocator's request
+registers.
 
 Supply drop, an estimate
 ------------------------
