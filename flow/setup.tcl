@@ -1,7 +1,6 @@
 # Libraries, cell lists and stage files shared by the layout stages of both levels
 
 set flow_dir [file normalize [file dirname [info script]]]
-set repository [file dirname $flow_dir]
 set level $::env(FLOW_LEVEL)
 set results [file normalize $::env(FLOW_RESULTS)]
 set reports [file join $results reports]
