@@ -179,3 +179,27 @@ check-floorplan-case: $(PORT_DIR)/4_place.odb
 	! CHECK_LEVEL=voq_port CHECK_TECH=$(TECH_DIR)/voq_port CHECK_DEF=$(PORT_DIR)/pin_moved.def \
 	    openroad -no_init -no_splash -exit flow/check/floorplan_check.tcl > $(PORT_DIR)/pin_moved.log 2>&1
 	grep -q "FAIL pin rx_data\[0\] is not on the west edge" $(PORT_DIR)/pin_moved.log
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# The README's test command. Every step must pass; a check that cannot run
+# fails the target.
+
+SIGNOFF_CI_DIR := $(BUILD)/signoff_ci
+
+.PHONY: ci ci-function ci-dests ci-layout ci-early
+
+ci: ci-function ci-dests ci-layout ci-early
+
+ci-function:
+	signoff run signoff/voq_quad.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_DIR)/voq_quad_function
+	signoff run signoff/voq_port.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_DIR)/voq_port_function
+
+ci-dests:
+	bash tests/run_dests.sh
+
+ci-layout: layout check-floorplan pictures
+
+ci-early: ci-layout
+	signoff run signoff/voq_port.toml --early $(PORT_DIR)/4_place.def --out $(SIGNOFF_CI_DIR)/voq_port_early
+	signoff run signoff/voq_quad.toml --early $(QUAD_DIR)/4_place.def --out $(SIGNOFF_CI_DIR)/voq_quad_early

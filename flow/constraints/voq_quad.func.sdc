@@ -73,13 +73,25 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rs
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # Scan
-# The scan pins get the shift mode's delays so that no pin is left without one.
-# With scan_en low nothing samples scan_in and nothing outside reads scan_out,
-# which only shows the last flop of a chain, so their paths are cut here and
-# timed in the shift mode.
-set_input_delay {*}$core -max 2000 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 2000 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# The scan pins get the shift mode's delays on the clock of their chain, so
+# that no pin is left without one: chains 0 to 19 shift on clk_core and chain
+# 20 on clk_reg. With scan_en low every scan flop takes its functional input,
+# so nothing samples scan_in, and scan_out only shows the last flop of a
+# chain, which nothing outside reads in this mode. Their paths are cut here
+# and timed in the shift mode.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 20} {incr chain} {
+    lappend core_scan_in {*}[get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out {*}[get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 2000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 2000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$register_clock -max 2000 [get_ports {scan_in[20]}]
+set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[20]}]
+set_output_delay {*}$register_clock -max 2000 [get_ports {scan_out[20]}]
+set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[20]}]
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
