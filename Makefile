@@ -179,6 +179,10 @@ check-floorplan-case: $(PORT_DIR)/4_place.odb
 	! CHECK_LEVEL=voq_port CHECK_TECH=$(TECH_DIR)/voq_port CHECK_DEF=$(PORT_DIR)/pin_moved.def \
 	    openroad -no_init -no_splash -exit flow/check/floorplan_check.tcl > $(PORT_DIR)/pin_moved.log 2>&1
 	grep -q "FAIL pin rx_data\[0\] is not on the west edge" $(PORT_DIR)/pin_moved.log
+	CASE_SOURCE=$(PORT_DIR)/4_place.odb CHECK_SCRIPT=flow/check/placed_checks.tcl \
+	    $(PNR) $(PNR_FLAGS) tests/cases/placed_checks_broken.tcl > $(PORT_DIR)/placed_broken.log 2>&1
+	grep -q "macros .* overlap" $(PORT_DIR)/placed_broken.log
+	grep -q "is not on a GROUND net" $(PORT_DIR)/placed_broken.log
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -32,6 +32,7 @@ repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose
+source [file join $flow_dir check placed_checks.tcl]
 run_hook place_end
 
 # Reports
