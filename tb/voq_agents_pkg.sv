@@ -272,8 +272,9 @@ package voq_agents_pkg;
       end
     endfunction
 
+    // returns held on purpose do not count
     function bit idle();
-      return returns.size() == 0 && !tail_due;
+      return (returns.size() == 0 || hold_returns) && !tail_due;
     endfunction
   endclass
 

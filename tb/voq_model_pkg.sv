@@ -124,6 +124,11 @@ package voq_model_pkg;
     int group = 1;           // destination ports per queue, for the order check
     bit trace;
 
+    // Held cells count until they leave the east edge, up to four cycles
+    // after their credit may already be back, so the cap check allows a
+    // few cells unless no cell can leave.
+    int cap_slack = 3;
+
     // route table as software wrote it
     logic [6:0] route [ROUTE_IDS];
     bit route_known [ROUTE_IDS];
@@ -367,14 +372,12 @@ package voq_model_pkg;
       end
     endfunction
 
-    // Held cells count until the cell leaves the east edge, which is up to
-    // READ_TO_TX cycles after it was freed, so the cap check allows that.
     function void check_cap(int port);
       int total = 0;
       for (int v = 0; v < VCS; v++) begin
         total += outstanding[port][v] + held[port][v];
       end
-      if (total > PORT_CAP + 3) begin
+      if (total > PORT_CAP + cap_slack) begin
         mismatch($sformatf("port %0d commits %0d cells and credits, above the cap of %0d", port, total, PORT_CAP));
       end
     endfunction

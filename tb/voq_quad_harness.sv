@@ -1,9 +1,7 @@
 // Clocks, resets, neighbours, register master and the runs of the quad's testbench
 `timescale 1ns/1ps
 
-module voq_quad_harness #(
-  parameter int GROUP = 1
-) (
+module voq_quad_harness (
   output logic clk_core,
   output logic clk_reg,
   output logic rst_core_n,
@@ -112,7 +110,10 @@ module voq_quad_harness #(
     tx_credit_vc = '0;
     tx_credit_port = '0;
     model = new();
-    model.group = GROUP;
+    // destination ports per shared queue, for the order check below DESTS = 64
+    if (!$value$plusargs("group=%d", model.group)) begin
+      model.group = 1;
+    end
     model.trace = $test$plusargs("trace");
     for (int p = 0; p < PORTS; p++) begin
       upstream[p] = new(p, model);
@@ -242,6 +243,11 @@ module voq_quad_harness #(
 
   longint core_reset_cycle;
   longint core_reset_reg_cycle;
+
+  // Beats and credit returns driven in the release cycle plus this count or
+  // later are taken. They are sampled at the fifth rising edge after the
+  // first one that samples rst_core_n high, or later.
+  localparam int CORE_WAKE = 5;
 
   // Minimum length: 64 core cycles and 8 register cycles.
   task automatic core_reset_hold();
@@ -702,8 +708,8 @@ module voq_quad_harness #(
       waited += 8;
     end
     if (model.pending_cells() > 0) begin
-      mismatch($sformatf("%0d cells did not leave within %0d cycles", model.pending_cells(), limit));
       void'(model.lost_cells());
+      mismatch($sformatf("%0d cells did not leave within %0d cycles", model.pending_cells(), limit));
     end
     if (!neighbours_idle()) begin
       mismatch("the neighbours did not come to rest");
@@ -720,13 +726,19 @@ module voq_quad_harness #(
   task automatic check_credits_home();
     for (int p = 0; p < PORTS; p++) begin
       int total = upstream[p].total_credits();
+      int limit_sum = 0;
+      bit exact;
+      for (int v = 0; v < VCS; v++) begin
+        limit_sum += model.up_limit[p][v];
+      end
+      exact = !model.limits_moved[p] && limit_sum <= PORT_CAP;
       for (int v = 0; v < VCS; v++) begin
         int credits = upstream[p].credits[v];
         int limit = model.up_limit[p][v] > PORT_CAP ? PORT_CAP : model.up_limit[p][v];
-        if (!model.limits_moved[p] && credits != limit) begin
+        if (exact && credits != limit) begin
           mismatch($sformatf("port %0d VC %0d holds %0d credits at rest, limit %0d", p, v, credits, limit));
         end
-        if (model.limits_moved[p] && credits < limit && total < PORT_CAP) begin
+        if (!exact && credits < limit && total < PORT_CAP) begin
           mismatch($sformatf("port %0d VC %0d holds %0d credits at rest, limit %0d, total %0d", p, v, credits, limit, total));
         end
       end
@@ -922,8 +934,8 @@ module voq_quad_harness #(
       waited++;
     end
     if (waited >= limit) begin
-      mismatch($sformatf("cycle %0d: %0d cells still due after %0d cycles", cycle, model.pending_cells(), limit));
       void'(model.lost_cells());
+      mismatch($sformatf("cycle %0d: %0d cells still due after %0d cycles", cycle, model.pending_cells(), limit));
     end
   endtask
 
@@ -1032,26 +1044,28 @@ module voq_quad_harness #(
     settle(2000);
     write_up_limit(1, 2, 8);
 
-    // framing: a lone first beat then a gap, a first beat after a first
-    // beat, a lone second beat, and a second beat on another VC
-    record = queue_cell(0, 0, id_of(dests[0], 0), 0);
-    record.shape = SHAPE_HEAD_ONLY;
-    while (!upstream[0].idle()) begin
-      wait_cycles(1);
+    // framing, at both cycle parities: a lone first beat then a gap, a
+    // first beat right after a first beat, a lone second beat, and a
+    // second beat on another VC, each followed by a good cell
+    for (int parity = 0; parity < 2; parity++) begin
+      longint start;
+      wait_parity(parity);
+      start = cycle + 1;
+      record = queue_cell(0, 0, id_of(dests[0], 0), start);
+      record.shape = SHAPE_HEAD_ONLY;
+      void'(queue_cell(0, 0, id_of(dests[0], 1), start + 4));
+      record = queue_cell(1, 1, id_of(dests[1], 0), start);
+      record.shape = SHAPE_HEAD_ONLY;
+      void'(queue_cell(1, 1, id_of(dests[1], 1), start + 1));
+      record = queue_cell(2, 0, id_of(dests[2], 0), start);
+      record.shape = SHAPE_TAIL_ONLY;
+      void'(queue_cell(2, 0, id_of(dests[2], 1), start + 1));
+      record = queue_cell(3, 0, id_of(dests[3], 0), start);
+      record.shape = SHAPE_VC_SPLIT;
+      record.tail_vc = 1;
+      void'(queue_cell(3, 0, id_of(dests[3], 1), start + 2));
+      settle(2000);
     end
-    wait_cycles(3);
-    void'(queue_cell(0, 0, id_of(dests[0], 1), 0));
-    record = queue_cell(1, 1, id_of(dests[1], 0), 0);
-    record.shape = SHAPE_HEAD_ONLY;
-    void'(queue_cell(1, 1, id_of(dests[1], 1), 0));
-    record = queue_cell(2, 0, id_of(dests[2], 0), 0);
-    record.shape = SHAPE_TAIL_ONLY;
-    void'(queue_cell(2, 0, id_of(dests[2], 1), 0));
-    record = queue_cell(3, 0, id_of(dests[3], 0), 0);
-    record.shape = SHAPE_VC_SPLIT;
-    record.tail_vc = 1;
-    void'(queue_cell(3, 0, id_of(dests[3], 1), 0));
-    settle(2000);
 
     // ECC errors injected through the register port, one port idle at a time
     reg_write_ok(ECC_INJECT_ADDR, 4 | 2);
@@ -1360,7 +1374,7 @@ module voq_quad_harness #(
     wait_status();
     reg_expect(THRESHOLD_BASE, err ? 'h1FF : 7, "THRESHOLD[0] after a write just after a core reset");
 
-    // inputs at the edge where the core leaves reset: the fourth rising
+    // inputs at the edge where the core leaves reset: the fifth rising
     // edge after the first that samples rst_core_n high takes them
     core_reset_begin();
     core_reset_hold();
@@ -1370,24 +1384,24 @@ module voq_quad_harness #(
       upstream[p].frame_pacing = 0;
     end
     record = model.new_cell(0, 0, id_of(3, 0));
-    record.not_before = release_cycle + 2;
+    record.not_before = release_cycle + CORE_WAKE - 2;
     record.force_send = 1;
     record.counted_as = -1;
     upstream[0].queue.push_back(record);
     record = model.new_cell(1, 0, id_of(3, 0));
-    record.not_before = release_cycle + 4;
+    record.not_before = release_cycle + CORE_WAKE;
     record.force_send = 1;
     record.counted_as = ERR_CREDIT;
     upstream[1].queue.push_back(record);
     record = model.new_cell(2, 0, id_of(3, 0));
-    record.not_before = release_cycle + 3;
+    record.not_before = release_cycle + CORE_WAKE - 1;
     record.force_send = 1;
     record.counted_as = ERR_FRAME;
     upstream[2].queue.push_back(record);
     central[0].forced_returns = 1;
     central[1].forced_returns = 1;
-    central[0].add_return(0, 0, release_cycle + 3, 0);
-    central[1].add_return(0, 0, release_cycle + 4, 1);
+    central[0].add_return(0, 0, release_cycle + CORE_WAKE - 1, 0);
+    central[1].add_return(0, 0, release_cycle + CORE_WAKE, 1);
     core_reset_end();
     wait_cycles(12);
     for (int p = 0; p < PORTS; p++) begin
@@ -1718,6 +1732,138 @@ module voq_quad_harness #(
   endtask
 
   // ------------------------------------------------------------------
+  // shared queues below DESTS = 64, run by the project's own script
+
+  // East credits bind here: a small limit and slow returns make every
+  // request of a shared queue depend on its head cell's own destination.
+  task automatic run_dests();
+    power_on();
+    set_plan(24, 2);
+    plan_uniform();
+    set_return_delay(20, 60);
+    wait_status();
+    write_routes(1);
+    for (int v = 0; v < VCS; v++) begin
+      write_east_limit(v, bring_east_limit[v]);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < VCS; v++) begin
+        write_up_limit(p, v, bring_up_limit[p][v]);
+      end
+    end
+    wait_credits_full(400);
+
+    for (int p = 0; p < PORTS; p++) begin
+      start_uniform(p);
+    end
+    wait_cycles(3000);
+    stop_traffic();
+    settle(4000);
+
+    // the two destinations of a group alternate in one queue
+    for (int round = 0; round < 20; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        int channel = (2 * p + round) % CHANNELS;
+        for (int k = 0; k < 6; k++) begin
+          void'(queue_cell(p, round % VCS, id_of(8 * channel + (k % 2), k % 4), 0));
+        end
+      end
+      settle(2000);
+    end
+    finish_traffic(4000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // cases from the protocol models
+
+  task automatic run_protocol();
+    voq_cell record;
+    int pair_ids [PORTS][2];
+    int queue_a;
+    int queue_b;
+    power_on();
+    set_plan(8, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 2; k++) begin
+        pair_ids[p][k] = use_id(8 * (2 * p + 1) + k, p);
+      end
+    end
+    queue_a = use_id(2, 0);
+    queue_b = use_id(17, 1);
+    set_return_delay(4, 4);
+    bring_up();
+
+    // Shared-queue release: cells for two destinations of one group follow
+    // each other into one queue, the second linked before, in and after the
+    // grant cycle of the first. An east limit of 1 makes a request charged
+    // to the wrong destination show as a stuck count or an ERR_EAST event.
+    for (int order = 0; order < 2; order++) begin
+      for (int offset = 2; offset <= 14; offset++) begin
+        longint start;
+        wait_parity(offset % 2);
+        start = cycle + 1;
+        for (int p = 0; p < PORTS; p++) begin
+          int vc = (offset + p) % VCS;
+          void'(queue_cell(p, vc, pair_ids[p][order], start));
+          void'(queue_cell(p, vc, pair_ids[p][1 - order], start + offset));
+        end
+        settle(400);
+      end
+    end
+
+    // A link into an empty queue must not write the next field of the
+    // queue's old tail, which the free list may already have given to a
+    // cell of another queue.
+    set_east_limits(1);
+    for (int round = 0; round < 8; round++) begin
+      int vc = round % VCS;
+      void'(queue_cell(0, vc, queue_a, 0));
+      settle(200);
+      central[2].hold_returns = 1;
+      void'(queue_cell(0, vc, queue_b, 0));
+      settle(200);
+      void'(queue_cell(0, vc, queue_b, 0));
+      void'(queue_cell(0, vc, queue_b, 0));
+      wait_cycles(30);
+      void'(queue_cell(0, vc, queue_a, 0));
+      wait_cycles(30);
+      central[2].hold_returns = 0;
+      settle(400);
+    end
+
+    // Four VCs passing their own limit test in one cycle: with limits of
+    // 128 each and no cell able to leave, every port must stop at exactly
+    // 383 cells and credits, never above.
+    set_east_limits(0);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < VCS; v++) begin
+        write_up_limit(p, v, 128);
+      end
+    end
+    wait_cycles(40);
+    model.cap_slack = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      upstream[p].destinations.delete();
+      upstream[p].destinations.push_back(pair_ids[p][0]);
+      upstream[p].destinations.push_back(pair_ids[p][1]);
+      upstream[p].frame_pacing = 0;
+      upstream[p].generate_cells = 1;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_port_full(p, 4000);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (committed(p) != PORT_CAP) begin
+        mismatch($sformatf("port %0d committed %0d cells and credits at limits of 4 x 128, expected %0d", p, committed(p), PORT_CAP));
+      end
+    end
+    stop_traffic();
+    model.cap_slack = 3;
+    set_east_limits(63);
+    finish_traffic(6000);
+  endtask
+
+  // ------------------------------------------------------------------
   // run selection
 
   initial begin
@@ -1744,16 +1890,8 @@ module voq_quad_harness #(
       "line_rate": run_line_rate();
       "fill": run_fill();
       "fairness": run_fairness();
-      "routedebug": begin
-        logic [31:0] data;
-        power_on();
-        wait_status();
-        write_routes(1);
-        for (int e = 0; e < 1024; e++) begin
-          reg_read_ok(e, data);
-          if (data != standard_route(e)) $display("entry %0d reads %h expected %h", e, data, standard_route(e));
-        end
-      end
+      "protocol": run_protocol();
+      "dests": run_dests();
       default: mismatch($sformatf("unknown run %s", test_name));
     endcase
     test_done = 1;
