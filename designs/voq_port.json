@@ -10,7 +10,7 @@
     "inc": [],
     "instance": "dut.u_port0",
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=errors", "+test=registers", "+test=resets", "+test=link_dequeue", "+test=line_rate", "+test=fill", "+test=fairness"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=errors", "+test=registers", "+test=resets", "+test=link_dequeue", "+test=line_rate", "+test=fill", "+test=fairness", "+test=protocol"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/voq_model_pkg.sv",
