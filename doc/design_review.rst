@@ -49,8 +49,10 @@ cases DR-1, DR-11 and DR-14 and are named in those rows.
      - high
      - The next field carries the successor's destination, a shared queue has
        one request in flight, and ``DESTS`` is 16, 32 or 64.
-     - No test yet. It needs simulations at ``DESTS`` = 32 and 16 with a
-       scoreboard of east credits per destination, which do not exist.
+     - ``test=dests`` at ``DESTS`` = 32 and 16 (``make ci-dests``), uniform
+       traffic at an east limit of 2 and the two destinations of a group
+       alternating in one queue, with the east credits checked per
+       destination
    * - DR-4
      - One queue holds all 512 cells. When credit returns no bank has a free
        cell, the read bank is held back, and nothing is ever read. In a second
@@ -146,9 +148,11 @@ cases DR-1, DR-11 and DR-14 and are named in those rows.
      - high
      - A granted request of a shared queue is released only at the edge that
        writes the new head and its destination.
-     - No test yet. It needs simulations at ``DESTS`` = 32 and 16 with
-       alternating destinations in one shared queue, which do not exist. The
-       pipeline model's counterexample "shared queue release" is this case.
+     - ``test=protocol`` at ``DESTS`` = 32 and 16 (``make ci-dests``), the
+       second cell of a shared queue linked before, in and after the grant
+       cycle of the first at an east limit of 1, and ``test=dests`` there.
+       The pipeline model's counterexample "shared queue release" is this
+       case.
    * - DR-12
      - Credits went out as soon as reset ended. A link layer leaving reset 20
        cycles later misses 20 pulses per VC, which are then lost for good, and
@@ -184,11 +188,11 @@ cases DR-1, DR-11 and DR-14 and are named in those rows.
      - Pulses in one cycle count those of lower-numbered VCs against 383, the
        limits of a port must sum to at most 383, and a cell without credit is
        always dropped.
-     - ``test=registers``, limits summing above 383 for a while with the total
-       checked, and ``test=errors``, credit violations with the buffer nearly
-       empty. All four VCs due a pulse in one cycle at a total of 382, and
-       credit violations with the buffer near full, are not tested yet. The
+     - ``test=protocol``, limits of 128 on all four VCs with no cell able to
+       leave, where every port must stop at exactly 383, and
+       ``test=errors``, credit violations with the buffer nearly empty. The
        credit model's counterexample "pulses in one cycle" is this case.
+       Credit violations with the buffer near full are not tested yet.
    * - DR-15
      - At ``DESTS`` = 64 port 0 sends only to destination 0 on VC0. With two
        requests in flight the queue requests in cycles 5 and 7, misses 9,

@@ -1027,11 +1027,18 @@ it tests the partitions where they stand. It does not use DPI. Its runs are:
 * ``fill``, every port filled to its 383-cell cap behind stalled
   destinations and then released,
 * ``fairness``, a response cell under saturating high-class load on its
-  channel, which must leave within the select bound.
+  channel, which must leave within the select bound,
+* ``protocol``, the cases of the protocol models' findings: a shared queue
+  whose next cell is linked before, in and after the grant cycle, a link
+  into an empty queue whose old tail has been reused, and four VCs due a
+  pulse in one cycle at limits of 128 each,
+* ``dests``, uniform traffic at an east limit of 2 and the two destinations
+  of a group alternating in one queue, run only with shared queues.
 
-The shared queues at ``DESTS`` = 32 and 16 need simulations of their own,
-because the sign-off testbench cannot override the parameter. These do not
-exist yet.
+The sign-off testbench cannot override the parameter, so ``make ci-dests``
+builds the testbench a second and third time with the partitions at
+``DESTS`` = 32 and 16 and runs ``dests``, ``protocol``, ``link_dequeue`` and
+``errors`` there.
 
 =================================  ============  ===========
 figure                             printed by    target
@@ -1116,7 +1123,8 @@ with it.
 
 Writing the models also fixed one rule that the plan left open, the
 condition on the old tail's next field in `Queues`_. The RTL follows it, and
-no counterexample was run for it. The model tests the count in the link's
+no counterexample was run for it, but the ``protocol`` run of the testbench
+covers the case. The model tests the count in the link's
 own cycle, so in the cycle of a grant it still writes the next field of the
 cell being read, which is harmless because that cell is not yet free.
 
