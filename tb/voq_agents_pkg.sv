@@ -33,6 +33,14 @@ package voq_agents_pkg;
       this.port = port;
       this.model = model;
       reset();
+      ignore_pulses = 1;
+      unruly = 0;
+      frame_pacing = 0;
+      frame_phase = 0;
+      vc_mask = 4'hF;
+      counting = 0;
+      beats_counted = 0;
+      stalled_starts = 0;
     endfunction
 
     function void reset();
@@ -187,6 +195,15 @@ package voq_agents_pkg;
     function new(int channel, voq_model model);
       this.channel = channel;
       this.model = model;
+      reset();
+      delay_min = 6;
+      delay_max = 6;
+      forced_returns = 0;
+      lenient = 0;
+      quiet = 0;
+      watching = 0;
+      beats_seen = 0;
+      cells_seen = 0;
     endfunction
 
     function void reset();

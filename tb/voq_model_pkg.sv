@@ -179,6 +179,12 @@ package voq_model_pkg;
         next_serial[p] = 0;
       end
       core_reset();
+      group = 1;
+      trace = 0;
+      cap_slack = 3;
+      checked = 0;
+      dropped_seen = 0;
+      measure_latency = 0;
       cell_latency_max = 0;
       cell_latency_min = 1000;
       credit_latency_max = 0;

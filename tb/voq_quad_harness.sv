@@ -109,6 +109,7 @@ module voq_quad_harness (
     tx_credit_valid = '0;
     tx_credit_vc = '0;
     tx_credit_port = '0;
+    chaos = 0;
     model = new();
     // destination ports per shared queue, for the order check below DESTS = 64
     if (!$value$plusargs("group=%d", model.group)) begin
@@ -182,12 +183,33 @@ module voq_quad_harness (
   int reg_gap = 1;
   longint req_core_cycle;
 
+  // The bench's own state starts defined even when the simulator fills
+  // variables at random.
   initial begin
     rst_core_n = 1'b1;
     rst_reg_n = 1'b1;
     core_in_reset = 0;
     reg_in_reset = 0;
     reg_resets = 0;
+    core_release_cycle = 0;
+    reg_release_cycle = 0;
+    core_reset_cycle = 0;
+    core_reset_reg_cycle = 0;
+    reg_reset_cycle = 0;
+    ack_seen = 0;
+    ack_err = 0;
+    ack_data = 0;
+    last_ack_core_cycle = 0;
+    req_core_cycle = 0;
+    test_done = 0;
+    count_bubbles = 0;
+    background_writes = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      bubbles[p] = 0;
+    end
+    for (int e = 0; e < ROUTE_IDS; e++) begin
+      planned[e] = 0;
+    end
   end
 
   // The neighbours reset with the core. Outputs may still move for the few
@@ -1318,7 +1340,6 @@ module voq_quad_harness (
     bit acked;
     longint release_cycle;
     int spare_a;
-    int spare_b;
     int spare_c;
     int burst_ids [2];
 
@@ -1345,7 +1366,6 @@ module voq_quad_harness (
     set_plan(24, 16);
     plan_spread(16);
     spare_a = use_spare(0, 0);
-    spare_b = use_spare(0, 1);
     spare_c = use_spare(0, 2);
     burst_ids[0] = use_id(3, 0);
     burst_ids[1] = use_id(12, 0);
@@ -1470,64 +1490,6 @@ module voq_quad_harness (
     check_credits_home();
     check_counters(1);
 
-    // a core reset in each core cycle of a register access, from the
-    // reg_req to the fall of done; the access must end and never be
-    // repeated after the reset
-    for (int k = 0; k < 64; k++) begin
-      int kind = k % 3;
-      logic [6:0] old_value = model.route[spare_b];
-      logic [6:0] new_value = {1'b1, 6'(k)};
-      bit finished;
-      bit got_ack;
-      bit got_err;
-      logic [31:0] got_data;
-      finished = 0;
-      if (kind == 1) begin
-        model.route_write_started(spare_b, new_value);
-      end
-      fork
-        begin
-          bit fork_err;
-          bit fork_acked;
-          logic [31:0] fork_data;
-          if (kind == 0) begin
-            reg_access(1, THRESHOLD_BASE + 2, k + 1, fork_data, fork_err, fork_acked);
-          end else if (kind == 1) begin
-            reg_access(1, ROUTE_BASE + spare_b, {25'b0, new_value}, fork_data, fork_err, fork_acked);
-          end else begin
-            reg_access(0, STATUS_ADDR, 0, fork_data, fork_err, fork_acked);
-          end
-          got_ack = fork_acked;
-          got_err = fork_err;
-          got_data = fork_data;
-          finished = 1;
-        end
-      join_none
-      wait (access_open);
-      while (cycle < req_core_cycle + k) begin
-        wait_cycles(1);
-      end
-      core_reset_pulse();
-      wait (finished);
-      if (!got_ack) begin
-        mismatch($sformatf("an access met by a core reset %0d cycles after reg_req was never acknowledged", k));
-      end
-      if (kind == 2 && got_ack && !got_err && got_data != 1) begin
-        mismatch($sformatf("STATUS read %0h around a core reset", got_data));
-      end
-      wait_status();
-      reg_expect(THRESHOLD_BASE + 2, 'h1FF, $sformatf("THRESHOLD[2] after a core reset %0d cycles into its write", k));
-      if (kind == 1) begin
-        reg_read_ok(ROUTE_BASE + spare_b, data);
-        if (data != old_value && data != new_value) begin
-          mismatch($sformatf("route entry %0d reads %02h after a core reset met its write, expected %02h or %02h",
-                             spare_b, data, old_value, new_value));
-        end
-        model.route[spare_b] = data[6:0];
-        model.route_write_done(spare_b);
-      end
-    end
-
     // a register-port reset while a route write waits for its SRAM: the
     // write is cancelled or done, and a later read of another entry of
     // that SRAM returns that entry
@@ -1565,6 +1527,86 @@ module voq_quad_harness (
     model.route[spare_a] = data[6:0];
     model.route_write_done(spare_a);
 
+    finish_traffic(3000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // a core reset in each cycle of a register transfer
+
+  task automatic run_reset_transfer();
+    logic [31:0] data;
+    int spare;
+    power_on();
+    set_plan(24, 16);
+    plan_spread(16);
+    spare = use_spare(2, 0);
+    set_return_delay(6, 12);
+    bring_up();
+
+    // a core reset in each core cycle of a register access, from the
+    // reg_req to the fall of done; the access must end and never be
+    // repeated after the reset
+    for (int k = 0; k < 64; k++) begin
+      int kind = k % 3;
+      logic [6:0] old_value = model.route[spare];
+      logic [6:0] new_value = {1'b1, 6'(k)};
+      bit finished;
+      bit got_ack;
+      bit got_err;
+      logic [31:0] got_data;
+      finished = 0;
+      if (kind == 1) begin
+        model.route_write_started(spare, new_value);
+      end
+      fork
+        begin
+          bit fork_err;
+          bit fork_acked;
+          logic [31:0] fork_data;
+          if (kind == 0) begin
+            reg_access(1, THRESHOLD_BASE + 2, k + 1, fork_data, fork_err, fork_acked);
+          end else if (kind == 1) begin
+            reg_access(1, ROUTE_BASE + spare, {25'b0, new_value}, fork_data, fork_err, fork_acked);
+          end else begin
+            reg_access(0, STATUS_ADDR, 0, fork_data, fork_err, fork_acked);
+          end
+          got_ack = fork_acked;
+          got_err = fork_err;
+          got_data = fork_data;
+          finished = 1;
+        end
+      join_none
+      wait (access_open);
+      while (cycle < req_core_cycle + k) begin
+        wait_cycles(1);
+      end
+      core_reset_pulse();
+      wait (finished);
+      if (!got_ack) begin
+        mismatch($sformatf("an access met by a core reset %0d cycles after reg_req was never acknowledged", k));
+      end
+      if (kind == 2 && got_ack && !got_err && got_data != 1) begin
+        mismatch($sformatf("STATUS read %0h around a core reset", got_data));
+      end
+      wait_status();
+      reg_expect(THRESHOLD_BASE + 2, 'h1FF, $sformatf("THRESHOLD[2] after a core reset %0d cycles into its write", k));
+      if (kind == 1) begin
+        reg_read_ok(ROUTE_BASE + spare, data);
+        if (data != old_value && data != new_value) begin
+          mismatch($sformatf("route entry %0d reads %02h after a core reset met its write, expected %02h or %02h",
+                             spare, data, old_value, new_value));
+        end
+        model.route[spare] = data[6:0];
+        model.route_write_done(spare);
+      end
+    end
+
+    // the quad still carries traffic after all those resets
+    bring_up();
+    for (int p = 0; p < PORTS; p++) begin
+      start_uniform(p);
+    end
+    wait_cycles(600);
     finish_traffic(3000);
   endtask
 
@@ -1880,12 +1922,16 @@ module voq_quad_harness (
       "workload": watchdog_cycles = 200000;
       default: watchdog_cycles = 200000;
     endcase
+    fork
+      watchdog();
+    join_none
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();
       "errors": run_errors();
       "registers": run_registers();
       "resets": run_resets();
+      "reset_transfer": run_reset_transfer();
       "link_dequeue": run_link_dequeue();
       "line_rate": run_line_rate();
       "fill": run_fill();
@@ -1906,8 +1952,7 @@ module voq_quad_harness (
   end
 
   // watchdog
-  initial begin
-    wait (watchdog_cycles > 0);
+  task automatic watchdog();
     while (cycle < watchdog_cycles && !test_done) begin
       wait_cycles(1000);
     end
@@ -1916,6 +1961,6 @@ module voq_quad_harness (
       $display("BENCH FAIL");
       $finish;
     end
-  end
+  endtask
 
 endmodule

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 out=build/bench
 mkdir -p "$out"
-runs=(${BENCH_RUNS:-workload latency errors registers resets link_dequeue line_rate fill fairness protocol})
+runs=(${BENCH_RUNS:-workload latency errors registers resets reset_transfer link_dequeue line_rate fill fairness protocol})
 period=0.7111
 
 sources=(models/*.v rtl/common/*.v rtl/port/*.v rtl/quad/*.v
