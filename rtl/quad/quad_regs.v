@@ -195,20 +195,29 @@ module quad_regs (
     end
 
     // Configuration registers
+    // Every field is written through a constant slice under an address compare.
+    // Yosys turns a write at a variable offset into a shift of the data past
+    // its width, and a simulation of its netlist fills those bits at random.
+    integer field;
+
     always @(posedge clk_core) begin
         if (!core_rst_n) begin
             up_limit <= 144'd0;
             east_limit <= 24'd0;
             threshold <= {4{9'h1FF}};
         end else begin
-            if (register_write & is_up_limit) begin
-                up_limit[9*access_address[3:0] +: 9] <= access_wdata[8:0];
+            for (field = 0; field < 16; field = field + 1) begin
+                if (register_write & is_up_limit & (access_address[3:0] == field[3:0])) begin
+                    up_limit[9*field +: 9] <= access_wdata[8:0];
+                end
             end
-            if (register_write & is_east_limit) begin
-                east_limit[6*access_address[1:0] +: 6] <= access_wdata[5:0];
-            end
-            if (register_write & is_threshold) begin
-                threshold[9*access_address[1:0] +: 9] <= access_wdata[8:0];
+            for (field = 0; field < 4; field = field + 1) begin
+                if (register_write & is_east_limit & (access_address[1:0] == field[1:0])) begin
+                    east_limit[6*field +: 6] <= access_wdata[5:0];
+                end
+                if (register_write & is_threshold & (access_address[1:0] == field[1:0])) begin
+                    threshold[9*field +: 9] <= access_wdata[8:0];
+                end
             end
         end
     end
