@@ -69,17 +69,24 @@ module port_pending (
     wire        complete;
 
     // entry fields, each written in cell order
+    // Every entry is written through constant slices under a pointer compare.
+    // Yosys turns a write at a variable offset into a shift of the data past
+    // its width, and a simulation of its netlist fills those bits at random.
+    integer entry;
+
     always @(posedge clk) begin
-        if (cell_accept) begin
-            entry_vc[2*accept_pointer +: 2] <= cell_vc;
-            entry_length[7*accept_pointer +: 7] <= cell_length;
-        end
-        if (result_valid) begin
-            entry_stored[result_pointer] <= result_stored;
-            entry_cell[9*result_pointer +: 9] <= result_cell;
-        end
-        if (crc_expect) begin
-            entry_crc[crc_entry] <= crc_valid & crc_good;
+        for (entry = 0; entry < 4; entry = entry + 1) begin
+            if (cell_accept && (accept_pointer == entry[1:0])) begin
+                entry_vc[2*entry +: 2] <= cell_vc;
+                entry_length[7*entry +: 7] <= cell_length;
+            end
+            if (result_valid && (result_pointer == entry[1:0])) begin
+                entry_stored[entry] <= result_stored;
+                entry_cell[9*entry +: 9] <= result_cell;
+            end
+            if (crc_expect && (crc_entry == entry[1:0])) begin
+                entry_crc[entry] <= crc_valid & crc_good;
+            end
         end
     end
 
