@@ -89,9 +89,9 @@ cases DR-1, DR-11 and DR-14 and are named in those rows.
        refuses accesses during a core reset, and counters clear by a write,
        never by a read.
      - ``test=resets``, a core reset in mid-traffic with the neighbours reset
-       alongside, stray returns just after the reset, and a core reset in
-       each core cycle of a register access, and ``test=errors``, returns to
-       a count of zero
+       alongside and stray returns just after the reset,
+       ``test=reset_transfer``, a core reset in each core cycle of a register
+       access, and ``test=errors``, returns to a count of zero
    * - DR-7
      - With 64 destinations in use, IDs 0 to 63 all sit in SRAM 0 of each
        route copy. At one beat a cycle that SRAM is never idle, so a write

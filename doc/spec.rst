@@ -1019,8 +1019,10 @@ it tests the partitions where they stand. It does not use DPI. Its runs are:
 * ``registers``, register traffic during cell traffic, with route writes and
   limit changes in both orders,
 * ``resets``, each reset alone and both together at the minimum length, from
-  a random start state, in mid-traffic and in each cycle of a register
-  transfer, with an access in the first cycle after each reset,
+  a random start state and in mid-traffic, with an access in the first cycle
+  after each reset,
+* ``reset_transfer``, a core reset in each core cycle of a register
+  transfer,
 * ``link_dequeue``, a link meeting the dequeue of a queue's last cell at
   every offset,
 * ``line_rate``, every port streaming to a single queue at one beat a cycle,
