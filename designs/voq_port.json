@@ -10,13 +10,14 @@
     "inc": [],
     "instance": "dut.u_port0",
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=errors", "+test=registers", "+test=resets", "+test=link_dequeue", "+test=line_rate", "+test=fill", "+test=fairness", "+test=protocol"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=errors", "+test=registers", "+test=resets", "+test=link_dequeue", "+test=line_rate", "+test=fill", "+test=fairness", "+test=protocol", "+test=reset_transfer"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/voq_model_pkg.sv",
   "macros": [
     {"name": "fakeram_256x128", "model": "models/fakeram_256x128.v"},
-    {"name": "fakeregfile_128x64", "model": "models/fakeregfile_128x64.v"}
+    {"name": "fakeregfile_128x64", "model": "models/fakeregfile_128x64.v"},
+    {"name": "fakeram7_256x32", "model": "models/fakeram7_256x32.v"}
   ],
   "platform": "asap7",
   "flow": {"config": null, "sdc": ["flow/constraints/voq_port.func.sdc"]},

@@ -13,7 +13,7 @@
     "files": ["tb/voq_model_pkg.sv", "tb/voq_agents_pkg.sv", "tb/voq_quad_harness.sv", "tb/voq_quad_tb.sv"],
     "inc": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=errors", "+test=registers", "+test=resets", "+test=link_dequeue", "+test=line_rate", "+test=fill", "+test=fairness", "+test=protocol"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=errors", "+test=registers", "+test=resets", "+test=link_dequeue", "+test=line_rate", "+test=fill", "+test=fairness", "+test=protocol", "+test=reset_transfer"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/voq_model_pkg.sv",

@@ -25,6 +25,11 @@ model = ["models/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# The route SRAMs sit in the top, which the bench around the partition contains
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
