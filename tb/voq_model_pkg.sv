@@ -106,7 +106,6 @@ package voq_model_pkg;
     bit force_send;          // sent even without a credit
     longint not_before;      // earliest cycle for the first beat
     int counted_as = -2;     // an error counter set by the run (-1 none), else from the shape
-    bit poison_either;       // the injected error may land on either beat
 
     // outcome, set when the cell is sent
     logic [63:0] allowed;    // destination ports it may leave on
@@ -151,7 +150,6 @@ package voq_model_pkg;
 
     // error counters expected in ERR[p][k] and ERR_EAST
     int err_count [PORTS][ERR_KINDS];
-    int err_slack [PORTS][ERR_KINDS];
     int err_east;
 
     // upstream credit state per port and VC, from the pins
@@ -208,7 +206,6 @@ package voq_model_pkg;
         end
         for (int k = 0; k < ERR_KINDS; k++) begin
           err_count[p][k] = 0;
-          err_slack[p][k] = 0;
         end
         for (int d = 0; d < DEST_PORTS; d++) begin
           for (int v = 0; v < VCS; v++) begin
@@ -336,10 +333,6 @@ package voq_model_pkg;
         if (record.shape != SHAPE_CELL) begin
           record.must_drop = 1;
           err_count[record.source][ERR_FRAME]++;
-          // the stray second beat may count again
-          if (record.shape == SHAPE_VC_SPLIT) begin
-            err_slack[record.source][ERR_FRAME]++;
-          end
         end else if (record.bad_crc) begin
           record.must_drop = 1;
           err_count[record.source][ERR_CRC]++;
@@ -432,8 +425,8 @@ package voq_model_pkg;
       // A double error may leave word 0 of its beat uncorrected.
       mask0 = '1;
       mask1 = '1;
-      if (record.poison[0] || (record.poison_either && poison[0])) mask0[63:0] = '0;
-      if (record.poison[1] || (record.poison_either && poison[1])) mask1[63:0] = '0;
+      if (record.poison[0]) mask0[63:0] = '0;
+      if (record.poison[1]) mask1[63:0] = '0;
 
       if (record.void_cell && !in_reset_window) begin
         mismatch($sformatf("channel %0d: cell %0d.%0d from before the core reset left after it", channel, source, serial));
@@ -454,9 +447,6 @@ package voq_model_pkg;
       if (((beat0 ^ record.beat0) & mask0) != '0 || ((beat1 ^ record.beat1) & mask1) != '0) begin
         mismatch($sformatf("channel %0d: cell %0d.%0d data differs: beat 0 xor %h, beat 1 xor %h",
                            channel, source, serial, beat0 ^ record.beat0, beat1 ^ record.beat1));
-      end
-      if (record.poison_either && poison != 2'b00 && poison != 2'b11) begin
-        record.poison = poison;
       end
       if (poison != record.poison) begin
         mismatch($sformatf("channel %0d: cell %0d.%0d poison %b, expected %b", channel, source, serial, poison, record.poison));

@@ -775,15 +775,14 @@ module voq_quad_harness (
     for (int p = 0; p < PORTS; p++) begin
       for (int k = 0; k < ERR_KINDS; k++) begin
         reg_read_ok(ERR_BASE + 8 * p + k, data);
-        if (data < model.err_count[p][k] || data > model.err_count[p][k] + model.err_slack[p][k]) begin
-          mismatch($sformatf("ERR[%0d][%0d] reads %0d, expected %0d (+%0d)", p, k, data, model.err_count[p][k], model.err_slack[p][k]));
+        if (data != model.err_count[p][k]) begin
+          mismatch($sformatf("ERR[%0d][%0d] reads %0d, expected %0d", p, k, data, model.err_count[p][k]));
         end
         if (clear && data != 0) begin
           reg_write_ok(ERR_BASE + 8 * p + k, $urandom);
           reg_expect(ERR_BASE + 8 * p + k, 0, "error counter after a clearing write");
         end
         model.err_count[p][k] = 0;
-        model.err_slack[p][k] = 0;
         if (!clear) begin
           model.err_count[p][k] = data;
         end
@@ -1051,13 +1050,17 @@ module voq_quad_harness (
     end
     settle(2000);
 
-    // cells without credit: a VC that never had a limit, and one whose
+    // cells without credit: a VC that never had a limit (also with a lone
+    // first beat, which counts only as a credit violation), and one whose
     // limit went to 0 while upstream still held eight credits
     for (int k = 0; k < 2; k++) begin
       record = queue_cell(3, 3, id_of(dests[3], k), 0);
       record.force_send = 1;
     end
     void'(queue_cell(3, 0, id_of(dests[3], 2), 0));
+    record = queue_cell(3, 3, id_of(dests[3], 3), 0);
+    record.force_send = 1;
+    record.shape = SHAPE_HEAD_ONLY;
     write_up_limit(1, 2, 0);
     for (int k = 0; k < 9; k++) begin
       record = queue_cell(1, 2, id_of(dests[1], k % 4), 0);
@@ -1097,7 +1100,6 @@ module voq_quad_harness (
     reg_write_ok(ECC_INJECT_ADDR, 8 | 1);
     record = queue_cell(1, 0, id_of(dests[1], 2), 0);
     record.poison = 2'b01;
-    record.poison_either = 1;
     model.err_count[1][ERR_ECC_UNCORR]++;
     settle(1000);
 
@@ -1106,7 +1108,6 @@ module voq_quad_harness (
     reg_write_ok(ECC_INJECT_ADDR, 8 | 0);
     record = queue_cell(0, 1, id_of(dests[0], 3), 0);
     record.poison = 2'b01;
-    record.poison_either = 1;
     void'(queue_cell(0, 1, id_of(dests[0], 2), 0));
     model.err_count[0][ERR_ECC_UNCORR]++;
     settle(1000);
@@ -1123,7 +1124,6 @@ module voq_quad_harness (
     reg_write_ok(ECC_INJECT_ADDR, 12 | 2);
     record = queue_cell(2, 1, id_of(dests[2], 3), 0);
     record.poison = 2'b01;
-    record.poison_either = 1;
     model.err_count[2][ERR_ECC_UNCORR]++;
     settle(1000);
 
@@ -1918,9 +1918,17 @@ module voq_quad_harness (
     end
     void'($urandom(seed));
     wait (agents_on);
+    // about three times what each run takes on a working design
     case (test_name)
-      "workload": watchdog_cycles = 200000;
-      default: watchdog_cycles = 200000;
+      "workload": watchdog_cycles = 40000;
+      "latency": watchdog_cycles = 30000;
+      "errors": watchdog_cycles = 30000;
+      "registers": watchdog_cycles = 70000;
+      "resets": watchdog_cycles = 55000;
+      "reset_transfer": watchdog_cycles = 65000;
+      "fairness": watchdog_cycles = 30000;
+      "dests": watchdog_cycles = 200000;
+      default: watchdog_cycles = 25000;
     endcase
     fork
       watchdog();
