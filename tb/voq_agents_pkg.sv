@@ -1,4 +1,4 @@
-// Neighbour models of the quad: upstream link layers and central-stage channels
+// Neighbour models of the quad, upstream link layers and central-stage channels
 `timescale 1ns/1ps
 
 package voq_agents_pkg;
@@ -13,7 +13,7 @@ package voq_agents_pkg;
     voq_cell queue [$];
     voq_cell current;
     bit tail_due;
-    bit stopped;             // in reset: no beat until the chosen credit
+    bit stopped;             // after a core reset, no beat until a credit comes
     bit ignore_pulses = 1;   // before the first reset and while one takes hold
     bit unruly;              // sends its queue even in reset, for boundary cases
 
@@ -80,8 +80,8 @@ package voq_agents_pkg;
       return model.new_cell(port, vc, id);
     endfunction
 
-    // One cycle, called mid-cycle: drives the beat for the chosen rising edge,
-    // then counts this cycle's credit pulses, which only later beats may use.
+    // Called mid-cycle. Drives the beat for the next rising edge, then
+    // counts this cycle's credit pulses, which only later beats may use.
     function void step(longint cycle, logic [3:0] pulse,
                        output logic valid, output logic sop, output logic [1:0] vc, output logic [319:0] data);
       voq_cell chosen;
@@ -185,8 +185,8 @@ package voq_agents_pkg;
     int delay_max = 6;
     bit hold_returns;
     bit forced_returns;      // returns go out even in reset, for boundary cases
-    bit lenient;             // a core reset is taking hold: partial cells and old cells pass
-    bit quiet;               // in reset after it took hold: no beat may appear
+    bit lenient;             // while a core reset takes hold, partial and old cells pass
+    bit quiet;               // in reset after it took hold, when no beat may appear
     bit watching;            // off until the first reset has acted
 
     longint beats_seen;

@@ -31,7 +31,7 @@ package voq_model_pkg;
   localparam int ERR_ECC_UNCORR = 5;
   localparam int ERR_FRAME = 6;
 
-  // register pipeline of a freed cell: beat 1 is on tx this many cycles after its row-1 read
+  // cycles from a cell's row-1 read to its beat 1 on tx
   localparam int READ_TO_TX = 4;
 
   localparam logic [31:0] CRC_POLY = 32'h04C11DB7;
@@ -261,7 +261,7 @@ package voq_model_pkg;
       return record;
     endfunction
 
-    // Flip one covered bit after the CRC is sealed; bits 17 to 50 carry the tag.
+    // Flips one covered bit after the CRC is sealed. Bits 17 to 50 carry the tag.
     function void corrupt(voq_cell record, int bit_index);
       record.bad_crc = 1;
       if (bit_index < 320) begin
@@ -317,7 +317,7 @@ package voq_model_pkg;
       record.must_drop = 0;
       record.may_drop = 0;
       if (record.counted_as != -2) begin
-        // beats that a reset boundary cuts: the run knows what counts
+        // beats cut by a reset boundary, counted as the run says
         record.must_drop = 1;
         if (record.counted_as >= 0) begin
           err_count[record.source][record.counted_as]++;

@@ -39,8 +39,8 @@ module voq_quad_harness (
   localparam int WARM_UP = 2250;
   localparam int WINDOW = 4500;
 
-  // Route IDs with these low bits are never used by cells: 63 is an invalid
-  // entry, 61 a spare that register traffic may rewrite at any time.
+  // Route IDs with low bits 63 are invalid entries, and those with 61 are
+  // spares that register traffic may rewrite at any time. Cells use neither.
   localparam int INVALID_LOW = 63;
   localparam int SPARE_LOW = 61;
 
@@ -338,7 +338,7 @@ module voq_quad_harness (
     reg_watch = 0;
   end
 
-  // ack monitor: one pulse per open access, none in a register-port reset
+  // one ack per open access, none in a register-port reset
   always @(negedge clk_reg) begin
     if (reg_watch && reg_ack && reg_in_reset && reg_cycle > reg_reset_cycle + 3) begin
       mismatch($sformatf("register cycle %0d: reg_ack during a register-port reset", reg_cycle));
@@ -1147,7 +1147,7 @@ module voq_quad_harness (
     settle(500);
     write_east_limit(1, 8);
 
-    // counters: right, not cleared by a read, cleared by a write
+    // counters right, not cleared by a read, cleared by a write
     check_counters(0);
     check_counters(0);
     check_counters(1);
@@ -1257,9 +1257,9 @@ module voq_quad_harness (
     stop_traffic();
     drain(3000);
 
-    // DR-5: port 0 filled against stalled destinations, then one VC lowered
-    // and another raised, in both orders; the total must stay within 383
-    // and no cell may be dropped
+    // DR-5: port 0 is filled against stalled destinations, then one VC is
+    // lowered and another raised, in both orders. The total must stay
+    // within 383 and no cell may be dropped.
     hold_returns(1);
     set_east_limits(2);
     for (int v = 0; v < VCS; v++) begin
@@ -1295,8 +1295,8 @@ module voq_quad_harness (
     stop_traffic();
     drain(4000);
 
-    // DR-7: a route write to the SRAM that a burst at one beat a cycle on
-    // both ports of copy A reads in every cycle completes after the burst
+    // DR-7, a route write to the SRAM that a burst at one beat a cycle on
+    // both ports of copy A reads in every cycle, completes after the burst
     spare = use_spare(0, 0);
     start_stream(0, 0, burst_ids[0]);
     start_stream(1, 0, burst_ids[1]);
@@ -1343,7 +1343,7 @@ module voq_quad_harness (
     int spare_c;
     int burst_ids [2];
 
-    // random start: the pins wander with both resets high, nothing is judged
+    // random start, pins wandering with both resets high and nothing judged
     chaos = 1;
     fork
       begin
@@ -1373,8 +1373,8 @@ module voq_quad_harness (
     bring_up();
     check_counters(1);
 
-    // an access in a core reset is refused; one just after it is refused
-    // or performed
+    // an access in a core reset is refused, and one just after it is
+    // refused or performed
     core_reset_begin();
     wait_cycles(16);
     reg_access(0, STATUS_ADDR, 0, data, err, acked);
@@ -1394,8 +1394,8 @@ module voq_quad_harness (
     wait_status();
     reg_expect(THRESHOLD_BASE, err ? 'h1FF : 7, "THRESHOLD[0] after a write just after a core reset");
 
-    // inputs at the edge where the core leaves reset: the fifth rising
-    // edge after the first that samples rst_core_n high takes them
+    // Inputs at the edge where the core leaves reset. The fifth rising
+    // edge after the first that samples rst_core_n high takes them.
     core_reset_begin();
     core_reset_hold();
     release_cycle = cycle;
@@ -1444,9 +1444,9 @@ module voq_quad_harness (
     end
     wait_cycles(300);
 
-    // register-port resets in mid-traffic: an open access is cut, reg_req
-    // is ignored in the reset and at the first edge after it, and taken
-    // at the second
+    // Register-port resets in mid-traffic. An open access is cut, and
+    // reg_req is ignored in the reset and at the first edge after it and
+    // taken at the second.
     fork
       reg_access(0, ROUTE_BASE + spare_c, 0, data, err, acked);
     join_none
@@ -1490,9 +1490,9 @@ module voq_quad_harness (
     check_credits_home();
     check_counters(1);
 
-    // a register-port reset while a route write waits for its SRAM: the
+    // A register-port reset while a route write waits for its SRAM. The
     // write is cancelled or done, and a later read of another entry of
-    // that SRAM returns that entry
+    // that SRAM returns that entry.
     bring_up();
     start_stream(0, 0, burst_ids[0]);
     start_stream(1, 0, burst_ids[1]);
@@ -1543,9 +1543,9 @@ module voq_quad_harness (
     set_return_delay(6, 12);
     bring_up();
 
-    // a core reset in each core cycle of a register access, from the
-    // reg_req to the fall of done; the access must end and never be
-    // repeated after the reset
+    // A core reset in each core cycle of a register access, from the
+    // reg_req to the fall of done. The access must end and never be
+    // repeated after the reset.
     for (int k = 0; k < 64; k++) begin
       int kind = k % 3;
       logic [6:0] old_value = model.route[spare];
@@ -1611,7 +1611,7 @@ module voq_quad_harness (
   endtask
 
   // ------------------------------------------------------------------
-  // DR-1: a link meets the dequeue of the queue's last cell at every offset
+  // DR-1, a link meeting the dequeue of the queue's last cell at every offset
 
   task automatic run_link_dequeue();
     int dests [PORTS];
@@ -1646,7 +1646,7 @@ module voq_quad_harness (
   endtask
 
   // ------------------------------------------------------------------
-  // DR-2 and a single flow at line rate: every port streams to one queue
+  // DR-2 and a single flow at line rate, every port streaming to one queue
 
   task automatic run_line_rate();
     int ids [2][PORTS];
@@ -1686,7 +1686,7 @@ module voq_quad_harness (
   endtask
 
   // ------------------------------------------------------------------
-  // DR-4: every port filled to its 383-cell cap behind stalled destinations
+  // DR-4, every port filled to its 383-cell cap behind stalled destinations
 
   task automatic run_fill();
     int ids [PORTS][$];
@@ -1726,8 +1726,8 @@ module voq_quad_harness (
   // ------------------------------------------------------------------
   // a response cell under saturating request load on its channel
 
-  // The specification bounds the wait of an eligible queue in select at
-  // 1,024 fair slots, 16,384 cycles at DESTS = 64.
+  // An eligible queue waits in select for at most 1,024 fair slots, which
+  // is 16,384 cycles at DESTS = 64.
   localparam int FAIR_BOUND = 16384;
 
   task automatic run_fairness();
