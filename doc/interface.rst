@@ -228,9 +228,9 @@ These rules complete the map:
   bits included, are random.
 * A port's ``ERR[p][3]`` stays 0 while the per-port limits sum to at most 383
   and upstream keeps to its credit, and the testbench fails on any count there.
-* ``ECC_INJECT`` arms the injection for the next beat written to that port's
-  buffer: codeword bit 0 of word 0 flipped for a single error, bits 0 and 1
-  for a double.
+* ``ECC_INJECT`` arms the injection for the first beat (row 0) of the next
+  cell written to that port's buffer: codeword bit 0 of word 0 flipped for a
+  single error, bits 0 and 1 for a double.
 
 Where requests meet
 ===================
@@ -303,7 +303,8 @@ Where requests meet
    * - An ECC injection armed while one of the same kind is armed
      - No further effect. One beat is injected.
    * - Single and double injection both armed
-     - The next beat gets the double error and both are cleared.
+     - Row 0 of the next cell written gets the double error and both are
+       cleared.
    * - A cell on a VC with no outstanding credit
      - It is dropped, never stored, ``ERR[p][2]`` counts one, and no credit is
        returned for it.

@@ -178,11 +178,12 @@ error sets the poison bit of that beat on the east edge and is counted. A beat
 gives at most one ECC event.
 
 For testing, an ECC injection can be armed per port through the register
-port. The next beat written to that port's buffer then has codeword bit 0 of
-word 0 flipped (single) or bits 0 and 1 (double), and the armed flag clears.
+port. Row 0 (the first beat) of the next cell written to that port's buffer
+then has codeword bit 0 of word 0 flipped (single) or bits 0 and 1 (double),
+and the armed flag clears.
 Arming while the flag is already armed has no further effect, and when both
 kinds are armed the double error is injected and both flags clear. The
-injection is used by the next beat written even if that cell is later
+injection is used by the next cell written even if that cell is later
 dropped.
 
 The descriptor of a cell holds its own length, VC and destination port, and a
