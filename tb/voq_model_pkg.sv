@@ -389,8 +389,10 @@ package voq_model_pkg;
         if (latency > credit_latency_max) begin
           credit_latency_max = latency;
         end
-        if (latency > 4) begin
-          mismatch($sformatf("credit of port %0d VC %0d came %0d cycles after its read, bound 4", port, vc, latency));
+        // every free of the latency run is alone on its VC, which allows 2 of the bound's 4
+        if (latency > 2) begin
+          mismatch($sformatf("credit of port %0d VC %0d came %0d cycles after its read, 2 for a lone free, bound 4",
+                             port, vc, latency));
         end
         if (latency < 0) begin
           mismatch($sformatf("credit of port %0d VC %0d came %0d cycles before its read", port, vc, -latency));
@@ -475,6 +477,11 @@ package voq_model_pkg;
         if (latency < cell_latency_min) cell_latency_min = latency;
         if (latency > 19) begin
           mismatch($sformatf("cell %0d.%0d took %0d cycles from rx to tx, bound 19", source, serial, latency));
+        end
+        // odd ports take 15 or 16 cycles, even ports 16 or 17
+        if (latency < 16 - source % 2 || latency > 17 - source % 2) begin
+          mismatch($sformatf("cell %0d.%0d took %0d cycles from rx to tx, port %0d takes %0d or %0d",
+                             source, serial, latency, source, 16 - source % 2, 17 - source % 2));
         end
         read_cycles[source][record.vc].push_back(cycle0 + 1 - READ_TO_TX);
         pair_credit(source, record.vc);
