@@ -1,6 +1,8 @@
 // Cells between arrival and the queue table.
 // Each accepted cell takes an entry in a four-deep in-order FIFO and sends one
-// route request in this port's turn of the route table. The writer's outcome
+// route request in this port's turn of the route table. A cell still waiting
+// for its turn when the next first beat is accepted is a partial cell, so the
+// new cell takes over its entry and its request. The writer's outcome
 // and the CRC result fill the entry, and the route result, which returns in
 // order, completes the head entry. A good cell is registered as the link, and
 // a stored cell with a CRC error or an invalid route as a drop that frees it
@@ -48,12 +50,16 @@ module port_pending (
     reg  [3:0]  entry_crc;
 
     reg  [1:0]  accept_pointer;
+    wire [1:0]  accept_entry;
     reg  [1:0]  result_pointer;
     reg  [1:0]  crc_entry;
     reg  [1:0]  head_pointer;
 
     reg         crc_expect;
     reg         waiting;
+    wire        replace;
+    reg         replaced;
+    wire        result_take;
     reg         response_due;
     reg         route_held;
     reg         route_held_ok;
@@ -68,6 +74,21 @@ module port_pending (
     wire        head_crc;
     wire        complete;
 
+    // partial cell replaced before its turn
+    // The writer still reports the partial cell as not stored, one cycle after
+    // the replacement, and that report is skipped.
+    assign replace = waiting & cell_accept;
+    assign accept_entry = waiting ? accept_pointer - 2'd1 : accept_pointer;
+    assign result_take = result_valid & ~replaced;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            replaced <= 1'b0;
+        end else begin
+            replaced <= replace;
+        end
+    end
+
     // entry fields, each written in cell order
     // Every entry is written through constant slices under a pointer compare.
     // Yosys turns a write at a variable offset into a shift of the data past
@@ -76,11 +97,11 @@ module port_pending (
 
     always @(posedge clk) begin
         for (entry = 0; entry < 4; entry = entry + 1) begin
-            if (cell_accept && (accept_pointer == entry[1:0])) begin
+            if (cell_accept && (accept_entry == entry[1:0])) begin
                 entry_vc[2*entry +: 2] <= cell_vc;
                 entry_length[7*entry +: 7] <= cell_length;
             end
-            if (result_valid && (result_pointer == entry[1:0])) begin
+            if (result_take && (result_pointer == entry[1:0])) begin
                 entry_stored[entry] <= result_stored;
                 entry_cell[9*entry +: 9] <= result_cell;
             end
@@ -104,10 +125,10 @@ module port_pending (
             head_pointer <= 2'd0;
             crc_expect <= 1'b0;
         end else begin
-            if (cell_accept) begin
+            if (cell_accept & ~replace) begin
                 accept_pointer <= accept_pointer + 2'd1;
             end
-            if (result_valid) begin
+            if (result_take) begin
                 result_pointer <= result_pointer + 2'd1;
             end
             if (resolve) begin
@@ -139,7 +160,7 @@ module port_pending (
     // is later than the route result, the result is held for one cycle and the
     // link follows a cycle later, which still lands in time for the same
     // request slot.
-    assign head_result = result_valid & (result_pointer == head_pointer);
+    assign head_result = result_take & (result_pointer == head_pointer);
     assign head_ready = (result_pointer != head_pointer) | head_result;
     assign head_stored = head_result ? result_stored : entry_stored[head_pointer];
     assign head_cell = head_result ? result_cell : entry_cell[9*head_pointer +: 9];
