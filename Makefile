@@ -202,7 +202,7 @@ ci-function:
 ci-dests:
 	bash tests/run_dests.sh
 
-ci-layout: layout check-floorplan pictures
+ci-layout: layout port-views check-floorplan pictures
 
 ci-early: ci-layout
 	signoff run signoff/voq_port.toml --early $(PORT_DIR)/4_place.def --out $(SIGNOFF_CI_DIR)/voq_port_early
