@@ -31,10 +31,14 @@ module port_buffer (
     wire [1535:0] bank_data;
     wire [255:0]  bank_desc;
 
-    reg           out_valid;
-    reg  [1:0]    out_bank;
-    reg  [1:0]    desc_bank;
-    wire          read_clock;
+    localparam GROUPS = 6;
+
+    reg                  out_valid;
+    reg  [4*GROUPS-1:0]  out_select;
+    reg  [1:0]           desc_bank;
+    wire [1:0]           next_bank;
+    wire [359:0]         selected;
+    wire                 read_clock;
 
     genvar k;
 
@@ -104,17 +108,31 @@ module port_buffer (
         end
     endgenerate
 
-    // read data register after the bank mux
+    // Bank select, one-hot, with one copy for each 64 bits of the row. A single
+    // select register drives 360 mux bits along the whole SRAM row, and repair
+    // strings that net as a chain of buffers.
+    assign next_bank = read_start ? read_cell[8:7] : read_row1_cell[8:7];
+
     always @(posedge clk) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
-            out_bank <= 2'd0;
+            out_select <= {GROUPS{4'd1}};
         end else begin
             out_valid <= read_start | read_row1_valid;
-            out_bank <= read_start ? read_cell[8:7] : read_row1_cell[8:7];
+            out_select <= {GROUPS{4'd1 << next_bank}};
         end
     end
 
+    // bank mux
+    generate
+        for (k = 0; k < 360; k = k + 1) begin : bit_select
+            wire [3:0] bank_bit = {bank_data[1152 + k], bank_data[768 + k], bank_data[384 + k], bank_data[k]};
+
+            assign selected[k] = |(out_select[4*(k/64) +: 4] & bank_bit);
+        end
+    endgenerate
+
+    // read data register
     clock_gate u_read_gate (
         .clk         (clk),
         .enable      (out_valid),
@@ -123,7 +141,7 @@ module port_buffer (
     );
 
     always @(posedge read_clock) begin
-        read_data <= bank_data[384*out_bank +: 360];
+        read_data <= selected;
     end
 
     // descriptor read data
