@@ -19,6 +19,7 @@ module port_queues #(
     output wire [63:0]         desc_write_data,
     output wire [63:0]         desc_write_mask,
     input  wire [63:0]         desc_read_data,
+    input  wire [35:0]         cfg_threshold,
     input  wire [DESTS*4-1:0]  dequeue_select,
     input  wire [DESTS*4-1:0]  head_write_select,
     input  wire                dequeue_valid,
@@ -27,6 +28,7 @@ module port_queues #(
     output wire [8:0]          head_write_cell,
     output wire [DESTS*36-1:0] queue_count,
     output wire [DESTS*36-1:0] queue_head,
+    output wire [DESTS*4-1:0]  queue_high,
     output wire [DESTS*12-1:0] queue_port
 );
 
@@ -45,6 +47,7 @@ module port_queues #(
     reg [6:0]            linked_len;
     reg                  head_writing;
     reg                  head_forward;
+    reg [35:0]           threshold;
 
     // link decode, in the link's cycle and in the next
     wire [QUEUE_BITS-1:0] link_queue = {link_dest[5:GROUP_BITS], link_vc};
@@ -65,10 +68,12 @@ module port_queues #(
     generate
         for (q = 0; q < QUEUES; q = q + 1) begin : gen_queue
             localparam [QUEUE_BITS-1:0] QUEUE = q;
+            localparam integer VC = q % 4;
 
             reg [8:0] count;
             reg [8:0] head;
             reg [8:0] tail;
+            reg       high;
 
             wire dequeue_hit = dequeue_select[q];
             wire head_write_hit = head_writing & head_write_select[q];
@@ -99,6 +104,16 @@ module port_queues #(
                     count <= 9'd0;
                 end else begin
                     count <= count ^ count_toggle;
+                end
+            end
+
+            // The class bit follows the count one cycle late, so selection reads a flop
+            // and the compare stays off the path from the late link and grant selects.
+            always @(posedge clk_core) begin
+                if (!rst_n) begin
+                    high <= 1'b0;
+                end else begin
+                    high <= (count > threshold[9*VC +: 9]);
                 end
             end
 
@@ -144,6 +159,7 @@ module port_queues #(
 
             assign queue_count[9*q +: 9] = count;
             assign queue_head[9*q +: 9] = head;
+            assign queue_high[q] = high;
         end
     endgenerate
 
@@ -157,6 +173,10 @@ module port_queues #(
             assign linked_pred[b] = |(linked_hit & tail_by_bit[QUEUES*b +: QUEUES]);
         end
     endgenerate
+
+    always @(posedge clk_core) begin
+        threshold <= cfg_threshold;
+    end
 
     // descriptor write sequence
     always @(posedge clk_core) begin

@@ -12,7 +12,7 @@ module port_select #(
     input  wire                al_fair,
     input  wire [255:0]        credit_ok,
     input  wire [DESTS*36-1:0] queue_count,
-    input  wire [35:0]         cfg_threshold,
+    input  wire [DESTS*4-1:0]  queue_high,
     input  wire [DESTS*12-1:0] queue_port,
     input  wire [7:0]          grant_channel,
     output wire [55:0]         al_req,
@@ -32,7 +32,6 @@ module port_select #(
     reg         phase;
     reg         fair;
     reg [255:0] credit;
-    reg [35:0]  threshold;
 
     // input registers
     always @(posedge clk_core) begin
@@ -47,7 +46,6 @@ module port_select #(
 
     always @(posedge clk_core) begin
         credit <= credit_ok;
-        threshold <= cfg_threshold;
     end
 
     // The registered phase is high in the first cycle of a slot, so requests load at the end of the second.
@@ -84,7 +82,7 @@ module port_select #(
 
             wire [INDEX_BITS-1:0] oldest_index = {oldest_port[2:GROUP_BITS], oldest_vc};
 
-            wire [PER_CHANNEL-1:0]   high;
+            wire [PER_CHANNEL-1:0]   high = queue_high[PER_CHANNEL*c +: PER_CHANNEL];
             wire [PER_CHANNEL-1:0]   has_credit;
             wire [PER_CHANNEL-1:0]   has_cells;
             wire [PER_CHANNEL-1:0]   eligible;
@@ -102,7 +100,6 @@ module port_select #(
 
                 assign has_credit[j] = credit[{CHANNEL, GROUP_PORT[2:0] | (port & LOW_PORT[2:0]), VC[1:0]}];
                 assign has_cells[j] = (count != 9'd0);
-                assign high[j] = (count > threshold[9*VC +: 9]);
                 assign queue_vc[j] = VC[0];
                 assign queue_vc[PER_CHANNEL+j] = VC[1];
                 assign port_bits[j] = port[0];

@@ -104,6 +104,7 @@ module voq_port #(
     wire [DESTS*36-1:0] queue_count;
     wire [DESTS*36-1:0] queue_head;
     wire [DESTS*12-1:0] queue_port;
+    wire [DESTS*4-1:0]  queue_high;
     wire [DESTS*4-1:0]  request_select;
     wire [DESTS*4-1:0]  request_next;
     wire [7:0]          request_valid;
@@ -276,6 +277,7 @@ module voq_port #(
         .desc_write_data   (desc_write_data),
         .desc_write_mask   (desc_write_mask),
         .desc_read_data    (desc_read_data),
+        .cfg_threshold     (cfg_threshold),
         .dequeue_select    (dequeue_select),
         .head_write_select (head_write_select),
         .dequeue_valid     (dequeue_valid),
@@ -284,6 +286,7 @@ module voq_port #(
         .head_write_cell   (head_write_cell),
         .queue_count       (queue_count),
         .queue_head        (queue_head),
+        .queue_high        (queue_high),
         .queue_port        (queue_port)
     );
 
@@ -296,7 +299,7 @@ module voq_port #(
         .al_fair        (al_fair),
         .credit_ok      (credit_ok),
         .queue_count    (queue_count),
-        .cfg_threshold  (cfg_threshold),
+        .queue_high     (queue_high),
         .queue_port     (queue_port),
         .grant_channel  (grant_channel),
         .al_req         (al_req),
