@@ -1028,6 +1028,9 @@ module voq_quad_harness (
       void'(use_invalid(p));
     end
     void'(use_id(61, 0));
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(use_id(8 * c + 2, c % 4));
+    end
     set_return_delay(6, 10);
     bring_up();
 
@@ -1126,6 +1129,16 @@ module voq_quad_harness (
     record.poison = 2'b01;
     model.err_count[2][ERR_ECC_UNCORR]++;
     settle(1000);
+
+    // a double error on every channel, so every poison output moves
+    for (int c = 0; c < CHANNELS; c++) begin
+      int port = c % PORTS;
+      reg_write_ok(ECC_INJECT_ADDR, 8 | port);
+      record = queue_cell(port, c % VCS == 3 ? 0 : c % VCS, id_of(8 * c + 2, c % 4), 0);
+      record.poison = 2'b01;
+      model.err_count[port][ERR_ECC_UNCORR]++;
+      settle(1000);
+    end
 
     // east credit returns to a count of zero (destinations 61 and 13 are idle)
     central[7].add_return(5, 1, cycle + 2);
