@@ -1,10 +1,12 @@
 // Hsiao (72,64) SEC-DED decoder.
 // The syndrome is the received check bits against those recomputed from the
-// received data. A syndrome equal to one column of the matrix is a single error
-// and is corrected (a check bit error leaves the data alone). Any other nonzero
+// received data, and comes in from the read path, which computes it a cycle
+// earlier. A syndrome equal to one column of the matrix is a single error and
+// is corrected (a check bit error leaves the data alone). Any other nonzero
 // syndrome, which covers every double error, is reported as uncorrectable.
 module ecc_dec (
-    input  wire [71:0] code,
+    input  wire [63:0] received,
+    input  wire [7:0]  syndrome,
     output wire [63:0] data,
     output wire        single_error,
     output wire        double_error
@@ -39,38 +41,16 @@ module ecc_dec (
         end
     endfunction
 
-    // Data bits of check bit `row`
-    function [63:0] hsiao_row;
-        input [2:0] row;
-        integer position;
-        reg [7:0] column;
-        begin
-            for (position = 0; position < 64; position = position + 1) begin
-                column = hsiao_column(position);
-                hsiao_row[position] = column[row];
-            end
-        end
-    endfunction
-
-    // Syndrome
-    wire [7:0] syndrome;
-
-    genvar index;
-    generate
-        for (index = 0; index < 8; index = index + 1) begin : g_syndrome
-            localparam [63:0] ROW = hsiao_row(index);
-            assign syndrome[index] = code[64+index] ^ (^(code[63:0] & ROW));
-        end
-    endgenerate
-
     // Data bit correction
     wire [63:0] data_hit;
+
+    genvar index;
 
     generate
         for (index = 0; index < 64; index = index + 1) begin : g_correct
             localparam [7:0] COLUMN = hsiao_column(index);
             assign data_hit[index] = (syndrome == COLUMN);
-            assign data[index] = code[index] ^ data_hit[index];
+            assign data[index] = received[index] ^ data_hit[index];
         end
     endgenerate
 

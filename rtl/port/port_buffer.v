@@ -3,7 +3,9 @@
 // bit}, and the cells' descriptors in one register file. A read starts with
 // row 0 in the first cycle of a slot and takes row 1 in the second, and the
 // writer never uses the bank being read. Read data and descriptor read data
-// pass a bank mux whose select is registered with the read.
+// pass a bank mux whose select is registered with the read. The ECC syndrome
+// of the read data is computed before the read data register, in parts that
+// each stay within one slice.
 module port_buffer (
     input  wire         clk,
     input  wire         rst_n,
@@ -13,7 +15,8 @@ module port_buffer (
     input  wire [8:0]   read_cell,
     output reg          read_row1_valid,
     output reg  [8:0]   read_row1_cell,
-    output reg  [359:0] read_data,
+    output reg  [319:0] read_data,
+    output wire [119:0] read_syndrome,
 
     input  wire [3:0]   write_enable,
     input  wire [31:0]  write_address,
@@ -41,6 +44,9 @@ module port_buffer (
     wire                 read_clock;
 
     genvar k;
+    genvar word;
+    genvar slice;
+    genvar i;
 
     // row 1 of a read
     always @(posedge clk) begin
@@ -140,9 +146,53 @@ module port_buffer (
         .clk_gated   (read_clock)
     );
 
-    always @(posedge read_clock) begin
-        read_data <= selected;
-    end
+    // Only the data bits are held, since the check bits are used up in the syndrome.
+    generate
+        for (word = 0; word < 5; word = word + 1) begin : data_word
+            always @(posedge read_clock) begin
+                read_data[64 * word +: 64] <= selected[72 * word +: 64];
+            end
+        end
+    endgenerate
+
+    // Syndrome parts, 8 bits for each word and slice. A part covers the bits of
+    // the word that the slice holds, with the others taken as zero, so the parts
+    // of a word XOR to its syndrome. Words 1 and 3 span two slices.
+    generate
+        for (word = 0; word < 5; word = word + 1) begin : syndrome_word
+            for (slice = 0; slice < 3; slice = slice + 1) begin : syndrome_slice
+                localparam FIRST = (72 * word > 128 * slice) ? 72 * word : 128 * slice;
+                localparam LAST = (72 * word + 71 < 128 * slice + 127) ? 72 * word + 71 : 128 * slice + 127;
+
+                if (FIRST <= LAST) begin : part
+                    wire [71:0] code;
+                    wire [71:0] check;
+                    reg  [7:0]  syndrome;
+
+                    for (i = 0; i < 72; i = i + 1) begin : code_bit
+                        if (72 * word + i >= FIRST && 72 * word + i <= LAST) begin : held
+                            assign code[i] = selected[72 * word + i];
+                        end else begin : other
+                            assign code[i] = 1'b0;
+                        end
+                    end
+
+                    ecc_enc u_check (
+                        .data (code[63:0]),
+                        .code (check)
+                    );
+
+                    always @(posedge read_clock) begin
+                        syndrome <= check[71:64] ^ code[71:64];
+                    end
+
+                    assign read_syndrome[8 * (3 * word + slice) +: 8] = syndrome;
+                end else begin : none
+                    assign read_syndrome[8 * (3 * word + slice) +: 8] = 8'd0;
+                end
+            end
+        end
+    endgenerate
 
     // descriptor read data
     always @(posedge clk) begin

@@ -124,7 +124,8 @@ module voq_port #(
     wire [5:0]          read_port;
     wire                read_row1_valid;
     wire [8:0]          read_row1_cell;
-    wire [359:0]        read_data;
+    wire [319:0]        read_data;
+    wire [119:0]        read_syndrome;
     reg  [1:0]          read_vc_held;
     reg  [2:0]          read_port_held;
     reg                 out_valid;
@@ -360,6 +361,7 @@ module voq_port #(
         .read_row1_valid   (read_row1_valid),
         .read_row1_cell    (read_row1_cell),
         .read_data         (read_data),
+        .read_syndrome     (read_syndrome),
         .write_enable      (write_enable),
         .write_address     (write_address),
         .write_data        (write_data),
@@ -405,8 +407,13 @@ module voq_port #(
     // error correction
     generate
         for (word = 0; word < 5; word = word + 1) begin : u_ecc_dec
+            wire [7:0] syndrome;
+
+            assign syndrome = read_syndrome[24*word +: 8] ^ read_syndrome[24*word + 8 +: 8] ^ read_syndrome[24*word + 16 +: 8];
+
             ecc_dec u_word (
-                .code         (read_data[72*word +: 72]),
+                .received     (read_data[64*word +: 64]),
+                .syndrome     (syndrome),
                 .data         (corrected[64*word +: 64]),
                 .single_error (single_error[word]),
                 .double_error (double_error[word])
