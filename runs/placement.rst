@@ -25,9 +25,17 @@ run   netlist and change                           level      WNS (ps)    TNS (p
 3     as 2, on the views of run 3                  voq_quad   -19.3       -139        194,952
 4     synthesis of the RTL at commit 3268ea4       voq_port   -603.3      -184,706    28,196
 4     synthesis of the RTL at commit 3268ea4       voq_quad   -20.4       -77         192,222
+5     RTL at 59e8bd1, flow as at run 4             voq_port   -308.4      -23,447     28,658
+6     RTL at ab68d99, flow as at run 4             voq_port   -546.6      -147,427    28,225
+7     bank select copied per 64 bits (87af594)     voq_port   -171.5      -473        28,574
+8     as 7, syndrome parts alone (not kept)        voq_port   -382.5      -1,490      28,501
+9     as 7, class bit in the table (b87cb84)       voq_port   -167.0      -8,377      28,274
+10    as 9, syndrome parts per slice (1e687a0)     voq_port   -48.9       -421        28,350
+10    as 9, on the views of run 10                 voq_quad   -25.3       -396        192,333
 ====  ===========================================  =========  ==========  ==========  ==========
 
-The figures below are those of run 3, and run 4 has its own section.
+The figures below are those of run 3. Run 4 has its own section, and runs 5
+to 10 are in the section Timing repairs in the RTL.
 
 Partition outline
 -----------------
@@ -185,6 +193,73 @@ The bank select is strung through 64 buffers again, so how far repair gets
 with that net depends on where placement leaves its loads. The top places
 53,820 cells other than taps and misses by 20 ps on the allocator's request
 registers.
+
+Timing repairs in the RTL
+-------------------------
+
+We bisected the jump from run 3 to run 4 by placing the partition's RTL of
+two commits with the flow of run 4. The RTL of the first synthesis (59e8bd1)
+misses by 308 ps, with the bank select through 14 buffers. The RTL at
+ab68d99 misses by 547 ps, with the select through 62 buffers and 1,016 ps of
+them. So the change is 8594481, which ab68d99 wires into the partition. It
+moved the compare of queue counts against the thresholds back into
+``u_select``, in front of the round-robin pickers, and in run 6 that path
+reached -314 ps::
+
+    u_select.gen_channel[1].recent_vc  slack -314.5  logic 592.1  buffer 219.2  gates 15  from u_select.threshold
+
+The two together start repair at about -1,000 ps, which the repair takes as
+out of reach. It then stops early and sizes the rest for area, so the SLVT
+share falls to under 5% and every path slows, which is how the CRC compare and
+the queue table's link paths came to miss in run 4 as well.
+
+Three fixes followed, each placed on its own.
+
+=================================================  ==========  ==========
+fix                                                WNS (ps)    TNS (ps)
+=================================================  ==========  ==========
+RTL at 3268ea4 (run 4)                             -603.3      -184,706
+bank select one-hot, a copy per 64 bits (run 7)    -171.5      -473
+class bit registered in the table (run 9)          -167.0      -8,377
+syndrome parts registered per slice (run 10)       -48.9       -421
+=================================================  ==========  ==========
+
+The bank select copies end the buffer chain, and the repair reaches every
+other path again (SLVT back at 23.6%). The worst path of run 7 is then an
+SRAM output to a read data register 231 um away, because the register is
+drawn toward the ECC logic at the east edge.
+
+The queue table now registers each queue's class from its count, so
+selection reads a flop. The class lags the count by one cycle, which delays a
+change of priority by one cycle and changes nothing else. No ``u_select``
+path fails after it. The miss of run 9 is the row crossing again, this time
+on the ECC flags (-158 ps), and its TNS is that of the 320 ``xb_data`` bits.
+
+The syndrome of each word is now computed from the bank mux output before the
+read data register, as one 8-bit part per slice and word (words 1 and 3 span
+two slices), and the parts are XORed in the decoder one cycle later. The
+crossing cycle keeps only the decode and the correction. Run 8 tried this
+alone, before the class bit, and ended at -382 ps on a read data bit whose
+correction cell the legalizer had moved to the south-west corner of the
+partition, 230 um from both its ends. It was not kept as a result, but it
+shows how far detailed placement can throw a cell from the narrow channels
+between the SRAMs. Run 10, with both changes, misses by 49 ps on three paths,
+all at the SRAM row::
+
+    syndrome_word[2].syndrome_slice[1]  slack -48.9  logic 251.6  wire 189.4  distance 212.0  from bank[0].u_slice1 rd_out
+    syndrome_word[1].syndrome_slice[0]  slack -47.8  logic 222.6  wire 265.6  distance 92.5   from u_buffer.out_select
+    xb_data                             slack -37.6  logic 173.8  wire 279.4  distance 242.3  from syndrome_word[0].syndrome_slice[0]
+
+A syndrome register still lands up to 212 um east of its SRAM, so the mux and
+check tree and the crossing share one cycle again. Holding the read data and
+syndrome registers by their slices during global placement, as is done for
+the boundary registers, is the next step, and needs no change of latency.
+Run 10 was placed twice with the same result. The top on its views misses by
+25 ps on the route SRAM enables from ``u_port3`` and the allocator's held
+eligibility, as before.
+
+The latency table is unchanged: the testbench reports a worst cell latency of
+17 cycles and a credit latency of 2, and passes every run after each fix.
 
 Supply drop, an estimate
 ------------------------
