@@ -258,8 +258,11 @@ Run 10 was placed twice with the same result. The top on its views misses by
 25 ps on the route SRAM enables from ``u_port3`` and the allocator's held
 eligibility, as before.
 
-The latency table is unchanged: the testbench reports a worst cell latency of
-17 cycles and a credit latency of 2, and passes every run after each fix.
+The latency table is unchanged. The testbench reports a worst cell latency
+of 17 cycles and a credit latency of 2 after each fix, and passes every run
+after the last two. On the bank select copies it failed only the resets run,
+exactly as on the RTL before them, and that run was fixed in the testbench
+afterwards.
 
 Supply drop, an estimate
 ------------------------
