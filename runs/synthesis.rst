@@ -135,6 +135,22 @@ first placement at 64 measures the real growth. Its placed count, and the
 same growth applied to the 32 trial, should settle the choice. Both counts
 are well inside the specification's ceiling of 140,000 cells.
 
+The first placement at 64 (record First placement of both levels, run 3)
+placed 82,688 cells for 69,483 synthesized. Less the 3,506 taps and endcaps,
+which depend on the outline and not on ``DESTS``, the netlist grew by a factor
+of 1.14. The same growth on the 32 trial gives 42,770 x 1.14 + 3,506, about
+52,300 placed cells.
+
+=======  ==============  ===================
+DESTS    placed cells    distance to 70,000
+=======  ==============  ===================
+64       82,688          12,688
+32       about 52,300    about 17,700
+=======  ==============  ===================
+
+So 64 comes nearest and stays the value of the RTL. It also keeps the
+single-destination flow at line rate, which a shared queue cannot reach.
+
 Not checked
 -----------
 
