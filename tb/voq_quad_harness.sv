@@ -1071,6 +1071,30 @@ module voq_quad_harness (
     end
     settle(2000);
     write_up_limit(1, 2, 8);
+    wait_credits_full(400);
+
+    // every other port and VC the same way, its limit to 0 under eight held credits
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < VCS; v++) begin
+        if (p == 3 && v == 3) begin
+          continue;
+        end
+        write_up_limit(p, v, 0);
+        for (int k = 0; k < 9; k++) begin
+          record = queue_cell(p, v, id_of(dests[p], k % 4), 0);
+          record.force_send = 1;
+        end
+      end
+    end
+    settle(4000);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < VCS; v++) begin
+        if (p != 3 || v != 3) begin
+          write_up_limit(p, v, 8);
+        end
+      end
+    end
+    wait_credits_full(400);
 
     // framing, at both cycle parities: a lone first beat then a gap, a
     // first beat right after a first beat, a lone second beat, and a
@@ -1212,6 +1236,20 @@ module voq_quad_harness (
     reg_expect(ROUTE_BASE + spare, 32'h25, "ROUTE after a write with high bits");
     reg_write_ok(THRESHOLD_BASE + 1, 'h1FF);
     reg_write_ok(EAST_LIMIT_BASE + 2, 0);
+
+    // every field of a register group on its own
+    for (int v = 0; v < VCS; v++) begin
+      reg_write_ok(THRESHOLD_BASE + v, 'h101 + 'h22 * v);
+      reg_write_ok(EAST_LIMIT_BASE + v, 'h11 + 'h9 * v);
+    end
+    for (int v = 0; v < VCS; v++) begin
+      reg_expect(THRESHOLD_BASE + v, 'h101 + 'h22 * v, $sformatf("THRESHOLD[%0d] among distinct fields", v));
+      reg_expect(EAST_LIMIT_BASE + v, 'h11 + 'h9 * v, $sformatf("EAST_LIMIT[%0d] among distinct fields", v));
+    end
+    for (int v = 0; v < VCS; v++) begin
+      reg_write_ok(THRESHOLD_BASE + v, 'h1FF);
+      reg_write_ok(EAST_LIMIT_BASE + v, 0);
+    end
 
     // unmapped addresses, STATUS written, ECC_INJECT read
     foreach (unmapped[i]) begin
@@ -1731,6 +1769,50 @@ module voq_quad_harness (
       end
     end
     stop_traffic();
+    set_east_limits(63);
+    hold_returns(0);
+    finish_traffic(6000);
+
+    deep_queues();
+  endtask
+
+  // Single queues past 64 and 128 cells, and cells of port 3 for the upper
+  // half of the destinations waiting behind their queue's head. The last
+  // cells queued on port 0 take cell slots above 63.
+  task automatic deep_queues();
+    int stacks [$][4];
+    core_reset_pulse();
+    set_plan(0, 1);
+    stacks = '{'{2, 3, 11, 200}, '{0, 3, 5, 90}, '{0, 1, 30, 93}, '{0, 0, 6, 200},
+               '{3, 0, 33, 24}, '{3, 1, 47, 24}, '{3, 2, 58, 24}, '{3, 3, 63, 24}};
+    foreach (stacks[i]) begin
+      bring_up_limit[stacks[i][0]][stacks[i][1]] = stacks[i][3];
+      void'(use_id(stacks[i][2], i % 4));
+    end
+    bring_up();
+    hold_returns(1);
+
+    foreach (stacks[i]) begin
+      for (int k = 0; k < stacks[i][3]; k++) begin
+        void'(queue_cell(stacks[i][0], stacks[i][1], id_of(stacks[i][2], i % 4), 0));
+      end
+    end
+    for (int waited = 0; waited < 4000; waited++) begin
+      if (upstream[0].queue.size() == 0 && upstream[2].queue.size() == 0 && upstream[3].queue.size() == 0) begin
+        break;
+      end
+      wait_cycles(1);
+    end
+    wait_cycles(40);
+    foreach (stacks[i]) begin
+      int port = stacks[i][0];
+      int vc = stacks[i][1];
+      if (model.held[port][vc] != stacks[i][3] - 1) begin
+        mismatch($sformatf("port %0d VC %0d holds %0d cells behind a stalled destination, expected %0d",
+                           port, vc, model.held[port][vc], stacks[i][3] - 1));
+      end
+    end
+
     set_east_limits(63);
     hold_returns(0);
     finish_traffic(6000);
