@@ -247,11 +247,12 @@ and uses queue 1*16 + 2*4 + 2 = 26.
 
 The queue table is the authority for every queue's state. For each of the
 4 x ``DESTS`` queues it holds head, tail and count, 27 flops, so the table
-has 256 x 27 = 6,912 flops at ``DESTS`` = 64. The head cell's destination port
+has 256 x 27 = 6,912 flops at ``DESTS`` = 64, plus one class bit per queue
+(see `Select`_). The head cell's destination port
 is implied by an unshared queue. A shared queue also keeps the low bits of
 its head cell's port in channel (1 bit at 32, 2 at 16), loaded from the link
-or from the descriptor's next field. The class bit and the in-flight counts
-are not stored in the table (see `Select`_). Links and dequeues update the
+or from the descriptor's next field. The in-flight counts are not stored in
+the table (see `Select`_). Links and dequeues update the
 table every cycle, and ``select`` reads only its registered state.
 
 The rules for links and dequeues meeting on one queue are these.
@@ -314,9 +315,12 @@ to the end of cycle 11, can request once in four slots, so at ``DESTS`` below 64
 a single flow reaches a quarter of the line rate. Uniform traffic, which
 spreads over many queues, is not affected.
 
-A queue is high class while its count exceeds its VC's threshold. ``select``
-compares the registered count with its own registered copy of the threshold in
-the cycle in which it evaluates, so no class bit is stored. In a normal slot
+A queue is high class while its count exceeds its VC's threshold. The queue
+table registers that compare as one class bit per queue, so ``select`` reads a
+flop and the compare stays off the picker's path. The bit follows the count
+one cycle late, so a queue that crosses its threshold changes class one cycle
+after its count does, and a new ``THRESHOLD`` acts one cycle later too. In a
+normal slot
 ``select`` takes high-class queues first, with one round-robin pointer per
 class per channel. In a fair slot (see `Slot phase and fair slots`_) the class
 is ignored and a third round-robin pointer per channel is used. The request's
