@@ -338,8 +338,14 @@ Dequeue
 ``dequeue`` turns the grant in the partition's grant register (cycle 10) into
 the read of the head cell. Row 0 is read at the end of cycle 10 and row 1 at
 the end of cycle 11, from the cell's bank. The read data register after the
-bank mux holds row 0 in cycle 12, the ECC decoder corrects it, and the output
-register ``xb_*`` holds beat 0 in cycle 13 and beat 1 in cycle 14. ``xb_port``
+bank mux holds the 320 data bits of row 0 in cycle 12, the ECC decoder
+corrects them, and the output register ``xb_*`` holds beat 0 in cycle 13 and
+beat 1 in cycle 14. The syndrome is computed from the bank mux output already
+in cycle 11, as an 8-bit part per word and slice registered beside the read
+data, and ``ecc_dec`` only combines the parts and corrects in cycle 12. The
+read path then never crosses the SRAM row with the whole decode in one cycle.
+The bank select of the read mux is one-hot, with a copy for every 64 bits of
+the row. ``xb_port``
 is the destination port modulo 8. The cell is freed at the row-1 read, in
 cycle 12, to the free list and to the credit counters.
 
