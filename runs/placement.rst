@@ -32,10 +32,14 @@ run   netlist and change                           level      WNS (ps)    TNS (p
 9     as 7, class bit in the table (b87cb84)       voq_port   -167.0      -8,377      28,274
 10    as 9, syndrome parts per slice (1e687a0)     voq_port   -48.9       -421        28,350
 10    as 9, on the views of run 10                 voq_quad   -25.3       -396        192,333
+11    as 10, read registers held by slice (no)     voq_port   -182.5      -629        28,329
+12    as 10, syndrome parts held by slice (no)     voq_port   -205.6      -1,407      28,335
+13    run 10 again at e4980ae                      voq_port   -48.9       -421        28,350
 ====  ===========================================  =========  ==========  ==========  ==========
 
-The figures below are those of run 3. Run 4 has its own section, and runs 5
-to 10 are in the section Timing repairs in the RTL.
+The figures below are those of run 3. Run 4 has its own section, runs 5
+to 10 are in the section Timing repairs in the RTL, and runs 11 to 13 in the
+section Holding the read registers by slice.
 
 Partition outline
 -----------------
@@ -293,3 +297,28 @@ figure that involves an SRAM rests on its typical-only view, so these are
 estimates. The power grids pass OpenROAD's connectivity check at both levels. The bump map (209 bumps on a 36 um
 checkerboard, two M9 feed points under each pad) is written for the sign-off
 configuration and has not been used by it yet.
+
+Holding the read registers by slice
+-----------------------------------
+
+After run 10 the worst ends were the syndrome parts, which global placement
+had pulled up to 212 um east of the slices that feed them, and ``xb_data`` at
+the east edge. Run 11 held the bank select copies, the read data bits and the
+syndrome parts of each slice in a 13 um band north of that slice during global
+placement, as the boundary registers are held. The select copies then drove
+their 64 mux bits from the band, and ``out_select[5]`` to the syndrome part of
+word 1 in slice 0 missed by 182 ps. Run 12 held only the syndrome parts, and
+the data then crossed the row in cycle 12 instead: ``xb_data`` missed by
+206 ps. Neither was kept. Run 13 repeated run 10 on the committed flow and
+gave the same figures, so the partition stays at -48.9 ps, 13 ps short of the
+5% aim of -36 ps::
+
+    register                                                  slack (ps)
+    u_buffer.syndrome_word[2].syndrome_slice[1].part.syndrome  -48.9
+    u_buffer.syndrome_word[1].syndrome_slice[0].part.syndrome  -47.8
+    xb_data                                                    -37.6
+
+The remaining misses are all on the two read cycles across the SRAM row. The
+next step is to take them up with the clock tree, where a little useful skew
+on the syndrome registers is cheaper than another register stage.
+
