@@ -1866,6 +1866,161 @@ module voq_quad_harness (
     end
     stop_traffic();
     finish_traffic(4000);
+
+    allocator_rotation();
+    select_rotation();
+  endtask
+
+  // cells leaving each channel, in order
+  bit watch_order;
+  bit order_by_vc;
+  longint order_cycle [CHANNELS][$];
+  int order_key [CHANNELS][$];
+
+  initial begin
+    watch_order = 0;
+    order_by_vc = 0;
+  end
+
+  always @(negedge clk_core) begin
+    if (watch_order) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (tx_valid[c] && tx_sop[c]) begin
+          order_cycle[c].push_back(cycle);
+          order_key[c].push_back(order_by_vc ? int'(tx_vc[c]) : tag_source(tx_data[c]));
+        end
+      end
+    end
+  end
+
+  function automatic bit follows_rotation(int keys [$], bit runs);
+    for (int i = 1; i < keys.size(); i++) begin
+      if (!(runs && keys[i] == keys[i - 1]) && keys[i] != (keys[i - 1] + 1) % 4) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Every eighth quad slot is fair and has its own pointers, and the fair
+  // slots keep one place in the 16-cycle frame, so some phase of that frame
+  // must split the cells into two sequences that each rotate.
+  task automatic check_rotation(int channel, int first, int last, bit runs, string what);
+    string listing = "";
+    for (int phase = 0; phase < 8; phase++) begin
+      int normal [$];
+      int fair [$];
+      for (int i = first; i < last && i < order_key[channel].size(); i++) begin
+        if ((order_cycle[channel][i] / 2) % 8 == phase) begin
+          fair.push_back(order_key[channel][i]);
+        end else begin
+          normal.push_back(order_key[channel][i]);
+        end
+      end
+      if (normal.size() < 24) begin
+        mismatch($sformatf("%s: only %0d cells on channel %0d to check the rotation", what, normal.size(), channel));
+        return;
+      end
+      if (follows_rotation(normal, runs) && follows_rotation(fair, runs)) begin
+        $display("%s: channel %0d rotates over %0d cells, %0d of them in fair slots", what, channel, normal.size() + fair.size(),
+                 fair.size());
+        return;
+      end
+    end
+    for (int i = first; i < last && i < order_key[channel].size(); i++) begin
+      listing = {listing, $sformatf(" %0d@%0d", order_key[channel][i], order_cycle[channel][i])};
+    end
+    mismatch($sformatf("%s: channel %0d does not rotate:%s", what, channel, listing));
+  endtask
+
+  // Four ports backlogged on channel 6 and nothing else, so every port
+  // accepts its grant and each grant pointer steps one port per slot.
+  task automatic allocator_rotation();
+    core_reset_pulse();
+    set_plan(0, 63);
+    for (int p = 0; p < PORTS; p++) begin
+      bring_up_limit[p][0] = 48;
+      void'(use_id(48 + p, p));
+    end
+    set_return_delay(4, 4);
+    bring_up();
+
+    for (int p = 0; p < PORTS; p++) begin
+      upstream[p].destinations.delete();
+      upstream[p].destinations.push_back(id_of(48 + p, p));
+      upstream[p].vc_mask = 4'b0001;
+      upstream[p].frame_pacing = 0;
+      upstream[p].generate_cells = 1;
+    end
+    wait_cycles(300);
+    for (int c = 0; c < CHANNELS; c++) begin
+      order_cycle[c].delete();
+      order_key[c].delete();
+    end
+    order_by_vc = 0;
+    watch_order = 1;
+    wait_cycles(400);
+    watch_order = 0;
+    check_rotation(6, 0, 1000, 0, "grants of four backlogged ports");
+    stop_traffic();
+    for (int p = 0; p < PORTS; p++) begin
+      upstream[p].vc_mask = 4'hF;
+    end
+    finish_traffic(4000);
+  endtask
+
+  // Four high-class queues of one destination port, one per VC, drained
+  // together. A queue's pointer moves only at its grant, so each queue
+  // leaves in runs of up to three cells, and the runs rotate by VC.
+  task automatic select_rotation();
+    int dests [3];
+    int ports [3];
+    int channels [3];
+    dests = '{9, 25, 49};
+    ports = '{0, 0, 3};
+    channels = '{1, 3, 6};
+    core_reset_pulse();
+    set_plan(0, 16);
+    for (int v = 0; v < VCS; v++) begin
+      bring_threshold[v] = 0;
+      bring_up_limit[0][v] = 95;
+      bring_up_limit[3][v] = 95;
+    end
+    foreach (dests[i]) begin
+      void'(use_id(dests[i], i));
+    end
+    set_return_delay(4, 8);
+    bring_up();
+    hold_returns(1);
+
+    for (int k = 0; k < 90; k++) begin
+      for (int v = 0; v < VCS; v++) begin
+        if (k < 47) begin
+          void'(queue_cell(0, v, id_of(dests[0], 0), 0));
+          void'(queue_cell(0, v, id_of(dests[1], 1), 0));
+        end
+        void'(queue_cell(3, v, id_of(dests[2], 2), 0));
+      end
+    end
+    for (int waited = 0; waited < 4000 && (upstream[0].queue.size() > 0 || upstream[3].queue.size() > 0); waited++) begin
+      wait_cycles(1);
+    end
+    wait_cycles(40);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      order_cycle[c].delete();
+      order_key[c].delete();
+    end
+    order_by_vc = 1;
+    watch_order = 1;
+    hold_returns(0);
+    settle(6000);
+    watch_order = 0;
+    foreach (channels[i]) begin
+      check_rotation(channels[i], 24, order_key[channels[i]].size() - 40, 1,
+                     $sformatf("high-class queues of destination %0d", dests[i]));
+    end
+    finish_traffic(4000);
   endtask
 
   // ------------------------------------------------------------------
