@@ -1579,6 +1579,55 @@ module voq_quad_harness (
     model.route_write_done(spare_a);
 
     finish_traffic(3000);
+
+    phase_after_reset();
+  endtask
+
+  // The slot phase starts in the same state after every reset, so a cell
+  // sent a given number of cycles after the release takes the same time
+  // through the quad whatever the reset's length. The second reset is held
+  // one cycle longer where needed so that the two releases fall on cycles of
+  // opposite parity.
+  task automatic phase_after_reset();
+    int latency [2][2][2];
+    longint first_release;
+    for (int round = 0; round < 2; round++) begin
+      core_reset_begin();
+      while (cycle - core_reset_cycle < 64 || (round == 1 && cycle % 2 == first_release % 2)) begin
+        @(negedge clk_core);
+      end
+      core_reset_end();
+      first_release = round == 0 ? core_release_cycle : first_release;
+      set_plan(4, 8);
+      for (int p = 0; p < 2; p++) begin
+        void'(use_id(8 * p + 3, p));
+      end
+      bring_up();
+      for (int parity = 0; parity < 2; parity++) begin
+        voq_cell records [2];
+        while ((cycle - core_release_cycle) % 2 != parity) begin
+          wait_cycles(1);
+        end
+        for (int p = 0; p < 2; p++) begin
+          records[p] = queue_cell(p, 0, id_of(8 * p + 3, p), cycle + 1);
+        end
+        settle(200);
+        for (int p = 0; p < 2; p++) begin
+          latency[round][parity][p] = int'(records[p].tx_cycle - records[p].rx_cycle);
+        end
+      end
+    end
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int p = 0; p < 2; p++) begin
+        if (latency[0][parity][p] != latency[1][parity][p]) begin
+          mismatch($sformatf("port %0d cell sent at release parity %0d took %0d cycles after one reset and %0d after the next",
+                             p, parity, latency[0][parity][p], latency[1][parity][p]));
+        end
+      end
+    end
+    $display("latency after reset by release parity: port 0 %0d %0d, port 1 %0d %0d", latency[0][0][0], latency[0][1][0],
+             latency[0][0][1], latency[0][1][1]);
+    finish_traffic(2000);
   endtask
 
   // ------------------------------------------------------------------
