@@ -1917,7 +1917,8 @@ module voq_quad_harness (
     finish_traffic(4000);
 
     allocator_rotation();
-    select_rotation();
+    select_rotation(9, 49);
+    select_rotation(25, 51);
   endtask
 
   // cells leaving each channel, in order
@@ -1954,7 +1955,7 @@ module voq_quad_harness (
   // Every eighth quad slot is fair and has its own pointers, and the fair
   // slots keep one place in the 16-cycle frame, so some phase of that frame
   // must split the cells into two sequences that each rotate.
-  task automatic check_rotation(int channel, int first, int last, bit runs, string what);
+  task automatic check_rotation(int channel, int first, int last, bit runs, bit fair_runs, string what);
     string listing = "";
     for (int phase = 0; phase < 8; phase++) begin
       int normal [$];
@@ -1970,7 +1971,7 @@ module voq_quad_harness (
         mismatch($sformatf("%s: only %0d cells on channel %0d to check the rotation", what, normal.size(), channel));
         return;
       end
-      if (follows_rotation(normal, runs) && follows_rotation(fair, runs)) begin
+      if (follows_rotation(normal, runs) && follows_rotation(fair, fair_runs)) begin
         $display("%s: channel %0d rotates over %0d cells, %0d of them in fair slots", what, channel, normal.size() + fair.size(),
                  fair.size());
         return;
@@ -2010,7 +2011,7 @@ module voq_quad_harness (
     watch_order = 1;
     wait_cycles(400);
     watch_order = 0;
-    check_rotation(6, 0, 1000, 0, "grants of four backlogged ports");
+    check_rotation(6, 0, 1000, 0, 0, "grants of four backlogged ports");
     stop_traffic();
     for (int p = 0; p < PORTS; p++) begin
       upstream[p].vc_mask = 4'hF;
@@ -2020,14 +2021,14 @@ module voq_quad_harness (
 
   // Four high-class queues of one destination port, one per VC, drained
   // together. A queue's pointer moves only at its grant, so each queue
-  // leaves in runs of up to three cells, and the runs rotate by VC.
-  task automatic select_rotation();
-    int dests [3];
-    int ports [3];
-    int channels [3];
-    dests = '{9, 25, 49};
-    ports = '{0, 0, 3};
-    channels = '{1, 3, 6};
+  // leaves in runs of up to three cells, and the runs rotate by VC. Each
+  // port asks for one channel only, so every fair request is granted and
+  // the fair slots rotate one queue at a time.
+  task automatic select_rotation(int west_dest, int east_dest);
+    int dests [2];
+    int channels [2];
+    dests = '{west_dest, east_dest};
+    channels = '{west_dest / 8, east_dest / 8};
     core_reset_pulse();
     set_plan(0, 16);
     for (int v = 0; v < VCS; v++) begin
@@ -2044,11 +2045,8 @@ module voq_quad_harness (
 
     for (int k = 0; k < 90; k++) begin
       for (int v = 0; v < VCS; v++) begin
-        if (k < 47) begin
-          void'(queue_cell(0, v, id_of(dests[0], 0), 0));
-          void'(queue_cell(0, v, id_of(dests[1], 1), 0));
-        end
-        void'(queue_cell(3, v, id_of(dests[2], 2), 0));
+        void'(queue_cell(0, v, id_of(dests[0], 0), 0));
+        void'(queue_cell(3, v, id_of(dests[1], 1), 0));
       end
     end
     for (int waited = 0; waited < 4000 && (upstream[0].queue.size() > 0 || upstream[3].queue.size() > 0); waited++) begin
@@ -2066,7 +2064,7 @@ module voq_quad_harness (
     settle(6000);
     watch_order = 0;
     foreach (channels[i]) begin
-      check_rotation(channels[i], 24, order_key[channels[i]].size() - 40, 1,
+      check_rotation(channels[i], 24, order_key[channels[i]].size() - 40, 1, 0,
                      $sformatf("high-class queues of destination %0d", dests[i]));
     end
     finish_traffic(4000);
