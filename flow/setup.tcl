@@ -58,6 +58,7 @@ proc load_stage {name} {
 proc save_stage {name} {
     write_db [file join $::results $name.odb]
     write_def [file join $::results $name.def]
+    write_verilog [file join $::results $name.v]
 }
 
 # Settings every stage repeats after loading
