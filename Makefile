@@ -86,10 +86,10 @@ clean:
 
 # ---------------------------------------------------------------------------
 # Layout stages
-# Each stage reads the database of the stage before it and writes its own .odb
-# and .def under build/LEVEL/, so any stage can be run again on its own. The
-# partition's abstract and timing views come from its placed database, and the
-# top is placed with them until the partition routes.
+# Each stage reads the database of the stage before it and writes its own .odb,
+# .def and netlist under build/LEVEL/, so any stage can be run again on its own.
+# The partition's abstract and timing views come from its routed and extracted
+# database, and the top is laid out with them.
 
 LAYOUT_THREADS := 8
 FLOW_HOOKS ?= tools/hooks
@@ -98,7 +98,8 @@ QUAD_DIR := $(BUILD)/voq_quad
 PORT_VIEWS := $(PORT_DIR)/views
 FLOW_COMMON := flow/setup.tcl $(CELL_LISTS)
 
-.PHONY: port-floorplan port-scan port-place port-views quad-floorplan quad-scan quad-place \
+.PHONY: port-floorplan port-scan port-place port-cts port-groute port-route port-final port-gds port-views \
+        quad-floorplan quad-scan quad-place quad-cts quad-groute quad-route quad-final quad-gds \
         layout pictures check-floorplan check-floorplan-case
 
 # $(call layout_stage,LEVEL,SCRIPT,LOG,MORE_ENVIRONMENT)
@@ -110,12 +111,27 @@ layout_stage = mkdir -p $(BUILD)/$(1)/logs && \
 
 QUAD_BLOCKS := FLOW_BLOCKS=voq_port FLOW_BLOCK_VIEWS=$(PORT_VIEWS)
 
-layout: port-place quad-place
+layout: port-gds port-views quad-gds
+
+ROUTE_COMMON := flow/margins.tcl flow/report/stage_reports.tcl flow/report/port_skew.tcl
+GDS_MERGE := flow/gds/merge.py
+
+# $(call merge_gds,LEVEL,MORE_GDS,MORE_LEFS)
+merge_gds = tech_value() { sed -n "s/^$$1 := //p" $(TECH_DIR)/$(1)/tech.mk; }; \
+    python3 $(GDS_MERGE) --tech "$$(tech_value LAYOUT_TECH)" --def $(BUILD)/$(1)/final.def \
+        --lef $$(tech_value TECH_LEF) $$(tech_value CELL_LEFS) $$(tech_value MACRO_LEFS) $(3) \
+        --gds $$(tech_value CELL_GDS) $(2) --allow-empty 'fake.*' --out $(BUILD)/$(1)/final.gds \
+        2>&1 | tee $(BUILD)/$(1)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
 
 # Partition
 port-floorplan: $(PORT_DIR)/1_floorplan.odb
 port-scan: $(PORT_DIR)/2_scan_swap.odb
 port-place: $(PORT_DIR)/4_place.odb
+port-cts: $(PORT_DIR)/5_cts.odb
+port-groute: $(PORT_DIR)/6_groute.odb
+port-route: $(PORT_DIR)/7_route.odb
+port-final: $(PORT_DIR)/final.odb
+port-gds: $(PORT_DIR)/final.gds
 port-views: $(PORT_VIEWS)/voq_port.lef $(PORT_VIEWS)/voq_port_SS.lib $(PORT_VIEWS)/voq_port_TT.lib $(PORT_VIEWS)/voq_port_FF.lib
 
 $(PORT_DIR)/1_floorplan.odb: $(PORT_SYNTH)/voq_port.v flow/voq_port/floorplan.tcl flow/voq_port/pdn.tcl \
@@ -129,17 +145,37 @@ $(PORT_DIR)/4_place.odb: $(PORT_DIR)/2_scan_swap.odb flow/voq_port/place.tcl flo
                          flow/scan/trace.tcl flow/report/cell_counts.tcl
 	$(call layout_stage,voq_port,flow/voq_port/place.tcl,4_place)
 
+$(PORT_DIR)/5_cts.odb: $(PORT_DIR)/4_place.odb flow/voq_port/cts.tcl $(ROUTE_COMMON)
+	$(call layout_stage,voq_port,flow/voq_port/cts.tcl,5_cts)
+
+$(PORT_DIR)/6_groute.odb: $(PORT_DIR)/5_cts.odb flow/route/global_route.tcl $(ROUTE_COMMON)
+	$(call layout_stage,voq_port,flow/route/global_route.tcl,6_groute)
+
+$(PORT_DIR)/7_route.odb: $(PORT_DIR)/6_groute.odb flow/route/detail_route.tcl
+	$(call layout_stage,voq_port,flow/route/detail_route.tcl,7_route)
+
+$(PORT_DIR)/final.odb: $(PORT_DIR)/7_route.odb flow/route/finish.tcl $(ROUTE_COMMON)
+	$(call layout_stage,voq_port,flow/route/finish.tcl,final)
+
+$(PORT_DIR)/final.gds: $(PORT_DIR)/final.odb $(GDS_MERGE)
+	$(call merge_gds,voq_port)
+
 # One corner a session, so that each view has its own corner's clock-to-output
-$(PORT_VIEWS)/voq_port.lef $(PORT_VIEWS)/voq_port_SS.lib &: $(PORT_DIR)/4_place.odb flow/voq_port/views.tcl
+$(PORT_VIEWS)/voq_port.lef $(PORT_VIEWS)/voq_port_SS.lib &: $(PORT_DIR)/final.odb flow/voq_port/views.tcl
 	$(call layout_stage,voq_port,flow/voq_port/views.tcl,views_SS,VIEW_CORNER=SS)
 
-$(PORT_VIEWS)/voq_port_%.lib: $(PORT_DIR)/4_place.odb flow/voq_port/views.tcl
+$(PORT_VIEWS)/voq_port_%.lib: $(PORT_DIR)/final.odb flow/voq_port/views.tcl
 	$(call layout_stage,voq_port,flow/voq_port/views.tcl,views_$*,VIEW_CORNER=$*)
 
 # Top
 quad-floorplan: $(QUAD_DIR)/1_floorplan.odb
 quad-scan: $(QUAD_DIR)/2_scan_swap.odb
 quad-place: $(QUAD_DIR)/4_place.odb
+quad-cts: $(QUAD_DIR)/5_cts.odb
+quad-groute: $(QUAD_DIR)/6_groute.odb
+quad-route: $(QUAD_DIR)/7_route.odb
+quad-final: $(QUAD_DIR)/final.odb
+quad-gds: $(QUAD_DIR)/final.gds
 
 $(QUAD_DIR)/1_floorplan.odb: $(QUAD_SYNTH)/voq_quad.v flow/voq_quad/floorplan.tcl flow/voq_quad/pdn.tcl \
                              flow/voq_quad/bumps.tcl $(FLOW_COMMON) $(TECH_DIR)/voq_quad/tech.tcl \
@@ -153,6 +189,23 @@ $(QUAD_DIR)/2_scan_swap.odb: $(QUAD_DIR)/1_floorplan.odb flow/scan/swap.tcl
 $(QUAD_DIR)/4_place.odb: $(QUAD_DIR)/2_scan_swap.odb flow/voq_quad/place.tcl flow/scan/stitch.tcl \
                          flow/scan/trace.tcl flow/report/cell_counts.tcl
 	$(call layout_stage,voq_quad,flow/voq_quad/place.tcl,4_place,$(QUAD_BLOCKS))
+
+QUAD_VIEW_FILES := $(PORT_VIEWS)/voq_port_SS.lib $(PORT_VIEWS)/voq_port_TT.lib $(PORT_VIEWS)/voq_port_FF.lib
+
+$(QUAD_DIR)/5_cts.odb: $(QUAD_DIR)/4_place.odb flow/voq_quad/cts.tcl $(ROUTE_COMMON) $(QUAD_VIEW_FILES)
+	$(call layout_stage,voq_quad,flow/voq_quad/cts.tcl,5_cts,$(QUAD_BLOCKS))
+
+$(QUAD_DIR)/6_groute.odb: $(QUAD_DIR)/5_cts.odb flow/route/global_route.tcl $(ROUTE_COMMON)
+	$(call layout_stage,voq_quad,flow/route/global_route.tcl,6_groute,$(QUAD_BLOCKS))
+
+$(QUAD_DIR)/7_route.odb: $(QUAD_DIR)/6_groute.odb flow/route/detail_route.tcl
+	$(call layout_stage,voq_quad,flow/route/detail_route.tcl,7_route,$(QUAD_BLOCKS))
+
+$(QUAD_DIR)/final.odb: $(QUAD_DIR)/7_route.odb flow/route/finish.tcl $(ROUTE_COMMON)
+	$(call layout_stage,voq_quad,flow/route/finish.tcl,final,$(QUAD_BLOCKS))
+
+$(QUAD_DIR)/final.gds: $(QUAD_DIR)/final.odb $(PORT_DIR)/final.gds $(GDS_MERGE)
+	$(call merge_gds,voq_quad,$(PORT_DIR)/final.gds,$(PORT_VIEWS)/voq_port.lef)
 
 # Pictures of the placed levels, drawn by OpenROAD without a window
 pictures: runs/voq_port_placed.png runs/voq_quad_placed.png

@@ -915,7 +915,11 @@ run east and west over the row on M6. Ingress logic (``rx``, ``crc``,
 ``ecc_enc``, ``writer``) sits at the west end. The queue table, ``select``,
 ``dequeue``, the ECC decoder and the boundary registers fill the band north of
 the row toward the east edge, and the descriptor register files sit next to
-the queue table.
+the queue table. The register files stand in one row against the north edge,
+all unmirrored, so that each pin column faces a 4.3 um channel of its own. With
+two pin columns in one channel, as for the data SRAMs, the router left about
+480 violations at the register file pins, because each file brings about 150
+pins at a pitch of 0.144 um.
 
 The ``rx_*`` pins (328) are on the west edge and all others (about 757) on the
 east edge facing the top. The east edge has 165 um, about 3,400 M4 tracks and

@@ -37,6 +37,19 @@ proc read_libraries {corner} {
     }
 }
 
+# Slow and fast corners together, for repair of setup and hold in one pass
+proc read_corner_libraries {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat $::liberty_cells($corner) $::macro_liberty] {
+            read_liberty -corner $corner $lib
+        }
+        foreach block $::block_views {
+            read_liberty -corner $corner [file join $::env(FLOW_BLOCK_VIEWS) ${block}_$corner.lib]
+        }
+    }
+}
+
 proc read_physical {} {
     read_lef $::tech_lef
     foreach lef [concat $::cell_lefs $::macro_lefs $::block_lefs] {
@@ -69,8 +82,16 @@ proc stage_settings {} {
         -clock $::min_clock_routing_layer-$::max_clock_routing_layer
 }
 
+# Behind the tree the port budgets count from the mean clock arrival, which the
+# constraints find only once the tree is marked as built.
 proc read_constraints {} {
     read_sdc $::env(FLOW_SDC)
+}
+
+proc read_constraints_after_tree {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
 }
 
 # Tool-specific additions, kept apart from the stage scripts

@@ -261,7 +261,12 @@ if {$level eq "voq_port"} {
                 fail "register file [plain [$inst getName]] is not in the east half"
             }
         }
-        check_pairs $regfiles "register file"
+        # Each faces west into a channel of its own, with no pins in the next channel east
+        foreach inst $regfiles {
+            if {[$inst getOrient] ne "R0"} {
+                fail "register file [plain [$inst getName]] is [$inst getOrient], not R0"
+            }
+        }
     }
 } else {
     set previous ""

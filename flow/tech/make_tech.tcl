@@ -249,8 +249,35 @@ dict for {level settings} $levels {
     append tech_text "\n# Pin layers by edge\n"
     append tech_text $pin_text
 
+    # filler cells, extraction rules and layouts
+    set fill_cells {}
+    foreach flavour {L R SL} {
+        foreach family {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend fill_cells ${family}_ASAP7_75t_$flavour
+        }
+    }
+    set rules [file join $platform rcx_patterns.rules]
+    set layout_tech [file join $platform KLayout asap7.lyt]
+    set cell_gds {}
+    foreach flavour {L R SL} {
+        lappend cell_gds [file join $platform gds asap7sc7p5t_28_${flavour}_220121a.gds]
+    }
+    foreach path [concat $rules $layout_tech $cell_gds] {
+        if {![file readable $path]} { fail "missing $path" }
+    }
+    append tech_text "\n# Filler cells, widest first, in each flavour, since a row segment takes only its neighbours' flavour\n"
+    append tech_text [tcl_list_line fill_cells $fill_cells]
+    append tech_text "\n# Extraction rules and cell layouts\n"
+    append tech_text "set extraction_rules [list $rules]\n"
+    append tech_text "set layout_tech [list $layout_tech]\n"
+    append tech_text [tcl_list_line cell_gds $cell_gds]
+
     set make_text "# Technology of $level, generated from $platform\n"
     append make_text "TECH_LEF := $tech_lef\n"
+    append make_text "CELL_LEFS := $cell_lefs\n"
+    append make_text "MACRO_LEFS := $macro_lefs\n"
+    append make_text "CELL_GDS := $cell_gds\n"
+    append make_text "LAYOUT_TECH := $layout_tech\n"
     append make_text "PLACE_SITE := [dict get $config PLACE_SITE]\n"
     append make_text "MIN_ROUTING_LAYER := $low\n"
     append make_text "MAX_ROUTING_LAYER := $high\n"

@@ -91,8 +91,12 @@ foreach entry [lsort -integer -index 0 $srams] {
 set row_north [expr {$row_south + $sram_height}]
 
 # Descriptor register files
-# They stand against the north edge near its east end, beside the queue table, as two
-# mirrored pairs with their pins facing a shared channel.
+# They stand against the north edge near its east end, beside the queue table, in
+# one row with every pin edge facing west into a channel of its own. Two pin
+# columns in one channel left the router about 480 violations at their pins.
+# Each west edge lies 24 nm past an M5 track, which puts the pins midway between
+# two tracks. A file whose pins stood on a track got about 150 violations where
+# its supply bars end next to the pins, and the files midway got none.
 set regfiles {}
 foreach inst [find_instances fakeregfile_128x64 {^u_buffer\.bank\[\d\]\.u_desc\.}] {
     regexp {bank\[(\d)\]} [string map {\\ {}} [$inst getName]] -> bank
@@ -104,14 +108,13 @@ if {[llength $regfiles] != 4} {
 set regfile_width [microns [[[lindex $regfiles 0 1] getMaster] getWidth]]
 set regfile_height [microns [[[lindex $regfiles 0 1] getMaster] getHeight]]
 set regfile_east [expr {$margin_x + $core_width - 32.4}]
-set regfile_west [expr {$regfile_east - 2 * (2 * $regfile_width + $sram_channel)}]
+set regfile_west [expr {$regfile_east - 4 * $regfile_width - 3 * $sram_channel}]
 set regfile_south [expr {floor(($margin_y + $core_height - $regfile_height) / 0.048) * 0.048}]
 foreach entry [lsort -integer -index 0 $regfiles] {
     lassign $entry position inst
-    set pair [expr {$position / 2}]
-    set x [expr {$regfile_west + $pair * (2 * $regfile_width + $sram_channel) + ($position % 2) * ($regfile_width + $sram_channel)}]
-    set orientation [expr {$position % 2 ? "R0" : "MY"}]
-    place_macro -macro_name [$inst getName] -location [list $x $regfile_south] -orientation $orientation
+    set x [expr {$regfile_west + $position * ($regfile_width + $sram_channel)}]
+    set x [expr {floor(($x - 0.024) / 0.048) * 0.048 + 0.024}]
+    place_macro -macro_name [$inst getName] -location [list $x $regfile_south] -orientation R0
     $inst setPlacementStatus FIRM
 }
 

@@ -1,4 +1,4 @@
-# Abstract and timing view of the placed partition, one corner a session
+# Abstract and timing view of the routed partition, one corner a session
 
 source [file join [file dirname [info script]] .. setup.tcl]
 
@@ -7,7 +7,7 @@ set views [file join $results views]
 file mkdir $views
 
 read_libraries $corner
-load_stage 4_place
+load_stage final
 stage_settings
 
 # The view's arcs must not count the clock port's driving cell, which the top
@@ -25,14 +25,16 @@ while {[gets $source line] >= 0} {
 }
 close $source
 close $copy
+set ::clock_tree_built 1
 read_sdc $constraints
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef [file join $results final.spef]
 
 write_timing_model -library_name ${level}_$corner -cell_name $level [file join $views ${level}_$corner.lib]
 
 # Abstract
-# Layers that the partition has not routed yet are still its own, so every layer up
-# to its supply top is closed over the whole outline, not only those in use now.
+# Every layer up to the supply top is closed over the whole outline, so that the top
+# routes nothing over the partition.
 if {$corner eq "SS"} {
     set abstract [file join $views $level.lef]
     write_abstract_lef -bloat_occupied_layers $abstract
