@@ -76,7 +76,8 @@ read_sdc -read_dir /opt/signoff $sdc
 # taking the tree's depth off the outputs and giving it to the inputs.
 set_clock_latency 0 [all_clocks]
 
-synthesize -effort medium
+# The inner stages guide the equivalence check and leave the netlist as it is
+synthesize -effort medium -stages [file join $out stages]
 
 # Results
 write_netlist [file join $out $top.v]
