@@ -144,8 +144,8 @@ signal = ~clock
 # R takes the via counts as well, since every via adds its resistance. C is fitted
 # on length alone because the estimate has no capacitance per via. The coupling
 # part of C spreads more on longer nets, so each net is weighted by one over the
-# square root of its length. Unweighted, the long crossbar nets of the top set
-# every layer's value and the top's M6 nets came out 14% high.
+# square root of its length. Unweighted, the long nets of the top set every
+# layer's value and the top's M6 nets came out 14% high.
 total_length = lengths.sum(axis=1)
 weight = 1.0 / numpy.sqrt(total_length[signal])[:, None]
 r_fit = positive_fit(numpy.hstack([lengths[signal], counts[signal]]) * weight, resistance[signal] * weight[:, 0])
