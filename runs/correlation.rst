@@ -1,0 +1,173 @@
+Wire RC and stage margins against extraction
+============================================
+
+Both levels were routed once with the platform's wire RC (snapshot snap1, RTL
+at commit 0212082), and we used that run to see how far the estimates before
+routing stand from OpenRCX. ``make correlation`` extracts each level's final
+DEF with OpenRCX and the platform's extraction rules, fits per-layer R and C to
+that extraction into ``flow/tech/rc_fitted_voq_port.tcl`` and
+``flow/tech/rc_fitted_voq_quad.tcl``, and compares the setup slack of every
+stage with the extracted slack at SS. All figures below are from that run.
+
+Wire R and C
+------------
+
+Each routed net gives its length on every layer and its via count per cut
+layer (from the DEF), and its total R and C (from the SPEF). R is fitted over
+lengths and via counts, C over lengths alone, because the estimate has no
+capacitance per via. Every coefficient is kept positive and each net is
+weighted by one over the square root of its length, since the coupling part
+of C spreads more on long nets. Nets under 1 um are left out, being mostly pin
+access. Clock nets are fitted apart into the ``set_wire_rc -clock`` value, as
+are all signal nets into ``set_wire_rc -signal``. Layers above the routing
+range (M8 and M9 at the top) keep the platform's values.
+
+The values in Ohm/um and fF/um, with the platform's error against the fitted
+value:
+
+========  ===========  ==========  ========  =========  ==========  ========  =========
+level     layer        R platform  R fitted  R error %  C platform  C fitted  C error %
+========  ===========  ==========  ========  =========  ==========  ========  =========
+voq_port  M2           46.23       29.72     +55.5      0.1845      0.1740    +6.1
+voq_port  M3           36.33       31.28     +16.1      0.1540      0.1493    +3.1
+voq_port  M4           20.31       18.03     +12.7      0.1894      0.1784    +6.2
+voq_port  M5           19.30       18.99     +1.7       0.1716      0.1563    +9.8
+voq_port  M6           11.86       11.88     -0.1       0.1761      0.1887    -6.6
+voq_port  signal wire  32.32       21.69     +49.0      0.1733      0.1698    +2.1
+voq_port  clock wire   51.40       25.33     +102.9     0.1445      0.1374    +5.2
+voq_quad  M2           46.23       29.72     +55.5      0.1845      0.1593    +15.8
+voq_quad  M3           36.33       31.29     +16.1      0.1540      0.1638    -6.0
+voq_quad  M4           20.31       18.04     +12.6      0.1894      0.1392    +36.1
+voq_quad  M5           19.30       18.99     +1.6       0.1716      0.1994    -13.9
+voq_quad  M6           11.86       11.88     -0.1       0.1761      0.1487    +18.4
+voq_quad  M7           12.53       12.50     +0.2       0.1470      0.2184    -32.7
+voq_quad  signal wire  32.32       20.79     +55.4      0.1733      0.1795    -3.5
+voq_quad  clock wire   51.40       21.86     +135.1     0.1445      0.1415    +2.2
+========  ===========  ==========  ========  =========  ==========  ========  =========
+
+A fitted value is only as good as the nets it has to serve, so each layer is
+also judged on the signal nets that run at least half their length on it. For
+those nets the table gives the extracted total and the error of the estimate
+made with each set of values, vias included:
+
+========  ===========  =====  ==================  ============  ==========  ================  ============  ==========
+level     nets on      nets   R extracted (kOhm)  R platform %  R fitted %  C extracted (pF)  C platform %  C fitted %
+========  ===========  =====  ==================  ============  ==========  ================  ============  ==========
+voq_port  M2           10674  1379                +149.8        +0.1        7.4               +7.0          +1.4
+voq_port  M3           21657  4267                +107.8        +0.0        21.2              +4.1          +0.2
+voq_port  M4           5951   2344                +73.2         +0.0        19.6              +5.4          -0.3
+voq_port  M5           2950   2138                +35.3         +0.0        18.7              +4.7          -1.1
+voq_port  M6           2698   2781                +28.0         +0.0        35.2              -3.0          +0.2
+voq_port  signal nets  49147  16220               +79.0         -0.0        126.9             +2.6          +0.0
+voq_port  clock nets   311    409                 +145.4        -0.4        2.2               +26.1         +21.1
+voq_quad  M2           8908   2002                +98.9         +0.0        10.4              +14.2         +1.4
+voq_quad  M3           14348  11898               +48.9         +0.0        65.2              -2.2          -0.0
+voq_quad  M4           6237   2471                +46.2         +0.0        17.3              +31.2         +3.4
+voq_quad  M5           4076   5978                +27.0         +0.0        59.7              -10.3         +2.5
+voq_quad  M6           2323   1170                +29.9         +0.0        12.3              +20.4         +9.8
+voq_quad  M7           3981   4545                +26.4         -0.0        65.5              -23.5         +1.4
+voq_quad  signal nets  45639  35965               +43.1         +0.0        310.5             -7.9          +0.0
+voq_quad  clock nets   381    375                 +120.2        -0.3        2.4               +19.5         +21.0
+========  ===========  =====  ==================  ============  ==========  ================  ============  ==========
+
+With the fitted values every layer from M2 up agrees with extraction within
+10% at both levels. The closest is the top's M6 at +9.8%. With the platform's
+values C misses by up to 31% and R by up to 150%.
+
+Most of the R error is in the vias. The platform charges 17.2 Ohm for each of
+V1 to V3 and 11.8 Ohm for V4 and V5, but the technology LEF gives its cut
+layers no resistance, so OpenRCX puts none on a via and the fit finds about
+1 Ohm each, probably the short wire pieces of the via landings that the
+lengths leave out. Note that sign-off
+extraction therefore leaves out via resistance altogether, and the fitted
+values follow it. The wire itself is also 56% lower on M2 and 16% lower on M3
+than the platform says.
+
+At the top, C per length depends on how long a net is as much as on its
+layer. Nets of 100 um and more that run mostly on M5 or M7 see 0.20 to 0.21
+fF/um, where those of 5 to 20 um on the same layers see 0.14 to 0.16. The
+weighting by length keeps the short nets in the fit. Unweighted, the long nets
+set every value and the top's M6 nets came out 14% high.
+
+The per-layer values put 21% too much C on the clock nets at both levels,
+because the tree is routed with double spacing (``CTS_NDR_0`` in the DEF). The
+separate ``set_wire_rc -clock`` value holds the clock nets' own mean, but an
+estimate that prices clock wires by their layers, as global routing does, will
+still make the clock wires 21% heavy.
+
+The flow still reads the platform's values. It takes the fitted ones once
+``stage_settings`` in ``flow/setup.tcl`` sources
+``flow/tech/rc_fitted_$::level.tcl`` in place of ``rc.tcl`` under
+``FLOW_TECH``.
+
+Slack at each stage
+-------------------
+
+Each stage's database was timed again at SS with the functional constraints,
+as the stage saw it: placement on ideal clocks and placement estimates, the
+clock tree on propagated clocks and placement estimates, global route on its
+routing estimates. The reference is the routed database with the OpenRCX
+SPEF. The 500 worst endpoints by extracted slack were taken at each level, and
+every one of them exists at every stage. The difference is the stage's slack
+less the extracted slack, so a positive difference means the stage was
+optimistic.
+
+A stage's setup margin is taken from its own slack, so the margin must bring
+the median difference within 35 ps and leave the stage's WNS no higher than
+the extracted WNS. We take the least margin that does both, and none below
+zero while zero still fits. The last column counts the endpoints of the 500
+still optimistic after the margin.
+
+========  ============  =========  ============  ===========  ========  ======  ============  =========  ================
+level     stage         stage WNS  sign-off WNS  median diff  WNS diff  margin  median after  WNS after  optimistic after
+========  ============  =========  ============  ===========  ========  ======  ============  =========  ================
+voq_port  placement     -273.8     -24.3         +120.2       -249.5    86      +34.2         -335.5     273
+voq_port  clock tree    -1.8       -24.3         +22.4        +22.6     23      -0.6          -0.4       227
+voq_port  global route  -71.1      -24.3         -11.4        -46.8     0       -11.4         -46.8      2
+voq_quad  placement     -61.1      -77.3         +33.5        +16.2     17      +16.5         -0.8       404
+voq_quad  clock tree    -60.3      -77.3         -7.0         +17.1     18      -25.0         -0.9       52
+voq_quad  global route  -69.0      -77.3         -18.3        +8.3      9       -27.3         -0.7       12
+========  ============  =========  ============  ===========  ========  ======  ============  =========  ================
+
+Where the two levels' ranges meet, one margin serves both:
+
+============  ============  ===========  ======
+stage         least margin  most margin  margin
+============  ============  ===========  ======
+placement     85.2          68.5         none
+clock tree    22.6          28.0         23
+global route  8.3           16.7         9
+============  ============  ===========  ======
+
+We therefore propose a setup margin of 23 ps at the clock tree and 9 ps at
+global route for both levels, against 10 and 5 ps today. Placement repairs
+with no margin today and needs one per level, 86 ps in the partition and 17 ps
+at the top. The partition's placement is 120 ps optimistic at the median
+because its clock is still ideal, and most of that goes once the tree exists.
+
+The drift measured here is that of the whole flow, repair included. The
+placement WNS of -273.8 ps in the partition, for example, belongs to endpoints
+that the clock tree stage then repaired. The margins were measured with the
+platform's RC, so they must be measured again once the flow runs on the fitted
+values.
+
+What was checked and what was not
+---------------------------------
+
+The stage slacks were checked against the stages' own reports. Placement and
+the clock tree agree exactly (-273.79 and -1.75 ps in the partition, -61.12
+and -60.27 ps at the top). Global route comes out 2.0 ps worse in the
+partition (-71.10 against -69.14 ps) and 1.0 ps worse at the top, which we
+have not explained.
+
+The extracted slack was computed by the router's timing engine. OpenROAD's
+own timer on the same DEF and SPEF agrees at the median of the 500 worst
+within 0.1 ps. Its WNS is -24.13 ps in the partition and -72.20 ps at the top,
+against -24.31 and -77.35 ps, so the margins above are on the safe side.
+OpenROAD's timer also warned that it could not place 1,000 coupling nodes or
+more, because the scan enable tree's buffers have the same names as their
+nets.
+
+Only the SS corner and setup were correlated. Hold, the TT and FF corners and
+the router's own extraction were not compared, and no level has yet been laid
+out with the fitted values.
