@@ -51,4 +51,15 @@ cd "$work"
 status=0
 "$checker" --config job.yaml > eqcheck.out 2>&1 || status=$?
 grep "Verdict" eqcheck.out || tail -5 eqcheck.out
+
+# A pass may drop only the cells without logic, so that no gate goes unseen
+if [ "$status" -eq 0 ]; then
+    physical=$(grep -cE '^\s*(TAPCELL|FILLER|DECAP)\w*\s' in/netlist.v || true)
+    dropped=$(python3 -c 'import json; print(json.load(open("report.json"))["counted"]["instances_dropped"][1])')
+    if [ "$dropped" != "$physical" ]; then
+        echo "check.sh: eqcheck dropped $dropped cells of the netlist, which has $physical tap, filler and decap cells" >&2
+        exit 5
+    fi
+    echo "check.sh: the $dropped cells dropped are the tap, filler and decap cells"
+fi
 exit $status
