@@ -3,12 +3,15 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/bench
+# BENCH_OUT and BENCH_RTL move the build and take the RTL from another tree,
+# such as a copy with a fault put in by hand.
+out=${BENCH_OUT:-build/bench}
+rtl=${BENCH_RTL:-rtl}
 mkdir -p "$out"
 runs=(${BENCH_RUNS:-workload latency errors registers resets reset_transfer link_dequeue line_rate fill fairness protocol})
 period=0.7111
 
-sources=(models/*.v rtl/common/*.v rtl/port/*.v rtl/quad/*.v
+sources=(models/*.v "$rtl"/common/*.v "$rtl"/port/*.v "$rtl"/quad/*.v
          tb/voq_model_pkg.sv tb/voq_agents_pkg.sv tb/voq_quad_harness.sv tb/voq_quad_tb.sv)
 
 echo "building the testbench in $out"
