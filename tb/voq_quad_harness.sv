@@ -1919,17 +1919,20 @@ module voq_quad_harness (
     allocator_rotation();
     select_rotation(9, 49);
     select_rotation(25, 51);
+    channel_three_and_six();
   endtask
 
   // cells leaving each channel, in order
   bit watch_order;
   bit order_by_vc;
+  bit order_by_queue;        // queue in the channel at DESTS = 64, 4 x port + VC
   longint order_cycle [CHANNELS][$];
   int order_key [CHANNELS][$];
 
   initial begin
     watch_order = 0;
     order_by_vc = 0;
+    order_by_queue = 0;
   end
 
   always @(negedge clk_core) begin
@@ -1937,15 +1940,40 @@ module voq_quad_harness (
       for (int c = 0; c < CHANNELS; c++) begin
         if (tx_valid[c] && tx_sop[c]) begin
           order_cycle[c].push_back(cycle);
-          order_key[c].push_back(order_by_vc ? int'(tx_vc[c]) : tag_source(tx_data[c]));
+          if (order_by_queue) begin
+            order_key[c].push_back(4 * int'(tx_port[c]) + int'(tx_vc[c]));
+          end else begin
+            order_key[c].push_back(order_by_vc ? int'(tx_vc[c]) : tag_source(tx_data[c]));
+          end
         end
       end
     end
   end
 
+  // keys in round-robin order, the last followed by the first
+  int rotation_order [$];
+
+  initial begin
+    rotation_order = '{0, 1, 2, 3};
+  end
+
+  function automatic int rotation_rank(int key);
+    foreach (rotation_order[i]) begin
+      if (rotation_order[i] == key) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
   function automatic bit follows_rotation(int keys [$], bit runs);
     for (int i = 1; i < keys.size(); i++) begin
-      if (!(runs && keys[i] == keys[i - 1]) && keys[i] != (keys[i - 1] + 1) % 4) begin
+      int rank = rotation_rank(keys[i]);
+      int previous = rotation_rank(keys[i - 1]);
+      if (rank < 0 || previous < 0) begin
+        return 0;
+      end
+      if (!(runs && rank == previous) && rank != (previous + 1) % rotation_order.size()) begin
         return 0;
       end
     end
@@ -2067,6 +2095,116 @@ module voq_quad_harness (
       check_rotation(channels[i], 24, order_key[channels[i]].size() - 40, 1, 0,
                      $sformatf("high-class queues of destination %0d", dests[i]));
     end
+    finish_traffic(4000);
+  endtask
+
+  // Two cases side by side, both backlogged behind held east credit and then
+  // released together.
+  //
+  // Channel 3: port 1 holds high-class cells for it (destination 26, VC0)
+  // and cells for channel 1 (destination 10, VC1), and port 2 holds
+  // low-class cells for it (destination 29, VC2). Channel 3 grants port 1
+  // first in every normal slot, and port 1 takes its two channels in turn
+  // by its accept pointer. In the slots where port 1 takes channel 1, the
+  // second iteration must give channel 3 to port 2, so channel 3 carries a
+  // cell in every slot and port 2 about every second one.
+  //
+  // Channel 6: port 3 holds four high-class queues, numbered 1, 27, 28 and
+  // 29 in the channel (destination 48 VC1, 54 VC3, 55 VC0 and 55 VC1). Fair
+  // slots must take them in queue order with the pointer at each of them in
+  // turn, and normal slots in runs of up to three.
+  task automatic channel_three_and_six();
+    int high_id;
+    int side_id;
+    int low_id;
+    int fair_ids [4];
+    int fair_vcs [4];
+    int window_start;
+    int channel_cells;
+    int low_cells;
+    fair_vcs = '{1, 3, 0, 1};
+
+    core_reset_pulse();
+    set_plan(0, 16);
+    bring_threshold[0] = 0;
+    bring_threshold[1] = 0;
+    bring_threshold[3] = 0;
+    bring_up_limit[1][0] = 150;
+    bring_up_limit[1][1] = 100;
+    bring_up_limit[2][2] = 100;
+    bring_up_limit[3][0] = 56;
+    bring_up_limit[3][1] = 112;
+    bring_up_limit[3][3] = 56;
+    high_id = use_id(26, 0);
+    side_id = use_id(10, 1);
+    low_id = use_id(29, 2);
+    // one at a time, since our simulator drops calls inside an assignment pattern
+    fair_ids[0] = use_id(48, 3);
+    fair_ids[1] = use_id(54, 3);
+    fair_ids[2] = use_id(55, 3);
+    fair_ids[3] = fair_ids[2];
+    set_return_delay(4, 4);
+    bring_up();
+    hold_returns(1);
+    for (int c = 0; c < CHANNELS; c++) begin
+      order_cycle[c].delete();
+      order_key[c].delete();
+    end
+
+    for (int k = 0; k < 150; k++) begin
+      void'(queue_cell(1, 0, high_id, 0));
+      if (k < 100) begin
+        void'(queue_cell(1, 1, side_id, 0));
+        void'(queue_cell(2, 2, low_id, 0));
+      end
+      if (k < 56) begin
+        for (int i = 0; i < 4; i++) begin
+          void'(queue_cell(3, fair_vcs[i], fair_ids[i], 0));
+        end
+      end
+    end
+    for (int waited = 0; waited < 4000; waited++) begin
+      if (upstream[1].queue.size() == 0 && upstream[2].queue.size() == 0 && upstream[3].queue.size() == 0) begin
+        break;
+      end
+      wait_cycles(1);
+    end
+    wait_cycles(40);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      order_cycle[c].delete();
+      order_key[c].delete();
+    end
+    order_by_queue = 1;
+    watch_order = 1;
+    hold_returns(0);
+
+    // the held returns are back within about 40 cycles
+    wait_cycles(60);
+    window_start = order_cycle[3].size();
+    wait_cycles(128);
+    channel_cells = order_cycle[3].size() - window_start;
+    low_cells = 0;
+    for (int i = window_start; i < order_cycle[3].size(); i++) begin
+      if (order_key[3][i] == 4 * 5 + 2) begin
+        low_cells++;
+      end
+    end
+    $display("channel 3: %0d cells in 128 cycles, %0d of them from port 2's low-class queue", channel_cells, low_cells);
+    if (channel_cells < 63) begin
+      mismatch($sformatf("channel 3 carried %0d cells in 64 slots with two ports backlogged on it", channel_cells));
+    end
+    if (low_cells < 21) begin
+      mismatch($sformatf("port 2 got %0d of 64 slots on channel 3 behind port 1's high-class queue, expected about 32",
+                         low_cells));
+    end
+
+    settle(6000);
+    watch_order = 0;
+    order_by_queue = 0;
+    rotation_order = '{1, 27, 28, 29};
+    check_rotation(6, 24, order_key[6].size() - 24, 1, 0, "four high-class queues of port 3 on channel 6");
+    rotation_order = '{0, 1, 2, 3};
     finish_traffic(4000);
   endtask
 
@@ -2223,7 +2361,7 @@ module voq_quad_harness (
       "registers": watchdog_cycles = 70000;
       "resets": watchdog_cycles = 55000;
       "reset_transfer": watchdog_cycles = 65000;
-      "fairness": watchdog_cycles = 30000;
+      "fairness": watchdog_cycles = 60000;
       "dests": watchdog_cycles = 200000;
       default: watchdog_cycles = 25000;
     endcase
