@@ -1818,11 +1818,145 @@ module voq_quad_harness (
       end
     end
     stop_traffic();
+
+    // DR-14: cells without credit at the cap are dropped, and no credit
+    // comes back for them
+    model.cap_slack = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 24; k++) begin
+        voq_cell record = queue_cell(p, k % VCS, ids[p][k % CHANNELS], 0);
+        record.force_send = 1;
+      end
+    end
+    wait_upstream_sent(400);
+    wait_cycles(40);
+    for (int p = 0; p < PORTS; p++) begin
+      if (committed(p) != PORT_CAP || upstream[p].total_credits() != 0) begin
+        mismatch($sformatf("port %0d committed %0d cells and credits after 24 cells without credit at the cap, %0d credits",
+                           p, committed(p), upstream[p].total_credits()));
+      end
+    end
+    model.cap_slack = 3;
+
     set_east_limits(63);
     hold_returns(0);
     finish_traffic(6000);
 
     deep_queues();
+    bank_refill();
+  endtask
+
+  task automatic wait_upstream_sent(int limit);
+    for (int waited = 0; waited < limit; waited++) begin
+      bit sent = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!upstream[p].idle()) begin
+          sent = 0;
+        end
+      end
+      if (sent) begin
+        return;
+      end
+      wait_cycles(1);
+    end
+    mismatch($sformatf("the link layers still had cells to send after %0d cycles", limit));
+  endtask
+
+  // Banks: a filling port with nothing read spreads its cells evenly over
+  // the four banks, and with its VCs taking turns each bank holds the cells
+  // of one VC. Two VCs are then drained, which empties two banks, and the
+  // port is refilled on those VCs to the cap. The refill has to go to the
+  // drained banks, since the other two stay full. Cells without credit on
+  // the full VCs are mixed into the refill. Everything is drained at the
+  // end, and the whole sequence runs for VCs 0 and 1 and then 2 and 3.
+  task automatic bank_refill();
+    int ids [PORTS][2];
+    int counts [VCS];
+    core_reset_pulse();
+    set_plan(0, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < VCS; v++) begin
+        bring_up_limit[p][v] = v == 3 ? 95 : 96;
+      end
+      ids[p][0] = use_id(16 * p + 3, p);
+      ids[p][1] = use_id(16 * p + 12, 3 - p);
+    end
+    set_return_delay(4, 4);
+    bring_up();
+    hold_returns(1);
+
+    for (int first = 0; first < VCS; first += 2) begin
+      model.cap_slack = 0;
+      for (int v = 0; v < VCS; v++) begin
+        counts[v] = 0;
+      end
+      for (int k = 0; k < 4 * 96; k++) begin
+        int v = k % VCS;
+        if (counts[v] < model.up_limit[0][v]) begin
+          for (int p = 0; p < PORTS; p++) begin
+            void'(queue_cell(p, v, ids[p][counts[v] % 2], 0));
+          end
+          counts[v]++;
+        end
+      end
+      wait_upstream_sent(2000);
+      wait_cycles(40);
+      for (int p = 0; p < PORTS; p++) begin
+        if (committed(p) != PORT_CAP) begin
+          mismatch($sformatf("port %0d committed %0d cells and credits after a fill by VCs in turn", p, committed(p)));
+        end
+      end
+
+      // drain two VCs, then hold their east credit again
+      model.cap_slack = 3;
+      write_east_limit(first, 63);
+      write_east_limit(first + 1, 63);
+      for (int waited = 0; waited < 2000; waited++) begin
+        bit empty = 1;
+        for (int p = 0; p < PORTS; p++) begin
+          if (model.held[p][first] + model.held[p][first + 1] != 0) begin
+            empty = 0;
+          end
+        end
+        if (empty) begin
+          break;
+        end
+        wait_cycles(1);
+      end
+      write_east_limit(first, 0);
+      write_east_limit(first + 1, 0);
+      wait_cycles(20);
+
+      // refill on the drained VCs, one cell in eight without credit on a full VC
+      model.cap_slack = 0;
+      for (int i = 0; i < model.up_limit[0][first] + model.up_limit[0][first + 1]; i++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          void'(queue_cell(p, first + i % 2, ids[p][(i / 2) % 2], 0));
+          if (i % 7 == 6) begin
+            voq_cell record = queue_cell(p, (first + 2 + (i / 7) % 2) % VCS, ids[p][i % 2], 0);
+            record.force_send = 1;
+          end
+        end
+      end
+      wait_upstream_sent(2000);
+      wait_cycles(40);
+      for (int p = 0; p < PORTS; p++) begin
+        if (committed(p) != PORT_CAP) begin
+          mismatch($sformatf("port %0d committed %0d cells and credits after a refill of VCs %0d and %0d",
+                             p, committed(p), first, first + 1));
+        end
+      end
+      model.cap_slack = 3;
+
+      // everything out
+      set_east_limits(63);
+      hold_returns(0);
+      drain(6000);
+      hold_returns(1);
+      set_east_limits(0);
+      wait_credits_full(400);
+    end
+    finish_traffic(2000);
   endtask
 
   // Single queues past 64 and 128 cells, and cells of port 3 for the upper
@@ -2362,6 +2496,7 @@ module voq_quad_harness (
       "resets": watchdog_cycles = 55000;
       "reset_transfer": watchdog_cycles = 65000;
       "fairness": watchdog_cycles = 60000;
+      "fill": watchdog_cycles = 70000;
       "dests": watchdog_cycles = 200000;
       default: watchdog_cycles = 25000;
     endcase
