@@ -396,7 +396,9 @@ module voq_quad_harness (
         rdata = ack_data;
         break;
       end
-      if (reg_resets != resets_at_start) begin
+      // The front end takes the reset a few cycles after the pin falls, and
+      // an ack in between still ends the access.
+      if (reg_resets != resets_at_start && reg_cycle > reg_reset_cycle + 3) begin
         access_open = 0;
         break;
       end
@@ -593,6 +595,12 @@ module voq_quad_harness (
   endtask
 
   task automatic bring_up();
+    bring_up_config();
+    bring_up_credits();
+  endtask
+
+  // bring-up steps 2 to 4
+  task automatic bring_up_config();
     wait_status();
     write_routes(0);
     for (int v = 0; v < VCS; v++) begin
@@ -601,6 +609,10 @@ module voq_quad_harness (
         write_threshold(v, bring_threshold[v]);
       end
     end
+  endtask
+
+  // bring-up step 6, once the neighbours are out of reset
+  task automatic bring_up_credits();
     for (int p = 0; p < PORTS; p++) begin
       for (int v = 0; v < VCS; v++) begin
         if (bring_up_limit[p][v] != 0) begin
@@ -1581,6 +1593,156 @@ module voq_quad_harness (
     finish_traffic(3000);
 
     phase_after_reset();
+    late_neighbours();
+    reg_reset_sweep(spare_a, spare_c, burst_ids);
+  endtask
+
+  // A link layer or central stage in reset must see no credit pulse and no
+  // beat, which it would lose.
+  bit link_down [PORTS];
+  bit stage_down [CHANNELS];
+
+  initial begin
+    for (int p = 0; p < PORTS; p++) begin
+      link_down[p] = 0;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      stage_down[c] = 0;
+    end
+  end
+
+  always @(negedge clk_core) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (link_down[p] && rx_credit[p] != 0) begin
+        mismatch($sformatf("cycle %0d: credit pulse %b on port %0d while its link layer is in reset", cycle, rx_credit[p], p));
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (stage_down[c] && tx_valid[c]) begin
+        mismatch($sformatf("cycle %0d: beat on channel %0d while its central stage is in reset", cycle, c));
+      end
+    end
+  end
+
+  task automatic release_link(int port);
+    link_down[port] = 0;
+    upstream[port].ignore_pulses = 0;
+  endtask
+
+  task automatic release_stage(int channel);
+    stage_down[channel] = 0;
+    central[channel].quiet = 0;
+  endtask
+
+  // DR-12: neighbours that leave reset after the core. The link layer of
+  // port 1 and the central stage of channel 2 come out 20 and 60 cycles
+  // after it, the link layer of port 3 and the central stage of channel 6
+  // only after software has written the route table, east limits and
+  // thresholds. UP_LIMIT is written once all are out, and the credits must
+  // then come in full and the traffic pass.
+  task automatic late_neighbours();
+    core_reset_begin();
+    core_reset_hold();
+    core_reset_end();
+    foreach (link_down[p]) begin
+      link_down[p] = p % 2 == 1;
+      if (link_down[p]) begin
+        upstream[p].ignore_pulses = 1;
+      end
+    end
+    foreach (stage_down[c]) begin
+      stage_down[c] = c % 4 == 2;
+      if (stage_down[c]) begin
+        central[c].quiet = 1;
+      end
+    end
+    fork
+      begin
+        wait_cycles(20);
+        release_link(1);
+        wait_cycles(40);
+        release_stage(2);
+      end
+    join_none
+
+    set_plan(24, 16);
+    bring_up_config();
+    wait_cycles(100);
+    release_link(3);
+    wait_cycles(30);
+    release_stage(6);
+    bring_up_credits();
+    for (int p = 0; p < PORTS; p++) begin
+      start_uniform(p);
+    end
+    wait_cycles(500);
+    finish_traffic(3000);
+  endtask
+
+  // DR-13: a register-port reset in each register cycle of a route write
+  // that waits for its SRAM behind a burst. The burst runs on the two ports
+  // of copy A or of copy B in turn and stops six register cycles after the
+  // request, so the later resets find the write done. Afterwards the entry
+  // must hold the old or the new value, the same in both copies, and a read
+  // of another entry of that SRAM must return that entry.
+  task automatic reg_reset_sweep(int entry, int neighbour, int burst_ids [2]);
+    for (int k = 1; k <= 10; k++) begin
+      int pair = k % 2;
+      logic [6:0] old_value;
+      logic [6:0] new_value;
+      logic [31:0] data;
+      bit write_finished;
+      bit write_acked;
+      old_value = model.route[entry];
+      new_value = {1'b1, 6'(40 + k)};
+
+      start_stream(2 * pair, 0, burst_ids[0]);
+      start_stream(2 * pair + 1, 0, burst_ids[1]);
+      wait_cycles(60);
+      model.route_write_started(entry, new_value);
+      write_finished = 0;
+      write_acked = 0;
+      fork
+        begin
+          bit fork_err;
+          bit fork_acked;
+          logic [31:0] fork_data;
+          reg_access(1, ROUTE_BASE + entry, {25'b0, new_value}, fork_data, fork_err, fork_acked);
+          write_acked = fork_acked && !fork_err;
+          write_finished = 1;
+        end
+      join_none
+      wait (access_open);
+      fork
+        begin
+          wait_reg_cycles(6);
+          stop_traffic();
+        end
+      join_none
+      wait_reg_cycles(k - 1);
+      reg_reset_pulse();
+      wait (write_finished);
+      settle(1000);
+      for (int p = 0; p < PORTS; p++) begin
+        upstream[p].vc_mask = 4'hF;
+      end
+
+      reg_expect(ROUTE_BASE + neighbour, standard_route(neighbour),
+                 $sformatf("route entry next to a write cut %0d register cycles after its request", k));
+      reg_read_ok(ROUTE_BASE + entry, data);
+      if ((data != old_value && data != new_value) || (write_acked && data != new_value)) begin
+        mismatch($sformatf("route entry %0d reads %02h after a reset %0d register cycles into its write, old %02h, new %02h, acked %0d",
+                           entry, data, k, old_value, new_value, write_acked));
+      end
+      model.route[entry] = data[6:0];
+      model.route_write_done(entry);
+
+      // one lookup in each copy
+      void'(queue_cell(0, 1, entry, 0));
+      void'(queue_cell(2, 1, entry, 0));
+      settle(400);
+    end
+    finish_traffic(3000);
   endtask
 
   // The slot phase starts in the same state after every reset, so a cell
@@ -2493,7 +2655,7 @@ module voq_quad_harness (
       "latency": watchdog_cycles = 30000;
       "errors": watchdog_cycles = 30000;
       "registers": watchdog_cycles = 70000;
-      "resets": watchdog_cycles = 55000;
+      "resets": watchdog_cycles = 100000;
       "reset_transfer": watchdog_cycles = 65000;
       "fairness": watchdog_cycles = 60000;
       "fill": watchdog_cycles = 70000;
