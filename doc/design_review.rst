@@ -164,9 +164,13 @@ cases DR-1, DR-11 and DR-14 and are named in those rows.
        limits only once the neighbours are out of reset.
      - Every run checks each credit pulse against the limits written, so a
        pulse before ``UP_LIMIT`` fails it, and ``test=resets`` brings the
-       quad up after several core resets. The credit model releases the
-       neighbours in every order. Neighbours released late and cells sent
-       before the route table is written are not tested yet.
+       quad up after several core resets. In one of them the link layers of
+       ports 1 and 3 and the central stages of channels 2 and 6 leave reset
+       after the core, the last ones only after the route table, east limits
+       and thresholds are written, and a pulse to a link layer or a beat to
+       a central stage still in reset fails the run. The credit model
+       releases the neighbours in every order. Cells sent before the route
+       table is written are not tested yet.
    * - DR-13
      - A write to route entry 5 waits for a free SRAM cycle during a burst.
        A register-port reset of two cycles follows, and then a read of entry
@@ -177,8 +181,11 @@ cases DR-1, DR-11 and DR-14 and are named in those rows.
        and cancels a waiting access when the request falls. ``rst_reg_n`` must
        be low for at least 8 ``clk_reg`` cycles, which covers the round trip.
      - ``test=resets``, a register-port reset while a route write waits
-       during a burst, then a read of another entry of that SRAM. Resets in
-       the other cycles of a waiting write are not tested yet.
+       during a burst, then a read of another entry of that SRAM, and a
+       register-port reset in each of the first ten register cycles of a
+       route write held by a burst on copy A or copy B that ends in the
+       sixth. The entry must then hold the old or the new value, the same in
+       both copies, and the next access must return its own entry.
    * - DR-14
      - All four limits are 128 and the total stands at 382. Each VC passes its
        own test in one cycle, four pulses go out and the total reaches 386.
@@ -189,10 +196,12 @@ cases DR-1, DR-11 and DR-14 and are named in those rows.
        limits of a port must sum to at most 383, and a cell without credit is
        always dropped.
      - ``test=protocol``, limits of 128 on all four VCs with no cell able to
-       leave, where every port must stop at exactly 383, and
-       ``test=errors``, credit violations with the buffer nearly empty. The
-       credit model's counterexample "pulses in one cycle" is this case.
-       Credit violations with the buffer near full are not tested yet.
+       leave, where every port must stop at exactly 383,
+       ``test=errors``, credit violations with the buffer nearly empty, and
+       ``test=fill``, 24 cells without credit into every port at the cap and
+       one cell in eight without credit while two drained banks are refilled
+       to the cap, with the port at exactly 383 afterwards. The credit
+       model's counterexample "pulses in one cycle" is this case.
    * - DR-15
      - At ``DESTS`` = 64 port 0 sends only to destination 0 on VC0. With two
        requests in flight the queue requests in cycles 5 and 7, misses 9,
