@@ -237,6 +237,20 @@ check-floorplan-case: $(PORT_DIR)/4_place.odb
 	grep -q "macros .* overlap" $(PORT_DIR)/placed_broken.log
 	grep -q "is not on a GROUND net" $(PORT_DIR)/placed_broken.log
 
+# Routed levels: every net routed, and no router violation or negative slack
+# that signoff/pending does not list. The case cuts one net's wire and must fail.
+.PHONY: check-routed check-routed-case
+
+check-routed: $(PORT_DIR)/final.odb $(QUAD_DIR)/final.odb check-routed-case
+	CHECK_LEVEL=voq_port CHECK_RESULTS=$(PORT_DIR) $(PNR) $(PNR_FLAGS) flow/check/routed_checks.tcl
+	CHECK_LEVEL=voq_quad CHECK_RESULTS=$(QUAD_DIR) $(PNR) $(PNR_FLAGS) flow/check/routed_checks.tcl
+
+check-routed-case: $(PORT_DIR)/final.odb
+	CASE_SOURCE=$(PORT_DIR) CASE_OUTPUT=$(PORT_DIR)/case_net_cut $(PNR) $(PNR_FLAGS) tests/cases/routed_net_cut.tcl
+	! CHECK_LEVEL=voq_port CHECK_RESULTS=$(PORT_DIR)/case_net_cut $(PNR) $(PNR_FLAGS) flow/check/routed_checks.tcl \
+	    > $(PORT_DIR)/case_net_cut.log 2>&1
+	grep -q "^FAIL net .* has no wire" $(PORT_DIR)/case_net_cut.log
+
 # ---------------------------------------------------------------------------
 # Continuous integration
 # The README's test command. Every step must pass; a check that cannot run
@@ -255,7 +269,7 @@ ci-function:
 ci-dests:
 	bash tests/run_dests.sh
 
-ci-layout: layout port-views check-floorplan pictures
+ci-layout: layout check-floorplan check-routed pictures
 
 ci-early: ci-layout
 	signoff run signoff/voq_port.toml --early $(PORT_DIR)/4_place.def --out $(SIGNOFF_CI_DIR)/voq_port_early

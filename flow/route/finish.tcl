@@ -24,7 +24,7 @@ source [file join $flow_dir report port_skew.tcl]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports final_electrical.rpt]
 
 # Hand-off files
+write_db [file join $results final.odb]
 write_def [file join $results final.def]
 write_verilog [file join $results final.v]
 write_sdc [file join $results final.sdc]
-write_db [file join $results final.odb]

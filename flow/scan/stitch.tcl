@@ -184,7 +184,9 @@ while {[llength $loads] > 24} {
     foreach group [split_by_location $loads 24] {
         set name "scan_en_tree_${level_of_tree}_$buffers"
         set buffer [odb::dbInst_create $block $buffer_master $name]
-        set net [odb::dbNet_create $block $name]
+        # The net takes another name than its buffer, since a Verilog netlist cannot
+        # give a wire and an instance the same name.
+        set net [odb::dbNet_create $block ${name}_out]
         [$buffer findITerm Y] connect $net
         set x 0
         set y 0

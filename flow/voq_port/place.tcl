@@ -25,6 +25,11 @@ set scan_chains {{clk_core 0} {clk_core 1} {clk_core 2} {clk_core 3}}
 source [file join $flow_dir scan stitch.tcl]
 save_stage 3_global_place
 
+# Port buffers
+# Every port that switches gets a buffer of its own, so that the boundary sees one
+# known cell and hold repair has a net to lengthen behind it.
+buffer_ports -inputs -outputs
+
 # Repair and legalization
 estimate_parasitics -placement
 repair_design

@@ -41,11 +41,18 @@ source [file join $::env(FLOW_TECH) tracks.tcl]
 stage_settings
 
 set strip_west [expr {$die_width - $strip_width}]
+# Each partition's origin sits on a multiple of 0.192 um in y and 0.048 um in x,
+# where the M4, M5 and M6 tracks of both levels coincide, so that every partition
+# pin lies on a track of the top. Rounding keeps each channel at most 12 um.
 set partition_south {}
+set y [expr {floor(($die_height - $edge_gap - $partition_height) / 0.192) * 0.192}]
+set x [expr {ceil($west_gap / 0.048) * 0.048}]
 for {set port 0} {$port < 4} {incr port} {
-    set y [expr {$die_height - $edge_gap - ($port + 1) * $partition_height - $port * $channel_height}]
+    if {$port > 0} {
+        set y [expr {ceil(($y - $partition_height - $channel_height) / 0.192 - 1e-9) * 0.192}]
+    }
     lappend partition_south $y
-    place_macro -macro_name u_port$port -location [list $west_gap $y] -orientation R0 -exact
+    place_macro -macro_name u_port$port -location [list $x $y] -orientation R0 -exact
     [lindex $partitions $port] setPlacementStatus FIRM
 }
 

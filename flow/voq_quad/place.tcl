@@ -27,6 +27,26 @@ set scan_chains {{clk_core 16} {clk_core 17} {clk_core 18} {clk_core 19} {clk_re
 source [file join $flow_dir scan stitch.tcl]
 save_stage 3_global_place
 
+# Port buffers
+# Each port that reaches the top's own logic gets a buffer of its own. The receive
+# ports and credit outputs run straight to a partition, whose own port buffer
+# serves them, because the west gap beside the partitions has no rows.
+foreach port [get_ports *] {
+    set name [get_name $port]
+    if {$name in {clk_core clk_reg}} continue
+    set net [get_nets -of_objects $port]
+    set own_logic 0
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {![get_property [get_cells -of_objects $pin] is_macro]} {
+            set own_logic 1
+        }
+    }
+    if {$own_logic} {
+        set plain [regsub -all {[\[\]]} $name _]
+        insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${plain}_port -net_name ${plain}_port_net
+    }
+}
+
 # Repair and legalization
 estimate_parasitics -placement
 repair_design
