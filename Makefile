@@ -258,9 +258,9 @@ check-routed-case: $(PORT_DIR)/final.odb
 
 SIGNOFF_CI_DIR := $(BUILD)/signoff_ci
 
-.PHONY: ci ci-function ci-dests ci-layout ci-early
+.PHONY: ci ci-function ci-dests ci-layout ci-early ci-equiv
 
-ci: ci-function ci-dests ci-layout ci-early
+ci: ci-function ci-dests ci-layout ci-early ci-equiv
 
 ci-function:
 	signoff run signoff/voq_quad.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_DIR)/voq_quad_function
@@ -271,6 +271,12 @@ ci-dests:
 
 ci-layout: layout check-floorplan check-routed pictures
 
+ci-equiv: ci-layout
+	$(MAKE) equiv equiv-case
+
 ci-early: ci-layout
 	signoff run signoff/voq_port.toml --early $(PORT_DIR)/4_place.def --out $(SIGNOFF_CI_DIR)/voq_port_early
 	signoff run signoff/voq_quad.toml --early $(QUAD_DIR)/4_place.def --out $(SIGNOFF_CI_DIR)/voq_quad_early
+
+# Equivalence of the layout's last netlist against the RTL
+include tools/equiv.mk
