@@ -208,7 +208,7 @@ $(QUAD_DIR)/final.gds: $(QUAD_DIR)/final.odb $(PORT_DIR)/final.gds $(GDS_MERGE)
 	$(call merge_gds,voq_quad,$(PORT_DIR)/final.gds,$(PORT_VIEWS)/voq_port.lef)
 
 # Pictures of the placed levels, drawn by OpenROAD without a window
-pictures: runs/voq_port_placed.png runs/voq_quad_placed.png
+pictures: runs/voq_port_placed.png runs/voq_quad_placed.png runs/voq_port_routed.png runs/voq_quad_routed.png
 
 runs/voq_port_placed.png: $(PORT_DIR)/4_place.odb flow/report/picture.tcl flow/report/shrink_picture.py
 	FLOW_TECH=$(TECH_DIR)/voq_port PICTURE_DEF=$(PORT_DIR)/4_place.def PICTURE_FILE=$@ PICTURE_SHRINK=2 \
@@ -216,6 +216,14 @@ runs/voq_port_placed.png: $(PORT_DIR)/4_place.odb flow/report/picture.tcl flow/r
 
 runs/voq_quad_placed.png: $(QUAD_DIR)/4_place.odb flow/report/picture.tcl flow/report/shrink_picture.py
 	FLOW_TECH=$(TECH_DIR)/voq_quad PICTURE_DEF=$(QUAD_DIR)/4_place.def PICTURE_FILE=$@ PICTURE_SHRINK=3 \
+	    PICTURE_LEFS=$(PORT_VIEWS)/voq_port.lef QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/report/picture.tcl
+
+runs/voq_port_routed.png: $(PORT_DIR)/final.odb flow/report/picture.tcl flow/report/shrink_picture.py
+	FLOW_TECH=$(TECH_DIR)/voq_port PICTURE_DEF=$(PORT_DIR)/final.def PICTURE_FILE=$@ PICTURE_SHRINK=2 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/report/picture.tcl
+
+runs/voq_quad_routed.png: $(QUAD_DIR)/final.odb flow/report/picture.tcl flow/report/shrink_picture.py
+	FLOW_TECH=$(TECH_DIR)/voq_quad PICTURE_DEF=$(QUAD_DIR)/final.def PICTURE_FILE=$@ PICTURE_SHRINK=3 \
 	    PICTURE_LEFS=$(PORT_VIEWS)/voq_port.lef QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/report/picture.tcl
 
 # Floorplan and scan targets of the placed levels, and the check seen to fail on a
