@@ -21,7 +21,8 @@ correlation_lefs.voq_quad := $(CORRELATION_VIEWS)/voq_port.lef
 correlation_blocks.voq_quad := FLOW_BLOCKS=voq_port FLOW_BLOCK_VIEWS=$(CORRELATION_VIEWS)
 
 .PHONY: correlation correlation-case
-.PRECIOUS: $(CORRELATION_DIR)/%.spef $(CORRELATION_DIR)/%.tsv
+.PRECIOUS: $(CORRELATION_DIR)/%/final_rcx.spef $(CORRELATION_DIR)/%/net_lengths.tsv \
+          $(foreach stage,$(CORRELATION_STAGES),$(CORRELATION_DIR)/%/slack/$(stage).tsv)
 
 correlation: flow/tech/rc_fitted_voq_port.tcl flow/tech/rc_fitted_voq_quad.tcl \
              $(CORRELATION_DIR)/rc_table.rst $(CORRELATION_DIR)/slack_table.rst
