@@ -1,0 +1,45 @@
+// The partition as the top's scan shift sees it: each chain a straight wire
+module voq_port (
+    input  wire         clk_core,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire [3:0]   scan_in,
+    output wire [3:0]   scan_out,
+    input  wire         rx_valid,
+    input  wire         rx_sop,
+    input  wire [1:0]   rx_vc,
+    input  wire [319:0] rx_data,
+    output wire [3:0]   rx_credit,
+    output wire         rt_req_valid,
+    output wire [9:0]   rt_req_dest,
+    input  wire         rt_turn,
+    input  wire [5:0]   rt_rsp_port,
+    input  wire         rt_rsp_valid,
+    input  wire         al_phase,
+    input  wire         al_fair,
+    output wire [55:0]  al_req,
+    input  wire         al_grant_valid,
+    input  wire [2:0]   al_grant_chan,
+    input  wire [255:0] credit_ok,
+    output wire         xb_valid,
+    output wire         xb_sop,
+    output wire [1:0]   xb_vc,
+    output wire [2:0]   xb_port,
+    output wire         xb_poison,
+    output wire [319:0] xb_data,
+    input  wire [35:0]  cfg_credit_limit,
+    input  wire [35:0]  cfg_threshold,
+    input  wire         cfg_inject_single,
+    input  wire         cfg_inject_double,
+    output wire         ev_crc,
+    output wire         ev_route,
+    output wire         ev_credit,
+    output wire         ev_nofree,
+    output wire         ev_ecc_corr,
+    output wire         ev_ecc_uncorr,
+    output wire         ev_frame
+);
+
+    assign scan_out = scan_in;
+
+endmodule
