@@ -1,4 +1,4 @@
-# Gate-level runs of both levels
+# Gate-level scan shift and four-state runs of both levels
 
 GATE_DIR := $(BUILD)/h_gate
 PORT_GATE_NETLIST ?= $(BUILD)/voq_port/final.v
@@ -7,7 +7,8 @@ PORT_SCAN_REPORT ?= $(BUILD)/voq_port/reports/scan_chains.rpt
 QUAD_SCAN_REPORT ?= $(BUILD)/voq_quad/reports/scan_chains.rpt
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-.PHONY: scan-shift scan-shift-port scan-shift-quad scan-shift-case
+.PHONY: scan-shift scan-shift-port scan-shift-quad scan-shift-case \
+        four-state four-state-port four-state-quad four-state-case
 
 # Cell models
 # The kit models RVT cells only, and the netlists use LVT and SLVT ones, so the
@@ -57,3 +58,23 @@ scan-shift-case: $(GATE_SHIMS)
 	python3 tests/cases/scan_chain_cut.py $(PORT_GATE_NETLIST) $(GATE_DIR)/voq_port_cut.v
 	@$(call gate_list,$(GATE_DIR)/scan_cut.f,$(GATE_DIR)/voq_port_cut.v tests/gate/scan_shift.sv tests/gate/scan_shift_port.sv)
 	$(call gate_fail,$(GATE_DIR)/scan_cut.f,$$(cat $(GATE_DIR)/scan_cut.args),$(GATE_DIR)/scan_cut.log,scan shift)
+
+# Four-state runs from an all-X start
+# The top runs with the partition's netlist in its four instances, because
+# its credits and beats come from them.
+four-state: four-state-port four-state-quad four-state-case
+
+four-state-port: $(GATE_SHIMS)
+	@$(call gate_list,$(GATE_DIR)/four_port.f,$(PORT_GATE_NETLIST) tests/gate/four_state_port.sv)
+	$(call gate_pass,$(GATE_DIR)/four_port.f,,$(GATE_DIR)/four_port.log,four state)
+
+four-state-quad: $(GATE_SHIMS)
+	@$(call gate_list,$(GATE_DIR)/four_quad.f,$(PORT_GATE_NETLIST) $(QUAD_GATE_NETLIST) tests/gate/four_state_quad.sv)
+	$(call gate_pass,$(GATE_DIR)/four_quad.f,,$(GATE_DIR)/four_quad.log,four state)
+
+# Both levels with their resets held off must fail
+four-state-case: $(GATE_SHIMS)
+	@$(call gate_list,$(GATE_DIR)/four_port_case.f,$(PORT_GATE_NETLIST) tests/gate/four_state_port.sv)
+	$(call gate_fail,$(GATE_DIR)/four_port_case.f,+no_reset,$(GATE_DIR)/four_port_no_reset.log,four state)
+	@$(call gate_list,$(GATE_DIR)/four_quad_case.f,$(PORT_GATE_NETLIST) $(QUAD_GATE_NETLIST) tests/gate/four_state_quad.sv)
+	$(call gate_fail,$(GATE_DIR)/four_quad_case.f,+no_reset,$(GATE_DIR)/four_quad_no_reset.log,four state)
