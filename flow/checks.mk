@@ -1,6 +1,6 @@
-# Flat timing across the levels. Included at the end of the Makefile, after the
-# layout stages. Every input can be named on make's command line, to judge
-# another run's files.
+# Flat timing across the levels, and the routed targets that sign-off does not
+# measure. Included at the end of the Makefile, after the layout stages. Every
+# input can be named on make's command line, to judge another run's files.
 
 # ---------------------------------------------------------------------------
 # Flat timing, one corner a session
@@ -41,3 +41,50 @@ flat-timing-case: flow/flat/flat_timing.tcl tests/cases/flat_spef_left_out.tcl $
 	$(FLAT_ENVIRONMENT) FLAT_CORNER=SS FLAT_OUTPUT=$(FLAT_DIR)/case_spef_left_out CHECK_SCRIPT=flow/flat/flat_timing.tcl \
 	    $(PNR) $(PNR_FLAGS) tests/cases/flat_spef_left_out.tcl > $(FLAT_DIR)/case_spef_left_out.log 2>&1
 	grep -q "^flat timing: FAIL net of u_port3/" $(FLAT_DIR)/case_spef_left_out.log
+
+# ---------------------------------------------------------------------------
+# Routed targets: partition utilization, channels between partitions, SLVT
+# share and cell counts, each on the final database
+
+TARGETS_DIR ?= $(BUILD)/targets
+ROUTED_PORT_DB ?= $(PORT_DIR)/final.odb
+ROUTED_QUAD_DB ?= $(QUAD_DIR)/final.odb
+
+# $(call routed_target,SCRIPT,DATABASE,LEVEL)
+routed_target = mkdir -p $(TARGETS_DIR)/$(3) && CHECK_DB=$(2) CHECK_OUTPUT=$(TARGETS_DIR)/$(3) \
+    $(PNR) $(PNR_FLAGS) flow/check/$(1).tcl 2>&1 | tee $(TARGETS_DIR)/$(3)/$(1).log; test $${PIPESTATUS[0]} -eq 0
+
+# $(call routed_case,CASE,SCRIPT,DATABASE,NAME,MORE_ENVIRONMENT)
+routed_case = mkdir -p $(TARGETS_DIR)/case_$(4) && CASE_SOURCE=$(3) CHECK_SCRIPT=flow/check/$(2).tcl \
+    CHECK_OUTPUT=$(TARGETS_DIR)/case_$(4) $(5) $(PNR) $(PNR_FLAGS) tests/cases/$(1).tcl > $(TARGETS_DIR)/case_$(4).log 2>&1
+
+.PHONY: check-targets check-utilization check-channels check-slvt check-cell-counts check-targets-case
+
+check-targets: check-utilization check-channels check-slvt check-cell-counts check-targets-case
+
+check-utilization: flow/check/routed_utilization.tcl $(ROUTED_PORT_DB)
+	$(call routed_target,routed_utilization,$(ROUTED_PORT_DB),voq_port)
+
+check-channels: flow/check/routed_channels.tcl $(ROUTED_QUAD_DB)
+	$(call routed_target,routed_channels,$(ROUTED_QUAD_DB),voq_quad)
+
+check-slvt: flow/check/routed_slvt.tcl flow/report/cell_counts.tcl $(ROUTED_PORT_DB) $(ROUTED_QUAD_DB)
+	$(call routed_target,routed_slvt,$(ROUTED_PORT_DB),voq_port)
+	$(call routed_target,routed_slvt,$(ROUTED_QUAD_DB),voq_quad)
+
+check-cell-counts: flow/check/routed_cell_counts.tcl flow/report/cell_counts.tcl $(ROUTED_PORT_DB) $(ROUTED_QUAD_DB)
+	$(call routed_target,routed_cell_counts,$(ROUTED_PORT_DB),voq_port)
+	$(call routed_target,routed_cell_counts,$(ROUTED_QUAD_DB),voq_quad)
+
+# Bad inputs, one for each check: 10,000 wide buffers in the partition, the top's
+# own cell ceiling in added buffers, every cell swapped to SLVT, and u_port1
+# moved 13 um south
+check-targets-case: $(ROUTED_PORT_DB) $(ROUTED_QUAD_DB)
+	$(call routed_case,routed_cells_added,routed_utilization,$(ROUTED_PORT_DB),utilization,CASE_MASTER=BUFx16f_ASAP7_75t_L CASE_COUNT=10000)
+	grep -q "^utilization voq_port: FAIL" $(TARGETS_DIR)/case_utilization.log
+	$(call routed_case,routed_cells_added,routed_cell_counts,$(ROUTED_QUAD_DB),cell_counts,CASE_MASTER=BUFx2_ASAP7_75t_R CASE_COUNT=72000)
+	grep -q "^cell counts voq_quad: FAIL .* over the ceiling" $(TARGETS_DIR)/case_cell_counts.log
+	$(call routed_case,routed_vt_swapped,routed_slvt,$(ROUTED_PORT_DB),slvt)
+	grep -q "^SLVT voq_port: FAIL" $(TARGETS_DIR)/case_slvt.log
+	$(call routed_case,routed_channel_widened,routed_channels,$(ROUTED_QUAD_DB),channels)
+	grep -q "^channels voq_quad: FAIL channel u_port1 to u_port0 is .* um wide" $(TARGETS_DIR)/case_channels.log

@@ -1,0 +1,30 @@
+# Partition utilization of the routed database, within 2 points of the specification's 63%
+
+if {[ord::get_db_block] eq "NULL"} {
+    read_db $::env(CHECK_DB)
+}
+set block [ord::get_db_block]
+set level [$block getName]
+set target 63.0
+set tolerance 2.0
+
+# Cells, taps and macros, without fill and decaps
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [regexp {^(DECAP|FILLER)} [$master getName]]} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set utilization [expr {100.0 * $area / $core_area}]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+puts [format "utilization %s: cells and macros %.1f um2 in a core of %.1f um2" $level \
+    [expr {$area / $units / $units}] [expr {$core_area / $units / $units}]]
+
+set line [format "%.1f%% against %.1f%% +- %.1f points" $utilization $target $tolerance]
+if {abs($utilization - $target) > $tolerance} {
+    puts "utilization $level: FAIL $line"
+    error "utilization $level: FAIL $line"
+}
+puts "utilization $level: PASS $line"
