@@ -1,0 +1,103 @@
+Flat timing of the routed quad
+==============================
+
+The quad was timed flat on the routed snapshot snap1 (RTL and flow at commit
+0212082), with the scripts of commit 7d70329. Both levels' routed netlists were
+read, the top was linked with each of u_port0 to u_port3 as the partition's own
+netlist, the top's SPEF was read once and the partition's SPEF once for each
+copy with ``read_spef -path``. The constraints were the top's functional SDC,
+read after the parasitics with the tree marked as built and the clocks
+propagated. Each corner ran in a session of its own::
+
+    make -f Makefile -f flow/checks.mk flat-timing FLAT_TOP_NETLIST=build/snap1/voq_quad/final.v ...
+
+with every ``FLAT_*`` input pointed at snap1 and ``FLAT_DIR=build/h_flat/flat``.
+Each corner took about 11 s and 2 GB through the layout tool on four threads.
+
+Results
+-------
+
+Slack is in ps. The top's and the partition's own figures come from their
+``final_summary.rpt``, which takes the worst over SS, TT and FF. The top's are
+timed on the partition's views.
+
+=====================================  =========  =========  ========  ========
+timing                                 setup WNS  setup TNS  hold WNS  hold TNS
+=====================================  =========  =========  ========  ========
+flat, SS                               -66.70     -9,771.75  -7.98     -32.12
+flat, FF                               127.04     0.00       -17.42    -233.52
+voq_quad on the views, all corners     -68.05     -8,523.90  -25.05    -4,593.68
+voq_port alone, all corners            -22.18     -348.23    5.66      0.00
+=====================================  =========  =========  ========  ========
+
+All 1,042,388 leaf instances were linked, and every net with a load had
+parasitics. The 3,300 drivers without parasitics drive no load (unused SRAM
+outputs and adder carries).
+
+Across the partition edge
+-------------------------
+
+The worst setup path at SS is the top's own, from
+``u_alloc.channel_grant_dest[2]`` to ``u_alloc.held_eligible[30]`` at
+-66.70 ps, and it reads the same on the views. The worst path across an edge
+runs from ``u_port3/u_pending.rt_req_dest[8]`` to the enables of route copy B::
+
+     -65.97  u_port3  top      u_port3/u_pending.rt_req_dest[8]$_SDFFE_PP0P_/QN -> u_route.u_copy_b.g_bank[2].u_ram.u_ram/ce_in
+     -41.84  u_port1  top      u_port1/u_select.gen_channel[7].recent_vc[1]$_DFFE_PP_/QN -> u_alloc.request_two[15]$_DFFE_PP_/D
+
+On the views the same path is the top's worst, at -68.05 ps, so the views are
+2.1 ps pessimistic there.
+
+The worst hold at FF is the receive valid and start of each port, from the
+west pins into ``u_rx``::
+
+     -17.42  top      u_port0  rx0_valid -> u_port0/u_rx.beat_valid$_SDFF_PP0_/D
+     -15.83  top      u_port1  rx1_valid -> u_port1/u_rx.beat_valid$_SDFF_PP0_/D
+
+The views give -25.05 ps on that path, so they overstate this miss by 7.6 ps,
+and the top's hold TNS of -4,594 ps shrinks to -234 ps flat. The miss stays in flat
+timing, so it is not an artefact of the views. At SS the same paths miss by up
+to 8 ps.
+
+What was not checked
+--------------------
+
+TT was not run. The same script in the static timer alone stopped after about
+4 minutes (7.6 GB) with 2,572 nets partly without parasitics, and in OpenROAD
+after about 4 minutes (8.3 GB) with those and 1,640 more. The 2,572 are the
+scan enable tree, whose buffers carry the name of the net they drive
+(``scan_en_tree_1_71``), so both readers take the SPEF's internal nodes such
+as ``scan_en_tree_1_71:27`` for pins. The script fails there, as it should, and
+these figures rest on the layout tool's run alone. The 1,640 more in OpenROAD
+were not traced.
+
+Routed targets
+--------------
+
+The routed targets were judged on the same snapshot with ``make check-targets``
+(``ROUTED_PORT_DB`` and ``ROUTED_QUAD_DB`` at snap1's final databases). Each
+check also failed on its bad input.
+
+=====================================  ====================  ===============  ======
+target                                 measured              limit            result
+=====================================  ====================  ===============  ======
+partition utilization                  64.0%                 63% +- 2 points  pass
+widest channel between partitions      11.97 um (3 of them)  12 um            pass
+SLVT share, voq_port                   17.3% (13,608)        32%              pass
+SLVT share, voq_quad                   31.7% (18,381)        32%              pass
+cells other than fill, voq_port        82,121, 16 macros     140,000          pass
+cells other than fill, voq_quad        68,774, 12 macros     72,000           pass
+=====================================  ====================  ===============  ======
+
+Utilization counts cells, taps and macros, without fill and decaps, over the
+core. The cell counts take taps and endcaps in, and the ceiling is the one in
+each level's limits file. The top's SLVT share rose from 23.8% at placement to 31.7% after routing,
+and its cell count lies within 3,300 of its ceiling, so the top has little room
+left on either.
+
+========  ======  =======  =====  ======  =======
+level     logic   buffers  clock  taps    fill
+========  ======  =======  =====  ======  =======
+voq_port  52,738  25,592   313    3,478   93,293
+voq_quad  28,241  29,321   398    10,814  271,886
+========  ======  =======  =====  ======  =======
