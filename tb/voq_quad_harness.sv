@@ -2394,21 +2394,21 @@ module voq_quad_harness (
     finish_traffic(4000);
   endtask
 
-  // Two cases side by side, both backlogged behind held east credit and then
-  // released together.
+  // Two cases on one bring-up, each backlogged behind held east credit and
+  // then released.
   //
   // Channel 3: port 1 holds high-class cells for it (destination 26, VC0)
-  // and cells for channel 1 (destination 10, VC1), and port 2 holds
+  // and cells for channel 1 (destination 10, VC1), and port 3 holds
   // low-class cells for it (destination 29, VC2). Channel 3 grants port 1
   // first in every normal slot, and port 1 takes its two channels in turn
   // by its accept pointer. In the slots where port 1 takes channel 1, the
-  // second iteration must give channel 3 to port 2, so channel 3 carries a
-  // cell in every slot and port 2 about every second one.
+  // second iteration must give channel 3 to port 3, so channel 3 carries a
+  // cell in every slot and port 3 about every second one.
   //
-  // Channel 6: port 3 holds four high-class queues, numbered 1, 27, 28 and
-  // 29 in the channel (destination 48 VC1, 54 VC3, 55 VC0 and 55 VC1). Fair
-  // slots must take them in queue order with the pointer at each of them in
-  // turn, and normal slots in runs of up to three.
+  // Channel 6: port 3 then holds four high-class queues, numbered 1, 27, 28
+  // and 29 in the channel (destination 48 VC1, 54 VC3, 55 VC0 and 55 VC1).
+  // Fair slots must take them in queue order with the pointer at each of
+  // them in turn, and normal slots in runs of up to three.
   task automatic channel_three_and_six();
     int high_id;
     int side_id;
@@ -2427,9 +2427,9 @@ module voq_quad_harness (
     bring_threshold[3] = 0;
     bring_up_limit[1][0] = 150;
     bring_up_limit[1][1] = 100;
-    bring_up_limit[2][2] = 100;
     bring_up_limit[3][0] = 56;
     bring_up_limit[3][1] = 112;
+    bring_up_limit[3][2] = 100;
     bring_up_limit[3][3] = 56;
     high_id = use_id(26, 0);
     side_id = use_id(10, 1);
@@ -2441,30 +2441,17 @@ module voq_quad_harness (
     fair_ids[3] = fair_ids[2];
     set_return_delay(4, 4);
     bring_up();
-    hold_returns(1);
-    for (int c = 0; c < CHANNELS; c++) begin
-      order_cycle[c].delete();
-      order_key[c].delete();
-    end
 
+    // channel 3
+    hold_returns(1);
     for (int k = 0; k < 150; k++) begin
       void'(queue_cell(1, 0, high_id, 0));
       if (k < 100) begin
         void'(queue_cell(1, 1, side_id, 0));
-        void'(queue_cell(2, 2, low_id, 0));
-      end
-      if (k < 56) begin
-        for (int i = 0; i < 4; i++) begin
-          void'(queue_cell(3, fair_vcs[i], fair_ids[i], 0));
-        end
+        void'(queue_cell(3, 2, low_id, 0));
       end
     end
-    for (int waited = 0; waited < 4000; waited++) begin
-      if (upstream[1].queue.size() == 0 && upstream[2].queue.size() == 0 && upstream[3].queue.size() == 0) begin
-        break;
-      end
-      wait_cycles(1);
-    end
+    wait_upstream_sent(4000);
     wait_cycles(40);
 
     for (int c = 0; c < CHANNELS; c++) begin
@@ -2486,15 +2473,32 @@ module voq_quad_harness (
         low_cells++;
       end
     end
-    $display("channel 3: %0d cells in 128 cycles, %0d of them from port 2's low-class queue", channel_cells, low_cells);
+    $display("channel 3: %0d cells in 128 cycles, %0d of them from port 3's low-class queue", channel_cells, low_cells);
     if (channel_cells < 63) begin
       mismatch($sformatf("channel 3 carried %0d cells in 64 slots with two ports backlogged on it", channel_cells));
     end
     if (low_cells < 21) begin
-      mismatch($sformatf("port 2 got %0d of 64 slots on channel 3 behind port 1's high-class queue, expected about 32",
+      mismatch($sformatf("port 3 got %0d of 64 slots on channel 3 behind port 1's high-class queue, expected about 32",
                          low_cells));
     end
+    settle(6000);
+    watch_order = 0;
 
+    // channel 6
+    hold_returns(1);
+    for (int k = 0; k < 56; k++) begin
+      for (int i = 0; i < 4; i++) begin
+        void'(queue_cell(3, fair_vcs[i], fair_ids[i], 0));
+      end
+    end
+    wait_upstream_sent(4000);
+    wait_cycles(40);
+    for (int c = 0; c < CHANNELS; c++) begin
+      order_cycle[c].delete();
+      order_key[c].delete();
+    end
+    watch_order = 1;
+    hold_returns(0);
     settle(6000);
     watch_order = 0;
     order_by_queue = 0;
