@@ -277,7 +277,7 @@ ci-function:
 ci-dests:
 	bash tests/run_dests.sh
 
-ci-layout: layout check-floorplan check-routed pictures
+ci-layout: layout check-floorplan check-routed pictures flat-timing check-targets
 
 ci-equiv: ci-layout
 	$(MAKE) equiv equiv-case
@@ -288,3 +288,9 @@ ci-early: ci-layout
 
 # Equivalence of the layout's last netlist against the RTL
 include tools/equiv.mk
+
+# Flat timing and the routed targets that sign-off does not measure
+include flow/checks.mk
+
+# Wire RC and stage margins against extraction, run by hand after a layout change
+include flow/correlation.mk
