@@ -96,7 +96,7 @@ FLOW_HOOKS ?= tools/hooks
 PORT_DIR := $(BUILD)/voq_port
 QUAD_DIR := $(BUILD)/voq_quad
 PORT_VIEWS := $(PORT_DIR)/views
-FLOW_COMMON := flow/setup.tcl $(CELL_LISTS)
+FLOW_COMMON := flow/setup.tcl $(CELL_LISTS) flow/tech/rc_fitted_voq_port.tcl flow/tech/rc_fitted_voq_quad.tcl
 
 .PHONY: port-floorplan port-scan port-place port-cts port-groute port-route port-final port-gds port-views \
         quad-floorplan quad-scan quad-place quad-cts quad-groute quad-route quad-final quad-gds \

@@ -2,9 +2,10 @@
 
 # Setup
 # Each stage repairs to its own margin, so that the slack left after the wires
-# of the next stage are known stays positive.
-set setup_margin(cts) 10
-set setup_margin(groute) 5
+# of the next stage are known stays positive. The values come from the slack of
+# the 500 worst endpoints at each stage against extraction (correlation record).
+set setup_margin(cts) 23
+set setup_margin(groute) 9
 set setup_margin(route) 0
 
 # Hold

@@ -77,7 +77,7 @@ proc save_stage {name} {
 # Settings every stage repeats after loading
 proc stage_settings {} {
     set_dont_use $::dont_use_cells
-    source [file join $::env(FLOW_TECH) rc.tcl]
+    source [file join $::flow_dir tech rc_fitted_$::level.tcl]
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
         -clock $::min_clock_routing_layer-$::max_clock_routing_layer
 }

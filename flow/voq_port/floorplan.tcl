@@ -142,11 +142,14 @@ foreach port [get_ports *] {
 # Placement guidance
 # The boundary registers, found by their ports, start next to their edge: the west
 # column beside the SRAM row for the receive side, a column along the east edge for
-# all others. Clock, reset and scan ports are left out.
+# all others. Clock, reset and scan ports are left out, and so is the crossbar
+# source register (xb_*). It sits between the ECC decoder and the east pins, and in
+# the east column it left the decoder's cycle about 60 ps short after routing, while
+# its own output budget has about 100 ps to spare wherever the placer puts it.
 source [file join $flow_dir guidance.tcl]
 set boundary_width 16.2
 set west_registers [port_registers $west_pins]
-set east_registers [port_registers [get_ports {rt_* al_* credit_ok* xb_* cfg_* ev_*}]]
+set east_registers [port_registers [get_ports {rt_* al_* credit_ok* cfg_* ev_*}]]
 guide west_boundary $west_registers 0 \
     [list $margin_x $margin_y [expr {$margin_x + $boundary_width}] [expr {$margin_y + $core_height}]]
 guide east_boundary $east_registers 0 \
