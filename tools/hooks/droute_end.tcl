@@ -1,0 +1,6 @@
+# laypnr: after detailed routing, before filler cells
+
+# Timing repair on extracted wires, with routing and extraction after each round,
+# for the last misses that the estimates before routing did not see
+repair_routed_timing -rounds 4 -setup_margin 0 -hold_margin $hold_margin($level) \
+    -extract_args [list -ext_model_file $extraction_rules] -fill_share 0.002
