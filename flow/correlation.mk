@@ -1,6 +1,6 @@
 # Wire RC and stage margins from the routed levels, against OpenRCX
 # Each level is extracted from its final DEF, its per-layer R and C are fitted to
-# that extraction into flow/tech/rc_fitted_LEVEL.tcl, and the setup slack of every
+# that extraction into rc_fitted_LEVEL.tcl, and the setup slack of every
 # stage is compared with the extracted slack at SS. CORRELATION_INPUT can point at
 # another build's level folders and CORRELATION_RUN names that run in the fitted
 # files.
@@ -24,8 +24,15 @@ correlation_blocks.voq_quad := FLOW_BLOCKS=voq_port FLOW_BLOCK_VIEWS=$(CORRELATI
 .PRECIOUS: $(CORRELATION_DIR)/%/final_rcx.spef $(CORRELATION_DIR)/%/net_lengths.tsv \
           $(foreach stage,$(CORRELATION_STAGES),$(CORRELATION_DIR)/%/slack/$(stage).tsv)
 
-correlation: flow/tech/rc_fitted_voq_port.tcl flow/tech/rc_fitted_voq_quad.tcl \
+correlation: $(CORRELATION_DIR)/rc_fitted_voq_port.tcl $(CORRELATION_DIR)/rc_fitted_voq_quad.tcl \
              $(CORRELATION_DIR)/rc_table.rst $(CORRELATION_DIR)/slack_table.rst
+
+# The layout stages read the fitted files in flow/tech/, so a new fit reaches them
+# only by this step, taken by hand once its run is recorded. Fitting them in place
+# would make every layout stage depend on its own result.
+.PHONY: correlation-update
+correlation-update: $(CORRELATION_DIR)/rc_fitted_voq_port.tcl $(CORRELATION_DIR)/rc_fitted_voq_quad.tcl
+	cp $^ flow/tech/
 
 # Extraction and lengths by layer
 $(CORRELATION_DIR)/%/final_rcx.spef $(CORRELATION_DIR)/%/net_lengths.tsv &: \
@@ -39,12 +46,12 @@ $(CORRELATION_DIR)/%/final_rcx.spef $(CORRELATION_DIR)/%/net_lengths.tsv &: \
 	    --threads $(TOOL_THREADS) 2>&1 | tee $(CORRELATION_DIR)/$*/extract.log; test $${PIPESTATUS[0]} -eq 0
 
 # Fitted RC
-flow/tech/rc_fitted_%.tcl $(CORRELATION_DIR)/%/rc_summary.tsv &: \
+$(CORRELATION_DIR)/rc_fitted_%.tcl $(CORRELATION_DIR)/%/rc_summary.tsv &: \
         $(CORRELATION_DIR)/%/final_rcx.spef $(CORRELATION_DIR)/%/net_lengths.tsv flow/correlation/fit_rc.py
 	python3 flow/correlation/fit_rc.py --level $* --lengths $(CORRELATION_DIR)/$*/net_lengths.tsv \
 	    --spef $(CORRELATION_DIR)/$*/final_rcx.spef --platform $(CORRELATION_TECH)/$*/rc.tcl \
 	    --layers $(correlation_layers.$*) --run "$(CORRELATION_RUN)" \
-	    --output flow/tech/rc_fitted_$*.tcl --summary $(CORRELATION_DIR)/$*/rc_summary.tsv
+	    --output $(CORRELATION_DIR)/rc_fitted_$*.tcl --summary $(CORRELATION_DIR)/$*/rc_summary.tsv
 
 # Endpoint slacks per stage, the last on the OpenRCX parasitics
 $(CORRELATION_DIR)/%/slack/4_place.tsv $(CORRELATION_DIR)/%/slack/5_cts.tsv \
