@@ -14,7 +14,7 @@ CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 # The kit models RVT cells only, and the netlists use LVT and SLVT ones, so the
 # shims map those names onto the RVT models where they lie.
 GATE_SHIMS := $(GATE_DIR)/cell_shims.v
-GATE_MODELS = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(GATE_SHIMS) $(wildcard models/*.v)
+GATE_MODELS = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(wildcard $(CELL_MODEL_DIR)/empty.v) $(GATE_SHIMS) $(wildcard models/*.v)
 
 $(GATE_SHIMS): tests/gate/cell_shims.py $(wildcard models/*.v)
 	@mkdir -p $(GATE_DIR)
