@@ -8,6 +8,7 @@ CELLS_DIR := $(BUILD)/cells
 SIGNOFF_EARLY_DIR := $(BUILD)/signoff_early
 
 include tools/tools.mk
+include tools/gate_sim.mk
 
 LEVELS := voq_port voq_quad
 RTL_SOURCES := $(wildcard rtl/*/*.v)
@@ -266,9 +267,9 @@ check-routed-case: $(PORT_DIR)/final.odb
 
 SIGNOFF_CI_DIR := $(BUILD)/signoff_ci
 
-.PHONY: ci ci-function ci-dests ci-layout ci-early ci-equiv
+.PHONY: ci ci-function ci-dests ci-layout ci-early ci-equiv ci-gate
 
-ci: ci-function ci-dests ci-layout ci-early ci-equiv
+ci: ci-function ci-dests ci-layout ci-early ci-equiv ci-gate
 
 ci-function:
 	signoff run signoff/voq_quad.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_DIR)/voq_quad_function
@@ -278,6 +279,9 @@ ci-dests:
 	bash tests/run_dests.sh
 
 ci-layout: layout check-floorplan check-routed pictures flat-timing check-targets
+
+ci-gate: ci-layout
+	$(MAKE) scan-shift four-state scan-shift-case four-state-case
 
 ci-equiv: ci-layout
 	$(MAKE) equiv equiv-case
@@ -294,3 +298,7 @@ include flow/checks.mk
 
 # Wire RC and stage margins against extraction, run by hand after a layout change
 include flow/correlation.mk
+
+# Scan shift through every chain and the four-state run after reset, on the
+# routed netlists
+include tests/gate/gate.mk

@@ -830,11 +830,14 @@ level                     chains           ports
 ``voq_quad``, own logic   1, ``clk_reg``   ``scan_in[20]``
 ========================  ===============  ==========================================
 
-The exact chain lengths are filled in here after scan insertion. As an
-estimate, a partition has about 11,000 flops, about 2,750 per chain, so one
-load takes about 27.5 us at 100 MHz. The top's own core flops give about
-1,700 per chain and the ``clk_reg`` chain a few hundred. The scan outputs are
-tied low in the RTL until stitching.
+After stitching, a partition holds 11,484 scan flops in four chains of 2,871,
+so one load takes 28.7 us at 100 MHz. The top's own core flops form chains of
+1,918, 1,918, 1,918 and 1,919, and the ``clk_reg`` chain has 52. Chain 4p + k
+of the top runs through chain k of ``u_port{p}``, so the longest top-level
+chain has 2,871 flops. The scan flop has only an inverted output, so a chain of
+odd length inverts. ``scan_en`` reaches the flops through a tree of 546
+buffers in three levels at each level, each buffer driving at most 24 loads.
+The scan outputs are tied low in the RTL until stitching.
 
 Clock gates are the kit's LVT integrated clock gate (``ICGx1_ASAP7_75t_L``)
 behind the ``clock_gate`` wrapper, with the test enable on ``scan_en`` so
@@ -899,6 +902,13 @@ north, each 270 um by 165 um with 12 um channels between them, which takes
 4 x 165 + 3 x 12 = 696 um of the height. The east strip is about 115 um wide,
 and 270 + 115 = 385 um leaves about 5 um for the seam.
 
+As laid out, the die is 396.792 um by 706.860 um (aspect 1.78) and each
+partition 273.024 um by 166.590 um. The east strip starts at x = 281.772 um
+and is 115.02 um wide, and the channels between partitions are 12.0 um or
+just under. Each partition's origin sits on a multiple of 0.192 um in y and
+0.048 um in x, where the M4, M5 and M6 tracks of both levels coincide, so
+every partition pin lies on a track of the top.
+
 Partition
 ---------
 
@@ -960,13 +970,26 @@ cell pins only. M8 and M9 carry power.
 Clock tree
 ==========
 
-``clk_core`` enters at the north edge above the east strip. A trunk runs to
-the middle of the strip, about 350 um, and an equal-length spine reaches each
-partition's clock pin (mid-height on its east edge) and the top's register
-groups. The top's leaves are balanced to the partitions' insertion delay,
-which their timing views state. The top's SRAMs hang on the register tree,
-not on a tree of their own. ``clk_reg`` has its own small tree at the north
-edge.
+``clk_core`` enters at the north edge above the east strip. The plan is a
+trunk to the middle of the strip, about 350 um, and an equal-length spine to
+each partition's clock pin (mid-height on its east edge) and the top's
+register groups. The top's leaves are balanced to the partitions' insertion
+delay, which their timing views state. The top's SRAMs hang on the register
+tree, not on a tree of their own. ``clk_reg`` has its own small tree at the
+north edge.
+
+The trees built so far come from the tree builder at both levels, with a
+skew bound of 25 ps, and not yet from a hand-placed trunk and spine. In the
+partition the tree reaches its registers 280 to 297 ps after the clock pin at
+SS. In the top the tree reaches the partition pins first and the top's own
+registers up to 590 ps after the pin, so that the partitions' registers and
+the top's line up at SS. The partitions' branch is mostly wire, whose delay
+does not fall at FF as a cell's does, so at FF the partitions' registers are
+clocked up to about 40 ps after the top's. The partition therefore holds its
+receive inputs for data that arrives 40 ps before its mean clock, since the
+top has no cell on those wires to pad. The top's SRAMs are clocked within the
+register tree's spread. The arrivals are in the placement and routing
+record.
 
 Port budgets count from the mean clock arrival at the level's registers, so
 insertion delay costs them nothing, but every port register must lie within

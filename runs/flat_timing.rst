@@ -11,7 +11,7 @@ propagated. Each corner ran in a session of its own::
 
     make -f Makefile -f flow/checks.mk flat-timing FLAT_TOP_NETLIST=build/snap1/voq_quad/final.v ...
 
-with every ``FLAT_*`` input pointed at snap1 and ``FLAT_DIR=build/h_flat/flat``.
+with every ``FLAT_*`` input pointed at snap1 and ``FLAT_DIR=build/flat``.
 Each corner took about 11 s and 2 GB through the layout tool on four threads.
 
 Results

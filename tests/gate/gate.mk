@@ -1,6 +1,6 @@
 # Gate-level scan shift and four-state runs of both levels
 
-GATE_DIR := $(BUILD)/h_gate
+GATE_DIR := $(BUILD)/gate
 PORT_GATE_NETLIST ?= $(BUILD)/voq_port/final.v
 QUAD_GATE_NETLIST ?= $(BUILD)/voq_quad/final.v
 PORT_SCAN_REPORT ?= $(BUILD)/voq_port/reports/scan_chains.rpt
