@@ -1,0 +1,140 @@
+First clock trees and routes of both levels
+===========================================
+
+Both levels went from their placed databases through the clock tree, global
+route, detailed route, extraction and the GDS merge, at full size, with
+``make layout`` (partition first, then its abstract and one timing view per
+corner from the routed partition, then the top). Slack is the flow's own
+after each stage, at SS for setup and FF for hold, with the functional
+constraints (5% derates, 10% on the SRAMs, 21 ps setup and 8 ps hold
+uncertainty). The final figures are on the layout tool's extraction with the
+kit's rules. Area is cells and macros.
+
+Runs
+----
+
+====  ==========================================  ========  =======  ==========  =========  =========  ==========  ==========  ==========
+run   change                                      level     stage    WNS (ps)    TNS (ps)   hold (ps)  overflow    router DRC  area (um2)
+====  ==========================================  ========  =======  ==========  =========  =========  ==========  ==========  ==========
+R1    first tree and route (0212082)              voq_port  route    n/a         n/a        n/a        none        493         28,676
+R2    register files in one row, pins midway      voq_port  final    -22.2       -348       +5.7       none        0           28,684
+      between M5 tracks (0212082)
+R2    top on R2's views, partitions placed as     voq_quad  route    n/a         n/a        n/a        none        stopped     192,984
+      before
+R3    top's partitions on shared track grid       voq_quad  final    -68.1       -8,524     -25.1      none        0           n/a
+R4    port buffers at both levels (not kept at    voq_quad  groute   n/a         n/a        n/a        GRT-0116    n/a         n/a
+      the top: receive buffers overflowed the
+      west edge)
+R5    port buffers, receive hold in the           voq_port  final    -80.7       n/a        +5.1       none        0           n/a
+      partition, top buffers on own ports
+      (debc91e)
+R5    as R5                                       voq_quad  final    -41.6       n/a        +1.0       none        0           n/a
+R6    crossbar source register unguided, fitted   voq_port  final    +1.6        0          +8.3       none        0           28,746
+      RC, measured stage margins, repair on
+      extracted wires (037c27e)
+R6    as R6                                       voq_quad  final    +1.1        0          +8.1       none        0           193,418
+====  ==========================================  ========  =======  ==========  =========  =========  ==========  ==========  ==========
+
+"None" for overflow means that no gcell edge lacks a free track at the end of
+global route. In R6 the partition has 111 and the top 445 gcell edges over
+their adjusted capacity, all with free tracks left.
+
+R6 by stage:
+
+========  ==========  ==========  ==========  ==========  ==========
+level     placement   tree        global      final       final hold
+========  ==========  ==========  ==========  ==========  ==========
+voq_port  -179.0      +2.6        +8.1        +1.6        +8.3
+voq_quad  0.0         -5.4        -48.0       +1.1        +8.1
+========  ==========  ==========  ==========  ==========  ==========
+
+Register file pins (R1 to R2)
+-----------------------------
+
+The first detailed route of the partition ended with 493 violations that no
+further round reduced (DRT-9910), 480 of them within 0.1 um of two x
+positions::
+
+    violation type: Corner Spacing
+        srcs: net:_013039_ net:VDD
+        bbox = (226.8160, 135.0960) - (226.8370, 135.1200) on Layer M4
+
+These were the pin edges of ``bank[1]`` and ``bank[2]``'s descriptor register
+files, where the file's M4 supply bars end 48 nm from 24 nm pins at a pitch of
+0.144 um. The four files stood as two mirrored pairs with two pin columns in
+each shared channel. Turning them all to R0, each facing a channel of its
+own, moved the violations (544) to three of the four files. The clean file
+in both layouts was the one whose pins stood midway between two M5 tracks
+(pin centre 16 to 24 nm past a track), and every file whose pins stood on or
+within 8 nm of a track was dirty. With each west edge placed 24 nm past an M5
+track, the route ended with no violation.
+
+Partition pins at the top (R2 to R3)
+------------------------------------
+
+The top's first detailed route stopped at once with DRT-0073: 2,536 partition
+pins had no access point, since ``place_macro -exact`` had put the partitions
+off the top's tracks. The partition's pins lie on its own M4 (48 nm) and M6
+(64 nm) tracks, so each origin now sits on a multiple of 0.192 um in y and
+0.048 um in x, rounded so that no channel grows past 12 um. The route then
+ended with no violation.
+
+Receive hold at the top (R3 to R5)
+----------------------------------
+
+R3 missed hold at FF by 25 ps on the receive inputs of every partition::
+
+    Startpoint: rx0_valid (input port clocked by clk_core)
+    Endpoint: u_port0 (rising edge-triggered flip-flop clocked by clk_core)
+                          253.15 ^ u_port0/clk_core (voq_port)
+                          119.97  381.12   library hold time
+                                  -25.05   slack (VIOLATED)
+
+The top's tree balances the partitions against its own registers at SS, but
+the branch to the partition pins is mostly wire and scales less than the
+top's cell-heavy leaves, so at FF the partitions' registers come about 40 ps
+late against the top's mean. The receive wires run from the west edge
+straight into the partitions, across a 4.3 um gap without rows, so the top has
+nowhere to pad them. Buffering every top port (R4) put the receive buffers in
+the east strip and overflowed the west edge (GRT-0116, 2,624 nets across
+1,666 tracks). The fix has two parts: the partition takes a minimum input
+delay of -40 ps on its receive inputs and pads them itself, and the top
+buffers only ports that reach its own logic. Top hold went to +1.0 ps (R5)
+and +8.1 ps (R6).
+
+Partition setup (R5 to R6)
+--------------------------
+
+Every failing partition path in R5 ran from an SRAM's read data into an ECC
+syndrome register, or from there to the crossbar source register ``xb_data``,
+which placement guidance held in a column along the east edge. Five RTL
+restructurings of the read path (not kept) gave -131 to -343 ps at placement,
+against -49 ps for the committed RTL, because the last sizing and
+legalization of the placement stage moved cells up to 90 um and undid the
+repair. Three flow changes together reached positive slack:
+
+- ``xb_*`` was taken out of the east column, so the placer puts the register
+  between the decoder and the pins, where the output budget (450 ps out of
+  711 ps) leaves room.
+- Per-layer RC fitted against extraction replaced the platform's values,
+  which put up to 150% too much resistance on M2, and the setup margins at
+  the tree and global route were set from the measured drift (23 and 9 ps,
+  correlation record).
+- After detailed routing, one round of repair on extracted wires closed the
+  last 0.6 ps at the top and kept the partition's slack.
+
+=========  ==========  ==========
+run        R5 (ps)     R6 (ps)
+=========  ==========  ==========
+voq_port   -80.7       +1.6
+voq_quad   -41.6       +1.1
+=========  ==========  ==========
+
+Not yet done or left open
+-------------------------
+
+The placement stage of the partition still reports -179 ps, since estimates
+there are pessimistic by about 120 ps at the median against extraction. The
+top's tree is the tree builder's, not the planned trunk and spine. Antenna
+rules are absent from the kit's technology LEF, so the antenna check finds
+nothing by construction. Filler and decap cells are placed, but no metal fill is added.
