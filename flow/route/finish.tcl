@@ -7,6 +7,55 @@ load_stage 7_route
 stage_settings
 read_constraints_after_tree
 
+# Dead drivers
+# Synthesis drives each scan output from a tie cell through a buffer. Stitching
+# moves the port onto the chain, which leaves the buffer driving a net that keeps
+# the port's name and nothing else. The pair is removed here, on the routed
+# database, and the freed sites are filled again.
+set block [ord::get_db_block]
+set dead {}
+foreach net [$block getNets] {
+    if {[llength [$net getBTerms]] > 0 || [$net isSpecial]} continue
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            incr loads
+        }
+    }
+    if {$loads == 0 && $driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        lappend dead [$net getName]
+    }
+}
+set removed 0
+foreach name $dead {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        set driver $iterm
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input ne "NULL" && [llength [$input getITerms]] == 1} {
+        set tie [[lindex [$input getITerms] 0] getInst]
+        if {[regexp {^TIE} [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $input
+            incr removed
+        }
+    }
+}
+puts "removed $removed dead driver cells"
+if {$removed > 0} {
+    filler_placement $fill_cells
+    global_connect
+}
+
 # Parasitics by the kit's extraction rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
