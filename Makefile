@@ -152,7 +152,7 @@ $(PORT_DIR)/5_cts.odb: $(PORT_DIR)/4_place.odb flow/voq_port/cts.tcl $(ROUTE_COM
 $(PORT_DIR)/6_groute.odb: $(PORT_DIR)/5_cts.odb flow/route/global_route.tcl $(ROUTE_COMMON)
 	$(call layout_stage,voq_port,flow/route/global_route.tcl,6_groute)
 
-$(PORT_DIR)/7_route.odb: $(PORT_DIR)/6_groute.odb flow/route/detail_route.tcl
+$(PORT_DIR)/7_route.odb: $(PORT_DIR)/6_groute.odb flow/route/detail_route.tcl $(ROUTE_COMMON) $(FLOW_HOOKS)/droute_end.tcl
 	$(call layout_stage,voq_port,flow/route/detail_route.tcl,7_route)
 
 $(PORT_DIR)/final.odb: $(PORT_DIR)/7_route.odb flow/route/finish.tcl $(ROUTE_COMMON)
@@ -199,7 +199,7 @@ $(QUAD_DIR)/5_cts.odb: $(QUAD_DIR)/4_place.odb flow/voq_quad/cts.tcl $(ROUTE_COM
 $(QUAD_DIR)/6_groute.odb: $(QUAD_DIR)/5_cts.odb flow/route/global_route.tcl $(ROUTE_COMMON)
 	$(call layout_stage,voq_quad,flow/route/global_route.tcl,6_groute,$(QUAD_BLOCKS))
 
-$(QUAD_DIR)/7_route.odb: $(QUAD_DIR)/6_groute.odb flow/route/detail_route.tcl
+$(QUAD_DIR)/7_route.odb: $(QUAD_DIR)/6_groute.odb flow/route/detail_route.tcl $(ROUTE_COMMON) $(FLOW_HOOKS)/droute_end.tcl
 	$(call layout_stage,voq_quad,flow/route/detail_route.tcl,7_route,$(QUAD_BLOCKS))
 
 $(QUAD_DIR)/final.odb: $(QUAD_DIR)/7_route.odb flow/route/finish.tcl $(ROUTE_COMMON)

@@ -6,7 +6,9 @@
 # the 500 worst endpoints at each stage against extraction (correlation record).
 set setup_margin(cts) 23
 set setup_margin(groute) 9
-set setup_margin(route) 0
+# The sign-off timer read a port path of the partition 9 ps worse than the flow
+# did after routing (first whole sign-off run), so the routed repair keeps 10 ps.
+set setup_margin(route) 10
 
 # Hold
 # The partition keeps a few ps more than it needs, because hold inside it reads

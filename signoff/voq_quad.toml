@@ -98,3 +98,14 @@ names = ["reg_rdata[16]", "reg_rdata[17]", "reg_rdata[18]", "reg_rdata[19]", "re
          "reg_rdata[22]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]",
          "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
 reason = "register read data above bit 15, which no register field reaches and the interface reads as 0"
+
+# Scan inputs of the partitions' chains
+# They run straight from the top's pins to the partitions' scan inputs, which
+# the partitions sample only in shift, when scan_en is high. In the functional
+# mode every scan flop takes its functional input, so nothing takes the pin's
+# value, and the shift mode times these paths.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+reason = "scan inputs of the partitions' chains, sampled only in shift and timed in the shift mode"
