@@ -2,5 +2,5 @@
 
 # Timing repair on extracted wires, with routing and extraction after each round,
 # for the last misses that the estimates before routing did not see
-repair_routed_timing -rounds 4 -setup_margin 0 -hold_margin $hold_margin($level) \
+repair_routed_timing -rounds 4 -setup_margin $setup_margin(route) -hold_margin $hold_margin($level) \
     -extract_args [list -ext_model_file $extraction_rules] -fill_share 0.002
