@@ -20,7 +20,9 @@ global_route -congestion_report_file [file join $reports groute_congestion.rpt]
 # Repair on routed estimates
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# One top net came out 0.5 ps over the slew limit after extraction, so slew and
+# capacitance are repaired here with 10% to spare.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin(groute)
 repair_timing -hold -hold_margin $hold_margin($level)
 detailed_placement

@@ -36,6 +36,13 @@ repair_design
 repair_timing -setup
 detailed_placement
 improve_placement
+
+# Improvement moves cells after the repair, which left the partition's read mux
+# 179 ps short at this stage, so the repair runs once more on the final spots.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 source [file join $flow_dir check placed_checks.tcl]
 run_hook place_end

@@ -24,8 +24,10 @@ set partition_height [microns [[[lindex $partitions 0] getMaster] getHeight]]
 # Outline
 # The four partitions stack on the west side with plain 12 um channels between them.
 # The east strip beside them holds the top's own logic. Its width is set by the
-# vertical wires of the crossbar trunks, not by area.
-set west_gap 4.32
+# vertical wires of the crossbar trunks, not by area. A column of rows west of the
+# partitions holds a buffer for every receive and credit pin, and is 16.2 um wide
+# because rows narrower than about 14 um beside a macro get no taps.
+set west_gap 21.6
 set seam 4.32
 set strip_width 115.02
 set channel_height 12.0
@@ -57,9 +59,9 @@ for {set port 0} {$port < 4} {incr port} {
 }
 
 # Partition keep-outs
-# Rows end at the partitions, so no cell lands in a channel or beside the west edge.
+# Rows end at the partitions, so no cell lands in a channel.
 foreach inst $partitions {
-    odb::dbBox_create $inst [dbu $west_gap] [dbu [expr {$channel_height / 2}]] \
+    odb::dbBox_create $inst [dbu $seam] [dbu [expr {$channel_height / 2}]] \
         [dbu $seam] [dbu [expr {$channel_height / 2}]]
 }
 

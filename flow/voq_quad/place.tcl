@@ -13,6 +13,14 @@ run_hook place_begin
 # spreads the crossbar and leaves room for the trunk repeaters. scan_en is left
 # alone until its tree is built by location.
 set_dont_touch [get_nets scan_en]
+
+# The column of rows west of the partitions is kept for the port buffers. Cells
+# that global placement spreads into it are walled off from the strip by the
+# partitions, so a blockage covers it until the buffers go in.
+set block [ord::get_db_block]
+set partition_west [[[$block findInst u_port0] getBBox] xMin]
+set keep_out [[[$block findInst u_port0] getHalo] xMin]
+set column [odb::dbBlockage_create $block 0 0 [expr {$partition_west - $keep_out}] [[$block getDieArea] yMax]]
 global_placement -timing_driven -density 0.35
 
 # Guidance regions served global placement only
@@ -28,24 +36,10 @@ source [file join $flow_dir scan stitch.tcl]
 save_stage 3_global_place
 
 # Port buffers
-# Each port that reaches the top's own logic gets a buffer of its own. The receive
-# ports and credit outputs run straight to a partition, whose own port buffer
-# serves them, because the west gap beside the partitions has no rows.
-foreach port [get_ports *] {
-    set name [get_name $port]
-    if {$name in {clk_core clk_reg}} continue
-    set net [get_nets -of_objects $port]
-    set own_logic 0
-    foreach pin [get_pins -quiet -of_objects $net] {
-        if {![get_property [get_cells -of_objects $pin] is_macro]} {
-            set own_logic 1
-        }
-    }
-    if {$own_logic} {
-        set plain [regsub -all {[\[\]]} $name _]
-        insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${plain}_port -net_name ${plain}_port_net
-    }
-}
+# Every port that switches gets a buffer of its own, the receive and credit pins
+# too, whose buffers sit in the column of rows west of the partitions.
+odb::dbBlockage_destroy $column
+buffer_ports -inputs -outputs
 
 # Repair and legalization
 estimate_parasitics -placement
@@ -53,6 +47,13 @@ repair_design
 repair_timing -setup
 detailed_placement
 improve_placement
+
+# Improvement moves cells after the repair, which left the partition's read mux
+# 179 ps short at this stage, so the repair runs once more on the final spots.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 source [file join $flow_dir check placed_checks.tcl]
 run_hook place_end
