@@ -193,7 +193,8 @@ $(QUAD_DIR)/4_place.odb: $(QUAD_DIR)/2_scan_swap.odb flow/voq_quad/place.tcl flo
 
 QUAD_VIEW_FILES := $(PORT_VIEWS)/voq_port_SS.lib $(PORT_VIEWS)/voq_port_TT.lib $(PORT_VIEWS)/voq_port_FF.lib
 
-$(QUAD_DIR)/5_cts.odb: $(QUAD_DIR)/4_place.odb flow/voq_quad/cts.tcl $(ROUTE_COMMON) $(QUAD_VIEW_FILES)
+$(QUAD_DIR)/5_cts.odb: $(QUAD_DIR)/4_place.odb flow/voq_quad/cts.tcl $(ROUTE_COMMON) $(QUAD_VIEW_FILES) \
+                        flow/constraints/voq_quad.shift.sdc
 	$(call layout_stage,voq_quad,flow/voq_quad/cts.tcl,5_cts,$(QUAD_BLOCKS))
 
 $(QUAD_DIR)/6_groute.odb: $(QUAD_DIR)/5_cts.odb flow/route/global_route.tcl $(ROUTE_COMMON)
@@ -302,3 +303,35 @@ include flow/correlation.mk
 # Scan shift through every chain and the four-state run after reset, on the
 # routed netlists
 include tests/gate/gate.mk
+
+# ---------------------------------------------------------------------------
+# Sign-off and hand-off
+# make signoff takes every level from the RTL to GDS, runs the project's own
+# checks on the result and then the sign-off command on each level, partition
+# first, since the top's run needs the partition's.
+
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_JOBS := 4
+HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: signoff signoff-own signoff-port signoff-quad handoff
+
+signoff: signoff-own signoff-port signoff-quad handoff
+
+signoff-own: layout
+	$(MAKE) check-floorplan check-routed flat-timing check-targets equiv scan-shift four-state
+
+signoff-port: layout
+	signoff run signoff/voq_port.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/voq_port
+
+signoff-quad: layout signoff-port
+	signoff run signoff/voq_quad.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/voq_quad
+
+# GDS, abstract, timing views, netlist, parasitics and constraints of each level
+handoff: layout
+	mkdir -p $(HANDOFF_DIR)/voq_port $(HANDOFF_DIR)/voq_quad
+	cp $(PORT_DIR)/final.gds $(PORT_DIR)/final.v $(PORT_DIR)/final.spef $(PORT_DIR)/final.def $(HANDOFF_DIR)/voq_port/
+	cp $(PORT_VIEWS)/voq_port.lef $(PORT_VIEWS)/voq_port_*.lib $(HANDOFF_DIR)/voq_port/
+	cp flow/constraints/voq_port.func.sdc flow/constraints/voq_port.shift.sdc $(HANDOFF_DIR)/voq_port/
+	cp $(QUAD_DIR)/final.gds $(QUAD_DIR)/final.v $(QUAD_DIR)/final.spef $(QUAD_DIR)/final.def $(HANDOFF_DIR)/voq_quad/
+	cp flow/constraints/voq_quad.func.sdc flow/constraints/voq_quad.shift.sdc $(HANDOFF_DIR)/voq_quad/
