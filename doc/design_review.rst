@@ -115,8 +115,10 @@ cases DR-1, DR-11 and DR-14 and are named in those rows.
      - medium
      - A trunk to the middle of the strip and an equal-length spine. The
        30 ps requirement on port registers is stated.
-     - Sign-off's clock checks at both levels. The port-register skew report
-       after every clock tree run does not exist yet.
+     - Sign-off's clock checks at both levels, and the report of port-register
+       arrival against the mean at every corner after each clock tree run,
+       which the routing record quotes. The trunk and spine are not built
+       yet, and the tree builder's trees stand in for them.
    * - DR-9
      - The top's placed count was planned at 36,000. The 700 um strip has
        about 2,600 rows with taps and endcaps, about 11,000 cells, and the

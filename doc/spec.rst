@@ -902,12 +902,16 @@ north, each 270 um by 165 um with 12 um channels between them, which takes
 4 x 165 + 3 x 12 = 696 um of the height. The east strip is about 115 um wide,
 and 270 + 115 = 385 um leaves about 5 um for the seam.
 
-As laid out, the die is 396.792 um by 706.860 um (aspect 1.78) and each
-partition 273.024 um by 166.590 um. The east strip starts at x = 281.772 um
-and is 115.02 um wide, and the channels between partitions are 12.0 um or
-just under. Each partition's origin sits on a multiple of 0.192 um in y and
-0.048 um in x, where the M4, M5 and M6 tracks of both levels coincide, so
-every partition pin lies on a track of the top.
+As laid out, the die is 414.072 um by 706.860 um (aspect 1.71) and each
+partition 273.024 um by 166.590 um. The partitions start at x = 21.6 um. West
+of them a column of rows 16.2 um wide holds one buffer for each ``rx*`` pin,
+so that every top port meets a cell of the top before it reaches a partition.
+The column is that wide because narrower rows beside a macro get no tap cells.
+The east strip starts at x = 299.052 um and is 115.02 um wide, and the
+channels between partitions are 12.0 um or just under. Each partition's
+origin sits on a multiple of 0.192 um in y and 0.048 um in x, where the M4, M5
+and M6 tracks of both levels coincide, so every partition pin lies on a track
+of the top.
 
 Partition
 ---------
@@ -980,16 +984,15 @@ north edge.
 
 The trees built so far come from the tree builder at both levels, with a
 skew bound of 25 ps, and not yet from a hand-placed trunk and spine. In the
-partition the tree reaches its registers 280 to 297 ps after the clock pin at
-SS. In the top the tree reaches the partition pins first and the top's own
-registers up to 590 ps after the pin, so that the partitions' registers and
-the top's line up at SS. The partitions' branch is mostly wire, whose delay
-does not fall at FF as a cell's does, so at FF the partitions' registers are
-clocked up to about 40 ps after the top's. The partition therefore holds its
-receive inputs for data that arrives 40 ps before its mean clock, since the
-top has no cell on those wires to pad. The top's SRAMs are clocked within the
-register tree's spread. The arrivals are in the placement and routing
-record.
+partition the tree reaches its port registers 229 to 250 ps after the clock
+pin at SS. In the top the tree reaches the partition pins first and the top's
+own port registers 493 to 520 ps after the clock pin, so that the partitions'
+registers and the top's line up at SS. The partitions' branch is mostly wire,
+whose delay does not fall at FF as a cell's does, so at FF the partitions'
+registers are clocked later than the top's, and the partition holds its
+receive inputs for data that arrives up to 40 ps before its mean clock. The
+top's SRAMs are clocked within the register tree's spread. The arrivals are in
+the routing record.
 
 Port budgets count from the mean clock arrival at the level's registers, so
 insertion delay costs them nothing, but every port register must lie within
@@ -1039,8 +1042,9 @@ The 400 um is the longest run from the middle of the strip (``alloc``,
 ``eastcredit``) to the far corner of ``u_port0`` or ``u_port3``. ``rt_rsp_*``
 is the one input that is not registered in the top, because the route result
 must reach the partition's register in the cycle after the SRAM read to keep
-the latency table. The ``rx_*`` pins have no register in the top, so the top's
-west budgets pass straight through to the partition.
+the latency table. The ``rx_*`` pins have no register in the top, only a
+buffer in the west column, so the top's west budgets pass straight through to
+the partition.
 
 Verification
 ============

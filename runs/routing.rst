@@ -33,20 +33,29 @@ R6    crossbar source register unguided, fitted   voq_port  final    +1.6       
       RC, measured stage margins, repair on
       extracted wires (037c27e)
 R6    as R6                                       voq_quad  final    +1.1        0          +8.1       none        0           193,418
+R7    west column for top port buffers, no       voq_quad  final    -797.4      -137,131   +7.1       none        0           192,823
+      blockage during global placement (not
+      kept)
+R8    column kept clear until the buffers go in,  voq_port  final    +14.3       0          +11.2      none        0           28,751
+      second placement repair, shift hold at
+      the top (31add87)
+R8    as R8                                       voq_quad  final    +10.0       0          +9.2       none        0           193,480
 ====  ==========================================  ========  =======  ==========  =========  =========  ==========  ==========  ==========
 
 "None" for overflow means that no gcell edge lacks a free track at the end of
 global route. In R6 the partition has 111 and the top 445 gcell edges over
 their adjusted capacity, all with free tracks left.
 
-R6 by stage:
+R6 and R8 by stage:
 
-========  ==========  ==========  ==========  ==========  ==========
-level     placement   tree        global      final       final hold
-========  ==========  ==========  ==========  ==========  ==========
-voq_port  -179.0      +2.6        +8.1        +1.6        +8.3
-voq_quad  0.0         -5.4        -48.0       +1.1        +8.1
-========  ==========  ==========  ==========  ==========  ==========
+=========  ==========  ==========  ==========  ==========  ==========
+run        placement   tree        global      final       final hold
+=========  ==========  ==========  ==========  ==========  ==========
+R6 port    -179.0      +2.6        +8.1        +1.6        +8.3
+R6 top     0.0         -5.4        -48.0       +1.1        +8.1
+R8 port    0.0         +12.2       +1.1        +14.3       +11.2
+R8 top     0.0         -4.0        -25.6       +10.0       +9.2
+=========  ==========  ==========  ==========  ==========  ==========
 
 Register file pins (R1 to R2)
 -----------------------------
@@ -130,11 +139,35 @@ voq_port   -80.7       +1.6
 voq_quad   -41.6       +1.1
 =========  ==========  ==========
 
+Port buffers at the top (R6 to R8)
+----------------------------------
+
+The first whole sign-off run on R6 failed the top's electrical check on 1,327
+ports that meet a partition or the top's own logic with no buffer of the
+top's, among them every receive and receive-credit pin. The buffers that R5
+put on the own-logic ports had been removed by later repair. The partitions
+now start 17.28 um further east, and the column of rows west of them holds a
+buffer for each port from ``buffer_ports``. In R7 global placement spread
+3,000 of the strip's cells into that column, where the partitions wall them
+off from the rest of their logic, and a route table path crossed the die four
+times::
+
+    load_slew32808/Y (BUFx12f_ASAP7_75t_SL)   51.86 fF   178.46 ps
+    ...
+    u_route.u_copy_b.g_bank[1].u_ram.u_ram/ce_in       -1346.36   slack (VIOLATED)
+
+In R8 a placement blockage covers the column during global placement and is
+removed before the buffers go in. The same run repairs once more after
+``improve_placement``, which had left the partition's read mux at -179 ps at
+placement (one AO32x1 driving 25 fF at 322 ps of slew), and now reports 0 at
+both levels. The top's hold is also repaired in the shift mode, where the
+first run found ``scan_in[20]`` 0.6 to 5 ps short of hold at the register
+port's first scan flop, and slew and capacitance are repaired at global route
+with 10% to spare, after one top net came out at 320.5 ps against 320.
+
 Not yet done or left open
 -------------------------
 
-The placement stage of the partition still reports -179 ps, since estimates
-there are pessimistic by about 120 ps at the median against extraction. The
-top's tree is the tree builder's, not the planned trunk and spine. Antenna
+The top's tree is the tree builder's, not the planned trunk and spine. Antenna
 rules are absent from the kit's technology LEF, so the antenna check finds
 nothing by construction. Filler and decap cells are placed, but no metal fill is added.
