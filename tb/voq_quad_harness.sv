@@ -1501,7 +1501,7 @@ module voq_quad_harness (
     end
     wait_cycles(500);
     core_reset_pulse();
-    bring_up();
+    cells_before_routes();
     for (int p = 0; p < PORTS; p++) begin
       start_uniform(p);
     end
@@ -1677,6 +1677,83 @@ module voq_quad_harness (
     end
     wait_cycles(500);
     finish_traffic(3000);
+  endtask
+
+  // DR-12: cells that upstream sends after a core reset, before software has
+  // written the route table. The entries they name still hold valid routes
+  // from before the reset, as random ones may, so a cell routed by them would
+  // leave on the east edge. The limits reset to 0 and no credit has gone out,
+  // so each cell is a credit violation: ERR[p][2] counts one per cell, the
+  // cell is dropped, nothing leaves on tx, no credit pulse appears, and no
+  // other counter moves. Bring-up then continues, and the caller's traffic
+  // to the same entries must pass with every credit home.
+  bit expect_silence;
+
+  initial begin
+    expect_silence = 0;
+  end
+
+  always @(negedge clk_core) begin
+    if (expect_silence) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (rx_credit[p] != 0) begin
+          mismatch($sformatf("cycle %0d: credit pulse %b on port %0d before UP_LIMIT was written", cycle, rx_credit[p], p));
+        end
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (tx_valid[c]) begin
+          mismatch($sformatf("cycle %0d: beat on channel %0d while only cells without credit were sent", cycle, c));
+        end
+      end
+    end
+  end
+
+  // called after a core reset, in place of bring_up
+  task automatic cells_before_routes();
+    logic [31:0] data;
+    wait_status();
+    expect_silence = 1;
+    for (int round = 0; round < 2; round++) begin
+      longint start;
+      wait_parity(round);
+      start = cycle + 1;
+      for (int p = 0; p < PORTS; p++) begin
+        int id = traffic_ids[(4 * round + p) % traffic_ids.size()];
+        voq_cell record;
+        if (!model.route_known[id] || !model.route[id][6]) begin
+          mismatch($sformatf("route entry %0d does not hold a valid route from before the reset", id));
+        end
+        record = queue_cell(p, (p + 2 * round) % VCS, id, start + round * p);
+        record.force_send = 1;
+        upstream[p].frame_pacing = 0;
+        upstream[p].unruly = 1;
+      end
+      wait_upstream_sent(100);
+      for (int p = 0; p < PORTS; p++) begin
+        upstream[p].unruly = 0;
+      end
+      wait_cycles(20);
+      // one more on ERR[p][2] per cell; after the second cell every counter is read
+      for (int p = 0; p < PORTS; p++) begin
+        for (int k = 0; k < ERR_KINDS; k++) begin
+          int expected = k == ERR_CREDIT ? round + 1 : 0;
+          if (round == 1 || k == ERR_CREDIT) begin
+            reg_read_ok(ERR_BASE + 8 * p + k, data);
+            if (data != expected || model.err_count[p][k] != expected) begin
+              mismatch($sformatf("ERR[%0d][%0d] reads %0d after %0d cells without credit before the route table, expected %0d",
+                                 p, k, data, round + 1, expected));
+            end
+          end
+        end
+      end
+    end
+    reg_expect(ERR_EAST_ADDR, 0, "ERR_EAST after cells without credit before the route table");
+
+    // bring-up as usual, silent until UP_LIMIT is written
+    bring_up_config();
+    wait_cycles(40);
+    expect_silence = 0;
+    bring_up_credits();
   endtask
 
   // DR-13: a register-port reset in each register cycle of a route write
@@ -2574,17 +2651,26 @@ module voq_quad_harness (
     // each other into one queue, the second linked before, in and after the
     // grant cycle of the first. An east limit of 1 makes a request charged
     // to the wrong destination show as a stuck count or an ERR_EAST event.
-    for (int order = 0; order < 2; order++) begin
-      for (int offset = 2; offset <= 14; offset++) begin
-        longint start;
-        wait_parity(offset % 2);
-        start = cycle + 1;
-        for (int p = 0; p < PORTS; p++) begin
-          int vc = (offset + p) % VCS;
-          void'(queue_cell(p, vc, pair_ids[p][order], start));
-          void'(queue_cell(p, vc, pair_ids[p][1 - order], start + offset));
+    // At 1 the first cell's grant also takes its destination's credit
+    // before select asks again, which would block a request still naming
+    // it, so the pairs run again at 2, where such a request goes out and
+    // its cell leaves on the wrong destination.
+    for (int limit = 1; limit <= 2; limit++) begin
+      if (limit > 1) begin
+        set_east_limits(limit);
+      end
+      for (int order = 0; order < 2; order++) begin
+        for (int offset = 2; offset <= 14; offset++) begin
+          longint start;
+          wait_parity(offset % 2);
+          start = cycle + 1;
+          for (int p = 0; p < PORTS; p++) begin
+            int vc = (offset + p) % VCS;
+            void'(queue_cell(p, vc, pair_ids[p][order], start));
+            void'(queue_cell(p, vc, pair_ids[p][1 - order], start + offset));
+          end
+          settle(400);
         end
-        settle(400);
       end
     end
 
