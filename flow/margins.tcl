@@ -15,3 +15,11 @@ set setup_margin(route) 10
 # worse in flat timing across the levels than in its own views.
 set hold_margin(voq_port) 8
 set hold_margin(voq_quad) 4
+
+# Threshold voltage recovery after routing
+# Repair before routing moved many of the top's cells to SLVT on paths that
+# routing then left with far more slack than they need, 40% of its cells
+# against the 32% allowed. Every SLVT cell whose output keeps more setup slack
+# than this, in ps, goes back to its LVT twin. The partition stays near 18%
+# without it.
+set vt_recovery_slack(voq_quad) 100

@@ -1,6 +1,7 @@
 # Extraction, final timing and the hand-off files of a level
 
 source [file join [file dirname [info script]] .. setup.tcl]
+source [file join $flow_dir margins.tcl]
 
 read_corner_libraries {SS FF TT}
 load_stage 7_route
@@ -65,6 +66,42 @@ foreach scene [sta::scenes] {
     read_spef -corner [$scene name] [file join $results final.spef]
 }
 run_hook finish_begin
+
+# Threshold voltage recovery
+# An LVT twin has the footprint and pins of its SLVT cell, so no wire moves.
+# Should the swaps cost setup anywhere, they are all taken back.
+if {[info exists vt_recovery_slack($level)]} {
+    set swapped {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regsub {_SL$} $master {_L} twin]} continue
+        set cell [get_lib_cells -quiet */$twin]
+        if {$cell eq ""} continue
+        set worst ""
+        foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+            set slack [get_property $pin slack_max]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        if {$worst ne "" && $worst > $vt_recovery_slack($level)} {
+            lappend swapped [list [$inst getName] $master [lindex $cell 0]]
+        }
+    }
+    set slack_before [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+    foreach swap $swapped {
+        replace_cell [get_cells [lindex $swap 0]] [lindex $swap 2]
+    }
+    set slack_after [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+    if {$slack_after < 0 && $slack_after < $slack_before} {
+        foreach swap $swapped {
+            replace_cell [get_cells [lindex $swap 0]] [lindex [get_lib_cells */[lindex $swap 1]] 0]
+        }
+        puts "threshold voltage recovery taken back: setup slack [format %.2f $slack_after] ps"
+    } else {
+        puts "threshold voltage recovery: [llength $swapped] cells from SLVT to LVT, setup slack [format %.2f $slack_before] to [format %.2f $slack_after] ps"
+    }
+}
 
 # Reports
 source [file join $flow_dir report stage_reports.tcl]
