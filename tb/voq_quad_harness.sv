@@ -229,16 +229,19 @@ module voq_quad_harness (
     for (int c = 0; c < CHANNELS; c++) begin
       central[c].reset();
       central[c].lenient = 1;
-      central[c].watching = 1;
     end
     fork
       begin
         wait_cycles(8);
         if (core_in_reset) begin
           model.forget_void_cells();
+          // Cells from the random start can still leave while the first reset
+          // takes hold, and the model knows none of them, so the channels
+          // judge nothing until that reset has acted.
           for (int c = 0; c < CHANNELS; c++) begin
             central[c].lenient = 0;
             central[c].quiet = 1;
+            central[c].watching = 1;
           end
           for (int p = 0; p < PORTS; p++) begin
             upstream[p].ignore_pulses = 0;
