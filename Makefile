@@ -193,8 +193,8 @@ $(QUAD_DIR)/4_place.odb: $(QUAD_DIR)/2_scan_swap.odb flow/voq_quad/place.tcl flo
 
 QUAD_VIEW_FILES := $(PORT_VIEWS)/voq_port_SS.lib $(PORT_VIEWS)/voq_port_TT.lib $(PORT_VIEWS)/voq_port_FF.lib
 
-$(QUAD_DIR)/5_cts.odb: $(QUAD_DIR)/4_place.odb flow/voq_quad/cts.tcl $(ROUTE_COMMON) $(QUAD_VIEW_FILES) \
-                        flow/constraints/voq_quad.shift.sdc
+$(QUAD_DIR)/5_cts.odb: $(QUAD_DIR)/4_place.odb flow/voq_quad/cts.tcl flow/voq_quad/clock_spine.tcl $(ROUTE_COMMON) \
+                        $(QUAD_VIEW_FILES) flow/constraints/voq_quad.shift.sdc
 	$(call layout_stage,voq_quad,flow/voq_quad/cts.tcl,5_cts,$(QUAD_BLOCKS))
 
 $(QUAD_DIR)/6_groute.odb: $(QUAD_DIR)/5_cts.odb flow/route/global_route.tcl $(ROUTE_COMMON)

@@ -982,17 +982,49 @@ delay, which their timing views state. The top's SRAMs hang on the register
 tree, not on a tree of their own. ``clk_reg`` has its own small tree at the
 north edge.
 
-The trees built so far come from the tree builder at both levels, with a
-skew bound of 25 ps, and not yet from a hand-placed trunk and spine. In the
-partition the tree reaches its port registers 229 to 250 ps after the clock
-pin at SS. In the top the tree reaches the partition pins first and the top's
-own port registers 493 to 520 ps after the clock pin, so that the partitions'
-registers and the top's line up at SS. The partitions' branch is mostly wire,
-whose delay does not fall at FF as a cell's does, so at FF the partitions'
-registers are clocked later than the top's, and the partition holds its
-receive inputs for data that arrives up to 40 ps before its mean clock. The
-top's SRAMs are clocked within the register tree's spread. The arrivals are in
-the routing record.
+In the partition the tree builder makes the whole tree, with a skew bound of
+25 ps, and reaches the port registers 229 to 250 ps after the clock pin at SS.
+The partition holds its receive inputs for data that arrives up to 40 ps
+before its mean clock, which the top's earlier tree from the builder needed at
+FF, where it clocked the partitions about 40 ps after the top's registers.
+
+In the top the trunk and spine are placed by hand before the tree builder
+runs. The trunk is a BUFx24 under the pin and three BUFx16f repeaters about
+117 um apart on the strip's centre line, the last at the die's middle. From
+there a branch of two repeaters runs 179 um north and another 179 um south to
+the heights midway between the partition pairs. Each ends in an H node that
+feeds two 89 um branches, one to the height of each partition's clock pin,
+where a quarter node drives the pin 62 um to the west. Every partition
+therefore hangs on 330 um of spine wire behind the same seven cells. The spine's
+cells are fixed and kept from repair, and its nets have double spacing.
+
+Each quarter node also feeds the taps of its quarter of the strip. One tap
+takes the registers and route SRAMs nearest to it by height, and each of the
+12 clock gates has a tap of its own, because the tree builder does not
+balance the trees behind the gates against the rest. The builder makes a tree
+below every tap and every gated clock. A chain of BUFx4 cells in front of each
+tap then delays it until the mean arrival of its registers at SS meets the
+partitions' mean register arrival. That is the pin's arrival plus the
+midpoint of the shortest and longest clock tree path that the partition's SS
+view gives at the pin's slew, about 230 ps. The 16 taps took 61 such cells,
+two to six each.
+
+After extraction the arrivals are as follows (ps after the clock pin; the
+partitions' registers are the pin plus the midpoint of their view's paths).
+
+======  ==============  =====================  =================  ======================
+corner  partition pins  partitions' registers  top registers,     top port registers
+                                               mean               against the mean
+======  ==============  =====================  =================  ======================
+SS      277             504                    505                -11 to +21
+TT      219             392                    385                -7 to +16
+FF      186             328                    317                -8 to +14
+======  ==============  =====================  =================  ======================
+
+The spine is built of cells, as the top's leaves are, so the two sides scale
+alike from SS to FF and the partitions' registers stay within 11 ps of the
+top's at every corner. The top's SRAMs are clocked within the register tree's
+spread, and ``clk_reg`` keeps a tree of its own from the builder.
 
 Port budgets count from the mean clock arrival at the level's registers, so
 insertion delay costs them nothing, but every port register must lie within

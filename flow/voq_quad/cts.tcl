@@ -9,16 +9,20 @@ stage_settings
 read_constraints
 run_hook cts_begin
 
-# Tree
+# Trunk and spine
+source [file join [file dirname [info script]] clock_spine.tcl]
+
+# Trees below the taps
 # The tree is routed on M5 and M6, so its wires are estimated at M5's RC. A skew
 # bound of 25 ps keeps every port register inside the 30 ps that the boundary
 # budgets allow around the mean arrival.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer_cells -max_skew 25
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffer_cells -max_skew 25
 
-# Repair against the tree
+# Tap delays, then repair against the tree
 read_constraints_after_tree
 estimate_parasitics -placement
+balance_taps
 repair_design
 repair_timing -setup -setup_margin $setup_margin(cts)
 repair_timing -hold -hold_margin $hold_margin($level)
