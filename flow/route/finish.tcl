@@ -69,9 +69,10 @@ run_hook finish_begin
 
 # Threshold voltage recovery
 # An LVT twin has the footprint and pins of its SLVT cell, so no wire moves.
-# Should the swaps cost setup anywhere, they are all taken back.
+# Cells on the paths that a swap leaves under the route stage's setup margin,
+# or under the slack before the swaps if that was less, get their SLVT back.
 if {[info exists vt_recovery_slack($level)]} {
-    set swapped {}
+    set swapped [dict create]
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![regsub {_SL$} $master {_L} twin]} continue
@@ -85,22 +86,37 @@ if {[info exists vt_recovery_slack($level)]} {
             }
         }
         if {$worst ne "" && $worst > $vt_recovery_slack($level)} {
-            lappend swapped [list [$inst getName] $master [lindex $cell 0]]
+            dict set swapped [$inst getName] $master
         }
     }
     set slack_before [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
-    foreach swap $swapped {
-        replace_cell [get_cells [lindex $swap 0]] [lindex $swap 2]
+    set floor [expr {min($slack_before, $setup_margin(route))}]
+    dict for {name master} $swapped {
+        regsub {_SL$} $master {_L} twin
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+    }
+    set restored 0
+    for {set round 0} {$round < 5} {incr round} {
+        set back {}
+        foreach path [find_timing_paths -path_delay max -slack_max $floor -group_path_count 100000 -endpoint_path_count 1] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port]} continue
+                set name [get_full_name [get_cells -of_objects $pin]]
+                if {[dict exists $swapped $name]} {
+                    lappend back $name
+                }
+            }
+        }
+        if {[llength $back] == 0} break
+        foreach name [lsort -unique $back] {
+            replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $swapped $name]] 0]
+            dict unset swapped $name
+            incr restored
+        }
     }
     set slack_after [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
-    if {$slack_after < 0 && $slack_after < $slack_before} {
-        foreach swap $swapped {
-            replace_cell [get_cells [lindex $swap 0]] [lindex [get_lib_cells */[lindex $swap 1]] 0]
-        }
-        puts "threshold voltage recovery taken back: setup slack [format %.2f $slack_after] ps"
-    } else {
-        puts "threshold voltage recovery: [llength $swapped] cells from SLVT to LVT, setup slack [format %.2f $slack_before] to [format %.2f $slack_after] ps"
-    }
+    puts "threshold voltage recovery: [dict size $swapped] cells from SLVT to LVT, $restored given back, setup slack [format %.2f $slack_before] to [format %.2f $slack_after] ps"
 }
 
 # Reports
