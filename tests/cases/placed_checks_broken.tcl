@@ -13,6 +13,7 @@ foreach inst [$block getInsts] {
 set first [lindex $srams 0]
 set second [lindex $srams 1]
 $second setPlacementStatus PLACED
+$second setOrient [$first getOrient]
 $second setOrigin {*}[$first getOrigin]
 $second setPlacementStatus FIRM
 
