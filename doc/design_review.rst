@@ -152,9 +152,12 @@ cases DR-1, DR-11 and DR-14 and are named in those rows.
        writes the new head and its destination.
      - ``test=protocol`` at ``DESTS`` = 32 and 16 (``make ci-dests``), the
        second cell of a shared queue linked before, in and after the grant
-       cycle of the first at an east limit of 1, and ``test=dests`` there.
-       The pipeline model's counterexample "shared queue release" is this
-       case.
+       cycle of the first at east limits of 1 and 2, and ``test=dests``
+       there. At 1 the first grant uses up its destination's credit before
+       ``select`` asks again, which holds back a request still naming it, so
+       in that part only the pairs at 2 show the early release (runs, Review
+       cases). The pipeline model's counterexample
+       "shared queue release" is this case.
    * - DR-12
      - Credits went out as soon as reset ended. A link layer leaving reset 20
        cycles later misses 20 pulses per VC, which are then lost for good, and
@@ -171,8 +174,12 @@ cases DR-1, DR-11 and DR-14 and are named in those rows.
        after the core, the last ones only after the route table, east limits
        and thresholds are written, and a pulse to a link layer or a beat to
        a central stage still in reset fails the run. The credit model
-       releases the neighbours in every order. Cells sent before the route
-       table is written are not tested yet.
+       releases the neighbours in every order. After its mid-traffic core
+       reset ``test=resets`` sends two cells per port before the route table
+       is written, to entries that still hold valid routes. Each must add one
+       to ``ERR[p][2]`` and nothing else, and no beat may appear on ``tx``
+       and no credit pulse before ``UP_LIMIT`` is written (runs, Review
+       cases).
    * - DR-13
      - A write to route entry 5 waits for a free SRAM cycle during a burst.
        A register-port reset of two cycles follows, and then a read of entry
