@@ -23,8 +23,10 @@ FLAT_ENVIRONMENT = $(foreach name,$(FLAT_INPUTS),$(name)=$($(name)))
 FLAT_FILES = $(foreach name,$(FLAT_INPUTS),$($(name)))
 
 # The final stage writes these along with its database.
-$(PORT_DIR)/final.v $(PORT_DIR)/final.spef $(PORT_DIR)/reports/final_summary.rpt: $(PORT_DIR)/final.odb ;
-$(QUAD_DIR)/final.v $(QUAD_DIR)/final.spef $(QUAD_DIR)/reports/final_summary.rpt: $(QUAD_DIR)/final.odb ;
+# Naming them here also keeps make from taking the DEF for an intermediate file of
+# the correlation rules and deleting it.
+$(PORT_DIR)/final.v $(PORT_DIR)/final.spef $(PORT_DIR)/final.def $(PORT_DIR)/reports/final_summary.rpt: $(PORT_DIR)/final.odb ;
+$(QUAD_DIR)/final.v $(QUAD_DIR)/final.spef $(QUAD_DIR)/final.def $(QUAD_DIR)/reports/final_summary.rpt: $(QUAD_DIR)/final.odb ;
 
 .PHONY: flat-timing flat-timing-case $(addprefix flat-timing-,$(FLAT_CORNERS))
 
