@@ -151,6 +151,94 @@ that the clock tree stage then repaired. The margins were measured with the
 platform's RC, so they must be measured again once the flow runs on the fitted
 values.
 
+Second measurement, on the fitted flow
+--------------------------------------
+
+``make correlation`` was run again on the layout of commit 8527e01 (routing
+record R8 with the top's hand-placed spine), whose stages all used the fitted
+values above and the margins of 23 ps at the clock tree and 9 ps at global
+route. The fit made on this layout:
+
+========  ===========  ==========  ========  =========  ==========  ========  =========
+level     layer        R platform  R fitted  R error %  C platform  C fitted  C error %
+========  ===========  ==========  ========  =========  ==========  ========  =========
+voq_port  M2           46.23       29.72     +55.6      0.1845      0.1688    +9.3
+voq_port  M3           36.33       31.28     +16.1      0.1540      0.1474    +4.4
+voq_port  M4           20.31       18.02     +12.7      0.1894      0.1756    +7.9
+voq_port  M5           19.30       18.99     +1.6       0.1716      0.1510    +13.6
+voq_port  M6           11.86       11.88     -0.2       0.1761      0.1837    -4.1
+voq_port  signal wire  32.32       21.57     +49.8      0.1733      0.1660    +4.4
+voq_port  clock wire   51.40       24.21     +112.3     0.1445      0.1384    +4.5
+voq_quad  M2           46.23       29.72     +55.5      0.1845      0.1510    +22.2
+voq_quad  M3           36.33       31.29     +16.1      0.1540      0.1537    +0.1
+voq_quad  M4           20.31       18.03     +12.6      0.1894      0.1303    +45.4
+voq_quad  M5           19.30       18.99     +1.6       0.1716      0.2042    -16.0
+voq_quad  M6           11.86       11.88     -0.1       0.1761      0.1554    +13.4
+voq_quad  M7           12.53       12.51     +0.2       0.1470      0.2226    -34.0
+voq_quad  signal wire  32.32       20.55     +57.3      0.1733      0.1791    -3.2
+voq_quad  clock wire   51.40       21.66     +137.3     0.1445      0.1390    +4.0
+========  ===========  ==========  ========  =========  ==========  ========  =========
+
+The committed values differ from this fit by at most 6.8% (C of M4 at the
+top) and mostly by under 4%, and R by under 0.1%. On the nets that run at
+least half their length on a layer, the new fit's estimate lies within 3% of
+extraction on every layer from M2 up, except the top's M6, whose capacitance
+is 10.3% high on 1,624 nets, and the clock nets, whose capacitance is 18 to
+21% high:
+
+========  ===========  =====  ==================  ============  ==========  ================  ============  ==========
+level     nets on      nets   R extracted (kOhm)  R platform %  R fitted %  C extracted (pF)  C platform %  C fitted %
+========  ===========  =====  ==================  ============  ==========  ================  ============  ==========
+voq_port  M2           10718  1108                +164.2        +0.1        5.6               +10.9         +2.6
+voq_port  M3           21137  3764                +115.9        +0.0        18.2              +6.5          +0.7
+voq_port  M4           6588   2281                +75.0         +0.0        18.7              +7.4          -0.0
+voq_port  M5           2459   2062                +31.5         +0.0        17.2              +8.3          -1.2
+voq_port  M6           2456   2718                +28.4         +0.0        33.1              -0.1          +0.4
+voq_port  signal nets  49361  15826               +80.5         +0.0        121.8             +5.0          +0.0
+voq_port  clock nets   295    377                 +166.3        -0.3        2.2               +26.1         +17.9
+voq_quad  M2           9650   1893                +105.8        +0.0        9.3               +19.7         +0.4
+voq_quad  M3           14726  10948               +47.5         +0.0        55.8              +4.9          +0.7
+voq_quad  M4           7696   2884                +46.2         +0.0        19.7              +34.9         -0.2
+voq_quad  M5           3953   6682                +27.2         +0.0        67.9              -11.9         +1.7
+voq_quad  M6           1624   864                 +30.1         +0.0        9.3               +16.0         +10.3
+voq_quad  M7           3178   4749                +24.1         -0.0        70.6              -25.0         +2.0
+voq_quad  signal nets  45781  34777               +42.5         -0.0        303.1             -7.5          +0.0
+voq_quad  clock nets   395    368                 +127.2        -0.3        2.4               +21.7         +21.0
+========  ===========  =====  ==================  ============  ==========  ================  ============  ==========
+
+Slack at each stage against extracted slack at SS, on the 500 worst
+endpoints of each level:
+
+========  ============  =========  ============  ===========  ========  ======  ============  =========  ================
+level     stage         stage WNS  sign-off WNS  median diff  WNS diff  margin  median after  WNS after  optimistic after
+========  ============  =========  ============  ===========  ========  ======  ============  =========  ================
+voq_port  placement     22.9       9.9           +106.4       +13.1     72      +34.4         -58.9      400
+voq_port  clock tree    12.2       9.9           +18.0        +2.3      3       +15.0         -0.7       395
+voq_port  global route  0.8        9.9           -6.6         -9.1      0       -6.6          -9.1       133
+voq_quad  placement     23.4       -0.7          +76.3        +24.1     42      +34.3         -17.9      500
+voq_quad  clock tree    -61.3      -0.7          +13.0        -60.5     0       +13.0         -60.5      451
+voq_quad  global route  -72.6      -0.7          -27.9        -71.8     0       -27.9         -71.8      5
+========  ============  =========  ============  ===========  ========  ======  ============  =========  ================
+
+============  ============  ===========  ======
+stage         least margin  most margin  margin
+============  ============  ===========  ======
+placement     71.4          111.3        72
+clock tree    2.3           48.0         3
+global route  -9.1          7.1          0
+============  ============  ===========  ======
+
+The flow's margins do not yet follow this measurement. The clock tree's
+23 ps lies inside the range that both levels allow (2.3 to 48.0 ps).
+Placement repairs with no margin, and its median stays 106 ps optimistic in
+the partition and 76 ps at the top, because the clocks are still ideal there.
+At global route the top's median is already 27.9 ps pessimistic, so the 9 ps
+margin takes it to 36.8 ps, just past the 35 ps that the stage margins are
+held to. The proposed margins are 72 ps at placement, 3 ps at the clock tree
+and 0 at global route, which would meet both conditions at both levels. They
+have not been applied, because they change every layout from placement on,
+and this layout is the one the sign-off runs were made on.
+
 What was checked and what was not
 ---------------------------------
 
@@ -169,5 +257,6 @@ more, because the scan enable tree's buffers have the same names as their
 nets.
 
 Only the SS corner and setup were correlated. Hold, the TT and FF corners and
-the router's own extraction were not compared, and no level has yet been laid
-out with the fitted values.
+the router's own extraction were not compared. The figures of the first
+measurement above were checked against the stage reports as described; those
+of the second were not checked again by hand.
