@@ -71,6 +71,36 @@ as ``scan_en_tree_1_71:27`` for pins. The script fails there, as it should, and
 these figures rest on the layout tool's run alone. The 1,640 more in OpenROAD
 were not traced.
 
+On the layout with the top's spine
+----------------------------------
+
+``make flat-timing`` was run again on the layout of commit 8527e01 (routing
+record R8, with the hand-placed trunk and spine and the west buffer column),
+on the default build folder. All 1,054,085 leaf instances were linked and
+every net with a load had parasitics.
+
+=====================================  =========  =========  ========  ========
+timing                                 setup WNS  setup TNS  hold WNS  hold TNS
+=====================================  =========  =========  ========  ========
+flat, SS                               -7.82      -43.66     30.43     0.00
+flat, FF                               135.14     0.00       7.37      0.00
+voq_quad on the views, all corners     10.56      0.00       7.05      0.00
+voq_port alone, all corners            14.25      0.00       11.23     0.00
+=====================================  =========  =========  ========  ========
+
+The receive hold miss of the first run is gone: the worst hold across a
+partition edge is now +41.8 ps at FF (``u_port1/xb_data`` into the crossbar
+source register), and the receive inputs meet setup at SS with 19.8 ps or
+more. The worst flat setup path at SS is the top's own, a channel output::
+
+     -7.82  top      top      u_xbar.g_channel[3].beat[125]$_DFF_P_/QN -> tx3_data[125]
+
+It meets on the views. The output budget counts from the mean clock arrival,
+and flat timing takes that mean over the partitions' registers as well as the
+top's, so we expect the reference edge to move. That explanation was not
+confirmed, and the miss stands in flat timing as a listed weakness. TT was not
+run.
+
 Routed targets
 --------------
 
