@@ -40,6 +40,9 @@ R8    column kept clear until the buffers go in,  voq_port  final    +14.3      
       second placement repair, shift hold at
       the top (31add87)
 R8    as R8                                       voq_quad  final    +10.0       0          +9.2       none        0           193,480
+R9    hand-placed trunk and spine, column rows    voq_quad  final    +10.6       0          +7.1       none        0           193,322
+      at the receive pins only, Vt recovery
+      (8527e01)
 ====  ==========================================  ========  =======  ==========  =========  =========  ==========  ==========  ==========
 
 "None" for overflow means that no gcell edge lacks a free track at the end of
@@ -55,6 +58,7 @@ R6 port    -179.0      +2.6        +8.1        +1.6        +8.3
 R6 top     0.0         -5.4        -48.0       +1.1        +8.1
 R8 port    0.0         +12.2       +1.1        +14.3       +11.2
 R8 top     0.0         -4.0        -25.6       +10.0       +9.2
+R9 top     0.0         -51.4       -41.6       +10.6       +7.1
 =========  ==========  ==========  ==========  ==========  ==========
 
 Register file pins (R1 to R2)
@@ -165,9 +169,41 @@ first run found ``scan_in[20]`` 0.6 to 5 ps short of hold at the register
 port's first scan flop, and slew and capacitance are repaired at global route
 with 10% to spare, after one top net came out at 320.5 ps against 320.
 
+Trunk, spine and threshold voltage (R8 to R9)
+---------------------------------------------
+
+R9 builds the top's clock as planned, with a trunk and an H spine of fixed
+cells to the four partition pins and a tap for each quarter's registers and
+each clock gate, every tap delayed to the partitions' insertion (Gelada-VOQ
+specification, section Clock tree). At FF the partitions' registers now stand
+within 11 ps of the top's, where the tree builder alone left them about 40 ps
+late. The tree and global route stages read worse on estimates (-51.4 and
+-41.6 ps), and the routed top ends at +10.6 ps.
+
+The routed top of R8 had 40.3% of its cells in SLVT against 32%, most of them
+swapped by repair at global route on paths that the routed wires then left
+with plenty of slack. The finish stage now returns every SLVT cell whose
+output keeps over 100 ps of setup slack to its LVT twin, which has the same
+footprint, and gives SLVT back to cells on any path that this leaves under
+the routed margin. In R9 that returned 15,170 cells and left 11.6%, with
+setup unchanged. The column's rows now stand only at the heights of the
+receive pins, which took 3,780 tap cells out and brought the top's own
+placed cells to 70,039 against its ceiling of 72,000.
+
+=============================  ==========  ==========
+figure                         R8          R9
+=============================  ==========  ==========
+top setup, final (ps)          +10.0       +10.6
+top hold, final (ps)           +9.2        +7.1
+port registers at SS (ps)      -17/+10     -11/+17
+SLVT share of the top          40.3%       11.6%
+top's own placed cells         74,737      70,039
+=============================  ==========  ==========
+
 Not yet done or left open
 -------------------------
 
-The top's tree is the tree builder's, not the planned trunk and spine. Antenna
-rules are absent from the kit's technology LEF, so the antenna check finds
-nothing by construction. Filler and decap cells are placed, but no metal fill is added.
+Antenna rules are absent from the kit's technology LEF, so the antenna check
+finds nothing by construction. Filler and decap cells are placed, but no
+metal fill is added. The stage margins still follow the first correlation
+measurement, not the second (correlation record).
