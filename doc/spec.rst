@@ -132,8 +132,9 @@ that second beat is dropped with the partial cell.
 The first beat of a cell takes one credit of its VC. A first beat on a VC with
 no outstanding credit is a protocol error. It is counted and the cell is
 always dropped, never stored, so cells sent without credit can never crowd out
-credited ones. If such a cell also breaks the framing, only the credit
-violation is counted.
+credited ones. If such a cell also breaks the framing, fails its CRC or names
+an invalid route entry, only the credit violation is counted, because its
+route entry is never looked up.
 
 The CRC is linear, so ``crc`` splits it into one share per beat. In cycle 1,
 while the first beat is in the ``rx`` register, it computes that beat's share
@@ -803,7 +804,8 @@ Bring-up order
 --------------
 
 Software brings the quad up in the order given in Gelada-VOQ interface,
-section Bring-up order. It reads ``STATUS`` until the read succeeds, writes
+section Bring-up order. The error counters can be read at any point of it.
+It reads ``STATUS`` until the read succeeds, writes
 all 1,024 route entries, then the east limits and thresholds, and raises the
 upstream limits last, once the neighbours are out of reset. An access takes
 about 5 ``clk_reg`` cycles to its acknowledge. The next ``reg_req`` may come

@@ -129,14 +129,13 @@ testbench before these changes, run back to back on the same machine, and
 the clean bench printed above took 62.8 s while fault builds ran beside it.
 The 40 s budget was already not met here before the change.
 
-Open points in the specification
----------------------------------
+Points settled in the specification
+-----------------------------------
 
-* The specification says a cell without credit is dropped and only its
-  credit violation counts when it also breaks the framing, but not whether
-  ``ERR[p][0]`` or ``ERR[p][1]`` may also count when such a cell has a bad
-  CRC or names an invalid route entry. The RTL looks nothing up for such a
-  cell and counts only ``ERR[p][2]``. The new part therefore names valid
-  entries and sends good CRCs, and does not test that combination.
-* Bring-up order does not say whether software may read the error counters
-  before it writes the route table. The new part does, and they answer.
+Two points that the runs touched were open in the specification and are now
+settled there (Gelada-VOQ specification, sections Receive and check and
+Bring-up order), as the RTL and the reference model already behaved. A cell
+without credit counts only as a credit violation even when it also has a bad
+CRC or names an invalid route entry, since its route entry is never looked
+up. The error counters can be read at any point of bring-up. The combination
+of a cell without credit and a bad CRC or invalid entry is still not tested.
