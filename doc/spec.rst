@@ -1096,7 +1096,8 @@ it tests the partitions where they stand. It does not use DPI. Its runs are:
   limit changes in both orders,
 * ``resets``, each reset alone and both together at the minimum length, from
   a random start state and in mid-traffic, with an access in the first cycle
-  after each reset,
+  after each reset, and cells without credit sent after a core reset before
+  the route table is written,
 * ``reset_transfer``, a core reset in each core cycle of a register
   transfer,
 * ``link_dequeue``, a link meeting the dequeue of a queue's last cell at
@@ -1107,7 +1108,8 @@ it tests the partitions where they stand. It does not use DPI. Its runs are:
 * ``fairness``, a response cell under saturating high-class load on its
   channel, which must leave within the select bound,
 * ``protocol``, the cases of the protocol models' findings: a shared queue
-  whose next cell is linked before, in and after the grant cycle, a link
+  whose next cell is linked before, in and after the grant cycle at east
+  limits of 1 and 2, a link
   into an empty queue whose old tail has been reused, and four VCs due a
   pulse in one cycle at limits of 128 each,
 * ``dests``, uniform traffic at an east limit of 2 and the two destinations
