@@ -33,7 +33,7 @@ R6    crossbar source register unguided, fitted   voq_port  final    +1.6       
       RC, measured stage margins, repair on
       extracted wires (037c27e)
 R6    as R6                                       voq_quad  final    +1.1        0          +8.1       none        0           193,418
-R7    west column for top port buffers, no       voq_quad  final    -797.4      -137,131   +7.1       none        0           192,823
+R7    west column for top port buffers, no        voq_quad  final    -797.4      -137,131   +7.1       none        0           192,823
       blockage during global placement (not
       kept)
 R8    column kept clear until the buffers go in,  voq_port  final    +14.3       0          +11.2      none        0           28,751

@@ -1,0 +1,127 @@
+Whole sign-off runs
+===================
+
+A whole ``signoff run`` was made at each level on the layout of commit
+8527e01 (routing record, R8 for the partition and R9 for the top), with the
+RTL at 1e687a0 and the testbench at 06374cf::
+
+    signoff run signoff/voq_port.toml -j 4 --record --out build/signoff/voq_port
+    signoff run signoff/voq_quad.toml -j 4 --record --out build/signoff/voq_quad
+
+The two ran side by side on the same machine. An earlier attempt at the
+partition's run was stopped by the machine's out-of-memory killer after its
+first 42 minutes, while several testbench builds ran beside it, and was
+started again. Each line below is the check's own verdict line.
+
+Partition ``voq_port``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 69 s
+    PASS  size         2 of 2 items passed, 77 s
+    PASS  structure    6 of 6 items passed, 98 s
+    PASS  grid         7 of 7 items passed, 115 s
+    PASS  design       14 of 14 items passed, 123 s
+    PASS  lvs          7 of 7 items passed, 531 s
+    PASS  crossings    2 of 2 items passed, 1007 s
+    PASS  rtl          7 of 7 items passed, 1868 s
+    PASS  electrical   13 of 13 items passed, 1882 s
+    PASS  parasitics   3 of 3 items passed, 1884 s
+    PASS  slack        36 of 36 items passed, 1890 s
+    PASS  corners      11 of 11 items passed, 1892 s
+    PASS  equiv        6 of 6 items passed, 3278 s
+    PASS  exceptions   3 of 3 items passed, 4807 s
+    PASS  constrained  19 of 19 items passed, 4808 s
+    PASS  clocks       10 of 10 items passed, 4808 s
+    PASS  sdc          20 of 20 items passed, 4810 s
+    PASS  macros       11 of 11 items passed, 5498 s
+    PASS  coverage     3 of 3 items passed, 5620 s
+    PASS  routing      6 of 6 items passed, 5833 s
+    PASS  power        3 of 3 items passed, 6075 s
+    PASS  bench        14 of 14 items passed, 6126 s
+    FAIL  ir           0 of 2 items passed, 6830 s
+            fail drop/VDD: 0.62614 % (at most 0.5), 4.38 mV at clkbuf_leaf_194_clk_core (242.406, 164.97)
+            fail drop/VSS: 0.60114 % (at most 0.5), 4.21 mV at clkbuf_leaf_195_clk_core (242.406, 165.24)
+    PASS  gatesim      22 of 22 items passed, 6997 s
+    PASS  drc          3 of 3 items passed, 7889 s
+    PASS  mutants      2 of 2 items passed, 8258 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+Top ``voq_quad``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 84 s
+    PASS  structure    7 of 7 items passed, 101 s
+    PASS  design       14 of 14 items passed, 130 s
+    PASS  placement    4 of 4 items passed, 203 s
+    PASS  crossings    8 of 8 items passed, 461 s
+    PASS  lvs          7 of 7 items passed, 2255 s
+    PASS  rtl          6 of 6 items passed, 3626 s
+    PASS  grid         7 of 7 items passed, 3640 s
+    PASS  equiv        6 of 6 items passed, 3656 s
+    PASS  bench        15 of 15 items passed, 4533 s
+    PASS  power        4 of 4 items passed, 5598 s
+    PASS  macros       11 of 11 items passed, 5771 s
+    PASS  parasitics   3 of 3 items passed, 5846 s
+    PASS  electrical   13 of 13 items passed, 5847 s
+    FAIL  slack        35 of 36 items passed, 5850 s
+            fail setup/func/SS: -0.021935 ns (at least 0), u_xbar.g_source[3].beat[105]$_DFF_P_/QN to u_xbar.g_channel[0].beat[105]$_DFF_P_/D; 15 of 18269 endpoints miss, by 0.121 ns in all
+    PASS  corners      11 of 11 items passed, 5851 s
+    PASS  coverage     3 of 3 items passed, 5852 s
+    PASS  routing      6 of 6 items passed, 8407 s
+    PASS  gatesim      22 of 22 items passed, 8778 s
+    PASS  exceptions   3 of 3 items passed, 9060 s
+    PASS  clocks       16 of 16 items passed, 9060 s
+    PASS  constrained  19 of 19 items passed, 9061 s
+    PASS  sdc          21 of 21 items passed, 9066 s
+    FAIL  ir           0 of 2 items passed, 9246 s
+            fail drop/VDD: 6.8244 % (at most 1.5), 47.8 mV at clkbuf_leaf_7_clock_tap_port1 (377.568, 366.39)
+            fail drop/VSS: 5.4233 % (at most 1.5), 38 mV at clkbuf_leaf_27_clock_tap_port2 (377.19, 294.3)
+
+The partition's run ended ``SIGNOFF FAIL voq_port (not signed off): 26
+passed; failed: ir``, before its IR rows stood in ``signoff/pending``. Its
+figures went to ``runs/signoff.csv``: setup slack +14.6 ps, hold +7.3 ps,
+163.2 mW, 66,279 synthesized cells. The mutant check passed with ten
+survivors named in its notes, four of them in control logic.
+
+Failures by class
+-----------------
+
+=========================  ========  ====================================================
+class                      failures  figures
+=========================  ========  ====================================================
+static IR drop, partition  2         VDD 0.626%, VSS 0.601% against 0.5%, at clock leaf
+                                     buffers near the north-east corner of the logic
+static IR drop, top        2         VDD 6.82%, VSS 5.42% against 1.5%, at clock leaf
+                                     buffers in the middle of the east strip
+setup, top, SS             1 item    -21.9 ps, 15 of 18,269 endpoints, -121 ps in all,
+                                     crossbar source register to channel register
+=========================  ========  ====================================================
+
+The setup miss is on the one-cycle crossbar trunk, from the source register
+of port 3 at the south end of the strip to channel 0 at the north end. The
+flow's own extraction read the same layout at +10.6 ps, so the two
+extractions differ by about 32 ps on this 700 um path. Both IR misses sit at
+clock leaf buffers, which the drop analysis loads with the clock's full
+activity. The top's grid in the strip was sized for the estimate at
+placement, which left out most of the crossbar's switching. Every failure
+stands in ``signoff/pending`` with its figure.
+
+What did not run
+----------------
+
+The top's run had not finished its ``drc``, ``mutants``, ``levels``,
+``goals``, ``faults`` and ``record`` checks when this record was written, so
+its verdict line and its figures in ``runs/signoff.csv`` are missing. Its
+``levels`` check needs the partition's whole run to pass, which it did not.
+Antennas are not applicable (the kit states no antenna rules). The DRC deck
+ran on 96 of the partition's 476 windows, as the command samples them, and
+left 42,137 markers in 13 rules that stock blocks break too unjudged.
