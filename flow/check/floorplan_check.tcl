@@ -279,7 +279,9 @@ if {$level eq "voq_port"} {
         if {[$inst getOrient] ne "R0"} {
             fail "partition u_port$port is [$inst getOrient], not R0"
         }
-        if {[um [[$inst getBBox] xMin]] > 10.0} {
+        # West of the partitions there is only the port buffer column, 16.2 um of
+        # rows and its keep-out.
+        if {[um [[$inst getBBox] xMin]] > 25.0} {
             fail "partition u_port$port does not stand on the west side"
         }
         if {$previous ne ""} {
