@@ -3,8 +3,8 @@ Review cases
 
 Six cases of the design review (Gelada-VOQ design review, DR-10 to DR-15)
 each name a run of ``voq_quad_tb`` that must show their fault. Each fault was
-put back by hand into a copy of ``rtl/`` under
-``/var/cache/gelada/review_faults/caseN/rtl``, and the named runs were made on
+put back by hand into a copy of ``rtl/`` under ``$FAULTS/caseN/rtl``, where
+``$FAULTS`` is a scratch folder outside the checkout, and the named runs were made on
 that copy and on the unmodified RTL. Case 5 has two faults, one for each half
 of its fix.
 
@@ -13,11 +13,11 @@ since). The testbench has since changed in 06374cf, where the channels judge
 the east edge only once the first core reset has acted, which these runs do
 not include. The fault runs used::
 
-    BENCH_RTL=/var/cache/gelada/review_faults/caseN/rtl \
-    BENCH_OUT=/var/cache/gelada/review_faults/caseN/bench \
+    BENCH_RTL=$FAULTS/caseN/rtl \
+    BENCH_OUT=$FAULTS/caseN/bench \
     BENCH_RUNS="..." tests/run_bench.sh
 
-and the clean runs ``BENCH_OUT=/var/cache/gelada/review_faults/clean
+and the clean runs ``BENCH_OUT=$FAULTS/clean
 tests/run_bench.sh`` (all eleven runs, 11 passed, 0 failed).
 ``tests/run_dests.sh`` takes its RTL from ``rtl/`` and builds in
 ``build/dests``, so case 2 and its clean runs at ``DESTS`` = 32 were built by
