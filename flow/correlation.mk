@@ -36,12 +36,13 @@ correlation-update: $(CORRELATION_DIR)/rc_fitted_voq_port.tcl $(CORRELATION_DIR)
 
 # Extraction and lengths by layer
 $(CORRELATION_DIR)/%/final_rcx.spef $(CORRELATION_DIR)/%/net_lengths.tsv &: \
-        $(CORRELATION_INPUT)/%/final.def flow/correlation/extract.py
+        $(CORRELATION_INPUT)/%/final.def flow/correlation/extract.py $(CORRELATION_TECH)/%/tech.tcl
 	@mkdir -p $(CORRELATION_DIR)/$*
 	tech_value() { sed -n "s/^$$1 := //p" $(CORRELATION_TECH)/$*/tech.mk; }; \
 	openroad -python -no_splash -exit flow/correlation/extract.py \
 	    --lef $$(tech_value TECH_LEF) $$(tech_value CELL_LEFS) $$(tech_value MACRO_LEFS) $(correlation_lefs.$*) \
 	    --def $< --rules $$(sed -n 's/^set extraction_rules //p' $(CORRELATION_TECH)/$*/tech.tcl) \
+	    --cut-resistance $$(sed -n 's/^set cut_resistance {\(.*\)}/\1/p' $(CORRELATION_TECH)/$*/tech.tcl) \
 	    --spef $(CORRELATION_DIR)/$*/final_rcx.spef --lengths $(CORRELATION_DIR)/$*/net_lengths.tsv \
 	    --threads $(TOOL_THREADS) 2>&1 | tee $(CORRELATION_DIR)/$*/extract.log; test $${PIPESTATUS[0]} -eq 0
 

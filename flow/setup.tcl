@@ -78,8 +78,20 @@ proc save_stage {name} {
 proc stage_settings {} {
     set_dont_use $::dont_use_cells
     source [file join $::flow_dir tech rc_fitted_$::level.tcl]
+    apply_cut_resistance
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
         -clock $::min_clock_routing_layer-$::max_clock_routing_layer
+}
+
+# Via resistance for extraction
+# Extraction takes a via's resistance from the technology's cut layer, which
+# is 0 unless set. The sign-off extraction counts the platform's values, and a
+# 700 um path across the top read 57 ps better without them.
+proc apply_cut_resistance {} {
+    set tech [ord::get_db_tech]
+    foreach {cut ohms} $::cut_resistance {
+        [$tech findLayer $cut] setResistance $ohms
+    }
 }
 
 # Behind the tree the port budgets count from the mean clock arrival, which the

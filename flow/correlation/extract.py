@@ -10,6 +10,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--rules", required=True, help="OpenRCX extraction rules")
 parser.add_argument("--spef", required=True)
 parser.add_argument("--lengths", required=True, help="TSV of length per layer and via count per cut layer")
+parser.add_argument("--cut-resistance", nargs="+", default=[], help="cut layer and ohms a cut, in pairs")
 parser.add_argument("--threads", type=int, default=4)
 arguments = parser.parse_args()
 
@@ -19,6 +20,17 @@ for lef in arguments.lef:
     tech.readLef(lef)
 design = openroad.Design(tech)
 design.readDef(arguments.def_file)
+
+# Via resistance
+# The rules hold none, so each cut layer gets the platform's value first.
+pairs = arguments.cut_resistance
+if len(pairs) % 2:
+    raise SystemExit("extract: --cut-resistance needs layer and ohms in pairs")
+for cut, ohms in zip(pairs[0::2], pairs[1::2]):
+    layer = tech.getDB().getTech().findLayer(cut)
+    if layer is None:
+        raise SystemExit(f"extract: no cut layer {cut}")
+    layer.setResistance(float(ohms))
 
 design.evalTclString("define_process_corner -ext_model_index 0 X")
 design.evalTclString(f"extract_parasitics -ext_model_file {{{arguments.rules}}}")

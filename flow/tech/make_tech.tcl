@@ -269,6 +269,19 @@ dict for {level settings} $levels {
     append tech_text [tcl_list_line fill_cells $fill_cells]
     append tech_text "\n# Extraction rules and cell layouts\n"
     append tech_text "set extraction_rules [list $rules]\n"
+
+    # cut resistances for extraction
+    # The rules hold no via resistance and the technology LEF gives none, so
+    # extraction without these values leaves every via at 0 ohm. They are the
+    # platform's via values, in ohm a cut.
+    set cuts {}
+    foreach line $rc_wire {
+        if {![regexp {^set_layer_rc\s+-via\s+(V\d+)\s+-resistance\s+(\S+)} $line -> cut kilohms]} continue
+        if {"M[expr {[string range $cut 1 end] + 1}]" ni [layers_between [lindex $layer_order 0] $supply_top]} continue
+        lappend cuts $cut [format %.1f [expr {$kilohms * 1000.0}]]
+    }
+    if {![llength $cuts]} { fail "no via resistance in the platform's wire RC" }
+    append tech_text "set cut_resistance [list $cuts]\n"
     append tech_text "set layout_tech [list $layout_tech]\n"
     append tech_text [tcl_list_line cell_gds $cell_gds]
 
