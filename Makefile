@@ -77,10 +77,10 @@ lint: $(BUILD)/voq_quad/rtl.f
 signoff-early: signoff-early-port signoff-early-quad
 
 signoff-early-port: $(PORT_SYNTH)/voq_port.v
-	signoff run signoff/voq_port.toml --early $< --out $(SIGNOFF_EARLY_DIR)/voq_port
+	signoff run signoff/voq_port.toml -D build=$(BUILD) --early $< --out $(SIGNOFF_EARLY_DIR)/voq_port
 
 signoff-early-quad: $(QUAD_SYNTH)/voq_quad.v
-	signoff run signoff/voq_quad.toml --early $< --out $(SIGNOFF_EARLY_DIR)/voq_quad
+	signoff run signoff/voq_quad.toml -D build=$(BUILD) --early $< --out $(SIGNOFF_EARLY_DIR)/voq_quad
 
 clean:
 	rm -rf $(BUILD)/voq_port $(BUILD)/voq_quad $(TECH_DIR) $(CELLS_DIR) $(SIGNOFF_EARLY_DIR)
@@ -230,11 +230,21 @@ runs/voq_quad_routed.png: $(QUAD_DIR)/final.odb flow/report/picture.tcl flow/rep
 
 # Floorplan and scan targets of the placed levels, and the check seen to fail on a
 # partition whose rx_data[0] pin was moved to the east edge
-check-floorplan: $(PORT_DIR)/4_place.odb $(QUAD_DIR)/4_place.odb check-floorplan-case
+check-floorplan: $(PORT_DIR)/4_place.odb $(QUAD_DIR)/4_place.odb check-floorplan-case check-bumps
 	CHECK_LEVEL=voq_port CHECK_TECH=$(TECH_DIR)/voq_port CHECK_DEF=$(PORT_DIR)/4_place.def \
 	    openroad -no_init -no_splash -exit flow/check/floorplan_check.tcl
 	CHECK_LEVEL=voq_quad CHECK_TECH=$(TECH_DIR)/voq_quad CHECK_DEF=$(QUAD_DIR)/4_place.def \
 	    CHECK_LEFS=$(PORT_VIEWS)/voq_port.lef openroad -no_init -no_splash -exit flow/check/floorplan_check.tcl
+
+# The sign-off configuration reads the bump map from its committed copy, which must
+# equal the one that the top's floorplan writes. A moved feed point must fail.
+.PHONY: check-bumps check-bumps-case
+check-bumps: $(QUAD_DIR)/1_floorplan.odb check-bumps-case
+	diff -u signoff/voq_quad.bumps.toml $(QUAD_DIR)/bumps.toml
+
+check-bumps-case: $(QUAD_DIR)/1_floorplan.odb
+	sed '0,/\["M9", /s//["M9", 1/' $(QUAD_DIR)/bumps.toml > $(QUAD_DIR)/bumps_moved.toml
+	! diff -q signoff/voq_quad.bumps.toml $(QUAD_DIR)/bumps_moved.toml
 
 check-floorplan-case: $(PORT_DIR)/4_place.odb
 	CHECK_TECH=$(TECH_DIR)/voq_port CASE_SOURCE=$(PORT_DIR)/4_place.def CASE_OUTPUT=$(PORT_DIR)/pin_moved.def \
@@ -273,8 +283,8 @@ SIGNOFF_CI_DIR := $(BUILD)/signoff_ci
 ci: ci-function ci-dests ci-layout ci-early ci-equiv ci-gate
 
 ci-function:
-	signoff run signoff/voq_quad.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_DIR)/voq_quad_function
-	signoff run signoff/voq_port.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_DIR)/voq_port_function
+	signoff run signoff/voq_quad.toml -D build=$(BUILD) --only lock,design,bench,mutants --out $(SIGNOFF_CI_DIR)/voq_quad_function
+	signoff run signoff/voq_port.toml -D build=$(BUILD) --only lock,design,bench,mutants --out $(SIGNOFF_CI_DIR)/voq_port_function
 
 ci-dests:
 	bash tests/run_dests.sh
@@ -288,8 +298,8 @@ ci-equiv: ci-layout
 	$(MAKE) equiv equiv-case
 
 ci-early: ci-layout
-	signoff run signoff/voq_port.toml --early $(PORT_DIR)/4_place.def --out $(SIGNOFF_CI_DIR)/voq_port_early
-	signoff run signoff/voq_quad.toml --early $(QUAD_DIR)/4_place.def --out $(SIGNOFF_CI_DIR)/voq_quad_early
+	signoff run signoff/voq_port.toml -D build=$(BUILD) --early $(PORT_DIR)/4_place.def --out $(SIGNOFF_CI_DIR)/voq_port_early
+	signoff run signoff/voq_quad.toml -D build=$(BUILD) --early $(QUAD_DIR)/4_place.def --out $(SIGNOFF_CI_DIR)/voq_quad_early
 
 # Equivalence of the layout's last netlist against the RTL
 include tools/equiv.mk
@@ -322,10 +332,10 @@ signoff-own: layout
 	$(MAKE) check-floorplan check-routed flat-timing check-targets equiv scan-shift four-state
 
 signoff-port: layout
-	signoff run signoff/voq_port.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/voq_port
+	signoff run signoff/voq_port.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/voq_port
 
-signoff-quad: layout signoff-port
-	signoff run signoff/voq_quad.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/voq_quad
+signoff-quad: layout signoff-port check-bumps
+	signoff run signoff/voq_quad.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/voq_quad
 
 # GDS, abstract, timing views, netlist, parasitics and constraints of each level
 handoff: layout

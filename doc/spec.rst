@@ -1041,12 +1041,25 @@ below 32% of cells by the project's own count, and RVT may recover leakage.
 Power plan
 ==========
 
-Bumps for VDD and VSS cover the die on M9 and feed M9 and M8 straps. M7 straps
-carry the supply down to the partitions' M6 power pins and to the strip's own
-M5 and M6 grid. The static drop per rail is limited to 2%, and since the drops
-of the two levels add, the partition takes 0.5% (3.2 mV at 0.63 V) and the top
-1.5% (9.5 mV). The partition's share is small because its dense M6 grid is
-fed from M7 straps directly above it.
+Bumps for VDD and VSS stand on a 36 um checkerboard over the whole die, 209
+in all, each with a 16 um pad on M9. M9 and M8 straps of 2 um at a 6 um pitch
+take them, so every pad covers two or three straps of its rail. M7 straps
+(0.544 um at 10.8 um) carry the supply down to the partitions' M6 power pins
+and to the strip's own M5 and M6 grid. The static drop per rail is limited to
+2% of the 0.7 V at which it is judged, and since the drops of the two levels
+add, the partition takes 0.5% (3.5 mV) and the top 1.5% (10.5 mV). The
+sign-off configuration takes its feed points from the bump map that the top's
+floorplan writes: five points along each M9 strap under a pad.
+
+In the partition, M6 straps of 0.288 um at a 5.4 um pitch run across the
+whole outline and are its power pins, so the top's M7 straps drop onto them
+anywhere. M5 straps of 0.12 um at 2.7 um join them to the rails. A rail
+reaches M5 through a via stack of about 20 Ohm and has about 28 Ohm/um of its
+own, so the drop gathers where clock leaf buffers stand at the end of a row
+segment beside a macro, and the M5 pitch is set by those places, not by the
+average load. The abstract lists each M6 strap in pieces of at most 5.4 um,
+because the top's drop analysis feeds a pin shape's current at the shape's
+centre.
 
 The SRAM power assumptions are added to each macro in the power check. That is
 12 x 3.0 + 4 x 2.0 = 44 mW per partition and 8 x 1.2 = 9.6 mW in the top, or

@@ -1,10 +1,14 @@
 include = "signoff/voq_port.limits.toml"
 design = "designs/voq_port.json"
 
+# Build folder, which make can move with BUILD
+[vars]
+build = "build"
+
 [files]
-synth = "build/voq_port/synth/voq_port.v"
-def = "build/voq_port/final.def"
-gds = "build/voq_port/final.gds"
+synth = "$build/voq_port/synth/voq_port.v"
+def = "$build/voq_port/final.def"
+gds = "$build/voq_port/final.gds"
 
 # Modes
 [[mode]]

@@ -1,10 +1,14 @@
-include = "signoff/voq_quad.limits.toml"
+include = ["signoff/voq_quad.limits.toml", "signoff/voq_quad.bumps.toml"]
 design = "designs/voq_quad.json"
 
+# Build folder, which make can move with BUILD
+[vars]
+build = "build"
+
 [files]
-synth = "build/voq_quad/synth/voq_quad.v"
-def = "build/voq_quad/final.def"
-gds = "build/voq_quad/final.gds"
+synth = "$build/voq_quad/synth/voq_quad.v"
+def = "$build/voq_quad/final.def"
+gds = "$build/voq_quad/final.gds"
 
 # Modes
 [[mode]]
@@ -18,9 +22,15 @@ sdc = ["flow/constraints/voq_quad.shift.sdc"]
 # The partition, hardened and placed four times
 [[macro]]
 name = "voq_port"
-lef = "build/voq_port/views/voq_port.lef"
-gds = "build/voq_port/final.gds"
-lib = { slow = "build/voq_port/views/voq_port_SS.lib", typical = "build/voq_port/views/voq_port_TT.lib", fast = "build/voq_port/views/voq_port_FF.lib" }
+lef = "$build/voq_port/views/voq_port.lef"
+gds = "$build/voq_port/final.gds"
+lib = { slow = "$build/voq_port/views/voq_port_SS.lib", typical = "$build/voq_port/views/voq_port_TT.lib", fast = "$build/voq_port/views/voq_port_FF.lib" }
+
+# Each partition's power in the top's drop analysis. Its own whole runs read
+# 163.2 mW on the workload. The figure is given here, rounded up, so that the
+# top's run does not depend on the partition's run having finished first.
+[power]
+macro_mw.voq_port = 165.0
 
 # Memories, with behavioural models of our own because the shipped register
 # file model has the wrong ports

@@ -59,6 +59,44 @@ if {$corner eq "SS"} {
     if {$closed ne "" && ![regsub {(\n\s*OBS\s*\n)} $text "\\1$closed" text]} {
         regsub "(\nEND $level\\s*\n)" $text "\n  OBS\n$closed  END\\1" text
     }
+
+    # Supply pins in pieces
+    # The top's drop analysis draws a pin shape's current at the shape's centre,
+    # so one shape for a whole M6 strap would feed the partition's current into
+    # the top's grid at three points a strap. The straps are listed in pieces of
+    # 5.4 um. The top's M7 straps stand on a 10.8 um pitch from x = 2 um and the
+    # partitions at multiples of 10.8 um, so a piece ends midway between two of
+    # them and no via of the top's grid spans two pieces.
+    set piece_length 5.4
+    set piece_phase 2.784
+    set pieced {}
+    set supply_pin ""
+    set supply_layer ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\s*)RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s*;} $line -> indent left bottom right top]
+                && $supply_pin ne "" && $supply_layer eq "M6" && $right - $left > 10.8} {
+            set from $left
+            set cut [expr {$piece_phase + ceil(($left - $piece_phase) / $piece_length) * $piece_length}]
+            while {$cut < $right} {
+                if {$cut > $from} {
+                    lappend pieced [format "%sRECT  %.3f %s %.3f %s ;" $indent $from $bottom $cut $top]
+                    set from $cut
+                }
+                set cut [expr {$cut + $piece_length}]
+            }
+            lappend pieced [format "%sRECT  %.3f %s %.3f %s ;" $indent $from $bottom $right $top]
+            continue
+        }
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            set supply_pin [expr {$name in {VDD VSS} ? $name : ""}]
+        } elseif {[regexp {^\s*(END\s+\S+|OBS)\s*$} $line]} {
+            set supply_pin ""
+        }
+        regexp {^\s*LAYER\s+(\S+)\s*;} $line -> supply_layer
+        lappend pieced $line
+    }
+    set text [join $pieced "\n"]
+
     set channel [open $abstract w]
     puts -nonewline $channel $text
     close $channel

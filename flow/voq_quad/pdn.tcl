@@ -8,16 +8,17 @@ set_voltage_domain -power VDD -ground VSS
 # Strip grid and upper straps
 # Rails and the M5 and M6 straps serve the strip's own cells. M7 straps cross the
 # whole die and drop onto the partitions' M6 supply pins. M8 and M9 carry power only
-# and take the bumps. The top takes 1.5% of the drop, so the upper straps are wide
-# and dense: the M9 pitch puts two straps of each rail under every bump pad.
+# and take the bumps. The top takes 1.5% of the drop while the partitions draw
+# about 0.65 W through it, so M8 and M9 are as wide as the kit allows (2 um) at a
+# 6 um pitch, which puts two or three straps of each rail under every bump pad.
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
