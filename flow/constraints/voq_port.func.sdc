@@ -45,7 +45,10 @@ set_output_delay {*}$core -min 0 [get_ports rt_req_*]
 set_input_delay {*}$core -max 450 [get_ports rt_turn]
 set_input_delay {*}$core -min 0 [get_ports rt_turn]
 set_input_delay {*}$core -max 500 [get_ports rt_rsp_*]
-set_input_delay {*}$core -min 0 [get_ports rt_rsp_*]
+# The SRAM's clock-to-output alone is 196 ps at the early derate, so the result
+# never comes before 60 ps. With a minimum of 0 the hold buffers took up all
+# but 1 to 2 ps of the window that the 500 ps budget leaves these inputs.
+set_input_delay {*}$core -min 60 [get_ports rt_rsp_*]
 
 # Allocator
 set allocator_inputs [get_ports {al_phase al_fair al_grant_*}]
