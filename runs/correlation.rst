@@ -78,9 +78,9 @@ Most of the R error is in the vias. The platform charges 17.2 Ohm for each of
 V1 to V3 and 11.8 Ohm for V4 and V5, but the technology LEF gives its cut
 layers no resistance, so OpenRCX puts none on a via and the fit finds about
 1 Ohm each, probably the short wire pieces of the via landings that the
-lengths leave out. Note that sign-off
-extraction therefore leaves out via resistance altogether, and the fitted
-values follow it. The wire itself is also 56% lower on M2 and 16% lower on M3
+lengths leave out. The sign-off extraction does set the platform's via
+values on the cut layers before it extracts, so this fit was optimistic on
+every via (see the third measurement below). The wire itself is also 56% lower on M2 and 16% lower on M3
 than the platform says.
 
 At the top, C per length depends on how long a net is as much as on its
@@ -238,6 +238,99 @@ held to. The proposed margins are 72 ps at placement, 3 ps at the clock tree
 and 0 at global route, which would meet both conditions at both levels. They
 have not been applied, because they change every layout from placement on,
 and this layout is the one the sign-off runs were made on.
+
+Third measurement, with via resistance
+--------------------------------------
+
+The first whole sign-off run of the top read its crossbar path from the
+source register of port 3 to channel 0 at -21.9 ps, where the flow read the
+same layout at +35.8 ps. The clock paths agreed within 2 ps, and the data path
+lost 54 ps in sign-off, most of it on the 140 um net into the channel's
+multiplexer. Both extractions gave that net 40 to 42 fF, but sign-off gave it
+4.73 kOhm against the flow's 2.89 kOhm. Sign-off sets the platform's via
+resistances (17.2 Ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7,
+6.3 on V8) on the cut layers before it extracts, and the flow did not. The
+generated technology file now carries these values as ``cut_resistance``,
+every stage sets them on the cut layers (``apply_cut_resistance`` in
+``flow/setup.tcl``), and ``make correlation`` passes them to its own
+extraction. With them the flow read the top at +9.1 ps and sign-off at
++12.9 ps (``--only slack`` on the layout of commit 29f9922).
+
+``make correlation`` was then run on that layout, whose stages still used the
+fit of the second measurement. The via values now come out at the platform's
+(17.5 to 17.7 Ohm for V1 to V3, 12.2 to 12.3 for V4 and V5, 8.6 for V6), and the
+clock wire's R doubles, since its nets are short and rich in vias:
+
+========  ===========  ==========  ========  =========  ==========  ========  =========
+level     layer        R platform  R fitted  R error %  C platform  C fitted  C error %
+========  ===========  ==========  ========  =========  ==========  ========  =========
+voq_port  M2           46.23       29.72     +55.6      0.1845      0.1699    +8.6
+voq_port  M3           36.33       31.28     +16.1      0.1540      0.1502    +2.5
+voq_port  M4           20.31       18.02     +12.7      0.1894      0.1791    +5.8
+voq_port  M5           19.30       18.99     +1.6       0.1716      0.1508    +13.8
+voq_port  M6           11.86       11.88     -0.2       0.1761      0.1832    -3.8
+voq_port  signal wire  32.32       35.77     -9.7       0.1733      0.1673    +3.6
+voq_port  clock wire   51.40       58.44     -12.0      0.1445      0.1384    +4.5
+voq_quad  M2           46.23       29.72     +55.5      0.1845      0.1470    +25.6
+voq_quad  M3           36.33       31.29     +16.1      0.1540      0.1586    -2.9
+voq_quad  M4           20.31       18.03     +12.6      0.1894      0.1282    +47.7
+voq_quad  M5           19.30       18.99     +1.6       0.1716      0.1993    -13.9
+voq_quad  M6           11.86       11.88     -0.1       0.1761      0.1510    +16.6
+voq_quad  M7           12.53       12.51     +0.2       0.1470      0.2349    -37.4
+voq_quad  signal wire  32.32       27.05     +19.5      0.1733      0.1798    -3.6
+voq_quad  clock wire   51.40       45.39     +13.2      0.1445      0.1398    +3.4
+========  ===========  ==========  ========  =========  ==========  ========  =========
+
+========  ===========  =====  ==================  ============  ==========  ================  ============  ==========
+level     nets on      nets   R extracted (kOhm)  R platform %  R fitted %  C extracted (pF)  C platform %  C fitted %
+========  ===========  =====  ==================  ============  ==========  ================  ============  ==========
+voq_port  M2           10882  2634                +16.5         +0.0        6.0               +9.1          +1.9
+voq_port  M3           21128  7349                +9.3          +0.0        18.3              +5.0          +0.9
+voq_port  M4           6790   3895                +9.3          +0.0        20.6              +5.5          -0.1
+voq_port  M5           2408   2612                +3.8          +0.0        17.3              +8.5          -0.8
+voq_port  M6           2292   3198                +2.4          +0.0        31.8              -0.2          +0.3
+voq_port  signal nets  49394  26365               +8.4          +0.0        123.3             +4.3          -0.0
+voq_port  clock nets   295    936                 +8.4          -0.2        2.2               +25.3         +18.5
+voq_quad  M2           11014  3527                +29.2         +0.0        11.3              +22.9         +0.8
+voq_quad  M3           14438  14712               +13.6         +0.0        60.0              +2.5          +0.5
+voq_quad  M4           6674   3305                +11.4         +0.0        16.6              +38.4         +1.7
+voq_quad  M5           4522   8980                +3.2          +0.0        73.9              -11.5         +0.7
+voq_quad  M6           1768   1085                +2.6          +0.0        8.9               +18.8         +10.2
+voq_quad  M7           2909   5373                +0.6          +0.0        67.7              -27.7         +1.5
+voq_quad  signal nets  46156  45575               +9.5          -0.0        302.9             -7.7          -0.0
+voq_quad  clock nets   380    790                 +8.2          -0.2        2.4               +21.3         +19.2
+========  ===========  =====  ==================  ============  ==========  ================  ============  ==========
+
+========  ============  =========  ============  ===========  ========  ======  ============  =========  ================
+level     stage         stage WNS  sign-off WNS  median diff  WNS diff  margin  median after  WNS after  optimistic after
+========  ============  =========  ============  ===========  ========  ======  ============  =========  ================
+voq_port  placement     22.9       10.1          +104.8       +12.9     70      +34.8         -57.1      377
+voq_port  clock tree    3.9        10.1          +14.6        -6.2      0       +14.6         -6.2       409
+voq_port  global route  -11.6      10.1          -6.5         -21.7     0       -6.5          -21.7      128
+voq_quad  placement     25.6       8.4           +59.7        +17.1     25      +34.7         -7.9       478
+voq_quad  clock tree    -14.2      8.4           -5.0         -22.6     0       -5.0          -22.6      141
+voq_quad  global route  -27.7      8.4           -6.3         -36.2     0       -6.3          -36.2      37
+========  ============  =========  ============  ===========  ========  ======  ============  =========  ================
+
+============  ============  ===========  ======
+stage         least margin  most margin  margin
+============  ============  ===========  ======
+placement     69.8          94.7         70
+clock tree    -6.2          30.1         0
+global route  -21.7         28.5         0
+============  ============  ===========  ======
+
+The new fit was tried on two layouts, both with the partition's M5 straps at
+2.7 um. The partition ended at -15.9 and -10.7 ps after routing, where the
+same grid with the old fit ended at +1.0 ps, and the top at -9.8 ps against
++0.7 ps. With the heavier clock wires and vias the stages before routing
+buffered and balanced differently (a clock tree stage read -313 ps on a path
+that slew repair had strung with delay cells), and the stage margins had been
+set with the old fit. So the flow keeps the fit of the second measurement in
+``flow/tech/``, and the new one stays in the output of ``make correlation``.
+Its top M6 capacitance is 10.2% high on 1,768 nets. The margins it proposes
+(70 ps at placement, none at the clock tree or global route) were not
+applied.
 
 What was checked and what was not
 ---------------------------------
