@@ -54,10 +54,17 @@ name = ["rx_credit*"]
 modes = ["func"]
 output_ns = [0.0, 0.325]
 
+# The route response comes from the top's route SRAM, whose clock-to-output
+# alone is 196 ps, so it never arrives before 60 ps, in either mode.
 [[timing.port]]
 name = ["rt_rsp_*"]
 modes = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [0.060, 0.500]
+
+[[timing.port]]
+name = ["rt_rsp_*"]
+modes = ["shift"]
+input_ns = [0.060, 2.0]
 
 [[timing.port]]
 name = ["*"]

@@ -37,5 +37,8 @@ set functional_inputs [get_ports {rst_n rx_valid rx_sop rx_vc* rx_data* rt_turn 
 set functional_outputs [get_ports {rx_credit* rt_req_* al_req* xb_* ev_*}]
 set_input_delay {*}$core -max 2000 $functional_inputs
 set_input_delay {*}$core -min 0 $functional_inputs
+# The route SRAM is clocked in shift too, so its response keeps the 60 ps of
+# the functional mode.
+set_input_delay {*}$core -min 60 [get_ports rt_rsp_*]
 set_output_delay {*}$core -max 2000 $functional_outputs
 set_output_delay {*}$core -min 0 $functional_outputs
