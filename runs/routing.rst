@@ -43,6 +43,21 @@ R8    as R8                                       voq_quad  final    +10.0      
 R9    hand-placed trunk and spine, column rows    voq_quad  final    +10.6       0          +7.1       none        0           193,322
       at the receive pins only, Vt recovery
       (8527e01)
+R10   via resistance in extraction (29f9922)      voq_port  final    +16.2       0          +8.1       not read    0           28,775
+R10   as R10                                      voq_quad  final    +9.1        0          +7.1       not read    0           193,365
+R11   partition M5 straps at 2.7 um               voq_port  final    +1.0        0          +0.3       not read    0           28,797
+R11   as R11, top on R11's views                  voq_quad  final    +0.7        0          +8.8       not read    0           193,277
+R12   top M8 and M9 at 2 um on 6 um (not kept as  voq_quad  final    -12.4       -2,035     +8.1       not read    0           193,457
+      such)
+R13   fit of the third correlation measurement,   voq_port  final    -15.9       -45        +3.1       not read    0           28,883
+      partition pins in pieces (not kept)
+R13   as R13                                      voq_quad  final    -9.8        -294       +8.3       not read    0           193,456
+R14   R13 with the route response's 60 ps         voq_port  final    -10.7       -108       +12.5      not read    0           28,901
+      minimum (not kept; top not run)
+R15   R14 on the second measurement's fit, pin    voq_port  final    +12.0       0          +11.6      not read    0           28,810
+      pieces between the top's M7 straps
+      (d2c5191)
+R15   as R15                                      voq_quad  final    -6.4        -36        +9.1       not read    0           193,217
 ====  ==========================================  ========  =======  ==========  =========  =========  ==========  ==========  ==========
 
 "None" for overflow means that no gcell edge lacks a free track at the end of
@@ -199,6 +214,64 @@ port registers at SS (ps)      -17/+10     -11/+17
 SLVT share of the top          40.3%       11.6%
 top's own placed cells         74,737      70,039
 =============================  ==========  ==========
+
+Extraction, power grids and the route response (R10 to R15)
+-----------------------------------------------------------
+
+The first whole sign-off run read the top's crossbar path from the source
+register of port 3 to channel 0 at -21.9 ps, where the flow read +35.8 ps.
+The clocks agreed within 2 ps, and the 140 um net into the channel's
+multiplexer had 4.73 kOhm in sign-off's extraction against 2.89 kOhm in the
+flow's. Sign-off sets the platform's via resistance on the cut layers before
+it extracts; the flow now does the same at every stage, so the routed repair
+sees it too. In R10 the flow read the top at +9.1 ps and sign-off at +12.9 ps
+(correlation record, third measurement).
+
+Both levels missed the drop limit in that run. In the partition the worst
+cells were four clock leaf buffers of 30 uW each stacked at the west end of a
+row segment beside a register file, 2.2 um of rail from the nearest M5 strap
+of their rail, with a rail of about 28 Ohm/um and a via stack of about 20 Ohm.
+R11 puts the partition's M5 straps at 2.7 um:
+
+=====================  ===========  ==========================
+drop, sign-off ``ir``  R10          R11
+=====================  ===========  ==========================
+partition, VDD         0.63%        0.32%
+partition, VSS         0.60%        0.47%
+=====================  ===========  ==========================
+
+The top's run had used no bump map: its only supply pins were the M9
+straps' ends at the north and south edges, 350 um from the middle. Fed at the
+bumps instead, at five points along each M9 strap under a pad, and with the
+partitions' 163 mW each counted, the top read 2.98% (VDD) and 1.95% (VSS) on
+R11. Its worst points were the partitions' pins: the drop analysis draws a pin
+shape's current at the shape's centre, and the partition's abstract gave
+each M6 strap as one shape, so 233 mA entered the top's grid along one
+vertical line in the middle of each partition. R13 lists the straps in
+5.4 um pieces, and R15 lets the pieces end midway between the top's M7
+straps, after R13's pieces had split 744 of the top's VDD vias from M6 to M7
+in two. From R12 on, M8 and M9 are 2 um wide on a 6 um pitch. The top then
+read 0.64% (VDD, R15, ``--only ir``).
+
+R11 also showed the partition's route response inputs with 1 to 2 ps between
+setup and hold: their 500 ps budget leaves 190 ps inside, and the hold
+buffers for a minimum of 0 took the rest. The response comes from the route
+SRAM, whose clock-to-output alone is 196 ps at the early derate, so its
+minimum is now 60 ps in both modes (R14 on).
+
+The fit of the third correlation measurement (R13, R14) made both levels
+worse, and R15 goes back to the second measurement's fit. R15 is the layout of
+the second whole sign-off runs. Its partition met setup and hold at sign-off
+(+7.9 ps setup at SS in ``--only slack``). The top misses at SS by 6.4 ps in
+the flow and by 13.5 ps in sign-off, on the receive inputs into the
+partitions (383 endpoints) and the channel outputs of port 3. The input
+budgets count from the mean clock arrival of the top's own registers, which
+after routing lies about 70 ps after the partitions' registers, while the
+taps were balanced on estimates before routing. Balancing every tap 15 ps
+earlier before routing, as a trial on R15, moved the miss instead of closing
+it: the top then ended at -69.8 ps on the allocator's own paths, with the
+partition unchanged. Balancing the taps again on the routed top, or an ECO on
+its receive buffers, was not tried.
 
 Not yet done or left open
 -------------------------
