@@ -1093,6 +1093,12 @@ the latency table. The ``rx_*`` pins have no register in the top, only a
 buffer in the west column, so the top's west budgets pass straight through to
 the partition.
 
+The minimum of an input is 0, except on the receive inputs, which the
+partition holds for data that comes 40 ps early, and on the route response. The
+response comes from the route SRAM, whose clock-to-output alone is 196 ps at the early derate, so its
+minimum is 60 ps in both modes. With 0 the partition's hold buffers on these
+inputs left only 1 to 2 ps of their setup budget.
+
 Verification
 ============
 
