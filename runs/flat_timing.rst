@@ -101,6 +101,31 @@ top's, so we expect the reference edge to move. That explanation was not
 confirmed, and the miss stands in flat timing as a listed weakness. TT was not
 run.
 
+On the layout of the second sign-off runs
+----------------------------------------
+
+``make flat-timing`` was run on routing record R15 (flow at commit d2c5191,
+with via resistance in both levels' extraction). All 1,061,416 leaf instances
+were linked and every net with a load had parasitics.
+
+=====================================  =========  =========  ========  ========
+timing                                 setup WNS  setup TNS  hold WNS  hold TNS
+=====================================  =========  =========  ========  ========
+flat, SS                               -10.19     -39.69     24.12     0.00
+flat, FF                               131.91     0.00       9.43      0.00
+voq_quad on the views, all corners     -6.44      -35.54     9.12      0.00
+voq_port alone, all corners            11.99      0.00       11.56     0.00
+=====================================  =========  =========  ========  ========
+
+The worst flat path is again a channel output of port 3 (``beat[114]`` to
+``tx3_data[114]``), which misses on the views too (-6.44 ps). The receive
+inputs, which miss on the views and in sign-off, meet flat by 0.81 ps or more.
+Flat timing follows the partition's receive path and its clock to the very
+register, where the view gives one setup time for the pin; which part of the
+difference comes from that was not confirmed. The worst hold across a
+partition edge is +40.6 ps at FF (``u_port2/xb_data[172]`` into the crossbar
+source register). TT was not run.
+
 Routed targets
 --------------
 

@@ -263,15 +263,18 @@ The fit of the third correlation measurement (R13, R14) made both levels
 worse, and R15 goes back to the second measurement's fit. R15 is the layout of
 the second whole sign-off runs. Its partition met setup and hold at sign-off
 (+7.9 ps setup at SS in ``--only slack``). The top misses at SS by 6.4 ps in
-the flow and by 13.5 ps in sign-off, on the receive inputs into the
-partitions (383 endpoints) and the channel outputs of port 3. The input
-budgets count from the mean clock arrival of the top's own registers, which
-after routing lies about 70 ps after the partitions' registers, while the
-taps were balanced on estimates before routing. Balancing every tap 15 ps
-earlier before routing, as a trial on R15, moved the miss instead of closing
-it: the top then ended at -69.8 ps on the allocator's own paths, with the
-partition unchanged. Balancing the taps again on the routed top, or an ECO on
-its receive buffers, was not tried.
+the flow and by 13.5 ps in sign-off, on the receive inputs into the partitions
+(383 endpoints) and the channel outputs of port 3. The partition passes each
+receive input's setup time on to the top through its views, and its receive
+paths carry far more hold buffers than they need. On ``rx_data[313]`` they add
+327 ps at SS, while hold at FF is met by 44.8 ps against the 8 ps margin, so
+one HB4 cell (34 ps at FF, 104 ps at SS) could go. The buffers went in for
+hold before routing, where the clock was still an estimate, and they stay
+after it. The top's own registers reach their mean arrival 12 ps after the
+partitions' at SS. Balancing every tap 15 ps earlier before routing, as a
+trial on R15, moved the miss instead of closing it: the top then ended at
+-69.8 ps on the allocator's own paths, with the partition unchanged. Trimming
+the surplus hold buffers on the routed partition was not tried.
 
 Not yet done or left open
 -------------------------
