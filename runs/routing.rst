@@ -268,7 +268,8 @@ the flow and by 13.5 ps in sign-off, on the receive inputs into the partitions
 receive input's setup time on to the top through its views, and its receive
 paths carry far more hold buffers than they need. On ``rx_data[313]`` they add
 327 ps at SS, while hold at FF is met by 44.8 ps against the 8 ps margin, so
-one HB4 cell (34 ps at FF, 104 ps at SS) could go. The buffers went in for
+one HB4 cell (34 ps at FF, 104 ps at SS) could go. All 324 receive inputs
+keep 21.2 ps of hold or more at FF, at least 13 ps over the margin. The buffers went in for
 hold before routing, where the clock was still an estimate, and they stay
 after it. The top's own registers reach their mean arrival 12 ps after the
 partitions' at SS. Balancing every tap 15 ps earlier before routing, as a
