@@ -274,8 +274,15 @@ hold before routing, where the clock was still an estimate, and they stay
 after it. The top's own registers reach their mean arrival 12 ps after the
 partitions' at SS. Balancing every tap 15 ps earlier before routing, as a
 trial on R15, moved the miss instead of closing it: the top then ended at
--69.8 ps on the allocator's own paths, with the partition unchanged. Trimming
-the surplus hold buffers on the routed partition was not tried.
+-69.8 ps on the allocator's own paths, with the partition unchanged. A first trim on a copy
+of R15's routed partition (not in the flow) extracted the routed partition,
+took at most one hold buffer off each path whose setup at SS was under 30 ps
+and whose hold at FF, less that buffer's delay, stayed 10 ps or more, and
+routed the changed nets again: 120 buffers went, the worst receive input went
+from +13.5 to +30.6 ps of setup at SS, and its hold at FF from +21.2 to
++2.2 ps, under the 8 ps margin, with 0 router violations. The trim
+overestimated the hold it keeps, so it needs timing after each removal before
+it can join the flow.
 
 Not yet done or left open
 -------------------------
