@@ -16,6 +16,13 @@ set setup_margin(route) 10
 set hold_margin(voq_port) 8
 set hold_margin(voq_quad) 4
 
+# Hold buffer trim after routing
+# Taking a hold buffer off costs a path more hold than the buffer's own delay,
+# since its driver then sees the longer wire. A first trim that kept 2 ps over
+# the margin by that estimate left rx_data[313] 5.8 ps under it, so the trim
+# keeps this reserve, in ps, on top of the hold margin.
+set hold_trim_reserve 10
+
 # Threshold voltage recovery after routing
 # Repair before routing moved many of the top's cells to SLVT on paths that
 # routing then left with far more slack than they need, 40% of its cells

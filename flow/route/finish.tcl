@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. setup.tcl]
 source [file join $flow_dir margins.tcl]
 
 read_corner_libraries {SS FF TT}
-load_stage 7_route
+load_stage 7_trim
 stage_settings
 read_constraints_after_tree
 

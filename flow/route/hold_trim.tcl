@@ -1,0 +1,93 @@
+# Surplus hold buffers off the routed level
+
+source [file join [file dirname [info script]] .. setup.tcl]
+source [file join $flow_dir margins.tcl]
+
+read_corner_libraries {SS FF}
+load_stage 7_route
+stage_settings
+read_constraints_after_tree
+
+# Extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+set spef [file join $results 7_route.spef]
+write_spef $spef
+foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $spef
+}
+
+# Candidates
+# Hold buffers go in before routing, against a clock that is still estimated,
+# and stay after it. A hold buffer comes off a path whose setup at SS is short
+# of the routed margin by less than 20 ps, if the path keeps the hold margin
+# at FF and a reserve on top of it without the buffer's delay. Only one buffer
+# leaves each path in a run, the one with the most delay that allows.
+proc worst_path {pin kind scene} {
+    return [lindex [find_timing_paths -through $pin -path_delay $kind -scene $scene] 0]
+}
+
+proc rising_arrival {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {![regexp {\(clk_core \^\) r ([-\d.]+):} $text -> early]} {
+        error "no arrival at [get_full_name $pin]"
+    }
+    return $early
+}
+
+set block [ord::get_db_block]
+set setup_goal [expr {$setup_margin(route) + 20}]
+set chosen [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match hold* $name] || [llength [get_cells -quiet $name]] != 1} continue
+    set output [get_pins $name/Y]
+    set setup_path [worst_path $output max SS]
+    if {$setup_path eq "" || [get_property $setup_path slack] >= $setup_goal} continue
+    set hold_path [worst_path $output min FF]
+    if {$hold_path eq ""} continue
+    set hold [get_property $hold_path slack]
+    set endpoint [get_full_name [get_property $hold_path endpoint]]
+    if {[catch {expr {[rising_arrival $output FF] - [rising_arrival [get_pins $name/A] FF]}} delay]} continue
+    if {$hold - $delay < $hold_margin($level) + $hold_trim_reserve} continue
+    if {![dict exists $chosen $endpoint] || [lindex [dict get $chosen $endpoint] 1] < $delay} {
+        dict set chosen $endpoint [list $name $delay]
+    }
+}
+set removed {}
+dict for {endpoint choice} $chosen {
+    lappend removed [lindex $choice 0]
+}
+set removed [lsort -unique $removed]
+puts "hold trim: [llength $removed] hold buffers come off"
+
+# Removal and routing
+# Each removed buffer joins its input and output nets, and the net that stays
+# is routed again.
+if {[llength $removed]} {
+    set touched {}
+    foreach name $removed {
+        set inst [$block findInst $name]
+        lappend touched [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+    }
+    remove_fillers
+    global_route -start_incremental
+    remove_buffers {*}$removed
+    foreach net_name [lsort -unique $touched] {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    set_thread_count $::env(FLOW_THREADS)
+    detailed_route -output_drc [file join $reports droute_drc.rpt] -droute_end_iter 64 -verbose 0
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+}
+file delete $spef
+
+save_stage 7_trim
