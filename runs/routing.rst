@@ -58,6 +58,9 @@ R15   R14 on the second measurement's fit, pin    voq_port  final    +12.0      
       pieces between the top's M7 straps
       (d2c5191)
 R15   as R15                                      voq_quad  final    -6.4        -36        +9.1       not read    0           193,217
+R16   hold buffer trim after routing at both      voq_port  final    +12.1       0          +11.6      not read    0           28,809
+      levels (254d377)
+R16   as R16                                      voq_quad  final    +2.4        0          +7.1       not read    0           193,338
 ====  ==========================================  ========  =======  ==========  =========  =========  ==========  ==========  ==========
 
 "None" for overflow means that no gcell edge lacks a free track at the end of
@@ -281,8 +284,40 @@ and whose hold at FF, less that buffer's delay, stayed 10 ps or more, and
 routed the changed nets again: 120 buffers went, the worst receive input went
 from +13.5 to +30.6 ps of setup at SS, and its hold at FF from +21.2 to
 +2.2 ps, under the 8 ps margin, with 0 router violations. The trim
-overestimated the hold it keeps, so it needs timing after each removal before
-it can join the flow.
+overestimated the hold it keeps: taking a buffer off also leaves its driver
+with the longer wire.
+
+Hold buffer trim (R16)
+----------------------
+
+The trim is now a stage of its own at both levels (``flow/route/hold_trim.tcl``,
+between detailed routing and the finish stage), with a reserve of 10 ps of
+hold at FF on top of the margin (``flow/margins.tcl``). It took 22 buffers off
+the partition and 23 off the top. The partition's own figures did not move,
+and its receive inputs gained about 17 ps of setup at SS, which its views pass
+on to the top:
+
+=============================  ==========  ==========
+figure                         R15         R16
+=============================  ==========  ==========
+partition setup, final (ps)    +12.0       +12.1
+partition hold, final (ps)     +11.6       +11.6
+top setup, final (ps)          -6.4        +2.4
+top hold, final (ps)           +9.1        +7.1
+top setup, sign-off SS (ps)    -13.5       +5.0
+top hold, sign-off (ps)        +9.0        +5.6
+flat setup, SS (ps)            -10.2       -9.2
+flat hold, FF (ps)             +9.4        +7.8
+top port registers, SS (ps)    -8/+14      -15/+21
+SLVT share of the top          23.0%       20.0%
+top's own placed cells         70,580      70,773
+=============================  ==========  ==========
+
+The sign-off figures of R16 come from ``--only slack,electrical`` runs, which
+also passed the partition (+7.9 ps setup, +11.3 ps hold). The whole sign-off
+runs were made on R15 and have not been repeated on R16. Flat timing still
+misses at SS on a channel output of port 3 (``beat[149]`` to
+``tx3_data[149]``), which meets on the partition's views.
 
 Not yet done or left open
 -------------------------
