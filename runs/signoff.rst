@@ -1,6 +1,153 @@
 Whole sign-off runs
 ===================
 
+Second runs, on routing record R15
+----------------------------------
+
+A whole ``signoff run`` was made at each level on the layout of routing
+record R15 (flow at commit d2c5191, constraints and configuration at
+8346904, RTL at 1e687a0, testbench at 06374cf)::
+
+    signoff run signoff/voq_port.toml -j 4 --record --out build/signoff/voq_port
+    signoff run signoff/voq_quad.toml -j 4 --record --out build/signoff/voq_quad
+
+The two ran side by side. The top's configuration gives each partition
+165 mW for the drop analysis (its own run read 162.8 mW), so that the top's
+run does not wait for the partition's. Each line below is the check's own
+verdict line, with the lines of the drop and DRC checks that carry figures.
+
+Partition ``voq_port``, signed off::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 35 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  structure    6 of 6 items passed, 43 s
+    PASS  grid         7 of 7 items passed, 54 s
+    PASS  design       14 of 14 items passed, 85 s
+    PASS  lvs          7 of 7 items passed, 256 s
+    PASS  equiv        6 of 6 items passed, 1119 s
+    PASS  crossings    2 of 2 items passed, 1164 s
+    PASS  rtl          7 of 7 items passed, 1607 s
+    PASS  parasitics   3 of 3 items passed, 2639 s
+    PASS  electrical   13 of 13 items passed, 2639 s
+    PASS  slack        36 of 36 items passed, 2642 s
+    PASS  corners      11 of 11 items passed, 2642 s
+    PASS  bench        14 of 14 items passed, 3176 s
+    PASS  macros       11 of 11 items passed, 3232 s
+    PASS  coverage     3 of 3 items passed, 3262 s
+    PASS  routing      6 of 6 items passed, 3415 s
+    PASS  power        3 of 3 items passed, 3664 s
+    PASS  exceptions   3 of 3 items passed, 4015 s
+    PASS  constrained  19 of 19 items passed, 4016 s
+    PASS  clocks       10 of 10 items passed, 4016 s
+    PASS  sdc          20 of 20 items passed, 4017 s
+    PASS  ir           2 of 2 items passed, 4188 s
+    PASS  gatesim      22 of 22 items passed, 4330 s
+    PASS  drc          3 of 3 items passed, 4832 s
+            note: the deck ran on 96 of the die's 476 windows; --seed draws others
+            note: 59871 markers lie in 12 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 5133 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS voq_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The partition's figures went to ``runs/signoff.csv``: setup slack +7.9 ps at
+SS, hold +11.3 ps, 162.8 mW, 66,279 synthesized cells. The static drop was
+0.30% on VDD and 0.45% on VSS against 0.5%, both at clock leaf buffers at the
+north edge beside the register files. Its mutant check
+caught 26 of 30 mutants, and 14 of the 20 in control logic against the 70%
+bar, with the survivors named in its notes.
+
+Top ``voq_quad``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  structure    7 of 7 items passed, 36 s
+    PASS  placement    4 of 4 items passed, 50 s
+    PASS  design       14 of 14 items passed, 77 s
+    PASS  crossings    8 of 8 items passed, 129 s
+    PASS  lvs          7 of 7 items passed, 781 s
+    PASS  equiv        6 of 6 items passed, 952 s
+    PASS  parasitics   3 of 3 items passed, 1211 s
+    PASS  electrical   13 of 13 items passed, 1211 s
+    OPEN  slack        35 of 36 items passed, 1213 s
+            fail setup/func/SS: -0.013521 ns (at least 0), rx2_data[313] to u_port2/rx_data[313]; 383 of 18269 endpoints miss, by 1.264 ns in all [open: -13.5 ps at SS in sign-off on the layout of d2c5191 (383 of 18,269 endpoints, -1.264 ns in all), receive inputs into the partitions: the top's own registers reach their mean clock arrival, from which the input budgets count, about 70 ps after the partitions' registers, and the taps are balanced on estimates before routing, not again after it]
+    PASS  corners      11 of 11 items passed, 1213 s
+    PASS  rtl          6 of 6 items passed, 1490 s
+    PASS  grid         7 of 7 items passed, 2482 s
+    PASS  bench        15 of 15 items passed, 2864 s
+    PASS  coverage     3 of 3 items passed, 2957 s
+    PASS  power        4 of 4 items passed, 2993 s
+    PASS  macros       11 of 11 items passed, 3425 s
+    PASS  ir           2 of 2 items passed, 3917 s
+    PASS  clocks       16 of 16 items passed, 4106 s
+    PASS  constrained  19 of 19 items passed, 4106 s
+    PASS  exceptions   3 of 3 items passed, 4106 s
+    PASS  sdc          21 of 21 items passed, 4109 s
+    PASS  gatesim      22 of 22 items passed, 4305 s
+    PASS  routing      6 of 6 items passed, 4804 s
+    PASS  mutants      2 of 2 items passed, 7866 s
+    PASS  drc          3 of 3 items passed, 9578 s
+            note: the deck ran on 597 of the die's 2982 windows; --seed draws others
+            note: 637587 markers lie in 14 rules that stock blocks break too, and are not judged
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail voq_port: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL voq_quad (not signed off): 27 passed; failed: levels; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's run ended ``SIGNOFF FAIL`` with 27 checks passed. Its slack check
+is open: setup at SS missed by 13.5 ps on 383 of 18,269 endpoints, the
+receive inputs into the partitions, as listed in ``signoff/pending``. Every
+other timing item passed, hold by +9.0 ps at FF. The ``levels`` check failed
+because it judged the partition's run at the start of the top's run, when the
+partition's run, started four minutes earlier, had emptied its folder and not
+yet written its report. Run alone after both had ended, ``--only levels``
+passed (1 of 1 items). The static drop was 0.64% on VDD and 0.76% on VSS
+against 1.5%, at the route SRAMs, with each partition counted at 165 mW and
+745 mW in all. The mutant check caught 27 of 30 mutants and 17 of the 20 in
+control logic. The DRC deck ran on 597 of the top's 2,982 windows.
+
+Failures by class
+~~~~~~~~~~~~~~~~~
+
+==========================  ========  ==================================================
+class                       failures  figures
+==========================  ========  ==================================================
+setup, top, SS              1 item    -13.5 ps, 383 of 18,269 endpoints, -1.264 ns in
+                                      all, receive inputs into the partitions (pending)
+levels, top                 1 item    the partition's report was missing when judged;
+                                      passed when run again alone
+==========================  ========  ==================================================
+
+The setup miss comes from surplus hold buffers in the partition's receive
+paths, which its views pass on to the top as setup time (routing record,
+R15). The flow's hold buffer trim, added after these runs, met setup at the
+top by 5.0 ps in sign-off's slack check on its layout (R16). The whole runs
+were not repeated on R16.
+
+What did not run
+~~~~~~~~~~~~~~~~
+
+Antennas are not applicable, as the kit states no antenna rules, and no
+``[[fault]]`` is listed. The DRC deck ran on a sample of windows at each
+level, as the command draws them, and left the markers of the rules that
+stock blocks break too unjudged (59,871 in the partition, 637,587 at the top).
+The partition's ``record`` and the top's ``record`` wrote their figures to
+``runs/signoff.csv`` and compared nothing.
+
+First runs, on the layout of commit 8527e01
+--------------------------------------------
+
 A whole ``signoff run`` was made at each level on the layout of commit
 8527e01 (routing record, R8 for the partition and R9 for the top), with the
 RTL at 1e687a0 and the testbench at 06374cf::
@@ -92,8 +239,8 @@ figures went to ``runs/signoff.csv``: setup slack +14.6 ps, hold +7.3 ps,
 163.2 mW, 66,279 synthesized cells. The mutant check passed with ten
 survivors named in its notes, four of them in control logic.
 
-Failures by class
------------------
+Failures by class, first runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =========================  ========  ====================================================
 class                      failures  figures
@@ -115,8 +262,8 @@ activity. The top's grid in the strip was sized for the estimate at
 placement, which left out most of the crossbar's switching. Every failure
 stands in ``signoff/pending`` with its figure.
 
-What did not run
-----------------
+What did not run, first runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's run had not finished its ``drc``, ``mutants``, ``levels``,
 ``goals``, ``faults`` and ``record`` checks when this record was written, so
