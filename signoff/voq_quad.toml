@@ -25,6 +25,7 @@ name = "voq_port"
 lef = "$build/voq_port/views/voq_port.lef"
 gds = "$build/voq_port/final.gds"
 lib = { slow = "$build/voq_port/views/voq_port_SS.lib", typical = "$build/voq_port/views/voq_port_TT.lib", fast = "$build/voq_port/views/voq_port_FF.lib" }
+report = "$build/signoff/voq_port/report.json"
 
 # Each partition's power in the top's drop analysis. Its own whole runs read
 # 163.2 mW on the workload. The figure is given here, rounded up, so that the
