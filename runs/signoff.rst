@@ -145,6 +145,57 @@ stock blocks break too unjudged (59,871 in the partition, 637,587 at the top).
 The partition's ``record`` and the top's ``record`` wrote their figures to
 ``runs/signoff.csv`` and compared nothing.
 
+Partition on routing record R16
+-------------------------------
+
+After the hold buffer trim joined the flow (commit 254d377, routing record
+R16), the partition's whole run was repeated on its new layout, without
+``--record``, so that its ``record`` check compared its figures with those of
+the run on R15 (``$R16`` is the build folder of that layout)::
+
+    signoff run signoff/voq_port.toml -D build=$R16 -j 4 --out $R16/signoff/voq_port
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 49 s
+    PASS  size         2 of 2 items passed, 50 s
+    PASS  structure    6 of 6 items passed, 62 s
+    PASS  grid         7 of 7 items passed, 69 s
+    PASS  design       14 of 14 items passed, 85 s
+    PASS  lvs          7 of 7 items passed, 264 s
+    PASS  crossings    2 of 2 items passed, 749 s
+    PASS  equiv        6 of 6 items passed, 755 s
+    PASS  parasitics   3 of 3 items passed, 973 s
+    PASS  electrical   13 of 13 items passed, 974 s
+    PASS  slack        36 of 36 items passed, 975 s
+    PASS  corners      11 of 11 items passed, 976 s
+    PASS  rtl          7 of 7 items passed, 2746 s
+    PASS  exceptions   3 of 3 items passed, 2952 s
+    PASS  clocks       10 of 10 items passed, 2953 s
+    PASS  constrained  19 of 19 items passed, 2953 s
+    PASS  sdc          20 of 20 items passed, 2954 s
+    PASS  macros       11 of 11 items passed, 3134 s
+    PASS  routing      6 of 6 items passed, 3190 s
+    PASS  coverage     3 of 3 items passed, 3316 s
+    PASS  bench        14 of 14 items passed, 3348 s
+    PASS  power        3 of 3 items passed, 3423 s
+    PASS  gatesim      22 of 22 items passed, 3891 s
+    PASS  ir           2 of 2 items passed, 3958 s
+    PASS  drc          3 of 3 items passed, 4456 s
+    PASS  mutants      2 of 2 items passed, 4764 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS voq_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Setup at SS was +7.9 ps, hold +11.3 ps, and the static drop 0.30% on VDD and
+0.45% on VSS, as on R15. The top's whole run was not repeated on R16. Its
+``--only slack,electrical`` run on R16 passed both checks, with +5.0 ps of
+setup at SS and +5.6 ps of hold.
+
 First runs, on the layout of commit 8527e01
 --------------------------------------------
 
