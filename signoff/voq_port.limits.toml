@@ -28,3 +28,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeregfile_128x64 = 2.0
+
+# Outline at RTL freeze: 273.024 x 166.590 um, from 63% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 45500

@@ -72,3 +72,8 @@ max = 19
 [[goal]]
 figure = "bench_credit_latency_max_cycles"
 max = 4
+
+# Outline at RTL freeze: 414.072 x 706.860 um, four partitions stacked west and the east strip
+[[goal]]
+figure = "die_area_um2"
+max = 292700
