@@ -855,6 +855,8 @@ contains a clock gate reads it.
 Size estimate
 =============
 
+The first estimate counted flops and logic only:
+
 ================  ===========================================  ============  ============  ============
 level             flops                                        other cells   synthesized   placed
 ================  ===========================================  ============  ============  ============
@@ -864,21 +866,49 @@ level             flops                                        other cells   syn
 
 The crossbar has 4 x 328 source and 8 x 328 output flops (3,936), and the east
 credits 64 x 4 x 6 counter bits and 256 flops each for ``credit_ok`` and
-``credit_two`` (2,048). Placed counts add repair buffers, the clock tree, taps
-and endcaps, and the repeaters on the crossbar trunks. In the top these come
-to about 11,000 taps and endcaps (2,600 rows of 270 nm in a 700 um strip) and
-about 3,300 trunk repeaters, so the top's placed count lies above the 36,000
-of its logic estimate while its logic matches. The quad places about 4 x
-70,000 + 45,000 = 325,000 cells. The SLVT share is counted over placed cells
-other than taps, endcaps and fill.
+``credit_two`` (2,048). The flop and logic figures hold. What the estimate
+left out is the inverter behind nearly every flop, because the only flop that
+can take a scan swap has an inverted output alone (QN) and every register
+keeps its sense, the scan enable tree, and the partition's taps and endcaps.
+
+The routed layout of run R16 (routing record) places these cells, counted by
+the flow's cell count report on each level's final database (``make
+check-targets``). Fill and decap cells are not counted.
+
+=====================================  ============  ================
+kind                                   ``voq_port``  ``voq_quad`` own
+=====================================  ============  ================
+scan flops                             11,484        7,725
+other logic                            41,196        20,755
+buffers and inverters                  27,395        29,573
+clock gates and clock tree cells       284           458
+taps and endcaps                       3,478         12,262
+placed cells                           83,837        70,773
+synthesized cells, without macros      66,279        37,677
+=====================================  ============  ================
+
+Among the buffers and inverters are the inverters driven straight from a
+flop's QN output (6,929 in the partition and 4,820 in the top, counted on the
+routed netlists of R16) and the 546 buffers of each level's ``scan_en`` tree.
+The rest are repair, port and hold buffers and, in the top, the repeaters on
+the crossbar trunks, each of which runs about 700 um to eight channel muxes.
+The top's taps and endcaps follow from its rows: the east strip is 700 um of
+270 nm rows, and the column west of the partitions keeps rows only at the
+heights of the receive pins. The clock cells are the 4 and 12 clock gates and
+the buffers of each tree, in the top with the trunk, the spine and the delay
+chains in front of its taps.
+
+The synthesized counts are those of the same build's synthesis reports, less
+the macros, as the sign-off runs on R15 also read them. The design was neither padded nor cut to reach
+these counts. The partition places about 14,000 cells more than the 70,000
+planned, and the top stays under its ceiling of 72,000 (twice the 36,000 of
+its logic estimate). The quad places 4 x 83,837 + 70,773 = 406,121 cells. The
+SLVT share is counted over placed cells other than taps, endcaps and fill.
 
 ``DESTS`` is set to the value (16, 32 or 64) that comes nearest 70,000 placed
-partition cells, and the value and both counts are recorded in the runs. The
-first synthesis of both levels, at ``DESTS`` = 64 and on the RTL of its time,
-gave 69,920 cells with 11,371 flops for the partition and 37,337 for the top
-without its partitions (runs, First synthesis of both levels). It leaves the
-choice between 32 and 64 to the first placed count, so the figures in this
-section stay estimates until then.
+partition cells. At 64 the first placement gave 82,688 cells, and the same
+growth on a synthesis at 32 gives about 52,300, so 64 stays (runs, First
+synthesis of both levels, section DESTS against the placed size).
 
 Memories
 --------
@@ -919,8 +949,10 @@ Partition
 ---------
 
 A partition's macros take 12 x 1,404 + 4 x 281 = 17,980 um2, and its cells
-about 10,000 um2 (70,000 placed cells at about 0.14 um2 each). Together that
-is 27,980 um2 of 44,550 um2, 62.8%, against a target of 63%.
+were planned at about 10,000 um2 (70,000 placed cells at about 0.14 um2 each).
+Together that is 27,980 um2 of 44,550 um2, 62.8%, against a target of 63%. As
+routed in R16, cells and macros take 28,809 um2 of the 44,830.7 um2 core,
+64.3%, so the 83,837 cells are smaller on average (0.13 um2) than planned.
 
 The 12 data SRAMs stand in one row along the south edge, ordered by slice (the
 four banks' SRAMs of one 128-bit slice side by side) so that each slice's read
