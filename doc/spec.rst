@@ -1005,6 +1005,131 @@ north, above the strip  ``reg_*``, clocks, resets, ``scan_*``           M5 and M
 Partitions route signals on M2 to M6 and the top on M2 to M7, with M1 for
 cell pins only. M8 and M9 carry power.
 
+Technology set-up and cell lists
+================================
+
+Both levels take their technology from the ASAP7 platform of the installed
+OpenROAD flow scripts. ``make tech`` runs ``flow/tech/make_tech.tcl``, which
+reads the platform's ``config.mk``, technology LEF,
+``openRoad/make_tracks.tcl``, ``setRC.tcl`` and ``rcx_patterns.rules`` and
+writes ``tech.tcl``, ``tracks.tcl``, ``rc.tcl`` and ``tech.mk`` for each level
+into the build folder. A level's settings may only narrow what the platform
+allows. The generator stops on a routing range outside the platform's, a pin
+layer of the wrong direction or outside the range, tracks finer than the LEF
+pitch, a supply layer below the top signal layer, and any file it cannot
+read.
+
+===================  ==============================  ======================  ======================  ===============================
+setting              kit                             ``voq_port``            ``voq_quad``            change
+===================  ==============================  ======================  ======================  ===============================
+signal layers        M2 to M7                        M2 to M6                M2 to M7                narrower in the partition
+clock layers         M4 to M7                        M4 to M6                M4 to M7                narrower in the partition
+pin layers           M4 horizontal, M5 vertical      M4 west and east        M4 west and east,       none
+                                                                             M5 north
+tracks               ``make_tracks.tcl``             the kit's, to M6        the kit's, to M9        none, checked against the LEF
+wire RC              ``setRC.tcl``, M1 to M7         the kit's, M1 to M6     the kit's, M1 to M7,    none, M8 and M9 added from the
+                                                                             M8 and M9 resistance    kit's extraction rules
+via resistance in    none in the rules               the kit's values from   the same                extraction sees more
+extraction                                           ``setRC.tcl``, 17.2 to                          resistance, never less
+                                                     6.3 ohm a cut
+supply layers        default grid on M1, M2, M5, M6  M1 to M6                to M9, M8 and M9 for    none for signals
+                                                                             supply only
+Liberty              one flavour (RVT by default),   LVT, RVT and SLVT       the same                more corners checked
+                     one corner                      at SS, TT and FF
+filler cells         FILLER and DECAP, one flavour   the same in all three   the same                none
+                                                     flavours
+place site           ``asap7sc7p5t``                 the same                the same                none
+===================  ==============================  ======================  ======================  ===============================
+
+Every setting therefore narrows the kit's range or keeps the kit's value. Two
+add what the platform's flow files leave out, both from the kit's own data:
+the via resistance, which the extraction rules do not carry and which
+sign-off's extraction counts, and the top's supply straps on M8 and M9, which
+the technology LEF defines and the platform's default grid leaves unused. No
+signal is routed on M8 or M9. Before extraction, the layout stages estimate
+wires with the per-layer RC fitted against extraction
+(``flow/tech/rc_fitted_voq_port.tcl`` and ``rc_fitted_voq_quad.tcl``,
+correlation record), and only synthesis reads ``rc.tcl``. Final timing is on
+extracted parasitics.
+
+Don't-use and clock cells
+-------------------------
+
+Two lists fix the cells that the flow may use. ``flow/cells/dont_use.tcl``
+bars cells, and ``flow/cells/clock_cells.tcl`` names the clock network's
+cells. Each family in them carries its reason as a comment, and the table
+gives them again. ``make cells`` runs ``flow/cells/check_cells.tcl``, which
+expands both lists against the slow-corner Liberty, fails on a pattern that
+matches no cell, on a needed cell that is barred, and on any usable flop other
+than an LVT DFFHQN, and writes the expanded lists into the build folder.
+Synthesis depends on its output. On the kit's libraries it bars 268 of 606
+cells.
+
+===========================================  =================================================================
+family                                       reason
+===========================================  =================================================================
+``DFFHQx4``, barred                          a Q-output flop with no scan twin, which the scan swap cannot replace
+falling-edge flops and latches, barred       every register is clocked on the rising edge, and no chain mixes
+(``DFFLQN``, ``DFFLQx4``, ``DHLx``,          the clock domains, so no lockup latch is needed
+``DLLx``)
+``DFFASRHQNx1``, barred                      no scan flop has an asynchronous pin, and the design resets
+                                             synchronously
+scan flops ``SDFH``, ``SDFL``, barred        only the scan swap places ``SDFH``, and synthesis and repair must not
+                                             bring in scan flops that the stitching would not expect
+RVT and SLVT flops and clock gates, barred   LVT is the base flavour of every sequential cell, so clock-to-output
+                                             and clock pin load stay alike and the tree is balanced once
+``ICGx*DC`` clock gates, barred              the clock gate wrapper and the tree use the plain sizes only
+fractional-drive logic (``xp``, ``x1p``),    weak drive, and their pins crowd the access from M1 to M2, while the
+barred                                       partitions route only to M6 between 16 macros
+HB delay cells ``HB1xp67`` to ``HB4xp67``,   every SRAM and register file input needs about 50 ps of hold, and
+usable                                       delay cells take about half the buffers that plain buffers take
+tree buffers ``BUFx4``, ``BUFx8``,           non-inverting, so both edges stay alike; BUFx2 and BUFx3 are left
+``BUFx12``, ``BUFx16f`` (LVT)                out to keep the tree shallow
+root buffer ``BUFx24`` (LVT)                 drives the trunk from the clock pin to the middle of the die
+clock gates ``ICGx1`` to ``ICGx5`` (LVT)     the wrapper instantiates ICGx1, and repair may size it up for its
+                                             fan-out
+clock inverters ``CKINVDC``, not used        an inverting tree needs pairs and gives nothing the buffers do not
+===========================================  =================================================================
+
+The platform's own don't-use list bars every ``xp`` and ``x1p`` cell, every
+scan flop and every clock gate. Ours bars 42 cells beyond it (the flops,
+latches and flavours above) and keeps two families usable that the platform
+bars, the HB delay cells and the LVT clock gates, each for the reason in the
+table. ``SDFH`` stays barred, and the scan swap places it by name.
+
+Every stage reads the same two files. The layout stages source them through
+``flow/setup.tcl`` and apply the don't-use list in ``stage_settings``, which
+each stage calls after loading its database, so repair at every stage,
+including the router hook's repair inside the detailed route stage, sees it.
+
+=============================  ====================================  ==================================================
+stage                          file and line                         reads
+=============================  ====================================  ==================================================
+cell check                     ``flow/cells/check_cells.tcl`` 11-12  both lists
+synthesis                      ``tools/synth.tcl`` 24-25, 31         both lists, ``set_dont_use``
+every layout stage             ``flow/setup.tcl`` 13-14, 79          both lists, ``set_dont_use`` in ``stage_settings``
+floorplan                      ``flow/voq_port/floorplan.tcl`` 62,   ``stage_settings``
+                               ``flow/voq_quad/floorplan.tcl`` 43
+scan swap                      ``flow/scan/swap.tcl`` 7              ``stage_settings``
+placement                      ``flow/voq_port/place.tcl`` 7,        ``stage_settings``
+                               ``flow/voq_quad/place.tcl`` 7
+clock tree                     ``flow/voq_port/cts.tcl`` 8, 17,      ``stage_settings``, the tree buffers and root
+                               ``flow/voq_quad/cts.tcl`` 8, 20       buffer
+top's trunk and spine          ``flow/voq_quad/clock_spine.tcl`` 65  the root buffer
+global route                   ``flow/route/global_route.tcl`` 8     ``stage_settings``
+detailed route                 ``flow/route/detail_route.tcl`` 8     ``stage_settings``
+hold buffer trim               ``flow/route/hold_trim.tcl`` 8        ``stage_settings``
+extraction and final timing    ``flow/route/finish.tcl`` 8           ``stage_settings``
+partition views                ``flow/voq_port/views.tcl`` 11        ``stage_settings``
+correlation stage slack        ``flow/correlation/stage_slack.tcl``  ``stage_settings``
+                               10
+=============================  ====================================  ==================================================
+
+The spine's repeaters (``BUFx16f``) and the delay chains in front of its taps
+(``BUFx4``) are named in ``flow/voq_quad/clock_spine.tcl`` (lines 7 and 8),
+not taken from the list. Both are tree buffers of the list, which the cell
+check keeps usable.
+
 Clock tree
 ==========
 
