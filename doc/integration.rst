@@ -20,9 +20,10 @@ on R16.
 Pins
 ====
 
-Every signal pin lies on the die edge. The west pins take the height and layer of the partition pin each one feeds, so
-the four receive ports form four groups, one level with each partition. The
-east pins take eight equal bands of the edge, channel 0 at the north.
+Every signal pin lies on the die edge. The west pins take the height and
+layer of the partition pin each one feeds, so the four receive ports form four
+groups, one level with each partition. The east pins take eight equal bands
+of the edge, channel 0 at the north.
 
 =====  ================================================  ===========  ============================
 edge   pins                                              layers       extent (um from the origin)
@@ -66,10 +67,11 @@ The top's mean and the port registers come from the port-register report of
 each level (R16). A partition's own mean, from its pin, is from the same
 report of the routed partition. The arrivals at the partition pins were not in
 any report, so we measured them with OpenROAD on the routed top of R16 (its
-DEF, SPEF and written SDC, with the partition's views at each corner), reading
-only. The same session gave the top's mean within 0.1 ps of the report. For
-comparison, the partition's whole sign-off run on R16 gives its own clock
-arrival as 249.1, 188.3 and 153.9 ps at SS, TT and FF.
+DEF, SPEF and written SDC, with the partition's views at each corner),
+writing nothing into the build. The same session gave the top's mean within
+0.1 ps of the report. For comparison, the partition's whole sign-off run on
+R16 gives its own clock arrival as 249.1, 188.3 and 153.9 ps at SS, TT and
+FF.
 
 ``clk_reg`` drives 52 registers through one BUFx24. Measured in the same
 session, they are clocked 43.7 to 45.8 ps after the pin at SS, 32.8 to
@@ -81,11 +83,11 @@ Port budgets
 Every budget counts from the mean arrival of the port's clock at the quad's
 registers. An input budget is the time the chip may take from that edge to the
 quad's pin, and an output budget the time the chip needs from the quad's pin
-to its own register, setup included. The minimum of every budget is 0, so the
-chip must hold an input until the quad's mean clock edge and must see no hold
-problem from outputs that change right after it (the chip's path from an
-output must meet its own hold from that edge). Setup uncertainty is 21 ps
-and hold uncertainty 8 ps, with 5% derates (10% on the route SRAMs).
+to its own register, setup included. The minimum of every budget is 0. An
+input must therefore not change before the quad's mean clock edge, and an
+output may change right after that edge, so the chip's path from an output
+must meet its register's hold by itself. Setup uncertainty is 21 ps and hold
+uncertainty 8 ps, with 5% derates (10% on the route SRAMs).
 
 ====================  ========  ====================  ===================================
 pins                  clock     chip's share (max)    register in the quad
@@ -99,7 +101,8 @@ pins                  clock     chip's share (max)    register in the quad
 ====================  ========  ====================  ===================================
 
 The quad is timed with a BUFx4 (LVT) driving each input and 4 fF on each
-output, and the chip must stay within both. In the shift mode every pin has
+output, so the chip must drive each input at least as strongly and load each
+output with no more. In the shift mode every pin has
 2.0 ns of a 10 ns period. ``rst_core_n`` and ``rst_reg_n`` are asynchronous
 and carry no budget. Inside the quad the wire from each to its synchronizer is
 bounded to one core period.
@@ -130,7 +133,7 @@ in this order (Gelada-VOQ interface, section Bring-up order):
 1. hold both resets low for their minimum lengths, together with the
    neighbours' resets, and release them,
 2. read ``STATUS`` until the read succeeds,
-3. write all 1,024 ``ROUTE`` entries (about 41 us per quad),
+3. write all 1,024 ``ROUTE`` entries (about 41 us per quad, an estimate),
 4. write ``EAST_LIMIT`` and ``THRESHOLD``,
 5. confirm that the upstream link layers and the central stage are out of
    reset,
@@ -146,8 +149,9 @@ Power
 
 The supply pins are the M9 straps, which cover the whole die. VDD and VSS each
 take straps of 2 um at a 6 um pitch on M9 (vertical) and M8 (horizontal).
-The chip's bumps land on the M9 straps. M7 straps of 0.544 um at 10.8 um carry the
-supply down to the partitions' M6 straps and the strip's M5 and M6 grid.
+The chip's bumps land on the M9 straps. M7 straps of 0.544 um at 10.8 um
+carry the supply down to the partitions' M6 straps and the strip's M5 and M6
+grid.
 
 The drop analysis fed the grid from the bump map in
 ``signoff/voq_quad.bumps.toml``, which the top's floorplan writes and ``make
