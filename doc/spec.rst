@@ -866,10 +866,11 @@ level             flops                                        other cells   syn
 
 The crossbar has 4 x 328 source and 8 x 328 output flops (3,936), and the east
 credits 64 x 4 x 6 counter bits and 256 flops each for ``credit_ok`` and
-``credit_two`` (2,048). The flop and logic figures hold. What the estimate
-left out is the inverter behind nearly every flop, because the only flop that
-can take a scan swap has an inverted output alone (QN) and every register
-keeps its sense, the scan enable tree, and the partition's taps and endcaps.
+``credit_two`` (2,048). The flop and logic figures hold, but the estimate
+left out three kinds of cells. The only flop that can take a scan swap has an
+inverted output alone (QN), and every register keeps its sense, so many flops
+drive an inverter. Scan adds a buffer tree for ``scan_en``. The partition
+needs taps and endcaps along its rows as well.
 
 The routed layout of run R16 (routing record) places these cells, counted by
 the flow's cell count report on each level's final database (``make
@@ -888,8 +889,8 @@ synthesized cells, without macros      66,279        37,677
 =====================================  ============  ================
 
 Among the buffers and inverters are the inverters driven straight from a
-flop's QN output (6,929 in the partition and 4,820 in the top, counted on the
-routed netlists of R16) and the 546 buffers of each level's ``scan_en`` tree.
+flop's QN output (6,929 in the partition and 4,820 in the top, as we counted
+them on the routed netlists of R16) and the 546 buffers of each level's ``scan_en`` tree.
 The rest are repair, port and hold buffers and, in the top, the repeaters on
 the crossbar trunks, each of which runs about 700 um to eight channel muxes.
 The top's taps and endcaps follow from its rows: the east strip is 700 um of
@@ -899,11 +900,12 @@ the buffers of each tree, in the top with the trunk, the spine and the delay
 chains in front of its taps.
 
 The synthesized counts are those of the same build's synthesis reports, less
-the macros, as the sign-off runs on R15 also read them. The design was neither padded nor cut to reach
-these counts. The partition places about 14,000 cells more than the 70,000
-planned, and the top stays under its ceiling of 72,000 (twice the 36,000 of
-its logic estimate). The quad places 4 x 83,837 + 70,773 = 406,121 cells. The
-SLVT share is counted over placed cells other than taps, endcaps and fill.
+the macros, as the sign-off runs on R15 also read them. The design was neither
+padded nor cut to reach these counts. The partition places about 14,000 cells
+more than the 70,000 planned, and the top stays under its ceiling of 72,000
+(twice the 36,000 of its logic estimate). The quad places
+4 x 83,837 + 70,773 = 406,121 cells. The SLVT share is counted over placed cells other than taps,
+endcaps and fill.
 
 ``DESTS`` is set to the value (16, 32 or 64) that comes nearest 70,000 placed
 partition cells. At 64 the first placement gave 82,688 cells, and the same
