@@ -100,7 +100,7 @@ PORT_VIEWS := $(PORT_DIR)/views
 FLOW_COMMON := flow/setup.tcl $(CELL_LISTS) flow/tech/rc_fitted_voq_port.tcl flow/tech/rc_fitted_voq_quad.tcl
 
 .PHONY: port-floorplan port-scan port-place port-cts port-groute port-route port-final port-gds port-views \
-        quad-floorplan quad-scan quad-place quad-cts quad-groute quad-route quad-final quad-gds \
+        quad-floorplan quad-scan quad-place quad-cts quad-groute quad-route quad-final quad-gds quad-views \
         layout pictures check-floorplan check-floorplan-case
 
 # $(call layout_stage,LEVEL,SCRIPT,LOG,MORE_ENVIRONMENT)
@@ -214,6 +214,17 @@ $(QUAD_DIR)/final.odb: $(QUAD_DIR)/7_trim.odb flow/route/finish.tcl $(ROUTE_COMM
 
 $(QUAD_DIR)/final.gds: $(QUAD_DIR)/final.odb $(PORT_DIR)/final.gds $(GDS_MERGE)
 	$(call merge_gds,voq_quad,$(PORT_DIR)/final.gds,$(PORT_VIEWS)/voq_port.lef)
+
+# The top's own views, for the chip, one corner a session like the partition's
+QUAD_VIEWS := $(QUAD_DIR)/views
+
+quad-views: $(QUAD_VIEWS)/voq_quad.lef $(QUAD_VIEWS)/voq_quad_SS.lib $(QUAD_VIEWS)/voq_quad_TT.lib $(QUAD_VIEWS)/voq_quad_FF.lib
+
+$(QUAD_VIEWS)/voq_quad.lef $(QUAD_VIEWS)/voq_quad_SS.lib &: $(QUAD_DIR)/final.odb flow/voq_quad/views.tcl $(QUAD_VIEW_FILES)
+	$(call layout_stage,voq_quad,flow/voq_quad/views.tcl,views_SS,$(QUAD_BLOCKS) VIEW_CORNER=SS)
+
+$(QUAD_VIEWS)/voq_quad_%.lib: $(QUAD_DIR)/final.odb flow/voq_quad/views.tcl $(QUAD_VIEW_FILES)
+	$(call layout_stage,voq_quad,flow/voq_quad/views.tcl,views_$*,$(QUAD_BLOCKS) VIEW_CORNER=$*)
 
 # Pictures of the placed levels, drawn by OpenROAD without a window
 pictures: runs/voq_port_placed.png runs/voq_quad_placed.png runs/voq_port_routed.png runs/voq_quad_routed.png
