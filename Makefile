@@ -354,11 +354,91 @@ signoff-port: layout
 signoff-quad: layout signoff-port check-bumps
 	signoff run signoff/voq_quad.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/voq_quad
 
-# GDS, abstract, timing views, netlist, parasitics and constraints of each level
-handoff: layout
-	mkdir -p $(HANDOFF_DIR)/voq_port $(HANDOFF_DIR)/voq_quad
-	cp $(PORT_DIR)/final.gds $(PORT_DIR)/final.v $(PORT_DIR)/final.spef $(PORT_DIR)/final.def $(HANDOFF_DIR)/voq_port/
-	cp $(PORT_VIEWS)/voq_port.lef $(PORT_VIEWS)/voq_port_*.lib $(HANDOFF_DIR)/voq_port/
-	cp flow/constraints/voq_port.func.sdc flow/constraints/voq_port.shift.sdc $(HANDOFF_DIR)/voq_port/
-	cp $(QUAD_DIR)/final.gds $(QUAD_DIR)/final.v $(QUAD_DIR)/final.spef $(QUAD_DIR)/final.def $(HANDOFF_DIR)/voq_quad/
-	cp flow/constraints/voq_quad.func.sdc flow/constraints/voq_quad.shift.sdc $(HANDOFF_DIR)/voq_quad/
+# GDS, abstract, timing views, netlist, parasitics and constraints of each level.
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+HANDOFF_CORNERS := SS TT FF
+
+# $(call hand_off,LEVEL,LEVEL_DIR,VIEWS_DIR)
+hand_off = mkdir -p $(HANDOFF_DIR)/$(1) && \
+    cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds && \
+    cp $(3)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef && \
+    $(foreach corner,$(HANDOFF_CORNERS),cp $(3)/$(1)_$(corner).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib &&) \
+    cp $(2)/final.v $(HANDOFF_DIR)/$(1)/$(1).v && \
+    cp $(2)/final.spef $(HANDOFF_DIR)/$(1)/$(1).spef && \
+    cp $(2)/final.def $(HANDOFF_DIR)/$(1)/$(1).def && \
+    cp flow/constraints/$(1).func.sdc flow/constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
+
+handoff: layout quad-views
+	rm -rf $(HANDOFF_DIR)
+	$(call hand_off,voq_port,$(PORT_DIR),$(PORT_VIEWS))
+	$(call hand_off,voq_quad,$(QUAD_DIR),$(QUAD_VIEWS))
+
+# Hand-off views read back
+# Each level's abstract and Liberty must load into a clean OpenROAD session,
+# and its port slack on its own views must agree with the routed level's at
+# every corner within HANDOFF_LIMIT, in ps. The cases must fail: a Liberty cut
+# short, and one whose tx0_valid comes 50 ps later than routed.
+HANDOFF_CHECK_DIR := $(BUILD)/handoff_check
+HANDOFF_LIMIT := 5
+HANDOFF_THREADS := 4
+HANDOFF_READ_CHECKS := $(addprefix check-handoff-read-,$(LEVELS))
+HANDOFF_PORT_CHECKS := $(addprefix check-handoff-voq_port-,$(HANDOFF_CORNERS))
+HANDOFF_QUAD_CHECKS := $(addprefix check-handoff-voq_quad-,$(HANDOFF_CORNERS))
+HANDOFF_SCRIPTS := flow/handoff/port_slack.tcl flow/handoff/routed_ports.tcl flow/handoff/view_ports.tcl \
+                   flow/handoff/compare_ports.tcl flow/handoff/read_back.tcl
+
+.PHONY: check-handoff check-handoff-case $(HANDOFF_READ_CHECKS) $(HANDOFF_PORT_CHECKS) $(HANDOFF_QUAD_CHECKS)
+
+check-handoff: $(HANDOFF_READ_CHECKS) $(HANDOFF_PORT_CHECKS) $(HANDOFF_QUAD_CHECKS) check-handoff-case
+
+# $(call read_back,LEVEL,VIEWS_DIR,LOG)
+read_back = mkdir -p $(dir $(3)) && HANDOFF_LEVEL=$(1) HANDOFF_VIEWS=$(2) HANDOFF_TECH=$(TECH_DIR)/$(1)/tech.tcl \
+    HANDOFF_DEF=$(HANDOFF_DIR)/$(1)/$(1).def openroad -no_init -no_splash -exit flow/handoff/read_back.tcl > $(3) 2>&1
+
+$(HANDOFF_READ_CHECKS): check-handoff-read-%: handoff $(HANDOFF_SCRIPTS)
+	$(call read_back,$*,$(HANDOFF_DIR)/$*,$(HANDOFF_CHECK_DIR)/$*_read_back.log) \
+	    || { cat $(HANDOFF_CHECK_DIR)/$*_read_back.log; false; }
+	cat $(HANDOFF_CHECK_DIR)/$*_read_back.log
+	! grep -E '^\[(WARNING|ERROR)' $(HANDOFF_CHECK_DIR)/$*_read_back.log
+
+# The routed side counts a port as resting on an SRAM when its worst path passes
+# one, also inside a partition, from the partition's own table.
+$(HANDOFF_CHECK_DIR)/voq_port_%_routed.txt: $(PORT_DIR)/final.odb flow/handoff/routed_ports.tcl flow/handoff/port_slack.tcl
+	$(call layout_stage,voq_port,flow/handoff/routed_ports.tcl,handoff_routed_$*,HANDOFF_CORNER=$* HANDOFF_OUTPUT=$(HANDOFF_CHECK_DIR))
+
+$(HANDOFF_CHECK_DIR)/voq_quad_%_routed.txt: $(QUAD_DIR)/final.odb flow/handoff/routed_ports.tcl flow/handoff/port_slack.tcl \
+                                            $(HANDOFF_CHECK_DIR)/voq_port_%_routed.txt
+	$(call layout_stage,voq_quad,flow/handoff/routed_ports.tcl,handoff_routed_$*,$(QUAD_BLOCKS) HANDOFF_CORNER=$* \
+	    HANDOFF_OUTPUT=$(HANDOFF_CHECK_DIR) HANDOFF_BLOCK_TABLES=$(HANDOFF_CHECK_DIR)/voq_port_$*_routed.txt)
+
+# $(call view_ports,LEVEL,CORNER,VIEWS_DIR,OUTPUT_DIR)
+view_ports = mkdir -p $(4) && HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_VIEWS=$(3) HANDOFF_OUTPUT=$(4) \
+    HANDOFF_TECH=$(TECH_DIR)/$(1)/tech.tcl HANDOFF_SDC=flow/constraints/$(1).func.sdc \
+    openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff/view_ports.tcl > $(4)/$(1)_$(2)_views.log 2>&1 \
+    || { tail -n 20 $(4)/$(1)_$(2)_views.log; false; }
+
+# $(call compare_ports,LEVEL,CORNER,VIEWS_OUTPUT_DIR)
+compare_ports = tclsh flow/handoff/compare_ports.tcl $(HANDOFF_CHECK_DIR)/$(1)_$(2)_routed.txt $(3)/$(1)_$(2)_views.txt \
+    $(HANDOFF_LIMIT) $(3)/$(1)_$(2)_ports.rpt
+
+$(HANDOFF_PORT_CHECKS): check-handoff-voq_port-%: handoff $(HANDOFF_SCRIPTS) $(HANDOFF_CHECK_DIR)/voq_port_%_routed.txt
+	$(call view_ports,voq_port,$*,$(HANDOFF_DIR)/voq_port,$(HANDOFF_CHECK_DIR))
+	$(call compare_ports,voq_port,$*,$(HANDOFF_CHECK_DIR))
+
+$(HANDOFF_QUAD_CHECKS): check-handoff-voq_quad-%: handoff $(HANDOFF_SCRIPTS) $(HANDOFF_CHECK_DIR)/voq_quad_%_routed.txt
+	$(call view_ports,voq_quad,$*,$(HANDOFF_DIR)/voq_quad,$(HANDOFF_CHECK_DIR))
+	$(call compare_ports,voq_quad,$*,$(HANDOFF_CHECK_DIR))
+
+HANDOFF_CASE_DIR := $(HANDOFF_CHECK_DIR)/cases
+
+check-handoff-case: handoff $(HANDOFF_SCRIPTS) tests/cases/liberty_corrupted.py $(HANDOFF_CHECK_DIR)/voq_quad_SS_routed.txt
+	rm -rf $(HANDOFF_CASE_DIR) && mkdir -p $(HANDOFF_CASE_DIR)/truncated $(HANDOFF_CASE_DIR)/delayed
+	cp $(HANDOFF_DIR)/voq_quad/voq_quad.lef $(HANDOFF_DIR)/voq_quad/voq_quad_*.lib $(HANDOFF_CASE_DIR)/truncated/
+	python3 tests/cases/liberty_corrupted.py truncated $(HANDOFF_DIR)/voq_quad/voq_quad_SS.lib $(HANDOFF_CASE_DIR)/truncated/voq_quad_SS.lib
+	! { $(call read_back,voq_quad,$(HANDOFF_CASE_DIR)/truncated,$(HANDOFF_CASE_DIR)/truncated.log); }
+	grep -q "voq_quad_SS.lib line .*syntax error" $(HANDOFF_CASE_DIR)/truncated.log
+	cp $(HANDOFF_DIR)/voq_quad/voq_quad.lef $(HANDOFF_CASE_DIR)/delayed/
+	python3 tests/cases/liberty_corrupted.py delayed $(HANDOFF_DIR)/voq_quad/voq_quad_SS.lib $(HANDOFF_CASE_DIR)/delayed/voq_quad_SS.lib
+	$(call view_ports,voq_quad,SS,$(HANDOFF_CASE_DIR)/delayed,$(HANDOFF_CASE_DIR))
+	! $(call compare_ports,voq_quad,SS,$(HANDOFF_CASE_DIR)) > $(HANDOFF_CASE_DIR)/delayed.log
+	grep -q "^FAIL tx0_valid max: views" $(HANDOFF_CASE_DIR)/delayed.log
