@@ -403,6 +403,9 @@ $(HANDOFF_READ_CHECKS): check-handoff-read-%: handoff $(HANDOFF_SCRIPTS)
 
 # The routed side counts a port as resting on an SRAM when its worst path passes
 # one, also inside a partition, from the partition's own table.
+HANDOFF_ROUTED_TABLES := $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/$(level)_$(corner)_routed.txt))
+.SECONDARY: $(HANDOFF_ROUTED_TABLES)
+
 $(HANDOFF_CHECK_DIR)/voq_port_%_routed.txt: $(PORT_DIR)/final.odb flow/handoff/routed_ports.tcl flow/handoff/port_slack.tcl
 	$(call layout_stage,voq_port,flow/handoff/routed_ports.tcl,handoff_routed_$*,HANDOFF_CORNER=$* HANDOFF_OUTPUT=$(HANDOFF_CHECK_DIR))
 

@@ -11,6 +11,9 @@ proc typical_only {pin} {
     if {[string match fake* [get_property $cell ref_name]]} {
         return 1
     }
+    if {![get_property $cell is_macro]} {
+        return 0
+    }
     set key [regsub {^.*/} [get_full_name $pin] {}],$::port_side
     return [expr {[info exists ::block_typical_only($key)] && $::block_typical_only($key)}]
 }
