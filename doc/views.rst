@@ -69,9 +69,8 @@ The views leave out the following:
   leave out an exception that names a path's end. Shift timing across a
   level's edge is done on the netlist with the shift constraints;
 * the maximum delays that ignore clock latency, on the resets of the quad
-  and on the paths between ``clk_core`` and ``clk_reg``. 39 bits of the
-  register port's write and read data are timed on such paths only. The
-  chip's constraints must bound these paths as the quad's constraints do;
+  and on the paths between ``clk_core`` and ``clk_reg``. The chip's
+  constraints must bound these paths as the quad's constraints do;
 * power and leakage.
 
 The SRAM macros have a typical view only. The flow reads it at every corner
@@ -141,8 +140,9 @@ level          corner  port checks   worst setup difference     worst hold diffe
 A difference is the slack on the views less the routed slack. The largest
 are on the quad's east credit inputs (``tx*_credit_*``) and on the
 partition's ``rx_vc[1]``. The quad's 82 untimed ports are its scan pins,
-``scan_en``, the resets and the 39 register port bits named above, and the
-partition's one is ``scan_en``. A port's figure is marked as an estimate in
+``scan_en``, the resets, ``reg_wdata[31:9]``, which drive nothing, and
+``reg_rdata[31:16]``, which are tied to 0 (its timing views say so in a
+``same_signal`` attribute). The partition's one is ``scan_en``. A port's figure is marked as an estimate in
 the reports when its worst path passes an SRAM, also inside a partition; no
 port is marked.
 
