@@ -343,7 +343,7 @@ HANDOFF_DIR := $(BUILD)/handoff
 
 .PHONY: signoff signoff-own signoff-port signoff-quad handoff
 
-signoff: signoff-own signoff-port signoff-quad handoff
+signoff: signoff-own signoff-port signoff-quad handoff check-handoff
 
 signoff-own: layout
 	$(MAKE) check-floorplan check-routed flat-timing check-targets equiv scan-shift four-state
