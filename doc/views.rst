@@ -104,9 +104,10 @@ contain none of their cells or wires. To time the quad flat, the partition's
 netlist is linked under each instance and its SPEF is read once for each
 copy (``read_spef -path u_port0`` and so on).
 
-The constraints source the sign-off command's helper, which counts port
-budgets from the mean clock arrival at the level's registers. A session that
-reads them needs the helper, and must read them after the parasitics.
+The constraints source the sign-off command's SDC procedures
+(``at_mean_arrival``), which count port budgets from the mean clock arrival
+at the level's registers. A session that reads them needs those procedures,
+and must read the constraints after the parasitics.
 
 Read-back check
 ---------------
