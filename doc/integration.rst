@@ -226,4 +226,4 @@ Views
 =====
 
 The views delivered to the chip team, their corners, and what each view
-leaves out are described in Gelada-VOQ views.
+leaves out are described in Hand-off views, with the read-back figures.
