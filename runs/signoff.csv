@@ -17,16 +17,16 @@ voq_port,wire_length_um,778802
 voq_quad,bench_cell_latency_max_cycles,17
 voq_quad,bench_credit_latency_max_cycles,2
 voq_quad,bench_throughput_beats_per_9_cycles,32
-voq_quad,cell_area_um2,8118.58
+voq_quad,cell_area_um2,8239.26
 voq_quad,core_area_um2,290719
 voq_quad,die_area_um2,292691
 voq_quad,excepted_endpoints,234
 voq_quad,exceptions,16
-voq_quad,hold_slack_ns,0.009044
+voq_quad,hold_slack_ns,0.00562
 voq_quad,max_delays_ns,10.7111
 voq_quad,period_ns,0.7111
-voq_quad,power_mw,745.064
-voq_quad,setup_slack_ns,-0.013521
+voq_quad,power_mw,745.119
+voq_quad,setup_slack_ns,0.005002
 voq_quad,synth_cells,37677
 voq_quad,timed_endpoints,41896
-voq_quad,wire_length_um,1.71115e+06
+voq_quad,wire_length_um,1.69667e+06

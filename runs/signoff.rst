@@ -192,9 +192,95 @@ the run on R15 (``$R16`` is the build folder of that layout)::
     SIGNOFF PASS voq_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 Setup at SS was +7.9 ps, hold +11.3 ps, and the static drop 0.30% on VDD and
-0.45% on VSS, as on R15. The top's whole run was not repeated on R16. Its
-``--only slack,electrical`` run on R16 passed both checks, with +5.0 ps of
-setup at SS and +5.6 ps of hold.
+0.45% on VSS, as on R15. The top's ``--only slack,electrical`` run on R16
+read +5.0 ps of setup at SS and +5.6 ps of hold, but its slack check ended
+``fail`` on a single item, the pending row of R15's setup miss, which no
+longer matched any failure and had to be removed (commit 1a41afa removed it).
+
+Top on routing record R16
+-------------------------
+
+The top's whole run on R16 was made with the locked limits that include the
+outline goals, from commit f047d59, with the same absolute build folder::
+
+    signoff run signoff/voq_quad.toml -D build=$R16 -j 6 --record --out $R16/signoff/voq_quad
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 44 s
+    PASS  structure    7 of 7 items passed, 51 s
+    PASS  placement    4 of 4 items passed, 65 s
+    PASS  design       14 of 14 items passed, 79 s
+    PASS  crossings    8 of 8 items passed, 100 s
+    PASS  equiv        6 of 6 items passed, 461 s
+    PASS  lvs          7 of 7 items passed, 921 s
+    PASS  parasitics   3 of 3 items passed, 1099 s
+    PASS  electrical   13 of 13 items passed, 1100 s
+    PASS  slack        36 of 36 items passed, 1101 s
+    PASS  corners      11 of 11 items passed, 1101 s
+    PASS  rtl          6 of 6 items passed, 1608 s
+    PASS  grid         7 of 7 items passed, 1845 s
+    PASS  power        4 of 4 items passed, 2260 s
+    PASS  coverage     3 of 3 items passed, 2270 s
+    PASS  bench        15 of 15 items passed, 2347 s
+    ERROR routing      5 of 6 items passed, 2470 s
+            error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 291 STEP 2428 ;; see .../routing/tile17-4.log
+    PASS  macros       11 of 11 items passed, 2517 s
+    PASS  gatesim      22 of 22 items passed, 2713 s
+    PASS  clocks       16 of 16 items passed, 3081 s
+    PASS  exceptions   3 of 3 items passed, 3082 s
+    PASS  constrained  19 of 19 items passed, 3082 s
+    PASS  sdc          21 of 21 items passed, 3091 s
+    PASS  ir           2 of 2 items passed, 3100 s
+    PASS  mutants      2 of 2 items passed, 5249 s
+    PASS  drc          3 of 3 items passed, 6036 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail voq_port: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF FAIL voq_quad (not signed off): 27 passed; failed: routing, levels
+
+Every timing item passed: setup +5.0 ps at SS (the crossbar's source
+register of port 0 to channel 6), hold +5.6 ps, and the outline goals. The
+run failed on two classes, neither of them in the layout:
+
+==========  ========  ==============================================================
+class       failures  cause
+==========  ========  ==============================================================
+routing     1 item    The kernel's out-of-memory killer ended the router's rule check
+                      on one tile (a 20 GB process), while a continuous integration
+                      run and testbench builds ran beside it.
+levels      1 item    The partition's run on R16 was given the build folder by its
+                      absolute path, so its report holds no fingerprint of the files
+                      under it, the GDS among them. The same check passes on R15,
+                      whose partition run named the build folder by a relative path.
+==========  ========  ==============================================================
+
+Both are fixed by how the runs are made, as ``make signoff`` makes them: a
+relative build folder, the partition first, and no other large job beside
+the top's run. Five worst setup paths at SS in this run, and in the
+partition's run on R16:
+
+========  =========  ========================================================================
+level     slack ps   path
+========  =========  ========================================================================
+voq_quad  +5.0       ``u_xbar.g_source[0].beat[161]`` to ``u_xbar.g_channel[6].beat[161]``
+voq_quad  +6.3       ``rx2_data[285]`` into ``u_port2``
+voq_quad  +6.9       ``rx3_data[285]`` into ``u_port3``
+voq_quad  +7.4       ``rx2_data[259]`` into ``u_port2``
+voq_quad  +7.4       ``rx2_data[204]`` into ``u_port2``
+voq_port  +7.9       data SRAM of bank 1 to the ECC syndrome register of word 4
+voq_port  +10.2      ``al_grant_chan[2]`` to ``u_dequeue.grant_now[5]``
+voq_port  +10.3      ``credit_ok[17]`` to ``u_select.credit[17]``
+voq_port  +10.5      ``credit_ok[221]`` to ``u_select.credit[221]``
+voq_port  +10.7      ``credit_ok[206]`` to ``u_select.credit[206]``
+========  =========  ========================================================================
+
+The top's worst path is the one-cycle crossbar trunk from the source
+register beside port 0 to channel 6's register on the east edge. The next
+four are receive inputs, limited where the top's 250 ps input budget meets
+the partition's input pins. In the partition the first path starts at a data
+SRAM, whose clock-to-output comes from its typical-only view (an estimate),
+and the others are inputs that arrive from the top within the partition's
+input budget.
 
 First runs, on the layout of commit 8527e01
 --------------------------------------------
