@@ -3,11 +3,17 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# Sizes to run, 32 and 16 unless given as arguments
+sizes=("$@")
+if [ ${#sizes[@]} -eq 0 ]; then
+    sizes=(32 16)
+fi
+
 # The sign-off bench may not override parameters, and the simulator takes
 # no defparam two levels down, so each size gets a copy of the top whose
 # partition instances carry the parameter.
 failed=0
-for dests in 32 16; do
+for dests in "${sizes[@]}"; do
     out=build/dests/$dests
     mkdir -p "$out"
     sed -E "s/^([[:space:]]*)voq_port (u_port[0-3]) \(/\1voq_port #(.DESTS($dests)) \2 (/" \
