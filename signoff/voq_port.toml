@@ -82,3 +82,25 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# Faults of the design review and of the resets
+# Each patch puts one failing case of the review, or one broken reset rule,
+# back into a copy of the RTL, and the run it names must then fail.
+[[fault]]
+patch = "tests/faults/dr14_pulses_in_one_cycle.patch"
+fails = "bench:run/test=protocol"
+
+[[fault]]
+patch = "tests/faults/dr15_two_requests_in_flight.patch"
+fails = "bench:run/test=line_rate"
+
+[[fault]]
+patch = "tests/faults/reset_partition_register_skipped.patch"
+fails = "bench:run/test=resets"
+
+# Shared queues exist only below 64 destinations, which the sign-off bench
+# does not build, so the DESTS runs stand in for it.
+[[fault]]
+patch = "tests/faults/dr11_shared_release_early.patch"
+command = "bash tests/run_dests.sh 32"
+says = "DESTS=32 protocol: FAIL"

@@ -120,3 +120,53 @@ scheme = "static"
 from = ["scan_in"]
 to = ["u_port*.scan_in"]
 reason = "scan inputs of the partitions' chains, sampled only in shift and timed in the shift mode"
+
+# Faults of the design review and of the resets
+# Each patch puts one failing case of the review, or one broken reset rule,
+# back into a copy of the RTL, and the run it names must then fail.
+[[fault]]
+patch = "tests/faults/dr14_pulses_in_one_cycle.patch"
+fails = "bench:run/test=protocol"
+
+[[fault]]
+patch = "tests/faults/dr15_two_requests_in_flight.patch"
+fails = "bench:run/test=line_rate"
+
+[[fault]]
+patch = "tests/faults/reset_partition_register_skipped.patch"
+fails = "bench:run/test=resets"
+
+# Shared queues exist only below 64 destinations, which the sign-off bench
+# does not build, so the DESTS runs stand in for it.
+[[fault]]
+patch = "tests/faults/dr11_shared_release_early.patch"
+command = "bash tests/run_dests.sh 32"
+says = "DESTS=32 protocol: FAIL"
+
+[[fault]]
+patch = "tests/faults/dr10_no_fair_slot.patch"
+fails = "bench:run/test=fairness"
+
+[[fault]]
+patch = "tests/faults/dr12_limits_not_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/dr13_waiting_access_kept.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/reset_core_sync_one_flop.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/reset_reg_sync_one_flop.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/reset_access_taken_in_core_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/reset_zero_return_wraps.patch"
+fails = "bench:run/test=errors"
