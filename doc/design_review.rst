@@ -10,6 +10,11 @@ belong to the testbench ``voq_quad_tb``. The three counterexamples of the
 protocol models (Gelada-VOQ specification, section Protocol models) fall on
 cases DR-1, DR-11 and DR-14 and are named in those rows.
 
+The failing cases DR-10 to DR-15 are kept as faults of the sign-off
+configurations. Every whole sign-off run puts each of them back into a copy
+of the RTL and requires the run named in its row to fail (runs, Review cases,
+section Faults in sign-off).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 7 30 23

@@ -139,3 +139,66 @@ without credit counts only as a credit violation even when it also has a bad
 CRC or names an invalid route entry, since its route entry is never looked
 up. The error counters can be read at any point of bring-up. The combination
 of a cell without credit and a bad CRC or invalid entry is still not tested.
+
+Faults in sign-off
+------------------
+
+The faults of cases DR-10 to DR-15 are now kept as patches in
+``tests/faults/``, with five broken reset rules of the specification
+(Gelada-VOQ specification, section Resets) beside them. Both sign-off
+configurations list them as faults, so every whole ``signoff run`` plants each
+one in a copy of the project, runs the bench on it and requires the named run
+to fail. The partition's configuration lists the four that change the
+partition's RTL, since its bench is the quad's testbench around it, and the
+top's lists all eleven. Shared queues exist only below 64 destinations, which
+the sign-off bench does not build, so the DR-11 fault is judged by
+``tests/run_dests.sh 32``, which must print ``DESTS=32 protocol: FAIL``.
+
+======================================  =======  =================  ==============================================
+patch                                   case     run that fails     first error
+======================================  =======  =================  ==============================================
+``dr10_no_fair_slot``                   DR-10    ``fairness``       the response cell of port 2 did not leave
+                                                                    within 16384 cycles
+``dr11_shared_release_early``           DR-11    ``protocol`` at    channel 1: cell 0.53 for id 9 left on
+                                                 ``DESTS`` = 32     destination 8
+``dr12_limits_not_reset``               DR-12    ``resets``         port 0 VC 0 holds 1 credits against a limit
+                                                                    of 0
+``dr13_waiting_access_kept``            DR-13    ``resets``         route entry 189 read after a cut write:
+                                                                    acked 1, reg_err 0, data 00, expected 7f
+``dr14_pulses_in_one_cycle``            DR-14    ``protocol``       port 3 commits 388 cells and credits, above
+                                                                    the cap of 383
+``dr15_two_requests_in_flight``         DR-15    ``line_rate``      port 0 accepted 600 beats in 900 cycles of a
+                                                                    single flow at line rate
+``reset_core_sync_one_flop``            resets   ``resets``         ERR[0][6] reads 1, expected 0
+``reset_reg_sync_one_flop``             resets   ``resets``         register cycle 1887: reg_ack with no access
+                                                                    open
+``reset_partition_register_skipped``    resets   ``resets``         ERR[0][6] reads 1, expected 0
+``reset_access_taken_in_core_reset``    resets   ``resets``         no reg_ack 4001 register cycles after an
+                                                                    access to 0x0419
+``reset_zero_return_wraps``             resets   ``errors``         3 of 3 cells for destination 61 VC 1 still
+                                                                    due at an east limit of 2, expected 1
+======================================  =======  =================  ==============================================
+
+The five reset faults are a core reset synchronizer of one flop, a
+register-port reset synchronizer of one flop, a partition that takes the reset
+pipeline without its own register, a register front end that does not refuse
+accesses while the core is in reset, and an east counter that a return at zero
+wraps. Each patch was first applied with ``patch -p1`` to a copy of the
+repository and all eleven runs were made on it, built at ``-O0`` for speed.
+Every fault failed its named run, most of the reset faults only that one, and
+DR-12 every run, since every run checks each credit pulse against the limits.
+
+Three more reset rules were written as patches and left out, since all
+eleven runs passed on each and no input that keeps to the specification's
+reset rules can show them:
+
+* The core's edge detector starting low would take a request left high across
+  a core reset, but within the minimum reset lengths the front end drops its
+  request before the core leaves reset.
+* A route unit that keeps its done for a withdrawn access raises it for one
+  cycle while the core has already gone back to idle, and the next access is
+  taken many cycles later.
+* A route access that takes its address from the front end's held request
+  instead of the core's copy starts only while the request is up, when the
+  two are equal. It would break the register port's qualified crossing,
+  which only the synthesized netlist shows, and that was not tried.
