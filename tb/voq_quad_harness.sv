@@ -1134,6 +1134,49 @@ module voq_quad_harness (
       settle(2000);
     end
 
+    // A lone first beat takes an entry of the four-deep pending FIFO, and
+    // its writer outcome (not stored) must be the one its route result
+    // meets. Each round adds three cells, so four rounds put the lone first
+    // beat in every entry, at both arrival phases and on every port.
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int round = 0; round < 4; round++) begin
+        longint start;
+        wait_parity(parity);
+        start = cycle + 1;
+        for (int p = 0; p < PORTS; p++) begin
+          int vc = (round + p) % 3;
+          record = queue_cell(p, vc, id_of(dests[p], round), start);
+          record.shape = SHAPE_HEAD_ONLY;
+          void'(queue_cell(p, vc, id_of(dests[p], round + 1), start + 4));
+          void'(queue_cell(p, vc, id_of(dests[p], round + 2), start + 6));
+        end
+        settle(400);
+      end
+    end
+
+    // Cells without credit that also fail their CRC, name an invalid route
+    // entry, or both, on port 3 VC 3, which never had a limit. Each counts
+    // only as a credit violation.
+    check_counters(1);
+    for (int k = 0; k < 3; k++) begin
+      record = queue_cell(3, 3, k == 0 ? id_of(dests[3], 2) : invalid_ids[3], 0);
+      record.force_send = 1;
+      if (k != 1) begin
+        model.corrupt(record, k == 0 ? 60 : 400);
+      end
+    end
+    void'(queue_cell(3, 0, id_of(dests[3], 3), 0));
+    settle(1000);
+    wait_cycles(20);
+    for (int k = 0; k < ERR_KINDS; k++) begin
+      logic [31:0] count;
+      reg_read_ok(ERR_BASE + 8 * 3 + k, count);
+      if (count != (k == ERR_CREDIT ? 3 : 0)) begin
+        mismatch($sformatf("ERR[3][%0d] reads %0d after three cells without credit, with a bad CRC, an invalid route or both",
+                           k, count));
+      end
+    end
+
     // ECC errors injected through the register port, one port idle at a time
     reg_write_ok(ECC_INJECT_ADDR, 4 | 2);
     void'(queue_cell(2, 0, id_of(dests[2], 2), 0));
@@ -2293,8 +2336,9 @@ module voq_quad_harness (
     finish_traffic(4000);
 
     allocator_rotation();
-    select_rotation(9, 49);
-    select_rotation(25, 51);
+    select_rotation('{9, 57, 26, 49}, 0, 90);
+    select_rotation('{25, -1, -1, 51}, 0, 90);
+    select_rotation('{4, 20, 44, 59}, 'h1FF, 60);
     channel_three_and_six();
   endtask
 
@@ -2423,39 +2467,47 @@ module voq_quad_harness (
     finish_traffic(4000);
   endtask
 
-  // Four high-class queues of one destination port, one per VC, drained
-  // together. A queue's pointer moves only at its grant, so each queue
-  // leaves in runs of up to three cells, and the runs rotate by VC. Each
-  // port asks for one channel only, so every fair request is granted and
-  // the fair slots rotate one queue at a time.
-  task automatic select_rotation(int west_dest, int east_dest);
-    int dests [2];
-    int channels [2];
-    dests = '{west_dest, east_dest};
-    channels = '{west_dest / 8, east_dest / 8};
+  // Four queues of one destination port, one per VC, on each port that
+  // takes part, drained together. A queue's pointer moves only at its
+  // grant, so each queue leaves in runs of up to three cells, and the runs
+  // rotate by VC. Each port asks for one channel only, so every fair
+  // request is granted and the fair slots rotate one queue at a time. With
+  // a threshold of 0 the queues are high class, and with 0x1FF low class,
+  // which moves the other pointer of each channel.
+  task automatic select_rotation(int dests [PORTS], int threshold, int cells);
+    int sram [PORTS];
+    string kind;
+    sram = '{0, 2, 3, 1};
+    kind = threshold == 0 ? "high" : "low";
     core_reset_pulse();
     set_plan(0, 16);
     for (int v = 0; v < VCS; v++) begin
-      bring_threshold[v] = 0;
-      bring_up_limit[0][v] = 95;
-      bring_up_limit[3][v] = 95;
+      bring_threshold[v] = threshold;
+      for (int p = 0; p < PORTS; p++) begin
+        if (dests[p] >= 0) begin
+          bring_up_limit[p][v] = 95;
+        end
+      end
     end
-    foreach (dests[i]) begin
-      void'(use_id(dests[i], i));
+    for (int p = 0; p < PORTS; p++) begin
+      if (dests[p] >= 0) begin
+        void'(use_id(dests[p], sram[p]));
+      end
     end
     set_return_delay(4, 8);
     bring_up();
     hold_returns(1);
 
-    for (int k = 0; k < 90; k++) begin
+    for (int k = 0; k < cells; k++) begin
       for (int v = 0; v < VCS; v++) begin
-        void'(queue_cell(0, v, id_of(dests[0], 0), 0));
-        void'(queue_cell(3, v, id_of(dests[1], 1), 0));
+        for (int p = 0; p < PORTS; p++) begin
+          if (dests[p] >= 0) begin
+            void'(queue_cell(p, v, id_of(dests[p], sram[p]), 0));
+          end
+        end
       end
     end
-    for (int waited = 0; waited < 4000 && (upstream[0].queue.size() > 0 || upstream[3].queue.size() > 0); waited++) begin
-      wait_cycles(1);
-    end
+    wait_upstream_sent(4000);
     wait_cycles(40);
 
     for (int c = 0; c < CHANNELS; c++) begin
@@ -2467,9 +2519,11 @@ module voq_quad_harness (
     hold_returns(0);
     settle(6000);
     watch_order = 0;
-    foreach (channels[i]) begin
-      check_rotation(channels[i], 24, order_key[channels[i]].size() - 40, 1, 0,
-                     $sformatf("high-class queues of destination %0d", dests[i]));
+    for (int p = 0; p < PORTS; p++) begin
+      if (dests[p] >= 0) begin
+        check_rotation(dests[p] / 8, 24, order_key[dests[p] / 8].size() - 40, 1, 0,
+                       $sformatf("%s-class queues of destination %0d from port %0d", kind, dests[p], p));
+      end
     end
     finish_traffic(4000);
   endtask
