@@ -1641,6 +1641,94 @@ module voq_quad_harness (
     phase_after_reset();
     late_neighbours();
     reg_reset_sweep(spare_a, spare_c, burst_ids);
+    both_resets_in_traffic();
+    reg_reset_in_access();
+  endtask
+
+  // Both resets together at their minimum lengths in mid-traffic, with a
+  // STATUS read open when they start. The core leaves reset last, and an
+  // access in the first register cycle after that is refused or performed.
+  task automatic both_resets_in_traffic();
+    logic [31:0] data;
+    bit err;
+    bit acked;
+    for (int p = 0; p < PORTS; p++) begin
+      start_uniform(p);
+    end
+    wait_cycles(400);
+    fork
+      reg_access(0, STATUS_ADDR, 0, data, err, acked);
+    join_none
+    wait (access_open);
+    both_resets_pulse();
+    wait (!reg_busy);
+    reg_access(1, THRESHOLD_BASE + 1, 11, data, err, acked);
+    if (!acked) begin
+      mismatch("no reg_ack for a write in the first register cycle after both resets");
+    end
+    wait_status();
+    reg_expect(THRESHOLD_BASE + 1, err ? 'h1FF : 11, "THRESHOLD[1] after a write just after both resets");
+    if (!err) begin
+      reg_write_ok(THRESHOLD_BASE + 1, 'h1FF);
+    end
+    set_plan(24, 16);
+    bring_up();
+    for (int p = 0; p < PORTS; p++) begin
+      start_uniform(p);
+    end
+    wait_cycles(300);
+    finish_traffic(3000);
+  endtask
+
+  // A register-port reset in each register cycle of an ordinary access,
+  // writes of THRESHOLD[1] and reads of EAST_LIMIT[2] in turn, from the
+  // cycle after reg_req to past the usual acknowledge. A write is done or
+  // not, and done if it was acknowledged before the reset took hold. Nothing
+  // else changes, and the next access is served.
+  task automatic reg_reset_in_access();
+    for (int k = 0; k < 10; k++) begin
+      bit write;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] data;
+      bit finished;
+      bit got_ack;
+      bit got_err;
+      write = k % 2 == 0;
+      reg_read_ok(THRESHOLD_BASE + 1, old_value);
+      new_value = 'h40 + k;
+      finished = 0;
+      fork
+        begin
+          bit fork_err;
+          bit fork_acked;
+          logic [31:0] fork_data;
+          if (write) begin
+            reg_access(1, THRESHOLD_BASE + 1, new_value, fork_data, fork_err, fork_acked);
+          end else begin
+            reg_access(0, EAST_LIMIT_BASE + 2, 0, fork_data, fork_err, fork_acked);
+          end
+          got_ack = fork_acked;
+          got_err = fork_err;
+          finished = 1;
+        end
+      join_none
+      wait (access_open);
+      wait_reg_cycles(k);
+      reg_reset_pulse();
+      wait (finished);
+      if (got_ack && got_err) begin
+        mismatch($sformatf("access cut by a register-port reset %0d cycles after reg_req was refused", k));
+      end
+      reg_read_ok(THRESHOLD_BASE + 1, data);
+      if ((data != old_value && !(write && data == new_value)) || (write && got_ack && data != new_value)) begin
+        mismatch($sformatf("THRESHOLD[1] reads %03h after a register-port reset %0d cycles into %s, old %03h, acked %0d",
+                           data, k, write ? $sformatf("a write of %03h", new_value) : "a read of EAST_LIMIT[2]",
+                           old_value, got_ack));
+      end
+      reg_expect(EAST_LIMIT_BASE + 2, model.east_limit_next[2], "EAST_LIMIT[2] after a register-port reset");
+    end
+    reg_write_ok(THRESHOLD_BASE + 1, 'h1FF);
   endtask
 
   // A link layer or central stage in reset must see no credit pulse and no
