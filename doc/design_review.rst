@@ -69,8 +69,10 @@ section Faults in sign-off).
        the read bank.
      - ``test=fill``, every port filled to exactly 383 cells and credits
        behind stalled destinations and then released, every cell checked on
-       the east edge. The assertions on writes, reads before writes and the
-       writer's occupancy are not written yet.
+       the east edge, and the buffer checks that the bench scripts bind into
+       every partition in every run: a bank is never written and read in one
+       cycle, no cell is read before both its rows are written, and the
+       writer holds at most two cells (runs, Review cases).
    * - DR-5
      - Limits are 128 per VC. Software lowers VC1 to VC3 to 64 and raises VC0
        to 320. Credits already sent cannot be recalled, so upstream may hold
@@ -211,7 +213,9 @@ section Faults in sign-off).
        always dropped.
      - ``test=protocol``, limits of 128 on all four VCs with no cell able to
        leave, where every port must stop at exactly 383,
-       ``test=errors``, credit violations with the buffer nearly empty, and
+       ``test=errors``, credit violations with the buffer nearly empty and
+       cells without credit that also fail their CRC, name an invalid route
+       entry or both, each counted only as a credit violation, and
        ``test=fill``, 24 cells without credit into every port at the cap and
        one cell in eight without credit while two drained banks are refilled
        to the cap, with the port at exactly 383 afterwards. The credit
@@ -234,3 +238,57 @@ against 16, partition area at 62.8% of 270 by 165 um, edge pin counts,
 vertical tracks in the strip (about 1,900 wires against 3,500 usable on M5 and
 M7), the one-cycle crossbar trunk (450 to 510 ps), and a register-port reset
 alone.
+
+Resets
+------
+
+The reset rules (Gelada-VOQ specification, section Resets) are covered by
+these runs. The bench's flops start at the simulator's initial values, and
+every run's power-on holds both resets from time zero. A random start is
+made by driving every input at random with both resets high before the
+first reset, and the sign-off command's gate-level runs add three random
+starts and one of all ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - covered by
+   * - both resets together at their minimum lengths, from a random start
+     - ``test=resets``, 300 cycles of random pins, register requests
+       included, then both resets at 64 core and 8 register cycles
+   * - core reset alone at its minimum length in mid-traffic
+     - ``test=resets``, after 500 cycles of traffic on every port, with the
+       neighbours reset alongside and cells without credit sent before the
+       route table is written (DR-12)
+   * - an access in the first cycle after a core reset
+     - ``test=resets``, a ``THRESHOLD`` write in the first register cycle
+       after the release, refused or performed, and accesses during the
+       reset refused
+   * - beats and credit returns around the end of a core reset
+     - ``test=resets``, beats and returns driven for the third, fourth and
+       fifth edge after the first that samples the pin high, ignored before
+       the fifth and taken at it
+   * - a core reset in each cycle of a register transfer
+     - ``test=reset_transfer``, 64 offsets from ``reg_req`` to the fall of
+       done, writes, route writes and reads in turn (DR-6)
+   * - register-port reset alone at its minimum length in mid-traffic
+     - ``test=resets``, a route read cut while cells flow, and resets of 8
+       register cycles between accesses
+   * - an access in the first cycles after a register-port reset
+     - ``test=resets``, ``reg_req`` at the first edge out of reset, ignored,
+       and at the second, taken
+   * - a register-port reset in each cycle of a transfer
+     - ``test=resets``, each of the first ten register cycles of a route
+       write held by a burst (DR-13), and each of the first ten register
+       cycles of ``THRESHOLD`` writes and ``EAST_LIMIT`` reads
+   * - both resets together in mid-traffic, with an access in the first
+       cycle after
+     - ``test=resets``, with a ``STATUS`` read open when they start, and a
+       ``THRESHOLD`` write in the first register cycle after the core leaves
+       reset, refused or performed
+   * - the slot phase after resets of different lengths
+     - ``test=resets``, the same latency after releases of either parity
+   * - neighbours that leave reset after the core
+     - ``test=resets`` (DR-12)

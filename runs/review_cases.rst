@@ -138,7 +138,61 @@ Bring-up order), as the RTL and the reference model already behaved. A cell
 without credit counts only as a credit violation even when it also has a bad
 CRC or names an invalid route entry, since its route entry is never looked
 up. The error counters can be read at any point of bring-up. The combination
-of a cell without credit and a bad CRC or invalid entry is still not tested.
+of a cell without credit and a bad CRC or invalid entry is tested since, in
+``test=errors`` (below).
+
+Buffer checks and cells without credit
+--------------------------------------
+
+Case DR-4 asks for three checks inside every partition, which the RTL does
+not carry and the sign-off bench may not reach. ``tb/voq_port_checks.sv``
+holds them in a checker that the bench scripts (``make bench`` and the
+``DESTS`` runs of ``make ci-dests``) bind into ``voq_port``, so all four
+partitions are checked in every run. The sign-off bench leaves the checker
+out, because its mutant and gate-level builds replace the partition's
+modules and nets. The checker starts with the first reset that lasts 16
+cycles or more and checks, in every cycle:
+
+==============================  ============================================================
+check                           fails when
+==============================  ============================================================
+bank read and write             a bank has a row 0 or row 1 read and a write in one cycle
+read before write               a read starts on a cell whose two rows were not both written
+                                since the cell's last read or drop
+writer occupancy                the writer holds more than two cells, counted from the
+                                accepted first beat to the row 1 write, the framing drop
+                                or the no-free-cell drop
+==============================  ============================================================
+
+``test=errors`` also sends three cells without credit on port 3 VC 3, which
+never had a limit: one with a bad CRC, one naming an invalid route entry and
+one with both. Afterwards ``ERR[3][2]`` must read 3 and every other counter
+of port 3 must read 0.
+
+Each check was seen to fail on a scratch copy of ``rtl/`` outside the
+checkout, built and run as the sign-off command runs its mutants (flops
+starting at all ones, seed 1), and to pass on the unmodified RTL, where all
+eleven runs pass with the checker bound.
+
+=====================  ===============================  ================  =====================================================
+check                  fault in the scratch copy        run               first failure
+=====================  ===============================  ================  =====================================================
+bank read and write    ``port_writer.v``: ``conflict``  ``fill``          ``bank 0 written and read in one cycle`` (port 1)
+                       held at 0, so the writer may
+                       pick the read bank
+read before write      ``port_dequeue.v``: the read     ``line_rate``     ``cell 0 read before its write (rows written 0 0)``
+                       takes the head registered a                        (port 1)
+                       cycle ahead even when that head
+                       moves at the same edge
+writer occupancy       ``port_writer.v``: ``have``      ``errors``        ``the writer holds 3 cells`` (port 1)
+                       only for delayed cells, so a
+                       cell aligned with the slot is
+                       never written
+credit and CRC         ``voq_port.v``: a failed CRC of  ``errors``        ``ERR[3][0] reads 2 after three cells without
+                       a cell without credit is also                      credit, with a bad CRC, an invalid route or both``
+                       counted as a CRC error
+=====================  ===============================  ================  =====================================================
+
 
 Faults in sign-off
 ------------------
