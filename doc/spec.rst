@@ -1263,7 +1263,10 @@ Verification
 
 The specification and a reference model in SystemVerilog come before the RTL.
 The quad's self-checking testbench ``voq_quad_tb`` is the only testbench, and
-it tests the partitions where they stand. It does not use DPI. Its runs are:
+it tests the partitions where they stand. It does not use DPI. The project's
+bench scripts also bind a checker of the buffer into every partition
+(Gelada-VOQ design review, case DR-4), which the sign-off bench leaves out.
+The testbench's runs are:
 
 * ``workload``, the throughput run above,
 * ``latency``, with queues empty, channels idle and credit available, every
@@ -1274,8 +1277,9 @@ it tests the partitions where they stand. It does not use DPI. Its runs are:
   limit changes in both orders,
 * ``resets``, each reset alone and both together at the minimum length, from
   a random start state and in mid-traffic, with an access in the first cycle
-  after each reset, and cells without credit sent after a core reset before
-  the route table is written,
+  after each reset, a register-port reset in each register cycle of an
+  access, and cells without credit sent after a core reset before the route
+  table is written,
 * ``reset_transfer``, a core reset in each core cycle of a register
   transfer,
 * ``link_dequeue``, a link meeting the dequeue of a queue's last cell at
