@@ -1,0 +1,150 @@
+Mutant survivors
+================
+
+The sign-off command's ``mutants`` check plants one small change at a time in
+the RTL and runs the testbench on it. The last whole runs left ten survivors
+in the partition (four of the 30 drawn over all modules, six of the 20 in
+control logic) and six in the top (three and three). A partition mutant sits
+in the module, so all four ``u_port`` instances carry it, while a top mutant
+sits in one instance.
+
+Each survivor was read against the RTL. Four change something at the quad's
+pins and now have a test that fails on them. The other twelve change nothing
+that the quad's pins can show, for the reasons given below, and are recorded
+here instead of being tested.
+
+Killed survivors
+----------------
+
+Each change was put by hand into a scratch copy of ``rtl/`` outside the
+checkout and the named run was made on it and on the unmodified RTL. The
+scratch builds use the sign-off command's simulator options
+(``--x-initial unique``) and its mutant runs' plusargs
+(``+verilator+rand+reset+1 +verilator+seed+1``), so every flop and memory
+starts at all ones as in those runs. The start value matters for partition
+mutant 110: with zeros the stuck entry never reports a cell as stored and the
+older runs would catch it, with ones it always does.
+
+=========  ======  ==========================================  ================  ======================================================================
+level      number  change                                      run               first failure on the scratch copy
+=========  ======  ==========================================  ================  ======================================================================
+partition  102     channel 7's ``older_fair`` loads in the      ``fairness``      ``high-class queues of destination 57 from port 1: channel 7 does
+                   first cycle of the slot, not the second                        not rotate``
+partition  110     pending entry 2 never takes the writer's     ``errors``        ``channel 2: unknown or repeated cell (source 1, serial 61, ...)``,
+                   outcome (``entry_stored``)                                     the good cell after the first lone first beat of the new part
+top        91      ``u_port2`` channel 3 ``oldest_fair`` at 0   ``fairness``      ``high-class queues of destination 26 from port 2: channel 3 does
+                                                                                  not rotate``
+top        101     ``u_port3`` channel 7 ``recent_high`` at 1   ``fairness``      ``low-class queues of destination 59 from port 3: channel 7 does
+                                                                                  not rotate``
+=========  ======  ==========================================  ================  ======================================================================
+
+The unmodified RTL passes both runs. The tests that kill them:
+
+* ``fairness`` runs the select rotation on every port. The first pass sends
+  high-class queues from port 0 to channel 1, port 1 to channel 7, port 2 to
+  channel 3 and port 3 to channel 6, the second keeps the earlier pair
+  (channels 3 and 6), and a third pass sends low-class queues from the four
+  ports to channels 0, 2, 5 and 7 (threshold 0x1FF), which moves the low-class
+  pointers. Before, only channels 1, 3 and 6 of ports 0 and 3 were checked,
+  and always in the high class.
+* ``errors`` puts a lone first beat that took a credit into each of the four
+  entries of the pending FIFO, at both arrival phases, on every port (three
+  cells a round, four rounds a phase). An even port whose route turn comes
+  second resolves such a cell from the entry, where the writer's outcome
+  (not stored) must stop the link.
+
+Survivors that change nothing at the quad's pins
+------------------------------------------------
+
+The quad's pins are the ports of Gelada-VOQ interface, in the ``func`` mode
+and in the ``shift`` mode, where the RTL ties ``scan_out`` low.
+
+ECC decoder compares (partition 13, top 12).
+  The only codeword errors that the pins can cause are the register port's
+  injection, which flips codeword bit 0 (single) or bits 0 and 1 (double) of
+  word 0 of row 0. The syndromes that reach the decoder are therefore 0x00 in
+  every word, and 0x07 or 0x0C in word 0. Partition 13 forces syndrome bit 3
+  in word 4's compare against the column 0x98, so it compares 0x08 with 0x98,
+  false as before. Top 12 turns the column constant 0xE0 of one bit of
+  ``u_port1``'s word 0 into 0xF0; neither value is 0x00, 0x07 or 0x0C. Both
+  would matter for a real SRAM bit error, which no pin can make.
+
+Test enable of a clock gate (partition 15, top 26).
+  Inverting the test enable of the gate of ``xb_data`` (partition) or of
+  port 1's crossbar source register (top) makes the register load in every
+  cycle instead of only after a valid beat, with ``scan_en`` low, and only
+  after a valid beat with ``scan_en`` high, where the clean gate is always
+  open. The register that follows takes the data only in the cycle after a
+  valid beat: the source register is gated by ``xb_valid``, and a channel's
+  output mux passes a source only while the allocator's select names it,
+  which is exactly the cell's two beats. The extra or missing loads never
+  reach ``tx``. On the stitched netlist the inverted gate would stop the scan
+  chain, which the scan shift run on the routed netlist shows and the RTL,
+  with ``scan_out`` tied low, cannot.
+
+Descriptor fields (partition 16, top 29).
+  The descriptor read uses bits 23 to 15 (next cell), and below ``DESTS`` = 64
+  also bit 24 (and 25 at 16), the next cell's low port bits. Partition 16
+  clears the length bit 3, and top 29 bit 5 of the destination port, which is
+  written to bits 14 and 29. None of these bits is ever read.
+
+Queue table (partition 18).
+  ``several`` with ``!empty`` stuck at 1 is read only through ``linked_hit``,
+  in the cycle after a link into that queue. The link has raised the count to
+  at least 1 at that edge, or left it at its old count of at least 1 when it
+  met a dequeue, so ``!empty`` is 1 there anyway.
+
+Class bit of a fair request (partition 93, 103).
+  Both change the class bit only when the pick was made in a fair slot. That
+  bit goes to ``al_req`` and to the request record, whose pointer update reads
+  the class only for a request that was not fair. The allocator ignores the
+  class in a fair slot (``first_high`` is ``request_high`` masked by
+  ``fair_slot``), and its fair slot is the one that ``select`` picked for,
+  by the slot phase and fair-slot timing of Gelada-VOQ specification, section
+  Slot phase and fair slots. The change is visible on the partition's
+  ``al_req`` pins, against the specification's rule that the class bit is
+  sent as computed in either case, but not at the quad's pins. The
+  partition is tested only where it stands, so no run can see it.
+
+Request valid bits (partition 97, 104).
+  ``oldest_valid`` is read only together with the partition's grant register
+  (the read start, the pointer update and the head write), and a grant
+  answers only a request that the allocator saw valid, which is then the
+  oldest. Partition 97 holds channel 1's ``older_valid`` at 1, so
+  ``oldest_valid`` is 1 whenever it is read with a grant, as it is in the
+  clean design. Partition 104 loads channel 0's ``oldest_valid`` at the end of
+  the first cycle of each partition slot instead of the second. A request
+  picked in cycle 5 is then in ``oldest_valid`` from the end of cycle 8
+  instead of 9, and replaced at the end of cycle 10 instead of 11. In cycle
+  10, the only cycle in which its grant is in the grant register, both hold
+  the same value.
+
+Stored CRC result (top 109).
+  ``u_port2``'s pending entry 3 takes ``crc_valid & crc_good`` in every cycle
+  instead of only in its cell's CRC cycle (cycle 3). A cell is resolved in
+  cycle 3 with the CRC result taken directly, or in cycle 4 from the entry,
+  written at the end of cycle 3 in both designs. Cycle 4 is the latest: the
+  route response comes in cycle 3 or 4, and it is held for the writer only
+  when the turn came in cycle 2, which puts the writer's outcome and the
+  resolve in cycle 4. From cycle 5 the entry reads 0 in the mutant, but
+  nothing reads it before the next cell's CRC result rewrites it.
+
+Figures
+-------
+
+The sign-off command counts a survivor until it proves it equivalent, and its
+proof treats the SRAM outputs and the partition's inputs as free, so the
+twelve survivors above still count against the bars. The runs below are
+``signoff run CONFIG --only lock,design,bench,mutants`` at commit 6ccd5d2,
+which drew the same mutants as the last whole runs.
+
+=============  ===================  ===================  ==========================
+level          all modules          control logic        run time of ``mutants``
+=============  ===================  ===================  ==========================
+``voq_port``   26 of 30 (was 26)    16 of 20 (was 14)    2,548 s, one core
+``voq_quad``   27 of 30 (was 27)    19 of 20 (was 17)    3,083 s, two cores
+=============  ===================  ===================  ==========================
+
+The bars are 26 of 30 and 14 of 20. The survivors left are exactly the twelve
+argued above: partition 13, 15, 16, 18, 93, 97, 103 and 104, top 12, 26, 29
+and 109.
