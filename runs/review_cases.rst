@@ -256,3 +256,30 @@ reset rules can show them:
   instead of the core's copy starts only while the request is up, when the
   two are equal. It would break the register port's qualified crossing,
   which only the synthesized netlist shows, and that was not tried.
+
+Both levels were then run with the faults check alone beside the checks it
+needs, on three cores (configuration of commit ba52413)::
+
+    signoff run signoff/voq_quad.toml --only lock,design,bench,faults -j 3 \
+        --out $FAULTS/so_quad -D build=$FAULTS/build
+    signoff run signoff/voq_port.toml --only lock,design,bench,faults -j 3 \
+        --out $FAULTS/so_port -D build=$FAULTS/build
+
+=============  ===========  ===============  ==============================
+level          bench check  faults check     faults caught
+=============  ===========  ===============  ==============================
+``voq_port``   346 s        1,652 s          4 of 4
+``voq_quad``   407 s        2,028 s          10 of 11, DR-11 timed out
+=============  ===========  ===============  ==============================
+
+Each bench fault rebuilds the testbench, about 7 minutes on one core. The
+DR-11 fault builds the ``DESTS`` = 32 testbench twice, clean and faulted, and
+takes most of the time. In the partition's run the clean build took 10
+minutes and the faulted one 13.5, and it printed ``DESTS=32 protocol: FAIL``.
+In the top's run the clean one took 12 minutes, and the faulted one, built
+while two other faults shared the three cores, was stopped by sign-off's
+time-out after about 18 minutes, so the top's faults check failed::
+
+    fail dr11_shared_release_early: the command exited with -15 and did not print 'DESTS=32 protocol: FAIL'
+
+The top's whole run, with more cores, has not been made with the faults yet.
