@@ -282,4 +282,5 @@ time-out after about 18 minutes, so the top's faults check failed::
 
     fail dr11_shared_release_early: the command exited with -15 and did not print 'DESTS=32 protocol: FAIL'
 
-The top's whole run, with more cores, has not been made with the faults yet.
+Both configurations now set the command's patience to 2, which doubles
+every time limit, so that the DR-11 builds can end beside the other faults'.

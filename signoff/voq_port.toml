@@ -1,6 +1,12 @@
 include = "signoff/voq_port.limits.toml"
 design = "designs/voq_port.json"
 
+# Time limits
+# A fault's build of the whole quad's testbench takes 7 to 14 minutes on one
+# core, and the DR-11 fault builds it twice at DESTS = 32. At the default
+# limits that fault was stopped beside the other faults' builds.
+patience = 2
+
 # Build folder, which make can move with BUILD
 [vars]
 build = "build"
