@@ -16,6 +16,7 @@ FLAT_PARTITION_NETLIST ?= $(PORT_DIR)/final.v
 FLAT_PARTITION_SPEF ?= $(PORT_DIR)/final.spef
 FLAT_PARTITION_SUMMARY ?= $(PORT_DIR)/reports/final_summary.rpt
 FLAT_SDC ?= flow/constraints/voq_quad.func.sdc
+FLAT_PARTITION_VIEWS ?= $(PORT_VIEWS)
 
 FLAT_INPUTS := FLAT_TOP_TECH FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TOP_SUMMARY \
                FLAT_PARTITION_TECH FLAT_PARTITION_NETLIST FLAT_PARTITION_SPEF FLAT_PARTITION_SUMMARY FLAT_SDC
@@ -32,17 +33,32 @@ $(QUAD_DIR)/final.v $(QUAD_DIR)/final.spef $(QUAD_DIR)/final.def $(QUAD_DIR)/rep
 
 flat-timing: $(addprefix flat-timing-,$(FLAT_CORNERS)) flat-timing-case
 
-$(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%: flow/flat/flat_timing.tcl $(FLAT_FILES)
+# The port budgets count from the pin that the top has on the partition's
+# views, so each corner first times the top on them.
+$(FLAT_DIR)/port_budgets_%.sdc: flow/flat/port_budgets.tcl $(FLAT_TOP_TECH) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SDC) \
+                                $(FLAT_PARTITION_VIEWS)/voq_port.lef $(FLAT_PARTITION_VIEWS)/voq_port_%.lib
 	@mkdir -p $(FLAT_DIR)
-	$(FLAT_ENVIRONMENT) FLAT_CORNER=$* FLAT_OUTPUT=$(FLAT_DIR) $(PNR) $(PNR_FLAGS) flow/flat/flat_timing.tcl \
-	    2>&1 | tee $(FLAT_DIR)/flat_$*.log; test $${PIPESTATUS[0]} -eq 0
+	$(FLAT_ENVIRONMENT) FLAT_PARTITION_VIEWS=$(FLAT_PARTITION_VIEWS) FLAT_CORNER=$* FLAT_PORT_BUDGETS=$@ \
+	    $(PNR) $(PNR_FLAGS) flow/flat/port_budgets.tcl 2>&1 | tee $(FLAT_DIR)/port_budgets_$*.log; test $${PIPESTATUS[0]} -eq 0
 
-# The case leaves out the SPEF of u_port3 and must fail on its unannotated nets.
-flat-timing-case: flow/flat/flat_timing.tcl tests/cases/flat_spef_left_out.tcl $(FLAT_FILES)
-	@mkdir -p $(FLAT_DIR)/case_spef_left_out
-	$(FLAT_ENVIRONMENT) FLAT_CORNER=SS FLAT_OUTPUT=$(FLAT_DIR)/case_spef_left_out CHECK_SCRIPT=flow/flat/flat_timing.tcl \
+$(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%: flow/flat/flat_timing.tcl $(FLAT_FILES) $(FLAT_DIR)/port_budgets_%.sdc
+	@mkdir -p $(FLAT_DIR)
+	$(FLAT_ENVIRONMENT) FLAT_CORNER=$* FLAT_OUTPUT=$(FLAT_DIR) FLAT_PORT_BUDGETS=$(FLAT_DIR)/port_budgets_$*.sdc \
+	    $(PNR) $(PNR_FLAGS) flow/flat/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/flat_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+# The cases leave out the SPEF of u_port3, or the budget of one port, and each
+# must fail.
+flat-timing-case: flow/flat/flat_timing.tcl tests/cases/flat_spef_left_out.tcl tests/cases/flat_budget_left_out.tcl \
+                  $(FLAT_FILES) $(FLAT_DIR)/port_budgets_SS.sdc
+	@mkdir -p $(FLAT_DIR)/case_spef_left_out $(FLAT_DIR)/case_budget_left_out
+	$(FLAT_ENVIRONMENT) FLAT_CORNER=SS FLAT_OUTPUT=$(FLAT_DIR)/case_spef_left_out FLAT_PORT_BUDGETS=$(FLAT_DIR)/port_budgets_SS.sdc \
+	    CHECK_SCRIPT=flow/flat/flat_timing.tcl \
 	    $(PNR) $(PNR_FLAGS) tests/cases/flat_spef_left_out.tcl > $(FLAT_DIR)/case_spef_left_out.log 2>&1
 	grep -q "^flat timing: FAIL net of u_port3/" $(FLAT_DIR)/case_spef_left_out.log
+	$(FLAT_ENVIRONMENT) FLAT_CORNER=SS FLAT_OUTPUT=$(FLAT_DIR)/case_budget_left_out FLAT_PORT_BUDGETS=$(FLAT_DIR)/port_budgets_SS.sdc \
+	    CHECK_SCRIPT=flow/flat/flat_timing.tcl \
+	    $(PNR) $(PNR_FLAGS) tests/cases/flat_budget_left_out.tcl > $(FLAT_DIR)/case_budget_left_out.log 2>&1
+	grep -q "^flat timing failed as it should: flat timing: the port delays in .* are not those of " $(FLAT_DIR)/case_budget_left_out.log
 
 # ---------------------------------------------------------------------------
 # Routed targets: partition utilization, channels between partitions, SLVT

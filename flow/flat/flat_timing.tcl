@@ -11,7 +11,7 @@ file mkdir $output
 set inputs {
     FLAT_TOP_TECH FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TOP_SUMMARY
     FLAT_PARTITION_TECH FLAT_PARTITION_NETLIST FLAT_PARTITION_SPEF FLAT_PARTITION_SUMMARY
-    FLAT_SDC
+    FLAT_SDC FLAT_PORT_BUDGETS
 }
 foreach name $inputs {
     if {![info exists ::env($name)] || ![file isfile $::env($name)] || [file size $::env($name)] == 0} {
@@ -93,6 +93,74 @@ foreach copy $copies {
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+
+# Port budgets as the top is timed on the views
+# Read flat, the mean clock arrival takes in the partitions' registers, which
+# outnumber the top's six to one and are clocked about 10 ps earlier, so the
+# budgets count from a pin in a partition's tree. That pin shares only the
+# trunk with the top's registers and forfeits some 10 ps of reconvergence
+# credit. Each budget is set again from the pin that the top has on its views,
+# where sign-off measures it, with the same value and clock.
+proc port_delays {file} {
+    set channel [open $file r]
+    set lines [split [read $channel] \n]
+    close $channel
+    set delays [dict create]
+    foreach line $lines {
+        if {![string match "set_*put_delay *" $line]} continue
+        if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{([^\}]*)\}\] -(min|max)(?: -add_delay)?(?: -reference_pin \[get_pins \{([^\}]*)\}\])? \[get_ports \{([^\}]*)\}\]$} \
+                $line -> direction value clock side reference port]} {
+            error "flat timing: $file has a port delay that this script cannot read: $line"
+        }
+        set key [list $direction $port $side]
+        if {[dict exists $delays $key]} {
+            error "flat timing: $file gives the $side $direction delay of $port twice"
+        }
+        dict set delays $key [list $value $clock $reference]
+    }
+    return $delays
+}
+
+proc references {delays} {
+    set pins {}
+    dict for {key delay} $delays {
+        lappend pins [lindex $delay 2]
+    }
+    return [lsort -unique $pins]
+}
+
+set as_read [file join $output flat_${corner}_as_read.sdc]
+write_sdc $as_read
+set flat_delays [port_delays $as_read]
+set top_delays [port_delays $::env(FLAT_PORT_BUDGETS)]
+set flat_keys [lsort [dict keys $flat_delays]]
+if {$flat_keys ne [lsort [dict keys $top_delays]]} {
+    error "flat timing: the port delays in $::env(FLAT_PORT_BUDGETS) are not those of $::env(FLAT_SDC)"
+}
+foreach key $flat_keys {
+    lassign [dict get $flat_delays $key] value clock
+    lassign [dict get $top_delays $key] top_value top_clock reference
+    if {$clock ne $top_clock || abs($value - $top_value) > 1e-3} {
+        error "flat timing: [lindex $key 1] has $value ps on $clock flat and $top_value ps on $top_clock on the views"
+    }
+    lassign $key direction port side
+    set pin {}
+    if {$reference ne ""} {
+        set pin [list -reference_pin [get_pins $reference]]
+    }
+    # Without -add_delay the delay replaces the port's own on the same side.
+    set_${direction}_delay $value -clock [get_clocks $clock] -$side {*}$pin [get_ports $port]
+}
+set replaced [file join $output flat_${corner}_replaced.sdc]
+write_sdc $replaced
+set applied [port_delays $replaced]
+dict for {key delay} $top_delays {
+    lassign $delay value clock reference
+    lassign [dict get $applied $key] applied_value applied_clock applied_reference
+    if {$applied_clock ne $clock || $applied_reference ne $reference || abs($applied_value - $value) > 1e-3} {
+        error "flat timing: the [lindex $key 2] [lindex $key 0] delay of [lindex $key 1] was not replaced"
+    }
+}
 
 # Nets without parasitics
 # A driver whose net reaches no load (an unused SRAM output or adder carry) has
@@ -213,6 +281,7 @@ foreach name $inputs {
     puts $report [format "%-24s %s" [string tolower [string range $name 5 end]] [file normalize $::env($name)]]
 }
 puts $report "copies        [join $copies {, }]"
+puts $report "port budgets  from [join [references $top_delays] {, }] (flat mean [join [references $flat_delays] {, }])"
 puts $report "leaf cells    $leaves"
 puts $report "unlinked      [llength $unlinked]"
 puts $report "unannotated   [llength $unannotated] nets with loads, $partial partly, $dangling drivers without loads"
