@@ -126,6 +126,59 @@ difference comes from that was not confirmed. The worst hold across a
 partition edge is +40.6 ps at FF (``u_port2/xb_data[172]`` into the crossbar
 source register). TT was not run.
 
+The reference of the port budgets, on R16
+-----------------------------------------
+
+On R16 (flow at commit 254d377) flat timing read -9.24 ps at SS on
+``tx3_data[149]``, where the top on the partition's views met. The two
+analyses were compared piece by piece on that path. The derates, the output
+delay and the data path agree within 0.9 ps, and the path does not cross a
+partition. The difference is the reference of the output budget. The
+constraints set every ``clk_core`` budget from the mean clock arrival, and
+in flat timing that mean runs over all 53,700 registers, of which 46,000 are
+the partitions'. Their clock arrives about 10 ps earlier, so the reference
+became a clock pin inside ``u_port3``'s tree, which shares only the trunk
+with the launch register. The budget then lost 10.4 ps of reconvergence
+credit and its reference moved 8.7 ps earlier. On the views, in the flow and
+in sign-off alike, the reference is one of the top's own registers, as the
+specification counts port budgets.
+
+==========================================  ============  ===================  =========================
+``tx3_data[149]`` at SS, ps                 flat before   flat, top's own pin  views, the flow's SPEF
+==========================================  ============  ===================  =========================
+launch clock at ``beat[149]/CLK``           593.81        593.81               594.68
+clock to Q and data to the port             261.59        261.59               261.59
+reference pin, early latency                489.73        498.45               499.18
+reconvergence credit                        21.33         31.70                31.70
+slack (21 ps uncertainty, 355 ps budget)    -9.24         +9.85                +9.71
+==========================================  ============  ===================  =========================
+
+``flow/flat/port_budgets.tcl`` now times the top on the partition's views at
+each corner and writes its port delays, and ``flat_timing.tcl`` sets every
+budget again with the same value and clock against the top's reference pin.
+It stops if a port, value or clock differs, or if a delay was left unset
+(case ``tests/cases/flat_budget_left_out.tcl``, which fails as it should).
+
+=====================================  ===========  ==========
+R16, ps                                before       after
+=====================================  ===========  ==========
+flat, SS setup WNS                     -9.24        +8.45
+flat, SS setup TNS                     -55.18       0.00
+flat, FF setup WNS                     +146.89      +140.42
+flat, FF hold WNS                      +7.79        +7.79
+``rx2_data[285]``, SS setup            +19.37       +8.45
+=====================================  ===========  ==========
+
+The receive inputs read stricter, as they should, and the worst flat path is
+now ``rx2_data[285]``, 2.2 ps better than sign-off's +6.3 ps on it. That
+difference is the flow's extraction against sign-off's own, which makes the
+top's trunk and spines slower by about 7 ps at the launch registers; it was
+not traced further. The worst flat hold at FF is ``reg_wdata[4]`` into the
+register front end (+7.79 ps), which reads the same on the views. The top's
+reference pin is chosen among its registers by the mean arrival of the
+session, so it differs between the flow, sign-off and the flat run (up to
+about 10 ps on one path). TT was not run.
+
 Routed targets
 --------------
 
