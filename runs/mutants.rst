@@ -66,7 +66,7 @@ ECC decoder compares (partition 13, top 12).
   every word, and 0x07 or 0x0C in word 0. Partition 13 forces syndrome bit 3
   in word 4's compare against the column 0x98, so it compares 0x08 with 0x98,
   false as before. Top 12 turns the column constant 0xE0 of one bit of
-  ``u_port1``'s word 0 into 0xF0; neither value is 0x00, 0x07 or 0x0C. Both
+  ``u_port1``'s word 0 into 0xF0. Neither value is 0x00, 0x07 or 0x0C. Both
   would matter for a real SRAM bit error, which no pin can make.
 
 Test enable of a clock gate (partition 15, top 26).
