@@ -145,6 +145,9 @@ level          all modules          control logic        run time of ``mutants``
 ``voq_quad``   27 of 30 (was 27)    19 of 20 (was 17)    3,083 s, two cores
 =============  ===================  ===================  ==========================
 
+The same runs on the testbench of commit fb38b19, which adds reset cases,
+gave the same figures and survivors (2,284 s and 2,747 s), and their bench
+checks passed with the eleven runs at 17.3 s (partition) and 16.7 s (top).
 The bars are 26 of 30 and 14 of 20. The survivors left are exactly the twelve
 argued above: partition 13, 15, 16, 18, 93, 97, 103 and 104, top 12, 26, 29
 and 109.
