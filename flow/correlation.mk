@@ -10,6 +10,8 @@ CORRELATION_TECH ?= $(TECH_DIR)
 CORRELATION_DIR ?= $(BUILD)/correlation
 CORRELATION_RUN ?= $(CORRELATION_INPUT) at commit $(shell git rev-parse --short HEAD)
 CORRELATION_VIEWS ?= $(CORRELATION_INPUT)/voq_port/views
+# The fitted files that the input's stages read, against which extraction is judged
+CORRELATION_FLOW_RC ?= flow/tech
 CORRELATION_STAGES := 4_place 5_cts 6_groute final
 CORRELATION_SCRIPTS := flow/correlation/extract.py flow/correlation/fit_rc.py \
                        flow/correlation/stage_slack.tcl flow/correlation/slack_drift.py \
@@ -48,10 +50,11 @@ $(CORRELATION_DIR)/%/final_rcx.spef $(CORRELATION_DIR)/%/net_lengths.tsv &: \
 
 # Fitted RC
 $(CORRELATION_DIR)/rc_fitted_%.tcl $(CORRELATION_DIR)/%/rc_summary.tsv &: \
-        $(CORRELATION_DIR)/%/final_rcx.spef $(CORRELATION_DIR)/%/net_lengths.tsv flow/correlation/fit_rc.py
+        $(CORRELATION_DIR)/%/final_rcx.spef $(CORRELATION_DIR)/%/net_lengths.tsv flow/correlation/fit_rc.py \
+        $(CORRELATION_FLOW_RC)/rc_fitted_%.tcl
 	python3 flow/correlation/fit_rc.py --level $* --lengths $(CORRELATION_DIR)/$*/net_lengths.tsv \
 	    --spef $(CORRELATION_DIR)/$*/final_rcx.spef --platform $(CORRELATION_TECH)/$*/rc.tcl \
-	    --layers $(correlation_layers.$*) --run "$(CORRELATION_RUN)" \
+	    --flow $(CORRELATION_FLOW_RC)/rc_fitted_$*.tcl --layers $(correlation_layers.$*) --run "$(CORRELATION_RUN)" \
 	    --output $(CORRELATION_DIR)/rc_fitted_$*.tcl --summary $(CORRELATION_DIR)/$*/rc_summary.tsv
 
 # Endpoint slacks per stage, the last on the OpenRCX parasitics
@@ -86,6 +89,6 @@ $(CORRELATION_DIR)/rc_table.rst $(CORRELATION_DIR)/slack_table.rst &: \
 correlation-case: $(CORRELATION_DIR)/voq_port/net_lengths.tsv $(CORRELATION_DIR)/voq_quad/final_rcx.spef
 	! python3 flow/correlation/fit_rc.py --level voq_port --lengths $(CORRELATION_DIR)/voq_port/net_lengths.tsv \
 	    --spef $(CORRELATION_DIR)/voq_quad/final_rcx.spef --platform $(CORRELATION_TECH)/voq_port/rc.tcl \
-	    --layers M2-M6 --run case --output $(CORRELATION_DIR)/case_rc.tcl --summary $(CORRELATION_DIR)/case_rc.tsv \
+	    --flow $(CORRELATION_FLOW_RC)/rc_fitted_voq_port.tcl --layers M2-M6 --run case --output $(CORRELATION_DIR)/case_rc.tcl --summary $(CORRELATION_DIR)/case_rc.tsv \
 	    > $(CORRELATION_DIR)/case.log 2>&1
 	grep -q "nets are not in" $(CORRELATION_DIR)/case.log

@@ -37,10 +37,11 @@ parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
 # Per-layer values in Ohm/um and fF/um, with the platform's error against the
-# fitted value, and the estimate of each set against extraction on the nets
+# fitted value, and the estimate of each set against extraction on the nets,
+# the values that the layout's own stages read among them
 value_header = ["level", "layer", "R platform", "R fitted", "R error %", "C platform", "C fitted", "C error %"]
 check_header = ["level", "nets on", "nets", "R extracted (kOhm)", "R platform %", "R fitted %",
-                "C extracted (pF)", "C platform %", "C fitted %"]
+                "C extracted (pF)", "C platform %", "C fitted %", "R flow %", "C flow %"]
 value_rows, check_rows = [], []
 for path in arguments.rc:
     level = os.path.basename(os.path.dirname(os.path.abspath(path)))
@@ -55,7 +56,8 @@ for path in arguments.rc:
             check_rows.append([level, row["layer"], row["nets"], scaled(row["r_extracted_kohm"], 1, 0),
                                signed(row["r_platform_err"]), signed(row["r_fitted_err"]),
                                scaled(row["c_extracted_ff"], 1e-3, 1),
-                               signed(row["c_platform_err"]), signed(row["c_fitted_err"])])
+                               signed(row["c_platform_err"]), signed(row["c_fitted_err"]),
+                               signed(row["r_flow_err"]), signed(row["c_flow_err"])])
 
 slack_header = ["level", "stage", "stage WNS", "sign-off WNS", "median diff", "WNS diff",
                 "margin", "median after", "WNS after", "optimistic after"]
