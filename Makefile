@@ -111,7 +111,6 @@ layout_stage = mkdir -p $(BUILD)/$(1)/logs && \
     $(PNR) $(PNR_FLAGS) $(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log; test $${PIPESTATUS[0]} -eq 0
 
 QUAD_BLOCKS := FLOW_BLOCKS=voq_port FLOW_BLOCK_VIEWS=$(PORT_VIEWS)
-QUAD_VIEW_FILES := $(PORT_VIEWS)/voq_port_SS.lib $(PORT_VIEWS)/voq_port_TT.lib $(PORT_VIEWS)/voq_port_FF.lib
 
 layout: port-gds port-views quad-gds
 
@@ -144,7 +143,7 @@ $(PORT_DIR)/2_scan_swap.odb: $(PORT_DIR)/1_floorplan.odb flow/scan/swap.tcl
 	$(call layout_stage,voq_port,flow/scan/swap.tcl,2_scan_swap)
 
 $(PORT_DIR)/4_place.odb: $(PORT_DIR)/2_scan_swap.odb flow/voq_port/place.tcl flow/scan/stitch.tcl \
-                         flow/scan/trace.tcl flow/report/cell_counts.tcl flow/margins.tcl
+                         flow/scan/trace.tcl flow/report/cell_counts.tcl
 	$(call layout_stage,voq_port,flow/voq_port/place.tcl,4_place)
 
 $(PORT_DIR)/5_cts.odb: $(PORT_DIR)/4_place.odb flow/voq_port/cts.tcl $(ROUTE_COMMON)
@@ -192,8 +191,10 @@ $(QUAD_DIR)/2_scan_swap.odb: $(QUAD_DIR)/1_floorplan.odb flow/scan/swap.tcl
 	$(call layout_stage,voq_quad,flow/scan/swap.tcl,2_scan_swap,$(QUAD_BLOCKS))
 
 $(QUAD_DIR)/4_place.odb: $(QUAD_DIR)/2_scan_swap.odb flow/voq_quad/place.tcl flow/scan/stitch.tcl \
-                         flow/scan/trace.tcl flow/report/cell_counts.tcl flow/margins.tcl $(QUAD_VIEW_FILES)
+                         flow/scan/trace.tcl flow/report/cell_counts.tcl
 	$(call layout_stage,voq_quad,flow/voq_quad/place.tcl,4_place,$(QUAD_BLOCKS))
+
+QUAD_VIEW_FILES := $(PORT_VIEWS)/voq_port_SS.lib $(PORT_VIEWS)/voq_port_TT.lib $(PORT_VIEWS)/voq_port_FF.lib
 
 $(QUAD_DIR)/5_cts.odb: $(QUAD_DIR)/4_place.odb flow/voq_quad/cts.tcl flow/voq_quad/clock_spine.tcl $(ROUTE_COMMON) \
                         $(QUAD_VIEW_FILES) flow/constraints/voq_quad.shift.sdc

@@ -1,9 +1,8 @@
 # Partition placement
 
 source [file join [file dirname [info script]] .. setup.tcl]
-source [file join $flow_dir margins.tcl]
 
-read_corner_libraries {SS FF}
+read_libraries SS
 load_stage 2_scan_swap
 stage_settings
 read_constraints
@@ -43,13 +42,6 @@ improve_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-
-# Hold on ideal clocks
-# The port inputs take their hold buffers at the tree stage, 100 to 270 ps of
-# them at SS, so placement read those paths far better than sign-off did. Most
-# of the buffers go in here already, so that this stage and the setup repairs
-# after it count them.
-repair_timing -hold -hold_margin $hold_margin($level)
 detailed_placement
 check_placement -verbose
 source [file join $flow_dir check placed_checks.tcl]
