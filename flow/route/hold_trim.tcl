@@ -19,10 +19,12 @@ foreach scene [sta::scenes] {
 
 # Candidates
 # Hold buffers go in before routing, against a clock that is still estimated,
-# and stay after it. A hold buffer comes off a path whose setup at SS is short
-# of the routed margin by less than 20 ps, if the path keeps the hold margin
+# and stay after it. A hold buffer comes off if its path keeps the hold margin
 # at FF and a reserve on top of it without the buffer's delay. Only one buffer
-# leaves each path in a run, the one with the most delay that allows.
+# leaves each path in a run, the one with the most delay that allows. Paths
+# with setup to spare are trimmed too, because the top's channel outputs kept
+# 30 to 50 ps of hold at FF behind hundreds of buffers that its cell count
+# cannot carry.
 proc worst_path {pin kind scene} {
     return [lindex [find_timing_paths -through $pin -path_delay $kind -scene $scene] 0]
 }
@@ -36,14 +38,11 @@ proc rising_arrival {pin scene} {
 }
 
 set block [ord::get_db_block]
-set setup_goal [expr {$setup_margin(route) + 20}]
 set chosen [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match hold* $name] || [llength [get_cells -quiet $name]] != 1} continue
     set output [get_pins $name/Y]
-    set setup_path [worst_path $output max SS]
-    if {$setup_path eq "" || [get_property $setup_path slack] >= $setup_goal} continue
     set hold_path [worst_path $output min FF]
     if {$hold_path eq ""} continue
     set hold [get_property $hold_path slack]
