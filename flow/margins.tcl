@@ -4,7 +4,7 @@
 # Each stage repairs to its own margin, so that the slack left after the wires
 # of the next stage are known stays positive. The values come from the slack of
 # the 500 worst endpoints at each stage against extraction (correlation record).
-set setup_margin(cts) 23
+set setup_margin(cts) 15
 set setup_margin(groute) 9
 # The sign-off timer read a port path of the partition 9 ps worse than the flow
 # did after routing (first whole sign-off run), so the routed repair keeps 10 ps.
