@@ -10,8 +10,9 @@ CORRELATION_TECH ?= $(TECH_DIR)
 CORRELATION_DIR ?= $(BUILD)/correlation
 CORRELATION_RUN ?= $(CORRELATION_INPUT) at commit $(shell git rev-parse --short HEAD)
 CORRELATION_VIEWS ?= $(CORRELATION_INPUT)/voq_port/views
-# The fitted files that the input's stages read, against which extraction is judged
+# The fitted files and the margins that the input's stages read, which are judged
 CORRELATION_FLOW_RC ?= flow/tech
+CORRELATION_MARGINS ?= flow/margins.tcl
 CORRELATION_STAGES := 4_place 5_cts 6_groute final
 CORRELATION_SCRIPTS := flow/correlation/extract.py flow/correlation/fit_rc.py \
                        flow/correlation/stage_slack.tcl flow/correlation/slack_drift.py \
@@ -73,8 +74,9 @@ $(CORRELATION_DIR)/%/slack/6_groute.tsv $(CORRELATION_DIR)/%/slack/final.tsv &: 
 	done
 
 $(CORRELATION_DIR)/%/slack_drift.tsv: $(foreach stage,$(CORRELATION_STAGES),$(CORRELATION_DIR)/%/slack/$(stage).tsv) \
-                                      flow/correlation/slack_drift.py
-	python3 flow/correlation/slack_drift.py --level $* --slack-dir $(CORRELATION_DIR)/$*/slack --output $@
+                                      flow/correlation/slack_drift.py $(CORRELATION_MARGINS)
+	python3 flow/correlation/slack_drift.py --level $* --slack-dir $(CORRELATION_DIR)/$*/slack \
+	    --margins $(CORRELATION_MARGINS) --output $@
 
 # Tables for the run record
 $(CORRELATION_DIR)/rc_table.rst $(CORRELATION_DIR)/slack_table.rst &: \

@@ -3,10 +3,11 @@
 
 import argparse
 import math
+import re
 import statistics
 import sys
 
-STAGES = (("4_place", "placement"), ("5_cts", "clock tree"), ("6_groute", "global route"))
+STAGES = (("4_place", "placement", None), ("5_cts", "clock tree", "cts"), ("6_groute", "global route", "groute"))
 
 
 def read_slacks(path):
@@ -26,15 +27,24 @@ parser.add_argument("--level", required=True)
 parser.add_argument("--slack-dir", required=True, help="folder with STAGE.tsv of each stage and final.tsv")
 parser.add_argument("--count", type=int, default=500)
 parser.add_argument("--window", type=float, default=35.0, help="allowed median difference after the margin (ps)")
+parser.add_argument("--margins", required=True, help="the flow's margins.tcl, whose setup margins are judged")
 parser.add_argument("--output", required=True)
 arguments = parser.parse_args()
+
+# A stage with no setup margin of its own repairs to zero slack
+flow_margins = {}
+with open(arguments.margins) as margins:
+    for line in margins:
+        match = re.match(r"^set setup_margin\((\w+)\) ([-\d.]+)", line)
+        if match:
+            flow_margins[match.group(1)] = float(match.group(2))
 
 final = read_slacks(f"{arguments.slack_dir}/final.tsv")
 worst = sorted(final, key=final.get)[:arguments.count]
 final_wns = min(final.values())
 
 rows = []
-for stage, title in STAGES:
+for stage, title, key in STAGES:
     slacks = read_slacks(f"{arguments.slack_dir}/{stage}.tsv")
     # Endpoints the stage does not have (buffers added later, for example) are
     # left out of the median.
@@ -58,6 +68,8 @@ for stage, title in STAGES:
                  f"{median:.1f}", f"{wns_difference:.1f}", f"{min(differences):.1f}", f"{max(differences):.1f}",
                  str(margin) if feasible else "none", f"{median - margin:.1f}", f"{wns_difference - margin:.1f}",
                  str(optimistic), f"{low:.1f}", f"{high:.1f}"])
+    flow_margin = flow_margins.get(key, 0.0) if key else 0.0
+    rows[-1] += [f"{flow_margin:g}", f"{median - flow_margin:.1f}", f"{wns_difference - flow_margin:.1f}"]
     if not feasible:
         print(f"slack_drift: {arguments.level} {title}: no margin meets both the median window and WNS "
               f"(from {low:.1f} to {high:.1f} ps)", file=sys.stderr)
@@ -65,7 +77,8 @@ for stage, title in STAGES:
 with open(arguments.output, "w") as output:
     output.write("\t".join(["level", "stage", "endpoints", "stage_wns", "final_wns", "median_difference",
                             "wns_difference", "least_difference", "most_difference", "margin",
-                            "median_after", "wns_after", "optimistic_after", "margin_low", "margin_high"]) + "\n")
+                            "median_after", "wns_after", "optimistic_after", "margin_low", "margin_high",
+                            "flow_margin", "median_after_flow", "wns_after_flow"]) + "\n")
     for row in rows:
         output.write("\t".join(row) + "\n")
 print(f"slack_drift: {arguments.level}, {len(worst)} worst endpoints, written {arguments.output}")

@@ -60,14 +60,16 @@ for path in arguments.rc:
                                signed(row["r_flow_err"]), signed(row["c_flow_err"])])
 
 slack_header = ["level", "stage", "stage WNS", "sign-off WNS", "median diff", "WNS diff",
-                "margin", "median after", "WNS after", "optimistic after"]
+                "margin", "median after", "WNS after", "optimistic after",
+                "flow margin", "median after flow", "WNS after flow"]
 slack_rows = []
 for path in arguments.slack:
     for row in read_table(path):
         slack_rows.append([row["level"], row["stage"], row["stage_wns"], row["final_wns"],
                            signed(row["median_difference"]), signed(row["wns_difference"]),
                            row["margin"], signed(row["median_after"]), signed(row["wns_after"]),
-                           row["optimistic_after"]])
+                           row["optimistic_after"], row["flow_margin"], signed(row["median_after_flow"]),
+                           signed(row["wns_after_flow"])])
 
 # One margin a stage for every level, where the levels' ranges meet
 ranges = {}
