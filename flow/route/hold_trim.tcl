@@ -8,15 +8,6 @@ load_stage 7_route
 stage_settings
 read_constraints_after_tree
 
-# Extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-set spef [file join $results 7_route.spef]
-write_spef $spef
-foreach scene [sta::scenes] {
-    read_spef -corner [$scene name] $spef
-}
-
 # Candidates
 # Hold buffers go in before routing, against a clock that is still estimated,
 # and stay after it. A hold buffer comes off if its path keeps the hold margin
@@ -37,56 +28,72 @@ proc rising_arrival {pin scene} {
     return $early
 }
 
-set block [ord::get_db_block]
-set chosen [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match hold* $name] || [llength [get_cells -quiet $name]] != 1} continue
-    set output [get_pins $name/Y]
-    set hold_path [worst_path $output min FF]
-    if {$hold_path eq ""} continue
-    set hold [get_property $hold_path slack]
-    set endpoint [get_full_name [get_property $hold_path endpoint]]
-    if {[catch {expr {[rising_arrival $output FF] - [rising_arrival [get_pins $name/A] FF]}} delay]} continue
-    if {$hold - $delay < $hold_margin($level) + $hold_trim_reserve} continue
-    if {![dict exists $chosen $endpoint] || [lindex [dict get $chosen $endpoint] 1] < $delay} {
-        dict set chosen $endpoint [list $name $delay]
+# Runs
+# A second run takes off the next buffer of a chain, once the first is gone
+# and the wires are extracted again.
+define_process_corner -ext_model_index 0 X
+foreach run {1 2} {
+    # Extracted wires
+    extract_parasitics -ext_model_file $extraction_rules
+    set spef [file join $results 7_route.spef]
+    write_spef $spef
+    foreach scene [sta::scenes] {
+        read_spef -corner [$scene name] $spef
     }
-}
-set removed {}
-dict for {endpoint choice} $chosen {
-    lappend removed [lindex $choice 0]
-}
-set removed [lsort -unique $removed]
-puts "hold trim: [llength $removed] hold buffers come off"
 
-# Removal and routing
-# Each removed buffer joins its input and output nets, and the net that stays
-# is routed again.
-if {[llength $removed]} {
-    set touched {}
-    foreach name $removed {
-        set inst [$block findInst $name]
-        lappend touched [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
-    }
-    remove_fillers
-    global_route -start_incremental
-    remove_buffers {*}$removed
-    foreach net_name [lsort -unique $touched] {
-        set net [$block findNet $net_name]
-        if {$net eq "NULL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+    # Buffers to take off
+    set block [ord::get_db_block]
+    set chosen [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match hold* $name] || [llength [get_cells -quiet $name]] != 1} continue
+        set output [get_pins $name/Y]
+        set hold_path [worst_path $output min FF]
+        if {$hold_path eq ""} continue
+        set hold [get_property $hold_path slack]
+        set endpoint [get_full_name [get_property $hold_path endpoint]]
+        if {[catch {expr {[rising_arrival $output FF] - [rising_arrival [get_pins $name/A] FF]}} delay]} continue
+        if {$hold - $delay < $hold_margin($level) + $hold_trim_reserve} continue
+        if {![dict exists $chosen $endpoint] || [lindex [dict get $chosen $endpoint] 1] < $delay} {
+            dict set chosen $endpoint [list $name $delay]
         }
     }
-    global_route -end_incremental
-    set_thread_count $::env(FLOW_THREADS)
-    detailed_route -output_drc [file join $reports droute_drc.rpt] -droute_end_iter 64 -verbose 0
-    filler_placement $fill_cells
-    check_placement -verbose
-    global_connect
+    set removed {}
+    dict for {endpoint choice} $chosen {
+        lappend removed [lindex $choice 0]
+    }
+    set removed [lsort -unique $removed]
+    puts "hold trim, run $run: [llength $removed] hold buffers come off"
+
+    # Removal and routing
+    # Each removed buffer joins its input and output nets, and the net that stays
+    # is routed again.
+    if {[llength $removed]} {
+        set touched {}
+        foreach name $removed {
+            set inst [$block findInst $name]
+            lappend touched [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+        }
+        remove_fillers
+        global_route -start_incremental
+        remove_buffers {*}$removed
+        foreach net_name [lsort -unique $touched] {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+        set_thread_count $::env(FLOW_THREADS)
+        detailed_route -output_drc [file join $reports droute_drc.rpt] -droute_end_iter 64 -verbose 0
+        filler_placement $fill_cells
+        check_placement -verbose
+        global_connect
+    }
+    file delete $spef
+    if {![llength $removed]} break
 }
-file delete $spef
 
 save_stage 7_trim
