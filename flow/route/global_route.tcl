@@ -23,6 +23,14 @@ global_route -start_incremental
 # One top net came out 0.5 ps over the slew limit after extraction, so slew and
 # capacitance are repaired here with 10% to spare.
 repair_design -slew_margin 10 -cap_margin 10
+
+# scan_en is a constant in both modes, so repair saw no slew on its tree, but
+# sign-off checks it all the same and found 23 pins of the partition's tree at
+# 0.37 ns against 0.32 ns. The tree is repaired once more without the constant.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+read_constraints_after_tree
+
 repair_timing -setup -setup_margin $setup_margin(groute)
 repair_timing -hold -hold_margin $hold_margin($level)
 detailed_placement
