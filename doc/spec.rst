@@ -1258,6 +1258,59 @@ response comes from the route SRAM, whose clock-to-output alone is 196 ps at the
 minimum is 60 ps in both modes. With 0 the partition's hold buffers on these
 inputs left only 1 to 2 ps of their setup budget.
 
+Wire RC and stage margins
+=========================
+
+Before routing, the layout stages estimate each wire from a resistance and
+capacitance per layer and a resistance per via on each cut layer. These are
+fitted to the OpenRCX extraction of a routed layout of the same flow
+(``make correlation``). Extraction, in the flow and in sign-off, puts the
+platform's via resistance on the cut layers: 17.2 Ohm a cut on V1 to V3,
+11.8 on V4 and V5, 8.2 on V6 and V7 and 6.3 on V8. The estimate must agree
+with extraction within 10% in R and in C on every routing layer from M2 up
+at both levels. A layer is judged on the nets that run at least half their
+length on it, on the final layout of a flow that uses the fit.
+
+Placement knows no layers and takes one resistance and capacitance per
+length. Both are fitted through the origin over the nets' lengths, which lets
+the long nets set them. A net of a few um carries about 80 Ohm/um with its
+vias and one of 150 um about 21 Ohm/um, and the long net is the one whose
+delay the wire decides.
+
+Each stage repairs setup to a margin of its own. For the 500 worst endpoints
+at SS by extracted slack, the stage's slack less its margin must lie within
+35 ps of the extracted slack at the median, and the stage's WNS less the
+margin must not be above the extracted WNS. The table gives each margin with
+the figures after it, taken on the layout of commit f737787 in the
+correlation record (Wire RC and stage margins against extraction, section
+Fourth measurement, with via resistance in the flow). Each figure is the
+stage's slack less the margin less the extracted slack, in ps, so a positive
+one is optimistic.
+
+============  ======  ==============  ===========  ==============  ===========
+stage         margin  port, median    port, WNS    top, median     top, WNS
+============  ======  ==============  ===========  ==============  ===========
+placement     0       +68.3           +8.6         +38.7           -2.4
+clock tree    15      -5.3            -11.8        -5.9            -101.8
+global route  9       -19.1           -15.9        -33.4           -73.4
+============  ======  ==============  ===========  ==============  ===========
+
+The clock tree's margin may lie between 3.2 and 44.1 ps on that layout and
+between -2.8 and 22.2 ps on the layout of commit e0d8ae4, where the top's
+tree stage read 12.8 ps pessimistic at the median, so 15 ps serves both.
+Global route may take -6.9 to 10.6 ps, and keeps 9 ps. After routing the
+repair keeps 10 ps, because the first whole sign-off run read a port path of
+the partition 9 ps worse than the flow did.
+
+Placement does not meet the window. Its optimism lies on paths that take
+hold buffers at the tree stage, the partition's ``credit_ok`` and
+configuration inputs (about +105 ps), and at the top on the paths to and
+from the partitions' pins and the channel outputs (about +50 ps), whose clock
+latency the ideal clocks of placement do not know. The partition's internal
+paths agree within 20 ps. A placement margin of 34 ps would meet the figures
+only by repairing those internal paths further, so placement keeps none
+until it models the tree's skew and the later hold buffers.
+
 Verification
 ============
 

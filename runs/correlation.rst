@@ -332,6 +332,187 @@ Its top M6 capacitance is 10.2% high on 1,768 nets. The margins it proposes
 (70 ps at placement, none at the clock tree or global route) were not
 applied.
 
+Fourth measurement, with via resistance in the flow
+---------------------------------------------------
+
+Why the third fit made the layouts worse
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R14 and R15 differ in little but the fit, so we compared their partitions
+stage by stage. The third fit took the value per length for placement as the
+mean over all signal nets, 35.8 Ohm/um against 21.7 before. That mean is set
+by the vias of the many short nets: on R16 a net of 1 to 5 um carries
+81 Ohm/um with its vias and one of 100 to 200 um only 20.5 Ohm/um. Placement
+and the clock tree stage, which estimate wires by length alone, therefore saw
+the long nets with 70% too much resistance. R14's placement repair found 496
+failing endpoints where R15's found 287, and resized 63,386 cells. Its clock
+tree stage then found 31 slew violations that R15's did not and strung a
+crossbar output (``u_buffer.read_data[103]`` to ``xb_data[103]``) with slew
+buffers, HB1 cells driving 15 fF each, which it read at -313 ps. Global route
+and the routed repair were left with more to do, and the partition ended at
+-10.7 ps on an ECC syndrome path from an SRAM.
+
+Changes to the fit
+~~~~~~~~~~~~~~~~~~
+
+The per-length values are now fitted through the origin over the nets'
+lengths, so that the long nets set them (24.0 Ohm/um in the partition and
+24.3 at the top on R16). Each layer's capacitance is held to the extracted
+total of the nets that run mostly on it, the nets it is judged on, which
+took the top's M6 from +8.6% to 0 on R16. Via resistance is fitted per cut
+layer as before and now comes out at the platform's values (17.5 to
+17.8 Ohm for V1 to V3, 12.2 for V4 and V5, 8.6 for V6). ``make correlation``
+also judges the values that the measured layout's stages read (columns "R
+flow" and "C flow") and the margins that they applied (columns "flow
+margin" on), where the earlier tables judged only the fit made afterwards.
+
+On R16, whose stages read the second measurement's fit, the flow's values
+read layer R 17 to 57% low (vias at 1 Ohm), with C within 9.5%.
+
+Layouts
+~~~~~~~
+
+Each layout started from R16's scanned partition and went to GDS at both
+levels. The partition's placement was the same from e0d8ae4 on, except in
+7affa70.
+
+========  ======================================  =========  =========  ==========  ==========  =========
+commit    change                                  port WNS   port hold  top WNS     top hold    top cells
+========  ======================================  =========  =========  ==========  ==========  =========
+254d377   R16, second measurement's fit           +12.1      +11.6      +2.4        +7.1        70,773
+e0d8ae4   new fit                                 +18.7      +12.8      +11.1       +7.6        73,034
+7affa70   hold repair at placement (dropped)      +11.1      +11.8      +16.0       +8.8        not read
+5b44468   trim on every path, tree margin 15 ps   +12.9      +12.5      +10.6       +2.4        72,250
+f737787   trim in two runs                        +15.1      +12.5      +13.6       +6.3        71,504
+========  ======================================  =========  =========  ==========  ==========  =========
+
+Slack is the flow's own after the finish stage, setup at SS and hold at FF
+(ps). Every layout routed with no router violation.
+
+The new fit closed both levels at once, but the top came out 1,034 cells
+over its ceiling of 72,000. Its global route put 2,949 hold buffers in,
+against 1,014 on R16. Global route alone, run again on the same clock tree
+database, shows where they came from:
+
+==================  ================  ================
+tree database of    second fit        new fit
+==================  ================  ================
+R16                 1,014             1,541
+e0d8ae4             2,526             2,949
+==================  ================  ================
+
+The new fit itself adds 420 to 530 hold buffers at global route, and the
+rest came with the layout that it placed. About 800 of the 2,932 in the routed top
+sat on the channel outputs (``tx*_data``), whose register is clocked about
+50 ps before the reference register of the output budgets at FF. After
+routing those outputs kept at least 31 ps of hold at FF, with medians of 45
+to 53 ps per channel. The hold buffer trim now takes a surplus buffer
+off any path that keeps the hold margin and its reserve without it, and runs
+twice, so that a chain can lose two. In f737787 it took 520 buffers off the
+partition and 1,326 off the top, which ended 496 cells under the ceiling.
+
+Placement with hold repair on ideal clocks (7affa70) put 361 hold buffers
+into the partition at placement, against 1,320 that its clock tree stage
+still added. The partition's placement then read 93.0 ps optimistic at the
+median, against 104.5 ps without it, because most of the later hold need
+comes from the tree's skew and derates against the mean arrival, which ideal
+clocks do not have. It was dropped.
+
+Wire R and C on f737787
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's values ("R flow" and "C flow") agree with extraction within 0.0%
+in R and 4.8% in C on every layer from M2 up at both levels. The worst are
+the top's M2 (-4.8%) and M5 (+4.7%) and the partition's M6 (+2.5%).
+
+========  ===========  =====  ==================  ============  ==========  ================  ============  ==========  ========  ========
+level     nets on      nets   R extracted (kOhm)  R platform %  R fitted %  C extracted (pF)  C platform %  C fitted %  R flow %  C flow %
+========  ===========  =====  ==================  ============  ==========  ================  ============  ==========  ========  ========
+voq_port  M2           10766  2685                +16.9         +0.0        6.2               +9.7          -0.0        +0.0      +2.1
+voq_port  M3           20662  7455                +9.4          +0.0        18.8              +4.9          -0.0        -0.0      +1.4
+voq_port  M4           6358   3542                +9.6          +0.0        18.3              +7.5          -0.0        +0.0      +1.8
+voq_port  M5           2660   2787                +3.6          +0.0        18.4              +7.8          -0.0        +0.0      +0.3
+voq_port  M6           2499   3423                +2.4          +0.0        32.8              +1.1          -0.0        +0.0      +2.5
+voq_port  signal nets  49202  26825               +8.5          +0.0        124.3             +4.6          -0.6        -0.0      +1.0
+voq_port  clock nets   491    957                 +10.1         -0.2        2.3               +22.6         +14.6       -0.2      +16.4
+voq_quad  M2           10044  3149                +26.6         +0.0        10.1              +14.0         -0.0        +0.0      -4.8
+voq_quad  M3           15282  16343               +13.7         +0.0        68.9              -0.6          +0.0        +0.0      -4.2
+voq_quad  M4           8149   3976                +11.1         +0.0        20.4              +34.0         -0.0        +0.0      -4.0
+voq_quad  M5           4313   8378                +3.4          +0.0        66.3              -7.6          +0.0        +0.0      +4.7
+voq_quad  M6           1804   1170                +2.0          +0.0        9.6               +19.1         +0.0        -0.0      +1.2
+voq_quad  M7           3074   5602                +0.6          -0.0        68.2              -25.5         +0.0        +0.0      +4.5
+voq_quad  signal nets  47746  47155               +9.4          -0.0        305.8             -6.4          -1.4        -0.0      -0.3
+voq_quad  clock nets   453    771                 +7.7          -0.2        2.4               +19.8         +17.2       -0.2      +16.4
+========  ===========  =====  ==================  ============  ==========  ================  ============  ==========  ========  ========
+
+The clock nets still read 16.4% high in C at both levels when priced by
+their layers, as global route prices them, because the tree is routed with
+double spacing. Their resistance is right. Global route reads hold at FF
+within 0.1 ps of extraction at the median over all endpoints of the top
+(e0d8ae4), so we did not give the clock nets an estimate of their own. The
+clock tree stage still estimates the tree at M5's values (19.0 Ohm/um, no
+vias), against 43 Ohm/um in the partition and 34 at the top with vias.
+
+Slack at each stage on f737787
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========  ============  =========  ============  ===========  ========  ======  ============  =========  ================  ===========  =================  ==============
+level     stage         stage WNS  sign-off WNS  median diff  WNS diff  margin  median after  WNS after  optimistic after  flow margin  median after flow  WNS after flow
+========  ============  =========  ============  ===========  ========  ======  ============  =========  ================  ===========  =================  ==============
+voq_port  placement     22.5       13.9          +68.3        +8.6      34      +34.3         -25.4      281               0            +68.3              +8.6
+voq_port  clock tree    17.1       13.9          +9.7         +3.2      4       +5.7          -0.8       289               15           -5.3               -11.8
+voq_port  global route  7.1        13.9          -10.1        -6.9      0       -10.1         -6.9       64                9            -19.1              -15.9
+voq_quad  placement     13.4       15.8          +38.7        -2.4      4       +34.7         -6.4       468               0            +38.7              -2.4
+voq_quad  clock tree    -71.0      15.8          +9.1         -86.8     0       +9.1          -86.8      327               15           -5.9               -101.8
+voq_quad  global route  -48.6      15.8          -24.4        -64.4     0       -24.4         -64.4      50                9            -33.4              -73.4
+========  ============  =========  ============  ===========  ========  ======  ============  =========  ================  ===========  =================  ==============
+
+With the flow's margins (none at placement, 15 ps at the clock tree, 9 ps at
+global route) the clock tree and global route meet both conditions at both
+levels. The top's global route median stands 33.4 ps under sign-off, close
+to the 35 ps bound. Placement does not meet them: it reads 68.3 ps
+optimistic at the median in the partition and 38.7 ps at the top, and the
+partition's placed WNS is 8.6 ps above sign-off's.
+
+In the partition the optimism lies on the port inputs whose hold buffers
+come at the clock tree stage, ``credit_ok`` into ``u_select.credit`` (185
+endpoints, median +104 ps) and the configuration inputs (+107 to +110 ps),
+while its internal paths agree within 20 ps. The trim took the receive
+inputs out of the 500 worst, where they stood at +261 ps before. At the top
+it lies on the paths to and from the partitions' pins (receive inputs +51 ps,
+channel outputs +50 ps), whose clock latency ideal clocks do not know. A
+placement margin of 34 ps would meet the figures but would make placement
+repair internal paths that already agree, so none was applied.
+
+Sign-off
+~~~~~~~~
+
+``signoff run ... --only slack,electrical`` on the layout of f737787 passed
+``slack`` at both levels and failed ``electrical``:
+
+========  ===========  ==========  ==================================================
+level     setup (ps)   hold (ps)   electrical
+========  ===========  ==========  ==================================================
+voq_port  +14.1        +7.1        23 pins over the 0.32 ns slew limit, at most 0.370
+voq_quad  +14.6        +5.8        8 pins over the 0.32 ns slew limit, at most 0.373
+========  ===========  ==========  ==================================================
+
+Every pin over the limit is on the scan_en tree (``load_slew21972/A`` in
+the partition, ``scan_en_tree_2_534/A`` at the top), in both modes.
+scan_en is a constant in both modes, so the flow's repair and its own
+electrical report never saw that tree's slew. R16's trees happened to stay
+under the limit. Global route now repairs the tree once more with the
+constant lifted (02fcd80).
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+Only the SS corner and setup were correlated by ``make correlation``. The
+whole sign-off, flat timing, equivalence and the gate-level runs were not
+run on f737787. The margin ranges come from one layout per commit, and the
+tree stage's WNS at the top moved from +2.5 to -71.0 ps between 5b44468 and
+f737787 with the same margins.
+
 What was checked and what was not
 ---------------------------------
 
