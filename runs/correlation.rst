@@ -384,6 +384,7 @@ e0d8ae4   new fit                                 +18.7      +12.8      +11.1   
 7affa70   hold repair at placement (dropped)      +11.1      +11.8      +16.0       +8.8        not read
 5b44468   trim on every path, tree margin 15 ps   +12.9      +12.5      +10.6       +2.4        72,250
 f737787   trim in two runs                        +15.1      +12.5      +13.6       +6.3        71,504
+02fcd80   scan_en tree repaired at global route   +11.9      +6.7       +4.4        +7.8        71,431
 ========  ======================================  =========  =========  ==========  ==========  =========
 
 Slack is the flow's own after the finish stage, setup at SS and hold at FF
@@ -504,14 +505,55 @@ electrical report never saw that tree's slew. R16's trees happened to stay
 under the limit. Global route now repairs the tree once more with the
 constant lifted (02fcd80).
 
+Final layout, 02fcd80
+~~~~~~~~~~~~~~~~~~~~~
+
+The repair with scan_en's constant lifted found 7 slew violations in the
+partition and 1 at the top, and added 4 and 2 buffers. Every stage from
+global route on ran again. The flow's values agree with
+extraction within 0.0% in R and 7.1% in C on every layer from M2 up (the
+top's M5, +7.1%; the partition's worst is M2, +2.1%), and the clock nets
+read 16.9% and 16.6% high in C. ``make check-targets`` passes: the top has
+71,431 cells, SLVT is 18.8% in the partition and 17.2% at the top. Slack at
+each stage:
+
+========  ============  =========  ============  ===========  ========  ======  ============  =========  ================  ===========  =================  ==============
+level     stage         stage WNS  sign-off WNS  median diff  WNS diff  margin  median after  WNS after  optimistic after  flow margin  median after flow  WNS after flow
+========  ============  =========  ============  ===========  ========  ======  ============  =========  ================  ===========  =================  ==============
+voq_port  placement     22.5       10.8          +82.8        +11.8     48      +34.8         -36.2      293               0            +82.8              +11.8
+voq_port  clock tree    17.1       10.8          +10.3        +6.4      7       +3.3          -0.6       287               15           -4.7               -8.6
+voq_port  global route  -25.5      10.8          -11.8        -36.3     0       -11.8         -36.3      40                9            -20.8              -45.3
+voq_quad  placement     9.0        5.0           +45.7        +4.0      11      +34.7         -7.0       429               0            +45.7              +4.0
+voq_quad  clock tree    -81.2      5.0           -8.7         -86.2     0       -8.7          -86.2      125               15           -23.7              -101.2
+voq_quad  global route  -64.6      5.0           -18.3        -69.6     0       -18.3         -69.6      21                9            -27.3              -78.6
+========  ============  =========  ============  ===========  ========  ======  ============  =========  ================  ===========  =================  ==============
+
+The clock tree and global route again meet both conditions at both levels
+with the flow's margins, and placement again does not (+82.8 ps in the
+partition, +45.7 ps at the top, and both placed WNS above sign-off's).
+
+``signoff run ... --only slack,electrical`` passed both checks at both
+levels (SIGNOFF PARTIAL, as ``--only`` leaves the rest out):
+
+========  ===========  ==========  ==========
+level     setup (ps)   hold (ps)   electrical
+========  ===========  ==========  ==========
+voq_port  +10.8        +5.3        pass
+voq_quad  +11.6        +7.0        pass
+========  ===========  ==========  ==========
+
+Against R16 (+7.9 and +5.0 ps of setup, +11.3 and +5.6 ps of hold) the
+setup of both levels is better, and the partition's hold is 6 ps lower,
+since the trim now takes surplus buffers off every path.
+
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Only the SS corner and setup were correlated by ``make correlation``. The
 whole sign-off, flat timing, equivalence and the gate-level runs were not
-run on f737787. The margin ranges come from one layout per commit, and the
-tree stage's WNS at the top moved from +2.5 to -71.0 ps between 5b44468 and
-f737787 with the same margins.
+run on f737787 or 02fcd80. The margin ranges come from one layout per
+commit, and the tree stage's WNS at the top moved from +2.5 to -81.2 ps
+between 5b44468 and 02fcd80 with the same margins.
 
 What was checked and what was not
 ---------------------------------
