@@ -1281,7 +1281,7 @@ Each stage repairs setup to a margin of its own. For the 500 worst endpoints
 at SS by extracted slack, the stage's slack less its margin must lie within
 35 ps of the extracted slack at the median, and the stage's WNS less the
 margin must not be above the extracted WNS. The table gives each margin with
-the figures after it, taken on the layout of commit f737787 in the
+the figures after it, taken on the layout of commit f3d64f8 in the
 correlation record (Wire RC and stage margins against extraction, section
 Fourth measurement, with via resistance in the flow). Each figure is the
 stage's slack less the margin less the extracted slack, in ps, so a positive
@@ -1296,7 +1296,7 @@ global route  9       -19.1           -15.9        -33.4           -73.4
 ============  ======  ==============  ===========  ==============  ===========
 
 The clock tree's margin may lie between 3.2 and 44.1 ps on that layout and
-between -2.8 and 22.2 ps on the layout of commit e0d8ae4, where the top's
+between -2.8 and 22.2 ps on the layout of commit b14e939, where the top's
 tree stage read 12.8 ps pessimistic at the median, so 15 ps serves both.
 Global route may take -6.9 to 10.6 ps, and keeps 9 ps. After routing the
 repair keeps 10 ps, because the first whole sign-off run read a port path of

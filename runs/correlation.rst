@@ -373,18 +373,18 @@ Layouts
 ~~~~~~~
 
 Each layout started from R16's scanned partition and went to GDS at both
-levels. The partition's placement was the same from e0d8ae4 on, except in
-7affa70.
+levels. The partition's placement was the same from b14e939 on, except in
+bee0166.
 
 ========  ======================================  =========  =========  ==========  ==========  =========
 commit    change                                  port WNS   port hold  top WNS     top hold    top cells
 ========  ======================================  =========  =========  ==========  ==========  =========
 254d377   R16, second measurement's fit           +12.1      +11.6      +2.4        +7.1        70,773
-e0d8ae4   new fit                                 +18.7      +12.8      +11.1       +7.6        73,034
-7affa70   hold repair at placement (dropped)      +11.1      +11.8      +16.0       +8.8        not read
-5b44468   trim on every path, tree margin 15 ps   +12.9      +12.5      +10.6       +2.4        72,250
-f737787   trim in two runs                        +15.1      +12.5      +13.6       +6.3        71,504
-02fcd80   scan_en tree repaired at global route   +11.9      +6.7       +4.4        +7.8        71,431
+b14e939   new fit                                 +18.7      +12.8      +11.1       +7.6        73,034
+bee0166   hold repair at placement (dropped)      +11.1      +11.8      +16.0       +8.8        not read
+7918180   trim on every path, tree margin 15 ps   +12.9      +12.5      +10.6       +2.4        72,250
+f3d64f8   trim in two runs                        +15.1      +12.5      +13.6       +6.3        71,504
+4c066a6   scan_en tree repaired at global route   +11.9      +6.7       +4.4        +7.8        71,431
 ========  ======================================  =========  =========  ==========  ==========  =========
 
 Slack is the flow's own after the finish stage, setup at SS and hold at FF
@@ -399,7 +399,7 @@ database, shows where they came from:
 tree database of    second fit        new fit
 ==================  ================  ================
 R16                 1,014             1,541
-e0d8ae4             2,526             2,949
+b14e939             2,526             2,949
 ==================  ================  ================
 
 The new fit itself adds 420 to 530 hold buffers at global route, and the
@@ -409,17 +409,17 @@ sat on the channel outputs (``tx*_data``), whose register is clocked about
 routing those outputs kept at least 31 ps of hold at FF, with medians of 45
 to 53 ps per channel. The hold buffer trim now takes a surplus buffer
 off any path that keeps the hold margin and its reserve without it, and runs
-twice, so that a chain can lose two. In f737787 it took 520 buffers off the
+twice, so that a chain can lose two. In f3d64f8 it took 520 buffers off the
 partition and 1,326 off the top, which ended 496 cells under the ceiling.
 
-Placement with hold repair on ideal clocks (7affa70) put 361 hold buffers
+Placement with hold repair on ideal clocks (bee0166) put 361 hold buffers
 into the partition at placement, against 1,320 that its clock tree stage
 still added. The partition's placement then read 93.0 ps optimistic at the
 median, against 104.5 ps without it, because most of the later hold need
 comes from the tree's skew and derates against the mean arrival, which ideal
 clocks do not have. It was dropped.
 
-Wire R and C on f737787
+Wire R and C on f3d64f8
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The flow's values ("R flow" and "C flow") agree with extraction within 0.0%
@@ -450,11 +450,11 @@ The clock nets still read 16.4% high in C at both levels when priced by
 their layers, as global route prices them, because the tree is routed with
 double spacing. Their resistance is right. Global route reads hold at FF
 within 0.1 ps of extraction at the median over all endpoints of the top
-(e0d8ae4), so we did not give the clock nets an estimate of their own. The
+(b14e939), so we did not give the clock nets an estimate of their own. The
 clock tree stage still estimates the tree at M5's values (19.0 Ohm/um, no
 vias), against 43 Ohm/um in the partition and 34 at the top with vias.
 
-Slack at each stage on f737787
+Slack at each stage on f3d64f8
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ========  ============  =========  ============  ===========  ========  ======  ============  =========  ================  ===========  =================  ==============
@@ -488,7 +488,7 @@ repair internal paths that already agree, so none was applied.
 Sign-off
 ~~~~~~~~
 
-``signoff run ... --only slack,electrical`` on the layout of f737787 passed
+``signoff run ... --only slack,electrical`` on the layout of f3d64f8 passed
 ``slack`` at both levels and failed ``electrical``:
 
 ========  ===========  ==========  ==================================================
@@ -503,9 +503,9 @@ the partition, ``scan_en_tree_2_534/A`` at the top), in both modes.
 scan_en is a constant in both modes, so the flow's repair and its own
 electrical report never saw that tree's slew. R16's trees happened to stay
 under the limit. Global route now repairs the tree once more with the
-constant lifted (02fcd80).
+constant lifted (4c066a6).
 
-Final layout, 02fcd80
+Final layout, 4c066a6
 ~~~~~~~~~~~~~~~~~~~~~
 
 The repair with scan_en's constant lifted found 7 slew violations in the
@@ -551,9 +551,9 @@ Not run or not checked
 
 Only the SS corner and setup were correlated by ``make correlation``. The
 whole sign-off, flat timing, equivalence and the gate-level runs were not
-run on f737787 or 02fcd80. The margin ranges come from one layout per
+run on f3d64f8 or 4c066a6. The margin ranges come from one layout per
 commit, and the tree stage's WNS at the top moved from +2.5 to -81.2 ps
-between 5b44468 and 02fcd80 with the same margins.
+between 7918180 and 4c066a6 with the same margins.
 
 What was checked and what was not
 ---------------------------------
