@@ -61,6 +61,10 @@ R15   as R15                                      voq_quad  final    -6.4       
 R16   hold buffer trim after routing at both      voq_port  final    +12.1       0          +11.6      not read    0           28,809
       levels (254d377)
 R16   as R16                                      voq_quad  final    +2.4        0          +7.1       not read    0           193,338
+R17   fourth measurement's fit with via R, hold   voq_port  final    +11.9       0          +6.7       not read    0           28,748
+      trim in two runs, tree margin 15 ps,
+      scan_en slew repair (4c066a6)
+R17   as R17                                      voq_quad  final    +4.4        0          +7.8       not read    0           193,278
 ====  ==========================================  ========  =======  ==========  =========  =========  ==========  ==========  ==========
 
 "None" for overflow means that no gcell edge lacks a free track at the end of
