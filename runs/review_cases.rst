@@ -284,3 +284,11 @@ time-out after about 18 minutes, so the top's faults check failed::
 
 Both configurations now set the command's patience to 2, which doubles
 every time limit, so that the DR-11 builds can end beside the other faults'.
+
+The partition's configuration also lists the DR-4 fault
+``dr4_write_into_read_bank``, a writer that ignores the bank being read. Its
+command is the project's bench script with only ``test=fill``, since the
+buffer checks are bound in there and not in the sign-off bench. On a copy
+with the patch applied that run failed with ``bank 0 written and read in one
+cycle (read of cell 0)`` in ``u_port1``. It joined after the release run and
+has not yet been planted by a whole run.

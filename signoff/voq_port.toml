@@ -110,3 +110,10 @@ fails = "bench:run/test=resets"
 patch = "tests/faults/dr11_shared_release_early.patch"
 command = "bash tests/run_dests.sh 32"
 says = "DESTS=32 protocol: FAIL"
+
+# The buffer checks of DR-4 are bound in by the bench scripts only, since the
+# sign-off bench's mutant and gate-level builds replace the partition's nets.
+[[fault]]
+patch = "tests/faults/dr4_write_into_read_bank.patch"
+command = "env BENCH_RUNS=fill bash tests/run_bench.sh"
+says = "written and read in one cycle"
