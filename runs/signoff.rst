@@ -1,6 +1,120 @@
 Whole sign-off runs
 ===================
 
+Release run, from a clean clone at f55ea6d
+------------------------------------------
+
+``make -k -j2 signoff SIGNOFF_JOBS=6`` was run in a fresh clone of commit
+f55ea6d, outside the project's usual folders, with a build folder inside the
+clone. It rebuilt both levels from the RTL and gave the same layout as R16:
+the flow's final slack (+12.09 and +11.55 ps in the partition, +2.42 and
++7.12 ps at the top), the cell counts and the pictures are those of R16. The
+sign-off command found no locked limits beside that clone, so its ``lock``
+check was not applicable there; ``signoff lock`` in the project's own
+checkout passed (2 of 2 files equal). The own checks all passed, and each bad-input case
+failed as it should:
+
+==========================  ==============================================================
+own check                   result
+==========================  ==============================================================
+``check-floorplan``         pass at both levels
+``check-routed``            0 unrouted nets and 0 router violations at both levels
+``flat-timing``             SS setup +8.45 ps, hold +24.12 ps; FF setup +140.42 ps, hold
+                            +7.79 ps; TNS 0 everywhere
+``check-targets``           utilization 64.3%, channels 11.97 um, SLVT 18.6% and 20.0%,
+                            83,837 and 70,773 cells other than fill
+``equiv``                   EQUIVALENT at both levels
+``scan-shift``              4 chains in the partition and 21 at the top, no mismatch
+``four-state``              every control output known after reset at both levels
+``check-handoff``           every LEF and Liberty read back; port slack on the views within
+                            4.6 ps of the routed level at SS, TT and FF (limit 5 ps)
+==========================  ==============================================================
+
+Partition ``voq_port``::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  structure    6 of 6 items passed, 49 s
+    PASS  grid         7 of 7 items passed, 51 s
+    PASS  design       14 of 14 items passed, 71 s
+    PASS  equiv        6 of 6 items passed, 168 s
+    PASS  lvs          7 of 7 items passed, 234 s
+    PASS  electrical   13 of 13 items passed, 317 s
+    PASS  parasitics   3 of 3 items passed, 317 s
+    PASS  slack        36 of 36 items passed, 320 s
+    PASS  corners      11 of 11 items passed, 320 s
+    PASS  crossings    2 of 2 items passed, 325 s
+    PASS  rtl          7 of 7 items passed, 1949 s
+    PASS  bench        14 of 14 items passed, 2187 s
+    PASS  exceptions   3 of 3 items passed, 2581 s
+    PASS  clocks       10 of 10 items passed, 2582 s
+    PASS  constrained  19 of 19 items passed, 2582 s
+    PASS  sdc          20 of 20 items passed, 2584 s
+    PASS  coverage     3 of 3 items passed, 2784 s
+    PASS  routing      6 of 6 items passed, 2838 s
+    PASS  macros       11 of 11 items passed, 2879 s
+    PASS  power        3 of 3 items passed, 3277 s
+    PASS  gatesim      22 of 22 items passed, 3289 s
+    PASS  drc          3 of 3 items passed, 3516 s
+    PASS  ir           2 of 2 items passed, 3539 s
+    PASS  mutants      2 of 2 items passed, 3750 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 2142 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS voq_port: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Setup at SS was +7.9 ps and hold +11.3 ps. The drop was 0.30% on VDD and
+0.45% on VSS against 0.5%. The mutant check caught 26 of 30 and 16 of the 20
+in control logic (2 more proved equivalent by the command), and all four
+faults of the partition were caught. Power at the workload was 162.8 mW.
+
+Top ``voq_quad``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 35 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 43 s
+    PASS  design       14 of 14 items passed, 78 s
+    PASS  equiv        6 of 6 items passed, 98 s
+    PASS  crossings    8 of 8 items passed, 103 s
+    PASS  placement    4 of 4 items passed, 109 s
+    PASS  parasitics   3 of 3 items passed, 476 s
+    PASS  electrical   13 of 13 items passed, 492 s
+    PASS  slack        36 of 36 items passed, 494 s
+    PASS  corners      11 of 11 items passed, 495 s
+    PASS  grid         7 of 7 items passed, 699 s
+    PASS  lvs          7 of 7 items passed, 890 s
+    PASS  rtl          6 of 6 items passed, 1208 s
+    PASS  coverage     3 of 3 items passed, 2641 s
+    PASS  macros       11 of 11 items passed, 2643 s
+    PASS  bench        15 of 15 items passed, 2669 s
+    PASS  power        4 of 4 items passed, 2749 s
+    PASS  gatesim      22 of 22 items passed, 3076 s
+    PASS  clocks       16 of 16 items passed, 3152 s
+    PASS  exceptions   3 of 3 items passed, 3152 s
+    PASS  constrained  19 of 19 items passed, 3152 s
+    PASS  sdc          21 of 21 items passed, 3161 s
+    PASS  ir           2 of 2 items passed, 3349 s
+    PASS  routing      6 of 6 items passed, 4188 s
+    PASS  mutants      2 of 2 items passed, 5764 s
+    PASS  drc          3 of 3 items passed, 6695 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       11 of 11 items passed, 2098 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS voq_quad: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+Setup at SS was +5.0 ps and hold +5.6 ps, with every item met. The drop was 0.664 % on VDD and
+0.76129 % on VSS against 1.5%. The mutant check caught 27 of 30, and 19 of 20 in control
+logic. All 11 faults were caught, DR-11 within the doubled time limit. Power at the
+workload was 745.1 mW. The ``levels`` check found the partition's run of the same
+build and passed. The whole ``make signoff`` took 15,075 s.
+
 Second runs, on routing record R15
 ----------------------------------
 
