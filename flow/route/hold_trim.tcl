@@ -28,6 +28,13 @@ proc rising_arrival {pin scene} {
     return $early
 }
 
+proc chain_root {group name} {
+    while {[dict get $group $name] ne $name} {
+        set name [dict get $group $name]
+    }
+    return $name
+}
+
 # Runs
 # A second run takes off the next buffer of a chain, once the first is gone
 # and the wires are extracted again.
@@ -58,8 +65,43 @@ foreach run {1 2} {
             dict set chosen $endpoint [list $name $delay]
         }
     }
-    set removed {}
+
+    # One buffer a chain
+    # Two endpoints can choose two buffers of one chain where it branches, and
+    # both would leave one path. A chained buffer drives another directly, so
+    # the chains are grouped by those nets and each group gives up its buffer of
+    # most delay only.
+    set group [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match hold* $name]} {
+            dict set group $name $name
+        }
+    }
+    dict for {name unused} $group {
+        set net [[[$block findInst $name] findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            set next [[$load getInst] getName]
+            if {$next ne $name && [dict exists $group $next]} {
+                set from [chain_root $group $name]
+                set to [chain_root $group $next]
+                if {$from ne $to} {
+                    dict set group $to $from
+                }
+            }
+        }
+    }
+    set by_chain [dict create]
     dict for {endpoint choice} $chosen {
+        lassign $choice name delay
+        set root [chain_root $group $name]
+        if {![dict exists $by_chain $root] || [lindex [dict get $by_chain $root] 1] < $delay} {
+            dict set by_chain $root $choice
+        }
+    }
+    set removed {}
+    dict for {root choice} $by_chain {
         lappend removed [lindex $choice 0]
     }
     set removed [lsort -unique $removed]
