@@ -143,7 +143,7 @@ $(PORT_DIR)/2_scan_swap.odb: $(PORT_DIR)/1_floorplan.odb flow/scan/swap.tcl
 	$(call layout_stage,voq_port,flow/scan/swap.tcl,2_scan_swap)
 
 $(PORT_DIR)/4_place.odb: $(PORT_DIR)/2_scan_swap.odb flow/voq_port/place.tcl flow/scan/stitch.tcl \
-                         flow/scan/trace.tcl flow/report/cell_counts.tcl
+                         flow/scan/trace.tcl flow/report/cell_counts.tcl flow/margins.tcl flow/hold_allowance.tcl
 	$(call layout_stage,voq_port,flow/voq_port/place.tcl,4_place)
 
 $(PORT_DIR)/5_cts.odb: $(PORT_DIR)/4_place.odb flow/voq_port/cts.tcl $(ROUTE_COMMON)
@@ -191,7 +191,7 @@ $(QUAD_DIR)/2_scan_swap.odb: $(QUAD_DIR)/1_floorplan.odb flow/scan/swap.tcl
 	$(call layout_stage,voq_quad,flow/scan/swap.tcl,2_scan_swap,$(QUAD_BLOCKS))
 
 $(QUAD_DIR)/4_place.odb: $(QUAD_DIR)/2_scan_swap.odb flow/voq_quad/place.tcl flow/scan/stitch.tcl \
-                         flow/scan/trace.tcl flow/report/cell_counts.tcl
+                         flow/scan/trace.tcl flow/report/cell_counts.tcl flow/margins.tcl
 	$(call layout_stage,voq_quad,flow/voq_quad/place.tcl,4_place,$(QUAD_BLOCKS))
 
 QUAD_VIEW_FILES := $(PORT_VIEWS)/voq_port_SS.lib $(PORT_VIEWS)/voq_port_TT.lib $(PORT_VIEWS)/voq_port_FF.lib

@@ -62,6 +62,7 @@ $(CORRELATION_DIR)/rc_fitted_%.tcl $(CORRELATION_DIR)/%/rc_summary.tsv &: \
 $(CORRELATION_DIR)/%/slack/4_place.tsv $(CORRELATION_DIR)/%/slack/5_cts.tsv \
 $(CORRELATION_DIR)/%/slack/6_groute.tsv $(CORRELATION_DIR)/%/slack/final.tsv &: \
         $(CORRELATION_DIR)/%/final_rcx.spef flow/correlation/stage_slack.tcl $(FLOW_COMMON) \
+        $(CORRELATION_MARGINS) flow/hold_allowance.tcl \
         $(foreach stage,$(CORRELATION_STAGES),$(CORRELATION_INPUT)/%/$(stage).odb)
 	@mkdir -p $(CORRELATION_DIR)/$*/slack
 	for stage in $(CORRELATION_STAGES); do \

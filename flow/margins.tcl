@@ -1,6 +1,17 @@
 # Slack margins by stage, in ps
 
 # Setup
+# Placement runs on ideal clocks and before hold repair. In the partition the
+# port inputs whose hold at FF on ideal clocks is under 46 ps get hold buffers
+# behind the tree, and each ps of hold they add at FF costs the input about
+# 3.2 ps of setup at SS (correlation record, fourth measurement). Placement
+# charges that cost to each such register as an earlier capture clock, and
+# needs no margin on top. At the top the optimism lies on port paths of several
+# kinds, so placement keeps a plain margin there.
+set hold_allowance(voq_port) {46 3.2}
+set setup_margin(place,voq_port) 0
+set setup_margin(place,voq_quad) 20
+
 # Each stage repairs to its own margin, so that the slack left after the wires
 # of the next stage are known stays positive. The values come from the slack of
 # the 500 worst endpoints at each stage against extraction (correlation record).

@@ -7,7 +7,7 @@ import re
 import statistics
 import sys
 
-STAGES = (("4_place", "placement", None), ("5_cts", "clock tree", "cts"), ("6_groute", "global route", "groute"))
+STAGES = (("4_place", "placement", "place"), ("5_cts", "clock tree", "cts"), ("6_groute", "global route", "groute"))
 
 
 def read_slacks(path):
@@ -31,11 +31,12 @@ parser.add_argument("--margins", required=True, help="the flow's margins.tcl, wh
 parser.add_argument("--output", required=True)
 arguments = parser.parse_args()
 
-# A stage with no setup margin of its own repairs to zero slack
+# A stage with no setup margin of its own repairs to zero slack. A margin may
+# be given for one level, as setup_margin(STAGE,LEVEL).
 flow_margins = {}
 with open(arguments.margins) as margins:
     for line in margins:
-        match = re.match(r"^set setup_margin\((\w+)\) ([-\d.]+)", line)
+        match = re.match(r"^set setup_margin\(([\w,]+)\) ([-\d.]+)", line)
         if match:
             flow_margins[match.group(1)] = float(match.group(2))
 
@@ -68,7 +69,7 @@ for stage, title, key in STAGES:
                  f"{median:.1f}", f"{wns_difference:.1f}", f"{min(differences):.1f}", f"{max(differences):.1f}",
                  str(margin) if feasible else "none", f"{median - margin:.1f}", f"{wns_difference - margin:.1f}",
                  str(optimistic), f"{low:.1f}", f"{high:.1f}"])
-    flow_margin = flow_margins.get(key, 0.0) if key else 0.0
+    flow_margin = flow_margins.get(f"{key},{arguments.level}", flow_margins.get(key, 0.0))
     rows[-1] += [f"{flow_margin:g}", f"{median - flow_margin:.1f}", f"{wns_difference - flow_margin:.1f}"]
     if not feasible:
         print(f"slack_drift: {arguments.level} {title}: no margin meets both the median window and WNS "

@@ -1,11 +1,18 @@
 # Setup slack at SS of every endpoint of one stage, on that stage's own parasitics
 
 source [file join [file dirname [info script]] .. setup.tcl]
+source [file join $flow_dir margins.tcl]
+source [file join $flow_dir hold_allowance.tcl]
 
 set stage $::env(CORRELATION_STAGE)
 set output $::env(CORRELATION_OUT)
 
-read_libraries SS
+# Placement charged its hold allowance from the fast corner too
+if {$stage eq "4_place" && [info exists hold_allowance($level)]} {
+    read_corner_libraries {SS FF}
+} else {
+    read_libraries SS
+}
 load_stage $stage
 stage_settings
 
@@ -14,6 +21,9 @@ switch $stage {
     4_place {
         read_constraints
         estimate_parasitics -placement
+        if {[info exists hold_allowance($level)]} {
+            apply_hold_allowance {*}$hold_allowance($level)
+        }
     }
     5_cts {
         read_constraints_after_tree

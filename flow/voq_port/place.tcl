@@ -1,8 +1,11 @@
 # Partition placement
 
 source [file join [file dirname [info script]] .. setup.tcl]
+source [file join $flow_dir margins.tcl]
+source [file join $flow_dir hold_allowance.tcl]
 
-read_libraries SS
+# The fast corner gives the port inputs' hold, for their allowance below
+read_corner_libraries {SS FF}
 load_stage 2_scan_swap
 stage_settings
 read_constraints
@@ -32,8 +35,9 @@ buffer_ports -inputs -outputs
 
 # Repair and legalization
 estimate_parasitics -placement
+apply_hold_allowance {*}$hold_allowance($level)
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin(place,$level)
 detailed_placement
 improve_placement
 
@@ -41,7 +45,7 @@ improve_placement
 # 179 ps short at this stage, so the repair runs once more on the final spots.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin(place,$level)
 detailed_placement
 check_placement -verbose
 source [file join $flow_dir check placed_checks.tcl]

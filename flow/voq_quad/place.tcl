@@ -1,6 +1,7 @@
 # Top placement
 
 source [file join [file dirname [info script]] .. setup.tcl]
+source [file join $flow_dir margins.tcl]
 
 read_libraries SS
 load_stage 2_scan_swap
@@ -44,7 +45,7 @@ buffer_ports -inputs -outputs
 # Repair and legalization
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin(place,$level)
 detailed_placement
 improve_placement
 
@@ -52,7 +53,7 @@ improve_placement
 # 179 ps short at this stage, so the repair runs once more on the final spots.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin(place,$level)
 detailed_placement
 check_placement -verbose
 source [file join $flow_dir check placed_checks.tcl]
