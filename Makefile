@@ -155,7 +155,7 @@ $(PORT_DIR)/6_groute.odb: $(PORT_DIR)/5_cts.odb flow/route/global_route.tcl $(RO
 $(PORT_DIR)/7_route.odb: $(PORT_DIR)/6_groute.odb flow/route/detail_route.tcl $(ROUTE_COMMON) $(FLOW_HOOKS)/droute_end.tcl
 	$(call layout_stage,voq_port,flow/route/detail_route.tcl,7_route)
 
-$(PORT_DIR)/7_trim.odb: $(PORT_DIR)/7_route.odb flow/route/hold_trim.tcl $(ROUTE_COMMON)
+$(PORT_DIR)/7_trim.odb: $(PORT_DIR)/7_route.odb flow/route/hold_trim.tcl $(ROUTE_COMMON) $(FLOW_HOOKS)/trim_end.tcl
 	$(call layout_stage,voq_port,flow/route/hold_trim.tcl,7_trim)
 
 $(PORT_DIR)/final.odb: $(PORT_DIR)/7_trim.odb flow/route/finish.tcl $(ROUTE_COMMON)
@@ -206,7 +206,7 @@ $(QUAD_DIR)/6_groute.odb: $(QUAD_DIR)/5_cts.odb flow/route/global_route.tcl $(RO
 $(QUAD_DIR)/7_route.odb: $(QUAD_DIR)/6_groute.odb flow/route/detail_route.tcl $(ROUTE_COMMON) $(FLOW_HOOKS)/droute_end.tcl
 	$(call layout_stage,voq_quad,flow/route/detail_route.tcl,7_route,$(QUAD_BLOCKS))
 
-$(QUAD_DIR)/7_trim.odb: $(QUAD_DIR)/7_route.odb flow/route/hold_trim.tcl $(ROUTE_COMMON)
+$(QUAD_DIR)/7_trim.odb: $(QUAD_DIR)/7_route.odb flow/route/hold_trim.tcl $(ROUTE_COMMON) $(FLOW_HOOKS)/trim_end.tcl
 	$(call layout_stage,voq_quad,flow/route/hold_trim.tcl,7_trim,$(QUAD_BLOCKS))
 
 $(QUAD_DIR)/final.odb: $(QUAD_DIR)/7_trim.odb flow/route/finish.tcl $(ROUTE_COMMON)

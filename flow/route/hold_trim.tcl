@@ -138,4 +138,14 @@ foreach run {1 2} {
     if {![llength $removed]} break
 }
 
+# Hold after the trim
+# The trim judges each buffer alone, and a path it leaves can still end under
+# the margin once its wires are extracted again (1.4 ps at FF on a scan path of
+# the top, against 4 ps). The routed repair runs once more on the trimmed level.
+remove_fillers
+run_hook trim_end
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
 save_stage 7_trim
