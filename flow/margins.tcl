@@ -41,3 +41,8 @@ set hold_trim_reserve 10
 # than this, in ps, goes back to its LVT twin. The partition stays near 18%
 # without it.
 set vt_recovery_slack(voq_quad) 100
+# Recovery that took paths down to the route stage's 10 ps margin spent 69 to
+# 79 ps on half of the top's 500 worst endpoints, which left every earlier
+# stage looking optimistic against sign-off (correlation record, fifth
+# measurement). Paths keep at least this much, in ps.
+set vt_recovery_floor(voq_quad) 50

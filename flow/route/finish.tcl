@@ -69,8 +69,8 @@ run_hook finish_begin
 
 # Threshold voltage recovery
 # An LVT twin has the footprint and pins of its SLVT cell, so no wire moves.
-# Cells on the paths that a swap leaves under the route stage's setup margin,
-# or under the slack before the swaps if that was less, get their SLVT back.
+# Cells on the paths that a swap leaves under the recovery's floor, or under
+# the slack before the swaps if that was less, get their SLVT back.
 if {[info exists vt_recovery_slack($level)]} {
     set swapped [dict create]
     foreach inst [$block getInsts] {
@@ -90,7 +90,7 @@ if {[info exists vt_recovery_slack($level)]} {
         }
     }
     set slack_before [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
-    set floor [expr {min($slack_before, $setup_margin(route))}]
+    set floor [expr {min($slack_before, $vt_recovery_floor($level))}]
     dict for {name master} $swapped {
         regsub {_SL$} $master {_L} twin
         replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
