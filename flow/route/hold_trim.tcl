@@ -8,6 +8,77 @@ load_stage 7_route
 stage_settings
 read_constraints_after_tree
 
+set block [ord::get_db_block]
+
+# Long port nets
+# Repair takes port buffers out where it finds a better spot for the first
+# cell, which left some ports on nets of up to 130 um. A timing view lumps
+# such a net into its pin, and missed the routed port timing by 5 to 6 ps on
+# them. Each port whose net reaches further than this from its pin gets a
+# buffer at the pin, and only those nets are routed again. scan_en keeps the
+# root of its own tree.
+set port_net_reach 50
+set port_buffer_cell BUFx8_ASAP7_75t_L
+set long_ports {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"
+            || [$bterm getName] eq "scan_en"} continue
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set reach 0
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    if {[microns $reach] > $port_net_reach} {
+        lappend long_ports [list [$bterm getName] [microns $pin_x] [microns $pin_y]]
+    }
+}
+if {[llength $long_ports]} {
+    remove_fillers
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend placed $inst
+        }
+    }
+    global_route -start_incremental
+    set touched {}
+    foreach entry $long_ports {
+        lassign $entry name x y
+        set net [[$block findBTerm $name] getNet]
+        set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
+            -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+        if {[catch {get_full_name $buffer} buffer_name]} {
+            set buffer_name [$buffer getName]
+        }
+        set buffer [$block findInst $buffer_name]
+        lappend touched [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]
+    }
+
+    # Only the new buffers move in legalization.
+    foreach inst $placed {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $placed {
+        $inst setPlacementStatus PLACED
+    }
+    foreach net [lsort -unique $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    set_thread_count $::env(FLOW_THREADS)
+    detailed_route -output_drc [file join $reports droute_drc.rpt] -droute_end_iter 64 -verbose 0
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+}
+puts "long port nets: [llength $long_ports] ports buffered at their pins"
+
 # Candidates
 # Hold buffers go in before routing, against a clock that is still estimated,
 # and stay after it. A hold buffer comes off if its path keeps the hold margin
