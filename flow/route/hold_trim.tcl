@@ -10,13 +10,15 @@ read_constraints_after_tree
 
 set block [ord::get_db_block]
 
-# Long port nets
+# Long input nets
 # Repair takes port buffers out where it finds a better spot for the first
-# cell, which left some ports on nets of up to 130 um. A timing view lumps
+# cell, which left some inputs on nets of up to 130 um. A timing view lumps
 # such a net into its pin, and missed the routed port timing by 5 to 6 ps on
-# them. Each port whose net reaches further than this from its pin gets a
-# buffer at the pin, and only those nets are routed again. scan_en keeps the
-# root of its own tree.
+# them. Each input whose net reaches further than this from its pin gets a
+# buffer at the pin, ahead of the trim so that the trim and the repair after
+# it see its delay, and only those nets are routed again. Outputs keep their
+# nets, since a buffer there cost the top's channel outputs 41 ps, and scan_en
+# keeps the root of its own tree.
 set port_net_reach 50
 set port_buffer_cell BUFx8_ASAP7_75t_L
 set long_ports {}
@@ -77,7 +79,7 @@ if {[llength $long_ports]} {
     check_placement -verbose
     global_connect
 }
-puts "long port nets: [llength $long_ports] ports buffered at their pins"
+puts "long input nets: [llength $long_ports] inputs buffered at their pins"
 
 # Candidates
 # Hold buffers go in before routing, against a clock that is still estimated,
