@@ -1281,35 +1281,47 @@ Each stage repairs setup to a margin of its own. For the 500 worst endpoints
 at SS by extracted slack, the stage's slack less its margin must lie within
 35 ps of the extracted slack at the median, and the stage's WNS less the
 margin must not be above the extracted WNS. The table gives each margin with
-the figures after it, taken on the layout of commit f3d64f8 in the
-correlation record (Wire RC and stage margins against extraction, section
-Fourth measurement, with via resistance in the flow). Each figure is the
-stage's slack less the margin less the extracted slack, in ps, so a positive
-one is optimistic.
+the figures after it, taken on the layout of commit ae0983d (routing record
+R21) in the correlation record (Wire RC and stage margins against
+extraction, section Fifth measurement, with a hold allowance at placement).
+Each figure is the stage's slack less the margin less the extracted slack, in
+ps, so a positive one is optimistic.
 
-============  ======  ==============  ===========  ==============  ===========
-stage         margin  port, median    port, WNS    top, median     top, WNS
-============  ======  ==============  ===========  ==============  ===========
-placement     0       +68.3           +8.6         +38.7           -2.4
-clock tree    15      -5.3            -11.8        -5.9            -101.8
-global route  9       -19.1           -15.9        -33.4           -73.4
-============  ======  ==============  ===========  ==============  ===========
+============  ==============  ==============  ===========  ==============  ===========
+stage         margin          port, median    port, WNS    top, median     top, WNS
+============  ==============  ==============  ===========  ==============  ===========
+placement     0 port, 20 top  +19.3           +11.9        +11.6           -3.1
+clock tree    15              +0.4            +0.0         -21.0           -43.2
+global route  9               -25.7           -35.1        -21.3           -63.9
+============  ==============  ==============  ===========  ==============  ===========
 
-The clock tree's margin may lie between 3.2 and 44.1 ps on that layout and
-between -2.8 and 22.2 ps on the layout of commit b14e939, where the top's
-tree stage read 12.8 ps pessimistic at the median, so 15 ps serves both.
-Global route may take -6.9 to 10.6 ps, and keeps 9 ps. After routing the
-repair keeps 10 ps, because the first whole sign-off run read a port path of
-the partition 9 ps worse than the flow did.
+Placement runs on ideal clocks and before hold repair. In the partition the
+inputs whose hold at FF on ideal clocks is short take hold buffers at the
+tree stage, and these cost their setup at SS. On R17 the drift of such an
+input fitted 3.2 ps of setup for each ps by which its hold falls under 46 ps
+(528 endpoints, median residual 6 ps), so placement charges that allowance
+to each such register as extra setup uncertainty at its clock pin and keeps
+no margin of its own. For example, on R17 ``credit_ok[5]`` had 21.0 ps of hold at
+FF on ideal clocks, and its register's setup uncertainty at placement is
+21 + 3.2 x (46 - 21.0) = 101 ps. About 31 ps of the 46 comes from the hold
+margin of 8 ps, the derates on the mean latency of 159 ps at FF and the port
+registers' spread of 6.6 ps. At the top the drift lies on port paths of
+several kinds with no common cause, and placement keeps a margin of 20 ps,
+inside the 11 to 80 ps that R17 allowed.
 
-Placement does not meet the window. Its optimism lies on paths that take
-hold buffers at the tree stage, the partition's ``credit_ok`` and
-configuration inputs (about +105 ps), and at the top on the paths to and
-from the partitions' pins and the channel outputs (about +50 ps), whose clock
-latency the ideal clocks of placement do not know. The partition's internal
-paths agree within 20 ps. A placement margin of 34 ps would meet the figures
-only by repairing those internal paths further, so placement keeps none
-until it models the tree's skew and the later hold buffers.
+The clock tree's margin may lie between 3.2 and 44.1 ps on f3d64f8 and
+between -2.8 and 22.2 ps on b14e939, so 15 ps serves both. Global route may
+take -6.9 to 10.6 ps, and keeps 9 ps. After routing the repair keeps 10 ps,
+because the first whole sign-off run read a port path of the partition 9 ps
+worse than the flow did.
+
+The finish stage's threshold voltage recovery at the top keeps 50 ps on
+every path. With the route stage's 10 ps as its floor it spent 69 to 79 ps on
+half of the top's 500 worst endpoints on R18, and the top's tree stage then
+read 48.9 ps optimistic at the median.
+
+On R21 every stage meets both conditions except the partition's placement,
+whose WNS stands 11.9 ps above sign-off's. That miss is open.
 
 Verification
 ============

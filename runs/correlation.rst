@@ -555,6 +555,145 @@ run on f3d64f8 or 4c066a6. The margin ranges come from one layout per
 commit, and the tree stage's WNS at the top moved from +2.5 to -81.2 ps
 between 7918180 and 4c066a6 with the same margins.
 
+Fifth measurement, with a hold allowance at placement
+-----------------------------------------------------
+
+What placement leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On R17 the partition's placement was 82.8 ps optimistic at the median, and
+the drift sat almost wholly on registers fed from input ports. We timed R17's
+placed partition with both corners loaded and took, for every endpoint
+reached from an input, its worst hold slack at FF on ideal clocks. Binned by
+that hold slack, the drift from placement to sign-off is:
+
+==================  =========  ============
+hold at FF (ps)     endpoints  median drift
+==================  =========  ============
+-40 to -30          162        +249.0
+-30 to -20          151        +239.8
+0 to 10             73         +132.8
+10 to 20            226        +102.0
+20 to 30            34         +81.1
+30 to 40            4          +61.8
+60 to 70            6          +23.2
+100 to 110          5          +3.5
+==================  =========  ============
+
+Endpoints not fed from an input drift +10.2 ps at the median (25,164 of
+them). An input whose hold at FF on ideal clocks is short gets hold buffers at
+the clock tree stage, and they cost its setup at SS. A straight-line fit over
+the 660 input-fed endpoints under 46 ps gives 3.1 ps of setup at SS for each
+ps of hold at FF under 47 ps, with a median residual of 6 ps. A first fit,
+over the 528 endpoints with under 15 ps of hold on any path, gave 3.2 ps per
+ps under 46 ps, and these are the values the flow uses. About 31 ps of the
+46 can be accounted for from the tree: the hold margin of 8 ps, 10% of the
+mean latency of 159 ps at FF between the late and early derates, and the
+port registers' spread of 6.6 ps around the mean. We have not traced the rest.
+
+Placement now charges each such register the setup that its later hold
+buffers will cost, as extra setup uncertainty at its clock pin
+(``flow/hold_allowance.tcl``), so hold checks are unchanged. A first version
+moved the register's early clock latency instead, which also made its own
+launches early for hold, and placement's repair then put 75 hold buffers
+into the shift path behind ``u_rx.beat_data[210]``. On R17's placed
+partition the allowance falls on 651 register clock pins and takes the
+median drift from +82.8 to +6.4 ps.
+
+At the top the drift has no such pattern. The partitions' receive pins
+drift +50 ps (the clock of a partition's pin against the top's mean
+arrival), the channel outputs +29 ps and the credit return inputs +90 to
++190 ps, and the top's internal registers with little hold on ideal clocks
+drift only +2 ps. The top therefore takes a plain placement margin, 20 ps,
+inside the 11 to 80 ps that R17 allows.
+
+Layout R18
+~~~~~~~~~~
+
+The layout of commit 26c52a4 (routing record R18) has the allowance, the
+top's margin, a hold trim that takes at most one buffer from each chain in a
+run, and a second routed repair after the trim. ``make correlation`` on it
+gave:
+
+========  ============  =========  ============  ===========  ========  ===========  =================  ==============
+level     stage         stage WNS  sign-off WNS  median diff  WNS diff  flow margin  median after flow  WNS after flow
+========  ============  =========  ============  ===========  ========  ===========  =================  ==============
+voq_port  placement     16.2       7.7           +19.3        +8.6      0            +19.3              +8.6
+voq_port  clock tree    19.4       7.7           +15.3        +11.7     15           +0.3               -3.3
+voq_port  global route  -21.8      7.7           -16.7        -29.4     9            -25.7              -38.5
+voq_quad  placement     32.9       6.9           +41.5        +26.0     20           +21.5              +6.0
+voq_quad  clock tree    -2.6       6.9           +63.9        -9.6      15           +48.9              -24.6
+voq_quad  global route  -44.5      6.9           -12.0        -51.4     9            -21.0              -60.4
+========  ============  =========  ============  ===========  ========  ===========  =================  ==============
+
+Placement now meets the median at both levels, +19.3 ps in the partition
+and +21.5 ps at the top, against +82.8 and +45.7 ps on R17. It misses the
+WNS condition at both, by 8.6 ps (partition) and 6.0 ps (top).
+
+The top's clock tree stage missed the median by 13.9 ps (+48.9 against 35).
+More than half of its 500 worst endpoints are the crossbar's channel
+registers (``u_xbar.g_channel[].beat``, 165) and the credit counters
+(``u_eastcredit.credit_two`` and ``credit_ok``, 110), which drift +90 ps at
+the median from the tree stage. The cause is the threshold voltage recovery
+of the finish stage, which put 6,983 SLVT cells back to LVT and let paths
+fall to the route stage's 10 ps margin. We timed the trimmed database, from
+before the recovery, on the same extraction: the recovery took 69 ps from
+the channel registers and 77 to 79 ps from the credit counters at the median,
+and nothing from the other endpoints. Against that database the tree stage
+reads -3.2 ps at the median after its margin. The recovery spent slack that
+no stage before it can see.
+
+The recovery now keeps 50 ps on every path of the top. Run again on R18's
+trimmed top with that floor, it swapped 10,096 cells and gave 3,306 back, and
+every stage of the top met both conditions against the new final database
+(placement +23.1 ps at the median and -5.4 ps at WNS, the tree -20.7 and
+-36.0 ps, global route -24.3 and -71.8 ps).
+
+Layout R21
+~~~~~~~~~~
+
+R21 (commit ae0983d) is R18 with the recovery floor and with a buffer at the
+pin of each input net over 50 um, put in ahead of the trim (routing record,
+R18 to R21). It is the layout of the clean-clone sign-off run, and ``make
+correlation`` on that run's build gave:
+
+========  ============  =========  ============  ===========  ========  ===========  =================  ==============
+level     stage         stage WNS  sign-off WNS  median diff  WNS diff  flow margin  median after flow  WNS after flow
+========  ============  =========  ============  ===========  ========  ===========  =================  ==============
+voq_port  placement     16.2       4.3           +19.3        +11.9     0            +19.3              +11.9
+voq_port  clock tree    19.4       4.3           +15.4        +15.0     15           +0.4               +0.0
+voq_port  global route  -21.8      4.3           -16.7        -26.1     9            -25.7              -35.1
+voq_quad  placement     28.3       11.3          +31.6        +16.9     20           +11.6              -3.1
+voq_quad  clock tree    -16.9      11.3          -6.0         -28.2     15           -21.0              -43.2
+voq_quad  global route  -43.6      11.3          -12.3        -54.9     9            -21.3              -63.9
+========  ============  =========  ============  ===========  ========  ===========  =================  ==============
+
+Every stage of the top meets both conditions, and so do the partition's
+clock tree (WNS exactly at sign-off's) and global route. The partition's
+placement meets the median (+19.3 ps) and misses the WNS condition by
+11.9 ps. Its placed WNS of 16.2 ps lies on ``u_select.credit[69]``, an input
+register whose allowance the repair left 16 ps to spare, while extraction's
+WNS of 4.3 ps lies on ``u_writer.inject_single_armed``, behind the
+``cfg_inject_single`` input that now has a buffer at its pin. A placement
+margin of 12 ps in the partition would meet the figures, but it changes the
+partition's placement repair, and with it the SRAM read paths into the ECC
+syndrome registers, which ended between -4.6 and +10.8 ps on the layouts of
+this session. We have not built it.
+
+Wire R and C
+~~~~~~~~~~~~
+
+On R21 the flow's values agree with extraction within 0.0% in R and 3.5% in C
+on every layer from M2 up at both levels. The worst are the top's M4 (-3.5%)
+and the partition's M6 (+3.1%). The clock nets read 17.9% (partition) and
+18.3% (top) high in C, from the tree's double spacing.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+The hold fit uses one layout (R17). The partition was not built with a
+placement margin. Only the SS corner and setup were correlated.
+
 What was checked and what was not
 ---------------------------------
 

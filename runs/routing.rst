@@ -65,6 +65,19 @@ R17   fourth measurement's fit with via R, hold   voq_port  final    +11.9      
       trim in two runs, tree margin 15 ps,
       scan_en slew repair (4c066a6)
 R17   as R17                                      voq_quad  final    +4.4        0          +7.8       not read    0           193,278
+R18   hold allowance at placement, top            voq_port  final    +11.6       0          +9.8       not read    0           28,705
+      placement margin 20 ps, trim one buffer a
+      chain, repair after the trim (26c52a4)
+R18   as R18                                      voq_quad  final    +11.6       0          +8.3       not read    0           193,282
+R19   port buffers kept at their pins from        voq_port  final    -4.6        n/a        +12.5      not read    0           n/a
+      placement (not kept; top not run)
+R20   R18 with a buffer at the pin of each port   voq_port  final    +11.6       0          +9.8       not read    0           n/a
+      net over 50 um (349316c, not kept)
+R20   as R20                                      voq_quad  final    -12.6       -20        +1.4       not read    0           n/a
+R21   R18 with a buffer at the pin of each long   voq_port  final    +11.6       0          +9.8       not read    0           28,706
+      input before the trim, recovery floor of
+      50 ps at the top (ae0983d)
+R21   as R21                                      voq_quad  final    +10.9       0          +7.1       not read    0           193,218
 ====  ==========================================  ========  =======  ==========  =========  =========  ==========  ==========  ==========
 
 "None" for overflow means that no gcell edge lacks a free track at the end of
@@ -330,3 +343,56 @@ Antenna rules are absent from the kit's technology LEF, so the antenna check
 finds nothing by construction. Filler and decap cells are placed, but no
 metal fill is added. The stage margins still follow the first correlation
 measurement, not the second (correlation record).
+
+R18 to R21
+----------
+
+R18 adds placement's hold allowance for the partition's port inputs and a
+20 ps placement margin at the top (correlation record, fifth measurement).
+Its first top, before the trim fix below, kept only +0.6 ps of hold at FF on
+``u_xbar.g_channel[6].beat[64]/SI`` against the 4 ps margin:
+
+.. code-block:: text
+
+     hold46748/Y (HB1xp67_ASAP7_75t_R)       369.95 v
+     u_xbar.g_channel[6].beat[64]$_DFF_P_/SI  370.02 v
+                                     0.60   slack (MET)
+
+Its chain was ``hold46748``, ``hold41246`` and ``hold46268``, and the trim
+took the last two off in one run, because two endpoints behind the branch at
+``hold41246`` chose one each. Hold buffers that drive one another now form a
+group, and each group gives up at most one buffer a run (f33b3e1). The same
+top then ended at +8.25 ps. On a later layout the trim still left a scan path
+at +1.37 ps, with no chain at fault, so the trim stage ends with the routed
+repair once more (26c52a4). On R18 itself that repair finds nothing to do.
+
+R18 meets the flow's timing at both levels (setup +11.6 ps at SS, hold +9.8
+and +8.3 ps at FF) with no router violation.
+
+R19 and R20 tried to fix a miss of ``make check-handoff``. On R17 and R18 the
+partition's views miss the routed port timing on ``rx_vc[1]`` by 5.06 ps at
+SS and 5.07 ps at TT, against a limit of 5 ps (R17 also on ``rx_vc[0]`` and,
+at the top, on ``tx0_credit_port[1]`` by up to 5.95 ps). Placement's repair
+had taken those ports' buffers out, and their nets run 100 to 131 um from the
+pin, which a timing view lumps into the pin. Keeping the port buffers at
+their pins from placement on (R19) moved the partition's whole layout and
+left an SRAM read path into the ECC syndrome registers at -4.6 ps. A buffer
+at the pin of every port net over 50 um, put in by the finish stage (R20),
+kept the partition as it was, but at the top it cost the channel outputs
+41 ps (``tx3_data[124]`` at -12.6 ps). With inputs only, the top's credit
+return input ``tx6_credit_port[0]`` ended at -1.0 ps, and moving the port's
+first cell to the pin instead put a hold delay cell in front of a 130 um net
+(-91.5 ps). R21 puts the buffers in at the start of the trim stage, inputs
+only, so that the trim and the routed repair after it see their delay. The
+partition takes 4 of them and keeps its timing (+11.6 ps, +9.8 ps), and the
+top, built again on the partition's new views, takes 34 and closes at
++10.9 ps of setup and +7.1 ps of hold. ``make check-handoff`` then passes at
+both levels, with every port's slack on the views within 1.07 ps of the
+routed level at SS, TT and FF. A test build of the same trim step at four
+layout threads, before the recovery floor below, gave the same figures.
+
+R21 also keeps 50 ps on every path of the top in the threshold voltage
+recovery (correlation record, fifth measurement). The recovery swapped 5,649
+cells and gave none back, and the top's setup after the finish stage stayed
+at +10.9 ps. R21 is the layout of the clean-clone sign-off run (sign-off
+record, R21 run).
