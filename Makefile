@@ -341,17 +341,24 @@ SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_JOBS := 4
 HANDOFF_DIR := $(BUILD)/handoff
 
-.PHONY: signoff signoff-own signoff-port signoff-quad handoff
+.PHONY: signoff signoff-own signoff-port signoff-port-run signoff-quad handoff
 
 signoff: signoff-own signoff-port signoff-quad handoff check-handoff
 
 signoff-own: layout
 	$(MAKE) check-floorplan check-routed flat-timing check-targets equiv scan-shift four-state
 
-signoff-port: layout
-	signoff run signoff/voq_port.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/voq_port
+# The top's run needs the partition's report of the same build, whatever its
+# verdict, so the partition's verdict is judged in a target of its own.
+signoff-port-run: layout
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/voq_port.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/voq_port; \
+	    echo $$? > $(SIGNOFF_DIR)/voq_port.exit
 
-signoff-quad: layout signoff-port check-bumps
+signoff-port: signoff-port-run
+	test "$$(cat $(SIGNOFF_DIR)/voq_port.exit)" = 0
+
+signoff-quad: layout signoff-port-run check-bumps
 	signoff run signoff/voq_quad.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/voq_quad
 
 # GDS, abstract, timing views, netlist, parasitics and constraints of each level.
