@@ -675,10 +675,15 @@ placement meets the median (+19.3 ps) and misses the WNS condition by
 register whose allowance the repair left 16 ps to spare, while extraction's
 WNS of 4.3 ps lies on ``u_writer.inject_single_armed``, behind the
 ``cfg_inject_single`` input that now has a buffer at its pin. A placement
-margin of 12 ps in the partition would meet the figures, but it changes the
-partition's placement repair, and with it the SRAM read paths into the ECC
-syndrome registers, which ended between -4.6 and +10.8 ps on the layouts of
-this session. We have not built it.
+margin of 12 ps in the partition was tried on a test build at four layout
+threads (corr16, not in the flow). The partition then met both conditions at
+every stage (placement +7.5 ps at the median and -15.4 ps at WNS after its
+margin, the clock tree -10.3 and -15.8 ps, global route -18.0 and -28.9 ps)
+and closed at +12.5 ps of setup and +11.6 ps of hold. The top, built again on
+that partition's views, closed at +21.0 and +8.1 ps and passed
+``check-handoff`` within 1.35 ps, but its placement read +42.5 ps at the
+median after its margin, over the 35 ps, with its tree at -5.6 ps and global
+route at -24.8 ps. That build has had no sign-off run.
 
 Wire R and C
 ~~~~~~~~~~~~
@@ -691,8 +696,10 @@ and the partition's M6 (+3.1%). The clock nets read 17.9% (partition) and
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The hold fit uses one layout (R17). The partition was not built with a
-placement margin. Only the SS corner and setup were correlated.
+The hold fit uses one layout (R17). The top's placement margin was set on
+R17 and R18, and the test build above shows that the top's placement median
+moves by 30 ps with the partition's views. Only the SS corner and setup were
+correlated.
 
 What was checked and what was not
 ---------------------------------

@@ -1,6 +1,120 @@
 Whole sign-off runs
 ===================
 
+R21 run, from a clean clone at ae0983d
+--------------------------------------
+
+``make -k -j2 signoff SIGNOFF_JOBS=6`` was run in a fresh clone of commit
+ae0983d with a build folder inside the clone. It built routing record R21:
+the flow's final slack is +11.61 and +9.75 ps in the partition and +10.93
+and +7.10 ps at the top, as on the test builds of that flow. The own checks
+all passed, and each bad-input case failed as it should:
+
+==========================  ==============================================================
+own check                   result
+==========================  ==============================================================
+``check-floorplan``         pass at both levels
+``check-routed``            0 unrouted nets and 0 router violations at both levels
+``flat-timing``             SS setup +4.39 ps, hold +25.78 ps; FF setup +134.28 ps, hold
+                            +3.51 ps; TNS 0 everywhere
+``check-targets``           utilization 64.0%, channels 11.97 um, SLVT 17.3% and 20.3%,
+                            82,522 and 71,177 cells other than fill
+``equiv``                   EQUIVALENT at both levels
+``scan-shift``              4 chains in the partition and 21 at the top, no mismatch
+``four-state``              every control output known after reset at both levels
+``check-handoff``           every LEF and Liberty read back; port slack on the views within
+                            1.07 ps of the routed level at SS, TT and FF (limit 5 ps)
+==========================  ==============================================================
+
+Partition ``voq_port``::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         (no lock beside the clean clone, so nothing was compared)
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  crossings    2 of 2 items passed, 116 s
+    PASS  lvs          7 of 7 items passed, 231 s
+    PASS  equiv        6 of 6 items passed, 613 s
+    PASS  parasitics   3 of 3 items passed, 1182 s
+    PASS  electrical   13 of 13 items passed, 1182 s
+    PASS  slack        36 of 36 items passed, 1185 s
+    PASS  corners      11 of 11 items passed, 1185 s
+    PASS  rtl          7 of 7 items passed, 1316 s
+    PASS  bench        14 of 14 items passed, 1930 s
+    PASS  coverage     3 of 3 items passed, 2321 s
+    PASS  macros       11 of 11 items passed, 2359 s
+    PASS  power        3 of 3 items passed, 2567 s
+    PASS  exceptions   3 of 3 items passed, 2755 s
+    PASS  constrained  19 of 19 items passed, 2756 s
+    PASS  clocks       10 of 10 items passed, 2756 s
+    PASS  sdc          20 of 20 items passed, 2757 s
+    PASS  routing      6 of 6 items passed, 2802 s
+    PASS  gatesim      22 of 22 items passed, 3047 s
+    FAIL  ir           1 of 2 items passed, 3070 s
+            fail drop/VSS: 0.54586 % (at most 0.5), 3.82 mV at clkbuf_leaf_160_clk_core (242.406, 164.7)
+    PASS  drc          3 of 3 items passed, 3329 s
+    PASS  mutants      2 of 2 items passed, 3540 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 1868 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL voq_port (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, levels
+
+(Lines of checks that passed are shown without their notes.) Setup at SS was
++16.9 ps, on ``rt_rsp_port[2]`` into ``u_pending.link_dest[2]``, and hold at
+FF +1.9 ps, on ``rx_data[245]`` into ``u_rx.beat_data[245]``, where the flow
+read +9.75 ps as its worst hold. The mutant check caught 26 of 30 and 16 of
+the 20 in control logic (2 more proved equivalent by the command), and all
+five faults of the partition were caught, DR-4 among them. Power at the
+workload was 162.5 mW. The drop was 0.28% on VDD and 0.55% on VSS, against
+0.5%.
+
+Top ``voq_quad``: the top's run was started by hand in the same clone, on
+the same build folder and after the partition's report existed. It was cut
+off by a stop of the machine before its verdict. Before the stop these
+checks had reported PASS: design, crossings, equiv, grid, parasitics,
+electrical, slack, corners, lvs, coverage, power, clocks, exceptions, sdc and
+ir (2 of 2 items). The others had not reported, and the report was lost with
+the machine, so R21 has no verdict at the top and no excerpt of its report
+is kept.
+
+Failure classes
+~~~~~~~~~~~~~~~
+
+==========  =====  ======================  ================================================
+class       count  worst                   cause
+==========  =====  ======================  ================================================
+ir, VSS     1      0.546% (3.82 mV),       clock leaf buffers (BUFx16f) at the west end of
+            item   ``clkbuf_leaf_160``     the row segments just east of the register
+                                           files, at the partition's north edge
+==========  =====  ======================  ================================================
+
+The 13 instances over 2.5 mV all stand between x = 241.76 and 243.38 um on
+the two rows at y = 163.62 and 164.70 um, the partition's northernmost, with
+two leaf buffers of the clock tree (``clkbuf_leaf_159`` and ``160``, both
+BUFx16f at x = 242.406 um) among them. Those rows begin at 241.76 um, where
+the halo of the easternmost register file ends, so the buffers stand at the
+west end of their rail segments. This is the kind of spot the partition's M5
+pitch was set for (specification, section Power plan), and release 1.0's
+partition read 0.45% on VSS. The placement allowance changed the
+partition's placement, and with it where the tree's leaf buffers stand. We
+did not check which M5 straps reach those two rail ends.
+
+Two grid changes were tried on test builds of the partition with ``signoff
+run --only ir``. M6 straps offset to 2.305 um, so that one runs 1 um from the
+north edge, left 0.521% on VSS at ``clkbuf_leaf_155`` (242.406, 163.08): the
+drop is in the rails and stacks, not in M6. The core grid's M5 straps at an
+offset of 0.7 um in place of 0.3 um, which moves every strap 0.4 um east,
+gave 0.33% on VDD and 0.28% on VSS, with the partition's setup at +7.1 ps
+and hold at +11.2 ps in the same ``--only ir,slack`` run and no router
+violation (test build corr18, flow not changed). The top has not been built
+on that partition, and neither change has had a whole run.
+
+The ``make signoff`` of the run stopped after the partition's run, because
+``signoff-quad`` depended on ``signoff-port`` and ``make -k`` does not build
+a target whose prerequisite failed. The top's run was then started by hand in
+the same clone with the same command and build folder; ``make signoff`` now
+lets the top's run follow the partition's whatever its verdict.
+
 Release run, from a clean clone at f55ea6d
 ------------------------------------------
 
