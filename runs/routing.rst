@@ -78,6 +78,12 @@ R21   R18 with a buffer at the pin of each long   voq_port  final    +11.6      
       input before the trim, recovery floor of
       50 ps at the top (ae0983d)
 R21   as R21                                      voq_quad  final    +10.9       0          +7.1       not read    0           193,218
+R22   R21 with the partition's core M5 straps    voq_port  final    +12.5       0          +11.4      none        0           28,706
+      at an offset of 0.7 um (b8ceaba)
+R22   as R22                                      voq_quad  final    +11.3       0          +8.6       none        0           193,333
+w23   R22 with a 12 ps placement margin in the   voq_port  final    +11.5       0          +11.6      none        0           28,718
+      partition (test build, not kept)
+w23   as w23                                      voq_quad  final    -3.5        -21        +5.6       none        0           193,297
 ====  ==========================================  ========  =======  ==========  =========  =========  ==========  ==========  ==========
 
 "None" for overflow means that no gcell edge lacks a free track at the end of
@@ -396,3 +402,42 @@ recovery (correlation record, fifth measurement). The recovery swapped 5,649
 cells and gave none back, and the top's setup after the finish stage stayed
 at +10.9 ps. R21 is the layout of the clean-clone sign-off run (sign-off
 record, R21 run).
+
+R22
+---
+
+R22 moves the partition's core M5 straps 0.4 um east (offset 0.7 um in place
+of 0.3 um), to mend the VSS drop of R21 (sign-off record, R21 run). The
+register file grid trims the core grid's straps inside its halo, and the rows
+east of the easternmost register file begin at x = 241.76 um. At the old
+offset that pair's VSS strap fell at 241.68 um, inside the halo, and was
+trimmed, while its VDD strap at 241.87 um stayed (floorplan of 5085df9 made
+again for this). The VSS rails of those row segments were then fed from
+244.38 um, 2.0 um east of the two clock leaf buffers at their west end, which
+is why VSS failed and VDD did not. At the new offset the pair stands at
+242.08 (VSS) and 242.27 um (VDD), over the segments and beside the buffers.
+
+R22 closes in the flow with setup +12.5 ps in the partition and +11.3 ps at
+the top at SS, hold +11.4 and +8.6 ps at FF, and no router violation. Global
+route ends with 68 (partition) and 346 (top) gcell edges over their
+adjusted capacity, every one with a free track. The top, built on the new
+partition views, took a different repair: its threshold voltage recovery
+moved 14,382 cells back to LVT and gave 40 back (R21: 5,649 and none), and
+its SLVT share is 25.5% against 32%. R22 is the layout of the clean-clone
+sign-off run (sign-off record, R22 run).
+
+Test build w23 adds a 12 ps placement margin in the partition to R22, the
+change that met every stage condition in the partition on corr16. The
+partition closed at +11.5 ps, but the top missed by 3.51 ps at SS, on
+``rx3_data[62]`` into ``u_port3``:
+
+.. code-block:: text
+
+       863.17   data arrival time      (input delay 250 ps after the tap)
+      -107.69   library setup time     (u_port3/rx_data[62], SS view)
+        -3.51   slack (VIOLATED)
+
+The partition's SS view asks 77.0 ps of setup at ``rx_data[62]`` for the
+fastest input slew, against 40.5 ps on R22. With the margin the partition's
+path behind that pin is about 37 ps longer, which the top cannot win back on
+a path from its own input to the partition's pin. w23 is not kept.
