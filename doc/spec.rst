@@ -1219,7 +1219,7 @@ segment beside a macro, and the M5 pitch is set by those places, not by the
 average load. The straps start 0.7 um from the core's edge. At 0.3 um, the
 VSS strap of the pair beside the easternmost register file fell inside the
 file's halo and was trimmed, and the row segments that start at that halo
-were fed from 2.7 um away (0.55% on VSS). The abstract lists each M6 strap in pieces of at most 5.4 um,
+were fed from about 2.6 um away (0.55% on VSS). The abstract lists each M6 strap in pieces of at most 5.4 um,
 because the top's drop analysis feeds a pin shape's current at the shape's
 centre.
 
