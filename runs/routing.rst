@@ -422,8 +422,8 @@ the top at SS, hold +11.4 and +8.6 ps at FF, and no router violation. Global
 route ends with 68 (partition) and 346 (top) gcell edges over their
 adjusted capacity, every one with a free track. The top, built on the new
 partition views, took a different repair: its threshold voltage recovery
-moved 14,382 cells back to LVT and gave 40 back (R21: 5,649 and none), and
-its SLVT share is 25.5% against 32%. R22 is the layout of the clean-clone
+moved 14,382 cells back to LVT and gave 40 back (R21: 5,649 and none), which
+left 17.7% of its routed cells SLVT against 32% (``make check-targets``). R22 is the layout of the clean-clone
 sign-off run (sign-off record, R22 run).
 
 Test build w23 adds a 12 ps placement margin in the partition to R22, the
