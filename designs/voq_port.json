@@ -6,8 +6,9 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "voq_quad_tb",
-    "files": ["rtl/quad/*.v", "tb/voq_model_pkg.sv", "tb/voq_agents_pkg.sv", "tb/voq_quad_harness.sv", "tb/voq_quad_tb.sv"],
+    "files": ["rtl/quad/*.v", "tb/voq_upset_pkg.sv", "tb/voq_model_pkg.sv", "tb/voq_agents_pkg.sv", "tb/voq_quad_harness.sv", "tb/voq_quad_tb.sv"],
     "inc": [],
+    "defines": ["BENCH_UPSETS"],
     "instance": "dut.u_port0",
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=errors", "+test=registers", "+test=resets", "+test=link_dequeue", "+test=line_rate", "+test=fill", "+test=fairness", "+test=protocol", "+test=reset_transfer"]

@@ -10,8 +10,9 @@
   "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
   "bench": {
     "top": "voq_quad_tb",
-    "files": ["tb/voq_model_pkg.sv", "tb/voq_agents_pkg.sv", "tb/voq_quad_harness.sv", "tb/voq_quad_tb.sv"],
+    "files": ["tb/voq_upset_pkg.sv", "tb/voq_model_pkg.sv", "tb/voq_agents_pkg.sv", "tb/voq_quad_harness.sv", "tb/voq_quad_tb.sv"],
     "inc": [],
+    "defines": ["BENCH_UPSETS"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=errors", "+test=registers", "+test=resets", "+test=link_dequeue", "+test=line_rate", "+test=fill", "+test=fairness", "+test=protocol", "+test=reset_transfer"]
   },

@@ -10,8 +10,22 @@ module fakeram_256x128 (
 
     reg [127:0] mem [0:255];
 
+`ifdef BENCH_UPSETS
+    // Bit errors planted by the testbench, in every row at one edge
+    integer upsets_seen = 0;
+    integer row;
+`endif
+
     // A write leaves the read data unchanged
     always @(posedge clk) begin
+`ifdef BENCH_UPSETS
+        if (upsets_seen != voq_upset_pkg::upsets) begin
+            upsets_seen <= voq_upset_pkg::upsets;
+            for (row = 0; row < 256; row = row + 1) begin
+                mem[row] <= mem[row] ^ voq_upset_pkg::flip[row % 2];
+            end
+        end
+`endif
         if (ce_in) begin
             if (we_in) begin
                 mem[addr_in] <= wd_in;

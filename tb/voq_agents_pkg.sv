@@ -184,6 +184,7 @@ package voq_agents_pkg;
     int delay_min = 6;
     int delay_max = 6;
     bit hold_returns;
+    int let_out;             // held returns that go out all the same
     bit forced_returns;      // returns go out even in reset, for boundary cases
     bit lenient;             // while a core reset takes hold, partial and old cells pass
     bit quiet;               // in reset after it took hold, when no beat may appear
@@ -210,6 +211,7 @@ package voq_agents_pkg;
       tail_due = 0;
       returns.delete();
       hold_returns = 0;
+      let_out = 0;
     endfunction
 
     function void add_return(int port_in_channel, int vc, longint due, bit counts = 1);
@@ -273,9 +275,12 @@ package voq_agents_pkg;
         end
       end
 
-      if ((!hold_returns && !quiet) || forced_returns) begin
+      if ((!quiet && (!hold_returns || let_out > 0)) || forced_returns) begin
         foreach (returns[i]) begin
           if (returns[i].due <= cycle) begin
+            if (hold_returns && let_out > 0) begin
+              let_out--;
+            end
             credit_valid = 1'b1;
             credit_vc = returns[i].vc[1:0];
             credit_port = returns[i].port_in_channel[2:0];
@@ -291,7 +296,7 @@ package voq_agents_pkg;
 
     // returns held on purpose do not count
     function bit idle();
-      return (returns.size() == 0 || hold_returns) && !tail_due;
+      return (returns.size() == 0 || (hold_returns && let_out == 0)) && !tail_due;
     endfunction
   endclass
 

@@ -114,6 +114,7 @@ package voq_model_pkg;
     bit had_credit;
     bit void_cell;           // sent before a core reset
     logic [1:0] poison;      // expected poison of beat 0 and beat 1
+    logic [319:0] unchecked [2];  // data bits of beat 0 and beat 1 that a double error may leave wrong
     longint rx_cycle;
     longint tx_cycle;
     int tx_dest;
@@ -148,9 +149,11 @@ package voq_model_pkg;
     int unsigned checked;
     int unsigned dropped_seen;
 
-    // error counters expected in ERR[p][k] and ERR_EAST
+    // error counters expected in ERR[p][k] and ERR_EAST, and beats that
+    // add one to either ECC counter
     int err_count [PORTS][ERR_KINDS];
     int err_east;
+    int ecc_either [PORTS];
 
     // upstream credit state per port and VC, from the pins
     int outstanding [PORTS][VCS];
@@ -207,6 +210,7 @@ package voq_model_pkg;
         for (int k = 0; k < ERR_KINDS; k++) begin
           err_count[p][k] = 0;
         end
+        ecc_either[p] = 0;
         for (int d = 0; d < DEST_PORTS; d++) begin
           for (int v = 0; v < VCS; v++) begin
             last_serial[p][d][v] = -1;
@@ -258,6 +262,7 @@ package voq_model_pkg;
       record.beat0[50:19] = record.serial;
       record.beat0[127:96] = cell_crc(record.beat0, record.beat1);
       record.poison = 2'b00;
+      record.unchecked = '{default: '0};
       return record;
     endfunction
 
@@ -424,11 +429,8 @@ package voq_model_pkg;
       record = cells[key];
       cells.delete(key);
 
-      // A double error may leave word 0 of its beat uncorrected.
-      mask0 = '1;
-      mask1 = '1;
-      if (record.poison[0]) mask0[63:0] = '0;
-      if (record.poison[1]) mask1[63:0] = '0;
+      mask0 = ~record.unchecked[0];
+      mask1 = ~record.unchecked[1];
 
       if (record.void_cell && !in_reset_window) begin
         mismatch($sformatf("channel %0d: cell %0d.%0d from before the core reset left after it", channel, source, serial));

@@ -788,6 +788,25 @@ module voq_quad_harness (
   task automatic check_counters(bit clear);
     logic [31:0] data;
     for (int p = 0; p < PORTS; p++) begin
+      // Beats with both kinds of ECC error each count once, as either kind.
+      if (model.ecc_either[p] > 0) begin
+        logic [31:0] corrected;
+        logic [31:0] uncorrectable;
+        int extra [2];
+        reg_read_ok(ERR_BASE + 8 * p + ERR_ECC_CORR, corrected);
+        reg_read_ok(ERR_BASE + 8 * p + ERR_ECC_UNCORR, uncorrectable);
+        extra[0] = int'(corrected) - model.err_count[p][ERR_ECC_CORR];
+        extra[1] = int'(uncorrectable) - model.err_count[p][ERR_ECC_UNCORR];
+        if (extra[0] < 0 || extra[1] < 0 || extra[0] + extra[1] != model.ecc_either[p]) begin
+          mismatch($sformatf("port %0d: ECC counters read %0d and %0d, expected %0d and %0d with %0d more between them", p,
+                             corrected, uncorrectable, model.err_count[p][ERR_ECC_CORR], model.err_count[p][ERR_ECC_UNCORR],
+                             model.ecc_either[p]));
+        end else begin
+          model.err_count[p][ERR_ECC_CORR] += extra[0];
+          model.err_count[p][ERR_ECC_UNCORR] += extra[1];
+        end
+        model.ecc_either[p] = 0;
+      end
       for (int k = 0; k < ERR_KINDS; k++) begin
         reg_read_ok(ERR_BASE + 8 * p + k, data);
         if (data != model.err_count[p][k]) begin
@@ -1027,6 +1046,107 @@ module voq_quad_harness (
   // ------------------------------------------------------------------
   // errors
 
+  // Errors in a beat whose row has the bits of mask flipped in each of its
+  // three SRAMs, so bit k lands on bits k, 128 + k and 256 + k of the row,
+  // where word w takes bits 72w to 72w + 71. Bit 0 of the result stands for
+  // single errors and bit 1 for double errors, and unchecked gets the data
+  // bits that a double error may leave wrong.
+  function automatic logic [1:0] beat_errors(logic [127:0] mask, output logic [319:0] unchecked);
+    int flips [5] = '{0, 0, 0, 0, 0};
+    logic [1:0] found = 2'b00;
+    unchecked = '0;
+    for (int i = 0; i < 360; i++) begin
+      if (mask[i % 128]) begin
+        flips[i / 72]++;
+      end
+    end
+    for (int w = 0; w < 5; w++) begin
+      if (flips[w] == 1) begin
+        found[0] = 1'b1;
+      end else if (flips[w] == 2) begin
+        found[1] = 1'b1;
+        unchecked[64 * w +: 64] = '1;
+      end else if (flips[w] > 2) begin
+        $fatal(1, "mask %h puts %0d errors in word %0d", mask, flips[w], w);
+      end
+    end
+    return found;
+  endfunction
+
+  // Bits flip in the stored rows of one cell per port, each waiting behind
+  // its destination's east credit (limit 1), which the cell before it holds.
+  // The single errors walk through all 128 bits of the SRAM word, bits 0 to
+  // 63 in the first beat and 64 to 127 in the second, so every codeword bit
+  // of every word is hit alone. Each pair lies within one codeword in all
+  // three SRAMs, and 100 with 103 are check bits 4 and 7 of word 4. The
+  // pairs of the first beat keep clear of bits 17 to 50, the header's tag
+  // that names the cell, which a double error leaves wrong. The last mask,
+  // 62 with 89, gives single errors in words 0 to 3 and, as codeword bits 30
+  // and 57 of word 4, a double error whose syndrome 0x90 is alone in its beat.
+  // Such a beat must carry poison and counts as one ECC event, of either kind.
+  task automatic stored_bit_errors(int dests [PORTS]);
+    logic [127:0] first [$];
+    logic [127:0] second [$];
+    int pairs [8][2];
+    voq_cell waiting [PORTS];
+    pairs = '{'{0, 1}, '{100, 103}, '{64, 71}, '{16, 31}, '{72, 87}, '{104, 127}, '{95, 96}, '{40, 68}};
+    for (int k = 0; k < 64; k++) begin
+      first.push_back(128'(1) << k);
+      second.push_back(128'(1) << (64 + k));
+    end
+    for (int i = 0; i < 8; i += 2) begin
+      first.push_back((128'(1) << pairs[i][0]) | (128'(1) << pairs[i][1]));
+      second.push_back((128'(1) << pairs[i + 1][0]) | (128'(1) << pairs[i + 1][1]));
+    end
+    first.push_back((128'(1) << 62) | (128'(1) << 89));
+    second.push_back('0);
+
+    write_east_limit(0, 1);
+    hold_returns(1);
+    for (int p = 0; p < PORTS; p++) begin
+      void'(queue_cell(p, 0, id_of(dests[p], p), 0));
+    end
+    settle(400);
+
+    foreach (first[i]) begin
+      logic [319:0] unchecked [2];
+      logic [1:0] found [2];
+      for (int p = 0; p < PORTS; p++) begin
+        waiting[p] = queue_cell(p, 0, id_of(dests[p], i % 4), 0);
+      end
+      wait_upstream_sent(100);
+      wait_cycles(10);
+
+      found[0] = beat_errors(first[i], unchecked[0]);
+      found[1] = beat_errors(second[i], unchecked[1]);
+      for (int p = 0; p < PORTS; p++) begin
+        for (int b = 0; b < 2; b++) begin
+          waiting[p].poison[b] = found[b][1];
+          waiting[p].unchecked[b] = unchecked[b];
+          case (found[b])
+            2'b01: model.err_count[p][ERR_ECC_CORR]++;
+            2'b10: model.err_count[p][ERR_ECC_UNCORR]++;
+            2'b11: model.ecc_either[p]++;
+            default: ;
+          endcase
+        end
+      end
+      voq_upset_pkg::flip[0] = first[i];
+      voq_upset_pkg::flip[1] = second[i];
+      voq_upset_pkg::upsets++;
+
+      wait_cycles(2);
+      for (int p = 0; p < PORTS; p++) begin
+        central[dests[p] / 8].let_out = 1;
+      end
+      settle(400);
+    end
+
+    hold_returns(0);
+    settle(400);
+    write_east_limit(0, 8);
+  endtask
+
   task automatic run_errors();
     voq_cell record;
     int dests [PORTS];
@@ -1185,6 +1305,7 @@ module voq_quad_harness (
     reg_write_ok(ECC_INJECT_ADDR, 8 | 1);
     record = queue_cell(1, 0, id_of(dests[1], 2), 0);
     record.poison = 2'b01;
+    record.unchecked[0][63:0] = '1;
     model.err_count[1][ERR_ECC_UNCORR]++;
     settle(1000);
 
@@ -1193,6 +1314,7 @@ module voq_quad_harness (
     reg_write_ok(ECC_INJECT_ADDR, 8 | 0);
     record = queue_cell(0, 1, id_of(dests[0], 3), 0);
     record.poison = 2'b01;
+    record.unchecked[0][63:0] = '1;
     void'(queue_cell(0, 1, id_of(dests[0], 2), 0));
     model.err_count[0][ERR_ECC_UNCORR]++;
     settle(1000);
@@ -1209,6 +1331,7 @@ module voq_quad_harness (
     reg_write_ok(ECC_INJECT_ADDR, 12 | 2);
     record = queue_cell(2, 1, id_of(dests[2], 3), 0);
     record.poison = 2'b01;
+    record.unchecked[0][63:0] = '1;
     model.err_count[2][ERR_ECC_UNCORR]++;
     settle(1000);
 
@@ -1218,9 +1341,12 @@ module voq_quad_harness (
       reg_write_ok(ECC_INJECT_ADDR, 8 | port);
       record = queue_cell(port, c % VCS == 3 ? 0 : c % VCS, id_of(8 * c + 2, c % 4), 0);
       record.poison = 2'b01;
+      record.unchecked[0][63:0] = '1;
       model.err_count[port][ERR_ECC_UNCORR]++;
       settle(1000);
     end
+
+    stored_bit_errors(dests);
 
     // east credit returns to a count of zero (destinations 61 and 13 are idle)
     central[7].add_return(5, 1, cycle + 2);
@@ -2888,7 +3014,7 @@ module voq_quad_harness (
     case (test_name)
       "workload": watchdog_cycles = 40000;
       "latency": watchdog_cycles = 30000;
-      "errors": watchdog_cycles = 30000;
+      "errors": watchdog_cycles = 55000;
       "registers": watchdog_cycles = 70000;
       "resets": watchdog_cycles = 100000;
       "reset_transfer": watchdog_cycles = 65000;

@@ -11,14 +11,15 @@ mkdir -p "$out"
 runs=(${BENCH_RUNS:-workload latency errors registers resets reset_transfer link_dequeue line_rate fill fairness protocol})
 period=0.7111
 
-sources=(models/*.v "$rtl"/common/*.v "$rtl"/port/*.v "$rtl"/quad/*.v
+sources=(tb/voq_upset_pkg.sv models/*.v "$rtl"/common/*.v "$rtl"/port/*.v "$rtl"/quad/*.v
          tb/voq_port_checks.sv tb/voq_model_pkg.sv tb/voq_agents_pkg.sv tb/voq_quad_harness.sv tb/voq_quad_tb.sv)
 
 # The buffer checks are bound into every partition here and in the DESTS
 # runs, not in the sign-off bench, whose mutant and gate-level builds replace
-# the partition's modules and nets.
+# the partition's modules and nets. BENCH_UPSETS lets the testbench flip bits
+# in the SRAM models, and their package goes ahead of them.
 echo "building the testbench in $out"
-if ! verilator --binary --timing --assert -j 4 -Wno-fatal --top-module voq_quad_tb \
+if ! verilator --binary --timing --assert -j 4 -Wno-fatal -DBENCH_UPSETS --top-module voq_quad_tb \
        -Mdir "$out/obj" -o voq_quad_tb "${sources[@]}" > "$out/build.log" 2>&1; then
     tail -30 "$out/build.log"
     echo "testbench build failed"
