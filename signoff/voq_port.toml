@@ -89,6 +89,16 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
+# The partition's own testbench
+# The class bit of a request in a fair slot shows at no pin of the quad,
+# because the allocator ignores the class there. This bench drives one
+# partition alone and checks al_req slot by slot. As an extra bench it counts
+# in the mutants and coverage checks, but not at a release.
+[[extra_bench]]
+top = "voq_port_tb"
+files = ["tb/voq_model_pkg.sv", "tb/voq_port_tb.sv"]
+plusargs = ["+test=requests"]
+
 # Faults of the design review and of the resets
 # Each patch puts one failing case of the review, or one broken reset rule,
 # back into a copy of the RTL, and the run it names must then fail.

@@ -1,0 +1,621 @@
+// Partition testbench: one voq_port, its request register checked slot by slot
+`timescale 1ns/1ps
+
+module voq_port_tb;
+
+  import voq_model_pkg::*;
+
+  localparam int QUEUES = 256;
+  localparam int PER_CHANNEL = 32;
+  localparam int ROUNDS = 4;
+  localparam int UP_LIMIT = 95;
+
+  // Quad slots whose number modulo 8 is this are fair.
+  localparam int FAIR_SLOT = 5;
+
+  // Class thresholds of VC0 to VC3. VC2 and VC3 change class while their queues drain.
+  localparam int THRESHOLDS [VCS] = '{0, 'h1FF, 2, 1};
+
+  logic clk_core;
+  logic rst_n;
+  logic [3:0] scan_out;
+  logic rx_valid;
+  logic rx_sop;
+  logic [1:0] rx_vc;
+  logic [319:0] rx_data;
+  logic [3:0] rx_credit;
+  logic rt_req_valid;
+  logic [9:0] rt_req_dest;
+  logic rt_turn;
+  logic [5:0] rt_rsp_port;
+  logic rt_rsp_valid;
+  logic al_phase;
+  logic al_fair;
+  logic [55:0] al_req;
+  logic al_grant_valid;
+  logic [2:0] al_grant_chan;
+  logic [255:0] credit_ok;
+  logic xb_valid;
+  logic xb_sop;
+  logic [1:0] xb_vc;
+  logic [2:0] xb_port;
+  logic xb_poison;
+  logic [319:0] xb_data;
+  logic [35:0] cfg_credit_limit;
+  logic [35:0] cfg_threshold;
+  logic ev_crc;
+  logic ev_route;
+  logic ev_credit;
+  logic ev_nofree;
+  logic ev_ecc_corr;
+  logic ev_ecc_uncorr;
+  logic ev_frame;
+
+  voq_port dut (
+    .clk_core          (clk_core),
+    .rst_n             (rst_n),
+    .scan_en           (1'b0),
+    .scan_in           (4'd0),
+    .scan_out          (scan_out),
+    .rx_valid          (rx_valid),
+    .rx_sop            (rx_sop),
+    .rx_vc             (rx_vc),
+    .rx_data           (rx_data),
+    .rx_credit         (rx_credit),
+    .rt_req_valid      (rt_req_valid),
+    .rt_req_dest       (rt_req_dest),
+    .rt_turn           (rt_turn),
+    .rt_rsp_port       (rt_rsp_port),
+    .rt_rsp_valid      (rt_rsp_valid),
+    .al_phase          (al_phase),
+    .al_fair           (al_fair),
+    .al_req            (al_req),
+    .al_grant_valid    (al_grant_valid),
+    .al_grant_chan     (al_grant_chan),
+    .credit_ok         (credit_ok),
+    .xb_valid          (xb_valid),
+    .xb_sop            (xb_sop),
+    .xb_vc             (xb_vc),
+    .xb_port           (xb_port),
+    .xb_poison         (xb_poison),
+    .xb_data           (xb_data),
+    .cfg_credit_limit  (cfg_credit_limit),
+    .cfg_threshold     (cfg_threshold),
+    .cfg_inject_single (1'b0),
+    .cfg_inject_double (1'b0),
+    .ev_crc            (ev_crc),
+    .ev_route          (ev_route),
+    .ev_credit         (ev_credit),
+    .ev_nofree         (ev_nofree),
+    .ev_ecc_corr       (ev_ecc_corr),
+    .ev_ecc_uncorr     (ev_ecc_uncorr),
+    .ev_frame          (ev_frame)
+  );
+
+  // ------------------------------------------------------------------
+  // clock
+
+  real period_ns;
+  longint cycle;
+
+  initial begin
+    clk_core = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.7111;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    cycle = 0;
+  end
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+  end
+
+  // ------------------------------------------------------------------
+  // bench state
+  //
+  // Every variable is set here, since the simulator may fill the rest at random.
+
+  voq_model cells;
+  bit running;
+  longint release_cycle;
+
+  // upstream link layer
+  int credits [VCS];
+  voq_cell sending [$];
+  voq_cell tail;
+
+  // route lookups
+  bit answer_due;
+  logic [9:0] answer_id;
+
+  // what the bench drove, by cycle modulo 8
+  bit phase_at [8];
+  bit fair_at [8];
+  logic [255:0] credit_at [8];
+  bit credit_random;
+
+  // queue counts by cycle modulo 4, and the cells in each queue
+  int count_at [4][QUEUES];
+  voq_cell queued [QUEUES][$];
+
+  // requests seen, by evaluation cycle modulo 8 and channel, as queue in channel or -1
+  int request_at [8][CHANNELS];
+
+  // pointers of each channel (high, low, fair): the queue in channel last granted, -1 while unknown
+  int pointer [CHANNELS][3];
+
+  // grants the bench gives as the allocator, and their effects in the partition
+  int grant_at [8];
+  int dequeue_queue_at [8];
+  int dequeue_kind_at [8];
+  voq_cell departures [$];
+  longint departure_due [$];
+  voq_cell leaving;
+
+  // what the run reached
+  int checked_requests;
+  int pointed_requests;
+  int fair_requests [CHANNELS][2];
+  int normal_requests [CHANNELS][2];
+  int cells_out;
+
+  initial begin
+    rst_n = 1'b0;
+    rx_valid = 1'b0;
+    rx_sop = 1'b0;
+    rx_vc = '0;
+    rx_data = '0;
+    rt_turn = 1'b1;
+    rt_rsp_port = '0;
+    rt_rsp_valid = 1'b0;
+    al_phase = 1'b1;
+    al_fair = 1'b0;
+    al_grant_valid = 1'b0;
+    al_grant_chan = '0;
+    credit_ok = '0;
+    for (int v = 0; v < VCS; v++) begin
+      cfg_credit_limit[9 * v +: 9] = 9'(UP_LIMIT);
+      cfg_threshold[9 * v +: 9] = 9'(THRESHOLDS[v]);
+      credits[v] = 0;
+    end
+    cells = new();
+    running = 0;
+    release_cycle = 0;
+    tail = null;
+    leaving = null;
+    answer_due = 0;
+    answer_id = '0;
+    credit_random = 0;
+    for (int i = 0; i < 8; i++) begin
+      phase_at[i] = 1;
+      fair_at[i] = 0;
+      credit_at[i] = '0;
+      grant_at[i] = -1;
+      dequeue_queue_at[i] = -1;
+      dequeue_kind_at[i] = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        request_at[i][c] = -1;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        count_at[i][q] = 0;
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < 3; k++) begin
+        pointer[c][k] = -1;
+      end
+    end
+    checked_requests = 0;
+    pointed_requests = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      fair_requests[c] = '{0, 0};
+      normal_requests[c] = '{0, 0};
+    end
+    cells_out = 0;
+  end
+
+  // ------------------------------------------------------------------
+  // the quad around the partition, one cycle per falling edge
+
+  // Slot phase and fair slots as the quad drives them. Quad slot s starts
+  // when slot_first is high, and al_fair then names slot s + 2.
+  function automatic bit slot_first(longint at);
+    return !running || (at - release_cycle) % 2 == 0;
+  endfunction
+
+  function automatic bit fair_ahead(longint at);
+    longint slot = (at - release_cycle) / 2 + 2;
+    return running && slot % 8 == FAIR_SLOT;
+  endfunction
+
+  always @(negedge clk_core) begin
+    longint now;
+    now = cycle;
+    count_step(now);
+    if (running && !phase_at[(now - 2) % 8]) begin
+      check_requests(now - 1);
+    end
+    if (running) begin
+      check_departures(now);
+      check_events(now);
+    end
+
+    al_phase = slot_first(now);
+    rt_turn = slot_first(now);
+    al_fair = fair_ahead(now);
+    drive_upstream();
+    drive_route();
+    if (credit_random && now % 4 == 0) begin
+      for (int i = 0; i < 256; i++) begin
+        credit_ok[i] = ($urandom % 4) != 0;
+      end
+    end else if (!credit_random) begin
+      credit_ok = '0;
+    end
+    al_grant_valid = grant_at[now % 8] >= 0;
+    al_grant_chan = al_grant_valid ? 3'(grant_at[now % 8]) : 3'($urandom);
+    grant_at[now % 8] = -1;
+
+    phase_at[now % 8] = al_phase;
+    fair_at[now % 8] = al_fair;
+    credit_at[now % 8] = credit_ok;
+  end
+
+  // A grant to a request evaluated in cycle E drops its queue's count and
+  // moves its pointer at the end of cycle E + 5.
+  task automatic count_step(longint now);
+    int q;
+    count_at[now % 4] = count_at[(now + 3) % 4];
+    q = dequeue_queue_at[now % 8];
+    if (q >= 0) begin
+      count_at[now % 4][q]--;
+      pointer[q / PER_CHANNEL][dequeue_kind_at[now % 8]] = q % PER_CHANNEL;
+      dequeue_queue_at[now % 8] = -1;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // the request register against the specification (section Select)
+
+  // first queue of the set after the pointer
+  function automatic int round_robin(logic [PER_CHANNEL-1:0] set, int last);
+    for (int step = 1; step <= PER_CHANNEL; step++) begin
+      int j = (last + step) % PER_CHANNEL;
+      if (set[j]) begin
+        return j;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string queue_name(int j);
+    return $sformatf("queue %0d (port %0d VC %0d)", j, j / 4, j % 4);
+  endfunction
+
+  // The request evaluated in cycle E is on al_req in cycle E + 1. It sees
+  // the count of cycle E, the class bit of the count in E - 1, the credit
+  // and fair flag driven in E - 1, and the two requests before it in flight.
+  task automatic check_requests(longint evaluated);
+    int grantable [$];
+    int index = int'(evaluated % 8);
+    bit fair = fair_at[(evaluated - 1) % 8];
+    logic [255:0] credit = credit_at[(evaluated - 1) % 8];
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [PER_CHANNEL-1:0] eligible;
+      logic [PER_CHANNEL-1:0] high;
+      logic [PER_CHANNEL-1:0] chosen_from;
+      logic [6:0] field = al_req[7 * c +: 7];
+      int kind;
+      int expected;
+      int seen = int'(field[2:0]) * 4 + int'(field[4:3]);
+      bit expected_class;
+      string where;
+      string wanted;
+      string class_name;
+
+      for (int j = 0; j < PER_CHANNEL; j++) begin
+        int q = c * PER_CHANNEL + j;
+        int in_flight = int'(request_at[(evaluated + 6) % 8][c] == j) + int'(request_at[(evaluated + 4) % 8][c] == j);
+        eligible[j] = credit[q] && count_at[evaluated % 4][q] > in_flight;
+        high[j] = count_at[(evaluated + 3) % 4][q] > THRESHOLDS[j % 4];
+      end
+      where = $sformatf("cycle %0d channel %0d", evaluated, c);
+      if (fair) begin
+        kind = 2;
+        chosen_from = eligible;
+        where = {where, " (fair slot)"};
+        wanted = "eligible";
+      end else if ((eligible & high) != 0) begin
+        kind = 0;
+        chosen_from = eligible & high;
+        wanted = "eligible high-class";
+      end else begin
+        kind = 1;
+        chosen_from = eligible;
+        wanted = "eligible low-class";
+      end
+      expected = pointer[c][kind] < 0 ? -1 : round_robin(chosen_from, pointer[c][kind]);
+
+      request_at[index][c] = field[6] ? seen : -1;
+      if (field[6] != (eligible != 0)) begin
+        mismatch($sformatf("%s: request valid %b, but %0d queues are eligible", where, field[6], $countones(eligible)));
+        continue;
+      end
+      if (!field[6]) begin
+        continue;
+      end
+      checked_requests++;
+      if (expected >= 0) begin
+        pointed_requests++;
+      end
+      if (!chosen_from[seen]) begin
+        mismatch($sformatf("%s: request names %s, which is not among the %s queues %h", where, queue_name(seen), wanted,
+                           chosen_from));
+      end else if (expected >= 0 && expected != seen) begin
+        mismatch($sformatf("%s: request names %s, the pointer at %0d gives %s", where, queue_name(seen), pointer[c][kind],
+                           queue_name(expected)));
+      end
+      expected_class = fair ? high[seen] : kind == 0;
+      class_name = "low";
+      if (high[seen]) begin
+        class_name = "high";
+      end
+      if (field[5] != expected_class) begin
+        mismatch($sformatf("%s: request for %s has class bit %b, its queue's class is %s", where, queue_name(seen), field[5],
+                           class_name));
+      end
+      if (fair) begin
+        fair_requests[c][high[seen]]++;
+      end else begin
+        normal_requests[c][high[seen]]++;
+      end
+      if (!fair) begin
+        kind = high[seen] ? 0 : 1;
+      end
+      grantable.push_back(c * 4 + kind);
+    end
+
+    // The bench grants one request in most slots, in the cycle that the
+    // allocator's grant register would hold it.
+    if (grantable.size() > 0 && $urandom % 4 != 0) begin
+      int pick = grantable[$urandom % grantable.size()];
+      int c = pick / 4;
+      int q = c * PER_CHANNEL + request_at[index][c];
+      grant_at[(evaluated + 4) % 8] = c;
+      dequeue_queue_at[(evaluated + 6) % 8] = q;
+      dequeue_kind_at[(evaluated + 6) % 8] = pick % 4;
+      if (queued[q].size() == 0) begin
+        mismatch($sformatf("cycle %0d: granted queue %0d holds no cell", evaluated, q));
+      end else begin
+        departures.push_back(queued[q].pop_front());
+        departure_due.push_back(evaluated + 8);
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // cells on xb, beat 0 three cycles after the grant register
+
+  task automatic check_departures(longint now);
+    if (leaving != null) begin
+      if (!xb_valid || xb_sop || xb_data != leaving.beat1 || xb_poison) begin
+        mismatch($sformatf("cycle %0d: second beat of cell %0d wrong (valid %b, sop %b, poison %b)", now, leaving.serial,
+                           xb_valid, xb_sop, xb_poison));
+      end
+      leaving = null;
+    end else if (xb_valid) begin
+      if (departures.size() == 0 || !xb_sop) begin
+        mismatch($sformatf("cycle %0d: a beat on xb that no grant asked for", now));
+      end else begin
+        voq_cell record = departures.pop_front();
+        longint due = departure_due.pop_front();
+        int dest = record.id % DEST_PORTS;
+        if (due != now || xb_data != record.beat0 || int'(xb_vc) != record.vc || int'(xb_port) != dest % 8 || xb_poison) begin
+          mismatch($sformatf("cycle %0d: cell %0d (destination %0d VC %0d, due in cycle %0d) left as VC %0d port %0d, data %s",
+                             now, record.serial, dest, record.vc, due, xb_vc, xb_port,
+                             xb_data == record.beat0 ? "right" : "wrong"));
+        end
+        leaving = record;
+        cells_out++;
+      end
+    end
+    if (departures.size() > 0 && departure_due[0] < now) begin
+      mismatch($sformatf("cycle %0d: cell %0d due in cycle %0d did not leave", now, departures[0].serial, departure_due[0]));
+      void'(departures.pop_front());
+      void'(departure_due.pop_front());
+    end
+  endtask
+
+  task automatic check_events(longint now);
+    if ({ev_crc, ev_route, ev_credit, ev_nofree, ev_ecc_corr, ev_ecc_uncorr, ev_frame} != 0) begin
+      mismatch($sformatf("cycle %0d: error event %b (CRC, route, credit, no free cell, ECC, ECC, framing)", now,
+                         {ev_crc, ev_route, ev_credit, ev_nofree, ev_ecc_corr, ev_ecc_uncorr, ev_frame}));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // upstream: cells back to back, each on a credit seen in an earlier cycle
+
+  task automatic drive_upstream();
+    rx_valid = 1'b0;
+    rx_sop = 1'b0;
+    rx_vc = 2'($urandom);
+    rx_data = random_beat();
+    if (tail != null) begin
+      rx_valid = 1'b1;
+      rx_vc = 2'(tail.vc);
+      rx_data = tail.beat1;
+      tail = null;
+    end else if (sending.size() > 0 && credits[sending[0].vc] > 0) begin
+      voq_cell record = sending.pop_front();
+      credits[record.vc]--;
+      rx_valid = 1'b1;
+      rx_sop = 1'b1;
+      rx_vc = 2'(record.vc);
+      rx_data = record.beat0;
+      tail = record;
+    end
+    for (int v = 0; v < VCS; v++) begin
+      if (running && rx_credit[v]) begin
+        credits[v]++;
+        if (credits[v] > UP_LIMIT) begin
+          mismatch($sformatf("VC %0d holds %0d credits against a limit of %0d", v, credits[v], UP_LIMIT));
+        end
+      end
+    end
+  endtask
+
+  // Route entry e names destination port e modulo 64, valid. The answer is
+  // on rt_rsp in the cycle after the turn that held the request.
+  task automatic drive_route();
+    if (answer_due) begin
+      rt_rsp_valid = 1'b1;
+      rt_rsp_port = answer_id[5:0];
+    end
+    answer_due = rt_turn && rt_req_valid;
+    answer_id = rt_req_dest;
+  endtask
+
+  // ------------------------------------------------------------------
+  // the run
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  // Up to five queues of every channel, one of them on VC0 (always high
+  // class) and one on VC1 (always low), one to six cells each, sent with no
+  // east credit so that nothing is requested until all are linked.
+  task automatic fill(output int total);
+    int per_vc [VCS] = '{0, 0, 0, 0};
+    total = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      int queues = 2 + $urandom % 4;
+      for (int k = 0; k < queues; k++) begin
+        int j = k < 2 ? 4 * ($urandom % 8) + k : $urandom % PER_CHANNEL;
+        int q = c * PER_CHANNEL + j;
+        int cells_in = 1 + $urandom % 6;
+        if (queued[q].size() > 0 || per_vc[j % 4] + cells_in > UP_LIMIT - 10) begin
+          continue;
+        end
+        for (int n = 0; n < cells_in; n++) begin
+          voq_cell record = cells.new_cell(0, j % 4, (q / 4) + DEST_PORTS * ($urandom % 16));
+          queued[q].push_back(record);
+          sending.push_back(record);
+        end
+        per_vc[j % 4] += cells_in;
+        total += cells_in;
+      end
+    end
+    for (int waited = 0; waited < 2000 && (sending.size() > 0 || tail != null); waited++) begin
+      wait_cycles(1);
+    end
+    wait_cycles(20);
+    for (int i = 0; i < 4; i++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        count_at[i][q] = queued[q].size();
+      end
+    end
+  endtask
+
+  task automatic serve(int limit);
+    int waited = 0;
+    credit_random = 1;
+    while (waited < limit) begin
+      bit empty = departures.size() == 0 && leaving == null;
+      for (int q = 0; q < QUEUES && empty; q++) begin
+        empty = queued[q].size() == 0;
+      end
+      if (empty) begin
+        break;
+      end
+      wait_cycles(1);
+      waited++;
+    end
+    credit_random = 0;
+    wait_cycles(20);
+    for (int q = 0; q < QUEUES; q++) begin
+      if (queued[q].size() != 0 || count_at[0][q] != 0) begin
+        mismatch($sformatf("queue %0d still holds %0d cells after %0d cycles", q, queued[q].size(), limit));
+      end
+    end
+  endtask
+
+  task automatic run_requests();
+    repeat (16) @(negedge clk_core);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    running = 1;
+    for (int waited = 0; waited < 400 && credits.sum() < VCS * UP_LIMIT; waited++) begin
+      wait_cycles(1);
+    end
+    wait_cycles(10);
+    for (int v = 0; v < VCS; v++) begin
+      if (credits[v] != UP_LIMIT) begin
+        mismatch($sformatf("VC %0d advertised %0d credits after reset, limit %0d", v, credits[v], UP_LIMIT));
+      end
+    end
+    for (int round = 0; round < ROUNDS; round++) begin
+      int total;
+      fill(total);
+      serve(4000);
+      $display("round %0d: %0d cells", round, total);
+    end
+    for (int v = 0; v < VCS; v++) begin
+      if (credits[v] != UP_LIMIT) begin
+        mismatch($sformatf("VC %0d holds %0d credits at rest, limit %0d", v, credits[v], UP_LIMIT));
+      end
+    end
+    $display("%0d requests checked, %0d of them with their pointer known", checked_requests, pointed_requests);
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("channel %0d: fair slots %0d low and %0d high class, normal slots %0d low and %0d high class", c,
+               fair_requests[c][0], fair_requests[c][1], normal_requests[c][0], normal_requests[c][1]);
+      if (fair_requests[c][0] == 0 || fair_requests[c][1] == 0 || normal_requests[c][0] == 0 || normal_requests[c][1] == 0) begin
+        mismatch($sformatf("channel %0d did not request both classes in both kinds of slot", c));
+      end
+    end
+  endtask
+
+  initial begin
+    string test_name;
+    int unsigned seed;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "requests";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    fork
+      begin
+        wait_cycles(8000);
+        $display("watchdog: run %s still going after %0d cycles", test_name, cycle);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+    case (test_name)
+      "requests": run_requests();
+      default: mismatch($sformatf("unknown run %s", test_name));
+    endcase
+    if (mismatches == 0 && cells_out > 0) begin
+      $display("%0d cells checked, %0d cycles", cells_out, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d mismatches, %0d cells checked", mismatches, cells_out);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
