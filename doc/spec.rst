@@ -1327,17 +1327,46 @@ Verification
 ============
 
 The specification and a reference model in SystemVerilog come before the RTL.
-The quad's self-checking testbench ``voq_quad_tb`` is the only testbench, and
-it tests the partitions where they stand. It does not use DPI. The project's
-bench scripts also bind a checker of the buffer into every partition
-(Gelada-VOQ design review, case DR-4), which the sign-off bench leaves out.
-The testbench's runs are:
+The quad's self-checking testbench ``voq_quad_tb`` tests the partitions where
+they stand. It does not use DPI and does not reach inside the design. The
+project's bench scripts also bind a checker of the buffer into every
+partition (Gelada-VOQ design review, case DR-4), which the sign-off bench
+leaves out.
+
+Two things that the specification requires show at no pin of the quad, so
+the testbenches reach them another way.
+
+* Bit errors in the buffer. The register port's injection flips only
+  codeword bits 0 and 1 of word 0. The model of the 256x128 SRAM therefore
+  takes bit flips from a testbench package when the bench is built with
+  ``BENCH_UPSETS``. Each step of the package's count flips a mask of bits in
+  every row of every such SRAM at one edge, one mask for the rows of first
+  beats and one for second beats. Both the bench scripts and the sign-off
+  bench define it.
+* The class bit of a request in a fair slot, which the allocator ignores.
+  The partition's testbench ``voq_port_tb`` drives one ``voq_port`` alone,
+  acting as the route table, the allocator and the east credits, and checks
+  ``al_req`` of every channel in every slot against `Select`_. The check
+  takes the pointers as unknown until their first grant, since their reset
+  value is not specified. Its one run is ``requests``, four rounds of up to
+  five queues per channel, filled with no east credit and then drained with
+  random credit and random grants, at thresholds of 0, 0x1FF, 2 and 1 for
+  VC0 to VC3. The run fails unless every channel has requested both classes
+  in both kinds of slot. It is an extra bench of the partition's sign-off
+  configuration, so it counts in the mutants check but not at a release.
+
+The quad testbench's runs are:
 
 * ``workload``, the throughput run above,
 * ``latency``, with queues empty, channels idle and credit available, every
   arrival phase and both ports of a route copy active,
 * ``errors``, with CRC errors, invalid routes, credit violations, framing
-  errors and single and double ECC errors,
+  errors and single and double ECC errors, both injected through the
+  register port and flipped in the SRAMs while one cell per port waits
+  behind a held east credit (every codeword bit of every word alone, eight
+  pairs within a codeword, and a beat with single errors in words 0 to 3
+  and a double error in word 4, which must carry poison and counts as one
+  ECC event of either kind),
 * ``registers``, register traffic during cell traffic, with route writes and
   limit changes in both orders,
 * ``resets``, each reset alone and both together at the minimum length, from
