@@ -9,9 +9,12 @@ in the module, so all four ``u_port`` instances carry it, while a top mutant
 sits in one instance.
 
 Each survivor was read against the RTL. Four change something at the quad's
-pins and now have a test that fails on them. The other twelve change nothing
-that the quad's pins can show, for the reasons given below, and are recorded
-here instead of being tested.
+pins and have a test that fails on them. Four more change nothing at the
+quad's pins but break a rule of the specification that a testbench can still
+see: two ECC decoder compares, which only a real SRAM bit error reaches, and
+the class bit of a fair request on the partition's ``al_req`` pins. They now
+have tests too. The other eight change nothing that the quad's pins can show,
+for the reasons given below, and are recorded here instead of being tested.
 
 Killed survivors
 ----------------
@@ -23,22 +26,37 @@ scratch builds use the sign-off command's simulator options
 (``+verilator+rand+reset+1 +verilator+seed+1``), so every flop and memory
 starts at all ones as in those runs. The start value matters for partition
 mutant 110: with zeros the stuck entry never reports a cell as stored and the
-older runs would catch it, with ones it always does.
+older runs would catch it, with ones it always does. The quad testbench was
+built with ``BENCH_UPSETS`` and its package, as the bench scripts and the
+sign-off bench build it, and ``requests`` is the run of the partition's
+testbench ``voq_port_tb``. A top mutant in one instance was put in by giving
+that instance a copy of the partition and of ``ecc_dec`` under other names.
+The changes of partition 13, 93 and 103 were read from the sign-off
+command's draw, repeated with its own code for the partition's configuration,
+and top 12 follows this record's earlier description of it.
 
 =========  ======  ==========================================  ================  ======================================================================
 level      number  change                                      run               first failure on the scratch copy
 =========  ======  ==========================================  ================  ======================================================================
+partition  13      ``ecc_dec`` of word 4 compares the column   ``errors``        ``channel 0: cell 0.148 poison 00, expected 01``, the beat with
+                   0x98 with its syndrome's bit 3 held at 1                       single errors in words 0 to 3 and syndrome 0x90 in word 4
+partition  93      channel 6's class bit in a fair slot         ``requests``      ``cycle 344 channel 6 (fair slot): request for queue 5 (port 1 VC 1)
+                   stuck at 1 (``|(pick_fair & high)``)                           has class bit 1, its queue's class is low``
 partition  102     channel 7's ``older_fair`` loads in the      ``fairness``      ``high-class queues of destination 57 from port 1: channel 7 does
                    first cycle of the slot, not the second                        not rotate``
+partition  103     channel 3's class bit in a fair slot         ``requests``      ``cycle 344 channel 3 (fair slot): request for queue 7 (port 1 VC 3)
+                   inverted                                                       has class bit 0, its queue's class is high``
 partition  110     pending entry 2 never takes the writer's     ``errors``        ``channel 2: unknown or repeated cell (source 1, serial 61, ...)``,
                    outcome (``entry_stored``)                                     the good cell after the first lone first beat of the new part
+top        12      ``u_port1``'s word 0 compares the column     ``errors``        ``channel 2: cell 1.143 data differs: beat 0 xor 0...080000000000000,
+                   0xE0 (data bit 55) as 0xF0                                     beat 1 xor 0...0``, the single error at SRAM bit 55 of the first beat
 top        91      ``u_port2`` channel 3 ``oldest_fair`` at 0   ``fairness``      ``high-class queues of destination 26 from port 2: channel 3 does
                                                                                   not rotate``
 top        101     ``u_port3`` channel 7 ``recent_high`` at 1   ``fairness``      ``low-class queues of destination 59 from port 3: channel 7 does
                                                                                   not rotate``
 =========  ======  ==========================================  ================  ======================================================================
 
-The unmodified RTL passes both runs. The tests that kill them:
+The unmodified RTL passes every run named. The tests that kill them:
 
 * ``fairness`` runs the select rotation on every port. The first pass sends
   high-class queues from port 0 to channel 1, port 1 to channel 7, port 2 to
@@ -52,22 +70,34 @@ The unmodified RTL passes both runs. The tests that kill them:
   cells a round, four rounds a phase). An even port whose route turn comes
   second resolves such a cell from the entry, where the writer's outcome
   (not stored) must stop the link.
+* ``errors`` also flips bits in the buffer's SRAM models (Gelada-VOQ
+  specification, section Verification) while one cell per port waits behind
+  a held east credit. A mask flips its bits in all three 128-bit SRAMs of a
+  row. Sixty-four masks of one bit each cover the 128 SRAM bits, bits 0 to 63
+  in the first beat and 64 to 127 in the second, so every codeword bit of
+  every word takes a single error on every port. Eight pairs within one
+  codeword give double errors, and the last mask gives single errors in
+  words 0 to 3 with a double error in word 4 whose syndrome 0x90 is the only
+  one in its beat. Each beat must come out corrected, or poisoned where a
+  double error sits, and the counters must add one event per beat (either
+  kind for the mixed beat). Top 12 leaves data bit 55 uncorrected. Partition
+  13 takes syndrome 0x90 for column 0x98 and reports the mixed beat without
+  poison. The pair of bits 100 and 103 gives word 4 the same syndrome, but
+  its copies in words 1 and 3 poison that beat anyway, so only the mixed
+  beat shows the change.
+* ``requests`` drives one partition alone and checks ``al_req`` of every
+  channel in every slot against the select rules (Gelada-VOQ specification,
+  section Select). A request must be valid while a queue is eligible, name a
+  queue of the class and pointer that apply, and carry the class bit of the
+  named queue in a fair slot.
+  Every channel must make fair requests of both classes. The first fair slot
+  of the run shows both mutants.
 
 Survivors that change nothing at the quad's pins
 ------------------------------------------------
 
 The quad's pins are the ports of Gelada-VOQ interface, in the ``func`` mode
 and in the ``shift`` mode, where the RTL ties ``scan_out`` low.
-
-ECC decoder compares (partition 13, top 12).
-  The only codeword errors that the pins can cause are the register port's
-  injection, which flips codeword bit 0 (single) or bits 0 and 1 (double) of
-  word 0 of row 0. The syndromes that reach the decoder are therefore 0x00 in
-  every word, and 0x07 or 0x0C in word 0. Partition 13 forces syndrome bit 3
-  in word 4's compare against the column 0x98, so it compares 0x08 with 0x98,
-  false as before. Top 12 turns the column constant 0xE0 of one bit of
-  ``u_port1``'s word 0 into 0xF0. Neither value is 0x00, 0x07 or 0x0C. Both
-  would matter for a real SRAM bit error, which no pin can make.
 
 Test enable of a clock gate (partition 15, top 26).
   Inverting the test enable of the gate of ``xb_data`` (partition) or of
@@ -93,18 +123,6 @@ Queue table (partition 18).
   in the cycle after a link into that queue. The link has raised the count to
   at least 1 at that edge, or left it at its old count of at least 1 when it
   met a dequeue, so ``!empty`` is 1 there anyway.
-
-Class bit of a fair request (partition 93, 103).
-  Both change the class bit only when the pick was made in a fair slot. That
-  bit goes to ``al_req`` and to the request record, whose pointer update reads
-  the class only for a request that was not fair. The allocator ignores the
-  class in a fair slot (``first_high`` is ``request_high`` masked by
-  ``fair_slot``), and its fair slot is the one that ``select`` picked for,
-  by the slot phase and fair-slot timing of Gelada-VOQ specification, section
-  Slot phase and fair slots. The change is visible on the partition's
-  ``al_req`` pins, against the specification's rule that the class bit is
-  sent as computed in either case, but not at the quad's pins. The
-  partition is tested only where it stands, so no run can see it.
 
 Request valid bits (partition 97, 104).
   ``oldest_valid`` is read only together with the partition's grant register
@@ -134,7 +152,7 @@ Figures
 
 The sign-off command counts a survivor until it proves it equivalent, and its
 proof treats the SRAM outputs and the partition's inputs as free, so the
-twelve survivors above still count against the bars. The runs below are
+eight survivors above still count against the bars. The runs below are
 ``signoff run CONFIG --only lock,design,bench,mutants`` at commit 6ccd5d2,
 which drew the same mutants as the last whole runs.
 
@@ -148,6 +166,13 @@ level          all modules          control logic        run time of ``mutants``
 The same runs on the testbench of commit fb38b19, which adds reset cases,
 gave the same figures and survivors (2,284 s and 2,747 s), and their bench
 checks passed with the eleven runs at 17.3 s (partition) and 16.7 s (top).
-The bars are 26 of 30 and 14 of 20. The survivors left are exactly the twelve
-argued above: partition 13, 15, 16, 18, 93, 97, 103 and 104, top 12, 26, 29
-and 109.
+The bars are 26 of 30 and 14 of 20. The survivors of those runs were
+partition 13, 15, 16, 18, 93, 97, 103 and 104, and top 12, 26, 29 and 109.
+
+The ``mutants`` check has not been run since partition 13, 93 and 103 and
+top 12 got their tests, so the table holds no figure for them. The partition's
+testbench is an extra bench of the partition's configuration, which the
+check counts, but not at a release. With the new tests the top's
+``signoff run --only bench`` passes (23.3 s of runs on a busy machine), the
+eleven runs also pass from a start of all ones, ``requests`` from zeros, ones
+and random starts, and the ``DESTS`` runs at 32 and 16.
