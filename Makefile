@@ -361,6 +361,12 @@ signoff-port: signoff-port-run
 signoff-quad: layout signoff-port-run check-bumps
 	signoff run signoff/voq_quad.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/voq_quad
 
+# The recorded figures that the sign-off command compares, rewritten by hand
+# from the reports of the last whole runs once those runs are recorded
+.PHONY: record-figures
+record-figures:
+	python3 flow/report/record_figures.py --record runs/signoff.csv --reports $(SIGNOFF_DIR)
+
 # GDS, abstract, timing views, netlist, parasitics and constraints of each level.
 # The kit has one set of extraction rules, so one SPEF serves every corner.
 HANDOFF_CORNERS := SS TT FF
