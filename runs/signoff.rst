@@ -1,6 +1,164 @@
 Whole sign-off runs
 ===================
 
+R22 run, from a clean clone at b8ceaba
+--------------------------------------
+
+``make -k -j2 signoff SIGNOFF_JOBS=6`` was run in a fresh clone of commit
+b8ceaba, beside the locked limits, with its build folder inside the clone.
+It built routing record R22, the flow's final slack being +12.46 and +11.38 ps
+in the partition and +11.25 and +8.62 ps at the top. The own checks all
+passed, and each bad-input case failed as it should:
+
+==========================  ==============================================================
+own check                   result
+==========================  ==============================================================
+``check-floorplan``         pass at both levels, bump map as committed
+``check-routed``            0 unrouted nets and 0 router violations at both levels
+``flat-timing``             SS setup +6.83 ps, hold +31.52 ps; FF setup +135.99 ps, hold
+                            +8.62 ps; TNS 0 everywhere
+``check-targets``           utilization 64.0%, channels 11.97 um, SLVT 17.3% and 17.7%,
+                            82,495 and 71,255 cells other than fill
+``equiv``                   EQUIVALENT at both levels
+``scan-shift``              4 chains in the partition and 21 at the top, no mismatch
+``four-state``              every control output known after reset at both levels
+``check-handoff``           every LEF and Liberty read back; port slack on the views within
+                            1.34 ps of the routed level at SS, TT and FF (limit 5 ps)
+==========================  ==============================================================
+
+Partition ``voq_port``::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 44 s
+    PASS  size         2 of 2 items passed, 50 s
+    PASS  structure    6 of 6 items passed, 62 s
+    PASS  design       14 of 14 items passed, 67 s
+    PASS  grid         7 of 7 items passed, 68 s
+    PASS  lvs          7 of 7 items passed, 243 s
+    PASS  equiv        6 of 6 items passed, 327 s
+    PASS  electrical   13 of 13 items passed, 593 s
+    PASS  parasitics   3 of 3 items passed, 595 s
+    PASS  slack        36 of 36 items passed, 597 s
+    PASS  corners      11 of 11 items passed, 597 s
+    PASS  crossings    2 of 2 items passed, 862 s
+    PASS  rtl          7 of 7 items passed, 1848 s
+    PASS  exceptions   3 of 3 items passed, 2103 s
+    PASS  constrained  19 of 19 items passed, 2104 s
+    PASS  clocks       10 of 10 items passed, 2104 s
+    PASS  sdc          20 of 20 items passed, 2105 s
+    PASS  power        3 of 3 items passed, 2242 s
+    PASS  routing      6 of 6 items passed, 2727 s
+    PASS  macros       11 of 11 items passed, 2742 s
+    PASS  bench        14 of 14 items passed, 2781 s
+    PASS  coverage     3 of 3 items passed, 2812 s
+    PASS  gatesim      22 of 22 items passed, 2923 s
+    PASS  ir           2 of 2 items passed, 3019 s
+    PASS  drc          3 of 3 items passed, 3247 s
+    PASS  mutants      2 of 2 items passed, 3435 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 1879 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS voq_port: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Setup at SS was +7.1 ps, from the data SRAM of bank 0, slice 1, into a
+syndrome register of word 2, and hold at FF +11.2 ps, on a scan path in the
+queue table. The drop was 0.33% on VDD, at ``clkbuf_leaf_214`` (242.406,
+164.97), and 0.28% on VSS, against 0.5%. VDD's worst stands where R21's VSS
+read 0.55% (routing record, R22). The mutant check caught 26 of 30 and 16 of the
+20 in control logic (2 more proved equivalent by the command), the five
+faults were caught, and power at the workload was 162.6 mW.
+
+Top ``voq_quad``, after the partition's run and on the same build::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 49 s
+    PASS  size         2 of 2 items passed, 51 s
+    PASS  structure    7 of 7 items passed, 56 s
+    PASS  design       14 of 14 items passed, 70 s
+    PASS  equiv        6 of 6 items passed, 165 s
+    PASS  crossings    8 of 8 items passed, 880 s
+    PASS  parasitics   3 of 3 items passed, 989 s
+    PASS  electrical   13 of 13 items passed, 989 s
+    PASS  slack        36 of 36 items passed, 992 s
+    PASS  corners      11 of 11 items passed, 994 s
+    PASS  grid         7 of 7 items passed, 1033 s
+    PASS  lvs          7 of 7 items passed, 1076 s
+    PASS  bench        15 of 15 items passed, 1089 s
+    PASS  rtl          6 of 6 items passed, 1512 s
+    PASS  coverage     3 of 3 items passed, 1621 s
+    PASS  power        4 of 4 items passed, 2277 s
+    PASS  macros       11 of 11 items passed, 2636 s
+    PASS  ir           2 of 2 items passed, 3173 s
+    PASS  exceptions   3 of 3 items passed, 3448 s
+    PASS  clocks       16 of 16 items passed, 3449 s
+    PASS  constrained  19 of 19 items passed, 3449 s
+    PASS  sdc          21 of 21 items passed, 3458 s
+    PASS  gatesim      22 of 22 items passed, 3470 s
+    PASS  routing      6 of 6 items passed, 4065 s
+    PASS  mutants      2 of 2 items passed, 5786 s
+    PASS  drc          3 of 3 items passed, 6635 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       11 of 11 items passed, 2094 s
+    FAIL  record       17 of 18 items passed, 0 s
+            fail wire_length_um: 1.7319e+06, recorded as 1.6967e+06 (within 3.39e+04)
+    SIGNOFF FAIL voq_quad (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, rebuilt
+
+(Lines of checks that passed are shown without their notes.) Setup at SS was
++12.0 ps, on ``rx2_data[226]`` into ``u_port2``, and hold at FF +7.8 ps, on a
+scan path into the east credit counters. TNS was 0 at every corner in both
+modes. The drop was 0.66% and 0.76% against 1.5%, the mutant check caught 27
+of 30 and 19 of the 20 in control logic, all eleven faults were caught, and
+power at the workload was 743.8 mW. The ``levels`` check matched the
+partition's run of the same build.
+
+Failure classes
+~~~~~~~~~~~~~~~
+
+==========  =====  ======================  ================================================
+class       count  worst                   cause and fix
+==========  =====  ======================  ================================================
+record      1      wire length 1.7319e+06  ``runs/signoff.csv`` still held the release's
+            item   um against 1.6967e+06   figures, and the top's wire length had moved
+                   recorded (2.1%, limit   2.1%. The figures of both R22 runs are now
+                   2%)                     recorded (``make record-figures``). No whole
+                                           run has been made since.
+==========  =====  ======================  ================================================
+
+Every other check passed at both levels, and R21's class (the partition's
+VSS drop) is closed at 0.28%. Five worst setup paths at SS of each level:
+
+========  =========  ========================================================================
+level     slack ps   path, and what limits it
+========  =========  ========================================================================
+voq_port  +7.1       data SRAM of bank 0 to a syndrome register of word 2, through a read net
+                     that global route leaves 70 um longer than placement estimates
+voq_port  +8.4       ``rt_turn`` to ``u_pending.waiting``, the route turn input in its budget
+voq_port  +10.4      data SRAM of bank 0 to a syndrome register of word 3, as the first
+voq_port  +11.6      ``cfg_inject_single`` to ``u_writer.inject_single_armed``, input budget
+voq_port  +13.7      ``rt_turn`` to ``u_pending.rt_req_valid``, input budget
+voq_quad  +12.0      ``rx2_data[226]`` into ``u_port2``, the top's 250 ps input budget
+                     against the partition's receive setup
+voq_quad  +12.6      ``u_xbar.g_source[3].beat[204]`` to ``u_xbar.g_channel[0].beat[204]``,
+                     the one-cycle crossbar trunk to the east edge
+voq_quad  +12.6      ``u_xbar.g_source[3].beat[232]`` to ``u_xbar.g_channel[0].beat[232]``
+voq_quad  +13.4      ``rx2_data[258]`` into ``u_port2``
+voq_quad  +13.7      ``rx3_data[226]`` into ``u_port3``
+========  =========  ========================================================================
+
+The SRAM's clock-to-output in these paths comes from its typical-only view,
+an estimate. The ``--release`` runs were not made on R22. The testbench has
+since gained the tests of the mutant survivors record, whose ``--only`` runs
+at a38bfbe are recorded there; the whole runs above used the testbench of
+b8ceaba.
+
 R21 run, from a clean clone at ae0983d
 --------------------------------------
 
