@@ -292,3 +292,27 @@ starts and one of all ones.
      - ``test=resets``, the same latency after releases of either parity
    * - neighbours that leave reset after the core
      - ``test=resets`` (DR-12)
+
+Cases from the mutant check
+---------------------------
+
+Surviving mutants of the sign-off command's mutant check pointed at cases
+that no run covered. They did not fail on the plan, and are listed here with
+the run that now covers each (runs, Mutant survivors).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - covered by
+   * - a stored bit error in each codeword bit of each word of a cell
+       waiting in the buffer, and two errors in one codeword
+     - ``test=errors``, one cell a port held behind its east credit while
+       bits are flipped in every stored row, with corrected data, poison
+       per beat and both ECC counters checked, and one beat with single
+       errors in words 0 to 3 and a double error in word 4
+   * - the class bit of a request in a fair slot, which the allocator
+       ignores, sent as computed
+     - ``test=requests`` of the partition's own testbench ``voq_port_tb``,
+       valid, class, VC and port of every channel's request in every slot
