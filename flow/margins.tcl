@@ -5,12 +5,17 @@
 # port inputs whose hold at FF on ideal clocks is under 46 ps get hold buffers
 # behind the tree, and each ps of hold they add at FF costs the input about
 # 3.2 ps of setup at SS (correlation record, fourth measurement). Placement
-# charges that cost to each such register as an earlier capture clock, and
-# needs no margin on top. At the top the optimism lies on port paths of several
-# kinds, so placement keeps a plain margin there.
+# charges that cost to each such register as an earlier capture clock.
 set hold_allowance(voq_port) {46 3.2}
-set setup_margin(place,voq_port) 0
-set setup_margin(place,voq_quad) 20
+
+# Placement's repair sizes the whole design for slack and area, so most paths
+# end well over its margin, while sign-off's worst paths lose their slack at
+# global route. With margins of 0 and 20 ps the placed WNS stood 24.7 ps
+# (partition) and 26.0 ps (top) above sign-off's. At 30 ps the partition's
+# repair still ended 8 ps over its margin and read 3.6 ps optimistic, so the
+# partition takes 40 ps (correlation record, seventh measurement).
+set setup_margin(place,voq_port) 40
+set setup_margin(place,voq_quad) 30
 
 # Each stage repairs to its own margin, so that the slack left after the wires
 # of the next stage are known stays positive. The values come from the slack of
