@@ -1284,33 +1284,41 @@ Each stage repairs setup to a margin of its own. For the 500 worst endpoints
 at SS by extracted slack, the stage's slack less its margin must lie within
 35 ps of the extracted slack at the median, and the stage's WNS less the
 margin must not be above the extracted WNS. The table gives each margin with
-the figures after it, taken on the layout of commit ae0983d (routing record
-R21) in the correlation record (Wire RC and stage margins against
-extraction, section Fifth measurement, with a hold allowance at placement).
-Each figure is the stage's slack less the margin less the extracted slack, in
-ps, so a positive one is optimistic.
+the figures after it, taken on the layout of commit 3416575 (routing record
+R25) in the correlation record (Wire RC and stage margins against
+extraction, section Seventh measurement, with placement margins from the
+drift). Each figure is the stage's slack less the margin less the extracted
+slack, in ps, so a positive one is optimistic.
 
-============  ==============  ==============  ===========  ==============  ===========
-stage         margin          port, median    port, WNS    top, median     top, WNS
-============  ==============  ==============  ===========  ==============  ===========
-placement     0 port, 20 top  +19.3           +11.9        +11.6           -3.1
-clock tree    15              +0.4            +0.0         -21.0           -43.2
-global route  9               -25.7           -35.1        -21.3           -63.9
-============  ==============  ==============  ===========  ==============  ===========
+============  ================  ==============  ===========  ==============  ===========
+stage         margin            port, median    port, WNS    top, median     top, WNS
+============  ================  ==============  ===========  ==============  ===========
+placement     40 port, 30 top   -19.1           -17.8        +27.7           -6.9
+clock tree    15                -9.8            -27.6        -28.6           -52.0
+global route  9                 -17.5           -24.4        -20.2           -81.6
+============  ================  ==============  ===========  ==============  ===========
 
 Placement runs on ideal clocks and before hold repair. In the partition the
 inputs whose hold at FF on ideal clocks is short take hold buffers at the
 tree stage, and these cost their setup at SS. On R17 the drift of such an
 input fitted 3.2 ps of setup for each ps by which its hold falls under 46 ps
 (528 endpoints, median residual 6 ps), so placement charges that allowance
-to each such register as extra setup uncertainty at its clock pin and keeps
-no margin of its own. For example, on R17 ``credit_ok[5]`` had 21.0 ps of hold at
-FF on ideal clocks, and its register's setup uncertainty at placement is
+to each such register as extra setup uncertainty at its clock pin. For
+example, on R17 ``credit_ok[5]`` had 21.0 ps of hold at FF on ideal clocks,
+and its register's setup uncertainty at placement is
 21 + 3.2 x (46 - 21.0) = 101 ps. About 31 ps of the 46 comes from the hold
 margin of 8 ps, the derates on the mean latency of 159 ps at FF and the port
-registers' spread of 6.6 ps. At the top the drift lies on port paths of
-several kinds with no common cause, and placement keeps a margin of 20 ps,
-inside the 11 to 80 ps that R17 allowed.
+registers' spread of 6.6 ps.
+
+Placement's repair sizes the whole design for slack and area, so most paths
+end well over a small margin, while the paths that end worst at sign-off
+lose their slack later, at global route. With margins of 0 ps (partition) and
+20 ps (top), placement's WNS stood 24.7 and 26.0 ps above the extracted WNS
+on R22. At 30 ps the top met both conditions, and the partition's repair
+ended 7.7 ps over its margin and read 3.6 ps optimistic. The partition's
+40 ps covers the 33.6 ps measured then and the 13 ps by which that drift had
+moved between two layouts (R21 and R22). At 40 ps the partition's repair
+stops at about 37 ps, where a further step costs more area than it gains.
 
 The clock tree's margin may lie between 3.2 and 44.1 ps on f3d64f8 and
 between -2.8 and 22.2 ps on b14e939, so 15 ps serves both. Global route may
@@ -1323,8 +1331,7 @@ every path. With the route stage's 10 ps as its floor it spent 69 to 79 ps on
 half of the top's 500 worst endpoints on R18, and the top's tree stage then
 read 48.9 ps optimistic at the median.
 
-On R21 every stage meets both conditions except the partition's placement,
-whose WNS stands 11.9 ps above sign-off's. That miss is open.
+On R25 every stage of both levels meets both conditions.
 
 Verification
 ============

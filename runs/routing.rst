@@ -84,6 +84,13 @@ R22   as R22                                      voq_quad  final    +11.3      
 w23   R22 with a 12 ps placement margin in the   voq_port  final    +11.5       0          +11.6      none        0           28,718
       partition (test build, not kept)
 w23   as w23                                      voq_quad  final    -3.5        -21        +5.6       none        0           193,297
+w24   R22 with placement margins of 30 ps at      voq_port  final    +13.4       0          +11.8      none        0           28,711
+      both levels (test build, not kept)
+w24   as w24                                      voq_quad  final    +11.9       0          +8.8       none        0           193,329
+R25   R22 with placement margins of 40 ps in     voq_port  final    +14.2       0          +12.6      none        0           28,721
+      the partition and 30 ps at the top
+      (3416575)
+R25   as R25                                      voq_quad  final    +13.1       0          +8.5       none        0           193,207
 ====  ==========================================  ========  =======  ==========  =========  =========  ==========  ==========  ==========
 
 "None" for overflow means that no gcell edge lacks a free track at the end of
@@ -441,3 +448,23 @@ The partition's SS view asks 77.0 ps of setup at ``rx_data[62]`` for the
 fastest input slew, against 40.5 ps on R22. With the margin the partition's
 path behind that pin is about 37 ps longer, which the top cannot win back on
 a path from its own input to the partition's pin. w23 is not kept.
+
+R25
+---
+
+R25 sets placement's setup margin from the drift that the sixth correlation
+measurement found on R22, 40 ps in the partition and 30 ps at the top in
+place of 0 and 20 ps (correlation record, seventh measurement). Test build
+w24, at 30 ps on both levels, closed at +13.4 ps (partition) and +11.9 ps
+(top), but left the partition's placement 3.6 ps optimistic at WNS, so the
+partition's margin went up to 40 ps.
+
+R25 closes in the flow with setup +14.2 ps in the partition and +13.1 ps at
+the top at SS, hold +12.6 and +8.5 ps at FF, and no router violation. Global
+route ends with 34 (partition) and 594 (top) gcell edges over their adjusted
+capacity, every one with a free track. The partition's utilization is 64.1%,
+the SLVT share 16.3% (partition) and 21.2% (top) against 32%, and the top has
+71,815 cells other than fill against its ceiling of 72,000 (``make
+check-targets``). The partition's placement repair now works on 170
+endpoints in its second pass, against 11 on R22. R25 is the layout of the
+clean-clone sign-off run of commit 3416575.
