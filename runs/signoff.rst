@@ -1,6 +1,92 @@
 Whole sign-off runs
 ===================
 
+R25 run, from a clean clone at 3416575
+--------------------------------------
+
+``make -k -j2 signoff SIGNOFF_JOBS=6`` was run in a fresh clone of commit
+3416575, beside the locked limits, with its build folder linked from the
+clone to a cache folder. It built routing record R25, the flow's final slack being +14.17 and
++12.57 ps in the partition and +13.14 and +8.45 ps at the top. Its layout is
+the same, DEF for DEF, as that of the test build on which the seventh
+correlation measurement was first taken. The own checks all passed, and each
+bad-input case failed as it should:
+
+==========================  ==============================================================
+own check                   result
+==========================  ==============================================================
+``check-floorplan``         pass at both levels, bump map as committed
+``check-routed``            0 unrouted nets and 0 router violations at both levels
+``flat-timing``             SS setup +1.87 ps, hold +29.18 ps; FF setup +136.78 ps, hold
+                            +8.50 ps; TNS 0 everywhere
+``check-targets``           utilization 64.1%, channels 11.97 um, SLVT 16.3% and 21.2%,
+                            82,640 and 71,815 cells other than fill
+``equiv``                   EQUIVALENT at both levels
+``scan-shift``              4 chains in the partition and 21 at the top, no mismatch
+``four-state``              every control output known after reset at both levels
+``check-handoff``           every LEF and Liberty read back; port slack on the views within
+                            1.39 ps of the routed level at SS, TT and FF (limit 5 ps)
+==========================  ==============================================================
+
+The flat worst path at SS is the top's own, ``tx1_credit_vc[1]`` into
+``u_eastcredit.return_vc_in[3]``, at +1.87 ps, while the flow reads +13.14 ps
+for the top alone on the partition views. Flat timing refers each port's budget to the
+register whose clock arrival lies nearest the mean of the whole quad's
+registers, partitions included, while the top's sign-off takes the mean of
+the top's own. We have not traced this path further. The worst flat path
+across a partition edge is ``rx3_data[144]`` into ``u_port3``, at +6.78 ps.
+
+Partition ``voq_port``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 40 s
+    PASS  size         2 of 2 items passed, 47 s
+    PASS  structure    6 of 6 items passed, 60 s
+    PASS  grid         7 of 7 items passed, 65 s
+    PASS  design       14 of 14 items passed, 85 s
+    PASS  lvs          7 of 7 items passed, 252 s
+    PASS  parasitics   3 of 3 items passed, 524 s
+    PASS  electrical   13 of 13 items passed, 524 s
+    PASS  slack        36 of 36 items passed, 526 s
+    PASS  corners      11 of 11 items passed, 526 s
+    PASS  equiv        6 of 6 items passed, 1263 s
+    PASS  crossings    2 of 2 items passed, 1265 s
+    PASS  exceptions   3 of 3 items passed, 2075 s
+    PASS  constrained  19 of 19 items passed, 2075 s
+    PASS  clocks       10 of 10 items passed, 2076 s
+    PASS  sdc          20 of 20 items passed, 2076 s
+    PASS  macros       11 of 11 items passed, 2141 s
+    PASS  coverage     3 of 3 items passed, 4022 s
+    PASS  power        3 of 3 items passed, 4056 s
+    PASS  bench        14 of 14 items passed, 4059 s
+    PASS  routing      6 of 6 items passed, 4178 s
+    PASS  rtl          7 of 7 items passed, 4296 s
+    PASS  gatesim      22 of 22 items passed, 4405 s
+    PASS  ir           2 of 2 items passed, 4526 s
+    PASS  drc          3 of 3 items passed, 4745 s
+    PASS  mutants      2 of 2 items passed, 4973 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 3063 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS voq_port: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Setup at SS was +14.5 ps, on the ``al_grant_valid`` input into
+``u_dequeue.grant_now[0]`` (its input budget), and hold at FF +11.8 ps, on
+``rx_data[26]`` into the receive register. The drop was 0.35% on VDD, at
+``rebuffer5639`` (190.566, 161.73), and 0.40% on VSS, at
+``clkbuf_leaf_356_clk_core`` (242.406, 165.24), against 0.5%. The VSS figure
+rose from 0.28% on R22. It stands at the west end of the row segments east
+of the easternmost register file, where R21's VSS drop failed. The mutant check caught 27 of
+30 and 18 of the 20 in control logic (16 of 20 by the quad's testbench
+alone, which is what a release counts), the five faults were caught, and
+power at the workload was 163.0 mW.
+
+The top's run on the same build had not ended when this was written.
+
 R22 run, from a clean clone at b8ceaba
 --------------------------------------
 
