@@ -2,31 +2,31 @@ name,figure,value
 voq_port,bench_cell_latency_max_cycles,17
 voq_port,bench_credit_latency_max_cycles,2
 voq_port,bench_throughput_beats_per_9_cycles,32
-voq_port,cell_area_um2,10626.9
+voq_port,cell_area_um2,10642.4
 voq_port,core_area_um2,44830.7
 voq_port,die_area_um2,45483.1
 voq_port,excepted_endpoints,0
 voq_port,exceptions,2
-voq_port,hold_slack_ns,0.011248
+voq_port,hold_slack_ns,0.011834
 voq_port,period_ns,0.7111
-voq_port,power_mw,162.6
-voq_port,setup_slack_ns,0.007138
+voq_port,power_mw,163.003
+voq_port,setup_slack_ns,0.01448
 voq_port,synth_cells,66279
 voq_port,timed_endpoints,50764
-voq_port,wire_length_um,766492
+voq_port,wire_length_um,766889
 voq_quad,bench_cell_latency_max_cycles,17
 voq_quad,bench_credit_latency_max_cycles,2
 voq_quad,bench_throughput_beats_per_9_cycles,32
-voq_quad,cell_area_um2,8233.73
+voq_quad,cell_area_um2,8107.82
 voq_quad,core_area_um2,290719
 voq_quad,die_area_um2,292691
 voq_quad,excepted_endpoints,234
 voq_quad,exceptions,16
-voq_quad,hold_slack_ns,0.007766
+voq_quad,hold_slack_ns,0.008019
 voq_quad,max_delays_ns,10.7111
 voq_quad,period_ns,0.7111
-voq_quad,power_mw,743.785
-voq_quad,setup_slack_ns,0.011984
+voq_quad,power_mw,744.172
+voq_quad,setup_slack_ns,0.004716
 voq_quad,synth_cells,37677
 voq_quad,timed_endpoints,41896
-voq_quad,wire_length_um,1.73186e+06
+voq_quad,wire_length_um,1.74748e+06
