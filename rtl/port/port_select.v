@@ -1,8 +1,9 @@
 // Request selection for the eight east channels of one port.
 // In the second cycle of every partition slot each channel picks one eligible queue from registered
-// state: the high class first, round-robin within each class, or in a fair slot any class with a
-// pointer of its own. The pick loads the request register behind al_req and then ages through two
-// more registers, so that the grant of a request, five cycles after it was loaded, names its queue.
+// state: the high class first, round-robin within each class. In the slots of a fair window the
+// channel asks instead for the target it recorded before the window, whenever that queue is
+// eligible. The pick loads the request register behind al_req and then ages through two more
+// registers, so that the grant of a request, five cycles after it was loaded, names its queue.
 module port_select #(
     parameter DESTS = 64
 ) (
@@ -79,12 +80,15 @@ module port_select #(
             reg [INDEX_BITS-1:0]  last_high;
             reg [INDEX_BITS-1:0]  last_low;
             reg [INDEX_BITS-1:0]  last_fair;
+            reg [PER_CHANNEL-1:0] target;
+            reg [INDEX_BITS-1:0]  target_index;
 
             wire [INDEX_BITS-1:0] oldest_index = {oldest_port[2:GROUP_BITS], oldest_vc};
 
             wire [PER_CHANNEL-1:0]   high = queue_high[PER_CHANNEL*c +: PER_CHANNEL];
             wire [PER_CHANNEL-1:0]   has_credit;
             wire [PER_CHANNEL-1:0]   has_cells;
+            wire [PER_CHANNEL-1:0]   ready;
             wire [PER_CHANNEL-1:0]   eligible;
             wire [2*PER_CHANNEL-1:0] queue_vc;
             wire [3*PER_CHANNEL-1:0] port_bits;
@@ -100,6 +104,7 @@ module port_select #(
 
                 assign has_credit[j] = credit[{CHANNEL, GROUP_PORT[2:0] | (port & LOW_PORT[2:0]), VC[1:0]}];
                 assign has_cells[j] = (count != 9'd0);
+                assign ready[j] = has_credit[j] & has_cells[j];
                 assign queue_vc[j] = VC[0];
                 assign queue_vc[PER_CHANNEL+j] = VC[1];
                 assign port_bits[j] = port[0];
@@ -142,7 +147,7 @@ module port_select #(
             // round-robin picks
             wire [PER_CHANNEL-1:0] pick_high;
             wire [PER_CHANNEL-1:0] pick_low;
-            wire [PER_CHANNEL-1:0] pick_fair;
+            wire [PER_CHANNEL-1:0] pick_target;
 
             port_rr_pick #(
                 .WIDTH(PER_CHANNEL),
@@ -162,19 +167,39 @@ module port_select #(
                 .grant(pick_low)
             );
 
+            // The window target ignores requests in flight, so that a queue blocked by its own
+            // unanswered requests keeps its turn. It is recorded in normal slots only.
             port_rr_pick #(
                 .WIDTH(PER_CHANNEL),
                 .INDEX_BITS(INDEX_BITS)
-            ) u_pick_fair (
-                .request(eligible),
+            ) u_pick_target (
+                .request(ready),
                 .last(last_fair),
-                .grant(pick_fair)
+                .grant(pick_target)
             );
+
+            wire [INDEX_BITS-1:0] pick_target_index;
+
+            for (b = 0; b < INDEX_BITS; b = b + 1) begin : gen_target_index
+                wire [PER_CHANNEL-1:0] with_bit;
+
+                for (j = 0; j < PER_CHANNEL; j = j + 1) begin : gen_queue
+                    assign with_bit[j] = ((j >> b) % 2 == 1) ? pick_target[j] : 1'b0;
+                end
+
+                assign pick_target_index[b] = |with_bit;
+            end
+
+            // window request
+            wire target_eligible = |(target & eligible);
+            wire target_lost = (|target) & ~(|(target & ready));
+            wire fair_request = fair & target_eligible;
+            wire skip = load & fair & target_lost;
 
             wire any_eligible = |eligible;
             wire any_high = |(eligible & high);
-            wire [PER_CHANNEL-1:0] pick = fair ? pick_fair : any_high ? pick_high : pick_low;
-            wire pick_class = fair ? |(pick_fair & high) : any_high;
+            wire [PER_CHANNEL-1:0] pick = fair_request ? target : any_high ? pick_high : pick_low;
+            wire pick_class = fair_request ? |(target & high) : any_high;
             wire [1:0] pick_vc;
             wire [2:0] pick_port;
 
@@ -207,7 +232,7 @@ module port_select #(
 
             always @(posedge clk_core) begin
                 if (load) begin
-                    recent_fair <= fair;
+                    recent_fair <= fair_request;
                     recent_high <= pick_class;
                     recent_vc <= pick_vc;
                     recent_port <= pick_port;
@@ -222,22 +247,43 @@ module port_select #(
                 end
             end
 
-            // pointers move on grants only
+            // window target
+            // A target that has lost its cells or credit is passed over by the fair pointer and dropped.
+            always @(posedge clk_core) begin
+                if (!rst_n) begin
+                    target <= {PER_CHANNEL{1'b0}};
+                    target_index <= LAST_INDEX;
+                end else if (load && !fair) begin
+                    target <= pick_target;
+                    target_index <= pick_target_index;
+                end else if (skip) begin
+                    target <= {PER_CHANNEL{1'b0}};
+                end
+            end
+
+            // pointers move on grants, and the fair pointer also on a skipped target
             wire granted = grant_channel[c] & oldest_valid;
 
             always @(posedge clk_core) begin
                 if (!rst_n) begin
                     last_high <= LAST_INDEX;
                     last_low <= LAST_INDEX;
-                    last_fair <= LAST_INDEX;
-                end else if (granted) begin
-                    if (oldest_fair) begin
-                        last_fair <= oldest_index;
-                    end else if (oldest_high) begin
+                end else if (granted && !oldest_fair) begin
+                    if (oldest_high) begin
                         last_high <= oldest_index;
                     end else begin
                         last_low <= oldest_index;
                     end
+                end
+            end
+
+            always @(posedge clk_core) begin
+                if (!rst_n) begin
+                    last_fair <= LAST_INDEX;
+                end else if (granted && oldest_fair) begin
+                    last_fair <= oldest_index;
+                end else if (skip) begin
+                    last_fair <= target_index;
                 end
             end
 

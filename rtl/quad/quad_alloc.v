@@ -2,7 +2,9 @@
 // The partitions' requests are registered with their east credit bits in the cycle before the slot.
 // Iteration 1 runs in the slot's first cycle and iteration 2, on the ports and channels still free, in
 // its second, and the grant register pulses in the first cycle of the next slot. Only iteration-1
-// accepts move the pointers, and every eighth slot ignores class and uses pointers of its own.
+// accepts move the pointers. The slots of a fair window ignore class and use a fixed priority
+// order that turns from one window to the next, so that every port and channel meet first once in
+// eight windows.
 module quad_alloc (
     input  wire         clk,
     input  wire         rst_n,
@@ -33,10 +35,11 @@ module quad_alloc (
     reg  [3:0]  fair_delay;
     wire        fair_slot;
 
+    reg  [2:0]  window;
     reg  [31:0] grant_mask;
-    reg  [31:0] fair_grant_mask;
+    wire [31:0] window_grant_mask;
     reg  [31:0] accept_mask;
-    reg  [31:0] fair_accept_mask;
+    wire [31:0] window_accept_mask;
     wire [31:0] active_grant_mask;
     wire [31:0] active_accept_mask;
 
@@ -82,7 +85,7 @@ module quad_alloc (
         reset_n <= rst_n;
     end
 
-    // Fair flag of the current slot
+    // Fair window of the current slot
     // fair_ahead names the slot two ahead, so it is four cycles early here.
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -93,6 +96,15 @@ module quad_alloc (
     end
 
     assign fair_slot = fair_delay[3];
+
+    // Window number, advanced in the last cycle of each window
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            window <= 3'd0;
+        end else if (fair_delay[3] && !fair_delay[2]) begin
+            window <= window + 3'd1;
+        end
+    end
 
     // Request register with credit bits
     // It loads in the last cycle of the previous slot and holds through both iterations. Every
@@ -143,9 +155,32 @@ module quad_alloc (
         end
     endgenerate
 
+    // Window priority
+    // In window m, channel c puts port (c - m) mod 4 first and port p puts channel (p + m) mod 8
+    // first, so port p and channel (p + m) mod 8 rank each other first.
+    generate
+        for (c = 0; c < 8; c = c + 1) begin : g_window_grant
+            localparam [2:0] CHANNEL = c;
+
+            wire [1:0] first_port;
+
+            assign first_port = CHANNEL[1:0] - window[1:0];
+            assign window_grant_mask[4*c+3:4*c] = 4'b1111 << first_port;
+        end
+
+        for (p = 0; p < 4; p = p + 1) begin : g_window_accept
+            localparam [2:0] PORT = p;
+
+            wire [2:0] first_channel;
+
+            assign first_channel = PORT + window;
+            assign window_accept_mask[8*p+7:8*p] = 8'hFF << first_channel;
+        end
+    endgenerate
+
     // Pointer sets
-    assign active_grant_mask = fair_slot ? fair_grant_mask : grant_mask;
-    assign active_accept_mask = fair_slot ? fair_accept_mask : accept_mask;
+    assign active_grant_mask = fair_slot ? window_grant_mask : grant_mask;
+    assign active_accept_mask = fair_slot ? window_accept_mask : accept_mask;
 
     // Iteration 1
     quad_alloc_match u_first (
@@ -205,13 +240,8 @@ module quad_alloc (
             always @(posedge clk) begin
                 if (!reset_n) begin
                     grant_mask[4*c+3:4*c] <= 4'b1111;
-                    fair_grant_mask[4*c+3:4*c] <= 4'b1111;
-                end else if (!slot_first && channel_accepted[c]) begin
-                    if (fair_slot) begin
-                        fair_grant_mask[4*c+3:4*c] <= grant_mask_next[4*c+3:4*c];
-                    end else begin
-                        grant_mask[4*c+3:4*c] <= grant_mask_next[4*c+3:4*c];
-                    end
+                end else if (!slot_first && !fair_slot && channel_accepted[c]) begin
+                    grant_mask[4*c+3:4*c] <= grant_mask_next[4*c+3:4*c];
                 end
             end
         end
@@ -233,13 +263,8 @@ module quad_alloc (
             always @(posedge clk) begin
                 if (!reset_n) begin
                     accept_mask[8*p+7:8*p] <= 8'hFF;
-                    fair_accept_mask[8*p+7:8*p] <= 8'hFF;
-                end else if (!slot_first && port_accepted[p]) begin
-                    if (fair_slot) begin
-                        fair_accept_mask[8*p+7:8*p] <= accept_mask_next[8*p+7:8*p];
-                    end else begin
-                        accept_mask[8*p+7:8*p] <= accept_mask_next[8*p+7:8*p];
-                    end
+                end else if (!slot_first && !fair_slot && port_accepted[p]) begin
+                    accept_mask[8*p+7:8*p] <= accept_mask_next[8*p+7:8*p];
                 end
             end
         end

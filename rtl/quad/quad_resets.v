@@ -2,8 +2,8 @@
 // Each reset pin passes a two-flop synchronizer in its own clock domain. The
 // core reset then runs through two more flops per partition and for the quad's
 // own logic, so every copy leaves reset in the same cycle and each pipeline can
-// be placed next to its load. The slot phase and the fair-slot count start from
-// the quad's copy.
+// be placed next to its load. The slot phase and the slot count of the fair
+// windows start from the quad's copy.
 module quad_resets (
     input  wire       clk_core,
     input  wire       clk_reg,
@@ -42,24 +42,25 @@ module quad_resets (
         port_rst_n <= port_stage_n;
     end
 
-    // Slot phase and fair slots
-    // The count names the current quad slot, and every eighth slot (count 0) is
-    // fair. fair_ahead looks two slots ahead, because the partition registers it
-    // and requests one slot before the allocator serves them.
-    reg [2:0] slot_count;
-    wire [2:0] next_count;
+    // Slot phase and fair windows
+    // The count names the current quad slot, and slots 0 to 3 of every sixteen
+    // form a fair window. fair_ahead looks two slots ahead, because the partition
+    // registers it and requests one slot before the allocator serves them, so it
+    // is high while the count is 14, 15, 0 or 1.
+    reg [3:0] slot_count;
+    wire [3:0] next_count;
 
-    assign next_count = slot_first ? slot_count : slot_count + 3'd1;
+    assign next_count = slot_first ? slot_count : slot_count + 4'd1;
 
     always @(posedge clk_core) begin
         if (!core_rst_n) begin
             slot_first <= 1'b1;
-            slot_count <= 3'd0;
+            slot_count <= 4'd0;
             fair_ahead <= 1'b0;
         end else begin
             slot_first <= ~slot_first;
             slot_count <= next_count;
-            fair_ahead <= (next_count == 3'd6);
+            fair_ahead <= (next_count[3:1] == 3'b111) | (next_count[3:1] == 3'b000);
         end
     end
 
