@@ -76,8 +76,10 @@ module quad_reg_front (
     end
 
     // Read data, zero outside the acknowledge
+    // The load is qualified with the reset, because the acknowledge is reset while answer can
+    // still see the request of an access that the reset cuts.
     always @(posedge clk_reg) begin
-        reg_rdata <= answer ? done_rdata : 16'd0;
+        reg_rdata <= (reg_rst_n & answer) ? done_rdata : 16'd0;
     end
 
 endmodule
