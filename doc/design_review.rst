@@ -142,12 +142,16 @@ section Faults in sign-off).
        so a single response cell in port 2 for channel 0 never wins the
        allocator, and one in port 0 is never even requested.
      - high
-     - Every eighth quad slot is fair. ``select`` and ``alloc`` then ignore
-       the class and use their own pointers. The specification derives the
-       wait bound (512 cycles in the allocator and 11.7 us in ``select`` at
-       ``DESTS`` = 64, under persistent load).
-     - ``test=fairness``, this traffic, with both response cells required to
-       leave within 16,384 cycles
+     - Four quad slots in sixteen form a fair window. ``select`` then asks
+       for a target recorded before the window, and ``alloc`` ignores the
+       class and ranks ports and channels by an order that turns each window.
+       The specification derives the wait bounds (256 cycles in the
+       allocator, and 8,192 cycles in ``select`` at ``DESTS`` = 64), which
+       hold for any traffic while east credit does not run out.
+     - ``test=fairness``, this traffic, and the starvation runs with three
+       and four congesting ports at ``DESTS`` = 64 and two at 32 and 16, at
+       every relative phase of the sources, each lone cell required to leave
+       within its bound
    * - DR-11
      - At ``DESTS`` = 32 a shared queue holds A for destination 0 and then B
        for destination 1. A's grant releases the in-flight entry at the end of
@@ -312,7 +316,7 @@ the run that now covers each (runs, Mutant survivors).
        bits are flipped in every stored row, with corrected data, poison
        per beat and both ECC counters checked, and one beat with single
        errors in words 0 to 3 and a double error in word 4
-   * - the class bit of a request in a fair slot, which the allocator
+   * - the class bit of a request in a fair window, which the allocator
        ignores, sent as computed
      - ``test=requests`` of the partition's own testbench ``voq_port_tb``,
        valid, class, VC and port of every channel's request in every slot

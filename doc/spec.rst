@@ -321,17 +321,30 @@ table registers that compare as one class bit per queue, so ``select`` reads a
 flop and the compare stays off the picker's path. The bit follows the count
 one cycle late, so a queue that crosses its threshold changes class one cycle
 after its count does, and a new ``THRESHOLD`` acts one cycle later too. In a
-normal slot
-``select`` takes high-class queues first, with one round-robin pointer per
-class per channel. In a fair slot (see `Slot phase and fair slots`_) the class
-is ignored and a third round-robin pointer per channel is used. The request's
-class bit is sent as computed in either case. A pointer moves only when its
-request is granted, to one past the granted queue.
+normal slot ``select`` takes high-class queues first, with one round-robin
+pointer per class per channel.
+
+In the slots of a fair window (see `Slot phase and fair windows`_) each
+channel asks for its window target instead, whenever the target is eligible,
+and otherwise makes the normal pick. At every evaluation for a normal slot the
+channel records as its target the first queue after its fair pointer that has
+cells and east credit, whether or not requests for it are in flight, and the
+target then holds through the window. A queue blocked by its own unanswered
+requests therefore keeps its turn. When the target has no cells or no credit
+at a window evaluation, the fair pointer moves to it and the target is dropped
+for the rest of the window.
+
+The request's class bit is sent as computed in every case. The fair pointer
+moves when a target's request is granted and the class pointers when a normal
+request is granted, each to the granted queue, so that the next search starts
+one past it.
 
 Because the grant comes five cycles after the pick, a backlogged queue is
 picked again in the next two slots with its pointer still in place. A channel
-with several deep queues therefore serves them in runs of up to three cells,
-round-robin among the queues.
+with several deep queues therefore serves them in runs of up to three cells in
+normal slots, round-robin among the queues. A window asks for a deep target in
+each of its four slots, so a run that ends at a window on its target can reach
+seven cells.
 
 Dequeue
 -------
@@ -389,7 +402,7 @@ unit            function
 ``eastcredit``  in-flight counter per destination port and VC (64 x 4 x 6 bits) and ``credit_ok``
 ``xbar``        source register per port, per channel a 4:1 mux and the output register
 ``regs``        register port front end (``clk_reg``), synchronizers, decoder, configuration and error counters
-``resets``      reset synchronizers, reset pipelines, slot phase and fair-slot counter
+``resets``      reset synchronizers, reset pipelines, slot phase and the slot counter of the fair windows
 ==============  ===============================================================================================
 
 Route table
@@ -427,8 +440,8 @@ two copy writes can still leave the copies holding different entries,
 because the SRAMs keep their contents through the reset. Software writes all
 1,024 entries after every core reset, which covers it.
 
-Slot phase and fair slots
--------------------------
+Slot phase and fair windows
+---------------------------
 
 ``u_resets`` holds ``slot_first``, which toggles every cycle and is high in the
 first cycle of each quad slot. It drives ``al_phase`` of every partition. The
@@ -437,11 +450,13 @@ slot, one cycle after the quad slot starts. ``select`` evaluates in the second
 cycle of a partition slot, the request holds for the next partition slot and
 the allocator samples it at the end of that slot's first cycle.
 
-A fair-slot counter counts quad slots, and every eighth quad slot is fair.
-``al_fair`` is high when the quad slot two after the current one is fair, so
-the partition's registered copy is right in the cycle in which ``select``
-evaluates the request for that slot. Both the phase and the counter start from
-the synchronized reset, so they are the same after every reset.
+A slot counter counts quad slots modulo 16, and slots 0 to 3 of every sixteen
+form a fair window. ``al_fair`` is high when the quad slot two after the
+current one is in a window, so the partition's registered copy is right in the
+cycle in which ``select`` evaluates the request for that slot. The allocator
+numbers the windows modulo 8. The phase, the counter and the window number
+start from the synchronized reset, so they are the same after every reset.
+The first window after a reset has only its last two slots.
 
 Allocator
 ---------
@@ -465,8 +480,14 @@ iteration 1. Pointers move only on iteration-1 accepts, to one past the
 accepted port (grant pointer) or channel (accept pointer). They are updated at
 the end of the slot's second cycle from the registered iteration-1 result.
 Iteration 2 still sees the old pointers, which gives the same match, because
-it involves only ports and channels whose pointers do not move. In a fair slot
-the class is ignored and a separate set of grant and accept pointers is used.
+it involves only ports and channels whose pointers do not move.
+
+In the slots of a fair window the class is ignored and the pointers give way
+to a fixed order set by the window number m. Channel c ranks port
+(c - m) mod 4 first and port p ranks channel (p + m) mod 8 first, each
+followed by the others in increasing order, wrapping. Port p and channel
+(p + m) mod 8 thus rank each other first in window m, and every port and
+channel do so in one window of eight. The pointers do not move in a window.
 
 Each channel grants one port per slot and destination port d belongs to
 channel d/8, so a destination gets at most one grant per slot.
@@ -474,51 +495,49 @@ channel d/8, so a destination gets at most one grant per slot.
 Waiting bound for a low-class request
 -------------------------------------
 
-Without fair slots a low-class request can wait as long as high-class load
+Without fair windows a low-class request can wait as long as high-class load
 lasts. Take a threshold of 16, ports 0 and 1 sending at line rate on VC0 to
 destinations 0 and 1 (both on channel 0, offered 1.78 times its rate), and
 port 2 holding one response cell for destination 2. The VC0 queues stay above
 threshold, so channel 0 sees high-class requests in every slot and port 2's
 low-class request never wins. A response cell in port 0 for channel 0 is not
-even requested. Fair slots bound both waits. We count in fair slots, one every
-8 quad slots (16 cycles), because the fair pointers move only there.
+even requested. Fair windows bound both waits for any traffic, as long as the
+east credit of the queues involved does not run out. We count in windows, one
+every 16 quad slots (32 cycles).
 
-*In the allocator.* Suppose port i requests channel j in every fair slot, and
-every other port that requests j does so in every fair slot (the congested
-case above). Channel j's fair grant pointer never passes a requesting port
-without that port accepting j in iteration 1, because it moves only to one
-past an accepted port. Once the pointer is at a port x, j grants x in every
-fair slot. Each time x accepts another channel instead, that channel lies
-between x's fair accept pointer and j, so the accept pointer moves at least
-one channel closer to j, and x accepts j within 8 fair slots. The pointer
-passes at most 3 other ports, so port i is granted within 4 x 8 = 32 fair
-slots, which is 256 quad slots or 512 cycles (364 ns).
+*In the allocator.* Suppose port i asks for channel j in at least one slot of
+every window, with east credit for the request. In the window m with
+(i + m) mod 8 = j, port i and channel j rank each other first and the class
+does not count, so in the slot in which i asks for j, channel j grants i in
+iteration 1 and i accepts. Port i is granted j within 8 windows, which is 128
+quad slots or 256 cycles (182 ns), whatever the other ports ask for.
 
-*In select.* Suppose queue q of channel j in port i is eligible at every fair
-slot. Channel j has K = 4 x ``DESTS``/8 queues per port (32 at 64). The fair
-pointer moves only on a granted fair request, and while q is eligible every
-such grant goes to a queue between the pointer and q. So q becomes the fair
-request after at most K - 1 granted fair requests of channel j, and port i
-requests channel j in every fair slot meanwhile. By the allocator's bound each
-of these K grants takes at most 32 fair slots, so q is granted within
-32 x 32 = 1,024 fair slots, that is 16,384 cycles or 11.7 us at ``DESTS`` = 64
-(5.8 us at 32 and 2.9 us at 16).
+*In select.* Suppose queue q of channel j in port i has cells and east credit
+throughout. The channel has K = ``DESTS``/2 queues (32 at 64). The target
+recorded before a window is the first queue after the fair pointer with cells
+and credit, so it is q or lies between the pointer and q. Its own requests in
+flight block a target for at most three evaluations in a row (two for an
+unanswered request, three for a granted request of a shared queue), and a
+window has four, so the target is asked for in at least one slot of every
+window unless it loses its cells or credit, and then the pointer moves to it.
+In the window in which port i and channel j rank each other first the
+target's request is granted or the target is skipped, and either way the fair
+pointer reaches it. The pointer never passes q, so q is granted within K such
+windows, that is K x 256 cycles: 8,192 cycles (5.8 us) at ``DESTS`` = 64,
+4,096 at 32 and 2,048 at 16.
 
-These are worst cases under the stated conditions. In the example above
-ports 0 and 1 request only channel 0 and always accept it, so the grant
-pointer visits port 2 every second or third fair slot. Port 2's single-cell
-queue is also requested in normal slots, and each unanswered request keeps it
-in flight for the next two slots, so its requests fall every third slot and
-it finds one fair slot in three (8 and 3 have no common factor). Its cell then
-leaves within about 6 fair slots, roughly 100 cycles.
+With the wait for the first recorded target and the pipeline added, a cell
+whose queue stays eligible leaves the east edge within (K + 1) x 256 cycles of
+its first beat. When its queue is the only one of its channel in its port
+with cells, it is the first target, and the cell leaves within 512 cycles.
 
-The bound does not hold against request patterns timed exactly against the
-pointers. A port whose request for j comes and goes can be passed by the grant
-pointer, and a port whose request to another channel is timed against its
-accept pointer can refuse j repeatedly. A queue that is also requested in
-normal slots can likewise be kept in flight at every fair slot by another
-queue's eligibility changing at the right cycles. We know of no traffic that
-does this by itself, and the testbench checks the congested case.
+The windows cost no throughput, since a window slot matches as many cells as a
+normal slot, but in a quarter of the slots the class does not count. A
+destination that has no east credit holds its queues, and a queue ahead of q
+whose credit is seen in the partition but is taken by another port's grant
+before the allocator registers it can hold the fair pointer for as long as
+that repeats. The testbench measures the waits under hotspot traffic at every
+relative phase of the sources.
 
 East credits
 ------------
@@ -722,7 +741,7 @@ A core reset alone
 A core reset clears every queue, the free lists, the upstream credit state
 (held and out), the east counters, the configuration registers (limits to 0,
 thresholds to 0x1FF), the error counters, the ECC injection flags, the slot
-phase and the fair-slot counter. The route SRAMs and the buffer keep their
+phase and the slot counter of the fair windows. The route SRAMs and the buffer keep their
 contents, which nothing refers to any more. The route table must be written
 again after every core reset, since after power-up it holds random data,
 valid bits included. A core reset that falls between the two copy writes of
@@ -1353,7 +1372,7 @@ the testbenches reach them another way.
   every row of every such SRAM at one edge, one mask for the rows of first
   beats and one for second beats. Both the bench scripts and the sign-off
   bench define it.
-* The class bit of a request in a fair slot, which the allocator ignores.
+* The class bit of a request in a fair window, which the allocator ignores.
   The partition's testbench ``voq_port_tb`` drives one ``voq_port`` alone,
   acting as the route table, the allocator and the east credits, and checks
   ``al_req`` of every channel in every slot against `Select`_. The check
@@ -1452,7 +1471,7 @@ beside the tables. The model checks that every grant takes the oldest cell
 of its queue, that a request names the destination of the cell that its
 grant takes, that every cell is free, queued once or being read, and that
 the in-flight counts match the request registers. It leaves out the data
-rows, ECC, the bank choice, the classes, fair slots and the credit values,
+rows, ECC, the bank choice, the classes, fair windows and the credit values,
 and it checks no liveness, because rumur's liveness pass did not finish in
 five minutes. An invariant covers deadlock instead: every request leaves the
 request registers within three slots, and a queue that holds a cell with
