@@ -10,8 +10,9 @@ module voq_port_tb;
   localparam int ROUNDS = 4;
   localparam int UP_LIMIT = 95;
 
-  // Quad slots whose number modulo 8 is this are fair.
-  localparam int FAIR_SLOT = 5;
+  // Fair windows: quad slots 0 to 3 of every 16
+  localparam int WINDOW_PERIOD = 16;
+  localparam int WINDOW_SLOTS = 4;
 
   // Class thresholds of VC0 to VC3. VC2 and VC3 change class while their queues drain.
   localparam int THRESHOLDS [VCS] = '{0, 'h1FF, 2, 1};
@@ -151,6 +152,20 @@ module voq_port_tb;
   // pointers of each channel (high, low, fair): the queue in channel last granted, -1 while unknown
   int pointer [CHANNELS][3];
 
+  // Window target of each channel, as queue in channel or -1 for none. While
+  // the fair pointer is unknown the target is too, and the bench keeps the
+  // queues it can be chosen from instead.
+  bit window_open;
+  bit target_known [CHANNELS];
+  int target [CHANNELS];
+  bit target_live [CHANNELS];
+  logic [PER_CHANNEL-1:0] target_choices [CHANNELS];
+
+  // windows whose target was known from their first evaluation
+  bit window_watched [CHANNELS];
+  bit window_held [CHANNELS];
+  bit window_requested [CHANNELS];
+
   // grants the bench gives as the allocator, and their effects in the partition
   int grant_at [8];
   int dequeue_queue_at [8];
@@ -164,6 +179,11 @@ module voq_port_tb;
   int pointed_requests;
   int fair_requests [CHANNELS][2];
   int normal_requests [CHANNELS][2];
+  int unsure_requests;
+  int target_requests [CHANNELS];
+  int fallbacks [CHANNELS];
+  int skips [CHANNELS];
+  int held_windows;
   int cells_out;
 
   initial begin
@@ -209,16 +229,29 @@ module voq_port_tb;
         count_at[i][q] = 0;
       end
     end
+    window_open = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       for (int k = 0; k < 3; k++) begin
         pointer[c][k] = -1;
       end
+      target_known[c] = 0;
+      target[c] = -1;
+      target_live[c] = 0;
+      target_choices[c] = '0;
+      window_watched[c] = 0;
+      window_held[c] = 0;
+      window_requested[c] = 0;
     end
     checked_requests = 0;
     pointed_requests = 0;
+    unsure_requests = 0;
+    held_windows = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       fair_requests[c] = '{0, 0};
       normal_requests[c] = '{0, 0};
+      target_requests[c] = 0;
+      fallbacks[c] = 0;
+      skips[c] = 0;
     end
     cells_out = 0;
   end
@@ -226,7 +259,7 @@ module voq_port_tb;
   // ------------------------------------------------------------------
   // the quad around the partition, one cycle per falling edge
 
-  // Slot phase and fair slots as the quad drives them. Quad slot s starts
+  // Slot phase and fair windows as the quad drives them. Quad slot s starts
   // when slot_first is high, and al_fair then names slot s + 2.
   function automatic bit slot_first(longint at);
     return !running || (at - release_cycle) % 2 == 0;
@@ -234,7 +267,7 @@ module voq_port_tb;
 
   function automatic bit fair_ahead(longint at);
     longint slot = (at - release_cycle) / 2 + 2;
-    return running && slot % 8 == FAIR_SLOT;
+    return running && slot % WINDOW_PERIOD < WINDOW_SLOTS;
   endfunction
 
   always @(negedge clk_core) begin
@@ -301,6 +334,21 @@ module voq_port_tb;
     return $sformatf("queue %0d (port %0d VC %0d)", j, j / 4, j % 4);
   endfunction
 
+  // A target that kept cells and credit through its whole window must have
+  // been requested in it.
+  task automatic close_window(longint evaluated);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (window_watched[c] && window_held[c]) begin
+        held_windows++;
+        if (!window_requested[c]) begin
+          mismatch($sformatf("channel %0d: window target %s kept cells and credit through the window before cycle %0d, but was never requested",
+                             c, queue_name(target[c]), evaluated));
+        end
+      end
+      window_watched[c] = 0;
+    end
+  endtask
+
   // The request evaluated in cycle E is on al_req in cycle E + 1. It sees
   // the count of cycle E, the class bit of the count in E - 1, the credit
   // and fair flag driven in E - 1, and the two requests before it in flight.
@@ -310,15 +358,21 @@ module voq_port_tb;
     bit fair = fair_at[(evaluated - 1) % 8];
     logic [255:0] credit = credit_at[(evaluated - 1) % 8];
 
+    if (window_open && !fair) begin
+      close_window(evaluated);
+    end
+
     for (int c = 0; c < CHANNELS; c++) begin
       logic [PER_CHANNEL-1:0] eligible;
+      logic [PER_CHANNEL-1:0] stocked;
       logic [PER_CHANNEL-1:0] high;
       logic [PER_CHANNEL-1:0] chosen_from;
       logic [6:0] field = al_req[7 * c +: 7];
       int kind;
       int expected;
       int seen = int'(field[2:0]) * 4 + int'(field[4:3]);
-      bit expected_class;
+      bit fair_request = 0;
+      bit unsure = 0;
       string where;
       string wanted;
       string class_name;
@@ -326,16 +380,14 @@ module voq_port_tb;
       for (int j = 0; j < PER_CHANNEL; j++) begin
         int q = c * PER_CHANNEL + j;
         int in_flight = int'(request_at[(evaluated + 6) % 8][c] == j) + int'(request_at[(evaluated + 4) % 8][c] == j);
+        stocked[j] = credit[q] && count_at[evaluated % 4][q] > 0;
         eligible[j] = credit[q] && count_at[evaluated % 4][q] > in_flight;
         high[j] = count_at[(evaluated + 3) % 4][q] > THRESHOLDS[j % 4];
       end
       where = $sformatf("cycle %0d channel %0d", evaluated, c);
-      if (fair) begin
-        kind = 2;
-        chosen_from = eligible;
-        where = {where, " (fair slot)"};
-        wanted = "eligible";
-      end else if ((eligible & high) != 0) begin
+
+      // normal pick
+      if ((eligible & high) != 0) begin
         kind = 0;
         chosen_from = eligible & high;
         wanted = "eligible high-class";
@@ -345,6 +397,67 @@ module voq_port_tb;
         wanted = "eligible low-class";
       end
       expected = pointer[c][kind] < 0 ? -1 : round_robin(chosen_from, pointer[c][kind]);
+
+      // record the target
+      if (!fair) begin
+        target_known[c] = pointer[c][2] >= 0;
+        target[c] = target_known[c] ? round_robin(stocked, pointer[c][2]) : -1;
+        target_choices[c] = stocked;
+      end
+
+      // window evaluation
+      if (fair) begin
+        if (!window_open) begin
+          window_watched[c] = target_known[c] && target[c] >= 0;
+          window_held[c] = 1;
+          window_requested[c] = 0;
+          target_live[c] = 1;
+        end
+        if (!target_known[c]) begin
+          where = {where, " (window, target unknown)"};
+        end else if (target[c] < 0) begin
+          where = {where, " (window, no target)"};
+        end else if (!target_live[c]) begin
+          where = {where, $sformatf(" (window, target %0d dropped)", target[c])};
+        end else if (!stocked[target[c]]) begin
+          where = {where, $sformatf(" (window, target %0d skipped)", target[c])};
+          skips[c]++;
+          pointer[c][2] = target[c];
+          target_live[c] = 0;
+          window_held[c] = 0;
+        end else if (!eligible[target[c]]) begin
+          where = {where, $sformatf(" (window, target %0d in flight)", target[c])};
+          fallbacks[c]++;
+        end else begin
+          where = {where, $sformatf(" (window, target %0d)", target[c])};
+          target_requests[c]++;
+          fair_request = 1;
+          kind = 2;
+          chosen_from = '0;
+          chosen_from[target[c]] = 1'b1;
+          expected = target[c];
+          wanted = "window target";
+        end
+
+        // While the fair pointer is unknown, a request that the normal pick
+        // cannot give names the target. One it can give may be either, and
+        // the bench leaves it ungranted to keep every pointer known.
+        if (!target_known[c] && field[6] && eligible[seen] && target_choices[c][seen]) begin
+          if (chosen_from[seen] && (expected < 0 || expected == seen)) begin
+            unsure = 1;
+          end else begin
+            target_known[c] = 1;
+            target[c] = seen;
+            target_live[c] = 1;
+            fair_request = 1;
+            kind = 2;
+            chosen_from = '0;
+            chosen_from[seen] = 1'b1;
+            expected = -1;
+            wanted = "window target";
+          end
+        end
+      end
 
       request_at[index][c] = field[6] ? seen : -1;
       if (field[6] != (eligible != 0)) begin
@@ -358,32 +471,42 @@ module voq_port_tb;
       if (expected >= 0) begin
         pointed_requests++;
       end
-      if (!chosen_from[seen]) begin
+      if (fair && window_watched[c] && seen == target[c]) begin
+        window_requested[c] = 1;
+      end
+
+      if (fair_request && expected >= 0 && expected != seen) begin
+        mismatch($sformatf("%s: request names %s, the window target %s is eligible", where, queue_name(seen),
+                           queue_name(expected)));
+      end else if (!chosen_from[seen]) begin
         mismatch($sformatf("%s: request names %s, which is not among the %s queues %h", where, queue_name(seen), wanted,
                            chosen_from));
       end else if (expected >= 0 && expected != seen) begin
         mismatch($sformatf("%s: request names %s, the pointer at %0d gives %s", where, queue_name(seen), pointer[c][kind],
                            queue_name(expected)));
       end
-      expected_class = fair ? high[seen] : kind == 0;
       class_name = "low";
       if (high[seen]) begin
         class_name = "high";
       end
-      if (field[5] != expected_class) begin
+      if (field[5] != high[seen]) begin
         mismatch($sformatf("%s: request for %s has class bit %b, its queue's class is %s", where, queue_name(seen), field[5],
                            class_name));
       end
-      if (fair) begin
+
+      if (unsure) begin
+        unsure_requests++;
+        continue;
+      end
+      if (fair_request) begin
         fair_requests[c][high[seen]]++;
       end else begin
         normal_requests[c][high[seen]]++;
-      end
-      if (!fair) begin
         kind = high[seen] ? 0 : 1;
       end
       grantable.push_back(c * 4 + kind);
     end
+    window_open = fair;
 
     // The bench grants one request in most slots, in the cycle that the
     // allocator's grant register would hold it.
@@ -576,13 +699,25 @@ module voq_port_tb;
         mismatch($sformatf("VC %0d holds %0d credits at rest, limit %0d", v, credits[v], UP_LIMIT));
       end
     end
-    $display("%0d requests checked, %0d of them with their pointer known", checked_requests, pointed_requests);
+    $display("%0d requests checked, %0d of them with their pointer known, %0d of unknown kind", checked_requests,
+             pointed_requests, unsure_requests);
     for (int c = 0; c < CHANNELS; c++) begin
-      $display("channel %0d: fair slots %0d low and %0d high class, normal slots %0d low and %0d high class", c,
+      $display("channel %0d: fair requests %0d low and %0d high class, normal requests %0d low and %0d high class", c,
                fair_requests[c][0], fair_requests[c][1], normal_requests[c][0], normal_requests[c][1]);
       if (fair_requests[c][0] == 0 || fair_requests[c][1] == 0 || normal_requests[c][0] == 0 || normal_requests[c][1] == 0) begin
-        mismatch($sformatf("channel %0d did not request both classes in both kinds of slot", c));
+        mismatch($sformatf("channel %0d did not make both classes of both kinds of request", c));
       end
+    end
+
+    // window targets
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("channel %0d: window target requested %0d times, fallbacks %0d, skips %0d", c, target_requests[c],
+               fallbacks[c], skips[c]);
+    end
+    $display("window evaluations: target requested %0d, fallbacks %0d, skips %0d, %0d windows held their target",
+             target_requests.sum(), fallbacks.sum(), skips.sum(), held_windows);
+    if (target_requests.sum() == 0 || fallbacks.sum() == 0 || skips.sum() == 0 || held_windows == 0) begin
+      mismatch("the run did not request a window target, fall back, skip and hold a target through a window");
     end
   endtask
 
