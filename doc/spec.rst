@@ -1380,8 +1380,11 @@ the testbenches reach them another way.
   value is not specified. Its one run is ``requests``, four rounds of up to
   five queues per channel, filled with no east credit and then drained with
   random credit and random grants, at thresholds of 0, 0x1FF, 2 and 1 for
-  VC0 to VC3. The run fails unless every channel has requested both classes
-  in both kinds of slot. It is an extra bench of the partition's sign-off
+  VC0 to VC3. It checks the window target, the skip and the fallback to the
+  normal pick in every window slot, and that a target that kept its cells
+  and credit through a window was asked for in it. The run fails unless every
+  channel has requested both classes in both kinds of slot, and unless
+  targets were asked for, skipped and passed over for the normal pick. It is an extra bench of the partition's sign-off
   configuration, so it counts in the mutants check but not at a release.
 
 The quad testbench's runs are:

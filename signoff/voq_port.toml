@@ -90,7 +90,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
 # The partition's own testbench
-# The class bit of a request in a fair slot shows at no pin of the quad,
+# The class bit of a request in a fair window shows at no pin of the quad,
 # because the allocator ignores the class there. This bench drives one
 # partition alone and checks al_req slot by slot. As an extra bench it counts
 # in the mutants and coverage checks, but not at a release.
