@@ -41,16 +41,17 @@ $(FLAT_DIR)/port_budgets_%.sdc: flow/flat/port_budgets.tcl $(FLAT_TOP_TECH) $(FL
 	$(FLAT_ENVIRONMENT) FLAT_PARTITION_VIEWS=$(FLAT_PARTITION_VIEWS) FLAT_CORNER=$* FLAT_PORT_BUDGETS=$@ \
 	    $(PNR) $(PNR_FLAGS) flow/flat/port_budgets.tcl 2>&1 | tee $(FLAT_DIR)/port_budgets_$*.log; test $${PIPESTATUS[0]} -eq 0
 
-$(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%: flow/flat/flat_timing.tcl $(FLAT_FILES) $(FLAT_DIR)/port_budgets_%.sdc
+$(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%: flow/flat/flat_timing.tcl $(FLAT_FILES) $(FLAT_DIR)/port_budgets_%.sdc \
+                                            signoff/pending
 	@mkdir -p $(FLAT_DIR)
 	$(FLAT_ENVIRONMENT) FLAT_CORNER=$* FLAT_OUTPUT=$(FLAT_DIR) FLAT_PORT_BUDGETS=$(FLAT_DIR)/port_budgets_$*.sdc \
 	    $(PNR) $(PNR_FLAGS) flow/flat/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/flat_$*.log; test $${PIPESTATUS[0]} -eq 0
 
-# The cases leave out the SPEF of u_port3, or the budget of one port, and each
-# must fail.
+# The cases leave out the SPEF of u_port3 or the budget of one port, or tighten
+# clk_core until setup and hold miss at SS, and each must fail.
 flat-timing-case: flow/flat/flat_timing.tcl tests/cases/flat_spef_left_out.tcl tests/cases/flat_budget_left_out.tcl \
-                  $(FLAT_FILES) $(FLAT_DIR)/port_budgets_SS.sdc
-	@mkdir -p $(FLAT_DIR)/case_spef_left_out $(FLAT_DIR)/case_budget_left_out
+                  tests/cases/flat_clock_tightened.tcl $(FLAT_FILES) $(FLAT_DIR)/port_budgets_SS.sdc
+	@mkdir -p $(FLAT_DIR)/case_spef_left_out $(FLAT_DIR)/case_budget_left_out $(FLAT_DIR)/case_clock_tightened
 	$(FLAT_ENVIRONMENT) FLAT_CORNER=SS FLAT_OUTPUT=$(FLAT_DIR)/case_spef_left_out FLAT_PORT_BUDGETS=$(FLAT_DIR)/port_budgets_SS.sdc \
 	    CHECK_SCRIPT=flow/flat/flat_timing.tcl \
 	    $(PNR) $(PNR_FLAGS) tests/cases/flat_spef_left_out.tcl > $(FLAT_DIR)/case_spef_left_out.log 2>&1
@@ -59,6 +60,12 @@ flat-timing-case: flow/flat/flat_timing.tcl tests/cases/flat_spef_left_out.tcl t
 	    CHECK_SCRIPT=flow/flat/flat_timing.tcl \
 	    $(PNR) $(PNR_FLAGS) tests/cases/flat_budget_left_out.tcl > $(FLAT_DIR)/case_budget_left_out.log 2>&1
 	grep -q "^flat timing failed as it should: flat timing: the port delays in .* are not those of " $(FLAT_DIR)/case_budget_left_out.log
+	$(FLAT_ENVIRONMENT) FLAT_CORNER=SS FLAT_OUTPUT=$(FLAT_DIR)/case_clock_tightened FLAT_PORT_BUDGETS=$(FLAT_DIR)/port_budgets_SS.sdc \
+	    CHECK_SCRIPT=flow/flat/flat_timing.tcl \
+	    $(PNR) $(PNR_FLAGS) tests/cases/flat_clock_tightened.tcl > $(FLAT_DIR)/case_clock_tightened.log 2>&1
+	grep -q "^flat timing SS: FAIL setup WNS -" $(FLAT_DIR)/case_clock_tightened.log
+	grep -q "^flat timing SS: FAIL hold WNS -" $(FLAT_DIR)/case_clock_tightened.log
+	grep -q "^flat timing failed as it should: flat timing SS: 2 failures$$" $(FLAT_DIR)/case_clock_tightened.log
 
 # ---------------------------------------------------------------------------
 # Routed targets: partition utilization, channels between partitions, SLVT

@@ -179,6 +179,41 @@ reference pin is chosen among its registers by the mean arrival of the
 session, so it differs between the flow, sign-off and the flat run (up to
 about 10 ps on one path). TT was not run.
 
+A verdict on slack
+------------------
+
+Until now ``flat_timing.tcl`` only wrote its slack to the report, and
+``make flat-timing`` passed whatever the slack was. It now fails at a corner
+whose setup or hold WNS is negative, unless ``signoff/pending`` has a row for
+that miss, keyed ``flat_setup_SS``, ``flat_hold_SS``, ``flat_setup_FF`` or
+``flat_hold_FF``. Rows are read as the routed checks read them, and a row
+under which nothing fails is itself a failure.
+
+The bad input is ``tests/cases/flat_clock_tightened.tcl``. It copies the
+top's functional SDC with ``clk_core`` 50 ps shorter (661.1 ps) and a hold
+uncertainty of 48 ps instead of 8, and runs the SS corner on it. On the
+layout built from commit d879ebe (the same figures as
+R25) it gives::
+
+    flat timing SS: setup WNS -48.13 ps, TNS -55943.39 ps, hold WNS -10.82 ps, TNS -5315.82 ps, in .../case_clock_tightened/flat_SS.rpt
+    flat timing SS: FAIL setup WNS -48.13 ps
+    flat timing SS: FAIL hold WNS -10.82 ps
+    flat timing failed as it should: flat timing SS: 2 failures
+
+The make rule greps both ``FAIL`` lines, so a run that stops for another
+reason does not count as the case. The script of d879ebe passes the same
+input. With trial rows for both misses in ``signoff/pending`` the case
+passed with two ``pending`` lines, and a trial row ``flat_hold_FF`` on the
+real layout failed with ``nothing fails under the pending row``. The real
+layout still passes:
+
+==========  =========  =========  ========  ========
+corner      setup WNS  setup TNS  hold WNS  hold TNS
+==========  =========  =========  ========  ========
+SS          +1.87      0.00       +29.18    0.00
+FF          +136.78    0.00       +8.50     0.00
+==========  =========  =========  ========  ========
+
 Routed targets
 --------------
 

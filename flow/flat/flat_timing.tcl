@@ -304,3 +304,37 @@ close $report
 
 puts [format "flat timing %s: setup WNS %.2f ps, TNS %.2f ps, hold WNS %.2f ps, TNS %.2f ps, in %s" \
     $corner $setup_wns $setup_tns $hold_wns $hold_tns [file join $output flat_$corner.rpt]]
+
+# Verdict
+# Negative slack fails unless signoff/pending has a row keyed flat_setup_SS,
+# flat_hold_FF and so on. A row under which nothing fails must go, as in the
+# routed checks.
+set pending {}
+set channel [open signoff/pending r]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^(\S+)\s} $line -> key]} {
+        lappend pending $key
+    }
+}
+close $channel
+
+set failures {}
+foreach {side wns} [list setup $setup_wns hold $hold_wns] {
+    set key flat_${side}_$corner
+    set failed [expr {$wns < 0}]
+    set listed [expr {$key in $pending}]
+    set text [format "%s WNS %.2f ps" $side $wns]
+    if {$failed && !$listed} {
+        lappend failures $text
+    } elseif {$failed} {
+        puts "flat timing $corner: pending $key: $text"
+    } elseif {$listed} {
+        lappend failures "nothing fails under the pending row $key: remove the row"
+    }
+}
+foreach failure $failures {
+    puts "flat timing $corner: FAIL $failure"
+}
+if {[llength $failures]} {
+    error "flat timing $corner: [llength $failures] failures"
+}
