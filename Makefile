@@ -196,9 +196,14 @@ $(QUAD_DIR)/4_place.odb: $(QUAD_DIR)/2_scan_swap.odb flow/voq_quad/place.tcl flo
 
 QUAD_VIEW_FILES := $(PORT_VIEWS)/voq_port_SS.lib $(PORT_VIEWS)/voq_port_TT.lib $(PORT_VIEWS)/voq_port_FF.lib
 
-$(QUAD_DIR)/5_cts.odb: $(QUAD_DIR)/4_place.odb flow/voq_quad/cts.tcl flow/voq_quad/clock_spine.tcl $(ROUTE_COMMON) \
+# The shift mode's hold is repaired in a session that reads the shift
+# constraints alone, and the stage's reports follow in another.
+$(QUAD_DIR)/5_cts.odb: $(QUAD_DIR)/4_place.odb flow/voq_quad/cts.tcl flow/voq_quad/clock_spine.tcl \
+                        flow/voq_quad/cts_shift_hold.tcl flow/voq_quad/cts_finish.tcl $(ROUTE_COMMON) \
                         $(QUAD_VIEW_FILES) flow/constraints/voq_quad.shift.sdc
 	$(call layout_stage,voq_quad,flow/voq_quad/cts.tcl,5_cts,$(QUAD_BLOCKS))
+	$(call layout_stage,voq_quad,flow/voq_quad/cts_shift_hold.tcl,5_cts_shift_hold,$(QUAD_BLOCKS))
+	$(call layout_stage,voq_quad,flow/voq_quad/cts_finish.tcl,5_cts_finish,$(QUAD_BLOCKS))
 
 $(QUAD_DIR)/6_groute.odb: $(QUAD_DIR)/5_cts.odb flow/route/global_route.tcl $(ROUTE_COMMON)
 	$(call layout_stage,voq_quad,flow/route/global_route.tcl,6_groute,$(QUAD_BLOCKS))
@@ -274,6 +279,22 @@ check-floorplan-case: $(PORT_DIR)/4_place.odb
 	grep -q "macros .* overlap" $(PORT_DIR)/placed_broken.log
 	grep -q "is not on a GROUND net" $(PORT_DIR)/placed_broken.log
 
+# Shift hold at the top: the stage stops unless every scan port has a hold
+# path. The case reads the functional constraints ahead of the shift ones, whose
+# false paths hide those ports, and must stop.
+.PHONY: check-shift-hold-case
+SHIFT_CASE_DIR := $(QUAD_DIR)/case_shift_over_functional
+
+check-shift-hold-case: $(QUAD_DIR)/5_cts.odb tests/cases/shift_hold_over_functional.tcl flow/voq_quad/cts_shift_hold.tcl
+	mkdir -p $(SHIFT_CASE_DIR)
+	cp $(QUAD_DIR)/5_cts_tree.odb $(SHIFT_CASE_DIR)/
+	$(call layout_stage,voq_quad,tests/cases/shift_hold_over_functional.tcl,case_shift_over_functional,$(QUAD_BLOCKS) \
+	    FLOW_RESULTS=$(SHIFT_CASE_DIR) CHECK_SCRIPT=flow/voq_quad/cts_shift_hold.tcl)
+	grep -q "^shift hold failed as it should: shift hold: no hold path at .*scan_in\[20\]" \
+	    $(QUAD_DIR)/logs/case_shift_over_functional.log
+	grep -q "^shift hold failed as it should: shift hold: no hold path at .*scan_out\[20\]" \
+	    $(QUAD_DIR)/logs/case_shift_over_functional.log
+
 # Routed levels: every net routed, and no router violation or negative slack
 # that signoff/pending does not list. The case cuts one net's wire and must fail.
 .PHONY: check-routed check-routed-case
@@ -306,7 +327,7 @@ ci-function:
 ci-dests:
 	bash tests/run_dests.sh
 
-ci-layout: layout check-floorplan check-routed pictures flat-timing check-targets
+ci-layout: layout check-floorplan check-shift-hold-case check-routed pictures flat-timing check-targets
 
 ci-gate: ci-layout
 	$(MAKE) scan-shift four-state scan-shift-case four-state-case
@@ -346,7 +367,7 @@ HANDOFF_DIR := $(BUILD)/handoff
 signoff: signoff-own signoff-port signoff-quad handoff check-handoff
 
 signoff-own: layout
-	$(MAKE) check-floorplan check-routed flat-timing check-targets equiv scan-shift four-state
+	$(MAKE) check-floorplan check-shift-hold-case check-routed flat-timing check-targets equiv scan-shift four-state
 
 # The top's run needs the partition's report of the same build, whatever its
 # verdict, so the partition's verdict is judged in a target of its own.

@@ -27,23 +27,5 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin(cts)
 repair_timing -hold -hold_margin $hold_margin($level)
 
-# Hold in the shift mode
-# The scan inputs are timed only in the shift mode, where the path from scan_in
-# to the first scan flop of the register port's chain was a few ps short of hold.
-# The shift constraints are read over the functional ones, which they replace
-# clock by clock and port by port, and the functional ones are read back after.
-read_sdc [string map {.func.sdc .shift.sdc} $::env(FLOW_SDC)]
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $hold_margin($level)
-read_constraints_after_tree
-detailed_placement
-check_placement -verbose
-run_hook cts_end
-
-# Reports
-estimate_parasitics -placement
-source [file join $flow_dir report stage_reports.tcl]
-stage_reports cts
-source [file join $flow_dir report port_skew.tcl]
-
-save_stage 5_cts
+# Shift hold and the stage's reports follow in sessions of their own
+write_db [file join $results 5_cts_tree.odb]
