@@ -120,11 +120,12 @@ A cell leaves as two beats in consecutive cycles on the channel of its
 destination port, the first with ``tx{c}_sop`` = 1. ``tx{c}_port`` and
 ``tx{c}_vc`` are the same on both beats. ``tx{c}_data`` and the header bits
 equal the beats that arrived, except for corrected single-bit errors, and
-``tx{c}_poison`` marks a beat with an uncorrectable error. A channel carries at
-most one cell per slot, so cells on one channel are at least two cycles apart.
-When ``tx{c}_valid`` is 0 the other outputs of the channel are not specified.
-The central stage must accept every beat, since the east edge has no back
-pressure.
+``tx{c}_poison`` marks a beat with an uncorrectable error. On such a beat the
+64-bit words with the uncorrectable error are not specified, and the other
+words are as they arrived. A channel carries at most one cell per slot, so
+cells on one channel are at least two cycles apart. When ``tx{c}_valid`` is 0
+the other outputs of the channel are not specified. The central stage must
+accept every beat, since the east edge has no back pressure.
 
 Cells of one queue leave in the order they arrived. A queue is one
 destination port and VC of one source port at ``DESTS`` = 64, and a group of
@@ -135,21 +136,35 @@ For each destination port d and VC v the quad counts the cells granted and
 not yet returned. It grants a cell only while that count is below
 ``EAST_LIMIT[v]``. A pulse on ``tx{c}_credit_valid`` returns one credit for
 destination port 8c + ``tx{c}_credit_port`` and VC ``tx{c}_credit_vc``. It is
-registered at the input. A return to a count of zero is a protocol error,
-leaves the count at zero and adds one to ``ERR_EAST``.
+registered at the input. A return on the pins in cycle t counts for a cell
+whose beat 0 is on ``tx`` in cycle t + 11 or later. A cell that was held back
+for want of that credit is requested only once the partitions see the return,
+so its beat 0 comes in cycle t + 13 or t + 14 at the earliest, depending on
+the slot phase. A return to a count of zero is a protocol error, leaves the
+count at zero and adds one to ``ERR_EAST``.
 
 Latency
 =======
 
-With the cell's queue empty, its channel idle and its east credit available,
-beat 0 is on ``tx`` 15 to 17 cycles after it is on ``rx``. The odd ports (1
-and 3) take 15 or 16 cycles and the even ports (0 and 2) 16 or 17, depending
-on the arrival phase. The bound is 19.
+With the cell's queue empty, its channel idle, its east credit available and
+no other cell of its port waiting to leave, beat 0 is on ``tx`` 15 to 17
+cycles after it is on ``rx``. The odd ports (1 and 3) take 15 or 16 cycles and
+the even ports (0 and 2) 16 or 17, depending on the arrival phase. The bound
+is 19.
 
 The row-1 read of a cell is 4 cycles before its beat 1 is on ``tx``. The
-credit pulse for the cell is on ``rx{p}_credit`` at most 2 cycles after that
-read when it is the only free on its VC in that cycle, and at most 4 cycles
-after it in every case. The bound is 4.
+credit pulse for the cell is on ``rx{p}_credit`` 2 cycles after that read when
+it is the only free on its VC in that cycle, and at most 3 cycles after it
+while upstream keeps to the cell framing. The bound is 4.
+
+The credit pulse of a cell dropped for its CRC or its route is on
+``rx{p}_credit`` 6 or 7 cycles after its first beat when the drop is the only
+free on its VC in that cycle, and at most 8 cycles after it while upstream
+keeps to the cell framing. A partial cell (framing error) alone gets its pulse
+5 cycles after its first beat. With framing errors neither bound holds. First
+beats in a row without second beats free a credit every cycle, and a VC gives
+one pulse a cycle, so with reads on the same VC the pulses fall further behind
+for as long as such a run lasts.
 
 Register port
 =============
@@ -170,10 +185,12 @@ error held stable, which crosses back into ``clk_reg``. The front end pulses
 ``reg_ack`` and drops the request level, and the core drops done when it sees
 the request low.
 
-An access to a register that does not wait is acknowledged about 5
-``clk_reg`` cycles after ``reg_req``. A route access can wait longer, without
-bound during a burst at one beat a cycle on both ports of a route copy (see
-the cases below). There is no timeout.
+An access to any register other than ``ROUTE`` is acknowledged 5 ``clk_reg``
+cycles after ``reg_req`` at the rated clocks (``reg_req`` in cycle k,
+``reg_ack`` in cycle k + 5). A ``ROUTE`` access takes up to one cycle more
+when its SRAMs are free, and can wait longer, without bound during a burst at
+one beat a cycle on both ports of a route copy (see the cases below). There
+is no timeout.
 
 The front end holds one request. The next ``reg_req`` may come in any cycle
 after the one that carries ``reg_ack``. The front end latches it at once and
@@ -182,6 +199,10 @@ fallen through its synchronizer (the core drops done within 4 ``clk_core``
 cycles of seeing the request low, and the fall takes up to 3 ``clk_reg``
 cycles to cross). A ``reg_req`` in the same cycle as ``reg_ack`` is ignored,
 because the access is still open in that cycle.
+
+These ``clk_reg`` cycle counts, and those of the register-port cases below,
+hold at the rated clocks (711.1 ps and 5.0 ns). With a slower ``clk_core`` the
+core side takes more ``clk_reg`` cycles.
 
 Register map
 ============
@@ -230,7 +251,8 @@ These rules complete the map:
   and upstream keeps to its credit, and the testbench fails on any count there.
 * ``ECC_INJECT`` arms the injection for the first beat (row 0) of the next
   cell written to that port's buffer: codeword bit 0 of word 0 flipped for a
-  single error, bits 0 and 1 for a double.
+  single error, bits 0 and 1 for a double. A partial cell (framing error) or a
+  cell without credit is never written and leaves the injection armed.
 
 Where requests meet
 ===================
@@ -316,6 +338,9 @@ Where requests meet
    * - A first beat followed at once by a second beat on another VC
      - One framing event. The partial cell and that beat are dropped, and the
        credit is returned.
+   * - A first beat followed at once by another first beat
+     - One framing event for the partial cell, whose credit is returned. The
+       second first beat starts a new cell and takes a credit of its own.
    * - A cell with a CRC error and an invalid route
      - Only ``ERR[p][0]`` counts. The credit is returned.
    * - A ``reg_req`` while an access is open
@@ -335,11 +360,11 @@ Where requests meet
    * - A register-port reset during a waiting route write
      - The write is cancelled, or done if its SRAM cycle had already come. Once
        one copy is written the other is written too, so the copies agree. It
-       is never acknowledged, and no other entry is changed. An access that
-       follows waits until that write has finished.
+       is not acknowledged once the front end is in reset, and no other entry
+       is changed. An access that follows waits until that write has finished.
    * - A register-port reset during any other open access
-     - The access is done or not, and never acknowledged. The configuration is
-       untouched otherwise.
+     - The access is done or not, and not acknowledged once the front end is
+       in reset. The configuration is untouched otherwise.
    * - An access in the first cycle after a register-port reset
      - A ``reg_req`` sampled at the second ``clk_reg`` edge after the first one
        that samples ``rst_reg_n`` high, or later, is taken. One sampled
@@ -371,6 +396,10 @@ sixth if the pin rises close to an edge. A beat on ``rx{p}_*`` or a return on
 ``tx{c}_credit_*`` sampled at that edge or later is taken. The register port's
 core side runs one edge earlier. Each part enters reset the same number of
 edges after the pin is sampled low, and runs normally until then.
+
+The register front end enters reset at the second ``clk_reg`` edge after the
+first one that samples ``rst_reg_n`` low, and can acknowledge an open access
+until then.
 
 Neighbours' obligations
 =======================

@@ -595,9 +595,11 @@ front end holds one request, so the next access may start in the cycle after
 Pipeline and latency
 ====================
 
-Beat 0 is on the west pins in cycle 0. Each row is the cycle in which a
-register holds the cell or an SRAM is read, in the best case (odd port, good
-phase). P marks the partition and T the top.
+Beat 0 is on the west pins in cycle 0. The cell's queue is empty, its
+channel idle and its east credit available, and no other cell of its port
+waits to leave. Each row is the cycle in which a register holds the cell or an
+SRAM is read, in the best case (odd port, good phase). P marks the partition
+and T the top.
 
 =====  =====  ============================================================================
 cycle  level  register or access
@@ -642,8 +644,16 @@ margin of two cycles. A stage added later needs a reason and a recount.
 
 The cell is freed at the row-1 read in cycle 12, and its credit pulse is on
 the west pins by cycle 14, two cycles after the read against a bound of four.
-Several frees of one VC in one cycle (a read and up to two drops of later
-cells) push a pulse back by up to two cycles, which still meets the bound.
+A VC gives one pulse a cycle, so frees that meet on a VC wait in turn. While
+upstream keeps to the cell framing, a VC has at most two frees in any two
+consecutive cycles, because reads come at most every second cycle and drops
+for CRC or route at least two cycles apart. No pulse then waits more than one
+cycle for others. A read's pulse comes at most 3 cycles after the read, and a
+cell dropped for its CRC or route, which is freed in cycle 4 or 5, gets its
+pulse at most 8 cycles after its first beat. Framing errors break this. A
+partial cell frees its credit in cycle 3 and first beats in a row free one a
+cycle, so on a VC that is also being read the pulses fall behind for as long
+as such a run lasts.
 
 Both figures are measured at the pins. Cell latency is the cycle of beat 0 on
 ``tx`` minus the cycle of beat 0 on ``rx``. Credit latency is the cycle of the
@@ -762,8 +772,9 @@ copies address, write flag and data into its own registers when it accepts a
 request, so a cancelled or completed access can never act on a later access's
 address. A route write that has already written one copy still writes the
 other, and ``route`` drops its done for a withdrawn access, so that done can
-never be taken as the acknowledge of a later access. An access open at the
-reset is never acknowledged, and software must treat its outcome as unknown.
+never be taken as the acknowledge of a later access. An access still open
+when the front end enters reset is never acknowledged, and software must
+treat the outcome of an access open at the reset as unknown.
 While the front end is in reset ``reg_ack`` stays low and ``reg_req`` is
 ignored.
 
@@ -807,12 +818,14 @@ Software brings the quad up in the order given in Gelada-VOQ interface,
 section Bring-up order. The error counters can be read at any point of it.
 It reads ``STATUS`` until the read succeeds, writes
 all 1,024 route entries, then the east limits and thresholds, and raises the
-upstream limits last, once the neighbours are out of reset. An access takes
-about 5 ``clk_reg`` cycles to its acknowledge. The next ``reg_req`` may come
-in the cycle after ``reg_ack``, and the front end raises it once the previous
-done level has fallen, so accesses in a row take about 8 ``clk_reg`` cycles
-each and writing the route table takes about 1,024 x 8 x 5 ns = 41 us
-(estimated).
+upstream limits last, once the neighbours are out of reset. An access to a
+register other than a route entry is acknowledged 5 ``clk_reg`` cycles after
+``reg_req`` at the rated clocks (``reg_req`` in cycle k, ``reg_ack`` in cycle
+k + 5), and a route write to idle SRAMs up to one cycle later. The next
+``reg_req`` may come in the cycle after ``reg_ack``, and the front end raises
+it once the previous done level has fallen, so route writes in a row take 7
+``clk_reg`` cycles each and writing the route table takes about
+1,024 x 7 x 5 ns = 36 us.
 
 Scan and clock gating
 =====================
@@ -1368,8 +1381,8 @@ the testbenches reach them another way.
 The quad testbench's runs are:
 
 * ``workload``, the throughput run above,
-* ``latency``, with queues empty, channels idle and credit available, every
-  arrival phase and both ports of a route copy active,
+* ``latency``, one cell a port at a time with queues empty, channels idle and
+  credit available, every arrival phase and both ports of a route copy active,
 * ``errors``, with CRC errors, invalid routes, credit violations, framing
   errors and single and double ECC errors, both injected through the
   register port and flipped in the SRAMs while one cell per port waits
