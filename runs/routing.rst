@@ -212,10 +212,13 @@ In R8 a placement blockage covers the column during global placement and is
 removed before the buffers go in. The same run repairs once more after
 ``improve_placement``, which had left the partition's read mux at -179 ps at
 placement (one AO32x1 driving 25 fF at 322 ps of slew), and now reports 0 at
-both levels. The top's hold is also repaired in the shift mode, where the
-first run found ``scan_in[20]`` 0.6 to 5 ps short of hold at the register
-port's first scan flop, and slew and capacitance are repaired at global route
-with 10% to spare, after one top net came out at 320.5 ps against 320.
+both levels. The top's clock tree stage also runs a hold repair meant for the
+shift mode, after the first run found ``scan_in[20]`` 0.6 to 5 ps short of
+hold at the register port's first scan flop, and slew and capacitance are
+repaired at global route with 10% to spare, after one top net came out at
+320.5 ps against 320. That repair read the shift constraints over the
+functional ones, whose false paths from ``scan_in`` and to ``scan_out`` stayed
+in force, so it never timed the scan ports (section Shift hold at the top).
 
 Trunk, spine and threshold voltage (R8 to R9)
 ---------------------------------------------
@@ -468,3 +471,83 @@ the SLVT share 16.3% (partition) and 21.2% (top) against 32%, and the top has
 check-targets``). The partition's placement repair now works on 170
 endpoints in its second pass, against 11 on R22. R25 is the layout of the
 clean-clone sign-off run of commit 3416575.
+
+Shift hold at the top
+---------------------
+
+Since R8 the top's clock tree stage read the shift constraints over the
+functional ones and repaired hold once more. Reading a constraint file
+removes no exception, so the functional ``set_false_path -from [get_ports
+scan_in*]`` and ``-to [get_ports scan_out*]`` stayed in force, and that repair
+never timed the scan ports. On the layout of d879ebe the repair found no hold
+violation, while the same database timed with the shift constraints alone
+had ``scan_in[3]`` into ``u_port0`` at +0.45 ps, under the top's 4 ps hold
+margin.
+
+The stage now runs in three sessions. ``cts.tcl`` builds the trees, repairs
+against the functional constraints and writes ``5_cts_tree.odb``.
+``cts_shift_hold.tcl`` reads the shift constraints alone, stops unless every
+scan port has a hold path, repairs hold and writes ``5_cts_shift.odb``.
+``cts_finish.tcl`` reads the functional constraints alone and writes the
+stage's reports and ``5_cts``. ``reports/cts_shift_hold.rpt`` holds the shift
+mode's hold before and after the repair, with every scan port's worst path,
+and then the functional mode, in which no hold path starts at ``scan_in`` or
+ends at ``scan_out``. The case ``tests/cases/shift_hold_over_functional.tcl``
+reads the functional constraints first, as the stage did before, and the
+stage stops on all 42 scan ports (``make check-shift-hold-case``).
+
+The repair found 2 endpoints under the margin, resized 1 cell and inserted 4
+hold buffers. Both layouts were built from the same synthesis and partition,
+with the layout on 4 threads. Slack is in ps, shift mode at FF with the
+stage's placement estimates, routed figures on the flow's SPEF.
+
+====================================  ==========  ==========
+top                                   before      after
+====================================  ==========  ==========
+CTS, shift hold WNS                   +0.45       +6.00
+CTS, shift hold TNS                   0.00        0.00
+CTS, worst hold from ``scan_in``      +0.45       +14.60
+CTS, worst hold to ``scan_out``       +68.69      +68.69
+routed, shift hold WNS                +8.45       +8.41
+routed, worst hold from ``scan_in``   +9.44       +21.71
+routed setup WNS, SS                  +13.14      +3.38
+routed hold WNS, FF                   +8.45       +8.41
+cells other than fill                 71,815      71,603
+SLVT share                            21.2%       21.6%
+====================================  ==========  ==========
+
+The shift hold WNS after the repair, +6.00 ps, is the ``SI`` pin of a scan
+flop in ``u_eastcredit``. The functional mode times hold at ``SI`` too and
+reads the same endpoint at the same figure. The "before" CTS figures come from
+the old ``5_cts.odb`` timed with the shift constraints alone, since the old
+stage reported no shift figures.
+
+The stage's old setup TNS at CTS, -1,360 ps, was timed in the session that
+had read the functional constraints, then the shift ones, then the
+functional ones again. The same database timed in a fresh session with the
+functional constraints alone reads -979.94 ps, which is what the new stage
+reports. WNS is -26.78 ps in all three.
+
+The routed top lost 9.8 ps of setup. Its worst path is now
+``u_alloc.channel_grant_dest[2]`` to ``u_alloc.held_eligible[14]`` (+3.38 ps),
+which has nothing to do with scan. It was +15.49 ps on the old layout, where
+the worst path was ``tx1_credit_vc[1]`` (+13.14 ps). Global route's repair
+took the slightly changed placement elsewhere (WNS -71.02 ps against
+-58.32 ps). The sign-off command's slack check passed on the new layout
+(``signoff run signoff/voq_quad.toml --only slack -j 4``), with setup +4.14 ps
+at SS on ``tx1_credit_vc[1]`` and hold +7.63 ps at FF in both modes, against
++4.7 and +8.0 ps on R25. Flat timing moved little:
+
+==========  =========  =========  ========  ========
+flat        setup WNS  setup WNS  hold WNS  hold WNS
+            before     after      before    after
+==========  =========  =========  ========  ========
+SS          +1.87      +2.20      +29.18    +28.47
+FF          +136.78    +134.77    +8.50     +8.51
+==========  =========  =========  ========  ========
+
+The partition's clock tree stage reads no shift constraints. Its functional
+constraints time the scan ports with the shift mode's delays, and its
+``5_cts.odb`` timed with the shift constraints alone met hold by +8.01 ps, by
++19.91 ps from ``scan_in`` and by +48.69 ps to ``scan_out``, so it was left as
+it is.
