@@ -321,8 +321,8 @@ SIGNOFF_CI_DIR := $(BUILD)/signoff_ci
 ci: ci-function ci-dests ci-layout ci-early ci-equiv ci-gate
 
 ci-function:
-	signoff run signoff/voq_quad.toml -D build=$(BUILD) --only lock,design,bench,mutants --out $(SIGNOFF_CI_DIR)/voq_quad_function
-	signoff run signoff/voq_port.toml -D build=$(BUILD) --only lock,design,bench,mutants --out $(SIGNOFF_CI_DIR)/voq_port_function
+	signoff run signoff/voq_quad.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_DIR)/voq_quad_function
+	signoff run signoff/voq_port.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_DIR)/voq_port_function
 
 ci-dests:
 	bash tests/run_dests.sh
