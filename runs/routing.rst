@@ -91,6 +91,12 @@ R25   R22 with placement margins of 40 ps in     voq_port  final    +14.2       
       the partition and 30 ps at the top
       (3416575)
 R25   as R25                                      voq_quad  final    +13.1       0          +8.5       none        0           193,207
+R26   R25 with the fair windows in select and     voq_port  final    +12.1       0          +11.9      none        0           29,091
+      the allocator, shift-mode hold repair on
+      the shift constraints alone (R26 commit)
+w27   R26 with a 50 ps placement margin at the    voq_quad  final    +2.0        0          +7.4       none        0           n/a
+      top (test build, not kept)
+R26   as R26                                      voq_quad  final    +8.4        0          +7.2       none        0           195,107
 ====  ==========================================  ========  =======  ==========  =========  =========  ==========  ==========  ==========
 
 "None" for overflow means that no gcell edge lacks a free track at the end of
@@ -551,3 +557,36 @@ constraints time the scan ports with the shift mode's delays, and its
 ``5_cts.odb`` timed with the shift constraints alone met hold by +8.01 ps, by
 +19.91 ps from ``scan_in`` and by +48.69 ps to ``scan_out``, so it was left as
 it is.
+
+R26
+---
+
+R26 carries the fair windows: ``select`` asks for a target recorded before
+each window, and the allocator ranks ports and channels by an order that
+turns each window. The partition gains 296 flops (a target and its index per
+channel) and 1,722 cells at synthesis, 68,017 against 66,295, and the top
+loses 645, 37,044 against 37,689, since its fair pointers are gone. The
+synthesis estimate of the partition's slack rose from 9 to 18 ps and the
+top's fell from 8 to 0 ps, on a path from the allocator's grant register to
+``eastcredit``.
+
+The top's clock tree stage now repairs shift-mode hold with the shift
+constraints alone, in a session of its own. On R26 it found no hold
+violation at the scan ports (worst +10.50 ps from ``scan_in``, +61.08 ps to
+``scan_out``) and inserted no buffer, so the layout equals the one built
+before that change (final DEFs equal).
+
+R26 closes in the flow with setup +12.1 ps in the partition and +8.4 ps at
+the top at SS, hold +11.9 and +7.2 ps at FF, and no router violation. The
+partition's worst path now runs from the queue counts into ``select``'s
+request register (``u_queues.gen_queue[50].count[6]`` to
+``u_select.gen_channel[1].recent_port[0]``). Global route ends with 40
+(partition) and 374 (top) gcell edges over their adjusted capacity, every
+one with a free track. The partition places 80,622 cells and the top 69,293,
+2,707 under its ceiling of 72,000. The SLVT share is 19.9% (partition) and
+25.4% (top).
+
+Test build w27 raised the top's placement margin to 50 ps against the
+optimistic placement of the eighth correlation measurement. Its top closed
+at +2.0 ps with 30.0% SLVT and its placement stayed optimistic, so it was not
+kept (correlation record, eighth measurement).
