@@ -2600,53 +2600,174 @@ module voq_quad_harness (
     return -1;
   endfunction
 
-  function automatic bit follows_rotation(int keys [$], bit runs);
+  // Each key follows its predecessor in rotation_order or repeats it, in
+  // runs of at most longest_run.
+  function automatic bit follows_rotation(int keys [$], int longest_run);
+    int run = 1;
     for (int i = 1; i < keys.size(); i++) begin
       int rank = rotation_rank(keys[i]);
       int previous = rotation_rank(keys[i - 1]);
       if (rank < 0 || previous < 0) begin
         return 0;
       end
-      if (!(runs && rank == previous) && rank != (previous + 1) % rotation_order.size()) begin
+      if (rank == previous) begin
+        run++;
+        if (run > longest_run) begin
+          return 0;
+        end
+      end else if (rank == (previous + 1) % rotation_order.size()) begin
+        run = 1;
+      end else begin
         return 0;
       end
     end
     return 1;
   endfunction
 
-  // Every eighth quad slot is fair and has its own pointers, and the fair
-  // slots keep one place in the 16-cycle frame, so some phase of that frame
-  // must split the cells into two sequences that each rotate.
-  task automatic check_rotation(int channel, int first, int last, bit runs, bit fair_runs, string what);
+  // fair windows in quad slots
+  localparam int WINDOW_SLOTS = 4;
+  localparam int WINDOW_PERIOD = 16;
+  localparam int WINDOW_NUMBERS = 8;
+  localparam int WINDOW_FRAME = WINDOW_PERIOD * WINDOW_NUMBERS;
+
+  // Window phase in quad slots from the core reset's release, found by the
+  // first check and held by every later one, or -1.
+  int window_phase;
+
+  initial begin
+    window_phase = -1;
+  end
+
+  // Running count of the window that holds a first beat, under a phase of
+  // the 128-slot frame, or -1 for a normal slot. The count modulo 8 is the
+  // window number. First beats fall on one parity of the cycles since the
+  // release, so half that distance numbers their slots.
+  function automatic int window_of(longint tx_cycle, int phase);
+    longint slot = (tx_cycle - core_release_cycle) / 2 + WINDOW_FRAME - phase;
+    if (slot % WINDOW_PERIOD >= WINDOW_SLOTS) begin
+      return -1;
+    end
+    return int'(slot / WINDOW_PERIOD);
+  endfunction
+
+  function automatic string order_listing(int channel, int first, int last);
     string listing = "";
-    for (int phase = 0; phase < 8; phase++) begin
+    for (int i = first; i < last && i < order_key[channel].size(); i++) begin
+      listing = {listing, $sformatf(" %0d@%0d", order_key[channel][i], order_cycle[channel][i] - core_release_cycle)};
+    end
+    return listing;
+  endfunction
+
+  // The slot counter starts from the synchronized reset, so the windows
+  // must sit at one phase after every reset. The search tries the phase
+  // already found first, and a cell sequence that fits only another phase
+  // fails.
+  function automatic bit window_phase_held(int phase, int channel, string what);
+    if (window_phase < 0) begin
+      window_phase = phase;
+      return 1;
+    end
+    if (phase % WINDOW_PERIOD != window_phase % WINDOW_PERIOD) begin
+      mismatch($sformatf("%s: the windows of channel %0d start at slot %0d of 16 after the reset, earlier at slot %0d", what,
+                         channel, phase % WINDOW_PERIOD, window_phase % WINDOW_PERIOD));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  // Grants of a channel that every port asks for in every slot. Normal
+  // slots step the grant pointer one port a slot, and the pointer stands
+  // still in a window. In window m the channel ranks port (channel - m)
+  // mod 4 first and class does not count, so that port takes every slot of
+  // the window. The phase is searched over the 256-cycle frame of eight
+  // windows.
+  task automatic check_window_grants(int channel, int first, int last, string what);
+    for (int step = 0; step < WINDOW_FRAME; step++) begin
+      int phase = ((window_phase < 0 ? 0 : window_phase) + step) % WINDOW_FRAME;
       int normal [$];
-      int fair [$];
+      int windows = 0;
+      int window_cells = 0;
+      int previous = -1;
+      bit ordered = 1;
       for (int i = first; i < last && i < order_key[channel].size(); i++) begin
-        if ((order_cycle[channel][i] / 2) % 8 == phase) begin
-          fair.push_back(order_key[channel][i]);
-        end else begin
+        int window = window_of(order_cycle[channel][i], phase);
+        if (window < 0) begin
           normal.push_back(order_key[channel][i]);
+        end else begin
+          int number = window % WINDOW_NUMBERS;
+          window_cells++;
+          if (window != previous) begin
+            windows++;
+            previous = window;
+          end
+          if (order_key[channel][i] != (channel + WINDOW_NUMBERS - number) % PORTS) begin
+            ordered = 0;
+          end
         end
       end
-      if (normal.size() < 24) begin
-        mismatch($sformatf("%s: only %0d cells on channel %0d to check the rotation", what, normal.size(), channel));
+      if (normal.size() < 24 || windows < 3) begin
+        mismatch($sformatf("%s: only %0d cells in normal slots and %0d windows on channel %0d to check the rotation", what,
+                           normal.size(), windows, channel));
         return;
       end
-      if (follows_rotation(normal, runs) && follows_rotation(fair, fair_runs)) begin
-        $display("%s: channel %0d rotates over %0d cells, %0d of them in fair slots", what, channel, normal.size() + fair.size(),
-                 fair.size());
+      if (ordered && follows_rotation(normal, 1)) begin
+        if (window_phase_held(phase, channel, what)) begin
+          $display("%s: channel %0d rotates over %0d cells, %0d of them in %0d windows in the fixed order", what, channel,
+                   normal.size() + window_cells, window_cells, windows);
+        end
         return;
       end
     end
-    for (int i = first; i < last && i < order_key[channel].size(); i++) begin
-      listing = {listing, $sformatf(" %0d@%0d", order_key[channel][i], order_cycle[channel][i])};
+    mismatch($sformatf("%s: channel %0d does not rotate:%s", what, channel, order_listing(channel, first, last)));
+  endtask
+
+  // Queues of one channel in one port, with every request granted. Normal
+  // slots take the queues round-robin in runs of up to three, because a
+  // pick sees its pointer move only with its grant five cycles later. A
+  // window serves its target in all four slots, and the targets follow the
+  // queue order one queue a window.
+  task automatic check_window_targets(int channel, int first, int last, string what);
+    for (int step = 0; step < WINDOW_PERIOD; step++) begin
+      int phase = ((window_phase < 0 ? 0 : window_phase) + step) % WINDOW_PERIOD;
+      int normal [$];
+      int targets [$];
+      int window_cells = 0;
+      int previous = -1;
+      bit single = 1;
+      for (int i = first; i < last && i < order_key[channel].size(); i++) begin
+        int window = window_of(order_cycle[channel][i], phase);
+        int key = order_key[channel][i];
+        if (window < 0) begin
+          normal.push_back(key);
+        end else begin
+          window_cells++;
+          if (window != previous) begin
+            targets.push_back(key);
+            previous = window;
+          end else if (key != targets[$]) begin
+            single = 0;
+          end
+        end
+      end
+      if (normal.size() < 24 || targets.size() < 3) begin
+        mismatch($sformatf("%s: only %0d cells in normal slots and %0d windows on channel %0d to check the rotation", what,
+                           normal.size(), targets.size(), channel));
+        return;
+      end
+      if (single && follows_rotation(normal, 3) && follows_rotation(targets, 1)) begin
+        if (window_phase_held(phase, channel, what)) begin
+          $display("%s: channel %0d rotates over %0d cells, %0d of them in %0d windows, one target each", what, channel,
+                   normal.size() + window_cells, window_cells, targets.size());
+        end
+        return;
+      end
     end
-    mismatch($sformatf("%s: channel %0d does not rotate:%s", what, channel, listing));
+    mismatch($sformatf("%s: channel %0d does not rotate:%s", what, channel, order_listing(channel, first, last)));
   endtask
 
   // Four ports backlogged on channel 6 and nothing else, so every port
-  // accepts its grant and each grant pointer steps one port per slot.
+  // accepts its grant, the grant pointer steps one port a normal slot, and
+  // each window belongs to one port.
   task automatic allocator_rotation();
     core_reset_pulse();
     set_plan(0, 63);
@@ -2673,7 +2794,7 @@ module voq_quad_harness (
     watch_order = 1;
     wait_cycles(400);
     watch_order = 0;
-    check_rotation(6, 0, 1000, 0, 0, "grants of four backlogged ports");
+    check_window_grants(6, 0, 1000, "grants of four backlogged ports");
     stop_traffic();
     for (int p = 0; p < PORTS; p++) begin
       upstream[p].vc_mask = 4'hF;
@@ -2684,10 +2805,11 @@ module voq_quad_harness (
   // Four queues of one destination port, one per VC, on each port that
   // takes part, drained together. A queue's pointer moves only at its
   // grant, so each queue leaves in runs of up to three cells, and the runs
-  // rotate by VC. Each port asks for one channel only, so every fair
-  // request is granted and the fair slots rotate one queue at a time. With
-  // a threshold of 0 the queues are high class, and with 0x1FF low class,
-  // which moves the other pointer of each channel.
+  // rotate by VC. Each port asks for one channel only, so every request is
+  // granted, a window gives all its slots to its target, and the targets
+  // rotate one queue a window. With a threshold of 0 the queues are high
+  // class, and with 0x1FF low class, which moves the other pointer of each
+  // channel.
   task automatic select_rotation(int dests [PORTS], int threshold, int cells);
     int sram [PORTS];
     string kind;
@@ -2735,8 +2857,8 @@ module voq_quad_harness (
     watch_order = 0;
     for (int p = 0; p < PORTS; p++) begin
       if (dests[p] >= 0) begin
-        check_rotation(dests[p] / 8, 24, order_key[dests[p] / 8].size() - 40, 1, 0,
-                       $sformatf("%s-class queues of destination %0d from port %0d", kind, dests[p], p));
+        check_window_targets(dests[p] / 8, 24, order_key[dests[p] / 8].size() - 40,
+                             $sformatf("%s-class queues of destination %0d from port %0d", kind, dests[p], p));
       end
     end
     finish_traffic(4000);
@@ -2751,22 +2873,30 @@ module voq_quad_harness (
   // first in every normal slot, and port 1 takes its two channels in turn
   // by its accept pointer. In the slots where port 1 takes channel 1, the
   // second iteration must give channel 3 to port 3, so channel 3 carries a
-  // cell in every slot and port 3 about every second one.
+  // cell in every slot and port 3 in every second normal slot.
+  //
+  // A window ignores the class. Channel 3 ranks port 3 ahead of port 1 in
+  // windows 0, 1, 4 and 5, and port 1 ranks channel 1 ahead of channel 3
+  // in windows 3, 6 and 7, so port 3 takes channel 3 in every window but
+  // window 2. The 128 cycles counted hold 64 slots, 48 normal and 16 in
+  // windows, and at most four of those belong to window 2. Port 3 then gets
+  // 24 cells plus 12 to 16, which is 36 to 40, or one fewer when the count
+  // catches 63 cells.
   //
   // Channel 6: port 3 then holds four high-class queues, numbered 1, 27, 28
   // and 29 in the channel (destination 48 VC1, 54 VC3, 55 VC0 and 55 VC1).
-  // Fair slots must take them in queue order with the pointer at each of
-  // them in turn, and normal slots in runs of up to three.
+  // Windows must take them in queue order, one target a window, and normal
+  // slots in runs of up to three.
   task automatic channel_three_and_six();
     int high_id;
     int side_id;
     int low_id;
-    int fair_ids [4];
-    int fair_vcs [4];
-    int window_start;
+    int six_ids [4];
+    int six_vcs [4];
+    int count_start;
     int channel_cells;
     int low_cells;
-    fair_vcs = '{1, 3, 0, 1};
+    six_vcs = '{1, 3, 0, 1};
 
     core_reset_pulse();
     set_plan(0, 16);
@@ -2783,10 +2913,10 @@ module voq_quad_harness (
     side_id = use_id(10, 1);
     low_id = use_id(29, 2);
     // one at a time, since our simulator drops calls inside an assignment pattern
-    fair_ids[0] = use_id(48, 3);
-    fair_ids[1] = use_id(54, 3);
-    fair_ids[2] = use_id(55, 3);
-    fair_ids[3] = fair_ids[2];
+    six_ids[0] = use_id(48, 3);
+    six_ids[1] = use_id(54, 3);
+    six_ids[2] = use_id(55, 3);
+    six_ids[3] = six_ids[2];
     set_return_delay(4, 4);
     bring_up();
 
@@ -2812,11 +2942,11 @@ module voq_quad_harness (
 
     // the held returns are back within about 40 cycles
     wait_cycles(60);
-    window_start = order_cycle[3].size();
+    count_start = order_cycle[3].size();
     wait_cycles(128);
-    channel_cells = order_cycle[3].size() - window_start;
+    channel_cells = order_cycle[3].size() - count_start;
     low_cells = 0;
-    for (int i = window_start; i < order_cycle[3].size(); i++) begin
+    for (int i = count_start; i < order_cycle[3].size(); i++) begin
       if (order_key[3][i] == 4 * 5 + 2) begin
         low_cells++;
       end
@@ -2825,8 +2955,8 @@ module voq_quad_harness (
     if (channel_cells < 63) begin
       mismatch($sformatf("channel 3 carried %0d cells in 64 slots with two ports backlogged on it", channel_cells));
     end
-    if (low_cells < 21) begin
-      mismatch($sformatf("port 3 got %0d of 64 slots on channel 3 behind port 1's high-class queue, expected about 32",
+    if (low_cells < 35 || low_cells > 40) begin
+      mismatch($sformatf("port 3 got %0d of 64 slots on channel 3 behind port 1's high-class queue, expected 36 to 40",
                          low_cells));
     end
     settle(6000);
@@ -2836,7 +2966,7 @@ module voq_quad_harness (
     hold_returns(1);
     for (int k = 0; k < 56; k++) begin
       for (int i = 0; i < 4; i++) begin
-        void'(queue_cell(3, fair_vcs[i], fair_ids[i], 0));
+        void'(queue_cell(3, six_vcs[i], six_ids[i], 0));
       end
     end
     wait_upstream_sent(4000);
@@ -2851,7 +2981,7 @@ module voq_quad_harness (
     watch_order = 0;
     order_by_queue = 0;
     rotation_order = '{1, 27, 28, 29};
-    check_rotation(6, 24, order_key[6].size() - 24, 1, 0, "four high-class queues of port 3 on channel 6");
+    check_window_targets(6, 24, order_key[6].size() - 24, "four high-class queues of port 3 on channel 6");
     rotation_order = '{0, 1, 2, 3};
     finish_traffic(4000);
   endtask
