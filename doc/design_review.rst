@@ -243,6 +243,59 @@ vertical tracks in the strip (about 1,900 wires against 3,500 usable on M5 and
 M7), the one-cycle crossbar trunk (450 to 510 ps), and a register-port reset
 alone.
 
+Fair windows
+------------
+
+The fair windows replaced one fair slot in eight, after a lone low-class cell
+was found waiting forever under hotspot traffic (three congesting ports at
+``DESTS`` = 64, and a shared queue blocked by its own request at every fair
+slot at ``DESTS`` = 16). The change was worked through with concrete cases in
+the same way, against its RTL and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FW-1
+     - ``EAST_LIMIT[0]`` is 1. Port 0 streams high-class VC0 cells to
+       destination 0, port 1 holds one low-class VC0 cell for it, and every
+       credit comes back after a fixed delay that makes a 32-cycle loop.
+       When the returned credit is first seen in a normal slot, port 0 takes
+       it by class, and in the window it is gone. Port 1's cell never leaves
+       in 10 of 16 phases of the loop, at ``DESTS`` = 64 and at 16.
+     - high
+     - None yet. The specification states the case and limits the bounds to
+       queues whose credit is there when they are asked for in a window.
+     - Open. No run of the testbench covers it yet.
+   * - FW-2
+     - The partition's request checks and the quad's rotation checks still
+       modelled one fair slot in eight, so both failed on the new RTL, and
+       the runs with three and four congesting ports that DR-10 cites did
+       not exist.
+     - high
+     - Both testbenches check the windows, and the starvation runs sweep
+       every relative phase of the sources.
+     - ``test=requests``, ``test=fairness``, ``test=starvation``
+   * - FW-3
+     - The first window after a reset is one and a half slots, because the
+       allocator's copy starts in the second cycle of slot 2. The
+       specification said two slots.
+     - low
+     - The specification now says so. No cell can be queued that early.
+     - none needed
+
+These hold as the RTL is written: a target is blocked by its own requests for
+at most three evaluations (a shared queue granted just before the window) and
+asked for in the fourth, the fair pointer moves only towards the waiting
+queue, and in window m port p and channel (p + m) mod 8 rank each other first
+in every slot of the window. Throughput (32 beats in 9 cycles), the line-rate
+run and the latencies of 15 to 17 and 2 cycles are unchanged.
+
 Resets
 ------
 

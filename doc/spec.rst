@@ -456,7 +456,9 @@ current one is in a window, so the partition's registered copy is right in the
 cycle in which ``select`` evaluates the request for that slot. The allocator
 numbers the windows modulo 8. The phase, the counter and the window number
 start from the synchronized reset, so they are the same after every reset.
-The first window after a reset has only its last two slots.
+The first window after a reset is one and a half slots long, because the
+allocator's copy of the window starts in the second cycle of slot 2. No cell
+can be queued that early.
 
 Allocator
 ---------
@@ -501,8 +503,8 @@ destinations 0 and 1 (both on channel 0, offered 1.78 times its rate), and
 port 2 holding one response cell for destination 2. The VC0 queues stay above
 threshold, so channel 0 sees high-class requests in every slot and port 2's
 low-class request never wins. A response cell in port 0 for channel 0 is not
-even requested. Fair windows bound both waits for any traffic, as long as the
-east credit of the queues involved does not run out. We count in windows, one
+even requested. Fair windows bound both waits, as long as the queue's east
+credit is there whenever it is asked for in a window. We count in windows, one
 every 16 quad slots (32 cycles).
 
 *In the allocator.* Suppose port i asks for channel j in at least one slot of
@@ -532,11 +534,18 @@ its first beat. When its queue is the only one of its channel in its port
 with cells, it is the first target, and the cell leaves within 512 cycles.
 
 The windows cost no throughput, since a window slot matches as many cells as a
-normal slot, but in a quarter of the slots the class does not count. A
-destination that has no east credit holds its queues, and a queue ahead of q
-whose credit is seen in the partition but is taken by another port's grant
-before the allocator registers it can hold the fair pointer for as long as
-that repeats. The testbench measures the waits under hotspot traffic at every
+normal slot, but in a quarter of the slots the class does not count.
+
+The bounds do not hold where ports share scarce east credit. Take an
+``EAST_LIMIT`` of 1, port 0 streaming high-class cells to destination 0 and
+port 1 holding one low-class cell for it, with every credit returned after a
+fixed delay that makes a 32-cycle loop. When the returned credit is first
+seen in a normal slot, port 0's high-class request takes it, and in the
+window it is already gone. Port 1's cell then waits without bound, in 10 of
+16 phases of the loop at ``DESTS`` = 64 and at 16 (design review, case FW-1).
+A queue ahead of q whose credit is seen in the partition but is taken by
+another port's grant before the allocator registers it can likewise hold the
+fair pointer for as long as that repeats. The testbench measures the waits under hotspot traffic at every
 relative phase of the sources.
 
 East credits
