@@ -360,6 +360,9 @@ include tests/gate/gate.mk
 
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_JOBS := 4
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a run after a change
+# that moves the recorded figures, and the record check then compares nothing.
+SIGNOFF_FLAGS :=
 HANDOFF_DIR := $(BUILD)/handoff
 
 .PHONY: signoff signoff-own signoff-port signoff-port-run signoff-quad handoff
@@ -373,14 +376,14 @@ signoff-own: layout
 # verdict, so the partition's verdict is judged in a target of its own.
 signoff-port-run: layout
 	mkdir -p $(SIGNOFF_DIR)
-	signoff run signoff/voq_port.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/voq_port; \
+	signoff run signoff/voq_port.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/voq_port; \
 	    echo $$? > $(SIGNOFF_DIR)/voq_port.exit
 
 signoff-port: signoff-port-run
 	test "$$(cat $(SIGNOFF_DIR)/voq_port.exit)" = 0
 
 signoff-quad: layout signoff-port-run check-bumps
-	signoff run signoff/voq_quad.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/voq_quad
+	signoff run signoff/voq_quad.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/voq_quad
 
 # The recorded figures that the sign-off command compares, rewritten by hand
 # from the reports of the last whole runs once those runs are recorded

@@ -40,6 +40,16 @@ set row_height 0.27
 set site_width 0.054
 set core_width [snap [expr {sqrt($core_area / $aspect)}] [expr {4 * $site_width}]]
 set core_height [snap [expr {$core_area / $core_width}] $row_height]
+
+# The outline was frozen with the RTL, at 63% of that netlist (core 270.864 by
+# 165.510 um). A later netlist that would need more keeps the frozen outline
+# and places denser, since the top's floorplan and the outline limit rest on it.
+set frozen_width 270.864
+set frozen_height 165.510
+if {$core_width * $core_height > $frozen_width * $frozen_height} {
+    set core_width $frozen_width
+    set core_height $frozen_height
+}
 set margin_x 1.08
 set margin_y 0.54
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -51,7 +61,7 @@ puts $channel "netlist cells     [format %.1f $cell_area] um2"
 puts $channel "scan swap growth  [format %.1f $scan_growth] um2 ($flops flops)"
 puts $channel "placed estimate   [format %.1f $placed_area] um2 (x $placed_allowance)"
 puts $channel "core target       [format %.1f $core_area] um2 at [expr {100 * $utilization}]%"
-puts $channel "core              [format %.3f $core_width] x [format %.3f $core_height] um"
+puts $channel "core              [format %.3f $core_width] x [format %.3f $core_height] um, [format %.1f [expr {100 * ($macro_area + $placed_area) / ($core_width * $core_height)}]]% of it"
 puts $channel "die               [format %.3f $die_width] x [format %.3f $die_height] um"
 close $channel
 
