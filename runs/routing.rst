@@ -91,12 +91,16 @@ R25   R22 with placement margins of 40 ps in     voq_port  final    +14.2       
       the partition and 30 ps at the top
       (3416575)
 R25   as R25                                      voq_quad  final    +13.1       0          +8.5       none        0           193,207
-R26   R25 with the fair windows in select and     voq_port  final    +12.1       0          +11.9      none        0           29,091
+w26   R25 with the fair windows in select and     voq_port  final    +12.1       0          +11.9      none        0           29,091
       the allocator, shift-mode hold repair on
-      the shift constraints alone (R26 commit)
-w27   R26 with a 50 ps placement margin at the    voq_quad  final    +2.0        0          +7.4       none        0           n/a
+      the shift constraints alone (test build,
+      not kept: die over the outline limit)
+w26   as w26                                      voq_quad  final    +8.4        0          +7.2       none        0           195,107
+w27   w26 with a 50 ps placement margin at the    voq_quad  final    +2.0        0          +7.4       none        0           n/a
       top (test build, not kept)
-R26   as R26                                      voq_quad  final    +8.4        0          +7.2       none        0           195,107
+R26   w26 with the partition's outline held at    voq_port  final    +11.6       0          +8.1       none        0           28,977
+      the frozen one (538b823)
+R26   as R26                                      voq_quad  final    +17.1       0          +8.4       none        0           193,202
 ====  ==========================================  ========  =======  ==========  =========  =========  ==========  ==========  ==========
 
 "None" for overflow means that no gcell edge lacks a free track at the end of
@@ -570,23 +574,29 @@ synthesis estimate of the partition's slack rose from 9 to 18 ps and the
 top's fell from 8 to 0 ps, on a path from the allocator's grant register to
 ``eastcredit``.
 
+The first build of it, w26, sized the partition's outline at 63% of the new
+netlist as before, and its die came to 274.320 by 167.400 um, 45,921 um2
+against the locked limit of 45,500 um2 (``goals`` in a partition run of
+w26). The partition's floorplan now keeps the outline frozen with the RTL,
+273.024 by 166.590 um, whenever the netlist would need more, and R26 places
+at 63.5% of that core. The top's floorplan rests on that outline, as on
+R25.
+
 The top's clock tree stage now repairs shift-mode hold with the shift
-constraints alone, in a session of its own. On R26 it found no hold
-violation at the scan ports (worst +10.50 ps from ``scan_in``, +61.08 ps to
-``scan_out``) and inserted no buffer, so the layout equals the one built
-before that change (final DEFs equal).
+constraints alone, in a session of its own. On w26 and R26 it found no hold
+violation at the scan ports (worst +10.50 ps from ``scan_in`` and +61.08 ps
+to ``scan_out`` on w26) and inserted no buffer.
 
-R26 closes in the flow with setup +12.1 ps in the partition and +8.4 ps at
-the top at SS, hold +11.9 and +7.2 ps at FF, and no router violation. The
-partition's worst path now runs from the queue counts into ``select``'s
-request register (``u_queues.gen_queue[50].count[6]`` to
-``u_select.gen_channel[1].recent_port[0]``). Global route ends with 40
-(partition) and 374 (top) gcell edges over their adjusted capacity, every
-one with a free track. The partition places 80,622 cells and the top 69,293,
-2,707 under its ceiling of 72,000. The SLVT share is 19.9% (partition) and
-25.4% (top).
+R26 closes in the flow with setup +11.6 ps in the partition and +17.1 ps at
+the top at SS, hold +8.1 and +8.4 ps at FF, and no router violation. The
+partition's worst setup path runs from ``u_rx.beat_data[22]`` into
+``u_crc.expected[9]`` and the top's from the allocator's grant register into
+``held_eligible``. Global route ends with 48 (partition) and 396 (top) gcell
+edges over their adjusted capacity, every one with a free track. The
+partition places 80,570 cells and the top 68,701, 3,299 under its ceiling of
+72,000. The SLVT share is 19.1% (partition) and 27.3% (top).
 
-Test build w27 raised the top's placement margin to 50 ps against the
-optimistic placement of the eighth correlation measurement. Its top closed
-at +2.0 ps with 30.0% SLVT and its placement stayed optimistic, so it was not
-kept (correlation record, eighth measurement).
+Test build w27 raised the top's placement margin to 50 ps on w26, against the
+optimistic placement of w26 in the eighth correlation measurement. Its top
+closed at +2.0 ps with 30.0% SLVT and its placement stayed optimistic, so it
+was not kept.
