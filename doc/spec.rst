@@ -1325,18 +1325,17 @@ Each stage repairs setup to a margin of its own. For the 500 worst endpoints
 at SS by extracted slack, the stage's slack less its margin must lie within
 35 ps of the extracted slack at the median, and the stage's WNS less the
 margin must not be above the extracted WNS. The table gives each margin with
-the figures after it, taken on the layout of commit 3416575 (routing record
-R25) in the correlation record (Wire RC and stage margins against
-extraction, section Seventh measurement, with placement margins from the
-drift). Each figure is the stage's slack less the margin less the extracted
+the figures after it, taken on the layout of commit 538b823 (routing record
+R26) in the correlation record (Wire RC and stage margins against
+extraction, section Eighth measurement, on the layout of the fair windows). Each figure is the stage's slack less the margin less the extracted
 slack, in ps, so a positive one is optimistic.
 
 ============  ================  ==============  ===========  ==============  ===========
 stage         margin            port, median    port, WNS    top, median     top, WNS
 ============  ================  ==============  ===========  ==============  ===========
-placement     40 port, 30 top   -19.1           -17.8        +27.7           -6.9
-clock tree    15                -9.8            -27.6        -28.6           -52.0
-global route  9                 -17.5           -24.4        -20.2           -81.6
+placement     40 port, 30 top   -21.0           -17.0        +30.0           +0.8
+clock tree    15                -13.2           -24.3        -19.7           -41.6
+global route  9                 -18.2           -16.2        -20.3           -66.0
 ============  ================  ==============  ===========  ==============  ===========
 
 Placement runs on ideal clocks and before hold repair. In the partition the
@@ -1372,7 +1371,9 @@ every path. With the route stage's 10 ps as its floor it spent 69 to 79 ps on
 half of the top's 500 worst endpoints on R18, and the top's tree stage then
 read 48.9 ps optimistic at the median.
 
-On R25 every stage of both levels meets both conditions.
+On R26 every stage of both levels meets both conditions except the top's
+placement, which reads 0.8 ps optimistic at WNS. It stands in the pending
+list, and 31 ps would meet it on that measurement.
 
 Verification
 ============
