@@ -291,6 +291,11 @@ module voq_quad_harness (
 
   task automatic reg_reset_begin();
     @(negedge clk_reg);
+    reg_reset_now();
+  endtask
+
+  // called at a falling edge of clk_reg
+  task automatic reg_reset_now();
     rst_reg_n = 1'b0;
     reg_in_reset = 1;
     reg_reset_cycle = reg_cycle;
@@ -323,6 +328,8 @@ module voq_quad_harness (
 
   bit reg_busy;
   bit access_open;
+  longint reg_req_at;        // earliest register cycle for the next reg_req
+  longint req_reg_cycle;
   bit ack_seen;
   logic ack_err;
   logic [31:0] ack_data;
@@ -337,14 +344,20 @@ module voq_quad_harness (
     reg_wdata = '0;
     reg_busy = 0;
     access_open = 0;
+    reg_req_at = 0;
+    req_reg_cycle = 0;
     last_ack_cycle = -100;
     reg_watch = 0;
   end
 
-  // one ack per open access, none in a register-port reset
+  // one ack per open access, none in a register-port reset, and read data
+  // only with the ack
   always @(negedge clk_reg) begin
     if (reg_watch && reg_ack && reg_in_reset && reg_cycle > reg_reset_cycle + 3) begin
       mismatch($sformatf("register cycle %0d: reg_ack during a register-port reset", reg_cycle));
+    end
+    if (reg_watch && !reg_ack && reg_rdata != 0) begin
+      mismatch($sformatf("register cycle %0d: reg_rdata 0x%08h without reg_ack", reg_cycle, reg_rdata));
     end
     if (reg_watch && reg_ack) begin
       if (!access_open) begin
@@ -372,11 +385,13 @@ module voq_quad_harness (
     end
     reg_busy = 1;
     @(negedge clk_reg);
-    while (reg_cycle < last_ack_cycle + reg_gap || reg_in_reset || reg_cycle < reg_release_cycle + reg_wake) begin
+    while (reg_cycle < last_ack_cycle + reg_gap || reg_in_reset || reg_cycle < reg_release_cycle + reg_wake ||
+           reg_cycle < reg_req_at) begin
       @(negedge clk_reg);
     end
     resets_at_start = reg_resets;
     req_core_cycle = cycle;
+    req_reg_cycle = reg_cycle;
     reg_req = 1'b1;
     reg_write = write;
     reg_addr = address[15:0];
@@ -1378,6 +1393,77 @@ module voq_quad_harness (
   // ------------------------------------------------------------------
   // registers
 
+  // A read of EAST_LIMIT[1], which holds 0x2A, cut by a register-port reset
+  // that starts offset register cycles after its reg_req. The monitor
+  // checks reg_rdata in every cycle.
+  task automatic read_cut_by_reset(longint request_cycle, int offset);
+    bit finished;
+    bit got_ack;
+    bit got_err;
+    logic [31:0] got_data;
+    finished = 0;
+    reg_req_at = request_cycle;
+    fork
+      begin
+        bit fork_err;
+        bit fork_acked;
+        logic [31:0] fork_data;
+        reg_access(0, EAST_LIMIT_BASE + 1, 0, fork_data, fork_err, fork_acked);
+        got_ack = fork_acked;
+        got_err = fork_err;
+        got_data = fork_data;
+        finished = 1;
+      end
+    join_none
+    wait (access_open);
+    reg_req_at = 0;
+    while (reg_cycle < req_reg_cycle + offset) begin
+      @(negedge clk_reg);
+    end
+    reg_reset_now();
+    wait_reg_cycles(8);
+    reg_reset_end();
+    wait (finished);
+    if (got_ack && (got_err || got_data != 'h2A)) begin
+      mismatch($sformatf("read of EAST_LIMIT[1] cut %0d register cycles after reg_req: reg_err %0d, reg_rdata 0x%08h",
+                         offset, got_err, got_data));
+    end
+    reg_expect(EAST_LIMIT_BASE + 1, 'h2A, $sformatf("EAST_LIMIT[1] after a read cut %0d cycles after reg_req", offset));
+  endtask
+
+  // Register cycles count rising edges of clk_reg from time zero, as
+  // reg_cycle does. The first case is the one reported: reg_req in cycle
+  // 139, rst_reg_n low from cycle 141 for 8 cycles, and the read's reg_ack
+  // due in cycle 144, which the reset suppresses. Three sweeps then start
+  // a reset in each cycle from reg_req to the ack of an undisturbed read
+  // just before, while the core clock drifts against clk_reg.
+  task automatic reg_reset_in_read();
+    logic [31:0] data;
+    int latency;
+    write_east_limit(1, 'h2A);
+    if (reg_cycle > 136) begin
+      mismatch($sformatf("register cycle %0d: too late for a read in cycle 139", reg_cycle));
+    end
+    fork
+      begin
+        while (reg_cycle < 144) begin
+          @(negedge clk_reg);
+        end
+        $display("register cycle 144: reg_ack %0d, reg_rdata 0x%08h", reg_ack, reg_rdata);
+      end
+    join_none
+    read_cut_by_reset(139, 2);
+
+    for (int round = 0; round < 3; round++) begin
+      reg_read_ok(EAST_LIMIT_BASE + 1, data);
+      latency = int'(last_ack_cycle - req_reg_cycle);
+      $display("undisturbed read of EAST_LIMIT[1]: reg_ack %0d register cycles after reg_req", latency);
+      for (int offset = 0; offset <= latency; offset++) begin
+        read_cut_by_reset(0, offset);
+      end
+    end
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     logic [31:0] rdata;
@@ -1392,6 +1478,9 @@ module voq_quad_harness (
     unmapped = '{'h041A, 'h041F, 'h0427, 'h043F, 'h0441, 'h0500, 'h8000, 'hFFFF};
 
     power_on();
+    wait_status();
+    reg_reset_in_read();
+    core_reset_pulse();
     wait_status();
 
     // reset values
