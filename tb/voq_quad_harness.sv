@@ -2592,12 +2592,23 @@ module voq_quad_harness (
   // ------------------------------------------------------------------
   // a response cell under saturating request load on its channel
 
-  // An eligible queue waits in select for at most 1,024 fair slots, which
-  // is 16,384 cycles at DESTS = 64.
-  localparam int FAIR_BOUND = 16384;
+  // Waiting bounds, from the cell's first beat on rx to its first beat on
+  // tx. A cell whose queue is the only one of its channel with cells in its
+  // port leaves within 512 cycles. Any other leaves within 256 cycles, eight
+  // windows, for each of the channel's DESTS/2 queues in a port, plus one
+  // more 256.
+  localparam int ALLOC_BOUND = 512;
 
+  function automatic int select_bound();
+    return (DEST_PORTS / (2 * model.group) + 1) * 256;
+  endfunction
+
+  // Port 2's response cell is the only cell of channel 0 in its port, and
+  // port 0's shares the channel with port 0's own request stream, so they
+  // have the two bounds of the lone cell cases below.
   task automatic run_fairness();
     voq_cell response [2];
+    int bounds [2];
     int ids [3];
     longint start;
     power_on();
@@ -2623,13 +2634,15 @@ module voq_quad_harness (
     wait_cycles(400);
     response[0] = queue_cell(2, 2, ids[2], 0);
     response[1] = queue_cell(0, 2, ids[2], 0);
+    bounds[0] = ALLOC_BOUND;
+    bounds[1] = select_bound();
     start = cycle;
-    while ((response[0].tx_cycle == 0 || response[1].tx_cycle == 0) && cycle - start < FAIR_BOUND + 100) begin
+    while ((response[0].tx_cycle == 0 || response[1].tx_cycle == 0) && cycle - start < bounds[1] + 100) begin
       wait_cycles(8);
     end
     for (int i = 0; i < 2; i++) begin
-      if (response[i].tx_cycle == 0) begin
-        mismatch($sformatf("the response cell of port %0d did not leave within %0d cycles", response[i].source, FAIR_BOUND));
+      if (response[i].tx_cycle == 0 || response[i].tx_cycle - response[i].rx_cycle > bounds[i]) begin
+        mismatch($sformatf("the response cell of port %0d did not leave within %0d cycles", response[i].source, bounds[i]));
       end else begin
         $display("response cell of port %0d left %0d cycles after it arrived", response[i].source,
                  response[i].tx_cycle - response[i].rx_cycle);
@@ -2643,6 +2656,11 @@ module voq_quad_harness (
     select_rotation('{25, -1, -1, 51}, 0, 90);
     select_rotation('{4, 20, 44, 59}, 'h1FF, 60);
     channel_three_and_six();
+
+    // the first phase combination of each lone cell case at DESTS = 64
+    lone_cell_sweep("three", '{0, 1, 2}, 3, 3, 800, ALLOC_BOUND, 32, 0);
+    lone_cell_sweep("four", '{0, 1, 2, 3}, 0, 3, 800, select_bound(), 8, 0);
+    finish_traffic(4000);
   endtask
 
   // cells leaving each channel, in order
@@ -3076,6 +3094,192 @@ module voq_quad_harness (
   endtask
 
   // ------------------------------------------------------------------
+  // a lone response cell behind request streams that congest channel 0
+
+  // Sets source i's frame to start phases[i] cycles after the first
+  // source's frame, which starts in cycle start.
+  task automatic set_stream_phases(int sources [$], int phases [$], longint start);
+    @(posedge clk_core);
+    foreach (sources[i]) begin
+      upstream[sources[i]].frame_phase = int'((9 - (start + phases[i]) % 9) % 9);
+    end
+  endtask
+
+  // One VC2 cell of the lone port to lone_dest, which the port sends from
+  // the next cycle on, as soon as it is between cells. waited runs from the
+  // cell's first beat on rx to its first beat on tx, and is -1 if the cell
+  // was still waiting a few cycles past the bound.
+  task automatic send_lone_cell(int lone_port, int lone_dest, int bound, output voq_cell lone, output int waited);
+    @(posedge clk_core);
+    lone = queue_cell(lone_port, 2, id_of(lone_dest, lone_dest), 0);
+    while (lone.tx_cycle == 0 && (lone.rx_cycle == 0 || cycle - lone.rx_cycle <= bound + 2)) begin
+      wait_cycles(1);
+    end
+    waited = lone.tx_cycle == 0 ? -1 : int'(lone.tx_cycle - lone.rx_cycle);
+  endtask
+
+  // Each source p sends to destination p on VC0, 8 beats in 9 cycles, with
+  // first beats in cycles 0, 2, 4 and 6 of its frame. The first source's
+  // frame starts on a multiple of 256 cycles after a core reset's release,
+  // so every run meets the same slot, window and pointer state, and the
+  // other sources step through every phase against it (combination n in
+  // base 9, the second source in the lowest digit), or take only the
+  // combination numbered only. From lead cycles on, the lone port sends
+  // count lone cells per combination, one at a time, at evenly spaced
+  // cycles of the 32-cycle window period.
+  //
+  // Within lead cycles the streams fill their queues to the credit limit
+  // and then wait for credits, so the phases of the sources matter less
+  // than the lone cell's arrival against the windows. The streams pause
+  // after a late cell until it has left, and refill before going on, so
+  // that the next cell is alone in its queue again.
+  task automatic lone_cell_sweep(string key, int sources [$], int lone_port, int lone_dest, int lead, int bound,
+                                 int count, int only = -1);
+    string name = $sformatf("%s streams at DESTS = %0d", key, DEST_PORTS / model.group);
+    string worst_case = "none";
+    int combinations = 1;
+    int cells = 0;
+    int late = 0;
+    int late_combinations = 0;
+    int worst = 0;
+    bit first = 1;
+    longint start;
+
+    for (int i = 1; i < sources.size(); i++) begin
+      combinations *= 9;
+    end
+    core_reset_pulse();
+    set_plan(20, 63);
+    bring_threshold[0] = 16;
+    for (int p = 0; p < PORTS; p++) begin
+      bring_up_limit[p][0] = 100;
+    end
+    foreach (sources[i]) begin
+      void'(use_id(sources[i], sources[i]));
+    end
+    void'(use_id(lone_dest, lone_dest));
+    set_return_delay(3, 3);
+    bring_up();
+
+    start = core_release_cycle + 256 * ((cycle + 256 - core_release_cycle) / 256);
+    while (cycle + 1 < start) begin
+      wait_cycles(1);
+    end
+    upstream[lone_port].frame_pacing = 0;
+    foreach (sources[i]) begin
+      int p = sources[i];
+      upstream[p].destinations.delete();
+      upstream[p].destinations.push_back(id_of(p, p));
+      upstream[p].vc_mask = 4'b0001;
+      upstream[p].frame_pacing = 1;
+    end
+
+    for (int n = 0; n < combinations; n++) begin
+      int phases [$];
+      int rest = n;
+      int shortest = bound;
+      int longest = 0;
+      int left = 0;
+      bit late_here = 0;
+      string listing = "0";
+      if (only >= 0 && n != only) begin
+        continue;
+      end
+      if (watchdog_cycles < cycle + count * (bound + 3000) + 10000) begin
+        watchdog_cycles = cycle + count * (bound + 3000) + 10000;
+      end
+      phases.push_back(0);
+      for (int i = 1; i < sources.size(); i++) begin
+        phases.push_back(rest % 9);
+        listing = {listing, $sformatf(" %0d", rest % 9)};
+        rest /= 9;
+      end
+      set_stream_phases(sources, phases, start);
+      foreach (sources[i]) begin
+        upstream[sources[i]].generate_cells = 1;
+      end
+      wait_cycles(first ? lead : 18);
+      first = 0;
+
+      for (int k = 0; k < count; k++) begin
+        voq_cell lone;
+        int waited;
+        while ((cycle + 1 - start - lead) % 32 != k * (32 / count)) begin
+          wait_cycles(1);
+        end
+        send_lone_cell(lone_port, lone_dest, bound, lone, waited);
+        cells++;
+        if (waited < 0 || waited > bound) begin
+          late++;
+          late_combinations += late_here ? 0 : 1;
+          late_here = 1;
+          mismatch($sformatf("%s, phases %s (combination %0d): the VC2 cell of port %0d that arrived in cycle %0d, %0d after the release, %s, bound %0d",
+                             name, listing, n, lone_port, lone.rx_cycle, lone.rx_cycle - core_release_cycle,
+                             waited < 0 ? "had not left" : $sformatf("left after %0d cycles", waited), bound));
+          stop_traffic();
+          while (lone.tx_cycle == 0) begin
+            wait_cycles(1);
+          end
+          foreach (sources[i]) begin
+            upstream[sources[i]].generate_cells = 1;
+          end
+          wait_cycles(lead);
+          continue;
+        end
+        left++;
+        shortest = waited < shortest ? waited : shortest;
+        longest = waited > longest ? waited : longest;
+        if (waited > worst) begin
+          worst = waited;
+          worst_case = $sformatf("combination %0d, phases %s, arrival %0d cycles after the release", n, listing,
+                                 lone.rx_cycle - core_release_cycle);
+        end
+        wait_cycles(4);
+      end
+      $display("%s, phases %s (combination %0d): %0d lone cells left after %0d to %0d cycles", name, listing, n, left,
+               shortest, longest);
+    end
+
+    stop_traffic();
+    drain(4000);
+    for (int p = 0; p < PORTS; p++) begin
+      upstream[p].vc_mask = 4'hF;
+      upstream[p].frame_pacing = 0;
+    end
+    $display("%s: %0d of %0d lone cells waited past %0d cycles, in %0d of %0d phase combinations; the longest wait of the others %0d cycles (%s)",
+             name, late, cells, bound, late_combinations, only >= 0 ? 1 : combinations, worst, worst_case);
+    if (only < 0) begin
+      $display("FIGURE lone_cell_wait_%s_streams_%0d_cycles %0d", key, DEST_PORTS / model.group, worst);
+    end
+  endtask
+
+  // Full phase sweeps, run by the project's own scripts. At DESTS = 64 the
+  // lone cell of port 3 sits behind three streams, and one of port 0 behind
+  // four, with eight lone cells per combination to keep the 729
+  // combinations short. Below 64 two streams share queues with the lone
+  // cell's destination group. +case=NAME (three, four or two),
+  // +combination=N and +cells=N narrow the run for a closer look.
+  task automatic run_starvation();
+    string only_case;
+    int only = -1;
+    int cells = 0;
+    power_on();
+    void'($value$plusargs("case=%s", only_case));
+    void'($value$plusargs("combination=%d", only));
+    void'($value$plusargs("cells=%d", cells));
+    if (model.group == 1 && (only_case == "" || only_case == "three")) begin
+      lone_cell_sweep("three", '{0, 1, 2}, 3, 3, 800, ALLOC_BOUND, cells > 0 ? cells : 32, only);
+    end
+    if (model.group == 1 && (only_case == "" || only_case == "four")) begin
+      lone_cell_sweep("four", '{0, 1, 2, 3}, 0, 3, 800, select_bound(), cells > 0 ? cells : 8, only);
+    end
+    if (only_case == "" || only_case == "two") begin
+      lone_cell_sweep("two", '{0, 1}, 0, 3, 600, select_bound(), cells > 0 ? cells : 32, only);
+    end
+    finish_traffic(4000);
+  endtask
+
+  // ------------------------------------------------------------------
   // shared queues below DESTS = 64, run by the project's own script
 
   // East credits bind here: a small limit and slow returns make every
@@ -3258,6 +3462,7 @@ module voq_quad_harness (
       "fairness": run_fairness();
       "protocol": run_protocol();
       "dests": run_dests();
+      "starvation": run_starvation();
       default: mismatch($sformatf("unknown run %s", test_name));
     endcase
     test_done = 1;
