@@ -1437,7 +1437,14 @@ The quad testbench's runs are:
 * ``fill``, every port filled to its 383-cell cap behind stalled
   destinations and then released,
 * ``fairness``, a response cell under saturating high-class load on its
-  channel, which must leave within the select bound,
+  channel, which must leave within the select bound, the first phase of the
+  starvation cases below, and the rotation of normal slots and windows,
+* ``starvation``, a lone low-class cell behind VC0 streams that congest
+  channel 0, at every relative phase of the sources: three streams with the
+  cell from port 3 (512 cycles) and four with it from port 0 at ``DESTS`` =
+  64, and two at 32 and 16, each held to (``DESTS``/2 + 1) x 256 cycles
+  unless stated. It runs from the project's scripts and not in the sign-off
+  bench,
 * ``protocol``, the cases of the protocol models' findings: a shared queue
   whose next cell is linked before, in and after the grant cycle at east
   limits of 1 and 2, a link
