@@ -1403,12 +1403,25 @@ the testbenches reach them another way.
   value is not specified. Its one run is ``requests``, four rounds of up to
   five queues per channel, filled with no east credit and then drained with
   random credit and random grants, at thresholds of 0, 0x1FF, 2 and 1 for
-  VC0 to VC3. It checks the window target, the skip and the fallback to the
-  normal pick in every window slot, and that a target that kept its cells
-  and credit through a window was asked for in it. The run fails unless every
-  channel has requested both classes in both kinds of slot, and unless
-  targets were asked for, skipped and passed over for the normal pick. It is an extra bench of the partition's sign-off
-  configuration, so it counts in the mutants check but not at a release.
+  VC0 to VC3. Four sweeps follow, with one cell in every queue. A sweep
+  makes queue j of every channel the target of one window, for j from 0 to
+  31 and then from 31 down to 0, so that each queue is a target once above
+  the fair pointer and once wrapped round. The credit before a window goes
+  to j and the pointer's own queue only, and the window's credit goes to
+  every queue. The thresholds put j's VC in the class of the sweep and the
+  other VCs in the other class, and one channel a window has its target
+  request granted. It checks the window target, the skip and the fallback
+  to the normal pick in every window slot, and that a target that kept its
+  cells and credit through a window was asked for in it. The run fails
+  unless every channel has requested both classes in both kinds of slot,
+  and unless targets were asked for, skipped and passed over for the normal
+  pick. It also fails unless every channel's target was asked for at each
+  of the 63 places of its picker's doubled span (the queue above the
+  pointer, or 32 more when wrapped round) while the normal pick named
+  another queue, and unless normal requests showed both class pointers
+  left in place by a fair grant. It is an extra bench of the partition's
+  sign-off configuration, so it counts in the mutants check but not at a
+  release.
 
 The quad testbench's runs are:
 

@@ -16,6 +16,7 @@ module voq_port_tb;
 
   // Class thresholds of VC0 to VC3. VC2 and VC3 change class while their queues drain.
   localparam int THRESHOLDS [VCS] = '{0, 'h1FF, 2, 1};
+  localparam int ALWAYS_LOW = 'h1FF;
 
   logic clk_core;
   logic rst_n;
@@ -141,6 +142,8 @@ module voq_port_tb;
   bit fair_at [8];
   logic [255:0] credit_at [8];
   bit credit_random;
+  int threshold [VCS];
+  int threshold_at [8][VCS];
 
   // queue counts by cycle modulo 4, and the cells in each queue
   int count_at [4][QUEUES];
@@ -161,6 +164,10 @@ module voq_port_tb;
   bit target_live [CHANNELS];
   logic [PER_CHANNEL-1:0] target_choices [CHANNELS];
 
+  // Target's place in the picker's doubled span: the queue in channel above
+  // the fair pointer, 32 more at or below it, -1 while unknown.
+  int target_position [CHANNELS];
+
   // windows whose target was known from their first evaluation
   bit window_watched [CHANNELS];
   bit window_held [CHANNELS];
@@ -170,6 +177,7 @@ module voq_port_tb;
   int grant_at [8];
   int dequeue_queue_at [8];
   int dequeue_kind_at [8];
+  int dequeue_high_at [8];
   voq_cell departures [$];
   longint departure_due [$];
   voq_cell leaving;
@@ -185,6 +193,21 @@ module voq_port_tb;
   int skips [CHANNELS];
   int held_windows;
   int cells_out;
+
+  // span positions asked for against another normal pick
+  bit [2*PER_CHANNEL-1:0] reached [CHANNELS];
+
+  // Queue of the last fair grant by class (high, low), kept until a normal
+  // request shows that the class pointer did not follow it.
+  int fair_moved [CHANNELS][2];
+  int pointer_held [CHANNELS][2];
+
+  // target sweeps
+  bit sweep_on;
+  bit sweep_high;
+  longint sweep_first;
+  longint sweep_granted;
+  int sweep_order [$];
 
   initial begin
     rst_n = 1'b0;
@@ -203,6 +226,7 @@ module voq_port_tb;
     for (int v = 0; v < VCS; v++) begin
       cfg_credit_limit[9 * v +: 9] = 9'(UP_LIMIT);
       cfg_threshold[9 * v +: 9] = 9'(THRESHOLDS[v]);
+      threshold[v] = THRESHOLDS[v];
       credits[v] = 0;
     end
     cells = new();
@@ -220,6 +244,8 @@ module voq_port_tb;
       grant_at[i] = -1;
       dequeue_queue_at[i] = -1;
       dequeue_kind_at[i] = 0;
+      dequeue_high_at[i] = 0;
+      threshold_at[i] = THRESHOLDS;
       for (int c = 0; c < CHANNELS; c++) begin
         request_at[i][c] = -1;
       end
@@ -236,6 +262,7 @@ module voq_port_tb;
       end
       target_known[c] = 0;
       target[c] = -1;
+      target_position[c] = -1;
       target_live[c] = 0;
       target_choices[c] = '0;
       window_watched[c] = 0;
@@ -252,8 +279,15 @@ module voq_port_tb;
       target_requests[c] = 0;
       fallbacks[c] = 0;
       skips[c] = 0;
+      reached[c] = '0;
+      fair_moved[c] = '{-1, -1};
+      pointer_held[c] = '{0, 0};
     end
     cells_out = 0;
+    sweep_on = 0;
+    sweep_high = 0;
+    sweep_first = 0;
+    sweep_granted = -1;
   end
 
   // ------------------------------------------------------------------
@@ -287,12 +321,20 @@ module voq_port_tb;
     al_fair = fair_ahead(now);
     drive_upstream();
     drive_route();
-    if (credit_random && now % 4 == 0) begin
-      for (int i = 0; i < 256; i++) begin
-        credit_ok[i] = ($urandom % 4) != 0;
+    if (sweep_on) begin
+      drive_sweep(now);
+    end else begin
+      threshold = THRESHOLDS;
+      if (credit_random && now % 4 == 0) begin
+        for (int i = 0; i < 256; i++) begin
+          credit_ok[i] = ($urandom % 4) != 0;
+        end
+      end else if (!credit_random) begin
+        credit_ok = '0;
       end
-    end else if (!credit_random) begin
-      credit_ok = '0;
+    end
+    for (int v = 0; v < VCS; v++) begin
+      cfg_threshold[9 * v +: 9] = 9'(threshold[v]);
     end
     al_grant_valid = grant_at[now % 8] >= 0;
     al_grant_chan = al_grant_valid ? 3'(grant_at[now % 8]) : 3'($urandom);
@@ -301,7 +343,48 @@ module voq_port_tb;
     phase_at[now % 8] = al_phase;
     fair_at[now % 8] = al_fair;
     credit_at[now % 8] = credit_ok;
+    threshold_at[now % 8] = threshold;
   end
+
+  // Window i of a sweep, counted from window sweep_first, targets queue
+  // j = sweep_order[i] of every channel. Slot 15 before it gives credit only
+  // to j and to the queue at the fair pointer, which makes j the target
+  // wherever the pointer stands. The window gives credit to every queue
+  // but takes j's away in its last slot, so the target is skipped there.
+  // The thresholds put j's VC in the class of the pass and the others in
+  // the other class. Normal slots 4 to 9 give credit to j's VC and 10 to 14
+  // to the others, so both class pointers are seen.
+  task automatic drive_sweep(longint now);
+    longint slot = (now - release_cycle) / 2 + 2;
+    longint index = (slot + 1) / WINDOW_PERIOD - sweep_first;
+    int place = int'(slot % WINDOW_PERIOD);
+    int j;
+    credit_ok = '0;
+    threshold = THRESHOLDS;
+    if (index < 0 || index >= sweep_order.size()) begin
+      return;
+    end
+
+    j = sweep_order[index];
+    for (int v = 0; v < VCS; v++) begin
+      threshold[v] = ((v == j % 4) == sweep_high) ? 0 : ALWAYS_LOW;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < PER_CHANNEL; k++) begin
+        bit on;
+        if (place == WINDOW_PERIOD - 1) begin
+          on = k == j || k == pointer[c][2];
+        end else if (place < WINDOW_SLOTS - 1) begin
+          on = 1;
+        end else if (place == WINDOW_SLOTS - 1) begin
+          on = k != j;
+        end else begin
+          on = (place < 10) == (k % 4 == j % 4);
+        end
+        credit_ok[c * PER_CHANNEL + k] = on;
+      end
+    end
+  endtask
 
   // A grant to a request evaluated in cycle E drops its queue's count and
   // moves its pointer at the end of cycle E + 5.
@@ -310,8 +393,15 @@ module voq_port_tb;
     count_at[now % 4] = count_at[(now + 3) % 4];
     q = dequeue_queue_at[now % 8];
     if (q >= 0) begin
+      int c = q / PER_CHANNEL;
+      int kind = dequeue_kind_at[now % 8];
       count_at[now % 4][q]--;
-      pointer[q / PER_CHANNEL][dequeue_kind_at[now % 8]] = q % PER_CHANNEL;
+      pointer[c][kind] = q % PER_CHANNEL;
+      if (kind == 2) begin
+        fair_moved[c][dequeue_high_at[now % 8] ? 0 : 1] = q % PER_CHANNEL;
+      end else begin
+        fair_moved[c][kind] = -1;
+      end
       dequeue_queue_at[now % 8] = -1;
     end
   endtask
@@ -350,10 +440,13 @@ module voq_port_tb;
   endtask
 
   // The request evaluated in cycle E is on al_req in cycle E + 1. It sees
-  // the count of cycle E, the class bit of the count in E - 1, the credit
-  // and fair flag driven in E - 1, and the two requests before it in flight.
+  // the count of cycle E, the class bit of the count in E - 1 against the
+  // threshold driven in E - 2, the credit and fair flag driven in E - 1, and
+  // the two requests before it in flight.
   task automatic check_requests(longint evaluated);
     int grantable [$];
+    bit grantable_high [$];
+    int pick = -1;
     int index = int'(evaluated % 8);
     bit fair = fair_at[(evaluated - 1) % 8];
     logic [255:0] credit = credit_at[(evaluated - 1) % 8];
@@ -367,9 +460,11 @@ module voq_port_tb;
       logic [PER_CHANNEL-1:0] stocked;
       logic [PER_CHANNEL-1:0] high;
       logic [PER_CHANNEL-1:0] chosen_from;
+      logic [PER_CHANNEL-1:0] normal_from;
       logic [6:0] field = al_req[7 * c +: 7];
       int kind;
       int expected;
+      int normal_expected;
       int seen = int'(field[2:0]) * 4 + int'(field[4:3]);
       bit fair_request = 0;
       bit unsure = 0;
@@ -382,7 +477,7 @@ module voq_port_tb;
         int in_flight = int'(request_at[(evaluated + 6) % 8][c] == j) + int'(request_at[(evaluated + 4) % 8][c] == j);
         stocked[j] = credit[q] && count_at[evaluated % 4][q] > 0;
         eligible[j] = credit[q] && count_at[evaluated % 4][q] > in_flight;
-        high[j] = count_at[(evaluated + 3) % 4][q] > THRESHOLDS[j % 4];
+        high[j] = count_at[(evaluated + 3) % 4][q] > threshold_at[(evaluated - 2) % 8][j % 4];
       end
       where = $sformatf("cycle %0d channel %0d", evaluated, c);
 
@@ -397,11 +492,23 @@ module voq_port_tb;
         wanted = "eligible low-class";
       end
       expected = pointer[c][kind] < 0 ? -1 : round_robin(chosen_from, pointer[c][kind]);
+      normal_from = chosen_from;
+      normal_expected = expected;
 
-      // record the target
+      // Record the target. A lone queue with cells and credit is the target
+      // wherever the fair pointer stands.
       if (!fair) begin
-        target_known[c] = pointer[c][2] >= 0;
-        target[c] = target_known[c] ? round_robin(stocked, pointer[c][2]) : -1;
+        target_known[c] = pointer[c][2] >= 0 || $countones(stocked) < 2;
+        target[c] = -1;
+        target_position[c] = -1;
+        if (target_known[c]) begin
+          target[c] = round_robin(stocked, pointer[c][2] < 0 ? 0 : pointer[c][2]);
+        end
+        if (target[c] >= 0 && pointer[c][2] >= 0) begin
+          target_position[c] = target[c] > pointer[c][2] ? target[c] : target[c] + PER_CHANNEL;
+        end else if (target[c] == 0) begin
+          target_position[c] = PER_CHANNEL;
+        end
         target_choices[c] = stocked;
       end
 
@@ -448,6 +555,7 @@ module voq_port_tb;
           end else begin
             target_known[c] = 1;
             target[c] = seen;
+            target_position[c] = -1;
             target_live[c] = 1;
             fair_request = 1;
             kind = 2;
@@ -493,6 +601,9 @@ module voq_port_tb;
         mismatch($sformatf("%s: request for %s has class bit %b, its queue's class is %s", where, queue_name(seen), field[5],
                            class_name));
       end
+      if (fair_request && target_position[c] > 0 && (!normal_from[seen] || (normal_expected >= 0 && normal_expected != seen))) begin
+        reached[c][target_position[c]] = 1'b1;
+      end
 
       if (unsure) begin
         unsure_requests++;
@@ -503,20 +614,32 @@ module voq_port_tb;
       end else begin
         normal_requests[c][high[seen]]++;
         kind = high[seen] ? 0 : 1;
+
+        // class pointer kept through a fair grant
+        if (fair_moved[c][kind] >= 0 && expected >= 0 && round_robin(chosen_from, fair_moved[c][kind]) != expected) begin
+          pointer_held[c][kind]++;
+          fair_moved[c][kind] = -1;
+        end
       end
       grantable.push_back(c * 4 + kind);
+      grantable_high.push_back(high[seen]);
     end
     window_open = fair;
 
     // The bench grants one request in most slots, in the cycle that the
     // allocator's grant register would hold it.
-    if (grantable.size() > 0 && $urandom % 4 != 0) begin
-      int pick = grantable[$urandom % grantable.size()];
-      int c = pick / 4;
+    if (sweep_on) begin
+      pick = sweep_grant(evaluated, fair, grantable);
+    end else if (grantable.size() > 0 && $urandom % 4 != 0) begin
+      pick = $urandom % grantable.size();
+    end
+    if (pick >= 0) begin
+      int c = grantable[pick] / 4;
       int q = c * PER_CHANNEL + request_at[index][c];
       grant_at[(evaluated + 4) % 8] = c;
       dequeue_queue_at[(evaluated + 6) % 8] = q;
-      dequeue_kind_at[(evaluated + 6) % 8] = pick % 4;
+      dequeue_kind_at[(evaluated + 6) % 8] = grantable[pick] % 4;
+      dequeue_high_at[(evaluated + 6) % 8] = grantable_high[pick];
       if (queued[q].size() == 0) begin
         mismatch($sformatf("cycle %0d: granted queue %0d holds no cell", evaluated, q));
       end else begin
@@ -525,6 +648,25 @@ module voq_port_tb;
       end
     end
   endtask
+
+  // Window i of a sweep grants the first target request of channel i mod 8.
+  // A normal request is granted only while its class pointer is unknown.
+  function automatic int sweep_grant(longint evaluated, bit fair, int grantable [$]);
+    longint window = ((evaluated - 1 - release_cycle) / 2 + 2) / WINDOW_PERIOD - sweep_first;
+    foreach (grantable[k]) begin
+      int c = grantable[k] / 4;
+      if (grantable[k] % 4 == 2 && fair && window != sweep_granted && window % CHANNELS == c) begin
+        sweep_granted = window;
+        return k;
+      end
+    end
+    foreach (grantable[k]) begin
+      if (grantable[k] % 4 < 2 && pointer[grantable[k] / 4][grantable[k] % 4] < 0) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
 
   // ------------------------------------------------------------------
   // cells on xb, beat 0 three cycles after the grant register
@@ -674,6 +816,44 @@ module voq_port_tb;
     end
   endtask
 
+  // One cell in every queue that has none, sent with no east credit
+  task automatic top_up();
+    for (int q = 0; q < QUEUES; q++) begin
+      if (queued[q].size() == 0) begin
+        voq_cell record = cells.new_cell(0, q % 4, (q / 4) + DEST_PORTS * ($urandom % 16));
+        queued[q].push_back(record);
+        sending.push_back(record);
+      end
+    end
+    for (int waited = 0; waited < 2000 && (sending.size() > 0 || tail != null); waited++) begin
+      wait_cycles(1);
+    end
+    wait_cycles(20);
+    for (int i = 0; i < 4; i++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        count_at[i][q] = queued[q].size();
+      end
+    end
+  endtask
+
+  // one sweep pass, a window per queue
+  task automatic sweep(bit high_class, bit upward);
+    top_up();
+    sweep_order = {};
+    for (int i = 0; i < PER_CHANNEL; i++) begin
+      sweep_order.push_back(upward ? i : PER_CHANNEL - 1 - i);
+    end
+    sweep_high = high_class;
+    sweep_first = ((cycle - release_cycle) / 2 + 2) / WINDOW_PERIOD + 2;
+    sweep_granted = -1;
+    sweep_on = 1;
+    while ((cycle - release_cycle) / 2 + 2 < (sweep_first + sweep_order.size()) * WINDOW_PERIOD) begin
+      wait_cycles(1);
+    end
+    sweep_on = 0;
+    wait_cycles(20);
+  endtask
+
   task automatic run_requests();
     repeat (16) @(negedge clk_core);
     rst_n = 1'b1;
@@ -694,6 +874,19 @@ module voq_port_tb;
       serve(4000);
       $display("round %0d: %0d cells", round, total);
     end
+
+    // A pass upward leaves the fair pointer at queue 31, where the pass
+    // downward starts, so each queue is a target once above the pointer and
+    // once wrapped round. In the low-class passes the normal pick is always
+    // a high-class queue, which shows every span position of the target
+    // picker. They run last because a grant that teaches the bench an
+    // unknown class pointer takes a cell that a later target may need.
+    sweep(1, 1);
+    sweep(1, 0);
+    sweep(0, 1);
+    sweep(0, 0);
+    serve(4000);
+    $display("sweeps done at cycle %0d", cycle);
     for (int v = 0; v < VCS; v++) begin
       if (credits[v] != UP_LIMIT) begin
         mismatch($sformatf("VC %0d holds %0d credits at rest, limit %0d", v, credits[v], UP_LIMIT));
@@ -719,6 +912,25 @@ module voq_port_tb;
     if (target_requests.sum() == 0 || fallbacks.sum() == 0 || skips.sum() == 0 || held_windows == 0) begin
       mismatch("the run did not request a window target, fall back, skip and hold a target through a window");
     end
+
+    // span positions and class pointers after fair grants
+    for (int c = 0; c < CHANNELS; c++) begin
+      string missing = "";
+      for (int position = 1; position < 2 * PER_CHANNEL; position++) begin
+        if (!reached[c][position]) begin
+          missing = {missing, $sformatf(" %0d", position)};
+        end
+      end
+      $display("channel %0d: %0d of 63 span positions asked for against another normal pick, class pointers kept by fair grants %0d high and %0d low",
+               c, $countones(reached[c]), pointer_held[c][0], pointer_held[c][1]);
+      if (missing != "") begin
+        mismatch($sformatf("channel %0d: no target asked for at span positions%s", c, missing));
+      end
+      if (pointer_held[c][0] == 0 || pointer_held[c][1] == 0) begin
+        mismatch($sformatf("channel %0d: no normal request showed a class pointer kept through a fair grant (high %0d, low %0d)",
+                           c, pointer_held[c][0], pointer_held[c][1]));
+      end
+    end
   endtask
 
   initial begin
@@ -733,7 +945,7 @@ module voq_port_tb;
     void'($urandom(seed));
     fork
       begin
-        wait_cycles(8000);
+        wait_cycles(16000);
         $display("watchdog: run %s still going after %0d cycles", test_name, cycle);
         $display("BENCH FAIL");
         $finish;
