@@ -5,11 +5,14 @@ cd "$(dirname "$0")/.."
 
 # BENCH_OUT and BENCH_RTL move the build and take the RTL from another tree,
 # such as a copy with a fault put in by hand. BENCH_RUNS picks runs, and
-# requests is the partition testbench's only run.
+# requests is the partition testbench's only run. starvation sweeps every
+# phase of the lone cell cases, which the sign-off bench leaves out.
+# BENCH_JOBS sets the build's threads.
 out=${BENCH_OUT:-build/bench}
 rtl=${BENCH_RTL:-rtl}
+jobs=${BENCH_JOBS:-4}
 mkdir -p "$out"
-runs=(${BENCH_RUNS:-workload latency errors registers resets reset_transfer link_dequeue line_rate fill fairness protocol requests})
+runs=(${BENCH_RUNS:-workload latency errors registers resets reset_transfer link_dequeue line_rate fill fairness protocol starvation requests})
 period=0.7111
 
 quad_runs=()
@@ -35,7 +38,7 @@ build() {
     local top=$1
     shift
     echo "building $top in $out/$top"
-    if ! verilator --binary --timing --assert -j 4 -Wno-fatal --top-module "$top" \
+    if ! verilator --binary --timing --assert -j "$jobs" -Wno-fatal --top-module "$top" \
            -Mdir "$out/$top" -o "$top" "$@" > "$out/$top.build.log" 2>&1; then
         tail -30 "$out/$top.build.log"
         echo "$top build failed"
