@@ -68,7 +68,8 @@ section Faults in sign-off).
        banks always have a free cell and a write always finds one other than
        the read bank.
      - ``test=fill``, every port filled to exactly 383 cells and credits
-       behind stalled destinations and then released, every cell checked on
+       behind stalled destinations and then released, three banks filled
+       past 120 cells while the fourth is read, every cell checked on
        the east edge, and the buffer checks that the bench scripts bind into
        every partition in every run: a bank is never written and read in one
        cycle, no cell is read before both its rows are written, and the

@@ -1448,7 +1448,9 @@ The quad testbench's runs are:
   every offset,
 * ``line_rate``, every port streaming to a single queue at one beat a cycle,
 * ``fill``, every port filled to its 383-cell cap behind stalled
-  destinations and then released,
+  destinations and then released, and a port filled with one VC per bank
+  whose VC3 is then drained while VC2 takes over its credits, which leaves
+  banks 0 to 2 with 126 or 127 cells each,
 * ``fairness``, a response cell under saturating high-class load on its
   channel, which must leave within the select bound, the first phase of the
   starvation cases below, and the rotation of normal slots and windows,

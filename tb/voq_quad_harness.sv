@@ -2432,6 +2432,7 @@ module voq_quad_harness (
 
     deep_queues();
     bank_refill();
+    bank_spill();
   endtask
 
   task automatic wait_upstream_sent(int limit);
@@ -2545,6 +2546,75 @@ module voq_quad_harness (
       wait_credits_full(400);
     end
     finish_traffic(2000);
+  endtask
+
+  // Three banks nearly full. After a fill by VCs in turn,
+  // VC3 is drained while VC2 takes over its credits. Every VC2 cell that
+  // arrives during the drain is written in a slot that reads bank 3, so it
+  // goes to bank 0, 1 or 2, and those reach 126 or 127 cells each. The
+  // limits move in the order that keeps their sum at 383, and the
+  // deepened VC2 queues are drained and checked at the end.
+  task automatic bank_spill();
+    int ids [PORTS][2];
+    int counts [VCS];
+    core_reset_pulse();
+    set_plan(0, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < VCS; v++) begin
+        bring_up_limit[p][v] = v == 3 ? 95 : 96;
+      end
+      ids[p][0] = use_id(16 * p + 3, p);
+      ids[p][1] = use_id(16 * p + 12, 3 - p);
+    end
+    set_return_delay(4, 4);
+    bring_up();
+    hold_returns(1);
+
+    // one VC per bank
+    model.cap_slack = 0;
+    for (int v = 0; v < VCS; v++) begin
+      counts[v] = 0;
+    end
+    for (int k = 0; k < 4 * 96; k++) begin
+      int v = k % VCS;
+      if (counts[v] < model.up_limit[0][v]) begin
+        for (int p = 0; p < PORTS; p++) begin
+          void'(queue_cell(p, v, ids[p][counts[v] % 2], 0));
+        end
+        counts[v]++;
+      end
+    end
+    wait_upstream_sent(2000);
+    wait_cycles(40);
+    for (int p = 0; p < PORTS; p++) begin
+      if (committed(p) != PORT_CAP) begin
+        mismatch($sformatf("port %0d committed %0d cells and credits after a fill by VCs in turn", p, committed(p)));
+      end
+    end
+
+    // VC2 refills while VC3 leaves
+    model.cap_slack = 3;
+    for (int p = 0; p < PORTS; p++) begin
+      write_up_limit(p, 3, 0);
+      write_up_limit(p, 2, 96 + 95);
+      for (int i = 0; i < 95; i++) begin
+        void'(queue_cell(p, 2, ids[p][i % 2], 0));
+      end
+    end
+    write_east_limit(3, 63);
+    wait_upstream_sent(2000);
+    wait_cycles(40);
+    for (int p = 0; p < PORTS; p++) begin
+      if (model.held[p][3] != 0 || committed(p) != PORT_CAP) begin
+        mismatch($sformatf("port %0d holds %0d VC3 cells and commits %0d cells and credits after VC2 took over VC3's credits",
+                           p, model.held[p][3], committed(p)));
+      end
+    end
+
+    // everything out
+    set_east_limits(63);
+    hold_returns(0);
+    finish_traffic(6000);
   endtask
 
   // Single queues past 64 and 128 cells, and cells of port 3 for the upper
