@@ -176,3 +176,115 @@ passed, with 20.9 s of runs in the partition's.
 Earlier runs at commit 6ccd5d2 gave 26 of 30 and 16 of 20 (partition) and
 27 of 30 and 19 of 20 (top), and the same on the testbench of commit fb38b19,
 which adds reset cases.
+
+Draw on the fair windows
+------------------------
+
+The sign-off run of commit 538b823, the first on the RTL with fair windows,
+drew new partition mutants. It caught 25 of 30 over all modules, one short of
+the bar of 26, and 17 of 20 in control logic. Eight survived. Three are new
+and now fail a run, and five are changes argued above.
+
+======  =======  ==============================================  ============  ===================================================================
+number  draw     change                                          now           first failure on the scratch copy, or the argument
+======  =======  ==============================================  ============  ===================================================================
+1       all      channel 5's target picker, ``prefix[87]``       ``requests``  ``cycle 3534 channel 5 (window, target 26 in flight): request names
+                 stuck at 1                                                    queue 25 (port 6 VC 1), which is not among the eligible high-class
+                                                                               queues 40444444``
+15      all      test enable of the ``xb_data`` gate inverted    argued        Test enable of a clock gate
+16      all      ``linked_len[3]`` at 0 into bank 0's            argued        Descriptor fields
+                 descriptors
+18      all      ``several`` with ``!empty`` stuck at 1          argued        Queue table
+28      all      ``taken_group[39]`` stuck at 1 in ``taken``     ``fill``      ``channel 0: cell 0.2497 for id 768 left on destination 3, allowed
+                                                                               0000000000001000``
+98      control  channel 1's ``older_valid`` stuck at 1          argued        Request valid bits (97 there)
+104     control  channel 0's ``oldest_valid`` loads in the       argued        Request valid bits
+                 first cycle of the slot
+111     control  channel 4's ``last_high`` also moves on a       ``requests``  ``cycle 2702 channel 4 (window, target 0 in flight): request names
+                 fair grant (``!oldest_fair`` stuck at 1)                      queue 4 (port 1 VC 0), the pointer at 16 gives queue 20 (port 5 VC 0)``
+======  =======  ==============================================  ============  ===================================================================
+
+The scratch copies were made and run as for the survivors above, through the
+bench script with ``BENCH_RTL``, which gave the lines in the table. With the
+sign-off command's simulator options, ``requests`` fails on 1 and 111 at
+seeds 1 to 20 of the run, from start values of all zeros and of all ones.
+``fill``, built as the sign-off bench builds it without the buffer checks
+and started from all ones, stops on 28 at the same line. The unmodified RTL
+passes both runs, and ``requests`` passes at all 40 combinations of seed
+and start value. Before the change, 6 of those 40 failed the run's own
+coverage check on the unmodified RTL.
+
+Window target picker (partition 1).
+  The sign-off command's netlist flattens the picker's prefix array with the
+  last level first, so ``prefix[87]`` is bit 23 of the level that ORs in a
+  shift of 16. Held at 1, it clears span positions 24 and 56 of the first
+  request, and channel 5 then records no target whenever its target should be
+  queue 24, whether above the fair pointer or wrapped round. The four random
+  rounds of ``requests`` seldom made that queue the target while the normal
+  pick named another. From all-ones start values, as in the mutant runs, one
+  seed in twenty caught it, and from zeros none did.
+
+Class pointers after a fair grant (partition 111).
+  Channel 4 also moves its high pointer when a high-class target is granted
+  in a window. The random rounds only showed this when a normal high-class
+  request of channel 4 followed such a grant before a normal grant moved the
+  pointer again, with an eligible queue lying between the two pointer
+  positions. That happened for 2 seeds in 20 from all-ones start values.
+
+``requests`` now ends with four sweeps, with one cell in every queue. A sweep
+makes queue j of every channel the target of one window, for j from 0 to 31
+and back, so each queue is a target once above the fair pointer and once
+wrapped round. Before the window only j and the pointer's own queue have
+credit, and in the window every queue has. The thresholds put j's VC in the
+sweep's class and the other VCs in the other class. In the two low-class
+sweeps the normal pick is then always some other high-class queue, and the
+run fails unless every channel's target was asked for at all 63 span
+positions in this way (position 0 is never a candidate). A bit held at 1 at
+any level of any channel's target picker clears at least the position above
+it, so the sweeps catch that whole kind of fault. Scratch copies with bit 23
+held at each of the six levels of channel 5 all fail. In each window one
+channel has its target request granted, and the normal slots after the
+window give credit first to the target's VC and then to the others. The run
+also fails unless, in every channel and for both classes, a normal request
+came after a fair grant where the kept pointer and the granted queue give
+different picks. The sweeps alone, with the random rounds removed in a
+scratch copy, catch 1 and 111 at every seed tried.
+
+Free list (partition 28).
+  ``taken`` marks the cell handed out in the cycle before, until its bitmap
+  bit clears. With the group term of cells 312 to 319 held at 1, every cell
+  that bank 2 hands out also clears cell 312 + b, where b is the low three
+  bits of the cell's index. The first eight writes into bank 2 therefore take
+  cells 312 to 319 out of the bitmap for good, but not out of the bank's free
+  count. No earlier run put 121 cells into bank 2, so the loss never
+  showed. Once bank 2 holds 120 cells, its bitmap is empty while its count
+  still shows 8 free cells. A write into bank 2 then goes to cell 256, the
+  search's answer when nothing is free, over a cell that is still queued.
+  The ``fill`` run now fills a port with one VC per bank, lowers VC3's limit
+  to 0 and raises VC2's to 191, and drains VC3 while 95 more VC2 cells
+  arrive. While VC3 leaves, every slot reads bank 3, so the arriving cells
+  go to banks 0, 1 and 2, which reach 127, 126 and 126 cells. In the mutant
+  the 121st cell of bank 2 overwrites the oldest VC2 cell, and the new cell
+  then leaves through the old cell's queue, on the wrong destination.
+
+The arguments for 15, 16, 18 and 104 still hold on the RTL with fair windows,
+and 98 is the change argued as 97. With the windows, ``oldest_valid`` also
+gates the fair pointer's move, again only together with a grant, and the
+sweeps pass with 98 in place.
+
+=============================  ======================  =======================
+figure                         before                  after
+=============================  ======================  =======================
+``requests``, cycles           2,114                   7,952
+``requests``, run time         0.09 s                  0.23 to 0.39 s
+``fill``, core cycles          24,236                  31,771
+``fill``, cells checked        6,935                   8,847
+partition mutants, all         25 of 30                27 of 30, expected
+partition mutants, control     17 of 20                18 of 20, expected
+=============================  ======================  =======================
+
+The build of the partition testbench stays at about 35 s. The mutant check
+was not run again on these commits, because a sign-off run had the machine,
+so the counts after the change come from the hand-made copies and still
+need a sign-off run to confirm them. The run times are from bench script
+builds on a shared machine.
