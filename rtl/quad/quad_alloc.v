@@ -4,7 +4,8 @@
 // its second, and the grant register pulses in the first cycle of the next slot. Only iteration-1
 // accepts move the pointers. The slots of a fair window ignore class and use a fixed priority
 // order that turns from one window to the next, so that every port and channel meet first once in
-// eight windows.
+// eight windows. A request for a destination's last east credit that loses holds that credit for
+// its port until the port is granted it.
 module quad_alloc (
     input  wire         clk,
     input  wire         rst_n,
@@ -50,6 +51,16 @@ module quad_alloc (
     reg  [31:0] held_match;
     reg  [31:0] held_eligible;
     reg  [31:0] held_high;
+    reg  [31:0] held_grant_mask;
+    reg  [31:0] held_accept_mask;
+
+    reg  [7:0]  reserve_valid;
+    reg  [15:0] reserve_port;
+    reg  [23:0] reserve_dest;
+    reg  [15:0] reserve_vc;
+    reg  [31:0] reserve_mask;
+    wire [31:0] scarce_request;
+    reg  [31:0] held_scarce;
 
     wire [3:0]  port_taken;
     wire [7:0]  channel_taken;
@@ -149,7 +160,16 @@ module quad_alloc (
                 assign same_as_granted = channel_grant_valid[c]
                                        & (channel_grant_dest[3*c+2:3*c] == request_dest[3*(8*p+c)+2:3*(8*p+c)])
                                        & (channel_grant_vc[2*c+1:2*c] == request_vc[2*(8*p+c)+1:2*(8*p+c)]);
-                assign first_eligible[8*p+c] = request_valid[8*p+c] & (same_as_granted ? request_two[8*p+c] : request_ok[8*p+c]);
+                // A last credit held for another port's request is not offered to this one.
+                wire reserved_away;
+
+                assign reserved_away = reserve_valid[c]
+                                     & (reserve_port[2*c+1:2*c] != p)
+                                     & (reserve_dest[3*c+2:3*c] == request_dest[3*(8*p+c)+2:3*(8*p+c)])
+                                     & (reserve_vc[2*c+1:2*c] == request_vc[2*(8*p+c)+1:2*(8*p+c)]);
+                assign first_eligible[8*p+c] = request_valid[8*p+c] & ~reserved_away
+                                             & (same_as_granted ? request_two[8*p+c] : request_ok[8*p+c]);
+                assign scarce_request[8*p+c] = first_eligible[8*p+c] & ~same_as_granted & ~request_two[8*p+c];
                 assign first_high[8*p+c] = request_high[8*p+c] & ~fair_slot;
             end
         end
@@ -214,10 +234,16 @@ module quad_alloc (
             held_match <= 32'd0;
             held_eligible <= 32'd0;
             held_high <= 32'd0;
+            held_scarce <= 32'd0;
+            held_grant_mask <= 32'hFFFFFFFF;
+            held_accept_mask <= 32'hFFFFFFFF;
         end else begin
             held_match <= first_accepted;
             held_eligible <= second_eligible;
             held_high <= first_high;
+            held_scarce <= scarce_request;
+            held_grant_mask <= active_grant_mask;
+            held_accept_mask <= active_accept_mask;
         end
     end
 
@@ -271,15 +297,85 @@ module quad_alloc (
     endgenerate
 
     // Iteration 2 on the free ports and channels
+    // The pointer sets do not change within a slot, so iteration 2 takes the ones that
+    // iteration 1 used from a register, which keeps the fair-slot select off the path
+    // from the match into the reservation registers.
     quad_alloc_match u_second (
         .eligible    (held_eligible),
         .high        (held_high),
-        .grant_mask  (active_grant_mask),
-        .accept_mask (active_accept_mask),
+        .grant_mask  (held_grant_mask),
+        .accept_mask (held_accept_mask),
         .accepted    (second_accepted)
     );
 
     assign final_match = held_match | second_accepted;
+
+    // Last-credit reservation
+    // A request for a destination's last east credit that is not granted holds that credit for
+    // its port until the port is granted it. A lone cell asks only in one slot of three while its
+    // request is in flight, so without the hold a port that asks in every slot takes each returned
+    // credit in between. Losers of one slot take the reservation in turn, by a pointer per channel.
+    generate
+        for (c = 0; c < 8; c = c + 1) begin : g_reserve
+            wire [3:0] losers;
+            wire [3:0] chosen;
+            wire [2:0] chosen_dest;
+            wire [1:0] chosen_vc;
+            wire [1:0] holder;
+            wire       holder_served;
+            wire       holder_elsewhere;
+            wire       reserve_free;
+
+            assign losers = {held_scarce[24+c] & ~final_match[24+c], held_scarce[16+c] & ~final_match[16+c],
+                             held_scarce[8+c] & ~final_match[8+c], held_scarce[c] & ~final_match[c]};
+
+            quad_rr_pick #(
+                .WIDTH (4)
+            ) u_pick_reserve (
+                .request      (losers),
+                .pointer_mask (reserve_mask[4*c+3:4*c]),
+                .pick         (chosen)
+            );
+
+            assign chosen_dest = ({3{chosen[0]}} & request_dest[3*c+2:3*c])
+                               | ({3{chosen[1]}} & request_dest[3*(8+c)+2:3*(8+c)])
+                               | ({3{chosen[2]}} & request_dest[3*(16+c)+2:3*(16+c)])
+                               | ({3{chosen[3]}} & request_dest[3*(24+c)+2:3*(24+c)]);
+            assign chosen_vc = ({2{chosen[0]}} & request_vc[2*c+1:2*c])
+                             | ({2{chosen[1]}} & request_vc[2*(8+c)+1:2*(8+c)])
+                             | ({2{chosen[2]}} & request_vc[2*(16+c)+1:2*(16+c)])
+                             | ({2{chosen[3]}} & request_vc[2*(24+c)+1:2*(24+c)]);
+
+            assign holder = reserve_port[2*c+1:2*c];
+            assign holder_served = final_match[8*holder+c]
+                                 & (request_dest[3*(8*holder+c)+:3] == reserve_dest[3*c+2:3*c])
+                                 & (request_vc[2*(8*holder+c)+:2] == reserve_vc[2*c+1:2*c]);
+            // The hold also ends when its port asks the channel for another destination or VC,
+            // because its select has then moved on and would leave the credit idle.
+            assign holder_elsewhere = request_valid[8*holder+c]
+                                    & ~((request_dest[3*(8*holder+c)+:3] == reserve_dest[3*c+2:3*c])
+                                      & (request_vc[2*(8*holder+c)+:2] == reserve_vc[2*c+1:2*c]));
+            assign reserve_free = ~reserve_valid[c] | holder_served | holder_elsewhere;
+
+            always @(posedge clk) begin
+                if (!reset_n) begin
+                    reserve_valid[c] <= 1'b0;
+                    reserve_port[2*c+1:2*c] <= 2'd0;
+                    reserve_dest[3*c+2:3*c] <= 3'd0;
+                    reserve_vc[2*c+1:2*c] <= 2'd0;
+                    reserve_mask[4*c+3:4*c] <= 4'b1111;
+                end else if (!slot_first && reserve_free) begin
+                    reserve_valid[c] <= |losers;
+                    if (|losers) begin
+                        reserve_port[2*c+1:2*c] <= encode4(chosen[3:1]);
+                        reserve_dest[3*c+2:3*c] <= chosen_dest;
+                        reserve_vc[2*c+1:2*c] <= chosen_vc;
+                        reserve_mask[4*c+3:4*c] <= {chosen[2] | chosen[1] | chosen[0], chosen[1] | chosen[0], chosen[0], 1'b0};
+                    end
+                end
+            end
+        end
+    endgenerate
 
     // Grant register, one-cycle pulse in the next slot's first cycle
     generate
