@@ -356,7 +356,7 @@ include tests/gate/gate.mk
 # Sign-off and hand-off
 # make signoff takes every level from the RTL to GDS, runs the project's own
 # checks on the result and then the sign-off command on each level, partition
-# first, since the top's run needs the partition's.
+# first, since the top's run needs the partition's report.
 
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_JOBS := 4
@@ -382,6 +382,7 @@ signoff-port-run: layout
 signoff-port: signoff-port-run
 	test "$$(cat $(SIGNOFF_DIR)/voq_port.exit)" = 0
 
+# The top's power, ir and levels checks read the partition's report.
 signoff-quad: layout signoff-port-run check-bumps
 	signoff run signoff/voq_quad.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/voq_quad
 

@@ -13,15 +13,20 @@ set hold_allowance(voq_port) {46 3.2}
 # global route. With margins of 0 and 20 ps the placed WNS stood 24.7 ps
 # (partition) and 26.0 ps (top) above sign-off's. At 30 ps the partition's
 # repair still ended 8 ps over its margin and read 3.6 ps optimistic, so the
-# partition takes 40 ps (correlation record, seventh measurement).
+# partition takes 40 ps (correlation record, seventh measurement). The top's
+# placement read 4.2 ps optimistic at 30 ps on the reservation netlist, and
+# 9.3 ps pessimistic at 35 ps (tenth measurement).
 set setup_margin(place,voq_port) 40
-set setup_margin(place,voq_quad) 30
+set setup_margin(place,voq_quad) 35
 
 # Each stage repairs to its own margin, so that the slack left after the wires
 # of the next stage are known stays positive. The values come from the slack of
 # the 500 worst endpoints at each stage against extraction (correlation record).
+# Global route reads pessimistic at both levels, the top's by 17 to 30 ps at
+# the median, so with a margin of 9 ps the top fell outside 35 ps of sign-off
+# (tenth measurement) and global route takes none.
 set setup_margin(cts) 15
-set setup_margin(groute) 9
+set setup_margin(groute) 0
 # The sign-off timer read a port path of the partition 9 ps worse than the flow
 # did after routing (first whole sign-off run), so the routed repair keeps 10 ps.
 set setup_margin(route) 10

@@ -29,10 +29,30 @@ foreach kind {logic buffers clock taps fill macros total} {
     puts [format "cell counts %s: %-8s %8d" $level $kind $count($kind)]
 }
 
+# A count over the ceiling fails unless signoff/pending has a row keyed
+# cells_LEVEL whose first number is at least the count, and such a row fails
+# once the count is back under the ceiling.
+set pending_count ""
+set channel [open signoff/pending r]
+while {[gets $channel row] >= 0} {
+    if {[regexp "^cells_$level\\s+(\\d+)" $row -> listed]} {
+        set pending_count $listed
+        set pending_row $row
+    }
+}
+close $channel
+
 set failures {}
 set placed [expr {$count(logic) + $count(buffers) + $count(clock) + $count(taps)}]
 if {$placed > $ceiling} {
-    lappend failures "$placed cells other than fill, over the ceiling of $ceiling"
+    if {$pending_count ne "" && $placed <= $pending_count} {
+        puts "cell counts $level: pending $pending_row"
+        set ceiling "$ceiling, over it as pending lists"
+    } else {
+        lappend failures "$placed cells other than fill, over the ceiling of $ceiling"
+    }
+} elseif {$pending_count ne ""} {
+    lappend failures "nothing fails under the pending row cells_$level: remove the row"
 }
 if {$count(macros) != $expected_macros} {
     lappend failures "$count(macros) macros, not $expected_macros"

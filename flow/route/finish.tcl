@@ -119,6 +119,43 @@ if {[info exists vt_recovery_slack($level)]} {
     puts "threshold voltage recovery: [dict size $swapped] cells from SLVT to LVT, $restored given back, setup slack [format %.2f $slack_before] to [format %.2f $slack_after] ps"
 }
 
+# Threshold voltage repair
+# The routed repair prices most nets by a quick extraction, and on the top it
+# left an east credit input 0.6 ps short by the full one (two small buffers on
+# a long net). A cell on a path under this floor, in ps, takes its SLVT twin,
+# which has the same footprint and pins, so no wire moves. Twins on the
+# don't-use list are left out.
+set vt_repair_floor 3
+set repaired {}
+for {set round 0} {$round < 5} {incr round} {
+    set faster {}
+    foreach path [find_timing_paths -path_delay max -slack_max $vt_repair_floor -group_path_count 1000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} continue
+            set name [get_full_name [get_cells -of_objects $pin]]
+            set master [[[$block findInst $name] getMaster] getName]
+            if {![regsub {_(R|L)$} $master {_SL} twin]} continue
+            set usable [expr {[get_lib_cells -quiet */$twin] ne ""}]
+            foreach pattern $dont_use_cells {
+                if {[string match $pattern $twin]} {
+                    set usable 0
+                }
+            }
+            if {$usable} {
+                dict set faster $name $twin
+            }
+        }
+    }
+    if {[dict size $faster] == 0} break
+    dict for {name twin} $faster {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+        lappend repaired $name
+    }
+}
+set slack_now [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+puts "threshold voltage repair: [llength [lsort -unique $repaired]] cells to SLVT, setup slack [format %.2f $slack_now] ps"
+
 # Reports
 source [file join $flow_dir report stage_reports.tcl]
 stage_reports final

@@ -141,9 +141,9 @@ foreach clock [dict keys $domains] {
 }
 
 # scan_en tree
-# Loads are split by location into groups of at most 24, each driven by a buffer at
-# its centre, and the buffers are grouped the same way until 24 or fewer remain on
-# the port. Repair may size the buffers later.
+# Loads are split by location into groups of at most scan_enable_fanout, each
+# driven by a buffer at its centre, and the buffers are grouped the same way until
+# that many or fewer remain on the port. Repair may size the buffers later.
 proc split_by_location {items limit} {
     if {[llength $items] <= $limit} {
         return [list $items]
@@ -178,10 +178,10 @@ foreach iterm [$enable_net getITerms] {
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set buffers 0
 set level_of_tree 0
-while {[llength $loads] > 24} {
+while {[llength $loads] > $scan_enable_fanout} {
     incr level_of_tree
     set drivers {}
-    foreach group [split_by_location $loads 24] {
+    foreach group [split_by_location $loads $scan_enable_fanout] {
         set name "scan_en_tree_${level_of_tree}_$buffers"
         set buffer [odb::dbInst_create $block $buffer_master $name]
         # The net takes another name than its buffer, since a Verilog netlist cannot

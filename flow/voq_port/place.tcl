@@ -24,6 +24,7 @@ lift_guidance
 
 # Scan chains by location
 unset_dont_touch [get_nets scan_en]
+set scan_enable_fanout 24
 set scan_chains {{clk_core 0} {clk_core 1} {clk_core 2} {clk_core 3}}
 source [file join $flow_dir scan stitch.tcl]
 save_stage 3_global_place

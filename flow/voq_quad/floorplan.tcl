@@ -187,6 +187,38 @@ foreach inst [$block getInsts] {
 }
 puts "west column: [llength $removed_rows] rows and $removed_taps taps taken out"
 
+# Taps inside the rows
+# The kit allows a cell 30 um from its tap. tapcell staggers its taps 25 um apart
+# over pairs of rows, two inside each 114 um row of the strip, where one in the
+# middle keeps every cell within 28.5 um of a tap in its own row. Each row keeps
+# its endcaps and takes the fewest taps, evenly spaced, that stay within reach.
+set tap_reach 28.5
+set tap [[ord::get_db] findMaster $tap_master]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set inner_taps 0
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tap && [string match TAP_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr inner_taps -1
+    }
+}
+set row_index 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set span [expr {[$box xMax] - [$box xMin] - [$tap getWidth]}]
+    set count [expr {int(ceil($span / (2.0 * [dbu $tap_reach]))) - 1}]
+    for {set k 1} {$k <= $count} {incr k} {
+        set x [expr {[$box xMin] + $site_width * round(double($k) * $span / ($count + 1) / $site_width)}]
+        set inst [odb::dbInst_create $block $tap TAP_ROW_${row_index}_$k]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus LOCKED
+        incr inner_taps
+    }
+    incr row_index
+}
+puts "taps inside the rows: $inner_taps more than tapcell placed"
+
 # Power grid and bumps
 source [file join [file dirname [info script]] pdn.tcl]
 source [file join [file dirname [info script]] bumps.tcl]

@@ -32,6 +32,9 @@ lift_guidance
 # The partitions' chains pass through on scan_in[15:0] and scan_out[15:0]. The
 # top's own flops take four chains on clk_core and one on clk_reg.
 unset_dont_touch [get_nets scan_en]
+# scan_en is timed only in shift, at 10 ns, so the top's tree takes twice the
+# partition's loads a buffer and saves about 270 buffers.
+set scan_enable_fanout 48
 set scan_chains {{clk_core 16} {clk_core 17} {clk_core 18} {clk_core 19} {clk_reg 20}}
 source [file join $flow_dir scan stitch.tcl]
 save_stage 3_global_place
@@ -41,6 +44,33 @@ save_stage 3_global_place
 # too, whose buffers sit in the column of rows west of the partitions.
 odb::dbBlockage_destroy $column
 buffer_ports -inputs -outputs
+
+# Output buffers behind a driver of their own
+# Nearly every east output leaves its flop through the inverter that synthesis
+# adds for the flop's inverted output, and that inverter drives nothing but
+# the port. A port buffer behind it adds a cell and a stage and isolates
+# nothing more, so it comes off again, 2,656 cells of the top's ceiling. Ports
+# fed by a partition's pin keep theirs.
+set repeated {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set buffer ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq "" || ![string match output* [$buffer getName]]} continue
+    set feed [[$buffer findITerm A] getNet]
+    if {[llength [$feed getBTerms]] || [llength [$feed getITerms]] != 2} continue
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] eq "CORE"} {
+            lappend repeated [$buffer getName]
+        }
+    }
+}
+remove_buffers {*}$repeated
+puts "port buffers: [llength $repeated] output buffers behind a driver of their own taken out"
 
 # Repair and legalization
 estimate_parasitics -placement
