@@ -154,6 +154,10 @@ patch = "tests/faults/dr10_no_fair_slot.patch"
 fails = "bench:run/test=fairness"
 
 [[fault]]
+patch = "tests/faults/fw1_no_reservation.patch"
+fails = "bench:run/test=window_order,reserve_channels"
+
+[[fault]]
 patch = "tests/faults/dr12_limits_not_reset.patch"
 fails = "bench:run/test=resets"
 

@@ -2432,7 +2432,8 @@ module voq_quad_harness (
 
     deep_queues();
     bank_refill();
-    bank_spill();
+    bank_spill(3, 2);
+    bank_spill(0, 3);
   endtask
 
   task automatic wait_upstream_sent(int limit);
@@ -2548,13 +2549,15 @@ module voq_quad_harness (
     finish_traffic(2000);
   endtask
 
-  // Three banks nearly full. After a fill by VCs in turn,
-  // VC3 is drained while VC2 takes over its credits. Every VC2 cell that
-  // arrives during the drain is written in a slot that reads bank 3, so it
-  // goes to bank 0, 1 or 2, and those reach 126 or 127 cells each. The
-  // limits move in the order that keeps their sum at 383, and the
-  // deepened VC2 queues are drained and checked at the end.
-  task automatic bank_spill();
+  // Three banks nearly full. After a fill by VCs in turn, one VC is
+  // drained while another takes over its credits. Every cell that arrives
+  // during the drain is written in a slot that reads the drained VC's bank,
+  // so it goes to one of the other three, and those pass 120 cells each.
+  // Draining VC3 and then VC0 takes every bank past 120 cells. The limits
+  // move in the order that keeps their sum at 383, and the deepened queues
+  // are drained and checked at the end.
+  task automatic bank_spill(int drained, int taker);
+    int moved;
     int ids [PORTS][2];
     int counts [VCS];
     core_reset_pulse();
@@ -2592,22 +2595,23 @@ module voq_quad_harness (
       end
     end
 
-    // VC2 refills while VC3 leaves
+    // taker refills while the drained VC leaves
     model.cap_slack = 3;
+    moved = model.up_limit[0][drained];
     for (int p = 0; p < PORTS; p++) begin
-      write_up_limit(p, 3, 0);
-      write_up_limit(p, 2, 96 + 95);
-      for (int i = 0; i < 95; i++) begin
-        void'(queue_cell(p, 2, ids[p][i % 2], 0));
+      write_up_limit(p, drained, 0);
+      write_up_limit(p, taker, model.up_limit[p][taker] + moved);
+      for (int i = 0; i < moved; i++) begin
+        void'(queue_cell(p, taker, ids[p][i % 2], 0));
       end
     end
-    write_east_limit(3, 63);
+    write_east_limit(drained, 63);
     wait_upstream_sent(2000);
     wait_cycles(40);
     for (int p = 0; p < PORTS; p++) begin
-      if (model.held[p][3] != 0 || committed(p) != PORT_CAP) begin
-        mismatch($sformatf("port %0d holds %0d VC3 cells and commits %0d cells and credits after VC2 took over VC3's credits",
-                           p, model.held[p][3], committed(p)));
+      if (model.held[p][drained] != 0 || committed(p) != PORT_CAP) begin
+        mismatch($sformatf("port %0d holds %0d VC%0d cells and commits %0d cells and credits after VC%0d took over their credits",
+                           p, model.held[p][drained], drained, committed(p), taker));
       end
     end
 
@@ -3175,13 +3179,14 @@ module voq_quad_harness (
     end
   endtask
 
-  // One VC2 cell of the lone port to lone_dest, which the port sends from
+  // One cell of the lone port (VC2 unless given) to lone_dest, which the port sends from
   // the next cycle on, as soon as it is between cells. waited runs from the
   // cell's first beat on rx to its first beat on tx, and is -1 if the cell
   // was still waiting a few cycles past the bound.
-  task automatic send_lone_cell(int lone_port, int lone_dest, int bound, output voq_cell lone, output int waited);
+  task automatic send_lone_cell(int lone_port, int lone_dest, int bound, output voq_cell lone, output int waited,
+                                input int vc = 2);
     @(posedge clk_core);
-    lone = queue_cell(lone_port, 2, id_of(lone_dest, lone_dest), 0);
+    lone = queue_cell(lone_port, vc, id_of(lone_dest, lone_dest), 0);
     while (lone.tx_cycle == 0 && (lone.rx_cycle == 0 || cycle - lone.rx_cycle <= bound + 2)) begin
       wait_cycles(1);
     end
@@ -3350,6 +3355,788 @@ module voq_quad_harness (
   endtask
 
   // ------------------------------------------------------------------
+  // a low-class cell that needs its destination's last east credit
+
+  // first beats and credit returns of destination 0 on VC0
+  bit scarce_watch;
+  longint scarce_sent [$];
+  int scarce_source [$];
+  longint scarce_returned [$];
+  int scarce_delay;
+  int scarce_short;
+
+  // Last-credit holds, counted by voq_alloc_watch where it is bound. These
+  // take no initial value here, because the watch sets hold_watched from
+  // its own initial block.
+  bit hold_watched;
+  longint hold_taken;
+  longint hold_refused;
+  longint hold_refused_most;
+
+  // port 1's own traffic, one VC1 cell for destination 1 every 8 cycles
+  bit scarce_own;
+
+  initial begin
+    scarce_watch = 0;
+    scarce_delay = 3;
+    scarce_short = 0;
+    scarce_own = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (scarce_own && cycle % 8 == 0) begin
+      void'(queue_cell(1, 1, id_of(1, 1), 0));
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (scarce_watch && tx_valid[0] && tx_sop[0] && tx_port[0] == 0 && tx_vc[0] == 0) begin
+      scarce_sent.push_back(cycle);
+      scarce_source.push_back(tag_source(tx_data[0]));
+    end
+  end
+
+  // The central agents drive returns at the falling edge, so they are
+  // sampled at the rising edge that the quad takes them on.
+  always @(posedge clk_core) begin
+    if (scarce_watch && tx_credit_valid[0] && tx_credit_vc[0] == 0 && tx_credit_port[0] == 0) begin
+      scarce_returned.push_back(cycle);
+    end
+  end
+
+  function automatic int slot_after_release(longint at);
+    return int'(((at - core_release_cycle) / 2) % WINDOW_PERIOD);
+  endfunction
+
+  // Cycles between port 0's last two cells, or -1 until the last four
+  // intervals agree.
+  function automatic int scarce_loop();
+    longint own [$];
+    foreach (scarce_sent[i]) begin
+      if (scarce_source[i] == 0) begin
+        own.push_back(scarce_sent[i]);
+      end
+    end
+    if (own.size() < 5) begin
+      return -1;
+    end
+    for (int i = own.size() - 4; i < own.size() - 1; i++) begin
+      if (own[i + 1] - own[i] != own[i] - own[i - 1]) begin
+        return -1;
+      end
+    end
+    return int'(own[$] - own[own.size() - 2]);
+  endfunction
+
+  function automatic longint last_return();
+    return scarce_returned.size() > 0 ? scarce_returned[$] : -1;
+  endfunction
+
+  // Position of a cycle in the 256-cycle frame of eight windows, in slots
+  function automatic int frame_slot_after_release(longint at);
+    return int'(((at - core_release_cycle) / 2) % (8 * WINDOW_PERIOD));
+  endfunction
+
+  // With EAST_LIMIT[0] at 1, port 0's stream to destination 0 has one cell
+  // on the east edge at a time, and the return delay is set so that a cell
+  // leaves every target cycles. The delay is found by measuring the loop
+  // with port 0 alone and correcting it, because the quad's own part of the
+  // loop is not a testbench constant.
+  task automatic scarce_calibrate(int target);
+    int loop = -1;
+    scarce_sent.delete();
+    scarce_source.delete();
+    scarce_watch = 1;
+    start_stream(0, 0, id_of(0, 0));
+    for (int tries = 0; tries < 8 && loop != target; tries++) begin
+      set_return_delay(scarce_delay, scarce_delay);
+      wait_cycles(400 * target / 32);
+      loop = scarce_loop();
+      if (loop > 0 && loop != target) begin
+        scarce_delay = scarce_delay + target - loop > 1 ? scarce_delay + target - loop : 1;
+      end
+    end
+    stop_traffic();
+    drain(4000);
+    scarce_watch = 0;
+    if (loop != target) begin
+      mismatch($sformatf("no return delay gives a %0d-cycle credit loop (last delay %0d, loop %0d)", target, scarce_delay, loop));
+    end else begin
+      $display("credit loop of %0d cycles at a return delay of %0d cycles", loop, scarce_delay);
+    end
+  endtask
+
+  // Port 0 streams high-class VC0 cells to destination 0 and port 1 sends
+  // one low-class VC0 cell there. In case B ports 2 and 3 add high-class
+  // VC1 streams to destinations 2 and 3, and in case C the same streams
+  // stay in low class. The loop keeps its phase against the slot count
+  // once it runs, so phase k starts the streams 2k cycles after a multiple
+  // of 256 cycles from the release. In case A the returned credit reaches
+  // the quad in a different slot for every k, and B and C can move it.
+  //
+  // The scarce run stops at its first late cell. With counted set, a late
+  // cell is only counted, and the lone cell is watched for up to horizon
+  // cycles, so that waits past the bound are measured too.
+  //
+  // limit sets EAST_LIMIT[0] once the loop is calibrated at 1, and own
+  // turns on port 1's own VC1 traffic from the start of the streams until
+  // its lone cell has left. hold_refused_most is the most slots of one
+  // phase in which a hold refused a request with two credits free.
+  task automatic scarce_sweep(string key, int others, int threshold, output int late, output int worst,
+                              input int target = 32, int phases = WINDOW_PERIOD, bit counted = 0,
+                              int horizon = ALLOC_BOUND, int limit = 1, bit own = 0);
+    string tag = limit > 1 ? $sformatf("%s_limit%0d", key, limit) : key;
+    string name = counted ? $sformatf("%s case %s, %0d-cycle loop, DESTS = %0d", test_name, tag, target, DEST_PORTS / model.group)
+                          : $sformatf("scarce case %s at DESTS = %0d", key, DEST_PORTS / model.group);
+    int slots = counted ? 8 * WINDOW_PERIOD : WINDOW_PERIOD;
+    bit seen [8 * WINDOW_PERIOD];
+    int worst_phase = -1;
+    int phases_seen = 0;
+    longint start;
+    late = 0;
+    worst = 0;
+    hold_refused_most = 0;
+
+    core_reset_pulse();
+    set_plan(0, 63);
+    bring_east_limit[0] = 1;
+    bring_threshold[0] = 4;
+    bring_up_limit[0][0] = 12;
+    bring_up_limit[1][0] = 4;
+    void'(use_id(0, 0));
+    for (int p = 2; p < 2 + others; p++) begin
+      bring_up_limit[p][1] = 12;
+      void'(use_id(p, p));
+    end
+    if (own) begin
+      bring_up_limit[1][1] = 16;
+      void'(use_id(1, 1));
+    end
+    bring_up();
+    write_threshold(1, threshold);
+    for (int p = 0; p < PORTS; p++) begin
+      upstream[p].frame_pacing = 0;
+    end
+    if (others == 0) begin
+      scarce_calibrate(target);
+    end
+    if (limit != 1) begin
+      write_east_limit(0, limit);
+    end
+    set_return_delay(scarce_delay, scarce_delay);
+
+    for (int phase = 0; phase < phases; phase++) begin
+      voq_cell lone;
+      int waited;
+      int loop;
+      int slot;
+      longint returned;
+      longint refused;
+      start = core_release_cycle + 256 * ((cycle + 256 - core_release_cycle) / 256) + 2 * phase;
+      while (cycle + 1 < start) begin
+        wait_cycles(1);
+      end
+      scarce_sent.delete();
+      scarce_source.delete();
+      scarce_returned.delete();
+      scarce_watch = 1;
+      refused = hold_refused;
+      start_stream(0, 0, id_of(0, 0));
+      for (int p = 2; p < 2 + others; p++) begin
+        start_stream(p, 1, id_of(p, p));
+      end
+      scarce_own = own;
+      wait_cycles(320 * target / 32);
+      loop = scarce_loop();
+      returned = last_return();
+      slot = returned < 0 ? -1 : counted ? frame_slot_after_release(returned) : slot_after_release(returned);
+      if (slot >= 0 && !seen[slot]) begin
+        seen[slot] = 1;
+        phases_seen++;
+      end
+
+      send_lone_cell(1, 0, horizon, lone, waited, 0);
+      scarce_own = 0;
+      refused = hold_refused - refused;
+      if (refused > hold_refused_most) begin
+        hold_refused_most = refused;
+      end
+      if (refused > 0) begin
+        $display("%s, phase %0d: a last-credit hold refused a request with two credits free in %0d slots", name, phase, refused);
+      end
+      if (waited < 0 || waited > ALLOC_BOUND) begin
+        late++;
+        if (counted) begin
+          $display("%s, phase %0d: loop %0d cycles, credit returned in slot %0d, port 1's cell late, %s", name, phase, loop,
+                   slot, waited < 0 ? $sformatf("still waiting after %0d cycles", horizon) : $sformatf("left after %0d cycles", waited));
+          if (waited > worst) begin
+            worst = waited;
+            worst_phase = phase;
+          end
+        end
+        stop_traffic();
+        while (lone.tx_cycle == 0 && cycle - lone.rx_cycle < 8000) begin
+          wait_cycles(1);
+        end
+        if (!counted) begin
+          mismatch($sformatf("%s, phase %0d: port 1's VC0 cell that arrived in cycle %0d, %0d after the release, %s, bound %0d (loop %0d cycles, credit returned in slot %0d)",
+                             name, phase, lone.rx_cycle, lone.rx_cycle - core_release_cycle,
+                             lone.tx_cycle == 0 ? "never left" : $sformatf("left only after the streams stopped, %0d cycles", lone.tx_cycle - lone.rx_cycle),
+                             ALLOC_BOUND, loop, slot));
+        end
+      end else begin
+        if (waited > worst) begin
+          worst = waited;
+          worst_phase = phase;
+        end
+        $display("%s, phase %0d: loop %0d cycles, credit returned in slot %0d, port 1's cell left after %0d cycles",
+                 name, phase, loop, slot, waited);
+      end
+      stop_traffic();
+      drain(4000);
+      scarce_watch = 0;
+    end
+
+    // Port 1's own grants on channel 0 move port 0's returns, so with own
+    // traffic the phases do not step the return through the slots.
+    if (others == 0 && !own && phases_seen != phases) begin
+      if (counted) begin
+        scarce_short++;
+        $display("%s: the returned credit met only %0d of the %0d slots", name, phases_seen, phases);
+      end else begin
+        mismatch($sformatf("%s: the returned credit met only %0d of the %0d slots", name, phases_seen, phases));
+      end
+    end
+    if (counted) begin
+      $display("%s: %0d phases, %0d late cells, the longest wait of the cells that left %0d cycles (phase %0d)", name,
+               phases, late, worst, worst_phase);
+      $display("FIGURE %s_%s_%0d_late %0d", test_name, tag, target, late);
+      $display("FIGURE %s_%s_%0d_longest_cycles %0d", test_name, tag, target, worst);
+    end else begin
+      $display("%s: %0d phases, %0d late cells, the longest wait of the others %0d cycles (phase %0d)", name,
+               phases, late, worst, worst_phase);
+      $display("FIGURE scarce_wait_%s_%0d_cycles %0d", key, DEST_PORTS / model.group, worst);
+    end
+  endtask
+
+  // Port 0 streams high-class VC0 cells to destination 0 while port 1 holds
+  // one low-class VC0 cell for it and HELD_CELLS cells in each of the 24
+  // queues of channel 0 on VC1 to VC3, which are high class. Every east
+  // limit starts at 0, so the cells wait in their queues. VC0 then opens at
+  // 1, port 1 loses the first contest to port 0 by class and reserves the
+  // credit, and VC1 to VC3 open while the return of that credit is held.
+  // Once the return goes out, port 1 serves its other queues and asks for
+  // destination 0 only as a window target or once they are below threshold.
+  localparam int HELD_CELLS = 14;
+
+  task automatic scarce_held_elsewhere();
+    string name = $sformatf("scarce case D at DESTS = %0d", DEST_PORTS / model.group);
+    int loop;
+    voq_cell lone;
+    voq_cell others [$];
+    bit contested = 0;
+    int attempts = 0;
+    longint opened = 0;
+    longint released;
+    longint stopped;
+    longint last_other = 0;
+    longint worst_return = -1;
+    int leg;
+    int worst_idle;
+    int idle_bound;
+    int alone;
+    int waiting;
+
+    loop = 32;
+    leg = loop;
+    worst_idle = -loop;
+
+    // A contest seen in a window that ranks port 1 first is won by port 1,
+    // so the setup is repeated two windows later.
+    while (!contested && attempts < 3) begin
+      longint start;
+      core_reset_pulse();
+      set_plan(0, 0);
+      bring_threshold[0] = 4;
+      bring_up_limit[0][0] = 12;
+      bring_up_limit[1][0] = 4;
+      for (int v = 1; v < VCS; v++) begin
+        bring_threshold[v] = 2;
+        bring_up_limit[1][v] = 8 * HELD_CELLS;
+      end
+      for (int d = 0; d < 8; d++) begin
+        void'(use_id(d, d));
+      end
+      bring_up();
+      for (int p = 0; p < PORTS; p++) begin
+        upstream[p].frame_pacing = 0;
+      end
+      set_return_delay(scarce_delay, scarce_delay);
+      hold_returns(1);
+
+      // queues filled behind east limits of 0
+      others.delete();
+      start_stream(0, 0, id_of(0, 0));
+      lone = queue_cell(1, 0, id_of(0, 0), 0);
+      for (int n = 0; n < HELD_CELLS; n++) begin
+        for (int v = 1; v < VCS; v++) begin
+          for (int d = 0; d < 8; d++) begin
+            others.push_back(queue_cell(1, v, id_of(d, d), 0));
+          end
+        end
+      end
+      while (!upstream[1].idle()) begin
+        wait_cycles(1);
+      end
+      wait_cycles(40);
+
+      // first contest for the credit
+      start = core_release_cycle + 256 * ((cycle + 256 - core_release_cycle) / 256) + 64 * attempts;
+      while (cycle + 1 < start) begin
+        wait_cycles(1);
+      end
+      scarce_sent.delete();
+      scarce_source.delete();
+      scarce_returned.delete();
+      scarce_watch = 1;
+      opened = cycle;
+      write_east_limit(0, 1);
+      while (scarce_sent.size() == 0 && cycle < opened + 1000) begin
+        wait_cycles(1);
+      end
+      attempts++;
+      contested = scarce_sent.size() > 0 && scarce_source[0] == 0;
+      if (!contested) begin
+        $display("%s, attempt %0d: %s", name, attempts,
+                 scarce_sent.size() == 0 ? "no cell left for destination 0" : "port 1 won the first contest");
+        for (int v = 1; v < VCS; v++) begin
+          write_east_limit(v, 63);
+        end
+        hold_returns(0);
+        stop_traffic();
+        drain(4000);
+        scarce_watch = 0;
+      end
+    end
+    if (!contested) begin
+      mismatch($sformatf("%s: port 1 never lost the first contest for destination 0's credit in %0d attempts", name, attempts));
+      return;
+    end
+
+    // other queues opened while the credit is away
+    for (int v = 1; v < VCS; v++) begin
+      write_east_limit(v, 63);
+    end
+    wait_cycles(8);
+    released = cycle;
+    hold_returns(0);
+
+    waiting = 1;
+    while (waiting > 0 && cycle < released + 6000) begin
+      wait_cycles(8);
+      waiting = lone.tx_cycle == 0 ? 1 : 0;
+      foreach (others[i]) begin
+        if (others[i].tx_cycle == 0) begin
+          waiting++;
+        end
+      end
+    end
+    stopped = cycle;
+    stop_traffic();
+    drain(4000);
+    scarce_watch = 0;
+    if (waiting > 0) begin
+      mismatch($sformatf("%s: %0d of port 1's cells had not left %0d cycles after the returns went out", name, waiting,
+                         stopped - released));
+    end
+
+    // Idle time of the returned credit against port 0 alone
+    // With port 0 alone a return is used loop - leg cycles later, where leg
+    // is the shortest time from a departure to its return.
+    foreach (scarce_returned[j]) begin
+      longint departed = -1;
+      foreach (scarce_sent[i]) begin
+        if (scarce_sent[i] < scarce_returned[j]) begin
+          departed = scarce_sent[i];
+        end
+      end
+      if (departed >= 0 && scarce_returned[j] - departed < leg) begin
+        leg = int'(scarce_returned[j] - departed);
+      end
+    end
+    foreach (scarce_returned[j]) begin
+      longint next_sent = -1;
+      int idle;
+      if (scarce_returned[j] < stopped) begin
+        foreach (scarce_sent[i]) begin
+          if (next_sent < 0 && scarce_sent[i] > scarce_returned[j]) begin
+            next_sent = scarce_sent[i];
+          end
+        end
+        idle = next_sent < 0 ? int'(cycle - scarce_returned[j]) : int'(next_sent - scarce_returned[j]) - (loop - leg);
+        if (idle > worst_idle) begin
+          worst_idle = idle;
+          worst_return = scarce_returned[j];
+        end
+      end
+    end
+
+    // The reservation ends in the first slot in which port 1 asks for
+    // another queue, and it asks in every slot while it has one. Port 0
+    // then loses channel 0 for at most one normal slot to the grant pointer
+    // and the four slots of a window that ranks port 1 first, so the credit
+    // stands idle at most six slots longer than with port 0 alone. We allow
+    // one window period.
+    idle_bound = 2 * WINDOW_PERIOD;
+    if (worst_idle > idle_bound) begin
+      mismatch($sformatf("%s: destination 0's credit, returned in cycle %0d, %0d after the release, stood idle %0d cycles longer than with port 0 alone, bound %0d",
+                         name, worst_return, worst_return - core_release_cycle, worst_idle, idle_bound));
+    end
+
+    // Port 1's cell is held to the lone-cell bound once its other queues are empty.
+    foreach (others[i]) begin
+      if (others[i].tx_cycle > last_other) begin
+        last_other = others[i].tx_cycle;
+      end
+    end
+    alone = lone.tx_cycle == 0 ? -1 : lone.tx_cycle > last_other ? int'(lone.tx_cycle - last_other) : 0;
+    if (alone < 0 || alone > ALLOC_BOUND) begin
+      mismatch($sformatf("%s: port 1's VC0 cell %s, bound %0d", name,
+                         alone < 0 ? "never left" : $sformatf("left %0d cycles after its port's other cells", alone),
+                         ALLOC_BOUND));
+    end
+
+    $display("%s: port 1 lost the first contest (attempt %0d) and sent %0d cells of 24 other queues; the credit stood idle at most %0d cycles longer than with port 0 alone (leg %0d cycles), bound %0d",
+             name, attempts, others.size(), worst_idle, leg, idle_bound);
+    $display("%s: port 1's VC0 cell left %0d cycles after VC0 opened and %0d after its port's last other cell", name,
+             lone.tx_cycle == 0 ? -1 : int'(lone.tx_cycle - opened), alone);
+    $display("FIGURE scarce_idle_D_%0d_cycles %0d", DEST_PORTS / model.group, worst_idle);
+    $display("FIGURE scarce_wait_D_%0d_cycles %0d", DEST_PORTS / model.group, lone.tx_cycle == 0 ? -1 : int'(lone.tx_cycle - opened));
+    $display("FIGURE scarce_alone_D_%0d_cycles %0d", DEST_PORTS / model.group, alone);
+  endtask
+
+  // EAST_LIMIT[0] at 1 and a 32-cycle credit loop, so the single east
+  // credit of destination 0 comes back once per window period
+  task automatic run_scarce();
+    int late;
+    int worst;
+    power_on();
+    scarce_sweep("A", 0, 'h1FF, late, worst);
+    scarce_sweep("B", 2, 4, late, worst);
+    scarce_sweep("C", 2, 'h1FF, late, worst);
+    // The 24 queues of case D exist only at DESTS = 64.
+    if (model.group == 1) begin
+      scarce_held_elsewhere();
+    end
+    finish_traffic(4000);
+  endtask
+
+  // The same cases at credit loops longer than the window period, for
+  // which the specification gives no bound. The phases cover every slot of
+  // the loop against the frame, and for the 66-cycle loop every slot of
+  // the frame, since that loop drifts through it. Late cells are counted
+  // and reported in one mismatch at the end.
+  task automatic run_scarce_loops();
+    string keys [3] = '{"A", "B", "C"};
+    int targets [3] = '{64, 66, 128};
+    int phases [3] = '{32, 128, 64};
+    int late_cases = 0;
+    int late_cells = 0;
+    string listing = "";
+    power_on();
+    foreach (targets[i]) begin
+      foreach (keys[k]) begin
+        int late;
+        int worst;
+        scarce_sweep(keys[k], k == 0 ? 0 : 2, k == 1 ? 4 : 'h1FF, late, worst, targets[i], phases[i], 1,
+                     4 * ALLOC_BOUND);
+        if (late > 0) begin
+          late_cases++;
+          late_cells += late;
+          listing = {listing, $sformatf(" %s/%0d: %0d of %0d,", keys[k], targets[i], late, phases[i])};
+        end
+      end
+    end
+    finish_traffic(4000);
+    if (scarce_short > 0) begin
+      listing = {listing, $sformatf(" and %0d case A sweeps missed slots of the frame,", scarce_short)};
+    end
+    if (late_cells > 0 || scarce_short > 0) begin
+      mismatch($sformatf("scarce_loops at DESTS = %0d: %0d lone cells waited past %0d cycles in %0d of 9 sweeps (case/loop:%s)",
+                         DEST_PORTS / model.group, late_cells, ALLOC_BOUND, late_cases, listing.substr(0, listing.len() - 2)));
+    end
+  endtask
+
+  // Case A with more on the lone cell's port, or with a larger east limit.
+  // In case E port 1 also sends a low-class VC1 cell to destination 1 on
+  // channel 0 every 8 cycles, so its select asks for that queue while its
+  // destination-0 request is in flight. Case F runs case A at an
+  // EAST_LIMIT[0] of 2 and 3, where port 0's credits come back in
+  // successive slots. Case G runs case B at an EAST_LIMIT[0] of 8 and
+  // counts the slots in which a hold refused another port's request
+  // although the request register showed two or more free credits, with
+  // none of them granted in the slot before.
+  //
+  // Case G needs the 128-cycle loop, because port 0 gets only a third of
+  // channel 0 against ports 2 and 3 and must still use all eight credits
+  // before port 1 can find the last one. It keeps the return delay of the
+  // 128-cycle case E run just before it.
+  //
+  // Case E runs every slot of the frame at the 32-cycle loop and the
+  // phases of scarce_loops at the longer ones. Case F runs every slot of
+  // the frame, and case G every slot of the window period.
+  task automatic run_scarce_mixed();
+    string keys [6] = '{"E", "E", "E", "F", "F", "E"};
+    int targets [6] = '{32, 64, 66, 32, 32, 128};
+    int phases [6] = '{128, 32, 128, 128, 128, 64};
+    int limits [6] = '{1, 1, 1, 2, 3, 1};
+    int late_cases = 0;
+    int late_cells = 0;
+    int late;
+    int worst;
+    longint refused;
+    longint taken;
+    string listing = "";
+    string failures = "";
+    power_on();
+    foreach (keys[i]) begin
+      scarce_sweep(keys[i], 0, 'h1FF, late, worst, targets[i], phases[i], 1, 2 * ALLOC_BOUND, limits[i], keys[i] == "E");
+      if (late > 0) begin
+        late_cases++;
+        late_cells += late;
+        listing = {listing, $sformatf(" %s/%0d/limit %0d: %0d of %0d,", keys[i], targets[i], limits[i], late, phases[i])};
+      end
+    end
+
+    refused = hold_refused;
+    taken = hold_taken;
+    scarce_sweep("G", 2, 4, late, worst, 128, WINDOW_PERIOD, 1, 2 * ALLOC_BOUND, 8);
+    refused = hold_refused - refused;
+    taken = hold_taken - taken;
+    if (late > 0) begin
+      late_cases++;
+      late_cells += late;
+      listing = {listing, $sformatf(" G/128/limit 8: %0d of %0d,", late, WINDOW_PERIOD)};
+    end
+    $display("scarce_mixed case G: %0d last-credit holds taken, %0d slots in which one refused a request with two credits free",
+             taken, refused);
+    $display("FIGURE scarce_mixed_G_holds %0d", taken);
+    $display("FIGURE scarce_mixed_G_refused_slots %0d", refused);
+    $display("FIGURE scarce_mixed_G_refused_most %0d", hold_refused_most);
+    finish_traffic(4000);
+
+    if (late_cells > 0) begin
+      failures = $sformatf("%0d lone cells waited past %0d cycles in %0d of 7 sweeps (case/loop/limit:%s)", late_cells,
+                           ALLOC_BOUND, late_cases, listing.substr(0, listing.len() - 2));
+    end
+    if (scarce_short > 0) begin
+      failures = {failures, failures == "" ? "" : "; ", $sformatf("%0d case F sweeps missed slots of the frame", scarce_short)};
+    end
+
+    // A hold is taken from the credit bits of its own slot, and a design
+    // may give up its claim only once the next registration shows a second
+    // free credit, so one refused slot in a phase is allowed.
+    if (!hold_watched) begin
+      failures = {failures, failures == "" ? "" : "; ", "the allocator watch is not bound, so holds were not counted"};
+    end else if (hold_refused_most > 1) begin
+      failures = {failures, failures == "" ? "" : "; ",
+                  $sformatf("in case G a last-credit hold refused requests with two credits free in %0d slots, %0d in one phase, bound 1",
+                            refused, hold_refused_most)};
+    end
+    if (failures != "") begin
+      mismatch($sformatf("scarce_mixed at DESTS = %0d: %s", DEST_PORTS / model.group, failures));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // window targets on every channel
+
+  // queues in a channel at DESTS = 64, 4 x port in channel + VC
+  localparam int LONE_QUEUES [3] = '{0, 13, 24};
+  localparam int DEEP_QUEUE = 29;
+
+  function automatic int queue_id(int channel, int queue);
+    int dest = 8 * channel + queue / 4;
+    return id_of(dest, dest % 4);
+  endfunction
+
+  // One port on the channel with a deep high-class queue and one low-class
+  // cell in each of three other queues. Normal slots always pick the deep
+  // queue, so the lone cells can only leave as window targets, each in the
+  // first slot of its window. Once all of them are queued, the targets must
+  // step through the four queues in queue order, one a window. Only windows
+  // that start 64 cycles after the last lone cell arrived count as targets,
+  // since an earlier target may have been recorded before it was linked.
+  task automatic check_lone_targets(int channel, voq_cell lone [3], string what);
+    longint arrived = 0;
+    foreach (lone[i]) begin
+      if (lone[i].rx_cycle > arrived) begin
+        arrived = lone[i].rx_cycle;
+      end
+    end
+    for (int step = 0; step < WINDOW_PERIOD; step++) begin
+      int phase = ((window_phase < 0 ? 0 : window_phase) + step) % WINDOW_PERIOD;
+      int targets [$];
+      int left = 0;
+      int previous = -1;
+      bit fits = 1;
+      for (int i = 0; i < order_key[channel].size() && left < 3; i++) begin
+        int window = window_of(order_cycle[channel][i], phase);
+        int key = order_key[channel][i];
+        bit opens = window >= 0 && window != previous;
+        bit is_lone = key != DEEP_QUEUE;
+        if (window >= 0) begin
+          previous = window;
+        end
+        if (is_lone) begin
+          left++;
+          if (!opens) begin
+            fits = 0;
+          end
+        end
+        if (opens && order_cycle[channel][i] > arrived + 64) begin
+          targets.push_back(key);
+        end
+      end
+      if (left < 3) begin
+        mismatch($sformatf("%s: only %0d of the 3 lone cells left on channel %0d", what, left, channel));
+        return;
+      end
+      if (fits && follows_rotation(targets, 1)) begin
+        if (window_phase_held(phase, channel, what)) begin
+          $display("%s: lone cells left as window targets, targets after the last arrival:%s", what,
+                   targets.size() == 0 ? " none" : $sformatf("%p", targets));
+        end
+        return;
+      end
+    end
+    mismatch($sformatf("%s: the lone cells did not leave as window targets in queue order:%s", what,
+                       order_listing(channel, 0, order_key[channel].size())));
+  endtask
+
+  // Each round gives every port its own channel, port p channel
+  // (p + round) mod 8, so every request is granted and accepted.
+  task automatic target_rounds();
+    voq_cell lone [PORTS][3];
+    rotation_order = '{LONE_QUEUES[0], LONE_QUEUES[1], LONE_QUEUES[2], DEEP_QUEUE};
+    for (int round = 0; round < CHANNELS; round++) begin
+      hold_returns(1);
+      for (int p = 0; p < PORTS; p++) begin
+        int channel = (p + round) % CHANNELS;
+        for (int k = 0; k < 150; k++) begin
+          void'(queue_cell(p, DEEP_QUEUE % 4, queue_id(channel, DEEP_QUEUE), 0));
+        end
+      end
+      wait_upstream_sent(4000);
+      for (int c = 0; c < CHANNELS; c++) begin
+        order_cycle[c].delete();
+        order_key[c].delete();
+      end
+      order_by_queue = 1;
+      watch_order = 1;
+      hold_returns(0);
+
+      // The lone cells follow once the deep queues have their credit back,
+      // or they would win normal slots while the deep queues wait.
+      wait_cycles(60);
+      for (int p = 0; p < PORTS; p++) begin
+        int channel = (p + round) % CHANNELS;
+        for (int i = 0; i < 3; i++) begin
+          lone[p][i] = queue_cell(p, LONE_QUEUES[i] % 4, queue_id(channel, LONE_QUEUES[i]), 0);
+        end
+      end
+      settle(6000);
+      watch_order = 0;
+      order_by_queue = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        int channel = (p + round) % CHANNELS;
+        check_lone_targets(channel, lone[p], $sformatf("round %0d, port %0d", round, p));
+      end
+    end
+    rotation_order = '{0, 1, 2, 3};
+  endtask
+
+  // The FW-1 case of the scarce run on every channel: port 0 streams
+  // high-class VC0 cells to destination 8c and port 1 holds one low-class
+  // VC0 cell for it, with EAST_LIMIT[0] at 1 and the 32-cycle credit loop.
+  // Without the channel's reservation the cell waits without bound in most
+  // phases of the loop, and the window order that decides which ones turns
+  // with the channel, so each channel is tried at four phases spread over
+  // the window period.
+  localparam int CHANNEL_PHASES [4] = '{1, 5, 10, 14};
+
+  task automatic run_reserve_channels();
+    int late = 0;
+    int worst = 0;
+    string listing = "";
+    power_on();
+    set_plan(0, 63);
+    bring_east_limit[0] = 1;
+    bring_threshold[0] = 4;
+    bring_up_limit[0][0] = 12;
+    bring_up_limit[1][0] = 4;
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(use_id(8 * c, 0));
+    end
+    bring_up();
+    for (int p = 0; p < PORTS; p++) begin
+      upstream[p].frame_pacing = 0;
+    end
+    scarce_calibrate(32);
+    set_return_delay(scarce_delay, scarce_delay);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      foreach (CHANNEL_PHASES[i]) begin
+        voq_cell lone;
+        int waited;
+        longint start = core_release_cycle + 256 * ((cycle + 256 - core_release_cycle) / 256) + 2 * CHANNEL_PHASES[i];
+        while (cycle + 1 < start) begin
+          wait_cycles(1);
+        end
+        start_stream(0, 0, id_of(8 * c, 0));
+        wait_cycles(320);
+        send_lone_cell(1, 8 * c, ALLOC_BOUND, lone, waited, 0);
+        if (waited < 0 || waited > ALLOC_BOUND) begin
+          late++;
+          listing = {listing, $sformatf(" c%0d/p%0d", c, CHANNEL_PHASES[i])};
+        end else if (waited > worst) begin
+          worst = waited;
+        end
+        stop_traffic();
+        drain(4000);
+      end
+    end
+    finish_traffic(4000);
+    $display("FIGURE reserve_channels_worst_cycles %0d", worst);
+    if (late > 0) begin
+      mismatch($sformatf("reserve_channels: %0d of %0d lone cells waited past %0d cycles (channel/phase:%s)", late,
+                         CHANNELS * $size(CHANNEL_PHASES), ALLOC_BOUND, listing));
+    end
+  endtask
+
+  task automatic run_window_order();
+    power_on();
+    set_plan(0, 16);
+    for (int v = 0; v < VCS; v++) begin
+      bring_threshold[v] = 4;
+      for (int p = 0; p < PORTS; p++) begin
+        bring_up_limit[p][v] = v == 1 ? 150 : 4;
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      int queues [4] = '{LONE_QUEUES[0], LONE_QUEUES[1], LONE_QUEUES[2], DEEP_QUEUE};
+      foreach (queues[i]) begin
+        int dest = 8 * c + queues[i] / 4;
+        void'(use_id(dest, dest % 4));
+      end
+    end
+    set_return_delay(4, 8);
+    bring_up();
+    target_rounds();
+    finish_traffic(4000);
+  endtask
+
+  // ------------------------------------------------------------------
   // shared queues below DESTS = 64, run by the project's own script
 
   // East credits bind here: a small limit and slow returns make every
@@ -3514,6 +4301,12 @@ module voq_quad_harness (
       "fairness": watchdog_cycles = 60000;
       "fill": watchdog_cycles = 70000;
       "dests": watchdog_cycles = 200000;
+      "scarce": watchdog_cycles = 300000;
+      "window_order": watchdog_cycles = 60000;
+      "reserve_channels": watchdog_cycles = 200000;
+      "window_order,reserve_channels": watchdog_cycles = 260000;
+      "scarce_loops": watchdog_cycles = 6000000;
+      "scarce_mixed": watchdog_cycles = 4000000;
       default: watchdog_cycles = 25000;
     endcase
     fork
@@ -3533,6 +4326,19 @@ module voq_quad_harness (
       "protocol": run_protocol();
       "dests": run_dests();
       "starvation": run_starvation();
+      "scarce": run_scarce();
+      // The sign-off bench allows twelve runs, so these two share one. Each task
+      // has one call here, because every call is compiled in full.
+      "window_order", "reserve_channels", "window_order,reserve_channels": begin
+        if (test_name != "reserve_channels") begin
+          run_window_order();
+        end
+        if (test_name != "window_order") begin
+          run_reserve_channels();
+        end
+      end
+      "scarce_loops": run_scarce_loops();
+      "scarce_mixed": run_scarce_mixed();
       default: mismatch($sformatf("unknown run %s", test_name));
     endcase
     test_done = 1;

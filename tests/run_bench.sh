@@ -7,12 +7,15 @@ cd "$(dirname "$0")/.."
 # such as a copy with a fault put in by hand. BENCH_RUNS picks runs, and
 # requests is the partition testbench's only run. starvation sweeps every
 # phase of the lone cell cases, which the sign-off bench leaves out.
+# scarce_loops repeats scarce at credit loops of 64, 66 and 128 cycles.
+# scarce_mixed runs only when named. It repeats scarce with the lone cell's
+# port sending to another destination and at east limits above 1.
 # BENCH_JOBS sets the build's threads.
 out=${BENCH_OUT:-build/bench}
 rtl=${BENCH_RTL:-rtl}
 jobs=${BENCH_JOBS:-4}
 mkdir -p "$out"
-runs=(${BENCH_RUNS:-workload latency errors registers resets reset_transfer link_dequeue line_rate fill fairness protocol starvation requests})
+runs=(${BENCH_RUNS:-workload latency errors registers resets reset_transfer link_dequeue line_rate fill fairness protocol window_order reserve_channels starvation scarce scarce_loops requests})
 period=0.7111
 
 quad_runs=()
@@ -27,10 +30,11 @@ done
 
 # The buffer checks are bound into every partition here and in the DESTS
 # runs, not in the sign-off bench, whose mutant and gate-level builds replace
-# the partition's modules and nets. BENCH_UPSETS lets the testbench flip bits
-# in the SRAM models, and their package goes ahead of them.
+# the partition's modules and nets. The allocator watch is bound the same way.
+# BENCH_UPSETS lets the testbench flip bits in the SRAM models, and their
+# package goes ahead of them.
 quad_sources=(tb/voq_upset_pkg.sv models/*.v "$rtl"/common/*.v "$rtl"/port/*.v "$rtl"/quad/*.v
-              tb/voq_port_checks.sv tb/voq_model_pkg.sv tb/voq_agents_pkg.sv tb/voq_quad_harness.sv tb/voq_quad_tb.sv)
+              tb/voq_port_checks.sv tb/voq_alloc_watch.sv tb/voq_model_pkg.sv tb/voq_agents_pkg.sv tb/voq_quad_harness.sv tb/voq_quad_tb.sv)
 port_sources=(models/*.v "$rtl"/common/*.v "$rtl"/port/*.v tb/voq_model_pkg.sv tb/voq_port_tb.sv)
 
 # build TOP OPTIONS_AND_SOURCES...

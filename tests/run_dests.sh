@@ -5,7 +5,8 @@ cd "$(dirname "$0")/.."
 
 # Sizes to run, 32 and 16 unless given as arguments. DESTS_RTL takes the RTL
 # from another tree, DESTS_OUT moves the builds and BENCH_JOBS sets their
-# threads.
+# threads. DESTS_RUNS picks runs, such as scarce_loops, which is left out of
+# the default list because it takes minutes at each size.
 sizes=("$@")
 if [ ${#sizes[@]} -eq 0 ]; then
     sizes=(32 16)
@@ -31,14 +32,14 @@ for dests in "${sizes[@]}"; do
     echo "building the testbench at DESTS=$dests in $out"
     if ! verilator --binary --timing --assert -j "$jobs" -Wno-fatal -DBENCH_UPSETS --top-module voq_quad_tb \
            -Mdir "$out/obj" -o voq_quad_tb tb/voq_upset_pkg.sv models/*.v "$rtl"/common/*.v "$rtl"/port/*.v $quad_units "$out/voq_quad.v" \
-           tb/voq_port_checks.sv tb/voq_model_pkg.sv tb/voq_agents_pkg.sv tb/voq_quad_harness.sv tb/voq_quad_tb.sv \
+           tb/voq_port_checks.sv tb/voq_alloc_watch.sv tb/voq_model_pkg.sv tb/voq_agents_pkg.sv tb/voq_quad_harness.sv tb/voq_quad_tb.sv \
            > "$out/build.log" 2>&1; then
         tail -30 "$out/build.log"
         echo "DESTS=$dests: build failed"
         exit 1
     fi
 
-    for run in dests protocol link_dequeue errors starvation; do
+    for run in ${DESTS_RUNS:-dests protocol link_dequeue errors starvation scarce}; do
         log="$out/$run.log"
         start=$(date +%s)
         "$out/obj/voq_quad_tb" "+test=$run" "+group=$((64 / dests))" "+period_ns=0.7111" > "$log" 2>&1
