@@ -68,8 +68,8 @@ section Faults in sign-off).
        banks always have a free cell and a write always finds one other than
        the read bank.
      - ``test=fill``, every port filled to exactly 383 cells and credits
-       behind stalled destinations and then released, three banks filled
-       past 120 cells while the fourth is read, every cell checked on
+       behind stalled destinations and then released, every bank filled
+       past 120 cells while another is read, every cell checked on
        the east edge, and the buffer checks that the bench scripts bind into
        every partition in every run: a bank is never written and read in one
        cycle, no cell is read before both its rows are written, and the
@@ -270,9 +270,14 @@ the same way, against its RTL and the specification.
        it by class, and in the window it is gone. Port 1's cell never leaves
        in 10 of 16 phases of the loop, at ``DESTS`` = 64 and at 16.
      - high
-     - None yet. The specification states the case and limits the bounds to
-       queues whose credit is there when they are asked for in a window.
-     - Open. No run of the testbench covers it yet.
+     - A request for its destination's last east credit that is eligible
+       but not granted reserves that credit for its port, one reservation
+       per channel, until the port is granted it or asks the channel for
+       another destination or VC. Port 1's cell is granted at most the
+       third return that it sees, for any loop.
+     - ``test=scarce`` at ``DESTS`` = 64, 32 and 16, every phase of the
+       32-cycle loop, also with two more streams on the channel, and
+       ``test=scarce_loops`` at loops of 64, 66 and 128 cycles
    * - FW-2
      - The partition's request checks and the quad's rotation checks still
        modelled one fair slot in eight, so both failed on the new RTL, and
@@ -296,6 +301,148 @@ asked for in the fourth, the fair pointer moves only towards the waiting
 queue, and in window m port p and channel (p + m) mod 8 rank each other first
 in every slot of the window. Throughput (32 beats in 9 cycles), the line-rate
 run and the latencies of 15 to 17 and 2 cycles are unchanged.
+
+Last credit
+-----------
+
+The fix of FW-1 was reviewed in the same way, against its RTL, the
+specification and the interface, with a small probe of the allocator (the
+real slot counter, select, allocator and east credits, with queues and
+returns modelled) and with the quad's testbench. The first fix ranked a
+last-credit request between the classes in the order of the coming window,
+and LC-1 showed that this holds only for short credit loops, so the
+reservation replaced it. F1 and F2 were found on the first version of the
+reservation, and R1 to R5 on the version now on the main line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - LC-1
+     - FW-1 with a 64-cycle credit loop, which any round trip from the
+       central stage longer than about 18 cycles after beat 0 gives. Each
+       contest then meets a window number of the same parity, and port 1
+       ranked ahead of port 0 only when it was 3 modulo 4, so its cell was
+       never granted in 16 of 32 phases. At 128 cycles it was 48 of 64, and
+       at 66 cycles the wait reached 1,204 cycles.
+     - high
+     - The ranking was replaced by the reservation of the last credit for
+       the port whose request for it lost.
+     - ``test=scarce_loops`` at loops of 64, 66 and 128 cycles, at
+       ``DESTS`` = 64 and 16
+   * - LC-2
+     - The review table and the specification named ``test=scarce`` before
+       the run existed on the main line.
+     - medium
+     - The run landed with the scripts that run it and a fault patch that
+       takes the reservation out.
+     - ``test=scarce``, fault ``fw1_no_reservation``
+   * - LC-3
+     - The open case of paired returns was stated for an ``EAST_LIMIT`` of 2,
+       but it applies whenever two credits of one destination and VC come
+       free between two request registrations, at any limit of 2 or more.
+     - low
+     - The specification states it by its mechanism. Neither credit is the
+       last, so no reservation is taken.
+     - none (stated open)
+   * - F1
+     - A reservation stood while its port served other queues of the
+       channel, because only a grant of the reserved destination and VC
+       ended it. In the probe the credit was held idle for up to 856 cycles
+       while the port served 24 other queues of the channel.
+     - medium
+     - The reservation also ends in a slot in which its port asks the
+       channel for another destination or VC.
+     - ``test=scarce`` case D, fault ``f1_reservation_kept_elsewhere``
+       (run by hand)
+   * - F2
+     - With three ports contending for one last credit, the waiting port can
+       need a fifth return, not the third that the specification stated.
+     - low
+     - The specification states the bound for two contenders only.
+     - none (stated)
+   * - R1
+     - FW-1 with port 1 also sending one low-class VC1 cell to destination 1
+       every 8 cycles. Port 1 loses the credit and reserves it, its lost
+       request is in flight for two evaluations, so select asks the channel
+       for destination 1, and that ends the hold one slot after it was
+       taken. In the probe the cell is late in 91 to 124 of 128 phases at
+       loops of 32, 64, 66 and 128 cycles, at ``DESTS`` = 64 and 16, the
+       same as with no reservation at all.
+     - medium
+     - Open on the main line. Tried on branch ``alloc-hold``: the hold ends
+       on other requests only after three slots of them in a row while the
+       reserved credit is in the quad.
+     - ``test=scarce_mixed`` (run by hand, fails on the main line)
+   * - R2
+     - FW-1 with ``EAST_LIMIT[0]`` of 2 to 8. Port 0's two credits return
+       one slot apart and the partitions see both at once, so neither
+       request is for the last credit, port 1 loses to port 0 by class, and
+       port 0 takes the second credit as a repeat of its grant. No
+       reservation is ever taken, and the cell is late in 48 to 120 of 128
+       phases.
+     - medium
+     - Open on the main line. Tried on branch ``alloc-hold``: a request
+       that loses to a grant of its own destination and VC reserves too.
+     - ``test=scarce_mixed`` (run by hand, fails on the main line)
+   * - R3
+     - The specification's example of the reservation has port 0 ask in
+       every slot, so port 0 loses in slot s as well, and with the pointer
+       at its reset value port 0 takes the reservation, not port 1.
+     - low
+     - The example now has port 0's stream start after slot s.
+     - none needed
+   * - R4
+     - A reservation makes every other port's request for its destination
+       and VC ineligible, also while several credits are free. At a limit of
+       8 port 0 was refused in 35 slots with two or more credits free.
+     - low
+     - The specification states it. Tried on branch ``alloc-hold``: only a
+       request for the last credit is refused.
+     - ``test=scarce_mixed`` (run by hand)
+   * - R5
+     - The allocator's comments say a hold lasts until its port is granted
+       it, and the README and this table still described the ranking.
+     - low
+     - The documents were corrected. The RTL comments change with the next
+       RTL change.
+     - none needed
+   * - R6
+     - R1 with port 1's own traffic high class (VC1 cells to destination 1
+       every 2 cycles, threshold 4). Select asks for the low-class cell only
+       as a fair-window target, and the credit is seldom free then, so the
+       cell waits past the select bound of 8,448 cycles in 16 of 16 phases,
+       on the main line and on ``alloc-hold`` alike.
+     - medium
+     - Open. The specification states that no bound is given for it.
+     - probe ``probe_own_high`` on branch ``review-hold`` (not on the main
+       line)
+
+The branch ``alloc-hold`` (R1, R2 and R4 mended as in their rows) was
+reviewed the same way and was not merged. With FW-1 at ``DESTS`` = 64 and two
+more ports streaming high-class cells to one other destination of the channel,
+each slot's loser of that stream took the hold on ample credit and moved the
+reservation pointer, so port 1's cell waited past 2,048 cycles in 16 of 16
+phases, where the main line's longest wait is 64. A hold whose VC limit was
+written to 0 could also stand until the limit was raised, and with it every
+other destination of the channel lost its hold. Both came from holds taken on
+losses to the same destination while credit was ample.
+
+Found sound: with ample east credit the reservation is never taken and the
+allocator matches as before; a reservation only makes requests ineligible, so
+no credit is granted twice or past its limit; no pipeline stage was added, so
+throughput and the fixed latencies are unchanged. The probe of R1 to R5 also
+found the two-contender bound at a limit of 1 sound, at loops of 32, 64, 66
+and 128 cycles with returns in both cycles of a slot and in windows, at
+``DESTS`` = 64 and 16 (longest wait 245 cycles, at most two returns), and
+found no way for a reservation to stand without a holder. It did not look at
+``DESTS`` = 32, three or more contenders, ``EAST_LIMIT`` written in traffic
+or a core reset during a hold.
 
 Resets
 ------

@@ -491,6 +491,27 @@ followed by the others in increasing order, wrapping. Port p and channel
 (p + m) mod 8 thus rank each other first in window m, and every port and
 channel do so in one window of eight. The pointers do not move in a window.
 
+A request that would take the last east credit of its destination and VC
+(its ``credit_two`` is clear while its channel's grant register holds no
+grant for the same destination and VC) and that is eligible but not granted
+reserves that credit for its port. Each channel holds one reservation, with the port,
+destination and VC, and while it stands the channel treats every other port's
+request for that destination and VC as ineligible, however many of its
+credits are free. The reservation ends in
+the slot in which its port is granted that destination and VC, or in which
+its port asks the channel for another destination or VC, and a new one can be
+taken in the same slot. When several ports lose in one slot, the one
+at or after the channel's reservation pointer takes it, and the pointer moves
+one past that port. A request that loses because its credit is reserved for
+another port takes no reservation. For example, with ``EAST_LIMIT[0]`` = 1
+port 1 asks for destination 0 in slot s and loses to a high-class request of
+port 2 for destination 2. Port 1's request is in flight for the next two
+evaluations, so it cannot ask again before slot s + 3, and without the
+reservation port 0, whose stream to destination 0 starts asking in slot
+s + 1, would take the credit there. With it, port 0's request for destination
+0 is ineligible until port 1 is granted. Had port 0 asked in slot s too, both
+would have lost, and the reservation pointer would have picked one of them.
+
 Each channel grants one port per slot and destination port d belongs to
 channel d/8, so a destination gets at most one grant per slot.
 
@@ -536,17 +557,58 @@ with cells, it is the first target, and the cell leaves within 512 cycles.
 The windows cost no throughput, since a window slot matches as many cells as a
 normal slot, but in a quarter of the slots the class does not count.
 
-The bounds do not hold where ports share scarce east credit. Take an
-``EAST_LIMIT`` of 1, port 0 streaming high-class cells to destination 0 and
-port 1 holding one low-class cell for it, with every credit returned after a
-fixed delay that makes a 32-cycle loop. When the returned credit is first
-seen in a normal slot, port 0's high-class request takes it, and in the
-window it is already gone. Port 1's cell then waits without bound, in 10 of
-16 phases of the loop at ``DESTS`` = 64 and at 16 (design review, case FW-1).
-A queue ahead of q whose credit is seen in the partition but is taken by
+*Scarce east credit.* The bounds above need the queue's east credit to be
+there when it is asked for in a window. Where ports share the last credit of a
+destination and VC, the credit goes to one of them in the first slot in which
+it is seen, so a port that won it by class or by the grant pointer could take
+every returned credit before the window. Take an ``EAST_LIMIT`` of 1, port 0
+streaming high-class VC0 cells to destination 0 and port 1 holding one
+low-class VC0 cell for it, with every credit returned after a fixed delay that
+makes a 32-cycle loop (design review, case FW-1). Ranked by class, port 0 took
+every credit, and port 1's cell waited without bound in 10 of 16 phases of the
+loop.
+
+With the reservation, port 1's cell is granted the credit of at most the
+third return that it sees, whatever the loop, as long as no third port
+contends for that credit. A returned credit is
+seen by all ports in the same cycle, and a lone cell that waits for it has no
+request in flight, so port 1 asks in the first slot in which port 0 can. If
+port 1 is granted, it is done. Otherwise its eligible request lost, so a
+reservation is taken in that slot. If it is port 1's, port 0 cannot take the
+credit again before port 1 is granted. If it is port 0's (both lost, and the
+pointer stood at port 0), port 0 uses that credit, and at the next return
+port 1 either wins, or loses alone and takes the reservation, or loses with
+port 0 and takes it because the pointer has moved past port 0. A reserved credit still needs its channel, which
+high-class requests of other ports can take in normal slots, but it is held
+until the reserving port wins the channel, at the latest in the window in
+which that port and the channel rank each other first, within 8 windows
+(256 cycles). The testbench measures these waits at every phase of loops of
+32, 64, 66 and 128 cycles.
+
+This argument needs the waiting port to ask for the credit in the slot in
+which it is first seen, to ask for nothing else on the channel until it is
+granted, and one reservation per channel serves one contested credit at a
+time. A port that has other queues with cells on the channel asks for one of
+those while its lost request is in flight, and that ends its reservation one
+slot after it was taken, so with any other traffic of the waiting port on the
+channel the reservation does not help (design review, case R1). While one
+destination's credit is reserved, a loser for another destination of the
+channel takes no reservation, so a stream can take that other credit in the
+slots in which its waiting port's request is in flight. The reservation also
+sees only the last credit as scarce when the channel's grant register holds
+no grant for the same destination and VC, because ``credit_two`` does not
+yet count that grant. Under any ``EAST_LIMIT`` of 2 or more, a stream's
+credits come back one slot apart and the partitions see two of them free at
+once, so a high-class stream takes the first by class and the second as a
+request of the destination just granted, which keeps its class, and no
+reservation is taken (case R2). We state no bound for those cases. A
+queue ahead of q whose credit is seen in the partition but is taken by
 another port's grant before the allocator registers it can likewise hold the
-fair pointer for as long as that repeats. The testbench measures the waits under hotspot traffic at every
-relative phase of the sources.
+fair pointer for as long as that repeats. The testbench measures the waits
+under hotspot traffic at every relative phase of the sources, and the FW-1
+case at every phase of loops of 32, 64, 66 and 128 cycles, also with two more
+ports streaming high- or low-class cells to other destinations of the
+channel.
 
 East credits
 ------------
@@ -878,8 +940,10 @@ so one load takes 28.7 us at 100 MHz. The top's own core flops form chains of
 1,918, 1,918, 1,918 and 1,919, and the ``clk_reg`` chain has 52. Chain 4p + k
 of the top runs through chain k of ``u_port{p}``, so the longest top-level
 chain has 2,871 flops. The scan flop has only an inverted output, so a chain of
-odd length inverts. ``scan_en`` reaches the flops through a tree of 546
-buffers in three levels at each level, each buffer driving at most 24 loads.
+odd length inverts. ``scan_en`` reaches the flops through a tree of
+buffers placed by location, 372 in three levels in the partition with at most
+24 loads a buffer, and 264 in two levels in the top, where it is timed only in
+shift and a buffer drives at most 48.
 The scan outputs are tied low in the RTL until stitching.
 
 Clock gates are the kit's LVT integrated clock gate (``ICGx1_ASAP7_75t_L``)
@@ -931,12 +995,16 @@ synthesized cells, without macros      66,279        37,677
 
 Among the buffers and inverters are the inverters driven straight from a
 flop's QN output (6,929 in the partition and 4,820 in the top, as we counted
-them on the routed netlists of R16) and the 546 buffers of each level's ``scan_en`` tree.
+them on the routed netlists of R16) and the buffers of each level's ``scan_en``
+tree.
 The rest are repair, port and hold buffers and, in the top, the repeaters on
 the crossbar trunks, each of which runs about 700 um to eight channel muxes.
 The top's taps and endcaps follow from its rows: the east strip is 700 um of
 270 nm rows, and the column west of the partitions keeps rows only at the
-heights of the receive pins. The clock cells are the 4 and 12 clock gates and
+heights of the receive pins. Since R29 each row takes the fewest taps that
+keep every cell within 28.5 um of a tap in its own row, against the kit's
+30 um, which is one tap in the middle of each 114 um row of the strip and
+9,982 taps and endcaps in all. The clock cells are the 4 and 12 clock gates and
 the buffers of each tree, in the top with the trunk, the spine and the delay
 chains in front of its taps.
 
@@ -1325,17 +1393,17 @@ Each stage repairs setup to a margin of its own. For the 500 worst endpoints
 at SS by extracted slack, the stage's slack less its margin must lie within
 35 ps of the extracted slack at the median, and the stage's WNS less the
 margin must not be above the extracted WNS. The table gives each margin with
-the figures after it, taken on the layout of commit 538b823 (routing record
-R26) in the correlation record (Wire RC and stage margins against
-extraction, section Eighth measurement, on the layout of the fair windows). Each figure is the stage's slack less the margin less the extracted
+the figures after it, taken on layout R27 (routing record) in the correlation record (Wire RC
+and stage margins against extraction, section Ninth measurement, on R27).
+Each figure is the stage's slack less the margin less the extracted
 slack, in ps, so a positive one is optimistic.
 
 ============  ================  ==============  ===========  ==============  ===========
 stage         margin            port, median    port, WNS    top, median     top, WNS
 ============  ================  ==============  ===========  ==============  ===========
-placement     40 port, 30 top   -21.0           -17.0        +30.0           +0.8
-clock tree    15                -13.2           -24.3        -19.7           -41.6
-global route  9                 -18.2           -16.2        -20.3           -66.0
+placement     40 port, 30 top   -21.0           -17.0        +10.3           -3.3
+clock tree    15                -13.2           -24.3        -10.9           -50.4
+global route  9                 -18.2           -16.2        -30.7           -100.6
 ============  ================  ==============  ===========  ==============  ===========
 
 Placement runs on ideal clocks and before hold repair. In the partition the
@@ -1371,9 +1439,9 @@ every path. With the route stage's 10 ps as its floor it spent 69 to 79 ps on
 half of the top's 500 worst endpoints on R18, and the top's tree stage then
 read 48.9 ps optimistic at the median.
 
-On R26 every stage of both levels meets both conditions except the top's
-placement, which reads 0.8 ps optimistic at WNS. It stands in the pending
-list, and 31 ps would meet it on that measurement.
+On R27 every stage of both levels meets both conditions. On R26 the top's
+placement read 0.8 ps optimistic at WNS with the same margin, so the top's
+placement margin has only a few ps of headroom from one layout to the next.
 
 Verification
 ============
@@ -1449,8 +1517,9 @@ The quad testbench's runs are:
 * ``line_rate``, every port streaming to a single queue at one beat a cycle,
 * ``fill``, every port filled to its 383-cell cap behind stalled
   destinations and then released, and a port filled with one VC per bank
-  whose VC3 is then drained while VC2 takes over its credits, which leaves
-  banks 0 to 2 with 126 or 127 cells each,
+  whose VC3 is then drained while VC2 takes over its credits, and again
+  with VC0 drained and VC3 taking over, which takes every bank past 120
+  cells,
 * ``fairness``, a response cell under saturating high-class load on its
   channel, which must leave within the select bound, the first phase of the
   starvation cases below, and the rotation of normal slots and windows,

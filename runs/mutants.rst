@@ -288,3 +288,259 @@ was not run again on these commits, because a sign-off run had the machine,
 so the counts after the change come from the hand-made copies and still
 need a sign-off run to confirm them. The run times are from bench script
 builds on a shared machine.
+
+R27 run
+-------
+
+The sign-off run on R27 (clean clone of commit fb224dc, which has the
+partition testbench of 7fe75a4 and the fill stage of f98672c) drew the same
+partition mutants and caught 26 of 30 and 18 of 20, which passes both bars.
+1 and 111 failed ``requests`` as expected. By the quad's testbench alone the
+count is 24 of 30 (80.0%), which is what binds at a release. The survivors
+are 15, 16, 18 and 28 of the whole draw and 98 and 104 of the control draw,
+and 100 and 107 were proved equivalent. All but 28 are argued above.
+Mutant 28 survived although ``fill`` catches the hand-made copy of it:
+
+.. code-block:: text
+
+   28,all,survived,,"rtl/port/port_freelist.v:68: u_freelist.taken_group[39] stuck at 1
+   in 'taken_bank[index / 128] & taken_group[index / 8]', in the logic of u_freelist.taken"
+
+What the mutant changes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off netlist unrolls the loop that builds ``taken`` into one AND
+gate per cell, and each gate reads the shared group term. The mutant is put
+into the gate of a single cell, not into the group term, so it holds the
+term at 1 for cell 313 only. The bits are numbered as in the RTL, because the
+group register is loaded as
+``{1 << lowest[27:24], 1 << lowest[20:17], 1 << lowest[13:10], 1 << lowest[6:3]}``
+and bit 39 is therefore group 7 of bank 2. The mutated netlist reads:
+
+.. code-block:: verilog
+
+   assign _13432_ = _09478_[39] | _13567_[28];
+   assign _16464_ = _09476_[2] & _13432_;
+   assign _16472_ = _16464_ & _09477_[17];
+   assign _16480_ = ~ _16472_;
+   assign _16488_ = _09471_[313] & _16480_;
+
+=============  ==========================================================
+net            RTL signal
+=============  ==========================================================
+``_09476_``    ``taken_bank``
+``_09478_``    ``taken_group``
+``_09477_``    ``taken_bit``, bit 17 is bit 1 of bank 2
+``_09471_``    ``bitmap``
+``_16488_``    ``available[313]``
+``_13567_``    mutant select, bit 28 set by ``+signoff_mutant=28``
+=============  ==========================================================
+
+The other seven gates of the group (cells 312 and 314 to 319) read
+``_09478_[39]`` directly. So the mutant takes cell 313 (cell 57 of bank 2)
+out of the bitmap the first time bank 2 hands out a cell whose low three
+bits are 1, which is cell 257 after a reset. The cell is never handed out
+again and so never freed, while the free count still includes it. Bank 2
+then has 127 usable cells.
+
+Why no test can see it
+~~~~~~~~~~~~~~~~~~~~~~
+
+A lost cell shows only when the bank is written while it holds all its
+usable cells. Bank 2 would have to take a write while it holds 127 cells,
+and that never happens in the clean design either. The writer takes the bank
+with the most free cells, ties going to the lower bank, or the runner-up
+when the first is being read in that slot. The cell being read is freed two
+cycles later, so it still counts as held when the writer decides, and the
+port's cap of 383 counts the arriving cell too. For bank 2 to be chosen at
+127 cells, banks 0 and 1 must have no free cell, or one of them none while
+the other is read and bank 3 holds at least 127. Either case needs at least
+384 cells once the arriving one is counted. Going through every combination
+of free counts and read bank under the cap gives at most 128 cells in banks
+0 and 1 and at most 127 in banks 2 and 3. Mutant 28 is therefore equivalent
+at the quad's pins, and so is the same change on any single cell of banks 2
+and 3. It is argued here like the eight survivors above.
+
+The test
+~~~~~~~~
+
+``fill`` now runs its last stage twice. After VC3 is drained while VC2
+takes over its credits, the core is reset, the port filled again with one VC per
+bank, and VC0 is drained while VC3 takes over. Banks 0 to 2 pass 120 cells
+in the first pass and banks 1 to 3 in the second, so a group term held at 1
+for all eight cells, as in the hand-made copy, shows in any bank. A scratch
+copy of the RTL that holds one group term or one cell's term at 1, chosen
+by a plusarg, was built with the bench script and run through ``fill``:
+
+================================  ======  =====================================================================================
+held at 1                         fill    first failure
+================================  ======  =====================================================================================
+group terms 1 to 15 (bank 0)      fails   ``channel 0: cell 0.2498 left on VC 0, sent on 2``
+group terms 17 to 31 (bank 1)     fails   ``channel 0: cell 0.2496 left on VC 1, sent on 2``
+group terms 33 to 47 (bank 2)     fails   ``channel 0: cell 0.2497 for id 768 left on destination 3, allowed 0000000000001000``
+group terms 49 to 63 (bank 3)     fails   buffer check ``cell 4 read before its write (rows written 0 0)``
+group terms 0, 16, 32 and 48      passes
+one cell, 8g + 1 for every group  passes  includes cell 313, as in mutant 28
+================================  ======  =====================================================================================
+
+Built as the sign-off bench builds it, without the buffer checks and
+started from all ones, the scratch copy gives the same lines for banks 0 to
+2, and for bank 3 (terms 49 and 63 tried) the testbench's own check fails
+with ``channel 6: unknown or repeated cell (source 3, serial 2232,
+destination 51, VC 3, id 807)``. Group term 0 and cell 313 pass there too.
+
+Group 0 of a bank holds the lowest cell for each value of the low three
+bits, so the writer never hands out another cell with the same low bits
+while one of them is free. Such a cell is lost only when a read frees it in
+the same cycle as the writer takes a matching cell from that bank, chosen by
+a search that did not yet see the free. ``fill`` never lines these up, so
+the four group 0 terms are still not caught, and neither are they by the
+other ten runs of the sign-off bench, which all pass on the scratch copy
+with any of the four held, as they do with cell 313 held. A single cell of
+bank 0 or 1 shows only once that bank takes its 128th cell, which ``fill``
+does not reach either.
+
+The quad testbench was then rebuilt against the sign-off's mutated netlist
+with the sign-off bench's own build and compile commands, in a separate
+build folder, and ``fill`` was run with its plusargs
+(``+verilator+seed+1 +verilator+rand+reset+1 +period_ns=0.7111``). Mutant 28
+passes, as the argument above predicts:
+
+.. code-block:: text
+
+   10763 cells checked, 39328 core cycles
+   BENCH PASS
+
+The same binary passes without ``+signoff_mutant`` and with
+``+signoff_mutant=-1``.
+
+======================================  =========  ============
+figure                                  before     after
+======================================  =========  ============
+``fill``, core cycles (sign-off bench)  31,771     39,328
+``fill``, cells checked                 8,847      10,763
+``fill``, run time (bench script)       about 6 s  5.2 to 5.7 s
+``fill``, run time (sign-off bench)     2.9 s      2.8 to 6.4 s
+======================================  =========  ============
+
+The bench script, with its own simulator options and start values, counts
+39,321 core cycles. The run times were taken on a shared machine while a
+sign-off run was building. The mutant counts are unchanged (26 of 30 and 18
+of 20 with both testbenches, 24 of 30 by the quad's alone), because the only
+new catches are hand-made faults that the sign-off command does not draw. No sign-off run was made on this change.
+
+Top draw of R27
+---------------
+
+The sign-off run on R27 caught 25 of the 30 mutants drawn over all modules in
+the top's configuration, one short of the bar of 26. The survivors are these.
+
+======  ========================================================  =====================================================
+number  change                                                    what it breaks
+======  ========================================================  =====================================================
+2       ``has_cells[0]`` inverted in ``ready``, port 2 channel 2  window target picking on queue 0 of that channel
+6       bit 24 of the target picker's mask inverted, port 3       queue 24 of channel 7 is never the target while the
+        channel 7                                                 fair pointer sits below it
+15      ``upper[0]`` stuck at 1 in iteration 1's last-credit      channel 4 grants no last-credit request in
+        picker of channel 4                                       iteration 1 when every one sits below the first port
+26      clock gate test enable inverted                           argued earlier, not visible in functional mode
+29      ``linked_dest[5]`` stuck at 0 into a descriptor write of  nothing at the pins (see below)
+        port 3
+======  ========================================================  =====================================================
+
+The partition's own testbench catches faults like 2 and 6 with its target
+sweeps, but the top's configuration runs only the quad testbench. The new
+quad run ``window_order`` covers both kinds and the last-credit ranking.
+
+*Window targets.* In eight rounds every port gets every channel once, each
+port on its own channel so that every request is granted and accepted. The
+port holds a deep high-class queue (queue 29 of the channel, 150 cells,
+threshold 4) and one low-class cell in each of queues 0, 13 and 24. Normal
+slots always pick the deep queue, so a lone cell can leave only as a window
+target, in the first slot of its window, and the targets must step through
+queues 0, 13, 24 and 29 in that order. Mutant 2 never makes queue 0 a target
+while it holds its cell, and mutant 6 finds no target at all once the fair
+pointer has reached queue 13, so in both the lone cell leaves in a normal
+slot after the deep queue has drained.
+
+*Last-credit contests.* With ``EAST_LIMIT[0]`` = 1, ports 0 and 1 each hold a
+VC0 cell for destination 8c while its credit is out, and both ask for it when
+it comes back. Port 0 also streams to channel c + 4, so it is granted that
+channel in every slot and its accept pointer makes it take channel c whenever
+c grants it in a normal slot. The winner must then be the first of the two in
+the order of the coming window m, port (c - m) mod 4 first, so port 1 wins
+only when that first port is 1. Mutant 15 gives channel 4 no grant in
+iteration 1 when the first port is 2 or 3, port 0 is matched to its stream
+channel, and port 1 takes the credit in iteration 2. Each channel has six
+contests at spread phases. Contests in window slots are left out, and since
+the targets fix the windows only modulo 16 slots, the check takes the frame
+alignment under which every contest fits.
+
+Mutant 29 cannot show at the pins. At ``DESTS`` = 64 every queue is unshared
+and the head's destination port is implied by the queue, so the destination
+fields of a descriptor are never read back. Below 64 a shared queue reads
+only the low bits of the port in channel from the next field, never bit 5.
+
+The mutant bench was rebuilt with the sign-off command's own build and
+compile commands for the R27 draw, with only the testbench files of this
+change, and run with ``+verilator+seed+1 +period_ns=0.7111`` and
+``+verilator+rand+reset+1`` or ``+2``. With no mutant ``window_order`` passes
+in 18,422 core cycles (9,103 cells checked, 2.8 s). Mutants 2, 6 and 15 fail
+at both start values, first with::
+
+    mutant 2:  round 0, port 2: the lone cells did not leave as window targets in queue order: 29@3822 29@3824 29@3826 ...
+    mutant 6:  channel 7: cell 3.764 for id 566 left on destination 63, allowed 4000000000000000
+    mutant 15: last-credit contests fit the window order under no frame alignment (channel:winner@slot): c0:p1@38 c0:p1@103 ...
+
+With 26 and 29 argued, that would make 28 of 30 for the top's draw. No
+sign-off run has confirmed it, and the bench script's own build of the run
+was stopped before it finished, so the run has only been seen through the
+sign-off command's bench build.
+
+Top draw of R28
+---------------
+
+The RTL of R28 (the reservation in place of the ranking) gives the top a new
+draw. The sign-off run on R28 caught 27 of the 30 drawn over all modules,
+which passes, and 13 of the 20 drawn from control logic, one short of 70%
+(92 and 109 proved equivalent, 90 set aside by rule). The survivors:
+
+======  =================================================================  ==============================================
+number  change                                                             what it breaks
+======  =================================================================  ==============================================
+4       ``has_cells[0]`` inverted in ``ready``, port 2 channel 2           window target picking on queue 0 (as 2 of R27)
+26      clock gate test enable inverted                                    not visible in functional mode
+29      ``linked_dest[5]`` stuck at 0 into a descriptor write              nothing at the pins (Top draw of R27)
+93      the load condition of ``reserve_port`` inverted                    the reservation's port is loaded in the wrong
+                                                                           cycle of the slot
+95      ``route_held`` stuck at 0 in ``resolve_ok``, port 1                a held route answer of port 1 is not used
+97      ``!slot_first`` inverted in the load of ``reserve_dest``           the reservation's destination is loaded in the
+                                                                           wrong cycle of the slot
+98      ``load & fair`` stuck at 0 in ``skip``, port 1 channel 7           a window target is never skipped
+100     ``holder_served`` stuck at 1 on channel 5                          channel 5 never holds a reservation
+101     ``oldest_fair`` stuck at 1 in ``last_high``, port 1 channel 0      the oldest queue's class in windows
+102     ``load && !fair`` inverted in ``target``, port 2 channel 3         the window target is recorded in other slots
+======  =================================================================  ==============================================
+
+The sign-off bench never made a credit scarce, so no run could reach 93,
+97 and 100. The new run ``reserve_channels`` repeats the FW-1 case on every
+channel at four phases of the window period and joined the top's sign-off
+bench. A build of the quad's testbench without optimisation, with hand-made
+copies of the three mutants, gave:
+
+======  ============================================================================
+copy    ``test=reserve_channels``
+======  ============================================================================
+none    pass, worst wait 48 cycles (20 s without optimisation)
+93      pass
+97      pass
+100     ``reserve_channels: 2 of 32 lone cells waited past 512 cycles (channel/phase: c5/p5 c5/p10)``
+======  ============================================================================
+
+Mutant 100 is therefore expected to be caught, which gives 14 of 20, the
+bar itself. 93 and 97 change the reservation only in the first cycle of a
+slot, where in these cases the losers and the destination are the same as
+in the second, and a case with several destinations contending on one
+channel would be needed to catch them. No sign-off run has confirmed the
+count. An ``--only bench,mutants`` run on the build of R28 was stopped
+before it ended, to leave memory for the whole run's faults check.

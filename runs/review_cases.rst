@@ -292,3 +292,37 @@ buffer checks are bound in there and not in the sign-off bench. On a copy
 with the patch applied that run failed with ``bank 0 written and read in one
 cycle (read of cell 0)`` in ``u_port1``. It joined after the release run and
 has not yet been planted by a whole run.
+
+Scarce east credit (FW-1)
+-------------------------
+
+The top's configuration lists the fault ``fw1_no_reservation``, which holds
+the allocator's ``reserved_away`` at 0, so no last credit is ever held for a
+port. It names the sign-off bench's run ``test=window_order,reserve_channels``,
+whose second test repeats case A of ``test=scarce`` on every channel at four
+phases of the window period. On a copy of ``rtl/`` with the patch applied
+(commit d770710, built without optimisation) that run failed with::
+
+    reserve_channels: 16 of 32 lone cells waited past 512 cycles (channel/phase: c0/p5 c0/p10 c1/p5 c1/p10 ... c7/p5 c7/p10)
+
+The unmodified RTL passes it with a worst wait of 48 cycles. Until R28 the
+fault ran the bench script with only ``test=scarce``, which fails on it at
+``DESTS`` = 64 in case A (784 cycles against 512, commit 0c980f6), and the
+sign-off run of R28 planted it that way.
+
+Case F1 is covered by case D of ``test=scarce``: port 1 loses destination
+0's credit while it holds 14 cells in each of 24 other queues of channel 0,
+and the returned credit may stand idle at most 32 cycles longer than with
+port 0's stream alone. The RTL passes with 0 cycles. The fault
+``f1_reservation_kept_elsewhere``, run by hand on a build without
+optimisation, fails with ``destination 0's credit, returned in cycle 54834,
+2251 after the release, stood idle 493 cycles longer than with port 0
+alone, bound 32``.
+
+Cases R1, R2 and R4 are covered by ``test=scarce_mixed``, run by hand. It
+fails on the main line's RTL as the review found::
+
+    scarce_mixed at DESTS = 64: 462 lone cells waited past 512 cycles in 6 of 7 sweeps (case/loop/limit: E/32/limit 1: 96 of 128, E/64/limit 1: 28 of 32, E/66/limit 1: 86 of 128, F/32/limit 2: 96 of 128, F/32/limit 3: 96 of 128, E/128/limit 1: 60 of 64); in case G a last-credit hold refused requests with two credits free in 514 slots, 41 in one phase, bound 1
+
+and passes on the RTL of branch ``alloc-hold``, which has no layout that
+meets the top's cell ceiling yet.

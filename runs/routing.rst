@@ -78,16 +78,16 @@ R21   R18 with a buffer at the pin of each long   voq_port  final    +11.6      
       input before the trim, recovery floor of
       50 ps at the top (ae0983d)
 R21   as R21                                      voq_quad  final    +10.9       0          +7.1       not read    0           193,218
-R22   R21 with the partition's core M5 straps    voq_port  final    +12.5       0          +11.4      none        0           28,706
+R22   R21 with the partition's core M5 straps     voq_port  final    +12.5       0          +11.4      none        0           28,706
       at an offset of 0.7 um (b8ceaba)
 R22   as R22                                      voq_quad  final    +11.3       0          +8.6       none        0           193,333
-w23   R22 with a 12 ps placement margin in the   voq_port  final    +11.5       0          +11.6      none        0           28,718
+w23   R22 with a 12 ps placement margin in the    voq_port  final    +11.5       0          +11.6      none        0           28,718
       partition (test build, not kept)
 w23   as w23                                      voq_quad  final    -3.5        -21        +5.6       none        0           193,297
 w24   R22 with placement margins of 30 ps at      voq_port  final    +13.4       0          +11.8      none        0           28,711
       both levels (test build, not kept)
 w24   as w24                                      voq_quad  final    +11.9       0          +8.8       none        0           193,329
-R25   R22 with placement margins of 40 ps in     voq_port  final    +14.2       0          +12.6      none        0           28,721
+R25   R22 with placement margins of 40 ps in      voq_port  final    +14.2       0          +12.6      none        0           28,721
       the partition and 30 ps at the top
       (3416575)
 R25   as R25                                      voq_quad  final    +13.1       0          +8.5       none        0           193,207
@@ -101,6 +101,32 @@ w27   w26 with a 50 ps placement margin at the    voq_quad  final    +2.0       
 R26   w26 with the partition's outline held at    voq_port  final    +11.6       0          +8.1       none        0           28,977
       the frozen one (538b823)
 R26   as R26                                      voq_quad  final    +17.1       0          +8.4       none        0           193,202
+R27   R26 with last-credit requests ranked by     voq_port  final    +11.6       0          +8.1       none        0           28,977
+      the window order in the allocator
+      (partition as R26)
+R27   as R27                                      voq_quad  final    +20.7       0          +6.9       none        0           193,377
+w28a  R27 with the last-credit reservation in     voq_quad  final    -0.61       -0.61      +8.0       none        0           193,606
+      place of the ranking (not kept)
+w28b  w28a, global placement keeps no buffers of  voq_quad  final    +11.3       0          +8.2       none        0           n/a
+      its own repair (not kept)
+w28c  w28a, output buffers off behind their own   voq_quad  final    +13.1       0          +8.4       none        0           193,532
+      drivers (947423b)
+w28d  w28b and w28c together (not kept)           voq_quad  final    +7.3        0          +5.0       none        0           n/a
+R28   w28c with global route margin 0 ps and top  voq_port  final    +15.6       0          +8.1       none        0           28,966
+      placement margin 35 ps (f4b04fc)
+R28   as R28                                      voq_quad  final    +14.2       0          +7.5       none        0           193,452
+x1    alloc-hold's reservation, one tap a strip   voq_quad  final    -9.99       -89.3      +4.5       n/a         n/a         193,553
+      row, scan enable tree of 48 (not kept)
+x2    x1 with iteration 2's pointer sets          voq_quad  final    +11.4       0          +7.2       n/a         n/a         193,772
+      registered (not kept)
+x3    x2, routed repair adds no buffers at the    voq_quad  final    +10.8       0          +7.2       n/a         n/a         193,541
+      top (not kept)
+x4    x2, routed repair a few cells at a time at  voq_quad  final    +11.1       0          +7.2       n/a         n/a         193,543
+      the top (not kept)
+R29   R28's reservation with x4's flow and        voq_port  final    +15.6       0          +8.1       none        0           28,966
+      registered pointer sets (a464d85); the
+      partition's DEF is R28's
+R29   as R29                                      voq_quad  final    +12.8       0          +8.9       none        0           193,256
 ====  ==========================================  ========  =======  ==========  =========  =========  ==========  ==========  ==========
 
 "None" for overflow means that no gcell edge lacks a free track at the end of
@@ -600,3 +626,141 @@ Test build w27 raised the top's placement margin to 50 ps on w26, against the
 optimistic placement of w26 in the eighth correlation measurement. Its top
 closed at +2.0 ps with 30.0% SLVT and its placement stayed optimistic, so it
 was not kept.
+
+R27
+---
+
+R27 adds the allocator's ranking of last-credit requests to R26. The
+partition's netlist and layout are R26's (the DEF is the same byte for byte),
+and only the top was laid out again, with the same flow and margins. The
+top's synthesized netlist has 38,375 cells, and synthesis estimated its slack
+at 5 ps.
+
+R27 closes in the flow at the top with setup +20.7 ps at SS and hold +6.9 ps
+at FF, and no router violation. The worst setup path runs from the
+allocator's ``held_eligible`` into its grant register, and the worst hold
+path is inside the crossbar's channel 4. Global route ends with 499 gcell
+edges over their adjusted capacity after repair. The routed top has 72,762
+cells other than fill, 762 over its ceiling of 72,000 (``make
+check-cell-counts``; R26 had 70,378), so the miss stands in the pending list.
+Synthesis gave 1,331 more cells than on R26, most of them the last-credit
+tier's second and third pickers in each channel of both iterations, and
+repair added more buffers after them. The routed SLVT share is 20.0%. The
+port registers lie within -8.7 and +14.2 ps of the mean arrival at SS.
+
+Flat timing across the levels on R27 gives setup +3.10 ps and hold +23.97 ps
+at SS, setup +124.43 ps and hold +5.91 ps at FF. The worst setup path is an
+east output of channel 4 (``u_xbar.g_channel[4].beat[45]`` to
+``tx4_data[45]``), which the top on its views reads with more slack, because
+flat timing counts the port budgets from the mean clock arrival over every
+register of both levels.
+
+R28
+---
+
+R28 carries the last-credit reservation in place of R27's ranking. The top
+synthesizes to 38,432 cells. Laid out with R27's flow (w28a), it routed
+73,908 cells other than fill against the ceiling of 72,000, and an east credit
+input (``tx0_credit_port[0]`` into ``u_eastcredit.return_dest_in[0]``) ended
+0.61 ps short. The routed repair had judged that net by its quick extraction,
+which the full one read worse: two small buffers drove a 15 fF net with a
+155 ps slew. The finish stage now gives each cell on a path under 3 ps its
+SLVT twin, which has the same footprint, and on w28a five cells took it to
++3.25 ps.
+
+Where the cells went, in cells other than taps, after each stage of w28a:
+
+=============  ======  ======  ======  ======  ======
+stage          all     repair  slew    hold    ports
+                       buffers buffers buffers buffers
+=============  ======  ======  ======  ======  ======
+global place   53,311  14,396  0       0       0
+placement      58,407  12,156  2,693   0       4,037
+clock tree     61,536  14,339  2,576   539     4,037
+global route   63,161  14,308  2,582   2,091   4,037
+hold trim      61,664  14,308  2,582   561     4,037
+=============  ======  ======  ======  ======  ======
+
+The top's taps and endcaps add 12,262. Two changes were tried on w28a, top
+only, each judged on the routed count and slack:
+
+=====  ==============================================  ======  ========  =======
+run    change                                          cells   setup     hold
+=====  ==============================================  ======  ========  =======
+w28a   none                                            73,908  -0.61 ps  +8.0 ps
+w28b   global placement keeps no buffers of its own    71,700  +11.3 ps  +8.2 ps
+       repair
+w28c   output port buffers off behind their own        71,448  +13.1 ps  +8.4 ps
+       drivers
+w28d   both                                            71,639  +7.3 ps   +5.0 ps
+=====  ==============================================  ======  ========  =======
+
+In w28c 2,656 of the top's 2,679 output buffers come off. Each east output
+leaves its flop through the inverter that synthesis adds for the flop's
+inverted output, and that inverter drives nothing else, so the port buffer
+behind it isolated nothing. w28b moves buffering from global placement to
+the repair after it and saves about as many cells, but together the two
+gave less slack and hold, so only w28c was kept.
+
+The correlation of w28c (tenth measurement) put the top's global route 39.4
+ps under sign-off at the median, outside the 35 ps condition, so global
+route lost its 9 ps margin, and the top's placement, then 4.2 ps optimistic
+at WNS, took 35 ps. That is R28. It closes in the flow with setup +15.6 ps
+in the partition and +14.2 ps at the top, hold +8.1 and +7.5 ps, no router
+violation, and 74 (partition) and 435 (top) gcell edges over their adjusted
+capacity after repair. The top routes 71,134 cells other than fill and the
+partition 84,083 (``make check-targets``), with 18.9% and 16.5% SLVT. The
+top's global route reads -65.1 ps in the flow, on the allocator's request
+and reservation registers, and the routed repair meets them.
+
+R29
+---
+
+R29 keeps R28's reservation and changes the top's layout in four ways. The
+changes were first tried with the reservation of branch ``alloc-hold``,
+whose synthesis has about 1,400 cells more than R28's, to find room under
+the top's ceiling of 72,000 cells; that reservation was then left out
+(design review, Last credit).
+
+tapcell staggers its taps 25 um apart over pairs of rows, two inside each
+114 um row of the strip. One tap in the middle keeps every cell within
+28.5 um of a tap in its own row, against the kit's 30 um, so the floorplan
+now gives each row the fewest evenly spaced taps that stay within that reach.
+That takes 2,280 tap cells out, and ``signoff run --early`` on x2's placed
+DEF judged the tap rule over all 57,441 cells and passed it. The top's
+``scan_en`` is timed only in shift, at 10 ns, so its tree takes 48 loads a
+buffer in place of 24 (264 buffers in two levels, 546 before).
+
+x1 then missed setup by 10 ps on the path from ``u_alloc.fair_delay[3]``
+through the fair-slot select, both matches and the reservation pick into
+``u_alloc.reserve_dest``. The pointer sets do not change within a slot, so
+iteration 2 now takes them from a register loaded in the slot's first cycle
+(64 flops), which leaves the select out of that path. x2 met timing, but
+its routed repair added 2,600 buffers for 89 ends at most 17 ps short::
+
+    Iter  | Removed | Resized | Inserted | ... |    WNS   |    TNS   | Viol | Worst
+        0 |       0 |       0 |        0 | ... |  -16.753 |   -683.6 |  105 | u_eastcredit.return_dest_in[13]/D
+    final |       0 |    3574 |     2600 | ... |    7.388 |      0.0 |    0 | u_eastcredit.return_vc_in[4]/D
+
+and the top came to 73,161 cells. Restricted to sizing and threshold swaps
+(x3) or to a few cells at a time (x4), the same repair met timing with 23
+buffers or none and the top routed 70,538 and 70,560 cells. The top's routed
+repair now works a few cells at a time. The partition's repair is unchanged.
+
+=================================  ==========  ==========  ==========
+figure                             R28         x4          R29
+=================================  ==========  ==========  ==========
+top synthesized cells              38,432      39,959      38,448
+top routed cells other than fill   71,134      70,560      68,920
+of them taps and endcaps           12,262      9,982       9,982
+top setup, flow final              +14.2 ps    +11.1 ps    +12.8 ps
+top hold, flow final               +7.5 ps     +7.2 ps     +8.9 ps
+top SLVT share                     18.9%       23.1%       21.4%
+=================================  ==========  ==========  ==========
+
+R29 closes with no router violation. Its top reads -69.5 ps at global route,
+on the allocator's reservation registers as in R28, and 429 gcell edges over
+their adjusted capacity after repair, all with free tracks. The partition's
+routed DEF is byte for byte R28's. The eleventh correlation measurement was
+made on trial layout x5, which is R29 (correlation record).
+

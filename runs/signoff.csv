@@ -2,18 +2,18 @@ name,figure,value
 voq_port,bench_cell_latency_max_cycles,17
 voq_port,bench_credit_latency_max_cycles,2
 voq_port,bench_throughput_beats_per_9_cycles,32
-voq_port,cell_area_um2,10898.4
+voq_port,cell_area_um2,10887.3
 voq_port,core_area_um2,44830.7
 voq_port,die_area_um2,45483.1
 voq_port,excepted_endpoints,0
 voq_port,exceptions,2
-voq_port,hold_slack_ns,0.006482
+voq_port,hold_slack_ns,0.007484
 voq_port,period_ns,0.7111
-voq_port,power_mw,163.167
-voq_port,setup_slack_ns,0.017991
+voq_port,power_mw,163.152
+voq_port,setup_slack_ns,0.020622
 voq_port,synth_cells,68001
 voq_port,timed_endpoints,51948
-voq_port,wire_length_um,775677
+voq_port,wire_length_um,777296
 voq_quad,bench_cell_latency_max_cycles,17
 voq_quad,bench_credit_latency_max_cycles,2
 voq_quad,bench_throughput_beats_per_9_cycles,32
