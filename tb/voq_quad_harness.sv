@@ -46,6 +46,8 @@ module voq_quad_harness (
 
   string test_name;
   bit test_done;
+  bit run_go;
+  bit window_done;
   longint watchdog_cycles;
 
   // ------------------------------------------------------------------
@@ -3342,14 +3344,23 @@ module voq_quad_harness (
     void'($value$plusargs("case=%s", only_case));
     void'($value$plusargs("combination=%d", only));
     void'($value$plusargs("cells=%d", cells));
-    if (model.group == 1 && (only_case == "" || only_case == "three")) begin
-      lone_cell_sweep("three", '{0, 1, 2}, 3, 3, 800, ALLOC_BOUND, cells > 0 ? cells : 32, only);
-    end
-    if (model.group == 1 && (only_case == "" || only_case == "four")) begin
-      lone_cell_sweep("four", '{0, 1, 2, 3}, 0, 3, 800, select_bound(), cells > 0 ? cells : 8, only);
-    end
-    if (only_case == "" || only_case == "two") begin
-      lone_cell_sweep("two", '{0, 1}, 0, 3, 600, select_bound(), cells > 0 ? cells : 32, only);
+    // one call in a loop, since each call is compiled in full
+    for (int c = 0; c < 3; c++) begin
+      string key;
+      int sources [$];
+      int lone_port = 0;
+      int lead = 800;
+      int bound = select_bound();
+      int count = 32;
+      case (c)
+        0: begin key = "three"; sources = '{0, 1, 2}; lone_port = 3; bound = ALLOC_BOUND; end
+        1: begin key = "four"; sources = '{0, 1, 2, 3}; count = 8; end
+        default: begin key = "two"; sources = '{0, 1}; lead = 600; end
+      endcase
+      if ((c < 2 && model.group != 1) || (only_case != "" && only_case != key)) begin
+        continue;
+      end
+      lone_cell_sweep(key, sources, lone_port, 3, lead, bound, cells > 0 ? cells : count, only);
     end
     finish_traffic(4000);
   endtask
@@ -4313,34 +4324,61 @@ module voq_quad_harness (
       watchdog();
     join_none
     case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "errors": run_errors();
-      "registers": run_registers();
-      "resets": run_resets();
-      "reset_transfer": run_reset_transfer();
-      "link_dequeue": run_link_dequeue();
-      "line_rate": run_line_rate();
-      "fill": run_fill();
-      "fairness": run_fairness();
-      "protocol": run_protocol();
-      "dests": run_dests();
-      "starvation": run_starvation();
-      "scarce": run_scarce();
-      // The sign-off bench allows twelve runs, so these two share one. Each task
-      // has one call here, because every call is compiled in full.
-      "window_order", "reserve_channels", "window_order,reserve_channels": begin
-        if (test_name != "reserve_channels") begin
-          run_window_order();
-        end
-        if (test_name != "window_order") begin
-          run_reserve_channels();
-        end
+      "workload", "latency", "errors", "registers", "resets", "reset_transfer", "link_dequeue",
+      "line_rate", "fill", "fairness", "protocol", "dests", "starvation", "scarce", "window_order",
+      "reserve_channels", "window_order,reserve_channels", "scarce_loops", "scarce_mixed": begin
+        run_go = 1;
       end
-      "scarce_loops": run_scarce_loops();
-      "scarce_mixed": run_scarce_mixed();
-      default: mismatch($sformatf("unknown run %s", test_name));
+      default: begin
+        mismatch($sformatf("unknown run %s", test_name));
+        end_run();
+      end
     endcase
+  end
+
+  // Each run is a process of its own and each run task has one call, since
+  // the simulator compiles every call in full and one process holding every
+  // run compiles as one function far slower than several small ones.
+  initial begin wait (run_go); if (test_name == "workload") begin run_workload(); end_run(); end end
+  initial begin wait (run_go); if (test_name == "latency") begin run_latency(); end_run(); end end
+  initial begin wait (run_go); if (test_name == "errors") begin run_errors(); end_run(); end end
+  initial begin wait (run_go); if (test_name == "registers") begin run_registers(); end_run(); end end
+  initial begin wait (run_go); if (test_name == "resets") begin run_resets(); end_run(); end end
+  initial begin wait (run_go); if (test_name == "reset_transfer") begin run_reset_transfer(); end_run(); end end
+  initial begin wait (run_go); if (test_name == "link_dequeue") begin run_link_dequeue(); end_run(); end end
+  initial begin wait (run_go); if (test_name == "line_rate") begin run_line_rate(); end_run(); end end
+  initial begin wait (run_go); if (test_name == "fill") begin run_fill(); end_run(); end end
+  initial begin wait (run_go); if (test_name == "fairness") begin run_fairness(); end_run(); end end
+  initial begin wait (run_go); if (test_name == "protocol") begin run_protocol(); end_run(); end end
+  initial begin wait (run_go); if (test_name == "dests") begin run_dests(); end_run(); end end
+  initial begin wait (run_go); if (test_name == "starvation") begin run_starvation(); end_run(); end end
+  initial begin wait (run_go); if (test_name == "scarce") begin run_scarce(); end_run(); end end
+  // The sign-off bench allows twelve runs, so these two share one.
+  initial begin
+    wait (run_go);
+    if (test_name inside {"window_order", "window_order,reserve_channels"}) begin
+      run_window_order();
+      if (test_name == "window_order") begin
+        end_run();
+      end else begin
+        window_done = 1;
+      end
+    end
+  end
+  initial begin
+    wait (run_go);
+    if (test_name inside {"reserve_channels", "window_order,reserve_channels"}) begin
+      if (test_name != "reserve_channels") begin
+        wait (window_done);
+      end
+      run_reserve_channels();
+      end_run();
+    end
+  end
+  initial begin wait (run_go); if (test_name == "scarce_loops") begin run_scarce_loops(); end_run(); end end
+  initial begin wait (run_go); if (test_name == "scarce_mixed") begin run_scarce_mixed(); end_run(); end end
+
+  task automatic end_run();
     test_done = 1;
     if (mismatches == 0 && model.checked > 0) begin
       $display("%0d cells checked, %0d core cycles", model.checked, cycle);
@@ -4350,7 +4388,7 @@ module voq_quad_harness (
       $display("BENCH FAIL");
     end
     $finish;
-  end
+  endtask
 
   // watchdog
   task automatic watchdog();
