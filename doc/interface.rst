@@ -185,12 +185,14 @@ error held stable, which crosses back into ``clk_reg``. The front end pulses
 ``reg_ack`` and drops the request level, and the core drops done when it sees
 the request low.
 
-An access to any register other than ``ROUTE`` is acknowledged 5 ``clk_reg``
-cycles after ``reg_req`` at the rated clocks (``reg_req`` in cycle k,
-``reg_ack`` in cycle k + 5). A ``ROUTE`` access takes up to one cycle more
-when its SRAMs are free, and can wait longer, without bound during a burst at
-one beat a cycle on both ports of a route copy (see the cases below). There
-is no timeout.
+An access that the core performs, to any register other than ``ROUTE``, is
+acknowledged 5 ``clk_reg`` cycles after ``reg_req`` at the rated clocks
+(``reg_req`` in cycle k, ``reg_ack`` in cycle k + 5). An access refused during
+a core reset is acknowledged in cycle k + 2, and one open when ``rst_core_n``
+falls in cycle j, or requested in cycle j + 1, by cycle j + 4. A ``ROUTE``
+access takes up to one cycle more when its SRAMs are free, and can wait
+longer, without bound during a burst at one beat a cycle on both ports of a
+route copy (see the cases below). There is no timeout.
 
 The front end holds one request. The next ``reg_req`` may come in any cycle
 after the one that carries ``reg_ack``. The front end latches it at once and

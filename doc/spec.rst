@@ -913,8 +913,8 @@ register other than a route entry is acknowledged 5 ``clk_reg`` cycles after
 ``reg_req`` at the rated clocks (``reg_req`` in cycle k, ``reg_ack`` in cycle
 k + 5), and a route write to idle SRAMs up to one cycle later. The next
 ``reg_req`` may come in the cycle after ``reg_ack``, and the front end raises
-it once the previous done level has fallen, so route writes in a row take 7
-``clk_reg`` cycles each and writing the route table takes about
+it once the previous done level has fallen, so route writes in a row take 6
+or 7 ``clk_reg`` cycles each and writing the route table takes at most
 1,024 x 7 x 5 ns = 36 us.
 
 Scan and clock gating
