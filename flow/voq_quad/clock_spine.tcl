@@ -6,6 +6,7 @@ set clock_net [$block findNet clk_core]
 # Repeaters
 set spine_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_sizes {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_R BUFx5_ASAP7_75t_L}
 set spine_cells {}
 set spine_nets {}
 
@@ -281,7 +282,30 @@ proc balance_taps {} {
             set stage_delay [expr {$after - $before}]
             set before $after
         }
-        puts [format "tap %-28s %4d registers, %2d delay stages, mean %.1f ps at SS" [$tap getName] [llength $registers] $stages $mean]
+
+        # Last stage sized to the target
+        # A whole stage moves the mean by 15 to 25 ps, which left one gated tap
+        # 12 ps late and its port registers 33 ps after the mean arrival, so the
+        # last stage takes whichever buffer brings the mean closest to the target.
+        if {$stages > 0} {
+            set last [[[$driver findITerm A] getNet] getFirstOutput]
+            set last [$last getInst]
+            set best [$last getMaster]
+            set best_mean $mean
+            foreach name $::delay_sizes {
+                $last swapMaster [[ord::get_db] findMaster $name]
+                estimate_parasitics -placement
+                set trial [expr {$mean + [slow_arrival [sta::db_to_sta_pin [$driver findITerm A]]] - $before}]
+                if {abs($trial - $target) < abs($best_mean - $target)} {
+                    set best [$last getMaster]
+                    set best_mean $trial
+                }
+            }
+            $last swapMaster $best
+            estimate_parasitics -placement
+            set mean $best_mean
+        }
+        puts [format "tap %-28s %4d registers, %2d delay stages, last %s, mean %.1f ps at SS" [$tap getName] [llength $registers] $stages [expr {$stages > 0 ? [[$last getMaster] getName] : "none"}] $mean]
     }
     global_connect
     detailed_placement
