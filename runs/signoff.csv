@@ -16,17 +16,18 @@ voq_port,timed_endpoints,51948
 voq_port,wire_length_um,777296
 voq_quad,bench_cell_latency_max_cycles,17
 voq_quad,bench_credit_latency_max_cycles,2
+voq_quad,bench_reserve_channels_worst_cycles,48
 voq_quad,bench_throughput_beats_per_9_cycles,32
-voq_quad,cell_area_um2,8107.82
+voq_quad,cell_area_um2,8403.37
 voq_quad,core_area_um2,290719
 voq_quad,die_area_um2,292691
 voq_quad,excepted_endpoints,234
 voq_quad,exceptions,16
-voq_quad,hold_slack_ns,0.008019
+voq_quad,hold_slack_ns,0.007875
 voq_quad,max_delays_ns,10.7111
 voq_quad,period_ns,0.7111
-voq_quad,power_mw,744.172
-voq_quad,setup_slack_ns,0.004716
-voq_quad,synth_cells,37677
-voq_quad,timed_endpoints,41896
-voq_quad,wire_length_um,1.74748e+06
+voq_quad,power_mw,745.135
+voq_quad,setup_slack_ns,0.012411
+voq_quad,synth_cells,38436
+voq_quad,timed_endpoints,42424
+voq_quad,wire_length_um,1.76768e+06
