@@ -1276,11 +1276,17 @@ below every tap and every gated clock. A chain of BUFx4 cells in front of each
 tap then delays it until the mean arrival of its registers at SS meets the
 partitions' mean register arrival. That is the pin's arrival plus the
 midpoint of the shortest and longest clock tree path that the partition's SS
-view gives at the pin's slew, about 230 ps. The 16 taps took 61 such cells,
-two to six each.
+view gives at the pin's slew, about 230 ps. A whole stage moves the mean by
+15 to 25 ps, so the last cell of each chain takes the size and threshold
+voltage, from BUFx2 to BUFx5 in RVT or LVT, that brings the mean closest to
+the target. In R30 the 16 taps took 63 cells, three to six each, and their
+means lie within -4.1 and +5.3 ps of the target.
 
-After extraction the arrivals are as follows (ps after the clock pin; the
-partitions' registers are the pin plus the midpoint of their view's paths).
+When the spine was first built, the arrivals after extraction were as
+follows (ps after the clock pin; the partitions' registers are the pin plus
+the midpoint of their view's paths). In R30 the top's port registers lie
+within -7.4 and +21.5 ps of the mean at SS, -5.6 and +14.2 at TT and -4.8
+and +9.8 at FF.
 
 ======  ==============  =====================  =================  ======================
 corner  partition pins  partitions' registers  top registers,     top port registers

@@ -544,3 +544,28 @@ in the second, and a case with several destinations contending on one
 channel would be needed to catch them. No sign-off run has confirmed the
 count. An ``--only bench,mutants`` run on the build of R28 was stopped
 before it ended, to leave memory for the whole run's faults check.
+
+R30 draws
+---------
+
+The sign-off runs on R30 drew again, since the command draws from the
+design as built. The partition's run caught 26 of 30 and 18 of 20, and 26
+of 30 and 17 of 20 by the quad's testbench alone, which is what binds at a
+release. Its survivors are 15, 16, 18 and 28 of the whole draw and 98 and
+104 of the control draw, the changes argued above (Why no test can see it,
+for 28). On the sign-off's own mutant build ``test=fill`` passes with
+mutant 28 (10,763 cells checked, 39,328 core cycles), as the argument
+predicts. A probe outside the testbench, which bound a check of the cell
+write order to the cell SRAM model, caught 28 there: after a reset with no
+read or free, every bank must write its cells in turn from cell 0, and with
+the mutant bank 2 writes cell 58 while cell 57 is the lowest free one. That
+check is not in the testbench.
+
+The top's run drew R28's mutants again and caught 27 of 30 and 15 of 20,
+with 92, 95 and 109 proved equivalent and 90 set aside by rule. Mutant 100
+(``holder_served`` stuck at 1 on channel 5) is now caught, by
+``test=window_order,reserve_channels`` as predicted above. The survivors are
+4, 26 and 29 of the whole draw and 93, 97, 98, 101 and 102 of the control
+draw, as in R28's run less 95 (now proved) and 100. 93 and 97 still need a
+case with several destinations contending on one channel, which the sign-off
+bench does not have.

@@ -127,6 +127,10 @@ R29   R28's reservation with x4's flow and        voq_port  final    +15.6      
       registered pointer sets (a464d85); the
       partition's DEF is R28's
 R29   as R29                                      voq_quad  final    +12.8       0          +8.9       none        0           193,256
+R30   R29, each top tap's last delay stage sized  voq_port  final    +15.6       0          +8.1       none        0           28,966
+      to its target (7640273); the partition's
+      DEF is R29's
+R30   as R30                                      voq_quad  final    +16.5       0          +8.4       none        0           193,436
 ====  ==========================================  ========  =======  ==========  =========  =========  ==========  ==========  ==========
 
 "None" for overflow means that no gcell edge lacks a free track at the end of
@@ -764,3 +768,38 @@ their adjusted capacity after repair, all with free tracks. The partition's
 routed DEF is byte for byte R28's. The eleventh correlation measurement was
 made on trial layout x5, which is R29 (correlation record).
 
+R30
+---
+
+R29's port-register report put the output registers of channel 4, 327 of
+the top's 2,674 port registers, up to 32.9 ps after the mean clock arrival
+at SS, against 30 ps. Their clock gate's tap ended 11.7 ps past the target
+of the tap balance. The balance adds whole BUFx4 stages of 15 to 25 ps
+while a tap's mean is more than half a stage short, so a tap can end up to
+half a stage either side of the target. The last stage of each tap now
+takes the buffer, BUFx2 to BUFx5 in RVT or LVT, that brings its mean
+closest to the target. The gated tap of channel 4 still ends 5.3 ps late,
+since even the fastest last stage overshoots and one stage fewer would leave
+it 15 ps early.
+
+=================================  ==========  ==========
+figure                             R29         R30
+=================================  ==========  ==========
+tap means against the target, SS   -11.5 to    -4.1 to
+                                   +11.7 ps    +5.3 ps
+top port registers against the     -12.3 to    -7.4 to
+mean arrival, SS                   +32.9 ps    +21.5 ps
+the same, FF                       -7.3 to     -4.8 to
+                                   +14.7 ps    +9.8 ps
+top setup, tree / global / final   -50.6 /     -41.1 /
+                                   -69.5 /     -71.3 /
+                                   +12.8 ps    +16.5 ps
+top hold, flow final               +8.9 ps     +8.4 ps
+top routed cells other than fill   68,920      69,131
+top SLVT share                     21.4%       20.7%
+flat setup WNS, SS                 +6.71 ps    +15.55 ps
+=================================  ==========  ==========
+
+R30 closes with no router violation, and 544 gcell edges stand over their
+adjusted capacity after global route, all with free tracks. The partition's
+layout is untouched, and its DEF is R29's.
