@@ -325,16 +325,26 @@ normal slot ``select`` takes high-class queues first, with one round-robin
 pointer per class per channel.
 
 In the slots of a fair window (see `Slot phase and fair windows`_) each
-channel asks for its window target instead, whenever the target is eligible,
-and otherwise makes the normal pick. At every evaluation for a normal slot the
-channel records as its target the first queue after its fair pointer that has
-cells and east credit, whether or not requests for it are in flight, and the
-target then holds through the window. A queue blocked by its own unanswered
-requests therefore keeps its turn. When the target has no cells or no credit
-at a window evaluation, the fair pointer moves to it and the target is dropped
-for the rest of the window.
+channel asks for its window target instead, whenever no request of the target
+itself blocks it (the first and third conditions above), and otherwise makes
+the normal pick. The target is asked for with or without east credit. At an
+evaluation for a normal slot at which the channel has no target, it records
+as its target the first queue after its fair pointer that has cells, whether
+or not requests for it are in flight and whether or not its credit is there.
+The target then stands, through as many windows as it takes, until a request
+of the target is granted or the target has no cells at a window evaluation.
+In both cases the fair pointer moves to it and the target is dropped, for the
+rest of the window too, and the next normal evaluation records a new one. A
+queue blocked by its own unanswered requests, or whose credit other ports
+take, therefore keeps its turn, and a queue that fills up between the pointer
+and the target does not pass it. A grant of a target request that arrives
+after a new target was recorded drops that one as well, and it is recorded
+again from the moved pointer.
 
-The request's class bit is sent as computed in every case. The fair pointer
+In a normal slot the request's class bit is the class of the picked queue. In
+a window slot the allocator ignores the class, and the bit is 1 for the
+target's request and 0 for a normal pick, so that the allocator can tell the
+target's request from the others (see `Allocator`_). The fair pointer
 moves when a target's request is granted and the class pointers when a normal
 request is granted, each to the granted queue, so that the next search starts
 one past it.
@@ -343,8 +353,9 @@ Because the grant comes five cycles after the pick, a backlogged queue is
 picked again in the next two slots with its pointer still in place. A channel
 with several deep queues therefore serves them in runs of up to three cells in
 normal slots, round-robin among the queues. A window asks for a deep target in
-each of its four slots, so a run that ends at a window on its target can reach
-seven cells.
+its first three slots, since the grant of the first drops the target before
+the fourth evaluation, so a run that ends at a window on its target can reach
+six cells.
 
 Dequeue
 -------
@@ -491,26 +502,35 @@ followed by the others in increasing order, wrapping. Port p and channel
 (p + m) mod 8 thus rank each other first in window m, and every port and
 channel do so in one window of eight. The pointers do not move in a window.
 
-A request that would take the last east credit of its destination and VC
-(its ``credit_two`` is clear while its channel's grant register holds no
-grant for the same destination and VC) and that is eligible but not granted
-reserves that credit for its port. Each channel holds one reservation, with the port,
-destination and VC, and while it stands the channel treats every other port's
-request for that destination and VC as ineligible, however many of its
-credits are free. The reservation ends in
-the slot in which its port is granted that destination and VC, or in which
-its port asks the channel for another destination or VC, and a new one can be
-taken in the same slot. When several ports lose in one slot, the one
-at or after the channel's reservation pointer takes it, and the pointer moves
-one past that port. A request that loses because its credit is reserved for
-another port takes no reservation. For example, with ``EAST_LIMIT[0]`` = 1
-port 1 asks for destination 0 in slot s and loses to a high-class request of
-port 2 for destination 2. Port 1's request is in flight for the next two
-evaluations, so it cannot ask again before slot s + 3, and without the
-reservation port 0, whose stream to destination 0 starts asking in slot
-s + 1, would take the credit there. With it, port 0's request for destination
-0 is ineligible until port 1 is granted. Had port 0 asked in slot s too, both
-would have lost, and the reservation pointer would have picked one of them.
+A window target that is not granted for want of east credit becomes a wish of
+its port. That is a target request (class bit 1 in a fair slot) that is not
+granted while fewer than two credits of its destination and VC are free, that
+is, while its ``credit_two`` is clear or its channel's grant register holds a
+grant for the same destination and VC. Such a request was refused or lost a
+contest for the last credit. Each port keeps one wish per channel, the
+destination and VC of that request, and a later such request of the port on
+the channel overwrites it. A wish ends in the slot in which its port is granted
+its destination and VC on that channel, or is granted any target request on
+that channel. In the second case the port's target has moved on, and the wish
+is made again if the queue comes back as a target without credit. No wish is
+kept for a VC whose ``EAST_LIMIT`` is 0, and one that stands is dropped when
+that limit is written to 0.
+
+Each channel reserves the last credit of one wish. While a reservation stands,
+the channel treats another port's request for the reserved destination and VC
+as ineligible when it would take the last credit (fewer than two free, counted
+as above), and eligible as before when more are free. The reserving port's own
+requests are unaffected. The reservation passes when its wish ends or is
+overwritten with another destination or VC. The channel then takes the first
+wish at or after its reservation pointer, in port order, and the pointer moves
+one past that port, so a wish that has just passed the reservation on comes
+last. A new wish can take a free reservation in the slot in which it is made.
+For
+example, with ``EAST_LIMIT[0]`` = 1, port 0 streaming to destination 0 takes
+every returned credit in normal slots. Port 1's target for channel 0, its one
+cell for destination 0, is asked for in a window and refused, and becomes a
+wish, which takes the channel's reservation. The next returned credit of
+destination 0 is then refused to port 0 and waits for port 1.
 
 Each channel grants one port per slot and destination port d belongs to
 channel d/8, so a destination gets at most one grant per slot.
@@ -529,86 +549,83 @@ credit is there whenever it is asked for in a window. We count in windows, one
 every 16 quad slots (32 cycles).
 
 *In the allocator.* Suppose port i asks for channel j in at least one slot of
-every window, with east credit for the request. In the window m with
-(i + m) mod 8 = j, port i and channel j rank each other first and the class
-does not count, so in the slot in which i asks for j, channel j grants i in
-iteration 1 and i accepts. Port i is granted j within 8 windows, which is 128
-quad slots or 256 cycles (182 ns), whatever the other ports ask for.
+every window, with east credit for the request that the channel lets it take.
+In the window m with (i + m) mod 8 = j, port i and channel j rank each other
+first and the class does not count, so in the slot in which i asks for j,
+channel j grants i in iteration 1 and i accepts. Port i is granted j within 8
+windows, which is 128 quad slots or 256 cycles (182 ns), whatever the other
+ports ask for.
 
-*In select.* Suppose queue q of channel j in port i has cells and east credit
-throughout. The channel has K = ``DESTS``/2 queues (32 at 64). The target
-recorded before a window is the first queue after the fair pointer with cells
-and credit, so it is q or lies between the pointer and q. Its own requests in
-flight block a target for at most three evaluations in a row (two for an
-unanswered request, three for a granted request of a shared queue), and a
-window has four, so the target is asked for in at least one slot of every
-window unless it loses its cells or credit, and then the pointer moves to it.
-In the window in which port i and channel j rank each other first the
-target's request is granted or the target is skipped, and either way the fair
-pointer reaches it. The pointer never passes q, so q is granted within K such
+*In select.* Suppose queue q of channel j in port i has cells, and that the
+east credit of every queue of the channel in that port is there whenever it is
+asked for. The channel has K = ``DESTS``/2 queues (32 at 64). The target is
+recorded when none stands as the first queue after the fair pointer with
+cells, so it is q or lies between the pointer and q, and it stands until it is
+granted or has lost its cells. Its own requests in flight block a target for
+at most three evaluations in a row (two for an unanswered request, three for a
+granted request of a shared queue), and a window has four, so the target is
+asked for in at least one slot of every window. In the window in which port i
+and channel j rank each other first the target's request is granted, or the
+target has lost its cells and is skipped, and either way the fair pointer
+reaches it. The pointer never passes q, so q is granted within K such
 windows, that is K x 256 cycles: 8,192 cycles (5.8 us) at ``DESTS`` = 64,
 4,096 at 32 and 2,048 at 16.
 
 With the wait for the first recorded target and the pipeline added, a cell
-whose queue stays eligible leaves the east edge within (K + 1) x 256 cycles of
-its first beat. When its queue is the only one of its channel in its port
+whose queue keeps its credit leaves the east edge within (K + 1) x 256 cycles
+of its first beat. When its queue is the only one of its channel in its port
 with cells, it is the first target, and the cell leaves within 512 cycles.
 
 The windows cost no throughput, since a window slot matches as many cells as a
 normal slot, but in a quarter of the slots the class does not count.
 
-*Scarce east credit.* The bounds above need the queue's east credit to be
-there when it is asked for in a window. Where ports share the last credit of a
-destination and VC, the credit goes to one of them in the first slot in which
-it is seen, so a port that won it by class or by the grant pointer could take
-every returned credit before the window. Take an ``EAST_LIMIT`` of 1, port 0
-streaming high-class VC0 cells to destination 0 and port 1 holding one
-low-class VC0 cell for it, with every credit returned after a fixed delay that
-makes a 32-cycle loop (design review, case FW-1). Ranked by class, port 0 took
+*Scarce east credit.* Where ports share the last credit of a destination and
+VC, the credit goes to one of them in the first slot in which it is seen, so a
+port that wins it by class or by the grant pointer can take every returned
+credit before the window. Take an ``EAST_LIMIT`` of 1, port 0 streaming
+high-class VC0 cells to destination 0 and port 1 holding one low-class VC0
+cell for it, with every credit returned after a fixed delay that makes a
+32-cycle loop (design review, case FW-1). Ranked by class alone, port 0 took
 every credit, and port 1's cell waited without bound in 10 of 16 phases of the
-loop.
+loop. The wishes and the reservation bound that wait, for any mix of traffic,
+any ``EAST_LIMIT`` other than 0 and any number of contending ports, as long as
+the central stage returns every east credit within R cycles of its grant.
 
-With the reservation, port 1's cell is granted the credit of at most the
-third return that it sees, whatever the loop, as long as no third port
-contends for that credit. A returned credit is
-seen by all ports in the same cycle, and a lone cell that waits for it has no
-request in flight, so port 1 asks in the first slot in which port 0 can. If
-port 1 is granted, it is done. Otherwise its eligible request lost, so a
-reservation is taken in that slot. If it is port 1's, port 0 cannot take the
-credit again before port 1 is granted. If it is port 0's (both lost, and the
-pointer stood at port 0), port 0 uses that credit, and at the next return
-port 1 either wins, or loses alone and takes the reservation, or loses with
-port 0 and takes it because the pointer has moved past port 0. A reserved credit still needs its channel, which
-high-class requests of other ports can take in normal slots, but it is held
-until the reserving port wins the channel, at the latest in the window in
-which that port and the channel rank each other first, within 8 windows
-(256 cycles). The testbench measures these waits at every phase of loops of
-32, 64, 66 and 128 cycles.
+First, a reservation held by a wish of port x for destination d and VC v ends
+within H = R + 320 cycles. The wish was made by x's target on the channel,
+which stands until it is granted, so the target is that queue. If no credit
+of d and v is free, all of them were granted before the reservation and one
+returns within R cycles. A free credit is then held for x, since the channel
+refuses every other port the last one. From then on x's target is eligible in
+every window, and in the window in which x and the channel rank each other
+first, within 10 windows (320 cycles), it is granted, which ends the wish.
 
-This argument needs the waiting port to ask for the credit in the slot in
-which it is first seen, to ask for nothing else on the channel until it is
-granted, and one reservation per channel serves one contested credit at a
-time. A port that has other queues with cells on the channel asks for one of
-those while its lost request is in flight, and that ends its reservation one
-slot after it was taken, so with any other traffic of the waiting port on the
-channel the reservation does not help (design review, case R1). While one
-destination's credit is reserved, a loser for another destination of the
-channel takes no reservation, so a stream can take that other credit in the
-slots in which its waiting port's request is in flight. The reservation also
-sees only the last credit as scarce when the channel's grant register holds
-no grant for the same destination and VC, because ``credit_two`` does not
-yet count that grant. Under any ``EAST_LIMIT`` of 2 or more, a stream's
-credits come back one slot apart and the partitions see two of them free at
-once, so a high-class stream takes the first by class and the second as a
-request of the destination just granted, which keeps its class, and no
-reservation is taken (case R2). We state no bound for those cases. A
-queue ahead of q whose credit is seen in the partition but is taken by
-another port's grant before the allocator registers it can likewise hold the
-fair pointer for as long as that repeats. The testbench measures the waits
-under hotspot traffic at every relative phase of the sources, and the FW-1
-case at every phase of loops of 32, 64, 66 and 128 cycles, also with two more
-ports streaming high- or low-class cells to other destinations of the
-channel.
+Next, take any target T of port i on channel j. Within 9 windows comes the
+window in which i and j rank each other first, and T is asked for in it. If
+T's credit is there for i, T is granted. Otherwise T is not granted while
+fewer than two credits are free, so it becomes a wish. The wish stands until T
+is granted. The reservation pointer passes over at most three other wishes
+before it comes to i's, so i holds the reservation after at most 3H cycles,
+and T is granted within H more. Every target is therefore granted, or skipped
+for want of cells, within P = 288 + 4H = 4R + 1,568 cycles.
+
+Last, the fair pointer passes at most K - 1 other targets before q, so a
+lone cell in a queue with scarce credit leaves within K x P cycles plus the
+pipeline: 128R + 50,176 cycles at ``DESTS`` = 64, half that at 32 and a
+quarter at 16. With a 32-cycle loop (R about 32) that is 54,272 cycles
+(38.6 us) at 64. The bound is far above what the testbench measures, because
+it assumes that every earlier target and every other wish waits its longest.
+
+The reserved credit is idle while its port serves other queues, for at most H
+cycles, and other ports can still take every credit but the last. A VC whose
+limit is written to 0 has no wishes, and its cells wait until it is raised. A
+destination that keeps its credits longer than R holds the reservation of its
+channel for as long, and the bound of every other wish on that channel grows
+by as much. The testbench measures the waits under hotspot traffic at every
+relative phase of the sources, and the FW-1 case at every phase of loops of
+32, 64, 66 and 128 cycles, with the waiting port's own traffic on the channel
+in either class, at east limits of 1 to 8, and with two more ports streaming
+to other destinations of the channel.
 
 East credits
 ------------

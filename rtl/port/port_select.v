@@ -1,9 +1,10 @@
 // Request selection for the eight east channels of one port.
 // In the second cycle of every partition slot each channel picks one eligible queue from registered
 // state: the high class first, round-robin within each class. In the slots of a fair window the
-// channel asks instead for the target it recorded before the window, whenever that queue is
-// eligible. The pick loads the request register behind al_req and then ages through two more
-// registers, so that the grant of a request, five cycles after it was loaded, names its queue.
+// channel asks instead for the target it recorded before the window, whenever no request of its own
+// blocks it, with or without east credit, and marks that request in the class bit. The pick loads the
+// request register behind al_req and then ages through two more registers, so that the grant of a
+// request, five cycles after it was loaded, names its queue.
 module port_select #(
     parameter DESTS = 64
 ) (
@@ -60,6 +61,7 @@ module port_select #(
             localparam [2:0] CHANNEL = c;
 
             reg                   recent_valid;
+            reg                   recent_window;
             reg                   recent_fair;
             reg                   recent_high;
             reg [1:0]             recent_vc;
@@ -88,7 +90,7 @@ module port_select #(
             wire [PER_CHANNEL-1:0]   high = queue_high[PER_CHANNEL*c +: PER_CHANNEL];
             wire [PER_CHANNEL-1:0]   has_credit;
             wire [PER_CHANNEL-1:0]   has_cells;
-            wire [PER_CHANNEL-1:0]   ready;
+            wire [PER_CHANNEL-1:0]   unblocked;
             wire [PER_CHANNEL-1:0]   eligible;
             wire [2*PER_CHANNEL-1:0] queue_vc;
             wire [3*PER_CHANNEL-1:0] port_bits;
@@ -104,7 +106,6 @@ module port_select #(
 
                 assign has_credit[j] = credit[{CHANNEL, GROUP_PORT[2:0] | (port & LOW_PORT[2:0]), VC[1:0]}];
                 assign has_cells[j] = (count != 9'd0);
-                assign ready[j] = has_credit[j] & has_cells[j];
                 assign queue_vc[j] = VC[0];
                 assign queue_vc[PER_CHANNEL+j] = VC[1];
                 assign port_bits[j] = port[0];
@@ -123,6 +124,7 @@ module port_select #(
                     wire       three_cells = (count > 9'd2);
                     wire       enough = (recent_queue[j] & older_queue[j]) ? three_cells : (recent_queue[j] | older_queue[j]) ? two_cells : has_cells[j];
 
+                    assign unblocked[j] = enough;
                     assign eligible[j] = has_credit[j] & enough;
                 end
             end else begin : gen_shared
@@ -140,6 +142,7 @@ module port_select #(
                 for (j = 0; j < PER_CHANNEL; j = j + 1) begin : gen_queue
                     wire busy = recent_queue[j] | older_queue[j] | (oldest_granted & oldest_queue[j]);
 
+                    assign unblocked[j] = has_cells[j] & !busy;
                     assign eligible[j] = has_credit[j] & has_cells[j] & !busy;
                 end
             end
@@ -167,13 +170,14 @@ module port_select #(
                 .grant(pick_low)
             );
 
-            // The window target ignores requests in flight, so that a queue blocked by its own
-            // unanswered requests keeps its turn. It is recorded in normal slots only.
+            // The window target ignores requests in flight and east credit, so that a queue blocked by
+            // its own unanswered requests, or whose credit other ports take, keeps its turn. It is
+            // recorded in normal slots only.
             port_rr_pick #(
                 .WIDTH(PER_CHANNEL),
                 .INDEX_BITS(INDEX_BITS)
             ) u_pick_target (
-                .request(ready),
+                .request(has_cells),
                 .last(last_fair),
                 .grant(pick_target)
             );
@@ -191,9 +195,9 @@ module port_select #(
             end
 
             // window request
-            wire target_eligible = |(target & eligible);
-            wire target_lost = (|target) & ~(|(target & ready));
-            wire fair_request = fair & target_eligible;
+            wire target_unblocked = |(target & unblocked);
+            wire target_lost = (|target) & ~(|(target & has_cells));
+            wire fair_request = fair & target_unblocked;
             wire skip = load & fair & target_lost;
 
             wire any_eligible = |eligible;
@@ -221,7 +225,7 @@ module port_select #(
                     older_queue <= {PER_CHANNEL{1'b0}};
                     oldest_queue <= {PER_CHANNEL{1'b0}};
                 end else if (load) begin
-                    recent_valid <= any_eligible;
+                    recent_valid <= any_eligible | fair_request;
                     older_valid <= recent_valid;
                     oldest_valid <= older_valid;
                     recent_queue <= pick;
@@ -232,6 +236,7 @@ module port_select #(
 
             always @(posedge clk_core) begin
                 if (load) begin
+                    recent_window <= fair;
                     recent_fair <= fair_request;
                     recent_high <= pick_class;
                     recent_vc <= pick_vc;
@@ -247,22 +252,26 @@ module port_select #(
                 end
             end
 
+            wire granted = grant_channel[c] & oldest_valid;
+
             // window target
-            // A target that has lost its cells or credit is passed over by the fair pointer and dropped.
+            // A target stands until its request is granted or it has lost its cells, so queues
+            // that fill up between the fair pointer and the target do not pass it. A grant that
+            // arrives after a new target was recorded clears that one too, and the next normal
+            // evaluation records it again from the moved pointer.
             always @(posedge clk_core) begin
                 if (!rst_n) begin
                     target <= {PER_CHANNEL{1'b0}};
                     target_index <= LAST_INDEX;
-                end else if (load && !fair) begin
+                end else if ((granted && oldest_fair) || skip) begin
+                    target <= {PER_CHANNEL{1'b0}};
+                end else if (load && !fair && !(|target)) begin
                     target <= pick_target;
                     target_index <= pick_target_index;
-                end else if (skip) begin
-                    target <= {PER_CHANNEL{1'b0}};
                 end
             end
 
             // pointers move on grants, and the fair pointer also on a skipped target
-            wire granted = grant_channel[c] & oldest_valid;
 
             always @(posedge clk_core) begin
                 if (!rst_n) begin
@@ -287,7 +296,10 @@ module port_select #(
                 end
             end
 
-            assign al_req[7*c +: 7] = {recent_valid, recent_high, recent_vc, recent_port};
+            // In a window slot the class bit tells the allocator which request is the target.
+            wire request_class = recent_window ? recent_fair : recent_high;
+
+            assign al_req[7*c +: 7] = {recent_valid, request_class, recent_vc, recent_port};
             assign request_select[PER_CHANNEL*c +: PER_CHANNEL] = oldest_queue;
             assign request_next[PER_CHANNEL*c +: PER_CHANNEL] = older_queue;
             assign request_valid[c] = oldest_valid;

@@ -4,8 +4,8 @@
 // its second, and the grant register pulses in the first cycle of the next slot. Only iteration-1
 // accepts move the pointers. The slots of a fair window ignore class and use a fixed priority
 // order that turns from one window to the next, so that every port and channel meet first once in
-// eight windows. A request for a destination's last east credit that loses holds that credit for
-// its port until the port is granted it.
+// eight windows. A window target that is refused or loses for want of east credit records a wish,
+// and each channel holds the last credit of one wish's destination and VC until that wish is served.
 module quad_alloc (
     input  wire         clk,
     input  wire         rst_n,
@@ -14,6 +14,7 @@ module quad_alloc (
     input  wire [223:0] al_req,
     input  wire [255:0] credit_ok,
     input  wire [255:0] credit_two,
+    input  wire [23:0]  east_limit,
     output reg  [3:0]   al_grant_valid,
     output reg  [11:0]  al_grant_chan,
     output reg  [7:0]   channel_grant_valid,
@@ -54,13 +55,24 @@ module quad_alloc (
     reg  [31:0] held_grant_mask;
     reg  [31:0] held_accept_mask;
 
+    reg  [3:0]  limit_zero;
+    wire [31:0] candidate;
+    reg  [31:0] held_candidate;
+
+    reg  [31:0] wish_valid;
+    reg  [95:0] wish_dest;
+    reg  [63:0] wish_vc;
+    wire [31:0] wish_set;
+    wire [31:0] wish_moved;
+    wire [31:0] wish_valid_next;
+    wire [95:0] wish_dest_next;
+    wire [63:0] wish_vc_next;
+
     reg  [7:0]  reserve_valid;
     reg  [15:0] reserve_port;
     reg  [23:0] reserve_dest;
     reg  [15:0] reserve_vc;
     reg  [31:0] reserve_mask;
-    wire [31:0] scarce_request;
-    reg  [31:0] held_scarce;
 
     wire [3:0]  port_taken;
     wire [7:0]  channel_taken;
@@ -122,6 +134,7 @@ module quad_alloc (
     // field is reset, because the grant logic selects on them and must not turn unknown after reset.
     genvar p;
     genvar c;
+    genvar v;
     generate
         for (p = 0; p < 4; p = p + 1) begin : g_request_port
             for (c = 0; c < 8; c = c + 1) begin : g_request_channel
@@ -160,16 +173,24 @@ module quad_alloc (
                 assign same_as_granted = channel_grant_valid[c]
                                        & (channel_grant_dest[3*c+2:3*c] == request_dest[3*(8*p+c)+2:3*(8*p+c)])
                                        & (channel_grant_vc[2*c+1:2*c] == request_vc[2*(8*p+c)+1:2*(8*p+c)]);
-                // A last credit held for another port's request is not offered to this one.
+                // The last credit held for another port's wish is not offered to this one. A grant of
+                // the same destination and VC in the grant register counts as taking a credit.
                 wire reserved_away;
+                wire credit_pass;
+                wire ample;
 
                 assign reserved_away = reserve_valid[c]
                                      & (reserve_port[2*c+1:2*c] != p)
                                      & (reserve_dest[3*c+2:3*c] == request_dest[3*(8*p+c)+2:3*(8*p+c)])
                                      & (reserve_vc[2*c+1:2*c] == request_vc[2*(8*p+c)+1:2*(8*p+c)]);
-                assign first_eligible[8*p+c] = request_valid[8*p+c] & ~reserved_away
-                                             & (same_as_granted ? request_two[8*p+c] : request_ok[8*p+c]);
-                assign scarce_request[8*p+c] = first_eligible[8*p+c] & ~same_as_granted & ~request_two[8*p+c];
+                assign credit_pass = same_as_granted ? request_two[8*p+c] : request_ok[8*p+c];
+                assign first_eligible[8*p+c] = request_valid[8*p+c] & credit_pass
+                                             & ~(reserved_away & (same_as_granted | ~request_two[8*p+c]));
+
+                // In a fair slot the class bit marks the channel's window target. A target that is not
+                // granted while fewer than two credits are free becomes a wish of its port.
+                assign ample = request_two[8*p+c] & ~same_as_granted;
+                assign candidate[8*p+c] = request_valid[8*p+c] & request_high[8*p+c] & fair_slot & ~ample;
                 assign first_high[8*p+c] = request_high[8*p+c] & ~fair_slot;
             end
         end
@@ -234,14 +255,14 @@ module quad_alloc (
             held_match <= 32'd0;
             held_eligible <= 32'd0;
             held_high <= 32'd0;
-            held_scarce <= 32'd0;
+            held_candidate <= 32'd0;
             held_grant_mask <= 32'hFFFFFFFF;
             held_accept_mask <= 32'hFFFFFFFF;
         end else begin
             held_match <= first_accepted;
             held_eligible <= second_eligible;
             held_high <= first_high;
-            held_scarce <= scarce_request;
+            held_candidate <= candidate;
             held_grant_mask <= active_grant_mask;
             held_accept_mask <= active_accept_mask;
         end
@@ -310,52 +331,81 @@ module quad_alloc (
 
     assign final_match = held_match | second_accepted;
 
+    // VC limits of zero
+    // A wish for a VC whose limit is 0 could never be served, so none is kept.
+    generate
+        for (v = 0; v < 4; v = v + 1) begin : g_limit_zero
+            always @(posedge clk) begin
+                limit_zero[v] <= (east_limit[6*v+5:6*v] == 6'd0);
+            end
+        end
+    endgenerate
+
+    // Wishes
+    // Each port keeps one wish per channel, the destination and VC of its last window target that
+    // went without credit. The wish ends when the port is granted that destination and VC, or any
+    // window target on the channel, since its target has then moved on and will be wished again
+    // when it comes back without credit.
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : g_wish_port
+            for (c = 0; c < 8; c = c + 1) begin : g_wish_channel
+                localparam integer R = 8 * p + c;
+
+                wire same;
+                wire served;
+                wire dropped;
+
+                assign same = (request_dest[3*R+:3] == wish_dest[3*R+:3]) & (request_vc[2*R+:2] == wish_vc[2*R+:2]);
+                assign wish_set[R] = held_candidate[R] & ~final_match[R] & ~limit_zero[request_vc[2*R+:2]];
+                assign wish_moved[R] = wish_set[R] & ~same;
+                assign served = final_match[R] & (same | (request_high[R] & fair_slot));
+                assign dropped = limit_zero[wish_vc[2*R+:2]];
+                assign wish_valid_next[R] = wish_set[R] | (wish_valid[R] & ~served & ~dropped);
+                assign wish_dest_next[3*R+:3] = wish_set[R] ? request_dest[3*R+:3] : wish_dest[3*R+:3];
+                assign wish_vc_next[2*R+:2] = wish_set[R] ? request_vc[2*R+:2] : wish_vc[2*R+:2];
+
+                always @(posedge clk) begin
+                    if (!reset_n) begin
+                        wish_valid[R] <= 1'b0;
+                        wish_dest[3*R+:3] <= 3'd0;
+                        wish_vc[2*R+:2] <= 2'd0;
+                    end else if (!slot_first) begin
+                        wish_valid[R] <= wish_valid_next[R];
+                        wish_dest[3*R+:3] <= wish_dest_next[3*R+:3];
+                        wish_vc[2*R+:2] <= wish_vc_next[2*R+:2];
+                    end
+                end
+            end
+        end
+    endgenerate
+
     // Last-credit reservation
-    // A request for a destination's last east credit that is not granted holds that credit for
-    // its port until the port is granted it. A lone cell asks only in one slot of three while its
-    // request is in flight, so without the hold a port that asks in every slot takes each returned
-    // credit in between. Losers of one slot take the reservation in turn, by a pointer per channel.
+    // Each channel reserves the last credit of one wish's destination and VC, until that wish ends
+    // or moves to another destination or VC. The wishes take the reservation in turn, by a pointer
+    // per channel, so a wish waits for at most three others.
     generate
         for (c = 0; c < 8; c = c + 1) begin : g_reserve
-            wire [3:0] losers;
+            wire [3:0] wishing;
+            wire [3:0] moved;
             wire [3:0] chosen;
-            wire [2:0] chosen_dest;
-            wire [1:0] chosen_vc;
             wire [1:0] holder;
-            wire       holder_served;
-            wire       holder_elsewhere;
-            wire       reserve_free;
+            wire [1:0] next_holder;
+            wire       holder_stays;
 
-            assign losers = {held_scarce[24+c] & ~final_match[24+c], held_scarce[16+c] & ~final_match[16+c],
-                             held_scarce[8+c] & ~final_match[8+c], held_scarce[c] & ~final_match[c]};
+            assign wishing = {wish_valid_next[24+c], wish_valid_next[16+c], wish_valid_next[8+c], wish_valid_next[c]};
 
             quad_rr_pick #(
                 .WIDTH (4)
             ) u_pick_reserve (
-                .request      (losers),
+                .request      (wishing),
                 .pointer_mask (reserve_mask[4*c+3:4*c]),
                 .pick         (chosen)
             );
 
-            assign chosen_dest = ({3{chosen[0]}} & request_dest[3*c+2:3*c])
-                               | ({3{chosen[1]}} & request_dest[3*(8+c)+2:3*(8+c)])
-                               | ({3{chosen[2]}} & request_dest[3*(16+c)+2:3*(16+c)])
-                               | ({3{chosen[3]}} & request_dest[3*(24+c)+2:3*(24+c)]);
-            assign chosen_vc = ({2{chosen[0]}} & request_vc[2*c+1:2*c])
-                             | ({2{chosen[1]}} & request_vc[2*(8+c)+1:2*(8+c)])
-                             | ({2{chosen[2]}} & request_vc[2*(16+c)+1:2*(16+c)])
-                             | ({2{chosen[3]}} & request_vc[2*(24+c)+1:2*(24+c)]);
-
+            assign moved = {wish_moved[24+c], wish_moved[16+c], wish_moved[8+c], wish_moved[c]};
             assign holder = reserve_port[2*c+1:2*c];
-            assign holder_served = final_match[8*holder+c]
-                                 & (request_dest[3*(8*holder+c)+:3] == reserve_dest[3*c+2:3*c])
-                                 & (request_vc[2*(8*holder+c)+:2] == reserve_vc[2*c+1:2*c]);
-            // The hold also ends when its port asks the channel for another destination or VC,
-            // because its select has then moved on and would leave the credit idle.
-            assign holder_elsewhere = request_valid[8*holder+c]
-                                    & ~((request_dest[3*(8*holder+c)+:3] == reserve_dest[3*c+2:3*c])
-                                      & (request_vc[2*(8*holder+c)+:2] == reserve_vc[2*c+1:2*c]));
-            assign reserve_free = ~reserve_valid[c] | holder_served | holder_elsewhere;
+            assign holder_stays = reserve_valid[c] & wishing[holder] & ~moved[holder];
+            assign next_holder = holder_stays ? holder : encode4(chosen[3:1]);
 
             always @(posedge clk) begin
                 if (!reset_n) begin
@@ -364,12 +414,12 @@ module quad_alloc (
                     reserve_dest[3*c+2:3*c] <= 3'd0;
                     reserve_vc[2*c+1:2*c] <= 2'd0;
                     reserve_mask[4*c+3:4*c] <= 4'b1111;
-                end else if (!slot_first && reserve_free) begin
-                    reserve_valid[c] <= |losers;
-                    if (|losers) begin
-                        reserve_port[2*c+1:2*c] <= encode4(chosen[3:1]);
-                        reserve_dest[3*c+2:3*c] <= chosen_dest;
-                        reserve_vc[2*c+1:2*c] <= chosen_vc;
+                end else if (!slot_first) begin
+                    reserve_valid[c] <= |wishing;
+                    reserve_port[2*c+1:2*c] <= next_holder;
+                    reserve_dest[3*c+2:3*c] <= wish_dest_next[3*(8*next_holder+c)+:3];
+                    reserve_vc[2*c+1:2*c] <= wish_vc_next[2*(8*next_holder+c)+:2];
+                    if (!holder_stays && |wishing) begin
                         reserve_mask[4*c+3:4*c] <= {chosen[2] | chosen[1] | chosen[0], chosen[1] | chosen[0], chosen[0], 1'b0};
                     end
                 end

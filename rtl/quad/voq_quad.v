@@ -423,6 +423,7 @@ module voq_quad (
         .al_req              (al_req),
         .credit_ok           (credit_ok),
         .credit_two          (credit_two),
+        .east_limit          (east_limit),
         .al_grant_valid      (al_grant_valid),
         .al_grant_chan       (al_grant_chan),
         .channel_grant_valid (channel_grant_valid),
