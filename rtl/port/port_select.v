@@ -12,6 +12,7 @@ module port_select #(
     input  wire                rst_n,
     input  wire                al_phase,
     input  wire                al_fair,
+    input  wire [3:0]          east_closed,
     input  wire [255:0]        credit_ok,
     input  wire [DESTS*36-1:0] queue_count,
     input  wire [DESTS*4-1:0]  queue_high,
@@ -33,6 +34,7 @@ module port_select #(
 
     reg         phase;
     reg         fair;
+    reg [3:0]   closed;
     reg [255:0] credit;
 
     // input registers
@@ -48,6 +50,7 @@ module port_select #(
 
     always @(posedge clk_core) begin
         credit <= credit_ok;
+        closed <= east_closed;
     end
 
     // The registered phase is high in the first cycle of a slot, so requests load at the end of the second.
@@ -90,6 +93,7 @@ module port_select #(
             wire [PER_CHANNEL-1:0]   high = queue_high[PER_CHANNEL*c +: PER_CHANNEL];
             wire [PER_CHANNEL-1:0]   has_credit;
             wire [PER_CHANNEL-1:0]   has_cells;
+            wire [PER_CHANNEL-1:0]   open_cells;
             wire [PER_CHANNEL-1:0]   unblocked;
             wire [PER_CHANNEL-1:0]   eligible;
             wire [2*PER_CHANNEL-1:0] queue_vc;
@@ -106,6 +110,7 @@ module port_select #(
 
                 assign has_credit[j] = credit[{CHANNEL, GROUP_PORT[2:0] | (port & LOW_PORT[2:0]), VC[1:0]}];
                 assign has_cells[j] = (count != 9'd0);
+                assign open_cells[j] = has_cells[j] & ~closed[VC];
                 assign queue_vc[j] = VC[0];
                 assign queue_vc[PER_CHANNEL+j] = VC[1];
                 assign port_bits[j] = port[0];
@@ -195,8 +200,10 @@ module port_select #(
             end
 
             // window request
-            wire target_unblocked = |(target & unblocked);
-            wire target_lost = (|target) & ~(|(target & has_cells));
+            // A target of a VC whose east limit is 0 could never be granted, so it is skipped as
+            // one without cells is.
+            wire target_unblocked = |(target & unblocked & open_cells);
+            wire target_lost = (|target) & ~(|(target & open_cells));
             wire fair_request = fair & target_unblocked;
             wire skip = load & fair & target_lost;
 
@@ -255,10 +262,10 @@ module port_select #(
             wire granted = grant_channel[c] & oldest_valid;
 
             // window target
-            // A target stands until its request is granted or it has lost its cells, so queues
-            // that fill up between the fair pointer and the target do not pass it. A grant that
-            // arrives after a new target was recorded clears that one too, and the next normal
-            // evaluation records it again from the moved pointer.
+            // A target stands until its request is granted, or it has lost its cells or its VC is
+            // closed at a window evaluation, so queues that fill up between the fair pointer and the
+            // target do not pass it. A grant that arrives after a new target was recorded clears that
+            // one too, and the next normal evaluation records it again from the moved pointer.
             always @(posedge clk_core) begin
                 if (!rst_n) begin
                     target <= {PER_CHANNEL{1'b0}};

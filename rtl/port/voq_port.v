@@ -40,6 +40,7 @@ module voq_port #(
 
     input  wire [35:0]  cfg_credit_limit,
     input  wire [35:0]  cfg_threshold,
+    input  wire [3:0]   cfg_east_closed,
     input  wire         cfg_inject_single,
     input  wire         cfg_inject_double,
 
@@ -298,6 +299,7 @@ module voq_port #(
         .rst_n          (reset_n),
         .al_phase       (al_phase),
         .al_fair        (al_fair),
+        .east_closed    (cfg_east_closed),
         .credit_ok      (credit_ok),
         .queue_count    (queue_count),
         .queue_high     (queue_high),

@@ -14,7 +14,7 @@ module quad_alloc (
     input  wire [223:0] al_req,
     input  wire [255:0] credit_ok,
     input  wire [255:0] credit_two,
-    input  wire [23:0]  east_limit,
+    input  wire [3:0]   east_closed,
     output reg  [3:0]   al_grant_valid,
     output reg  [11:0]  al_grant_chan,
     output reg  [7:0]   channel_grant_valid,
@@ -55,9 +55,12 @@ module quad_alloc (
     reg  [31:0] held_grant_mask;
     reg  [31:0] held_accept_mask;
 
-    reg  [3:0]  limit_zero;
     wire [31:0] candidate;
     reg  [31:0] held_candidate;
+    wire [31:0] target_request;
+    wire [31:0] target_granted;
+    reg  [31:0] target_granted_one;
+    reg  [31:0] target_granted_two;
 
     reg  [31:0] wish_valid;
     reg  [95:0] wish_dest;
@@ -134,7 +137,6 @@ module quad_alloc (
     // field is reset, because the grant logic selects on them and must not turn unknown after reset.
     genvar p;
     genvar c;
-    genvar v;
     generate
         for (p = 0; p < 4; p = p + 1) begin : g_request_port
             for (c = 0; c < 8; c = c + 1) begin : g_request_channel
@@ -189,8 +191,11 @@ module quad_alloc (
 
                 // In a fair slot the class bit marks the channel's window target. A target that is not
                 // granted while fewer than two credits are free becomes a wish of its port.
+                // The two requests that a port sent after a granted target request of the channel,
+                // before its select saw the grant, still carry the target mark but name a dropped target.
                 assign ample = request_two[8*p+c] & ~same_as_granted;
-                assign candidate[8*p+c] = request_valid[8*p+c] & request_high[8*p+c] & fair_slot & ~ample;
+                assign candidate[8*p+c] = request_valid[8*p+c] & request_high[8*p+c] & fair_slot & ~ample
+                                        & ~target_granted_one[8*p+c] & ~target_granted_two[8*p+c];
                 assign first_high[8*p+c] = request_high[8*p+c] & ~fair_slot;
             end
         end
@@ -331,21 +336,26 @@ module quad_alloc (
 
     assign final_match = held_match | second_accepted;
 
-    // VC limits of zero
-    // A wish for a VC whose limit is 0 could never be served, so none is kept.
-    generate
-        for (v = 0; v < 4; v = v + 1) begin : g_limit_zero
-            always @(posedge clk) begin
-                limit_zero[v] <= (east_limit[6*v+5:6*v] == 6'd0);
-            end
+    // Granted target requests of the last two slots
+    // In a fair slot the class bit marks the window target's request.
+    assign target_request = request_high & {32{fair_slot}};
+    assign target_granted = final_match & target_request;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            target_granted_one <= 32'd0;
+            target_granted_two <= 32'd0;
+        end else if (!slot_first) begin
+            target_granted_one <= target_granted;
+            target_granted_two <= target_granted_one;
         end
-    endgenerate
+    end
 
     // Wishes
     // Each port keeps one wish per channel, the destination and VC of its last window target that
     // went without credit. The wish ends when the port is granted that destination and VC, or any
     // window target on the channel, since its target has then moved on and will be wished again
-    // when it comes back without credit.
+    // when it comes back without credit. No wish is kept for a VC whose east limit is 0.
     generate
         for (p = 0; p < 4; p = p + 1) begin : g_wish_port
             for (c = 0; c < 8; c = c + 1) begin : g_wish_channel
@@ -356,10 +366,10 @@ module quad_alloc (
                 wire dropped;
 
                 assign same = (request_dest[3*R+:3] == wish_dest[3*R+:3]) & (request_vc[2*R+:2] == wish_vc[2*R+:2]);
-                assign wish_set[R] = held_candidate[R] & ~final_match[R] & ~limit_zero[request_vc[2*R+:2]];
+                assign wish_set[R] = held_candidate[R] & ~final_match[R] & ~east_closed[request_vc[2*R+:2]];
                 assign wish_moved[R] = wish_set[R] & ~same;
-                assign served = final_match[R] & (same | (request_high[R] & fair_slot));
-                assign dropped = limit_zero[wish_vc[2*R+:2]];
+                assign served = final_match[R] & (same | target_request[R]);
+                assign dropped = east_closed[wish_vc[2*R+:2]];
                 assign wish_valid_next[R] = wish_set[R] | (wish_valid[R] & ~served & ~dropped);
                 assign wish_dest_next[3*R+:3] = wish_set[R] ? request_dest[3*R+:3] : wish_dest[3*R+:3];
                 assign wish_vc_next[2*R+:2] = wish_set[R] ? request_vc[2*R+:2] : wish_vc[2*R+:2];

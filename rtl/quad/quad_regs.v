@@ -31,6 +31,7 @@ module quad_regs (
     output reg  [143:0] up_limit,
     output reg  [35:0]  threshold,
     output reg  [23:0]  east_limit,
+    output reg  [3:0]   east_closed,
     output reg  [3:0]   inject_single,
     output reg  [3:0]   inject_double,
     input  wire [27:0]  port_event,
@@ -218,6 +219,19 @@ module quad_regs (
                 if (register_write & is_threshold & (access_address[1:0] == field[1:0])) begin
                     threshold[9*field +: 9] <= access_wdata[8:0];
                 end
+            end
+        end
+    end
+
+    // VCs whose east limit is 0
+    // The allocator and every partition's select read these flags, so both see a
+    // limit written to or from 0 in the same cycle.
+    always @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            east_closed <= 4'hF;
+        end else begin
+            for (field = 0; field < 4; field = field + 1) begin
+                east_closed[field] <= (east_limit[6*field +: 6] == 6'd0);
             end
         end
     end

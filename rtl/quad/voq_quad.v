@@ -186,6 +186,7 @@ module voq_quad (
     wire [143:0]  up_limit;
     wire [35:0]   threshold;
     wire [23:0]   east_limit;
+    wire [3:0]    east_closed;
     wire [3:0]    inject_single;
     wire [3:0]    inject_double;
     wire [27:0]   port_event;
@@ -243,6 +244,7 @@ module voq_quad (
 
         .cfg_credit_limit  (up_limit[35:0]),
         .cfg_threshold     (threshold),
+        .cfg_east_closed   (east_closed),
         .cfg_inject_single (inject_single[0]),
         .cfg_inject_double (inject_double[0]),
 
@@ -290,6 +292,7 @@ module voq_quad (
 
         .cfg_credit_limit  (up_limit[71:36]),
         .cfg_threshold     (threshold),
+        .cfg_east_closed   (east_closed),
         .cfg_inject_single (inject_single[1]),
         .cfg_inject_double (inject_double[1]),
 
@@ -337,6 +340,7 @@ module voq_quad (
 
         .cfg_credit_limit  (up_limit[107:72]),
         .cfg_threshold     (threshold),
+        .cfg_east_closed   (east_closed),
         .cfg_inject_single (inject_single[2]),
         .cfg_inject_double (inject_double[2]),
 
@@ -384,6 +388,7 @@ module voq_quad (
 
         .cfg_credit_limit  (up_limit[143:108]),
         .cfg_threshold     (threshold),
+        .cfg_east_closed   (east_closed),
         .cfg_inject_single (inject_single[3]),
         .cfg_inject_double (inject_double[3]),
 
@@ -423,7 +428,7 @@ module voq_quad (
         .al_req              (al_req),
         .credit_ok           (credit_ok),
         .credit_two          (credit_two),
-        .east_limit          (east_limit),
+        .east_closed         (east_closed),
         .al_grant_valid      (al_grant_valid),
         .al_grant_chan       (al_grant_chan),
         .channel_grant_valid (channel_grant_valid),
@@ -489,6 +494,7 @@ module voq_quad (
         .up_limit      (up_limit),
         .threshold     (threshold),
         .east_limit    (east_limit),
+        .east_closed   (east_closed),
         .inject_single (inject_single),
         .inject_double (inject_double),
         .port_event    (port_event),
