@@ -125,9 +125,12 @@ for {set channel_index 0} {$channel_index < 8} {incr channel_index} {
         [list $middle_east [expr {$top - $band_height}] $strip_east $top]
 }
 set middle [expr {$die_height / 2}]
-guide allocator [registers_named {^u_(alloc|eastcredit)\.}] 6 \
+# The configuration registers feed all four partitions, so they stand with the
+# allocator in the middle of the strip, which halves their longest wire.
+set configuration {(threshold|up_limit|east_limit|east_closed|inject_single|inject_double)\[}
+guide allocator [concat [registers_named {^u_(alloc|eastcredit)\.}] [registers_named "^u_regs\\.$configuration"]] 6 \
     [list $middle_west [expr {$middle - 90.0}] $middle_east [expr {$middle + 90.0}]]
-guide register_port [registers_named {^u_regs\.}] 6 \
+guide register_port [registers_named "^u_regs\\.(?!$configuration)"] 6 \
     [list $middle_west [expr {$die_height - $margin_y - 60.0}] $middle_east [expr {$die_height - $margin_y}]]
 make_regions [file join $reports guidance.rpt]
 
