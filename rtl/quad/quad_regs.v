@@ -224,8 +224,6 @@ module quad_regs (
     end
 
     // VCs whose east limit is 0
-    // The allocator and every partition's select read these flags, so both see a
-    // limit written to or from 0 in the same cycle.
     always @(posedge clk_core) begin
         if (!core_rst_n) begin
             east_closed <= 4'hF;
