@@ -14,6 +14,11 @@ module voq_port_tb;
   localparam int WINDOW_PERIOD = 16;
   localparam int WINDOW_SLOTS = 4;
 
+  // The bench gives route turns in slot_first cycles, as an even port has
+  // them, so a cell whose first beat is on rx in cycle C is linked at the end
+  // of cycle C + 5 and counts in its queue from cycle C + 6.
+  localparam int LINK_DELAY = 6;
+
   // Class thresholds of VC0 to VC3. VC2 and VC3 change class while their queues drain.
   localparam int THRESHOLDS [VCS] = '{0, 'h1FF, 2, 1};
   localparam int ALWAYS_LOW = 'h1FF;
@@ -133,6 +138,10 @@ module voq_port_tb;
   voq_cell sending [$];
   voq_cell tail;
 
+  // cells on their way into the queue table, and the cycle from which each counts
+  int arrival_queue [$];
+  longint arrival_due [$];
+
   // route lookups
   bit answer_due;
   logic [9:0] answer_id;
@@ -155,43 +164,45 @@ module voq_port_tb;
   // pointers of each channel (high, low, fair): the queue in channel last granted, -1 while unknown
   int pointer [CHANNELS][3];
 
-  // Window target of each channel, as queue in channel or -1 for none. While
-  // the fair pointer is unknown the target is too, and the bench keeps the
-  // queues it can be chosen from instead.
-  bit window_open;
-  bit target_known [CHANNELS];
+  // Window target of each channel as queue in channel, -1 for none, with the
+  // evaluation and period that recorded it and its place in the picker's
+  // doubled span (the queue above the fair pointer, 32 more at or below it).
   int target [CHANNELS];
-  bit target_live [CHANNELS];
-  logic [PER_CHANNEL-1:0] target_choices [CHANNELS];
-
-  // Target's place in the picker's doubled span: the queue in channel above
-  // the fair pointer, 32 more at or below it, -1 while unknown.
+  longint target_recorded [CHANNELS];
+  longint target_period [CHANNELS];
   int target_position [CHANNELS];
+  bit target_stood [CHANNELS];
 
-  // windows whose target was known from their first evaluation
-  bit window_watched [CHANNELS];
-  bit window_held [CHANNELS];
-  bit window_requested [CHANNELS];
+  // period of each channel's last target drop, and its cause (0 grant, 1 skip)
+  longint dropped_period [CHANNELS];
+  int dropped_by [CHANNELS];
 
   // grants the bench gives as the allocator, and their effects in the partition
   int grant_at [8];
   int dequeue_queue_at [8];
   int dequeue_kind_at [8];
   int dequeue_high_at [8];
+  longint dequeue_evaluated_at [8];
   voq_cell departures [$];
   longint departure_due [$];
   voq_cell leaving;
 
+  // requests by channel and queue class (low, high)
+  int normal_requests [CHANNELS][2];
+  int target_requests [CHANNELS][2];
+  int window_picks [CHANNELS][2];
+
   // what the run reached
   int checked_requests;
   int pointed_requests;
-  int fair_requests [CHANNELS][2];
-  int normal_requests [CHANNELS][2];
-  int unsure_requests;
-  int target_requests [CHANNELS];
-  int fallbacks [CHANNELS];
-  int skips [CHANNELS];
-  int held_windows;
+  int creditless_targets;
+  int standing_targets;
+  int passed_over;
+  int fallbacks;
+  int skips;
+  int target_grants;
+  int late_grants;
+  int after_drop [2];
   int cells_out;
 
   // span positions asked for against another normal pick
@@ -204,9 +215,10 @@ module voq_port_tb;
 
   // target sweeps
   bit sweep_on;
+  bit sweep_lone;
   bit sweep_high;
   longint sweep_first;
-  longint sweep_granted;
+  int sweep_sent;
   int sweep_order [$];
 
   initial begin
@@ -245,6 +257,7 @@ module voq_port_tb;
       dequeue_queue_at[i] = -1;
       dequeue_kind_at[i] = 0;
       dequeue_high_at[i] = 0;
+      dequeue_evaluated_at[i] = 0;
       threshold_at[i] = THRESHOLDS;
       for (int c = 0; c < CHANNELS; c++) begin
         request_at[i][c] = -1;
@@ -255,39 +268,40 @@ module voq_port_tb;
         count_at[i][q] = 0;
       end
     end
-    window_open = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       for (int k = 0; k < 3; k++) begin
         pointer[c][k] = -1;
       end
-      target_known[c] = 0;
       target[c] = -1;
+      target_recorded[c] = 0;
+      target_period[c] = 0;
       target_position[c] = -1;
-      target_live[c] = 0;
-      target_choices[c] = '0;
-      window_watched[c] = 0;
-      window_held[c] = 0;
-      window_requested[c] = 0;
-    end
-    checked_requests = 0;
-    pointed_requests = 0;
-    unsure_requests = 0;
-    held_windows = 0;
-    for (int c = 0; c < CHANNELS; c++) begin
-      fair_requests[c] = '{0, 0};
+      target_stood[c] = 0;
+      dropped_period[c] = -1;
+      dropped_by[c] = 0;
       normal_requests[c] = '{0, 0};
-      target_requests[c] = 0;
-      fallbacks[c] = 0;
-      skips[c] = 0;
+      target_requests[c] = '{0, 0};
+      window_picks[c] = '{0, 0};
       reached[c] = '0;
       fair_moved[c] = '{-1, -1};
       pointer_held[c] = '{0, 0};
     end
+    checked_requests = 0;
+    pointed_requests = 0;
+    creditless_targets = 0;
+    standing_targets = 0;
+    passed_over = 0;
+    fallbacks = 0;
+    skips = 0;
+    target_grants = 0;
+    late_grants = 0;
+    after_drop = '{0, 0};
     cells_out = 0;
     sweep_on = 0;
+    sweep_lone = 0;
     sweep_high = 0;
     sweep_first = 0;
-    sweep_granted = -1;
+    sweep_sent = -1;
   end
 
   // ------------------------------------------------------------------
@@ -299,9 +313,13 @@ module voq_port_tb;
     return !running || (at - release_cycle) % 2 == 0;
   endfunction
 
+  // quad slot of the request that the partition evaluates after cycle at
+  function automatic longint slot_ahead(longint at);
+    return (at - release_cycle) / 2 + 2;
+  endfunction
+
   function automatic bit fair_ahead(longint at);
-    longint slot = (at - release_cycle) / 2 + 2;
-    return running && slot % WINDOW_PERIOD < WINDOW_SLOTS;
+    return running && slot_ahead(at) % WINDOW_PERIOD < WINDOW_SLOTS;
   endfunction
 
   always @(negedge clk_core) begin
@@ -319,7 +337,7 @@ module voq_port_tb;
     al_phase = slot_first(now);
     rt_turn = slot_first(now);
     al_fair = fair_ahead(now);
-    drive_upstream();
+    drive_upstream(now);
     drive_route();
     if (sweep_on) begin
       drive_sweep(now);
@@ -346,43 +364,64 @@ module voq_port_tb;
     threshold_at[now % 8] = threshold;
   end
 
-  // Window i of a sweep, counted from window sweep_first, targets queue
-  // j = sweep_order[i] of every channel. Slot 15 before it gives credit only
-  // to j and to the queue at the fair pointer, which makes j the target
-  // wherever the pointer stands. The window gives credit to every queue
-  // but takes j's away in its last slot, so the target is skipped there.
-  // The thresholds put j's VC in the class of the pass and the others in
-  // the other class. Normal slots 4 to 9 give credit to j's VC and 10 to 14
-  // to the others, so both class pointers are seen.
+  // Step i of a sweep takes two periods of 16 slots and targets queue
+  // j = sweep_order[i] of every channel. Window A asks for j, with every
+  // queue's credit in a full sweep and with none in a lone one. Its normal
+  // slots give credit to j alone, from slot 6, 7 or 8 by channel so that the
+  // channels' requests for j fall in different slots, and the bench grants
+  // them. Window B then skips j, with every queue's credit in a full sweep.
+  // In a full sweep j's VC takes the sweep's class and the other VCs the
+  // other one for period A, and every VC takes the sweep's class for period
+  // B. A lone sweep keeps every queue high and sends the next step's cells as
+  // window A starts, so that they fill between the pointer and j.
+  //
+  // In a full sweep channel i mod 8 holds three cells in j and has the
+  // target requests of window slots 0 and 2 granted. The second grant lands
+  // after the next target was recorded and drops it, and the cell left in j
+  // shows in window B that the class pointer stayed where it was.
   task automatic drive_sweep(longint now);
-    longint slot = (now - release_cycle) / 2 + 2;
-    longint index = (slot + 1) / WINDOW_PERIOD - sweep_first;
+    longint slot = slot_ahead(now);
+    longint step = slot / WINDOW_PERIOD - sweep_first;
+    longint coming = (slot + 1) / WINDOW_PERIOD - sweep_first;
     int place = int'(slot % WINDOW_PERIOD);
+    int own_threshold = sweep_high ? 0 : ALWAYS_LOW;
+    int other_threshold = sweep_high ? ALWAYS_LOW : 0;
     int j;
     credit_ok = '0;
     threshold = THRESHOLDS;
-    if (index < 0 || index >= sweep_order.size()) begin
+
+    // thresholds one slot ahead, since the class bit lags
+    if (coming >= 0 && coming / 2 < sweep_order.size()) begin
+      j = sweep_order[coming / 2];
+      for (int v = 0; v < VCS; v++) begin
+        if (sweep_lone) begin
+          threshold[v] = 0;
+        end else if (coming % 2 == 1 || v == j % 4) begin
+          threshold[v] = own_threshold;
+        end else begin
+          threshold[v] = other_threshold;
+        end
+      end
+    end
+    if (step < 0 || step / 2 >= sweep_order.size()) begin
       return;
     end
 
-    j = sweep_order[index];
-    for (int v = 0; v < VCS; v++) begin
-      threshold[v] = ((v == j % 4) == sweep_high) ? 0 : ALWAYS_LOW;
-    end
-    for (int c = 0; c < CHANNELS; c++) begin
-      for (int k = 0; k < PER_CHANNEL; k++) begin
-        bit on;
-        if (place == WINDOW_PERIOD - 1) begin
-          on = k == j || k == pointer[c][2];
-        end else if (place < WINDOW_SLOTS - 1) begin
-          on = 1;
-        end else if (place == WINDOW_SLOTS - 1) begin
-          on = k != j;
-        end else begin
-          on = (place < 10) == (k % 4 == j % 4);
-        end
-        credit_ok[c * PER_CHANNEL + k] = on;
+    j = sweep_order[step / 2];
+    if (place < WINDOW_SLOTS) begin
+      if (!sweep_lone) begin
+        credit_ok = '1;
       end
+    end else if (step % 2 == 0) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        credit_ok[c * PER_CHANNEL + j] = place >= 6 + c % 3 && (sweep_lone || c != (step / 2) % CHANNELS);
+      end
+    end
+
+    // next lone target
+    if (sweep_lone && step % 2 == 0 && place == 0 && sweep_sent != step / 2 && step / 2 + 1 < sweep_order.size()) begin
+      sweep_sent = int'(step / 2);
+      send_cells(sweep_order[step / 2 + 1]);
     end
   endtask
 
@@ -391,14 +430,32 @@ module voq_port_tb;
   task automatic count_step(longint now);
     int q;
     count_at[now % 4] = count_at[(now + 3) % 4];
+    while (arrival_due.size() > 0 && arrival_due[0] <= now) begin
+      q = arrival_queue.pop_front();
+      count_at[now % 4][q]++;
+      void'(arrival_due.pop_front());
+    end
+
     q = dequeue_queue_at[now % 8];
     if (q >= 0) begin
       int c = q / PER_CHANNEL;
+      int j = q % PER_CHANNEL;
       int kind = dequeue_kind_at[now % 8];
       count_at[now % 4][q]--;
-      pointer[c][kind] = q % PER_CHANNEL;
+      pointer[c][kind] = j;
       if (kind == 2) begin
-        fair_moved[c][dequeue_high_at[now % 8] ? 0 : 1] = q % PER_CHANNEL;
+        // The grant of a target request drops whatever target stands, also
+        // one recorded after that request.
+        target_grants++;
+        if (target[c] >= 0) begin
+          if (target_recorded[c] > dequeue_evaluated_at[now % 8]) begin
+            late_grants++;
+          end
+          dropped_period[c] = slot_ahead(now - 1) / WINDOW_PERIOD;
+          dropped_by[c] = 0;
+        end
+        target[c] = -1;
+        fair_moved[c][dequeue_high_at[now % 8] ? 0 : 1] = j;
       end else begin
         fair_moved[c][kind] = -1;
       end
@@ -420,22 +477,43 @@ module voq_port_tb;
     return -1;
   endfunction
 
+  // any queue of the set after the pointer and before the target
+  function automatic bit between(logic [PER_CHANNEL-1:0] set, int last, int goal);
+    if (last < 0) begin
+      return 0;
+    end
+    for (int j = (last + 1) % PER_CHANNEL; j != goal; j = (j + 1) % PER_CHANNEL) begin
+      if (set[j]) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic string queue_name(int j);
     return $sformatf("queue %0d (port %0d VC %0d)", j, j / 4, j % 4);
   endfunction
 
-  // A target that kept cells and credit through its whole window must have
-  // been requested in it.
-  task automatic close_window(longint evaluated);
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (window_watched[c] && window_held[c]) begin
-        held_windows++;
-        if (!window_requested[c]) begin
-          mismatch($sformatf("channel %0d: window target %s kept cells and credit through the window before cycle %0d, but was never requested",
-                             c, queue_name(target[c]), evaluated));
-        end
-      end
-      window_watched[c] = 0;
+  // A target is recorded only where none stands. The fair pointer is
+  // unknown until the first target is granted or skipped, and the run
+  // starts with one queue a channel so that the first target is known.
+  task automatic record_target(int c, logic [PER_CHANNEL-1:0] stocked, longint evaluated, longint period);
+    int last = pointer[c][2];
+    if (stocked == 0) begin
+      return;
+    end
+    if (last < 0 && $countones(stocked) > 1) begin
+      mismatch($sformatf("cycle %0d channel %0d: the bench cannot tell the target among %0d queues before the fair pointer is known",
+                         evaluated, c, $countones(stocked)));
+      return;
+    end
+    target[c] = round_robin(stocked, last < 0 ? 0 : last);
+    target_recorded[c] = evaluated;
+    target_period[c] = period;
+    target_stood[c] = 0;
+    target_position[c] = -1;
+    if (last >= 0) begin
+      target_position[c] = target[c] > last ? target[c] : target[c] + PER_CHANNEL;
     end
   endtask
 
@@ -448,35 +526,32 @@ module voq_port_tb;
     bit grantable_high [$];
     int pick = -1;
     int index = int'(evaluated % 8);
+    longint period = slot_ahead(evaluated - 1) / WINDOW_PERIOD;
     bit fair = fair_at[(evaluated - 1) % 8];
     logic [255:0] credit = credit_at[(evaluated - 1) % 8];
 
-    if (window_open && !fair) begin
-      close_window(evaluated);
-    end
-
     for (int c = 0; c < CHANNELS; c++) begin
-      logic [PER_CHANNEL-1:0] eligible;
       logic [PER_CHANNEL-1:0] stocked;
+      logic [PER_CHANNEL-1:0] unblocked;
+      logic [PER_CHANNEL-1:0] eligible;
       logic [PER_CHANNEL-1:0] high;
       logic [PER_CHANNEL-1:0] chosen_from;
-      logic [PER_CHANNEL-1:0] normal_from;
       logic [6:0] field = al_req[7 * c +: 7];
       int kind;
       int expected;
-      int normal_expected;
+      int goal = target[c];
       int seen = int'(field[2:0]) * 4 + int'(field[4:3]);
-      bit fair_request = 0;
-      bit unsure = 0;
+      bit ask_target = 0;
+      bit class_bit;
       string where;
       string wanted;
-      string class_name;
 
       for (int j = 0; j < PER_CHANNEL; j++) begin
         int q = c * PER_CHANNEL + j;
         int in_flight = int'(request_at[(evaluated + 6) % 8][c] == j) + int'(request_at[(evaluated + 4) % 8][c] == j);
-        stocked[j] = credit[q] && count_at[evaluated % 4][q] > 0;
-        eligible[j] = credit[q] && count_at[evaluated % 4][q] > in_flight;
+        stocked[j] = count_at[evaluated % 4][q] > 0;
+        unblocked[j] = count_at[evaluated % 4][q] > in_flight;
+        eligible[j] = credit[q] && unblocked[j];
         high[j] = count_at[(evaluated + 3) % 4][q] > threshold_at[(evaluated - 2) % 8][j % 4];
       end
       where = $sformatf("cycle %0d channel %0d", evaluated, c);
@@ -492,83 +567,37 @@ module voq_port_tb;
         wanted = "eligible low-class";
       end
       expected = pointer[c][kind] < 0 ? -1 : round_robin(chosen_from, pointer[c][kind]);
-      normal_from = chosen_from;
-      normal_expected = expected;
 
-      // Record the target. A lone queue with cells and credit is the target
-      // wherever the fair pointer stands.
-      if (!fair) begin
-        target_known[c] = pointer[c][2] >= 0 || $countones(stocked) < 2;
-        target[c] = -1;
-        target_position[c] = -1;
-        if (target_known[c]) begin
-          target[c] = round_robin(stocked, pointer[c][2] < 0 ? 0 : pointer[c][2]);
-        end
-        if (target[c] >= 0 && pointer[c][2] >= 0) begin
-          target_position[c] = target[c] > pointer[c][2] ? target[c] : target[c] + PER_CHANNEL;
-        end else if (target[c] == 0) begin
-          target_position[c] = PER_CHANNEL;
-        end
-        target_choices[c] = stocked;
-      end
-
-      // window evaluation
-      if (fair) begin
-        if (!window_open) begin
-          window_watched[c] = target_known[c] && target[c] >= 0;
-          window_held[c] = 1;
-          window_requested[c] = 0;
-          target_live[c] = 1;
-        end
-        if (!target_known[c]) begin
-          where = {where, " (window, target unknown)"};
-        end else if (target[c] < 0) begin
-          where = {where, " (window, no target)"};
-        end else if (!target_live[c]) begin
-          where = {where, $sformatf(" (window, target %0d dropped)", target[c])};
-        end else if (!stocked[target[c]]) begin
-          where = {where, $sformatf(" (window, target %0d skipped)", target[c])};
-          skips[c]++;
-          pointer[c][2] = target[c];
-          target_live[c] = 0;
-          window_held[c] = 0;
-        end else if (!eligible[target[c]]) begin
-          where = {where, $sformatf(" (window, target %0d in flight)", target[c])};
-          fallbacks[c]++;
+      // window target
+      if (fair && goal < 0) begin
+        if (dropped_period[c] == period) begin
+          where = {where, " (window, target dropped)"};
+          after_drop[dropped_by[c]]++;
         end else begin
-          where = {where, $sformatf(" (window, target %0d)", target[c])};
-          target_requests[c]++;
-          fair_request = 1;
-          kind = 2;
-          chosen_from = '0;
-          chosen_from[target[c]] = 1'b1;
-          expected = target[c];
-          wanted = "window target";
+          where = {where, " (window, no target)"};
         end
-
-        // While the fair pointer is unknown, a request that the normal pick
-        // cannot give names the target. One it can give may be either, and
-        // the bench leaves it ungranted to keep every pointer known.
-        if (!target_known[c] && field[6] && eligible[seen] && target_choices[c][seen]) begin
-          if (chosen_from[seen] && (expected < 0 || expected == seen)) begin
-            unsure = 1;
-          end else begin
-            target_known[c] = 1;
-            target[c] = seen;
-            target_position[c] = -1;
-            target_live[c] = 1;
-            fair_request = 1;
-            kind = 2;
-            chosen_from = '0;
-            chosen_from[seen] = 1'b1;
-            expected = -1;
-            wanted = "window target";
-          end
-        end
+      end else if (fair && !stocked[goal]) begin
+        where = {where, $sformatf(" (window, target %0d skipped)", goal)};
+        skips++;
+        pointer[c][2] = goal;
+        target[c] = -1;
+        dropped_period[c] = period;
+        dropped_by[c] = 1;
+      end else if (fair && !unblocked[goal]) begin
+        where = {where, $sformatf(" (window, target %0d blocked by its own requests)", goal)};
+        fallbacks++;
+      end else if (fair) begin
+        where = {where, $sformatf(" (window, target %0d)", goal)};
+        ask_target = 1;
+      end else if (goal < 0) begin
+        record_target(c, stocked, evaluated, period);
       end
 
       request_at[index][c] = field[6] ? seen : -1;
-      if (field[6] != (eligible != 0)) begin
+      if (field[6] != (ask_target || eligible != 0)) begin
+        if (ask_target) begin
+          where = {where, ", target asked for"};
+        end
         mismatch($sformatf("%s: request valid %b, but %0d queues are eligible", where, field[6], $countones(eligible)));
         continue;
       end
@@ -576,44 +605,52 @@ module voq_port_tb;
         continue;
       end
       checked_requests++;
-      if (expected >= 0) begin
+
+      // target request, with or without credit
+      if (ask_target) begin
+        kind = 2;
         pointed_requests++;
-      end
-      if (fair && window_watched[c] && seen == target[c]) begin
-        window_requested[c] = 1;
-      end
+        if (seen != goal) begin
+          mismatch($sformatf("%s: request names %s, the window target is %s", where, queue_name(seen), queue_name(goal)));
+        end else if (!field[5]) begin
+          mismatch($sformatf("%s: request for the window target %s has class bit 0", where, queue_name(seen)));
+        end
+        target_requests[c][high[seen]]++;
+        if (!credit[c * PER_CHANNEL + seen]) begin
+          creditless_targets++;
+        end
+        if (!target_stood[c] && period >= target_period[c] + 2) begin
+          standing_targets++;
+          target_stood[c] = 1;
+        end
+        if (between(stocked, pointer[c][2], goal)) begin
+          passed_over++;
+        end
+        if (target_position[c] > 0 && (!chosen_from[seen] || (expected >= 0 && expected != seen))) begin
+          reached[c][target_position[c]] = 1'b1;
+        end
 
-      if (fair_request && expected >= 0 && expected != seen) begin
-        mismatch($sformatf("%s: request names %s, the window target %s is eligible", where, queue_name(seen),
-                           queue_name(expected)));
-      end else if (!chosen_from[seen]) begin
-        mismatch($sformatf("%s: request names %s, which is not among the %s queues %h", where, queue_name(seen), wanted,
-                           chosen_from));
-      end else if (expected >= 0 && expected != seen) begin
-        mismatch($sformatf("%s: request names %s, the pointer at %0d gives %s", where, queue_name(seen), pointer[c][kind],
-                           queue_name(expected)));
-      end
-      class_name = "low";
-      if (high[seen]) begin
-        class_name = "high";
-      end
-      if (field[5] != high[seen]) begin
-        mismatch($sformatf("%s: request for %s has class bit %b, its queue's class is %s", where, queue_name(seen), field[5],
-                           class_name));
-      end
-      if (fair_request && target_position[c] > 0 && (!normal_from[seen] || (normal_expected >= 0 && normal_expected != seen))) begin
-        reached[c][target_position[c]] = 1'b1;
-      end
-
-      if (unsure) begin
-        unsure_requests++;
-        continue;
-      end
-      if (fair_request) begin
-        fair_requests[c][high[seen]]++;
+      // normal pick, in a window with class bit 0
       end else begin
-        normal_requests[c][high[seen]]++;
-        kind = high[seen] ? 0 : 1;
+        class_bit = fair ? 1'b0 : high[seen];
+        if (!chosen_from[seen]) begin
+          mismatch($sformatf("%s: request names %s, which is not among the %s queues %h", where, queue_name(seen), wanted,
+                             chosen_from));
+        end else if (expected >= 0 && expected != seen) begin
+          mismatch($sformatf("%s: request names %s, the pointer at %0d gives %s", where, queue_name(seen), pointer[c][kind],
+                             queue_name(expected)));
+        end else if (field[5] != class_bit) begin
+          mismatch($sformatf("%s: %s request for %s has class bit %b, not %b", where, fair ? "window" : "normal",
+                             queue_name(seen), field[5], class_bit));
+        end
+        if (expected >= 0) begin
+          pointed_requests++;
+        end
+        if (fair) begin
+          window_picks[c][high[seen]]++;
+        end else begin
+          normal_requests[c][high[seen]]++;
+        end
 
         // class pointer kept through a fair grant
         if (fair_moved[c][kind] >= 0 && expected >= 0 && round_robin(chosen_from, fair_moved[c][kind]) != expected) begin
@@ -621,17 +658,32 @@ module voq_port_tb;
           fair_moved[c][kind] = -1;
         end
       end
-      grantable.push_back(c * 4 + kind);
-      grantable_high.push_back(high[seen]);
+
+      // The allocator grants only requests whose east credit is there.
+      if (credit[c * PER_CHANNEL + seen]) begin
+        grantable.push_back(c * 4 + kind);
+        grantable_high.push_back(high[seen]);
+      end
     end
-    window_open = fair;
 
     // The bench grants one request in most slots, in the cycle that the
-    // allocator's grant register would hold it.
+    // allocator's grant register would hold it. Half the window slots go to
+    // a target request where one can be granted, so that one target often
+    // has several of its requests granted.
     if (sweep_on) begin
-      pick = sweep_grant(evaluated, fair, grantable);
+      pick = sweep_grant(evaluated, grantable);
     end else if (grantable.size() > 0 && $urandom % 4 != 0) begin
-      pick = $urandom % grantable.size();
+      int targets [$];
+      foreach (grantable[k]) begin
+        if (grantable[k] % 4 == 2) begin
+          targets.push_back(k);
+        end
+      end
+      if (fair && targets.size() > 0 && $urandom % 2 == 0) begin
+        pick = targets[$urandom % targets.size()];
+      end else begin
+        pick = $urandom % grantable.size();
+      end
     end
     if (pick >= 0) begin
       int c = grantable[pick] / 4;
@@ -640,6 +692,7 @@ module voq_port_tb;
       dequeue_queue_at[(evaluated + 6) % 8] = q;
       dequeue_kind_at[(evaluated + 6) % 8] = grantable[pick] % 4;
       dequeue_high_at[(evaluated + 6) % 8] = grantable_high[pick];
+      dequeue_evaluated_at[(evaluated + 6) % 8] = evaluated;
       if (queued[q].size() == 0) begin
         mismatch($sformatf("cycle %0d: granted queue %0d holds no cell", evaluated, q));
       end else begin
@@ -649,19 +702,26 @@ module voq_port_tb;
     end
   endtask
 
-  // Window i of a sweep grants the first target request of channel i mod 8.
-  // A normal request is granted only while its class pointer is unknown.
-  function automatic int sweep_grant(longint evaluated, bit fair, int grantable [$]);
-    longint window = ((evaluated - 1 - release_cycle) / 2 + 2) / WINDOW_PERIOD - sweep_first;
+  // Window A of step i: the target requests of channel i mod 8 in slots 0
+  // and 2 of a full sweep, then every other channel's request for j.
+  function automatic int sweep_grant(longint evaluated, int grantable [$]);
+    longint slot = slot_ahead(evaluated - 1);
+    longint step = slot / WINDOW_PERIOD - sweep_first;
+    int place = int'(slot % WINDOW_PERIOD);
+    int favoured;
+    int j;
+    if (step < 0 || step / 2 >= sweep_order.size() || step % 2 != 0) begin
+      return -1;
+    end
+    j = sweep_order[step / 2];
+    favoured = sweep_lone ? -1 : int'((step / 2) % CHANNELS);
     foreach (grantable[k]) begin
       int c = grantable[k] / 4;
-      if (grantable[k] % 4 == 2 && fair && window != sweep_granted && window % CHANNELS == c) begin
-        sweep_granted = window;
-        return k;
-      end
-    end
-    foreach (grantable[k]) begin
-      if (grantable[k] % 4 < 2 && pointer[grantable[k] / 4][grantable[k] % 4] < 0) begin
+      if (grantable[k] % 4 == 2) begin
+        if ((place == 0 || place == 2) && c == favoured) begin
+          return k;
+        end
+      end else if (place >= WINDOW_SLOTS && c != favoured && request_at[evaluated % 8][c] == j) begin
         return k;
       end
     end
@@ -711,7 +771,7 @@ module voq_port_tb;
   // ------------------------------------------------------------------
   // upstream: cells back to back, each on a credit seen in an earlier cycle
 
-  task automatic drive_upstream();
+  task automatic drive_upstream(longint now);
     rx_valid = 1'b0;
     rx_sop = 1'b0;
     rx_vc = 2'($urandom);
@@ -729,6 +789,8 @@ module voq_port_tb;
       rx_vc = 2'(record.vc);
       rx_data = record.beat0;
       tail = record;
+      arrival_queue.push_back((record.id % DEST_PORTS) * 4 + record.vc);
+      arrival_due.push_back(now + LINK_DELAY);
     end
     for (int v = 0; v < VCS; v++) begin
       if (running && rx_credit[v]) begin
@@ -758,9 +820,30 @@ module voq_port_tb;
     repeat (count) @(negedge clk_core);
   endtask
 
+  function automatic void send_cell(int q);
+    voq_cell record = cells.new_cell(0, q % 4, (q / 4) + DEST_PORTS * ($urandom % 16));
+    queued[q].push_back(record);
+    sending.push_back(record);
+  endfunction
+
+  // one cell in queue j of every channel
+  function automatic void send_cells(int j);
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_cell(c * PER_CHANNEL + j);
+    end
+  endfunction
+
+  task automatic wait_sent();
+    for (int waited = 0; waited < 2000 && (sending.size() > 0 || tail != null); waited++) begin
+      wait_cycles(1);
+    end
+    wait_cycles(20);
+  endtask
+
   // Up to five queues of every channel, one of them on VC0 (always high
   // class) and one on VC1 (always low), one to six cells each, sent with no
-  // east credit so that nothing is requested until all are linked.
+  // east credit. Targets are recorded and asked for as the cells arrive, but
+  // nothing is granted until all are linked.
   task automatic fill(output int total);
     int per_vc [VCS] = '{0, 0, 0, 0};
     total = 0;
@@ -774,23 +857,13 @@ module voq_port_tb;
           continue;
         end
         for (int n = 0; n < cells_in; n++) begin
-          voq_cell record = cells.new_cell(0, j % 4, (q / 4) + DEST_PORTS * ($urandom % 16));
-          queued[q].push_back(record);
-          sending.push_back(record);
+          send_cell(q);
         end
         per_vc[j % 4] += cells_in;
         total += cells_in;
       end
     end
-    for (int waited = 0; waited < 2000 && (sending.size() > 0 || tail != null); waited++) begin
-      wait_cycles(1);
-    end
-    wait_cycles(20);
-    for (int i = 0; i < 4; i++) begin
-      for (int q = 0; q < QUEUES; q++) begin
-        count_at[i][q] = queued[q].size();
-      end
-    end
+    wait_sent();
   endtask
 
   task automatic serve(int limit);
@@ -816,45 +889,65 @@ module voq_port_tb;
     end
   endtask
 
-  // One cell in every queue that has none, sent with no east credit
-  task automatic top_up();
-    for (int q = 0; q < QUEUES; q++) begin
-      if (queued[q].size() == 0) begin
-        voq_cell record = cells.new_cell(0, q % 4, (q / 4) + DEST_PORTS * ($urandom % 16));
-        queued[q].push_back(record);
-        sending.push_back(record);
-      end
+  // One cell in one queue of every channel, so that the first target is
+  // known wherever the fair pointer stands. Two periods after the drain
+  // every emptied target has been skipped.
+  task automatic settle();
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_cell(c * PER_CHANNEL + $urandom % PER_CHANNEL);
     end
-    for (int waited = 0; waited < 2000 && (sending.size() > 0 || tail != null); waited++) begin
-      wait_cycles(1);
-    end
-    wait_cycles(20);
-    for (int i = 0; i < 4; i++) begin
-      for (int q = 0; q < QUEUES; q++) begin
-        count_at[i][q] = queued[q].size();
+    wait_sent();
+    serve(2000);
+    wait_cycles(4 * WINDOW_PERIOD);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (pointer[c][2] < 0) begin
+        mismatch($sformatf("channel %0d: fair pointer still unknown after its first target", c));
       end
     end
   endtask
 
-  // one sweep pass, a window per queue
-  task automatic sweep(bit high_class, bit upward);
-    top_up();
-    sweep_order = {};
-    for (int i = 0; i < PER_CHANNEL; i++) begin
-      sweep_order.push_back(upward ? i : PER_CHANNEL - 1 - i);
-    end
+  // one sweep, two periods a step from two periods ahead
+  task automatic sweep(int order [$], bit lone, bit high_class);
+    sweep_order = order;
+    sweep_lone = lone;
     sweep_high = high_class;
-    sweep_first = ((cycle - release_cycle) / 2 + 2) / WINDOW_PERIOD + 2;
-    sweep_granted = -1;
+    sweep_sent = -1;
+    sweep_first = slot_ahead(cycle) / WINDOW_PERIOD + 2;
     sweep_on = 1;
-    while ((cycle - release_cycle) / 2 + 2 < (sweep_first + sweep_order.size()) * WINDOW_PERIOD) begin
+    while (slot_ahead(cycle) < (sweep_first + 2 * order.size()) * WINDOW_PERIOD) begin
       wait_cycles(1);
     end
     sweep_on = 0;
     wait_cycles(20);
   endtask
 
+  // Cells for a full sweep: one in every queue of the order and in the
+  // queues after it, two more in the target of step i's granted channel.
+  task automatic stock(int order [$], int after);
+    foreach (order[i]) begin
+      send_cells(order[i]);
+      send_cell((i % CHANNELS) * PER_CHANNEL + order[i]);
+      send_cell((i % CHANNELS) * PER_CHANNEL + order[i]);
+    end
+    for (int k = 1; k <= after; k++) begin
+      send_cells((order[order.size() - 1] + k) % PER_CHANNEL);
+    end
+    wait_sent();
+  endtask
+
+  // queue 31 alone, which leaves every fair pointer and high pointer at 31
+  task automatic lone_start();
+    int first [$];
+    first.push_back(PER_CHANNEL - 1);
+    send_cells(PER_CHANNEL - 1);
+    wait_sent();
+    sweep(first, 1, 1);
+  endtask
+
   task automatic run_requests();
+    int downward [$];
+    int upward [$];
+    int opening [$];
     repeat (16) @(negedge clk_core);
     rst_n = 1'b1;
     release_cycle = cycle;
@@ -868,6 +961,7 @@ module voq_port_tb;
         mismatch($sformatf("VC %0d advertised %0d credits after reset, limit %0d", v, credits[v], UP_LIMIT));
       end
     end
+    settle();
     for (int round = 0; round < ROUNDS; round++) begin
       int total;
       fill(total);
@@ -875,16 +969,30 @@ module voq_port_tb;
       $display("round %0d: %0d cells", round, total);
     end
 
-    // A pass upward leaves the fair pointer at queue 31, where the pass
-    // downward starts, so each queue is a target once above the pointer and
-    // once wrapped round. In the low-class passes the normal pick is always
-    // a high-class queue, which shows every span position of the target
-    // picker. They run last because a grant that teaches the bench an
-    // unknown class pointer takes a cell that a later target may need.
-    sweep(1, 1);
-    sweep(1, 0);
-    sweep(0, 1);
-    sweep(0, 0);
+    // Lone sweeps: from pointer 31, queues 31 down to 0 each hold the only
+    // cell of their channel and are targets at span positions 63 down to 32.
+    // The low full sweep starts from pointer 0 with cells in every queue and
+    // takes positions 1 to 31. The high full sweep needs eight steps, one for
+    // each channel's grants.
+    lone_start();
+    send_cells(PER_CHANNEL - 1);
+    wait_sent();
+    for (int j = PER_CHANNEL - 1; j >= 0; j--) begin
+      downward.push_back(j);
+    end
+    sweep(downward, 1, 1);
+    for (int j = 1; j <= PER_CHANNEL; j++) begin
+      upward.push_back(j % PER_CHANNEL);
+    end
+    stock(upward, 0);
+    sweep(upward, 0, 0);
+    serve(4000);
+    lone_start();
+    for (int j = 0; j < CHANNELS; j++) begin
+      opening.push_back(j);
+    end
+    stock(opening, 2);
+    sweep(opening, 0, 1);
     serve(4000);
     $display("sweeps done at cycle %0d", cycle);
     for (int v = 0; v < VCS; v++) begin
@@ -892,25 +1000,38 @@ module voq_port_tb;
         mismatch($sformatf("VC %0d holds %0d credits at rest, limit %0d", v, credits[v], UP_LIMIT));
       end
     end
-    $display("%0d requests checked, %0d of them with their pointer known, %0d of unknown kind", checked_requests,
-             pointed_requests, unsure_requests);
+
+    // requests by kind and class
+    $display("%0d requests checked, %0d of them with their pick known", checked_requests, pointed_requests);
     for (int c = 0; c < CHANNELS; c++) begin
-      $display("channel %0d: fair requests %0d low and %0d high class, normal requests %0d low and %0d high class", c,
-               fair_requests[c][0], fair_requests[c][1], normal_requests[c][0], normal_requests[c][1]);
-      if (fair_requests[c][0] == 0 || fair_requests[c][1] == 0 || normal_requests[c][0] == 0 || normal_requests[c][1] == 0) begin
-        mismatch($sformatf("channel %0d did not make both classes of both kinds of request", c));
+      $display("channel %0d: normal slots %0d low and %0d high, window targets %0d low and %0d high, window normal picks %0d low and %0d high",
+               c, normal_requests[c][0], normal_requests[c][1], target_requests[c][0], target_requests[c][1],
+               window_picks[c][0], window_picks[c][1]);
+      if (normal_requests[c][0] == 0 || normal_requests[c][1] == 0 || target_requests[c][0] == 0 ||
+          target_requests[c][1] == 0 || window_picks[c][0] == 0 || window_picks[c][1] == 0) begin
+        mismatch($sformatf("channel %0d did not make every kind of request in both classes", c));
       end
     end
 
-    // window targets
-    for (int c = 0; c < CHANNELS; c++) begin
-      $display("channel %0d: window target requested %0d times, fallbacks %0d, skips %0d", c, target_requests[c],
-               fallbacks[c], skips[c]);
-    end
-    $display("window evaluations: target requested %0d, fallbacks %0d, skips %0d, %0d windows held their target",
-             target_requests.sum(), fallbacks.sum(), skips.sum(), held_windows);
-    if (target_requests.sum() == 0 || fallbacks.sum() == 0 || skips.sum() == 0 || held_windows == 0) begin
-      mismatch("the run did not request a window target, fall back, skip and hold a target through a window");
+    // window target situations
+    $display("window targets: %0d asked for without credit, %0d standing from an earlier window, %0d with a queue filled between the pointer and them",
+             creditless_targets, standing_targets, passed_over);
+    $display("window targets: %0d blocked by their own requests, %0d skipped, %0d grants of target requests, %0d of them late",
+             fallbacks, skips, target_grants, late_grants);
+    $display("window evaluations after the target was dropped: %0d by a grant, %0d by a skip", after_drop[0], after_drop[1]);
+    $display("FIGURE requests_checked %0d", checked_requests);
+    $display("FIGURE targets_without_credit %0d", creditless_targets);
+    $display("FIGURE targets_standing %0d", standing_targets);
+    $display("FIGURE targets_behind_filled_queue %0d", passed_over);
+    $display("FIGURE targets_blocked %0d", fallbacks);
+    $display("FIGURE targets_skipped %0d", skips);
+    $display("FIGURE target_grants %0d", target_grants);
+    $display("FIGURE target_grants_late %0d", late_grants);
+    $display("FIGURE window_picks_after_grant %0d", after_drop[0]);
+    $display("FIGURE window_picks_after_skip %0d", after_drop[1]);
+    if (creditless_targets == 0 || standing_targets == 0 || passed_over == 0 || fallbacks == 0 || skips == 0 ||
+        target_grants == 0 || late_grants == 0 || after_drop[0] == 0 || after_drop[1] == 0) begin
+      mismatch("the run missed a window target situation");
     end
 
     // span positions and class pointers after fair grants
