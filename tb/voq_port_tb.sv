@@ -50,6 +50,7 @@ module voq_port_tb;
   logic [319:0] xb_data;
   logic [35:0] cfg_credit_limit;
   logic [35:0] cfg_threshold;
+  logic [3:0] cfg_east_closed;
   logic ev_crc;
   logic ev_route;
   logic ev_credit;
@@ -88,6 +89,7 @@ module voq_port_tb;
     .xb_data           (xb_data),
     .cfg_credit_limit  (cfg_credit_limit),
     .cfg_threshold     (cfg_threshold),
+    .cfg_east_closed   (cfg_east_closed),
     .cfg_inject_single (1'b0),
     .cfg_inject_double (1'b0),
     .ev_crc            (ev_crc),
@@ -153,6 +155,9 @@ module voq_port_tb;
   bit credit_random;
   int threshold [VCS];
   int threshold_at [8][VCS];
+  bit closed_random;
+  logic [3:0] closed_at [8];
+  logic [3:0] window_closed;
 
   // queue counts by cycle modulo 4, and the cells in each queue
   int count_at [4][QUEUES];
@@ -205,6 +210,16 @@ module voq_port_tb;
   int after_drop [2];
   int cells_out;
 
+  // closed VCs
+  int closed_skips;
+  int closed_skip_picks;
+  int closed_records;
+  int other_closed_targets;
+  int closed_before;
+  int closed_after;
+  int closed_inside;
+  int closed_between;
+
   // span positions asked for against another normal pick
   bit [2*PER_CHANNEL-1:0] reached [CHANNELS];
 
@@ -235,6 +250,7 @@ module voq_port_tb;
     al_grant_valid = 1'b0;
     al_grant_chan = '0;
     credit_ok = '0;
+    cfg_east_closed = '0;
     for (int v = 0; v < VCS; v++) begin
       cfg_credit_limit[9 * v +: 9] = 9'(UP_LIMIT);
       cfg_threshold[9 * v +: 9] = 9'(THRESHOLDS[v]);
@@ -249,10 +265,13 @@ module voq_port_tb;
     answer_due = 0;
     answer_id = '0;
     credit_random = 0;
+    closed_random = 0;
+    window_closed = '0;
     for (int i = 0; i < 8; i++) begin
       phase_at[i] = 1;
       fair_at[i] = 0;
       credit_at[i] = '0;
+      closed_at[i] = '0;
       grant_at[i] = -1;
       dequeue_queue_at[i] = -1;
       dequeue_kind_at[i] = 0;
@@ -297,6 +316,14 @@ module voq_port_tb;
     late_grants = 0;
     after_drop = '{0, 0};
     cells_out = 0;
+    closed_skips = 0;
+    closed_skip_picks = 0;
+    closed_records = 0;
+    other_closed_targets = 0;
+    closed_before = 0;
+    closed_after = 0;
+    closed_inside = 0;
+    closed_between = 0;
     sweep_on = 0;
     sweep_lone = 0;
     sweep_high = 0;
@@ -354,6 +381,11 @@ module voq_port_tb;
     for (int v = 0; v < VCS; v++) begin
       cfg_threshold[9 * v +: 9] = 9'(threshold[v]);
     end
+    if (closed_random) begin
+      drive_closed();
+    end else begin
+      cfg_east_closed = '0;
+    end
     al_grant_valid = grant_at[now % 8] >= 0;
     al_grant_chan = al_grant_valid ? 3'(grant_at[now % 8]) : 3'($urandom);
     grant_at[now % 8] = -1;
@@ -362,7 +394,21 @@ module voq_port_tb;
     fair_at[now % 8] = al_fair;
     credit_at[now % 8] = credit_ok;
     threshold_at[now % 8] = threshold;
+    closed_at[now % 8] = cfg_east_closed;
   end
+
+  // Closures start about once in 24 cycles and last about 8, changing at
+  // any cycle, so they fall inside windows, across window edges and in the
+  // normal slots where targets are recorded.
+  task automatic drive_closed();
+    if (cfg_east_closed == '0) begin
+      if ($urandom % 24 == 0) begin
+        cfg_east_closed = $urandom % 2 == 0 ? 4'(1 << ($urandom % 4)) : 4'(1 + $urandom % 15);
+      end
+    end else if ($urandom % 4 == 0) begin
+      cfg_east_closed = $urandom % 2 == 0 ? 4'(1 + $urandom % 15) : 4'd0;
+    end
+  endtask
 
   // Step i of a sweep takes two periods of 16 slots and targets queue
   // j = sweep_order[i] of every channel. Window A asks for j, with every
@@ -519,8 +565,8 @@ module voq_port_tb;
 
   // The request evaluated in cycle E is on al_req in cycle E + 1. It sees
   // the count of cycle E, the class bit of the count in E - 1 against the
-  // threshold driven in E - 2, the credit and fair flag driven in E - 1, and
-  // the two requests before it in flight.
+  // threshold driven in E - 2, the credit, closed VCs and fair flag driven in
+  // E - 1, and the two requests before it in flight.
   task automatic check_requests(longint evaluated);
     int grantable [$];
     bit grantable_high [$];
@@ -529,6 +575,18 @@ module voq_port_tb;
     longint period = slot_ahead(evaluated - 1) / WINDOW_PERIOD;
     bit fair = fair_at[(evaluated - 1) % 8];
     logic [255:0] credit = credit_at[(evaluated - 1) % 8];
+    logic [3:0] closed = closed_at[(evaluated - 1) % 8];
+
+    // closures changed inside a window and between windows
+    if (fair && fair_at[(evaluated - 3) % 8] && closed != closed_at[(evaluated - 3) % 8]) begin
+      closed_inside++;
+    end
+    if (fair && !fair_at[(evaluated - 3) % 8] && closed != window_closed) begin
+      closed_between++;
+    end
+    if (fair) begin
+      window_closed = closed;
+    end
 
     for (int c = 0; c < CHANNELS; c++) begin
       logic [PER_CHANNEL-1:0] stocked;
@@ -542,6 +600,7 @@ module voq_port_tb;
       int goal = target[c];
       int seen = int'(field[2:0]) * 4 + int'(field[4:3]);
       bit ask_target = 0;
+      bit closed_skip = 0;
       bit class_bit;
       string where;
       string wanted;
@@ -568,6 +627,16 @@ module voq_port_tb;
       end
       expected = pointer[c][kind] < 0 ? -1 : round_robin(chosen_from, pointer[c][kind]);
 
+      // decisions next to a change of the closed flag
+      if (fair && goal >= 0 && stocked[goal]) begin
+        if (closed_at[(evaluated - 2) % 8][goal % 4] != closed[goal % 4]) begin
+          closed_before++;
+        end
+        if (closed_at[evaluated % 8][goal % 4] != closed[goal % 4]) begin
+          closed_after++;
+        end
+      end
+
       // window target
       if (fair && goal < 0) begin
         if (dropped_period[c] == period) begin
@@ -576,8 +645,14 @@ module voq_port_tb;
         end else begin
           where = {where, " (window, no target)"};
         end
-      end else if (fair && !stocked[goal]) begin
-        where = {where, $sformatf(" (window, target %0d skipped)", goal)};
+      end else if (fair && (!stocked[goal] || closed[goal % 4])) begin
+        if (stocked[goal]) begin
+          where = {where, $sformatf(" (window, target %0d of closed VC %0d skipped)", goal, goal % 4)};
+          closed_skips++;
+          closed_skip = 1;
+        end else begin
+          where = {where, $sformatf(" (window, target %0d skipped)", goal)};
+        end
         skips++;
         pointer[c][2] = goal;
         target[c] = -1;
@@ -591,6 +666,9 @@ module voq_port_tb;
         ask_target = 1;
       end else if (goal < 0) begin
         record_target(c, stocked, evaluated, period);
+        if (target[c] >= 0 && closed[target[c] % 4]) begin
+          closed_records++;
+        end
       end
 
       request_at[index][c] = field[6] ? seen : -1;
@@ -619,6 +697,9 @@ module voq_port_tb;
         if (!credit[c * PER_CHANNEL + seen]) begin
           creditless_targets++;
         end
+        if (closed != '0) begin
+          other_closed_targets++;
+        end
         if (!target_stood[c] && period >= target_period[c] + 2) begin
           standing_targets++;
           target_stood[c] = 1;
@@ -645,6 +726,9 @@ module voq_port_tb;
         end
         if (expected >= 0) begin
           pointed_requests++;
+        end
+        if (closed_skip) begin
+          closed_skip_picks++;
         end
         if (fair) begin
           window_picks[c][high[seen]]++;
@@ -962,12 +1046,14 @@ module voq_port_tb;
       end
     end
     settle();
+    closed_random = 1;
     for (int round = 0; round < ROUNDS; round++) begin
       int total;
       fill(total);
       serve(4000);
       $display("round %0d: %0d cells", round, total);
     end
+    closed_random = 0;
 
     // Lone sweeps: from pointer 31, queues 31 down to 0 each hold the only
     // cell of their channel and are targets at span positions 63 down to 32.
@@ -1032,6 +1118,24 @@ module voq_port_tb;
     if (creditless_targets == 0 || standing_targets == 0 || passed_over == 0 || fallbacks == 0 || skips == 0 ||
         target_grants == 0 || late_grants == 0 || after_drop[0] == 0 || after_drop[1] == 0) begin
       mismatch("the run missed a window target situation");
+    end
+
+    // closed VCs
+    $display("closed VCs: %0d targets skipped with cells, %0d normal picks made instead, %0d targets recorded, %0d targets asked for beside a closed VC",
+             closed_skips, closed_skip_picks, closed_records, other_closed_targets);
+    $display("closed VCs: %0d target decisions on a flag changed the cycle before, %0d on one changed the cycle after, %0d changes inside a window, %0d between windows",
+             closed_before, closed_after, closed_inside, closed_between);
+    $display("FIGURE closed_targets_skipped %0d", closed_skips);
+    $display("FIGURE closed_skip_picks %0d", closed_skip_picks);
+    $display("FIGURE closed_targets_recorded %0d", closed_records);
+    $display("FIGURE targets_beside_closed %0d", other_closed_targets);
+    $display("FIGURE closed_changed_before %0d", closed_before);
+    $display("FIGURE closed_changed_after %0d", closed_after);
+    $display("FIGURE closed_changed_in_window %0d", closed_inside);
+    $display("FIGURE closed_changed_between_windows %0d", closed_between);
+    if (closed_skips == 0 || closed_skip_picks == 0 || closed_records == 0 || other_closed_targets == 0 ||
+        closed_before == 0 || closed_after == 0 || closed_inside == 0 || closed_between == 0) begin
+      mismatch("the run missed a closed VC situation");
     end
 
     // span positions and class pointers after fair grants
