@@ -38,6 +38,7 @@ module tb;
     wire  [319:0] xb_data;
     logic [35:0]  cfg_credit_limit;
     logic [35:0]  cfg_threshold;
+    logic [3:0]   cfg_east_closed;
     logic         cfg_inject_single;
     logic         cfg_inject_double;
     wire          ev_crc;
@@ -76,6 +77,7 @@ module tb;
         credit_ok = '0;
         cfg_credit_limit = '0;
         cfg_threshold = {4{9'h1FF}};
+        cfg_east_closed = 4'h0;
         cfg_inject_single = 1'b0;
         cfg_inject_double = 1'b0;
     end

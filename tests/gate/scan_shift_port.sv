@@ -44,6 +44,7 @@ module tb;
         .xb_data           (),
         .cfg_credit_limit  (36'd0),
         .cfg_threshold     (36'd0),
+        .cfg_east_closed   (4'd0),
         .cfg_inject_single (1'b0),
         .cfg_inject_double (1'b0),
         .ev_crc            (),

@@ -29,6 +29,7 @@ module voq_port (
     output wire [319:0] xb_data,
     input  wire [35:0]  cfg_credit_limit,
     input  wire [35:0]  cfg_threshold,
+    input  wire [3:0]   cfg_east_closed,
     input  wire         cfg_inject_single,
     input  wire         cfg_inject_double,
     output wire         ev_crc,
