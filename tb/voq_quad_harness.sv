@@ -2833,6 +2833,11 @@ module voq_quad_harness (
     return int'(slot / WINDOW_PERIOD);
   endfunction
 
+  // Slot of a first beat within the window period, 0 to 3 in a window
+  function automatic int period_slot(longint tx_cycle, int phase);
+    return int'(((tx_cycle - core_release_cycle) / 2 + WINDOW_FRAME - phase) % WINDOW_PERIOD);
+  endfunction
+
   function automatic string order_listing(int channel, int first, int last);
     string listing = "";
     for (int i = first; i < last && i < order_key[channel].size(); i++) begin
@@ -2907,8 +2912,9 @@ module voq_quad_harness (
   // Queues of one channel in one port, with every request granted. Normal
   // slots take the queues round-robin in runs of up to three, because a
   // pick sees its pointer move only with its grant five cycles later. A
-  // window serves its target in all four slots, and the targets follow the
-  // queue order one queue a window.
+  // window asks for its target in its first three slots, and the grant of
+  // the first drops the target before the fourth, which makes a normal
+  // pick. The targets follow the queue order one queue a window.
   task automatic check_window_targets(int channel, int first, int last, string what);
     for (int step = 0; step < WINDOW_PERIOD; step++) begin
       int phase = ((window_phase < 0 ? 0 : window_phase) + step) % WINDOW_PERIOD;
@@ -2920,7 +2926,7 @@ module voq_quad_harness (
       for (int i = first; i < last && i < order_key[channel].size(); i++) begin
         int window = window_of(order_cycle[channel][i], phase);
         int key = order_key[channel][i];
-        if (window < 0) begin
+        if (window < 0 || period_slot(order_cycle[channel][i], phase) == WINDOW_SLOTS - 1) begin
           normal.push_back(key);
         end else begin
           window_cells++;
@@ -2939,7 +2945,7 @@ module voq_quad_harness (
       end
       if (single && follows_rotation(normal, 3) && follows_rotation(targets, 1)) begin
         if (window_phase_held(phase, channel, what)) begin
-          $display("%s: channel %0d rotates over %0d cells, %0d of them in %0d windows, one target each", what, channel,
+          $display("%s: channel %0d rotates over %0d cells, %0d of them targets of %0d windows, one target each", what, channel,
                    normal.size() + window_cells, window_cells, targets.size());
         end
         return;
