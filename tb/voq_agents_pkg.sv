@@ -167,6 +167,7 @@ package voq_agents_pkg;
     int port_in_channel;
     int vc;
     bit counts;              // 0 for a return that the quad ignores in reset
+    longint granted;         // grant register cycle of its cell, or -1
   } credit_return_t;
 
   class voq_central;
@@ -185,6 +186,8 @@ package voq_agents_pkg;
     int delay_max = 6;
     bit hold_returns;
     int let_out;             // held returns that go out all the same
+    int let_out_port = -1;   // held returns that go out only for this port in channel, or any
+    int let_out_vc = -1;
     bit forced_returns;      // returns go out even in reset, for boundary cases
     bit lenient;             // while a core reset takes hold, partial and old cells pass
     bit quiet;               // in reset after it took hold, when no beat may appear
@@ -192,6 +195,12 @@ package voq_agents_pkg;
 
     longint beats_seen;
     int cells_seen;
+
+    // Longest time from a cell's grant to the return of its credit, over
+    // the cells granted from span_from on. The grant register holds the
+    // grant six cycles before beat 0 reaches the east pins.
+    int span_most;
+    longint span_from;
 
     function new(int channel, voq_model model);
       this.channel = channel;
@@ -205,6 +214,8 @@ package voq_agents_pkg;
       watching = 0;
       beats_seen = 0;
       cells_seen = 0;
+      span_most = 0;
+      span_from = 0;
     endfunction
 
     function void reset();
@@ -212,15 +223,22 @@ package voq_agents_pkg;
       returns.delete();
       hold_returns = 0;
       let_out = 0;
+      let_out_port = -1;
+      let_out_vc = -1;
     endfunction
 
-    function void add_return(int port_in_channel, int vc, longint due, bit counts = 1);
+    function void add_return(int port_in_channel, int vc, longint due, bit counts = 1, longint granted = -1);
       credit_return_t entry;
       entry.due = due;
       entry.port_in_channel = port_in_channel;
       entry.vc = vc;
       entry.counts = counts;
+      entry.granted = granted;
       returns.push_back(entry);
+    endfunction
+
+    function bit may_let_out(credit_return_t entry);
+      return (let_out_port < 0 || entry.port_in_channel == let_out_port) && (let_out_vc < 0 || entry.vc == let_out_vc);
     endfunction
 
     function void step(longint cycle, logic valid, logic sop, logic [1:0] beat_vc, logic [2:0] beat_port,
@@ -253,7 +271,7 @@ package voq_agents_pkg;
             if (record != null && !record.void_cell) begin
               cells_seen++;
               model.east_sent(channel * 8 + port_in_channel, vc);
-              add_return(port_in_channel, vc, cycle + delay_min + ($urandom % (delay_max - delay_min + 1)));
+              add_return(port_in_channel, vc, cycle + delay_min + ($urandom % (delay_max - delay_min + 1)), 1, cycle0 - 6);
             end
             valid = 1'b0;
           end
@@ -277,9 +295,12 @@ package voq_agents_pkg;
 
       if ((!quiet && (!hold_returns || let_out > 0)) || forced_returns) begin
         foreach (returns[i]) begin
-          if (returns[i].due <= cycle) begin
+          if (returns[i].due <= cycle && (!hold_returns || forced_returns || may_let_out(returns[i]))) begin
             if (hold_returns && let_out > 0) begin
               let_out--;
+            end
+            if (returns[i].granted >= span_from && returns[i].granted >= 0 && cycle - returns[i].granted > span_most) begin
+              span_most = int'(cycle - returns[i].granted);
             end
             credit_valid = 1'b1;
             credit_vc = returns[i].vc[1:0];
