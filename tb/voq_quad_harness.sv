@@ -3372,7 +3372,7 @@ module voq_quad_harness (
   endtask
 
   // ------------------------------------------------------------------
-  // a low-class cell that needs its destination's last east credit
+  // low-class cells that need their destination's last east credit
 
   // first beats and credit returns of destination 0 on VC0
   bit scarce_watch;
@@ -3380,28 +3380,49 @@ module voq_quad_harness (
   int scarce_source [$];
   longint scarce_returned [$];
   int scarce_delay;
-  int scarce_short;
 
-  // Last-credit holds, counted by voq_alloc_watch where it is bound. These
-  // take no initial value here, because the watch sets hold_watched from
-  // its own initial block.
-  bit hold_watched;
-  longint hold_taken;
-  longint hold_refused;
-  longint hold_refused_most;
+  // Wishes and reservations as the allocator watch counts them, per
+  // channel, where it is bound. watch_bound takes no initial value here,
+  // because the watch sets it from its own initial block.
+  bit watch_bound;
+  longint watch_slots;
+  longint watch_wishes [CHANNELS];
+  longint watch_overwritten [CHANNELS];
+  longint watch_served [CHANNELS];
+  longint watch_moved_on [CHANNELS];
+  longint watch_dropped [CHANNELS];
+  longint watch_passes [CHANNELS];
+  longint watch_choices [CHANNELS];
+  longint watch_refused [CHANNELS];
+  longint watch_spared [CHANNELS];
+  longint watch_left_out [CHANNELS];
+  int watch_longest;
 
-  // port 1's own traffic, one VC1 cell for destination 1 every 8 cycles
-  bit scarce_own;
+  // port 1's own VC1 cells for destination 1, one every scarce_own cycles
+  int scarce_own;
 
   initial begin
     scarce_watch = 0;
     scarce_delay = 3;
-    scarce_short = 0;
     scarce_own = 0;
+    watch_slots = 0;
+    watch_longest = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      watch_wishes[c] = 0;
+      watch_overwritten[c] = 0;
+      watch_served[c] = 0;
+      watch_moved_on[c] = 0;
+      watch_dropped[c] = 0;
+      watch_passes[c] = 0;
+      watch_choices[c] = 0;
+      watch_refused[c] = 0;
+      watch_spared[c] = 0;
+      watch_left_out[c] = 0;
+    end
   end
 
   always @(posedge clk_core) begin
-    if (scarce_own && cycle % 8 == 0) begin
+    if (scarce_own > 0 && cycle % scarce_own == 0) begin
       void'(queue_cell(1, 1, id_of(1, 1), 0));
     end
   end
@@ -3425,108 +3446,204 @@ module voq_quad_harness (
     return int'(((at - core_release_cycle) / 2) % WINDOW_PERIOD);
   endfunction
 
-  // Cycles between port 0's last two cells, or -1 until the last four
-  // intervals agree.
-  function automatic int scarce_loop();
-    longint own [$];
-    foreach (scarce_sent[i]) begin
-      if (scarce_source[i] == 0) begin
-        own.push_back(scarce_sent[i]);
-      end
-    end
-    if (own.size() < 5) begin
-      return -1;
-    end
-    for (int i = own.size() - 4; i < own.size() - 1; i++) begin
-      if (own[i + 1] - own[i] != own[i] - own[i - 1]) begin
-        return -1;
-      end
-    end
-    return int'(own[$] - own[own.size() - 2]);
-  endfunction
-
-  function automatic longint last_return();
-    return scarce_returned.size() > 0 ? scarce_returned[$] : -1;
-  endfunction
-
   // Position of a cycle in the 256-cycle frame of eight windows, in slots
   function automatic int frame_slot_after_release(longint at);
     return int'(((at - core_release_cycle) / 2) % (8 * WINDOW_PERIOD));
   endfunction
 
+  // The interval between port 0's cells that the last eight intervals show
+  // most often, or -1 with fewer than nine cells. A window asks for port
+  // 0's queue before its credit is back and so takes a returned credit a
+  // slot early, which shortens an interval now and then.
+  function automatic int scarce_loop();
+    longint own [$];
+    int counts [int];
+    int best = -1;
+    foreach (scarce_sent[i]) begin
+      if (scarce_source[i] == 0) begin
+        own.push_back(scarce_sent[i]);
+      end
+    end
+    if (own.size() < 9) begin
+      return -1;
+    end
+    for (int i = own.size() - 8; i < own.size(); i++) begin
+      int gap = int'(own[i] - own[i - 1]);
+      counts[gap] = counts.exists(gap) ? counts[gap] + 1 : 1;
+      if (best < 0 || counts[gap] > counts[best]) begin
+        best = gap;
+      end
+    end
+    return best;
+  endfunction
+
+  // Waiting bounds under scarce credit, for a central stage that returns
+  // every credit within span cycles of its grant. A reservation ends
+  // within H = span + 320 cycles, and a lone cell leaves within K x P
+  // cycles plus the pipeline, where P = 4 x span + 1,568 and K is the
+  // number of queues of a channel in a port. The pipeline is the bound of
+  // the cell latency.
+  localparam int CELL_LATENCY_BOUND = 19;
+
+  function automatic int scarce_bound(int span);
+    return DEST_PORTS / (2 * model.group) * (4 * span + 1568) + CELL_LATENCY_BOUND;
+  endfunction
+
+  function automatic int reservation_bound(int span);
+    return span + 320;
+  endfunction
+
   // With EAST_LIMIT[0] at 1, port 0's stream to destination 0 has one cell
   // on the east edge at a time, and the return delay is set so that a cell
-  // leaves every target cycles. The delay is found by measuring the loop
-  // with port 0 alone and correcting it, because the quad's own part of the
-  // loop is not a testbench constant.
+  // leaves every target cycles in normal slots. The quad's own part of the
+  // loop is not a testbench constant, so it is found at the 32-cycle loop,
+  // where the windows meet the stream at the same slot every time, by
+  // measuring the loop with port 0 alone and correcting the delay. A longer
+  // loop drifts against the windows until one takes a returned credit a
+  // slot early, and then it can settle a slot short, so it takes its delay
+  // from that part.
+  int scarce_part;
+
+  initial begin
+    scarce_part = -1;
+  end
+
   task automatic scarce_calibrate(int target);
     int loop = -1;
+    if (target != 32 && scarce_part > 0) begin
+      scarce_delay = target - scarce_part;
+      $display("credit loop of %0d cycles in normal slots at a return delay of %0d cycles", target, scarce_delay);
+      return;
+    end
     scarce_sent.delete();
     scarce_source.delete();
     scarce_watch = 1;
     start_stream(0, 0, id_of(0, 0));
-    for (int tries = 0; tries < 8 && loop != target; tries++) begin
+    for (int tries = 0; tries < 8 && loop != 32; tries++) begin
       set_return_delay(scarce_delay, scarce_delay);
-      wait_cycles(400 * target / 32);
+      wait_cycles(400);
       loop = scarce_loop();
-      if (loop > 0 && loop != target) begin
-        scarce_delay = scarce_delay + target - loop > 1 ? scarce_delay + target - loop : 1;
+      if (loop > 0 && loop != 32) begin
+        scarce_delay = scarce_delay + 32 - loop > 1 ? scarce_delay + 32 - loop : 1;
       end
     end
     stop_traffic();
     drain(4000);
     scarce_watch = 0;
-    if (loop != target) begin
-      mismatch($sformatf("no return delay gives a %0d-cycle credit loop (last delay %0d, loop %0d)", target, scarce_delay, loop));
-    end else begin
-      $display("credit loop of %0d cycles at a return delay of %0d cycles", loop, scarce_delay);
+    if (loop != 32) begin
+      mismatch($sformatf("no return delay gives a 32-cycle credit loop (last delay %0d, loop %0d)", scarce_delay, loop));
+      return;
+    end
+    scarce_part = 32 - scarce_delay;
+    $display("credit loop of 32 cycles at a return delay of %0d cycles", scarce_delay);
+    if (target != 32) begin
+      scarce_delay = target - scarce_part;
+      $display("credit loop of %0d cycles in normal slots at a return delay of %0d cycles", target, scarce_delay);
     end
   endtask
 
-  // Port 0 streams high-class VC0 cells to destination 0 and port 1 sends
-  // one low-class VC0 cell there. In case B ports 2 and 3 add high-class
-  // VC1 streams to destinations 2 and 3, and in case C the same streams
-  // stay in low class. The loop keeps its phase against the slot count
-  // once it runs, so phase k starts the streams 2k cycles after a multiple
-  // of 256 cycles from the release. In case A the returned credit reaches
-  // the quad in a different slot for every k, and B and C can move it.
+  // Waits for every cell of lone to leave, or for horizon cycles after the
+  // last of them arrived. A cell's wait runs from its first beat on rx, or
+  // from cycle from when that is later and the cell was still there, to its
+  // first beat on tx. longest is -1 when a cell had not left.
+  task automatic wait_lone_cells(voq_cell lone [$], int horizon, longint from, output int longest);
+    bit waiting = 1;
+    while (waiting) begin
+      waiting = 0;
+      foreach (lone[i]) begin
+        longint since = lone[i].rx_cycle > from ? lone[i].rx_cycle : from;
+        if (lone[i].tx_cycle == 0 && (lone[i].rx_cycle == 0 || cycle - since <= horizon + 2)) begin
+          waiting = 1;
+        end
+      end
+      if (waiting) begin
+        wait_cycles(1);
+      end
+    end
+    longest = 0;
+    foreach (lone[i]) begin
+      longint since = lone[i].rx_cycle;
+      if (from > since && (lone[i].tx_cycle == 0 || lone[i].tx_cycle > from)) begin
+        since = from;
+      end
+      if (lone[i].tx_cycle == 0) begin
+        longest = -1;
+      end else if (longest >= 0 && lone[i].tx_cycle - since > longest) begin
+        longest = int'(lone[i].tx_cycle - since);
+      end
+    end
+  endtask
+
+  // One VC0 cell for destination 0 from each of ports 1 to count
+  task automatic queue_lone_cells(int count, output voq_cell lone [$]);
+    lone.delete();
+    @(posedge clk_core);
+    for (int p = 1; p <= count; p++) begin
+      lone.push_back(queue_cell(p, 0, id_of(0, 0), 0));
+    end
+  endtask
+
+  function automatic string lone_listing(voq_cell lone [$]);
+    string listing = "";
+    foreach (lone[i]) begin
+      listing = {listing, $sformatf(" port %0d from cycle %0d (%0d after the release) %s;", lone[i].source, lone[i].rx_cycle,
+                                    lone[i].rx_cycle - core_release_cycle, lone[i].tx_cycle == 0 ? string'("still waiting")
+                                    : $sformatf("left after %0d cycles", lone[i].tx_cycle - lone[i].rx_cycle))};
+    end
+    return listing;
+  endfunction
+
+  // Port 0 streams high-class VC0 cells to destination 0, and ports 1 to
+  // lone_ports send one low-class VC0 cell each. Every phase holds two
+  // contests. In the first the lone cells follow port 0's first cell, so
+  // they meet the return of its credit, which phase k moves by k slots
+  // against the windows (against the frame of eight windows when counted
+  // is set). In the second they come after ten loops, once the windows
+  // have pulled the stream: a window asks for port 0's queue without
+  // credit and so takes a credit that returns in the slot before the
+  // window, so the returns of a steady stream keep out of some slots.
   //
-  // The scarce run stops at its first late cell. With counted set, a late
-  // cell is only counted, and the lone cell is watched for up to horizon
-  // cycles, so that waits past the bound are measured too.
+  // others adds VC1 streams of ports 2 and up to destinations 2 and up, or
+  // all to destination 2 with one_dest, at VC1's threshold. own sends port
+  // 1's own VC1 cells to destination 1, one every own cycles, until its
+  // lone cell has left. limit sets EAST_LIMIT[0] once the loop is
+  // calibrated at 1. With zero the second contest holds destination 0's
+  // returns for 80 cycles, writes EAST_LIMIT[0] to 0 while the wishes
+  // stand, releases the returns, waits 400 cycles with no VC0 cell leaving,
+  // and raises the limit to 1 again.
   //
-  // limit sets EAST_LIMIT[0] once the loop is calibrated at 1, and own
-  // turns on port 1's own VC1 traffic from the start of the streams until
-  // its lone cell has left. hold_refused_most is the most slots of one
-  // phase in which a hold refused a request with two credits free.
-  task automatic scarce_sweep(string key, int others, int threshold, output int late, output int worst,
-                              input int target = 32, int phases = WINDOW_PERIOD, bit counted = 0,
-                              int horizon = ALLOC_BOUND, int limit = 1, bit own = 0);
-    string tag = limit > 1 ? $sformatf("%s_limit%0d", key, limit) : key;
-    string name = counted ? $sformatf("%s case %s, %0d-cycle loop, DESTS = %0d", test_name, tag, target, DEST_PORTS / model.group)
-                          : $sformatf("scarce case %s at DESTS = %0d", key, DEST_PORTS / model.group);
-    int slots = counted ? 8 * WINDOW_PERIOD : WINDOW_PERIOD;
+  // Every lone cell must leave within the specification's bound from its
+  // first beat, or from the raise, with R measured as the longest time from
+  // a grant on channel 0 to its return. Where the allocator watch is bound,
+  // every reservation must end within H, and with zero a wish must be
+  // dropped in every phase.
+  task automatic scarce_sweep(string key, int others, bit one_dest, int threshold, int target, int phases, bit counted,
+                              int limit, int own, int lone_ports, bit zero, output int longest);
+    string name = $sformatf("%s case %s, %0d-cycle loop, DESTS = %0d", test_name, key, target, DEST_PORTS / model.group);
+    string tag = $sformatf("%s_%s_loop%0d_dests%0d", test_name, key, target, DEST_PORTS / model.group);
     bit seen [8 * WINDOW_PERIOD];
-    int worst_phase = -1;
     int phases_seen = 0;
-    longint start;
-    late = 0;
-    worst = 0;
-    hold_refused_most = 0;
+    int worst_phase = -1;
+    int horizon = scarce_bound(target);
+    int span;
+    int bound;
+    longest = 0;
 
     core_reset_pulse();
     set_plan(0, 63);
     bring_east_limit[0] = 1;
     bring_threshold[0] = 4;
     bring_up_limit[0][0] = 12;
-    bring_up_limit[1][0] = 4;
+    for (int p = 1; p <= lone_ports; p++) begin
+      bring_up_limit[p][0] = 4;
+    end
     void'(use_id(0, 0));
     for (int p = 2; p < 2 + others; p++) begin
       bring_up_limit[p][1] = 12;
-      void'(use_id(p, p));
+      void'(use_id(one_dest ? 2 : p, one_dest ? 2 : p));
     end
-    if (own) begin
-      bring_up_limit[1][1] = 16;
+    if (own > 0) begin
+      bring_up_limit[1][1] = 40;
       void'(use_id(1, 1));
     end
     bring_up();
@@ -3534,22 +3651,25 @@ module voq_quad_harness (
     for (int p = 0; p < PORTS; p++) begin
       upstream[p].frame_pacing = 0;
     end
-    if (others == 0) begin
-      scarce_calibrate(target);
-    end
+    scarce_calibrate(target);
     if (limit != 1) begin
       write_east_limit(0, limit);
     end
     set_return_delay(scarce_delay, scarce_delay);
+    central[0].span_most = 0;
+    central[0].span_from = cycle;
+    watch_longest = 0;
 
     for (int phase = 0; phase < phases; phase++) begin
-      voq_cell lone;
-      int waited;
+      voq_cell lone [$];
+      int waits [2];
       int loop;
-      int slot;
-      longint returned;
-      longint refused;
-      start = core_release_cycle + 256 * ((cycle + 256 - core_release_cycle) / 256) + 2 * phase;
+      int slot = -1;
+      longint dropped = watch_dropped[0];
+      longint start = core_release_cycle + 256 * ((cycle + 256 - core_release_cycle) / 256) + 2 * phase;
+      if (watchdog_cycles < cycle + 4 * horizon + 20000) begin
+        watchdog_cycles = cycle + 4 * horizon + 20000;
+      end
       while (cycle + 1 < start) begin
         wait_cycles(1);
       end
@@ -3557,82 +3677,106 @@ module voq_quad_harness (
       scarce_source.delete();
       scarce_returned.delete();
       scarce_watch = 1;
-      refused = hold_refused;
       start_stream(0, 0, id_of(0, 0));
       for (int p = 2; p < 2 + others; p++) begin
-        start_stream(p, 1, id_of(p, p));
+        start_stream(p, 1, one_dest ? id_of(2, 2) : id_of(p, p));
       end
       scarce_own = own;
-      wait_cycles(320 * target / 32);
-      loop = scarce_loop();
-      returned = last_return();
-      slot = returned < 0 ? -1 : counted ? frame_slot_after_release(returned) : slot_after_release(returned);
-      if (slot >= 0 && !seen[slot]) begin
-        seen[slot] = 1;
-        phases_seen++;
+
+      // first contest, at the return of port 0's first credit
+      while (scarce_sent.size() == 0 && cycle < start + 1000) begin
+        wait_cycles(1);
+      end
+      queue_lone_cells(lone_ports, lone);
+      wait_lone_cells(lone, horizon, 0, waits[0]);
+      if (waits[0] < 0 || waits[0] > horizon) begin
+        mismatch($sformatf("%s, phase %0d, first contest: a lone cell waited past %0d cycles:%s", name, phase, horizon,
+                           lone_listing(lone)));
+        return;
+      end
+      if (scarce_returned.size() > 0 && (limit > 1 || lone[0].rx_cycle < scarce_returned[0])) begin
+        slot = counted ? frame_slot_after_release(scarce_returned[0]) : slot_after_release(scarce_returned[0]);
+        if (!seen[slot]) begin
+          seen[slot] = 1;
+          phases_seen++;
+        end
       end
 
-      send_lone_cell(1, 0, horizon, lone, waited, 0);
-      scarce_own = 0;
-      refused = hold_refused - refused;
-      if (refused > hold_refused_most) begin
-        hold_refused_most = refused;
+      // second contest, on the steady stream
+      while (cycle < start + 320 * target / 32) begin
+        wait_cycles(1);
       end
-      if (refused > 0) begin
-        $display("%s, phase %0d: a last-credit hold refused a request with two credits free in %0d slots", name, phase, refused);
-      end
-      if (waited < 0 || waited > ALLOC_BOUND) begin
-        late++;
-        if (counted) begin
-          $display("%s, phase %0d: loop %0d cycles, credit returned in slot %0d, port 1's cell late, %s", name, phase, loop,
-                   slot, waited < 0 ? $sformatf("still waiting after %0d cycles", horizon) : $sformatf("left after %0d cycles", waited));
-          if (waited > worst) begin
-            worst = waited;
-            worst_phase = phase;
-          end
-        end
-        stop_traffic();
-        while (lone.tx_cycle == 0 && cycle - lone.rx_cycle < 8000) begin
+      loop = scarce_loop();
+      queue_lone_cells(lone_ports, lone);
+      if (zero) begin
+        longint written;
+        longint raised;
+        while (lone[0].rx_cycle == 0) begin
           wait_cycles(1);
         end
-        if (!counted) begin
-          mismatch($sformatf("%s, phase %0d: port 1's VC0 cell that arrived in cycle %0d, %0d after the release, %s, bound %0d (loop %0d cycles, credit returned in slot %0d)",
-                             name, phase, lone.rx_cycle, lone.rx_cycle - core_release_cycle,
-                             lone.tx_cycle == 0 ? "never left" : $sformatf("left only after the streams stopped, %0d cycles", lone.tx_cycle - lone.rx_cycle),
-                             ALLOC_BOUND, loop, slot));
+        central[0].hold_returns = 1;
+        wait_cycles(80);
+        write_east_limit(0, 0);
+        written = cycle;
+        central[0].span_from = cycle;
+        central[0].hold_returns = 0;
+        wait_cycles(400);
+        foreach (scarce_sent[i]) begin
+          if (scarce_sent[i] > written + 16) begin
+            mismatch($sformatf("%s, phase %0d: a VC0 cell of port %0d left for destination 0 in cycle %0d, %0d cycles after EAST_LIMIT[0] was written to 0",
+                               name, phase, scarce_source[i], scarce_sent[i], scarce_sent[i] - written));
+            return;
+          end
         end
+        if (watch_bound && watch_dropped[0] == dropped) begin
+          mismatch($sformatf("%s, phase %0d: no wish of channel 0 was dropped when EAST_LIMIT[0] was written to 0", name, phase));
+          return;
+        end
+        raised = cycle;
+        write_east_limit(0, 1);
+        wait_lone_cells(lone, horizon, raised, waits[1]);
       end else begin
-        if (waited > worst) begin
-          worst = waited;
+        wait_lone_cells(lone, horizon, 0, waits[1]);
+      end
+      scarce_own = 0;
+      if (waits[1] < 0 || waits[1] > horizon) begin
+        mismatch($sformatf("%s, phase %0d, second contest: a lone cell waited past %0d cycles (loop %0d cycles):%s", name, phase,
+                           horizon, loop, lone_listing(lone)));
+        return;
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (waits[i] > longest) begin
+          longest = waits[i];
           worst_phase = phase;
         end
-        $display("%s, phase %0d: loop %0d cycles, credit returned in slot %0d, port 1's cell left after %0d cycles",
-                 name, phase, loop, slot, waited);
       end
+      $display("%s, phase %0d: first credit back in slot %0d, lone cells left within %0d cycles; loop %0d cycles, within %0d cycles",
+               name, phase, slot, waits[0], loop, waits[1]);
       stop_traffic();
       drain(4000);
       scarce_watch = 0;
     end
 
-    // Port 1's own grants on channel 0 move port 0's returns, so with own
-    // traffic the phases do not step the return through the slots.
-    if (others == 0 && !own && phases_seen != phases) begin
-      if (counted) begin
-        scarce_short++;
-        $display("%s: the returned credit met only %0d of the %0d slots", name, phases_seen, phases);
-      end else begin
-        mismatch($sformatf("%s: the returned credit met only %0d of the %0d slots", name, phases_seen, phases));
+    span = central[0].span_most;
+    bound = scarce_bound(span);
+    $display("%s: %0d phases, the longest wait %0d cycles (phase %0d), bound %0d for returns within %0d cycles of their grant",
+             name, phases, longest, worst_phase, bound, span);
+    $display("FIGURE %s_longest_cycles %0d", tag, longest);
+    $display("FIGURE %s_bound_cycles %0d", tag, bound);
+    if (longest > bound) begin
+      mismatch($sformatf("%s: a lone cell waited %0d cycles, bound %0d", name, longest, bound));
+    end
+    if (watch_bound) begin
+      $display("FIGURE %s_reservation_cycles %0d", tag, watch_longest);
+      if (watch_longest > reservation_bound(span)) begin
+        mismatch($sformatf("%s: a reservation stood %0d cycles, bound %0d", name, watch_longest, reservation_bound(span)));
       end
     end
-    if (counted) begin
-      $display("%s: %0d phases, %0d late cells, the longest wait of the cells that left %0d cycles (phase %0d)", name,
-               phases, late, worst, worst_phase);
-      $display("FIGURE %s_%s_%0d_late %0d", test_name, tag, target, late);
-      $display("FIGURE %s_%s_%0d_longest_cycles %0d", test_name, tag, target, worst);
-    end else begin
-      $display("%s: %0d phases, %0d late cells, the longest wait of the others %0d cycles (phase %0d)", name,
-               phases, late, worst, worst_phase);
-      $display("FIGURE scarce_wait_%s_%0d_cycles %0d", key, DEST_PORTS / model.group, worst);
+
+    // The first credit's return follows the start of the streams only when
+    // nothing else on channel 0 contends with port 0's first cell.
+    if (others == 0 && own == 0 && phases_seen != phases) begin
+      mismatch($sformatf("%s: the first contests met only %0d of the %0d slots", name, phases_seen, phases));
     end
   endtask
 
@@ -3640,10 +3784,10 @@ module voq_quad_harness (
   // one low-class VC0 cell for it and HELD_CELLS cells in each of the 24
   // queues of channel 0 on VC1 to VC3, which are high class. Every east
   // limit starts at 0, so the cells wait in their queues. VC0 then opens at
-  // 1, port 1 loses the first contest to port 0 by class and reserves the
-  // credit, and VC1 to VC3 open while the return of that credit is held.
-  // Once the return goes out, port 1 serves its other queues and asks for
-  // destination 0 only as a window target or once they are below threshold.
+  // 1, port 1 loses the first contest to port 0 by class, and VC1 to VC3
+  // open while the return of that credit is held. Once the return goes
+  // out, port 1 serves its other queues, and its VC0 queue is asked for
+  // only when its fair pointer comes to it, as a window target.
   localparam int HELD_CELLS = 14;
 
   task automatic scarce_held_elsewhere();
@@ -3662,7 +3806,9 @@ module voq_quad_harness (
     int worst_idle;
     int idle_bound;
     int alone;
+    int waited;
     int waiting;
+    int span;
 
     loop = 32;
     leg = loop;
@@ -3746,10 +3892,13 @@ module voq_quad_harness (
     end
     wait_cycles(8);
     released = cycle;
+    central[0].span_most = 0;
+    central[0].span_from = released;
+    watch_longest = 0;
     hold_returns(0);
 
     waiting = 1;
-    while (waiting > 0 && cycle < released + 6000) begin
+    while (waiting > 0 && cycle < opened + scarce_bound(loop) + 100) begin
       wait_cycles(8);
       waiting = lone.tx_cycle == 0 ? 1 : 0;
       foreach (others[i]) begin
@@ -3762,9 +3911,9 @@ module voq_quad_harness (
     stop_traffic();
     drain(4000);
     scarce_watch = 0;
+    span = central[0].span_most;
     if (waiting > 0) begin
-      mismatch($sformatf("%s: %0d of port 1's cells had not left %0d cycles after the returns went out", name, waiting,
-                         stopped - released));
+      mismatch($sformatf("%s: %0d of port 1's cells had not left %0d cycles after VC0 opened", name, waiting, stopped - opened));
     end
 
     // Idle time of the returned credit against port 0 alone
@@ -3798,49 +3947,55 @@ module voq_quad_harness (
       end
     end
 
-    // The reservation ends in the first slot in which port 1 asks for
-    // another queue, and it asks in every slot while it has one. Port 0
-    // then loses channel 0 for at most one normal slot to the grant pointer
-    // and the four slots of a window that ranks port 1 first, so the credit
-    // stands idle at most six slots longer than with port 0 alone. We allow
-    // one window period.
-    idle_bound = 2 * WINDOW_PERIOD;
+    // A credit reserved for port 1 is idle while port 1 serves other
+    // queues, at most for as long as a reservation can stand.
+    idle_bound = reservation_bound(span);
     if (worst_idle > idle_bound) begin
       mismatch($sformatf("%s: destination 0's credit, returned in cycle %0d, %0d after the release, stood idle %0d cycles longer than with port 0 alone, bound %0d",
                          name, worst_return, worst_return - core_release_cycle, worst_idle, idle_bound));
     end
+    if (watch_bound && watch_longest > reservation_bound(span)) begin
+      mismatch($sformatf("%s: a reservation stood %0d cycles, bound %0d", name, watch_longest, reservation_bound(span)));
+    end
 
-    // Port 1's cell is held to the lone-cell bound once its other queues are empty.
+    // VC0 opened with port 1's cell waiting, so its wait runs from there.
     foreach (others[i]) begin
       if (others[i].tx_cycle > last_other) begin
         last_other = others[i].tx_cycle;
       end
     end
+    waited = lone.tx_cycle == 0 ? -1 : int'(lone.tx_cycle - opened);
     alone = lone.tx_cycle == 0 ? -1 : lone.tx_cycle > last_other ? int'(lone.tx_cycle - last_other) : 0;
-    if (alone < 0 || alone > ALLOC_BOUND) begin
+    if (waited < 0 || waited > scarce_bound(span)) begin
       mismatch($sformatf("%s: port 1's VC0 cell %s, bound %0d", name,
-                         alone < 0 ? "never left" : $sformatf("left %0d cycles after its port's other cells", alone),
-                         ALLOC_BOUND));
+                         waited < 0 ? "never left" : $sformatf("left %0d cycles after VC0 opened", waited), scarce_bound(span)));
     end
 
     $display("%s: port 1 lost the first contest (attempt %0d) and sent %0d cells of 24 other queues; the credit stood idle at most %0d cycles longer than with port 0 alone (leg %0d cycles), bound %0d",
              name, attempts, others.size(), worst_idle, leg, idle_bound);
-    $display("%s: port 1's VC0 cell left %0d cycles after VC0 opened and %0d after its port's last other cell", name,
-             lone.tx_cycle == 0 ? -1 : int'(lone.tx_cycle - opened), alone);
+    $display("%s: port 1's VC0 cell left %0d cycles after VC0 opened, bound %0d, and %0d after its port's last other cell", name,
+             waited, scarce_bound(span), alone);
     $display("FIGURE scarce_idle_D_%0d_cycles %0d", DEST_PORTS / model.group, worst_idle);
-    $display("FIGURE scarce_wait_D_%0d_cycles %0d", DEST_PORTS / model.group, lone.tx_cycle == 0 ? -1 : int'(lone.tx_cycle - opened));
+    $display("FIGURE scarce_wait_D_%0d_cycles %0d", DEST_PORTS / model.group, waited);
     $display("FIGURE scarce_alone_D_%0d_cycles %0d", DEST_PORTS / model.group, alone);
+    if (watch_bound) begin
+      $display("FIGURE scarce_reservation_D_%0d_cycles %0d", DEST_PORTS / model.group, watch_longest);
+    end
   endtask
 
   // EAST_LIMIT[0] at 1 and a 32-cycle credit loop, so the single east
-  // credit of destination 0 comes back once per window period
+  // credit of destination 0 comes back once per window period. In case B
+  // ports 2 and 3 add high-class VC1 streams to destinations 2 and 3, and
+  // in case C the same streams stay in low class.
   task automatic run_scarce();
-    int late;
-    int worst;
+    string keys [3] = '{"A", "B", "C"};
+    int others [3] = '{0, 2, 2};
+    int thresholds [3] = '{'h1FF, 4, 'h1FF};
     power_on();
-    scarce_sweep("A", 0, 'h1FF, late, worst);
-    scarce_sweep("B", 2, 4, late, worst);
-    scarce_sweep("C", 2, 'h1FF, late, worst);
+    foreach (keys[i]) begin
+      int longest;
+      scarce_sweep(keys[i], others[i], 0, thresholds[i], 32, WINDOW_PERIOD, 0, 1, 0, 1, 0, longest);
+    end
     // The 24 queues of case D exist only at DESTS = 64.
     if (model.group == 1) begin
       scarce_held_elsewhere();
@@ -3848,120 +4003,76 @@ module voq_quad_harness (
     finish_traffic(4000);
   endtask
 
-  // The same cases at credit loops longer than the window period, for
-  // which the specification gives no bound. The phases cover every slot of
-  // the loop against the frame, and for the 66-cycle loop every slot of
-  // the frame, since that loop drifts through it. Late cells are counted
-  // and reported in one mismatch at the end.
+  // The same cases at credit loops longer than the window period. The
+  // phases cover every slot of the loop against the frame, and for the
+  // 66-cycle loop every slot of the frame, since that loop drifts through
+  // it.
   task automatic run_scarce_loops();
     string keys [3] = '{"A", "B", "C"};
     int targets [3] = '{64, 66, 128};
     int phases [3] = '{32, 128, 64};
-    int late_cases = 0;
-    int late_cells = 0;
-    string listing = "";
     power_on();
-    foreach (targets[i]) begin
-      foreach (keys[k]) begin
-        int late;
-        int worst;
-        scarce_sweep(keys[k], k == 0 ? 0 : 2, k == 1 ? 4 : 'h1FF, late, worst, targets[i], phases[i], 1,
-                     4 * ALLOC_BOUND);
-        if (late > 0) begin
-          late_cases++;
-          late_cells += late;
-          listing = {listing, $sformatf(" %s/%0d: %0d of %0d,", keys[k], targets[i], late, phases[i])};
-        end
-      end
+    for (int n = 0; n < 9; n++) begin
+      int k = n % 3;
+      int i = n / 3;
+      int longest;
+      scarce_sweep(keys[k], k == 0 ? 0 : 2, 0, k == 1 ? 4 : 'h1FF, targets[i], phases[i], 1, 1, 0, 1, 0, longest);
     end
     finish_traffic(4000);
-    if (scarce_short > 0) begin
-      listing = {listing, $sformatf(" and %0d case A sweeps missed slots of the frame,", scarce_short)};
-    end
-    if (late_cells > 0 || scarce_short > 0) begin
-      mismatch($sformatf("scarce_loops at DESTS = %0d: %0d lone cells waited past %0d cycles in %0d of 9 sweeps (case/loop:%s)",
-                         DEST_PORTS / model.group, late_cells, ALLOC_BOUND, late_cases, listing.substr(0, listing.len() - 2)));
-    end
   endtask
 
-  // Case A with more on the lone cell's port, or with a larger east limit.
-  // In case E port 1 also sends a low-class VC1 cell to destination 1 on
-  // channel 0 every 8 cycles, so its select asks for that queue while its
-  // destination-0 request is in flight. Case F runs case A at an
-  // EAST_LIMIT[0] of 2 and 3, where port 0's credits come back in
-  // successive slots. Case G runs case B at an EAST_LIMIT[0] of 8 and
-  // counts the slots in which a hold refused another port's request
-  // although the request register showed two or more free credits, with
-  // none of them granted in the slot before.
+  // Case A with more on the lone cell's port, or with larger east limits,
+  // after the cases of the design review (Last credit).
   //
-  // Case G needs the 128-cycle loop, because port 0 gets only a third of
-  // channel 0 against ports 2 and 3 and must still use all eight credits
-  // before port 1 can find the last one. It keeps the return delay of the
-  // 128-cycle case E run just before it.
+  // * E (R1): port 1 also sends a low-class VC1 cell to destination 1 every
+  //   8 cycles, so its select asks for that queue while its destination-0
+  //   request is in flight.
+  // * F (R2): EAST_LIMIT[0] of 2 to 8, where port 0's credits come back in
+  //   successive slots and the partitions see two of them free at once.
+  // * G (R4): case B at an EAST_LIMIT[0] of 8, where the reservation of port
+  //   1's wish must refuse port 0 and ports 2 and 3 only the last credit. It
+  //   needs the 128-cycle loop, because port 0 gets only a third of channel
+  //   0 against ports 2 and 3 and must still use all eight credits before
+  //   port 1 can find the last one.
   //
-  // Case E runs every slot of the frame at the 32-cycle loop and the
-  // phases of scarce_loops at the longer ones. Case F runs every slot of
-  // the frame, and case G every slot of the window period.
+  // E runs every slot of the frame at the 32-cycle loop and the phases of
+  // scarce_loops at the longer ones, F every slot of the frame and G every
+  // slot of the window period. Where the allocator watch is bound, G must
+  // show requests for a reserved destination let through with two credits
+  // free.
   task automatic run_scarce_mixed();
-    string keys [6] = '{"E", "E", "E", "F", "F", "E"};
-    int targets [6] = '{32, 64, 66, 32, 32, 128};
-    int phases [6] = '{128, 32, 128, 128, 128, 64};
-    int limits [6] = '{1, 1, 1, 2, 3, 1};
-    int late_cases = 0;
-    int late_cells = 0;
-    int late;
-    int worst;
-    longint refused;
-    longint taken;
-    string listing = "";
-    string failures = "";
+    string keys [12] = '{"E", "E", "E", "E", "F_limit2", "F_limit3", "F_limit4", "F_limit5", "F_limit6", "F_limit7",
+                         "F_limit8", "G_limit8"};
+    int targets [12] = '{32, 64, 66, 128, 32, 32, 32, 32, 32, 32, 32, 128};
+    int phases [12] = '{128, 32, 128, 64, 128, 128, 128, 128, 128, 128, 128, 16};
+    int limits [12] = '{1, 1, 1, 1, 2, 3, 4, 5, 6, 7, 8, 8};
+    longint spared = 0;
+    longint refused = 0;
     power_on();
     foreach (keys[i]) begin
-      scarce_sweep(keys[i], 0, 'h1FF, late, worst, targets[i], phases[i], 1, 2 * ALLOC_BOUND, limits[i], keys[i] == "E");
-      if (late > 0) begin
-        late_cases++;
-        late_cells += late;
-        listing = {listing, $sformatf(" %s/%0d/limit %0d: %0d of %0d,", keys[i], targets[i], limits[i], late, phases[i])};
+      int longest;
+      if (i == 11) begin
+        spared = watch_spared[0];
+        refused = watch_refused[0];
+      end
+      scarce_sweep(keys[i], i == 11 ? 2 : 0, 0, i == 11 ? 4 : 'h1FF, targets[i], phases[i], 1, limits[i], i < 4 ? 8 : 0, 1, 0,
+                   longest);
+      if (i == 11) begin
+        spared = watch_spared[0] - spared;
+        refused = watch_refused[0] - refused;
       end
     end
-
-    refused = hold_refused;
-    taken = hold_taken;
-    scarce_sweep("G", 2, 4, late, worst, 128, WINDOW_PERIOD, 1, 2 * ALLOC_BOUND, 8);
-    refused = hold_refused - refused;
-    taken = hold_taken - taken;
-    if (late > 0) begin
-      late_cases++;
-      late_cells += late;
-      listing = {listing, $sformatf(" G/128/limit 8: %0d of %0d,", late, WINDOW_PERIOD)};
-    end
-    $display("scarce_mixed case G: %0d last-credit holds taken, %0d slots in which one refused a request with two credits free",
-             taken, refused);
-    $display("FIGURE scarce_mixed_G_holds %0d", taken);
-    $display("FIGURE scarce_mixed_G_refused_slots %0d", refused);
-    $display("FIGURE scarce_mixed_G_refused_most %0d", hold_refused_most);
     finish_traffic(4000);
-
-    if (late_cells > 0) begin
-      failures = $sformatf("%0d lone cells waited past %0d cycles in %0d of 7 sweeps (case/loop/limit:%s)", late_cells,
-                           ALLOC_BOUND, late_cases, listing.substr(0, listing.len() - 2));
-    end
-    if (scarce_short > 0) begin
-      failures = {failures, failures == "" ? "" : "; ", $sformatf("%0d case F sweeps missed slots of the frame", scarce_short)};
-    end
-
-    // A hold is taken from the credit bits of its own slot, and a design
-    // may give up its claim only once the next registration shows a second
-    // free credit, so one refused slot in a phase is allowed.
-    if (!hold_watched) begin
-      failures = {failures, failures == "" ? "" : "; ", "the allocator watch is not bound, so holds were not counted"};
-    end else if (hold_refused_most > 1) begin
-      failures = {failures, failures == "" ? "" : "; ",
-                  $sformatf("in case G a last-credit hold refused requests with two credits free in %0d slots, %0d in one phase, bound 1",
-                            refused, hold_refused_most)};
-    end
-    if (failures != "") begin
-      mismatch($sformatf("scarce_mixed at DESTS = %0d: %s", DEST_PORTS / model.group, failures));
+    if (!watch_bound) begin
+      mismatch("scarce_mixed: the allocator watch is not bound, so case G cannot count the requests that reservations let through");
+    end else begin
+      $display("scarce_mixed case G: %0d requests for a reserved destination let through with two credits free, %0d refused the last credit",
+               spared, refused);
+      $display("FIGURE scarce_mixed_G_spared_requests %0d", spared);
+      $display("FIGURE scarce_mixed_G_refused_requests %0d", refused);
+      if (spared == 0) begin
+        mismatch("scarce_mixed case G: no request for a reserved destination came with two credits free");
+      end
     end
   endtask
 

@@ -33,8 +33,9 @@ done
 # the partition's modules and nets. The allocator watch is bound the same way.
 # BENCH_UPSETS lets the testbench flip bits in the SRAM models, and their
 # package goes ahead of them.
-quad_sources=(tb/voq_upset_pkg.sv models/*.v "$rtl"/common/*.v "$rtl"/port/*.v "$rtl"/quad/*.v
-              tb/voq_port_checks.sv tb/voq_alloc_watch.sv tb/voq_model_pkg.sv tb/voq_agents_pkg.sv tb/voq_quad_harness.sv tb/voq_quad_tb.sv)
+# The watch reports through the model's package, so the package comes first.
+quad_sources=(tb/voq_upset_pkg.sv tb/voq_model_pkg.sv models/*.v "$rtl"/common/*.v "$rtl"/port/*.v "$rtl"/quad/*.v
+              tb/voq_port_checks.sv tb/voq_alloc_watch.sv tb/voq_agents_pkg.sv tb/voq_quad_harness.sv tb/voq_quad_tb.sv)
 port_sources=(models/*.v "$rtl"/common/*.v "$rtl"/port/*.v tb/voq_model_pkg.sv tb/voq_port_tb.sv)
 
 # build TOP OPTIONS_AND_SOURCES...

@@ -31,8 +31,8 @@ for dests in "${sizes[@]}"; do
     quad_units=$(ls "$rtl"/quad/*.v | grep -v '/voq_quad\.v$')
     echo "building the testbench at DESTS=$dests in $out"
     if ! verilator --binary --timing --assert -j "$jobs" -Wno-fatal -DBENCH_UPSETS --top-module voq_quad_tb \
-           -Mdir "$out/obj" -o voq_quad_tb tb/voq_upset_pkg.sv models/*.v "$rtl"/common/*.v "$rtl"/port/*.v $quad_units "$out/voq_quad.v" \
-           tb/voq_port_checks.sv tb/voq_alloc_watch.sv tb/voq_model_pkg.sv tb/voq_agents_pkg.sv tb/voq_quad_harness.sv tb/voq_quad_tb.sv \
+           -Mdir "$out/obj" -o voq_quad_tb tb/voq_upset_pkg.sv tb/voq_model_pkg.sv models/*.v "$rtl"/common/*.v "$rtl"/port/*.v $quad_units \
+           "$out/voq_quad.v" tb/voq_port_checks.sv tb/voq_alloc_watch.sv tb/voq_agents_pkg.sv tb/voq_quad_harness.sv tb/voq_quad_tb.sv \
            > "$out/build.log" 2>&1; then
         tail -30 "$out/build.log"
         echo "DESTS=$dests: build failed"
