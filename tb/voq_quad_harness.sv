@@ -4021,8 +4021,8 @@ module voq_quad_harness (
     finish_traffic(4000);
   endtask
 
-  // Case A with more on the lone cell's port, or with larger east limits,
-  // after the cases of the design review (Last credit).
+  // Case A with more on the lone cell's port, more contenders or other east
+  // limits, after the cases of the design review (Last credit, Wishes).
   //
   // * E (R1): port 1 also sends a low-class VC1 cell to destination 1 every
   //   8 cycles, so its select asks for that queue while its destination-0
@@ -4034,18 +4034,32 @@ module voq_quad_harness (
   //   needs the 128-cycle loop, because port 0 gets only a third of channel
   //   0 against ports 2 and 3 and must still use all eight credits before
   //   port 1 can find the last one.
+  // * own_high (R6): port 1's own traffic on channel 0 is high class, a VC1
+  //   cell for destination 1 every 2 cycles at a threshold of 4, so its
+  //   select asks for the lone cell only as a window target.
+  // * three_ports (F2): ports 1 and 2 each hold a lone cell, so three ports
+  //   contend for the last credit.
+  // * one_other_dest: ports 2 and 3 stream high-class VC1 cells to
+  //   destination 2, whose credit is ample. The reservation pointer must not
+  //   move with them, as it once did.
+  // * limit_zero: EAST_LIMIT[0] is written to 0 while the wishes stand and
+  //   raised again.
   //
   // E runs every slot of the frame at the 32-cycle loop and the phases of
-  // scarce_loops at the longer ones, F every slot of the frame and G every
-  // slot of the window period. Where the allocator watch is bound, G must
-  // show requests for a reserved destination let through with two credits
-  // free.
+  // scarce_loops at the longer ones, G every slot of the window period, and
+  // the others every slot of the frame. Where the allocator watch is bound,
+  // G must show requests for a reserved destination let through with two
+  // credits free, and the run must meet target requests that follow a
+  // granted one and so make no wish (case W-2). The closed_vc case follows.
   task automatic run_scarce_mixed();
-    string keys [12] = '{"E", "E", "E", "E", "F_limit2", "F_limit3", "F_limit4", "F_limit5", "F_limit6", "F_limit7",
-                         "F_limit8", "G_limit8"};
-    int targets [12] = '{32, 64, 66, 128, 32, 32, 32, 32, 32, 32, 32, 128};
-    int phases [12] = '{128, 32, 128, 64, 128, 128, 128, 128, 128, 128, 128, 16};
-    int limits [12] = '{1, 1, 1, 1, 2, 3, 4, 5, 6, 7, 8, 8};
+    string keys [16] = '{"E", "E", "E", "E", "F_limit2", "F_limit3", "F_limit4", "F_limit5", "F_limit6", "F_limit7",
+                         "F_limit8", "G_limit8", "own_high", "three_ports", "one_other_dest", "limit_zero"};
+    int targets [16] = '{32, 64, 66, 128, 32, 32, 32, 32, 32, 32, 32, 128, 32, 32, 32, 32};
+    int phases [16] = '{128, 32, 128, 64, 128, 128, 128, 128, 128, 128, 128, 16, 128, 128, 128, 128};
+    int limits [16] = '{1, 1, 1, 1, 2, 3, 4, 5, 6, 7, 8, 8, 1, 1, 1, 1};
+    int others [16] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 2, 0, 0, 2, 0};
+    int thresholds [16] = '{'h1FF, 'h1FF, 'h1FF, 'h1FF, 'h1FF, 'h1FF, 'h1FF, 'h1FF, 'h1FF, 'h1FF, 'h1FF, 4, 4, 4, 4, 4};
+    int owns [16] = '{8, 8, 8, 8, 0, 0, 0, 0, 0, 0, 0, 0, 2, 0, 0, 0};
     longint spared = 0;
     longint refused = 0;
     power_on();
@@ -4055,25 +4069,115 @@ module voq_quad_harness (
         spared = watch_spared[0];
         refused = watch_refused[0];
       end
-      scarce_sweep(keys[i], i == 11 ? 2 : 0, 0, i == 11 ? 4 : 'h1FF, targets[i], phases[i], 1, limits[i], i < 4 ? 8 : 0, 1, 0,
-                   longest);
+      scarce_sweep(keys[i], others[i], i == 14, thresholds[i], targets[i], phases[i], 1, limits[i], owns[i], i == 13 ? 2 : 1,
+                   i == 15, longest);
       if (i == 11) begin
         spared = watch_spared[0] - spared;
         refused = watch_refused[0] - refused;
       end
     end
     finish_traffic(4000);
+    closed_vc();
+    finish_traffic(4000);
     if (!watch_bound) begin
       mismatch("scarce_mixed: the allocator watch is not bound, so case G cannot count the requests that reservations let through");
     end else begin
       $display("scarce_mixed case G: %0d requests for a reserved destination let through with two credits free, %0d refused the last credit",
                spared, refused);
+      $display("scarce_mixed: %0d target requests after a granted one made no wish", watch_left_out[0]);
       $display("FIGURE scarce_mixed_G_spared_requests %0d", spared);
       $display("FIGURE scarce_mixed_G_refused_requests %0d", refused);
+      $display("FIGURE scarce_mixed_left_out_requests %0d", watch_left_out[0]);
       if (spared == 0) begin
         mismatch("scarce_mixed case G: no request for a reserved destination came with two credits free");
       end
+      // A shared queue has one request in flight, so below DESTS = 64 a
+      // target is never asked for twice in a row.
+      if (watch_left_out[0] == 0 && model.group == 1) begin
+        mismatch("scarce_mixed: no target request followed a granted one without credit, so none showed that it makes no wish");
+      end
     end
+  endtask
+
+  // Design review case W-1. EAST_LIMIT[2] is 0 and port 1 holds VC2 cells
+  // for destination 3, the first queue after its fair pointer, which stands
+  // at its reset value after a core reset. Its low-class VC1 cell for
+  // destination 4 loses every normal slot to high-class VC0 streams of
+  // ports 2 and 3 to destinations 5 and 6, so it leaves only as a window
+  // target. The closed VC must delay it no more than a queue without cells
+  // would, so it must leave within the select bound, and the VC2 cells
+  // within that bound of the limit being raised. Each of 16 phases moves
+  // the VC1 cell's arrival one slot against the windows.
+  task automatic closed_vc();
+    string name = $sformatf("scarce_mixed case closed_vc at DESTS = %0d", DEST_PORTS / model.group);
+    int longest [2] = '{0, 0};
+    for (int phase = 0; phase < WINDOW_PERIOD; phase++) begin
+      voq_cell closed [$];
+      voq_cell lone [$];
+      int waits [2];
+      longint start;
+      longint raised;
+      core_reset_pulse();
+      set_plan(0, 63);
+      bring_east_limit[2] = 0;
+      bring_threshold[0] = 4;
+      for (int p = 2; p < 4; p++) begin
+        bring_up_limit[p][0] = 12;
+        void'(use_id(p + 3, p + 3));
+      end
+      bring_up_limit[1][1] = 4;
+      bring_up_limit[1][2] = 4;
+      void'(use_id(3, 3));
+      void'(use_id(4, 0));
+      bring_up();
+      for (int p = 0; p < PORTS; p++) begin
+        upstream[p].frame_pacing = 0;
+      end
+      set_return_delay(4, 4);
+      for (int k = 0; k < 4; k++) begin
+        closed.push_back(queue_cell(1, 2, id_of(3, 3), 0));
+      end
+      for (int p = 2; p < 4; p++) begin
+        start_stream(p, 0, id_of(p + 3, p + 3));
+      end
+      start = core_release_cycle + 256 * ((cycle + 256 - core_release_cycle) / 256) + 2 * phase;
+      while (cycle + 1 < start) begin
+        wait_cycles(1);
+      end
+      lone.push_back(queue_cell(1, 1, id_of(4, 0), 0));
+      wait_lone_cells(lone, select_bound(), 0, waits[0]);
+      if (waits[0] < 0 || waits[0] > select_bound()) begin
+        mismatch($sformatf("%s, phase %0d: port 1's VC1 cell behind a closed VC2 queue waited past %0d cycles:%s", name, phase,
+                           select_bound(), lone_listing(lone)));
+        return;
+      end
+      foreach (closed[k]) begin
+        if (closed[k].tx_cycle != 0) begin
+          mismatch($sformatf("%s, phase %0d: a VC2 cell left while EAST_LIMIT[2] was 0", name, phase));
+          return;
+        end
+      end
+      raised = cycle;
+      write_east_limit(2, 63);
+      wait_lone_cells(closed, select_bound(), raised, waits[1]);
+      if (waits[1] < 0 || waits[1] > select_bound()) begin
+        mismatch($sformatf("%s, phase %0d: port 1's VC2 cells waited past %0d cycles after EAST_LIMIT[2] was raised:%s", name,
+                           phase, select_bound(), lone_listing(closed)));
+        return;
+      end
+      for (int i = 0; i < 2; i++) begin
+        longest[i] = waits[i] > longest[i] ? waits[i] : longest[i];
+      end
+      $display("%s, phase %0d: the VC1 cell left after %0d cycles, the VC2 cells within %0d of the raise", name, phase, waits[0],
+               waits[1]);
+      stop_traffic();
+      drain(4000);
+    end
+    $display("%s: the VC1 cell waited at most %0d cycles and the VC2 cells %0d after the raise, bound %0d", name, longest[0],
+             longest[1], select_bound());
+    $display("FIGURE scarce_mixed_closed_vc_dests%0d_longest_cycles %0d", DEST_PORTS / model.group, longest[0]);
+    $display("FIGURE scarce_mixed_closed_vc_dests%0d_raised_cycles %0d", DEST_PORTS / model.group, longest[1]);
+    $display("FIGURE scarce_mixed_closed_vc_dests%0d_bound_cycles %0d", DEST_PORTS / model.group, select_bound());
   endtask
 
   // ------------------------------------------------------------------
@@ -4434,7 +4538,7 @@ module voq_quad_harness (
       "reserve_channels": watchdog_cycles = 200000;
       "window_order,reserve_channels": watchdog_cycles = 260000;
       "scarce_loops": watchdog_cycles = 6000000;
-      "scarce_mixed": watchdog_cycles = 4000000;
+      "scarce_mixed": watchdog_cycles = 6000000;
       default: watchdog_cycles = 25000;
     endcase
     fork

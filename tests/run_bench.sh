@@ -8,14 +8,16 @@ cd "$(dirname "$0")/.."
 # requests is the partition testbench's only run. starvation sweeps every
 # phase of the lone cell cases, which the sign-off bench leaves out.
 # scarce_loops repeats scarce at credit loops of 64, 66 and 128 cycles.
-# scarce_mixed runs only when named. It repeats scarce with the lone cell's
-# port sending to another destination and at east limits above 1.
-# BENCH_JOBS sets the build's threads.
+# scarce_mixed repeats it with the lone cell's port sending to another
+# destination in either class, at east limits of 2 to 8, with three
+# contending ports, with two streams to one other destination and with a
+# limit written to 0, adds a closed VC ahead of another VC's cell, and needs
+# the allocator watch. BENCH_JOBS sets the build's threads.
 out=${BENCH_OUT:-build/bench}
 rtl=${BENCH_RTL:-rtl}
 jobs=${BENCH_JOBS:-4}
 mkdir -p "$out"
-runs=(${BENCH_RUNS:-workload latency errors registers resets reset_transfer link_dequeue line_rate fill fairness protocol window_order reserve_channels starvation scarce scarce_loops requests})
+runs=(${BENCH_RUNS:-workload latency errors registers resets reset_transfer link_dequeue line_rate fill fairness protocol window_order reserve_channels starvation scarce scarce_loops scarce_mixed requests})
 period=0.7111
 
 quad_runs=()

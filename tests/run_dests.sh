@@ -5,8 +5,9 @@ cd "$(dirname "$0")/.."
 
 # Sizes to run, 32 and 16 unless given as arguments. DESTS_RTL takes the RTL
 # from another tree, DESTS_OUT moves the builds and BENCH_JOBS sets their
-# threads. DESTS_RUNS picks runs, such as scarce_loops, which is left out of
-# the default list because it takes minutes at each size.
+# threads. DESTS_RUNS picks runs, such as scarce_loops and scarce_mixed,
+# which are left out of the default list because each takes minutes at each
+# size.
 sizes=("$@")
 if [ ${#sizes[@]} -eq 0 ]; then
     sizes=(32 16)
