@@ -4288,61 +4288,292 @@ module voq_quad_harness (
     rotation_order = '{0, 1, 2, 3};
   endtask
 
-  // The FW-1 case of the scarce run on every channel: port 0 streams
-  // high-class VC0 cells to destination 8c and port 1 holds one low-class
-  // VC0 cell for it, with EAST_LIMIT[0] at 1 and the 32-cycle credit loop.
-  // Without the channel's reservation the cell waits without bound in most
-  // phases of the loop, and the window order that decides which ones turns
-  // with the channel, so each channel is tried at four phases spread over
-  // the window period.
-  localparam int CHANNEL_PHASES [4] = '{1, 5, 10, 14};
+  // The wish and reservation rules on every channel, from the pins. Each
+  // channel c holds its returns, so that every credit that comes back is
+  // one the testbench lets out, and uses destination 8c + 1 on VC0 and
+  // 8c + 2 on VC1, both at an east limit of 1. Port s = c mod 4 streams
+  // high-class VC0 cells to 8c + 1, and the other three ports follow it in
+  // port order as w0, w1 and w2.
+  //
+  // 1. s's first cell takes the credit, and s's queue, its window target,
+  //    is refused in the next window and becomes a wish, which takes the
+  //    free reservation. w0 to w2 then each send one low-class VC0 cell,
+  //    whose targets are refused and become wishes too.
+  // 2. Five returns are let out one at a time. Each must go to the port
+  //    that holds the reservation, which passes on when that port's wish
+  //    is served: s, w0, w1 and w2 in pointer order, then s again, which
+  //    wished once more in the window after its grant. Without the
+  //    reservation s would take every credit by class.
+  // 3. w0 sends another cell and wishes behind s, and the next return goes
+  //    to s, so the reservation passes to w0. EAST_LIMIT[0] then goes to 3
+  //    with one credit out, so two are free at once. Only the last is
+  //    refused to s, so both s and w0 leave, and when the first of them is
+  //    granted in a normal slot it is s, by class.
+  // 4. w2 streams high-class VC1 cells to 8c + 2, whose first takes that
+  //    credit, and w1 sends one VC1 cell there. Both wish, behind s's
+  //    reservation for VC0, with the pointer at w0. EAST_LIMIT[0] is
+  //    written to 0, which drops s's wish, and the reservation passes to
+  //    w1, the first wish at or after the pointer. The next VC1 return must
+  //    then go to w1, where w2 would win by class if s's wish had stood.
+  //
+  // Returns are let out so that the cells granted with them leave in the
+  // middle of the normal slots, once the window phase is known.
+  localparam int RESERVE_SETTLE = 96;
+
+  bit east_watch;
+  longint east_cycle [CHANNELS][$];
+  int east_port [CHANNELS][$];
+  int east_vc [CHANNELS][$];
+  int east_source [CHANNELS][$];
+  int reserve_worst;
+  int normal_contests;
+
+  initial begin
+    east_watch = 0;
+    reserve_worst = 0;
+    normal_contests = 0;
+  end
+
+  always @(negedge clk_core) begin
+    if (east_watch) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (tx_valid[c] && tx_sop[c]) begin
+          east_cycle[c].push_back(cycle);
+          east_port[c].push_back(int'(tx_port[c]));
+          east_vc[c].push_back(int'(tx_vc[c]));
+          east_source[c].push_back(tag_source(tx_data[c]));
+        end
+      end
+    end
+  end
+
+  // index of the next first beat on the channel for a destination and VC, from index from, or -1
+  function automatic int next_departure(int channel, int port_in_channel, int vc, int from);
+    for (int i = from; i < east_cycle[channel].size(); i++) begin
+      if (east_port[channel][i] == port_in_channel && east_vc[channel][i] == vc) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int departures(int channel, int port_in_channel, int vc, int from);
+    int count = 0;
+    for (int i = from; i < east_cycle[channel].size(); i++) begin
+      if (east_port[channel][i] == port_in_channel && east_vc[channel][i] == vc) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic wait_received(voq_cell record);
+    while (record.rx_cycle == 0) begin
+      wait_cycles(1);
+    end
+  endtask
+
+  // Lets out one held return of a destination and VC, then waits for the
+  // cell granted with it and checks its source. Nothing else may follow
+  // within RESERVE_SETTLE cycles.
+  task automatic let_out_to(int channel, int port_in_channel, int vc, int expected, string step);
+    int mark = east_cycle[channel].size();
+    int found;
+    longint released;
+    if (window_phase >= 0) begin
+      while (period_slot(cycle + 14, window_phase) != 8) begin
+        wait_cycles(1);
+      end
+    end
+    central[channel].let_out_port = port_in_channel;
+    central[channel].let_out_vc = vc;
+    central[channel].let_out = 1;
+    released = cycle;
+    found = next_departure(channel, port_in_channel, vc, mark);
+    while (found < 0 && cycle < released + 400) begin
+      wait_cycles(1);
+      found = next_departure(channel, port_in_channel, vc, mark);
+    end
+    if (found < 0) begin
+      mismatch($sformatf("reserve_channels, channel %0d, %s: no cell for destination %0d VC %0d left within 400 cycles of a return",
+                         channel, step, 8 * channel + port_in_channel, vc));
+      return;
+    end
+    if (east_source[channel][found] != expected) begin
+      mismatch($sformatf("reserve_channels, channel %0d, %s: the return of destination %0d VC %0d went to port %0d, the reservation holds it for port %0d",
+                         channel, step, 8 * channel + port_in_channel, vc, east_source[channel][found], expected));
+      return;
+    end
+    if (east_cycle[channel][found] - released > reserve_worst) begin
+      reserve_worst = int'(east_cycle[channel][found] - released);
+    end
+    wait_cycles(RESERVE_SETTLE);
+    if (departures(channel, port_in_channel, vc, mark) != 1) begin
+      mismatch($sformatf("reserve_channels, channel %0d, %s: %0d cells left for destination %0d VC %0d on one returned credit",
+                         channel, step, departures(channel, port_in_channel, vc, mark), 8 * channel + port_in_channel, vc));
+    end
+  endtask
+
+  task automatic reserve_channel(int c);
+    int s = c % PORTS;
+    int w [3];
+    int order [5];
+    int ids [2];
+    int mark;
+    int first;
+    voq_cell lone [$];
+    voq_cell waiter;
+    for (int k = 0; k < 3; k++) begin
+      w[k] = (s + 1 + k) % PORTS;
+    end
+    order = '{s, w[0], w[1], w[2], s};
+    ids[0] = id_of(8 * c + 1, 1);
+    ids[1] = id_of(8 * c + 2, 2);
+    central[c].hold_returns = 1;
+
+    // step 1
+    mark = east_cycle[c].size();
+    start_stream(s, 0, ids[0]);
+    while (departures(c, 1, 0, mark) == 0 && cycle < core_release_cycle + 100000) begin
+      wait_cycles(1);
+    end
+    wait_cycles(RESERVE_SETTLE);
+    lone.delete();
+    for (int k = 0; k < 3; k++) begin
+      lone.push_back(queue_cell(w[k], 0, ids[0], 0));
+    end
+    foreach (lone[k]) begin
+      wait_received(lone[k]);
+    end
+    wait_cycles(RESERVE_SETTLE);
+    if (departures(c, 1, 0, mark) != 1) begin
+      mismatch($sformatf("reserve_channels, channel %0d: %0d cells left for destination %0d on one credit", c,
+                         departures(c, 1, 0, mark), 8 * c + 1));
+      return;
+    end
+
+    // step 2
+    foreach (order[i]) begin
+      let_out_to(c, 1, 0, order[i], $sformatf("return %0d of 5 in pointer order", i + 1));
+    end
+
+    // step 3
+    waiter = queue_cell(w[0], 0, ids[0], 0);
+    wait_received(waiter);
+    wait_cycles(RESERVE_SETTLE);
+    let_out_to(c, 1, 0, s, "the return before two credits come free");
+    mark = east_cycle[c].size();
+    if (window_phase >= 0) begin
+      while (period_slot(cycle + 50, window_phase) != 6) begin
+        wait_cycles(1);
+      end
+    end
+    write_east_limit(0, 3);
+    first = next_departure(c, 1, 0, mark);
+    for (int waited = 0; waited < 400 && departures(c, 1, 0, mark) < 2; waited++) begin
+      wait_cycles(1);
+    end
+    wait_cycles(RESERVE_SETTLE);
+    first = next_departure(c, 1, 0, mark);
+    if (departures(c, 1, 0, mark) != 2 || waiter.tx_cycle == 0) begin
+      mismatch($sformatf("reserve_channels, channel %0d: with two credits free and one reserved for port %0d, %0d cells left, %s port %0d's",
+                         c, w[0], departures(c, 1, 0, mark), waiter.tx_cycle == 0 ? string'("not") : string'("one of them"), w[0]));
+      return;
+    end
+    if (window_phase >= 0 && period_slot(east_cycle[c][first], window_phase) >= WINDOW_SLOTS) begin
+      normal_contests++;
+      if (east_source[c][first] != s) begin
+        mismatch($sformatf("reserve_channels, channel %0d: with two credits free port %0d's low-class cell was granted first in a normal slot, ahead of port %0d's high-class stream, which the reservation must refuse only the last credit",
+                           c, w[0], s));
+        return;
+      end
+    end
+
+    // step 4
+    mark = east_cycle[c].size();
+    start_stream(w[2], 1, ids[1]);
+    while (departures(c, 2, 1, mark) == 0 && cycle < core_release_cycle + 100000) begin
+      wait_cycles(1);
+    end
+    waiter = queue_cell(w[1], 1, ids[1], 0);
+    wait_received(waiter);
+    wait_cycles(RESERVE_SETTLE);
+    write_east_limit(0, 0);
+    wait_cycles(32);
+    let_out_to(c, 2, 1, w[1], "a VC1 return after EAST_LIMIT[0] was written to 0");
+
+    // back to rest
+    write_east_limit(0, 1);
+    stop_traffic();
+    central[c].let_out_port = -1;
+    central[c].let_out_vc = -1;
+    central[c].let_out = 0;
+    central[c].hold_returns = 0;
+    drain(4000);
+  endtask
 
   task automatic run_reserve_channels();
-    int late = 0;
-    int worst = 0;
-    string listing = "";
+    string missing = "";
+    longint counts [7];
+    string kinds [7] = '{"wishes made", "wishes served", "reservations taken", "passes by the pointer", "last credits refused",
+                         "requests let through with two free", "wishes dropped by a zero limit"};
     power_on();
+    // The window phase times the returns and tells normal slots from
+    // windows. Below DESTS = 64 a port asks for one queue only every fourth
+    // slot, so the rotation that finds the phase needs 64.
+    if (window_phase < 0 && model.group == 1) begin
+      allocator_rotation();
+    end
+    core_reset_pulse();
     set_plan(0, 63);
     bring_east_limit[0] = 1;
+    bring_east_limit[1] = 1;
     bring_threshold[0] = 4;
-    bring_up_limit[0][0] = 12;
-    bring_up_limit[1][0] = 4;
-    for (int c = 0; c < CHANNELS; c++) begin
-      void'(use_id(8 * c, 0));
+    bring_threshold[1] = 4;
+    for (int p = 0; p < PORTS; p++) begin
+      bring_up_limit[p][0] = 12;
+      bring_up_limit[p][1] = 12;
     end
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(use_id(8 * c + 1, 1));
+      void'(use_id(8 * c + 2, 2));
+    end
+    set_return_delay(4, 4);
     bring_up();
     for (int p = 0; p < PORTS; p++) begin
       upstream[p].frame_pacing = 0;
     end
-    scarce_calibrate(32);
-    set_return_delay(scarce_delay, scarce_delay);
-
+    east_watch = 1;
     for (int c = 0; c < CHANNELS; c++) begin
-      foreach (CHANNEL_PHASES[i]) begin
-        voq_cell lone;
-        int waited;
-        longint start = core_release_cycle + 256 * ((cycle + 256 - core_release_cycle) / 256) + 2 * CHANNEL_PHASES[i];
-        while (cycle + 1 < start) begin
-          wait_cycles(1);
-        end
-        start_stream(0, 0, id_of(8 * c, 0));
-        wait_cycles(320);
-        send_lone_cell(1, 8 * c, ALLOC_BOUND, lone, waited, 0);
-        if (waited < 0 || waited > ALLOC_BOUND) begin
-          late++;
-          listing = {listing, $sformatf(" c%0d/p%0d", c, CHANNEL_PHASES[i])};
-        end else if (waited > worst) begin
-          worst = waited;
-        end
-        stop_traffic();
-        drain(4000);
-      end
+      reserve_channel(c);
     end
+    east_watch = 0;
     finish_traffic(4000);
-    $display("FIGURE reserve_channels_worst_cycles %0d", worst);
-    if (late > 0) begin
-      mismatch($sformatf("reserve_channels: %0d of %0d lone cells waited past %0d cycles (channel/phase:%s)", late,
-                         CHANNELS * $size(CHANNEL_PHASES), ALLOC_BOUND, listing));
+
+    $display("reserve_channels: every return went to the holder of its reservation, at most %0d cycles from the return to the first beat; %0d of 8 two-credit contests fell in a normal slot",
+             reserve_worst, normal_contests);
+    $display("FIGURE reserve_channels_worst_cycles %0d", reserve_worst);
+    $display("FIGURE reserve_channels_normal_contests %0d", normal_contests);
+    if (window_phase >= 0 && normal_contests == 0) begin
+      mismatch("reserve_channels: no two-credit contest fell in a normal slot, so none showed that only the last credit is refused");
+    end
+
+    // Where the allocator watch is bound, every channel must have met each rule.
+    if (watch_bound) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        counts = '{watch_wishes[c], watch_served[c], watch_passes[c], watch_choices[c], watch_refused[c], watch_spared[c],
+                   watch_dropped[c]};
+        foreach (counts[k]) begin
+          if (counts[k] == 0) begin
+            missing = {missing, $sformatf(" channel %0d no %s,", c, kinds[k])};
+          end
+        end
+        $display("reserve_channels, channel %0d: %0d wishes made, %0d served, %0d reservations taken, %0d by the pointer, %0d last credits refused, %0d requests let through, %0d wishes dropped",
+                 c, counts[0], counts[1], counts[2], counts[3], counts[4], counts[5], counts[6]);
+      end
+      if (missing != "") begin
+        mismatch($sformatf("reserve_channels: the allocator watch saw%s", missing.substr(0, missing.len() - 2)));
+      end
     end
   endtask
 
