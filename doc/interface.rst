@@ -152,6 +152,13 @@ cycles after it is on ``rx``. The odd ports (1 and 3) take 15 or 16 cycles and
 the even ports (0 and 2) 16 or 17, depending on the arrival phase. The bound
 is 19.
 
+A cell that contends for its channel or for the last east credit of its
+destination waits longer, but not without bound while the central stage
+returns every east credit within R cycles of its grant. The specification
+(Waiting bound for a low-class request) gives the bound, 128R + 50,176 cycles
+at ``DESTS`` = 64, half that at 32 and a quarter at 16. A cell of a VC whose
+``EAST_LIMIT`` is 0 waits until the limit is raised.
+
 The row-1 read of a cell is 4 cycles before its beat 1 is on ``tx``. The
 credit pulse for the cell is on ``rx{p}_credit`` 2 cycles after that read when
 it is the only free on its VC in that cycle, and at most 3 cycles after it
@@ -308,6 +315,9 @@ Where requests meet
        and VC until returns bring the count below the new limit.
    * - ``EAST_LIMIT`` or ``THRESHOLD`` raised or lowered in traffic
      - It takes effect at the next comparison, a few cycles after the access.
+   * - ``EAST_LIMIT`` written to 0 while cells of that VC wait
+     - They wait until the limit is raised, and meanwhile they delay no cell
+       of another VC.
    * - A credit return to a count of zero
      - The count stays at zero and ``ERR_EAST`` counts one.
    * - A grant and a return on one count in one cycle

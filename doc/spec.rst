@@ -332,9 +332,13 @@ evaluation for a normal slot at which the channel has no target, it records
 as its target the first queue after its fair pointer that has cells, whether
 or not requests for it are in flight and whether or not its credit is there.
 The target then stands, through as many windows as it takes, until a request
-of the target is granted or the target has no cells at a window evaluation.
-In both cases the fair pointer moves to it and the target is dropped, for the
-rest of the window too, and the next normal evaluation records a new one. A
+made for it as the target is granted, or until a window evaluation finds it
+without cells or of a VC whose east limit is 0 (``cfg_east_closed``, which such
+a target could never use). In each case the fair pointer moves to it and the
+target is dropped, for the rest of the window too, and the next normal
+evaluation records a new one. A target is recorded from a closed VC like any
+other and skipped at the next window evaluation. A normal grant of the
+target's queue moves only the class pointer. A
 queue blocked by its own unanswered requests, or whose credit other ports
 take, therefore keeps its turn, and a queue that fills up between the pointer
 and the target does not pass it. A grant of a target request that arrives
@@ -507,7 +511,10 @@ its port. That is a target request (class bit 1 in a fair slot) that is not
 granted while fewer than two credits of its destination and VC are free, that
 is, while its ``credit_two`` is clear or its channel's grant register holds a
 grant for the same destination and VC. Such a request was refused or lost a
-contest for the last credit. Each port keeps one wish per channel, the
+contest for the last credit. The two requests that a port sends after a
+granted target request of a channel are left out, because they were picked
+before the grant reached the partition and name the target that the grant
+dropped. Each port keeps one wish per channel, the
 destination and VC of that request, and a later such request of the port on
 the channel overwrites it. A wish ends in the slot in which its port is granted
 its destination and VC on that channel, or is granted any target request on
@@ -520,7 +527,12 @@ Each channel reserves the last credit of one wish. While a reservation stands,
 the channel treats another port's request for the reserved destination and VC
 as ineligible when it would take the last credit (fewer than two free, counted
 as above), and eligible as before when more are free. The reserving port's own
-requests are unaffected. The reservation passes when its wish ends or is
+requests are unaffected. While the channel's grant register holds a grant of
+the same destination and VC, the allocator cannot tell from ``credit_two``
+whether a second credit is free beyond the one granted, so it then counts the
+credit as the last, for wishes and refusals alike. With ample credit this can
+refuse another port for one slot, while the holder of the reservation takes
+the credit. The reservation passes when its wish ends or is
 overwritten with another destination or VC. The channel then takes the first
 wish at or after its reservation pointer, in port order, and the pointer moves
 one past that port, so a wish that has just passed the reservation on comes
@@ -618,10 +630,11 @@ it assumes that every earlier target and every other wish waits its longest.
 
 The reserved credit is idle while its port serves other queues, for at most H
 cycles, and other ports can still take every credit but the last. A VC whose
-limit is written to 0 has no wishes, and its cells wait until it is raised. A
-destination that keeps its credits longer than R holds the reservation of its
-channel for as long, and the bound of every other wish on that channel grows
-by as much. The testbench measures the waits under hotspot traffic at every
+limit is written to 0 has no wishes and no targets, and its cells wait until
+it is raised. A destination that keeps its credits longer than R holds the
+reservation of its channel for as long, and it holds the window turn of every
+queue of that port on the channel that comes after its own as a target, so the
+bounds of those queues grow by as much. The testbench measures the waits under hotspot traffic at every
 relative phase of the sources, and the FW-1 case at every phase of loops of
 32, 64, 66 and 128 cycles, with the waiting port's own traffic on the channel
 in either class, at east limits of 1 to 8, and with two more ports streaming
@@ -686,7 +699,10 @@ partitions on ``cfg_*`` pins, so a change takes effect at the next comparison
 and changing one in traffic is safe. The unit that compares against a value
 registers it first (``credits`` the upstream limits, ``select`` the
 thresholds, ``eastcredit`` the east limits), so a new value acts one cycle
-after the register is written.
+after the register is written. ``u_regs`` also registers, per VC, whether
+its east limit is 0 (``cfg_east_closed``, 1 after reset). The allocator reads
+that flag directly, two cycles after the limit is written, and ``select``
+through its own input register, one cycle later still.
 
 Error counters are 16 bits and saturate. A write clears a counter and a read
 never does. The event pulses of the partitions and of ``eastcredit`` are
@@ -1108,7 +1124,9 @@ East strip
 The register port, its synchronizers and the clock, reset and scan pins sit
 at the north edge. Route copy A stands at the height of the port 0 and 1
 boundary, the allocator and ``eastcredit`` in the middle, and copy B at the
-port 2 and 3 boundary. Each port's crossbar source register sits next to its
+port 2 and 3 boundary. The configuration registers of ``u_regs`` (limits,
+thresholds, closed VCs and the injection pulses) stand with the allocator,
+since they feed all four partitions and the middle halves their longest wire. Each port's crossbar source register sits next to its
 partition. Channels 0 to 7 take equal bands of the east edge from north to
 south, 87.5 um each, and each band holds its channel's muxes, output registers
 and credit inputs. The four 328-bit source buses run the full height on M5 and
@@ -1494,23 +1512,26 @@ the testbenches reach them another way.
   value is not specified. Its one run is ``requests``, four rounds of up to
   five queues per channel, filled with no east credit and then drained with
   random credit and random grants, at thresholds of 0, 0x1FF, 2 and 1 for
-  VC0 to VC3. Four sweeps follow, with one cell in every queue. A sweep
-  makes queue j of every channel the target of one window, for j from 0 to
-  31 and then from 31 down to 0, so that each queue is a target once above
-  the fair pointer and once wrapped round. The credit before a window goes
-  to j and the pointer's own queue only, and the window's credit goes to
-  every queue. The thresholds put j's VC in the class of the sweep and the
-  other VCs in the other class, and one channel a window has its target
-  request granted. It checks the window target, the skip and the fallback
-  to the normal pick in every window slot, and that a target that kept its
-  cells and credit through a window was asked for in it. The run fails
-  unless every channel has requested both classes in both kinds of slot,
-  and unless targets were asked for, skipped and passed over for the normal
-  pick. It also fails unless every channel's target was asked for at each
-  of the 63 places of its picker's doubled span (the queue above the
-  pointer, or 32 more when wrapped round) while the normal pick named
-  another queue, and unless normal requests showed both class pointers
-  left in place by a fair grant. It is an extra bench of the partition's
+  VC0 to VC3. In half of the window slots of these rounds the bench favours
+  target requests with its grants, so that grants also land after a new
+  target was recorded. Sweeps follow, two periods of 16 slots for each queue
+  j. In window A every channel's target is j, with every queue's credit in a
+  full sweep and with none in a lone one, and in window B j is skipped. A
+  lone sweep sends the next queue's cells as window A starts, so that they
+  fill between the pointer and the standing target. In a full sweep one
+  channel a step holds three cells in j and has two target requests granted,
+  the second landing after the next target was recorded, and the cell left
+  in j shows that the class pointer stayed where it was. In the rounds
+  ``cfg_east_closed`` is mostly 0, and about once in 24 cycles some VCs close
+  for about 8 cycles, changing in any cycle, inside a window or between
+  windows. The check takes the flag and the credit driven in the cycle before
+  each evaluation. It checks every request, the target asked for without
+  credit, the standing target, the skip of a target without cells or of a
+  closed VC, the fallback to the normal pick and the class bit in every
+  window slot. The run fails unless each of these was seen, unless every
+  channel's target was asked for at each of the 63 places of its picker's
+  doubled span, and unless normal requests showed both class pointers left
+  in place by a fair grant. It is an extra bench of the partition's
   sign-off configuration, so it counts in the mutants check but not at a
   release.
 
