@@ -270,11 +270,9 @@ the same way, against its RTL and the specification.
        it by class, and in the window it is gone. Port 1's cell never leaves
        in 10 of 16 phases of the loop, at ``DESTS`` = 64 and at 16.
      - high
-     - A request for its destination's last east credit that is eligible
-       but not granted reserves that credit for its port, one reservation
-       per channel, until the port is granted it or asks the channel for
-       another destination or VC. Port 1's cell is granted at most the
-       third return that it sees, for any loop.
+     - A window target refused for want of credit becomes its port's wish,
+       and each channel reserves the last credit of one wish at a time (see
+       Wishes below, which replaced the first two forms of the fix).
      - ``test=scarce`` at ``DESTS`` = 64, 32 and 16, every phase of the
        32-cycle loop, also with two more streams on the channel, and
        ``test=scarce_loops`` at loops of 64, 66 and 128 cycles
@@ -312,7 +310,9 @@ returns modelled) and with the quad's testbench. The first fix ranked a
 last-credit request between the classes in the order of the coming window,
 and LC-1 showed that this holds only for short credit loops, so the
 reservation replaced it. F1 and F2 were found on the first version of the
-reservation, and R1 to R5 on the version now on the main line.
+reservation, and R1 to R6 on its second version. The wishes described in the
+next section replaced both, and the fix column says how each case stands
+now.
 
 .. list-table::
    :header-rows: 1
@@ -347,25 +347,28 @@ reservation, and R1 to R5 on the version now on the main line.
        but it applies whenever two credits of one destination and VC come
        free between two request registrations, at any limit of 2 or more.
      - low
-     - The specification states it by its mechanism. Neither credit is the
-       last, so no reservation is taken.
-     - none (stated open)
+     - With the wishes the waiting port's window target is refused once both
+       credits are gone, so it makes a wish and the next credit is held.
+     - ``test=scarce_mixed`` (limits 2 to 8)
    * - F1
      - A reservation stood while its port served other queues of the
        channel, because only a grant of the reserved destination and VC
        ended it. In the probe the credit was held idle for up to 856 cycles
        while the port served 24 other queues of the channel.
      - medium
-     - The reservation also ends in a slot in which its port asks the
-       channel for another destination or VC.
-     - ``test=scarce`` case D, fault ``f1_reservation_kept_elsewhere``
-       (run by hand)
+     - A wish now ends only when it is served or its port's target moves on,
+       so the credit can stay idle, but for at most H cycles (specification,
+       Waiting bound for a low-class request). Ending it earlier was the
+       cause of R1.
+     - ``test=scarce`` case D
    * - F2
      - With three ports contending for one last credit, the waiting port can
        need a fifth return, not the third that the specification stated.
      - low
-     - The specification states the bound for two contenders only.
-     - none (stated)
+     - The wishes take the reservation in pointer order, so a wish waits for
+       at most three others, and the specification's bound holds for any
+       number of contenders.
+     - ``test=scarce_mixed`` (three contenders)
    * - R1
      - FW-1 with port 1 also sending one low-class VC1 cell to destination 1
        every 8 cycles. Port 1 loses the credit and reserves it, its lost
@@ -375,10 +378,9 @@ reservation, and R1 to R5 on the version now on the main line.
        loops of 32, 64, 66 and 128 cycles, at ``DESTS`` = 64 and 16, the
        same as with no reservation at all.
      - medium
-     - Open on the main line. Tried on branch ``alloc-hold``: the hold ends
-       on other requests only after three slots of them in a row while the
-       reserved credit is in the quad.
-     - ``test=scarce_mixed`` (run by hand, fails on the main line)
+     - The wish and its reservation stand until the wish is served, whatever
+       else the port asks the channel for.
+     - ``test=scarce_mixed`` case E
    * - R2
      - FW-1 with ``EAST_LIMIT[0]`` of 2 to 8. Port 0's two credits return
        one slot apart and the partitions see both at once, so neither
@@ -387,9 +389,9 @@ reservation, and R1 to R5 on the version now on the main line.
        reservation is ever taken, and the cell is late in 48 to 120 of 128
        phases.
      - medium
-     - Open on the main line. Tried on branch ``alloc-hold``: a request
-       that loses to a grant of its own destination and VC reserves too.
-     - ``test=scarce_mixed`` (run by hand, fails on the main line)
+     - Port 1's window target is asked for without credit and refused, so it
+       becomes a wish, whatever the limit.
+     - ``test=scarce_mixed`` case F
    * - R3
      - The specification's example of the reservation has port 0 ask in
        every slot, so port 0 loses in slot s as well, and with the pointer
@@ -402,9 +404,10 @@ reservation, and R1 to R5 on the version now on the main line.
        and VC ineligible, also while several credits are free. At a limit of
        8 port 0 was refused in 35 slots with two or more credits free.
      - low
-     - The specification states it. Tried on branch ``alloc-hold``: only a
-       request for the last credit is refused.
-     - ``test=scarce_mixed`` (run by hand)
+     - Only a request that would take the last credit is refused. With a
+       grant of the same destination in the grant register the allocator
+       counts the credit as the last (W-4 below).
+     - ``test=scarce_mixed`` case G
    * - R5
      - The allocator's comments say a hold lasts until its port is granted
        it, and the README and this table still described the ranking.
@@ -419,9 +422,10 @@ reservation, and R1 to R5 on the version now on the main line.
        cell waits past the select bound of 8,448 cycles in 16 of 16 phases,
        on the main line and on ``alloc-hold`` alike.
      - medium
-     - Open. The specification states that no bound is given for it.
-     - probe ``probe_own_high`` on branch ``review-hold`` (not on the main
-       line)
+     - The window target is asked for without credit, so port 1's cell
+       becomes a wish in a window even though select never asks for it in a
+       normal slot, and the reserved credit waits for it.
+     - ``test=scarce_mixed`` (own traffic high class)
 
 The branch ``alloc-hold`` (R1, R2 and R4 mended as in their rows) was
 reviewed the same way and was not merged. With FW-1 at ``DESTS`` = 64 and two
@@ -443,6 +447,86 @@ and 128 cycles with returns in both cycles of a slot and in windows, at
 found no way for a reservation to stand without a holder. It did not look at
 ``DESTS`` = 32, three or more contenders, ``EAST_LIMIT`` written in traffic
 or a core reset during a hold.
+
+Wishes
+------
+
+The wishes replaced the reservation of the last credit. A window target is
+asked for with or without credit and stands until it is granted, a target
+refused for want of credit becomes its port's wish, and each channel reserves
+the last credit of one wish at a time, in pointer order. The change was
+reviewed against its RTL, the specification and the interface, with probes in
+the quad's testbench at ``DESTS`` = 64.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W-1
+     - ``EAST_LIMIT[2]`` is 0 and port 1 holds VC2 cells for destination 3,
+       the first queue after its fair pointer. That queue becomes the window
+       target and, never granted, stands for good, while port 1's low-class
+       VC1 cell for destination 4 loses every normal slot to two high-class
+       streams. It was still waiting after 60,000 cycles, and left 164
+       cycles after the limit was raised.
+     - high
+     - Select skips a target whose VC has an east limit of 0, read from
+       ``cfg_east_closed``, as it skips one without cells. A destination
+       that keeps its credits past R still holds the window turns behind
+       its queue, which the specification now states.
+     - ``test=requests`` (closed VCs), ``test=scarce_mixed`` (a closed VC
+       ahead of another VC's cell)
+   * - W-2
+     - A target granted in the first slot of a window was still asked for
+       in the next two, before the grant reached select. One of those
+       requests was refused and left a wish for a target that had moved on,
+       which then held the channel's reservation for destination 0 with its
+       credit free, and port 0's stream to destination 0 sent nothing for
+       20,000 cycles.
+     - high
+     - The allocator makes no wish from the two target requests of a port
+       and channel that follow a granted target request.
+     - ``test=scarce_mixed``, and the allocator watch of the bench scripts,
+       which checks every wish register in every slot
+   * - W-3
+     - On the first commit of the change, ``requests``, ``scarce`` and
+       ``scarce_loops`` failed on checks of the old rules, and the fault
+       patch ``fw1_no_reservation`` no longer applied.
+     - medium
+     - Both testbenches check the new rules, and the fault patches follow the
+       new RTL.
+     - every default run, sign-off faults
+   * - W-4
+     - With the same destination in the grant register, a target that loses
+       the channel counts as fewer than two free, so it makes a wish, and a
+       reservation then refused other ports in 224 slots with three or more
+       of 63 credits free. No cell was late.
+     - low
+     - The specification states it. ``credit_two`` cannot tell whether a
+       second credit is free beyond the one granted, and a third credit bit
+       would cost 256 more compares.
+     - none (stated)
+   * - W-5
+     - The specification claimed runs that did not yet exist (own traffic in
+       either class, limits 1 to 8), and said that any grant of the target's
+       queue drops it, where only the grant of a target request does.
+     - low
+     - The runs were added and the text corrected.
+     - ``test=scarce_mixed``
+
+Found sound: with ample credit nothing changes (32 beats in 9 cycles, latencies
+of 17 and 2 cycles), the FW-1 case leaves within 80 cycles in 16 phases, no
+credit can be granted twice or past its limit since a wish only removes
+eligibility, grants still name the requested queue, wishes and the reservation
+reset with the core, and the reservation pointer passes over at most three
+other wishes. The arithmetic of the bound checks out once its premises hold.
+The review did not look at ``DESTS`` = 32 and 16, gate level, or a core reset
+while a wish stands.
 
 Resets
 ------
