@@ -127,3 +127,10 @@ says = "DESTS=32 protocol: FAIL"
 patch = "tests/faults/dr4_write_into_read_bank.patch"
 command = "env BENCH_RUNS=fill bash tests/run_bench.sh"
 says = "written and read in one cycle"
+
+# A window target must be asked for without credit, or a cell that select asks
+# for only in windows never becomes a wish. The partition's own bench sees it.
+[[fault]]
+patch = "tests/faults/target_needs_credit.patch"
+command = "env BENCH_RUNS=requests bash tests/run_bench.sh"
+says = "requests       FAIL"

@@ -158,6 +158,10 @@ patch = "tests/faults/fw1_no_reservation.patch"
 fails = "bench:run/test=window_order,reserve_channels"
 
 [[fault]]
+patch = "tests/faults/wish_never_made.patch"
+fails = "bench:run/test=window_order,reserve_channels"
+
+[[fault]]
 patch = "tests/faults/dr12_limits_not_reset.patch"
 fails = "bench:run/test=resets"
 
