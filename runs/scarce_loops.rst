@@ -237,3 +237,58 @@ branch and on the main line alike. The probes stand on branch
 ``review-hold``. A next form needs a hold from a same-destination loss only
 when the grant leaves the last credit, last-credit losers ahead of such
 holds, and a release for a hold whose VC limit is 0.
+
+Wishes
+------
+
+The wishes replaced the reservation (Gelada-VOQ design review, section
+Wishes). A window target is asked for with or without credit and stands until
+it is granted, so a cell that select asks for only in windows still meets
+the allocator, and a target refused for want of credit becomes its port's
+wish, whose destination and VC keep the channel's last credit in turn. The
+scarce runs now hold every lone cell to the specification's bound,
+K x (4R + 1,568) + 19 cycles with R measured in each sweep, and every
+reservation to H = R + 320. Every sweep covers every phase. The quad's
+testbench was built by the bench scripts on the RTL laid out as R31:
+
+=============================================  ===================  ==========  ==========
+case                                           DESTS = 64           32          16
+=============================================  ===================  ==========  ==========
+FW-1 (A, B, C), 32-cycle loop                  94, 145, 103         77, 64, 64  77, 64, 64
+                                               (bound 53,267)
+the same at loops of 64, 66 and 128 cycles     at most 237, 224,    at most     at most
+                                               338                  256         256
+R1 (case E), loops of 32, 64, 66 and 128       126, 190, 196, 273   94 to 276   94 to 276
+R2 (case F), limits 2 to 8                     85                   62          62
+R4 (case G), limit 8, 128-cycle loop           218 (bound 65,555)   65          65
+R6, the waiting port's own traffic high class  129                  98          98
+F2, three ports contend                        126                  111         111
+FW-1 with two streams to one other             170                  62          62
+destination
+``EAST_LIMIT`` written to 0 and raised         94                   94          94
+W-1, a closed VC ahead of another VC's cell    105 (bound 8,448)    27          27
+=============================================  ===================  ==========  ==========
+
+Each entry is the longest wait in cycles. No cell was late. In case G, 215
+requests went through with two credits free and 825 were refused for the
+last credit, and 21,876 target requests that followed a granted one made no
+wish. Case D holds the reserved credit idle for 8 cycles at most, against H =
+375. Throughput (32 beats in 9 cycles), the latencies (17 and 2 cycles) and
+the starvation sweeps (123, 248 and 101 cycles for three, four and two
+streams) hold. The two-stream figure was 89 cycles on the reservation.
+
+Below 64 destinations port 0's shared queue asks once in four slots, so case
+F at limits 5 to 8 never makes the credit scarce and no reservation is taken
+there. A window takes a returned credit one slot earlier than before, so a
+steady FW-1 stream's returns never fall in 4 of the 16 slots, and a nominal
+66-cycle loop settles at 64 cycles in 72 of 128 phases of case A. Each phase
+therefore also runs a contest in which the lone cell follows the stream's
+first cell, and the check that a returned credit met every slot of the frame
+applies to those first contests.
+
+Copies of the RTL with the reservation taken out, with no wish ever made, or
+with the window target asked for only with credit fail the scarce runs and
+``reserve_channels``, with the allocator watch bound (for example "1 wishes,
+but the reservation went to no port that has one") and without it (a lone
+cell still waiting past 54,291 cycles, and "return 2 of 5 in pointer order:
+... went to port 0, the reservation holds it for port 1").
