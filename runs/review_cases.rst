@@ -293,36 +293,31 @@ with the patch applied that run failed with ``bank 0 written and read in one
 cycle (read of cell 0)`` in ``u_port1``. It joined after the release run and
 has not yet been planted by a whole run.
 
-Scarce east credit (FW-1)
--------------------------
+Scarce east credit (FW-1 and the wishes)
+----------------------------------------
 
-The top's configuration lists the fault ``fw1_no_reservation``, which holds
-the allocator's ``reserved_away`` at 0, so no last credit is ever held for a
-port. It names the sign-off bench's run ``test=window_order,reserve_channels``,
-whose second test repeats case A of ``test=scarce`` on every channel at four
-phases of the window period. On a copy of ``rtl/`` with the patch applied
-(commit d770710, built without optimisation) that run failed with::
+The top's configuration lists two faults of the wishes, both named for the
+sign-off bench's run ``test=window_order,reserve_channels``, whose second test
+checks the wish and reservation rules from the pins on every channel.
+``fw1_no_reservation`` holds the allocator's ``reserved_away`` at 0, so no
+last credit is ever held, and ``wish_never_made`` keeps every wish clear. On
+copies of ``rtl/`` with each patch applied (commit fc135f8), a build of the
+sign-off bench's files failed the run with::
 
-    reserve_channels: 16 of 32 lone cells waited past 512 cycles (channel/phase: c0/p5 c0/p10 c1/p5 c1/p10 ... c7/p5 c7/p10)
+    reserve_channels, channel 0, return 2 of 5 in pointer order: the return of
+    destination 1 VC 0 went to port 0, the reservation holds it for port 1
 
-The unmodified RTL passes it with a worst wait of 48 cycles. Until R28 the
-fault ran the bench script with only ``test=scarce``, which fails on it at
-``DESTS`` = 64 in case A (784 cycles against 512, commit 0c980f6), and the
-sign-off run of R28 planted it that way.
+The partition's configuration lists ``target_needs_credit``, which asks for a
+window target only while its credit is seen. Its command runs the partition's
+``requests``, which failed on the patched copy with ``cycle 142 channel 0
+(window, target 2), target asked for: request valid 0, but 0 queues are
+eligible``. The scarce runs catch all three as well (run record, Scarce credit
+at long loops, section Wishes).
 
-Case F1 is covered by case D of ``test=scarce``: port 1 loses destination
-0's credit while it holds 14 cells in each of 24 other queues of channel 0,
-and the returned credit may stand idle at most 32 cycles longer than with
-port 0's stream alone. The RTL passes with 0 cycles. The fault
-``f1_reservation_kept_elsewhere``, run by hand on a build without
-optimisation, fails with ``destination 0's credit, returned in cycle 54834,
-2251 after the release, stood idle 493 cycles longer than with port 0
-alone, bound 32``.
-
-Cases R1, R2 and R4 are covered by ``test=scarce_mixed``, run by hand. It
-fails on the main line's RTL as the review found::
-
-    scarce_mixed at DESTS = 64: 462 lone cells waited past 512 cycles in 6 of 7 sweeps (case/loop/limit: E/32/limit 1: 96 of 128, E/64/limit 1: 28 of 32, E/66/limit 1: 86 of 128, F/32/limit 2: 96 of 128, F/32/limit 3: 96 of 128, E/128/limit 1: 60 of 64); in case G a last-credit hold refused requests with two credits free in 514 slots, 41 in one phase, bound 1
-
-and passes on the RTL of branch ``alloc-hold``, which has no layout that
-meets the top's cell ceiling yet.
+Case F1 is covered by case D of ``test=scarce``, which now holds the reserved
+credit's idle time to H (375 cycles there), and the RTL gives 8 cycles. The
+fault ``f1_reservation_kept_elsewhere`` went with the rule it broke. Cases R1,
+R2, R4 and R6, F2, the two-stream case of the ``alloc-hold`` review and the
+review findings W-1 and W-2 are covered by ``test=scarce_mixed``, which the
+bench scripts now run by default at ``DESTS`` = 64 and ``tests/run_dests.sh``
+runs at 32 and 16 when named. Every one passes on the RTL laid out as R31.
