@@ -60,7 +60,7 @@ flat-timing-case: flow/flat/flat_timing.tcl tests/cases/flat_spef_left_out.tcl t
 	    CHECK_SCRIPT=flow/flat/flat_timing.tcl \
 	    $(PNR) $(PNR_FLAGS) tests/cases/flat_budget_left_out.tcl > $(FLAT_DIR)/case_budget_left_out.log 2>&1
 	grep -q "^flat timing failed as it should: flat timing: the port delays in .* are not those of " $(FLAT_DIR)/case_budget_left_out.log
-	$(FLAT_ENVIRONMENT) FLAT_CORNER=SS FLAT_OUTPUT=$(FLAT_DIR)/case_clock_tightened FLAT_PORT_BUDGETS=$(FLAT_DIR)/port_budgets_SS.sdc \
+	$(FLAT_ENVIRONMENT) FLAT_CORNER=SS FLAT_OUTPUT=$(FLAT_DIR)/case_clock_tightened FLAT_PENDING=/dev/null FLAT_PORT_BUDGETS=$(FLAT_DIR)/port_budgets_SS.sdc \
 	    CHECK_SCRIPT=flow/flat/flat_timing.tcl \
 	    $(PNR) $(PNR_FLAGS) tests/cases/flat_clock_tightened.tcl > $(FLAT_DIR)/case_clock_tightened.log 2>&1
 	grep -q "^flat timing SS: FAIL setup WNS -" $(FLAT_DIR)/case_clock_tightened.log

@@ -308,9 +308,11 @@ puts [format "flat timing %s: setup WNS %.2f ps, TNS %.2f ps, hold WNS %.2f ps, 
 # Verdict
 # Negative slack fails unless signoff/pending has a row keyed flat_setup_SS,
 # flat_hold_FF and so on. A row under which nothing fails must go, as in the
-# routed checks.
+# routed checks. The bad-input cases name another list, so that a miss they
+# make is never one that the project lists.
 set pending {}
-set channel [open signoff/pending r]
+set pending_file [expr {[info exists ::env(FLAT_PENDING)] ? $::env(FLAT_PENDING) : "signoff/pending"}]
+set channel [open $pending_file r]
 while {[gets $channel line] >= 0} {
     if {[regexp {^(\S+)\s} $line -> key]} {
         lappend pending $key
