@@ -1578,6 +1578,26 @@ The quad testbench's runs are:
   limits of 1 and 2, a link
   into an empty queue whose old tail has been reused, and four VCs due a
   pulse in one cycle at limits of 128 each,
+* ``window_order``, the fixed ranking of ports and channels in each window
+  number,
+* ``reserve_channels``, on every channel from the pins: a refused window
+  target becomes a wish, held returns go to the reservation's holder in
+  pointer order as each wish is served, with two credits free a stream takes
+  all but the last, and a limit written to 0 drops a wish so that the
+  reservation passes on,
+* ``scarce``, a lone cell that shares a destination's last east credit with
+  a stream (case FW-1) at every phase of a 32-cycle credit loop, with other
+  traffic on the channel (cases B and C) and with the waiting port holding
+  cells in 24 other queues of the channel (case D), each cell held to the
+  bound above with R measured in the sweep and each reservation to H,
+* ``scarce_loops``, the same at loops of 64, 66 and 128 cycles,
+* ``scarce_mixed``, the same with the waiting port's own traffic on the
+  channel in either class, at limits of 2 to 8, with three ports contending,
+  with two streams to another destination of the channel at ample credit,
+  with the limit written to 0 and raised, and with a closed VC ahead of
+  another VC's cell. It runs from the project's scripts, which also bind an
+  allocator watch that checks every wish and reservation register and the
+  eligibility of every request in every slot,
 * ``dests``, uniform traffic at an east limit of 2 and the two destinations
   of a group alternating in one queue, run only with shared queues.
 
