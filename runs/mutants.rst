@@ -569,3 +569,38 @@ with 92, 95 and 109 proved equivalent and 90 set aside by rule. Mutant 100
 draw, as in R28's run less 95 (now proved) and 100. 93 and 97 still need a
 case with several destinations contending on one channel, which the sign-off
 bench does not have.
+
+R31 draws
+---------
+
+The sign-off runs on R31 drew from the RTL of the wishes. The partition's run
+caught 26 of 30 and 18 of 20, and 26 of 30 and 16 of 20 by the quad's
+testbench alone, which is what binds at a release. Its survivors are 15, 16,
+18 and 28 of the whole draw, the changes argued above, and 97 and 103 of the
+control draw, which are the changes argued as 98 and 104 in the R30 draws
+(channel 1's ``older_valid`` stuck at 1, and channel 0's ``oldest_valid``
+loading on the inverted phase), renumbered by the new lines of select. The
+partition's own testbench catches both.
+
+The top's run caught 28 of 30 and 17 of 20, with 92 and 107 proved
+equivalent and 90 set aside by rule. The survivors are 26 and 29 of the
+whole draw, as in the R30 draws, and three of the control draw:
+
+======  ======================================================  ==================================
+number  change                                                  standing
+======  ======================================================  ==================================
+94      port 1's ``route_held`` stuck at 0 as the condition     not argued; needs a better test
+        of ``resolve_ok`` in ``pending``
+100     port 1, channel 0: ``oldest_fair`` stuck at 1 in the    not argued; needs a better test
+        class pointer's update, so a normal grant never moves
+        ``last_high``
+110     port 2, channel 3: the target's record condition        not argued; needs a better test
+        ``load && !fair`` inverted
+======  ======================================================  ==================================
+
+100 and 110 lie in select's new window logic. The quad's sign-off runs do not
+look at channel 3 of port 2 closely enough in windows, or at the order of
+high-class grants of one channel in normal slots, to see them; the
+partition's ``requests`` checks both rules on its own bench, but that bench
+is not part of the top's draw. 94 was not a survivor in earlier draws, since
+the draw did not land there. No test was added for the three in this run.
