@@ -579,8 +579,7 @@ testbench alone, which is what binds at a release. Its survivors are 15, 16,
 18 and 28 of the whole draw, the changes argued above, and 97 and 103 of the
 control draw, which are the changes argued as 98 and 104 in the R30 draws
 (channel 1's ``older_valid`` stuck at 1, and channel 0's ``oldest_valid``
-loading on the inverted phase), renumbered by the new lines of select. The
-partition's own testbench catches both.
+loading on the inverted phase), renumbered by the new lines of select.
 
 The top's run caught 28 of 30 and 17 of 20, with 92 and 107 proved
 equivalent and 90 set aside by rule. The survivors are 26 and 29 of the
@@ -598,9 +597,8 @@ number  change                                                  standing
         ``load && !fair`` inverted
 ======  ======================================================  ==================================
 
-100 and 110 lie in select's new window logic. The quad's sign-off runs do not
-look at channel 3 of port 2 closely enough in windows, or at the order of
-high-class grants of one channel in normal slots, to see them; the
-partition's ``requests`` checks both rules on its own bench, but that bench
-is not part of the top's draw. 94 was not a survivor in earlier draws, since
-the draw did not land there. No test was added for the three in this run.
+100 and 110 lie in select's window logic, which changed with the wishes. The
+quad's sign-off runs did not show either change at the pins. Whether the
+partition's ``requests`` run sees them was not tried, and it is not part of
+the top's draw in any case. 94 did not come up in earlier draws. No test was
+added for the three in this run.
