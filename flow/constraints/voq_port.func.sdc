@@ -51,7 +51,7 @@ set_input_delay {*}$core -max 500 [get_ports rt_rsp_*]
 set_input_delay {*}$core -min 60 [get_ports rt_rsp_*]
 
 # Allocator
-set allocator_inputs [get_ports {al_phase al_fair al_grant_*}]
+set allocator_inputs [get_ports {al_phase al_fair al_first* al_grant_*}]
 set_input_delay {*}$core -max 450 $allocator_inputs
 set_input_delay {*}$core -min 0 $allocator_inputs
 set_output_delay {*}$core -max 450 [get_ports al_req*]

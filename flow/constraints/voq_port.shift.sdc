@@ -33,7 +33,7 @@ set_output_delay {*}$core -max 2000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # Functional pins, a fifth of the shift period
-set functional_inputs [get_ports {rst_n rx_valid rx_sop rx_vc* rx_data* rt_turn rt_rsp_* al_phase al_fair al_grant_* credit_ok* cfg_*}]
+set functional_inputs [get_ports {rst_n rx_valid rx_sop rx_vc* rx_data* rt_turn rt_rsp_* al_phase al_fair al_first* al_grant_* credit_ok* cfg_*}]
 set functional_outputs [get_ports {rx_credit* rt_req_* al_req* xb_* ev_*}]
 set_input_delay {*}$core -max 2000 $functional_inputs
 set_input_delay {*}$core -min 0 $functional_inputs

@@ -1,10 +1,11 @@
 // Request selection for the eight east channels of one port.
 // In the second cycle of every partition slot each channel picks one eligible queue from registered
 // state: the high class first, round-robin within each class. In the slots of a fair window the
-// channel asks instead for the target it recorded before the window, whenever no request of its own
-// blocks it, with or without east credit, and marks that request in the class bit. The pick loads the
-// request register behind al_req and then ages through two more registers, so that the grant of a
-// request, five cycles after it was loaded, names its queue.
+// channel asks first for its turn, a queue with cells and east credit recorded before the window,
+// and otherwise for its window target, a queue with cells recorded whatever its credit, which it asks
+// for with or without credit and marks in the class bit. The pick loads the request register behind
+// al_req and then ages through two more registers, so that the grant of a request, five cycles after
+// it was loaded, names its queue.
 module port_select #(
     parameter DESTS = 64
 ) (
@@ -12,6 +13,7 @@ module port_select #(
     input  wire                rst_n,
     input  wire                al_phase,
     input  wire                al_fair,
+    input  wire [2:0]          al_first,
     input  wire [3:0]          east_closed,
     input  wire [255:0]        credit_ok,
     input  wire [DESTS*36-1:0] queue_count,
@@ -34,6 +36,7 @@ module port_select #(
 
     reg         phase;
     reg         fair;
+    reg [2:0]   first;
     reg [3:0]   closed;
     reg [255:0] credit;
 
@@ -42,9 +45,11 @@ module port_select #(
         if (!rst_n) begin
             phase <= 1'b0;
             fair <= 1'b0;
+            first <= 3'd0;
         end else begin
             phase <= al_phase;
             fair <= al_fair;
+            first <= al_first;
         end
     end
 
@@ -54,7 +59,9 @@ module port_select #(
     end
 
     // The registered phase is high in the first cycle of a slot, so requests load at the end of the second.
+    // The grant of the oldest request comes in the first cycle.
     wire load = !phase;
+    wire answer = phase;
 
     genvar c;
     genvar j;
@@ -65,18 +72,24 @@ module port_select #(
 
             reg                   recent_valid;
             reg                   recent_window;
+            reg                   recent_first;
+            reg                   recent_turn;
             reg                   recent_fair;
             reg                   recent_high;
             reg [1:0]             recent_vc;
             reg [2:0]             recent_port;
             reg [PER_CHANNEL-1:0] recent_queue;
             reg                   older_valid;
+            reg                   older_first;
+            reg                   older_turn;
             reg                   older_fair;
             reg                   older_high;
             reg [1:0]             older_vc;
             reg [2:0]             older_port;
             reg [PER_CHANNEL-1:0] older_queue;
             reg                   oldest_valid;
+            reg                   oldest_first;
+            reg                   oldest_turn;
             reg                   oldest_fair;
             reg                   oldest_high;
             reg [1:0]             oldest_vc;
@@ -85,8 +98,11 @@ module port_select #(
             reg [INDEX_BITS-1:0]  last_high;
             reg [INDEX_BITS-1:0]  last_low;
             reg [INDEX_BITS-1:0]  last_fair;
+            reg [INDEX_BITS-1:0]  last_turn;
             reg [PER_CHANNEL-1:0] target;
             reg [INDEX_BITS-1:0]  target_index;
+            reg [PER_CHANNEL-1:0] turn;
+            reg [INDEX_BITS-1:0]  turn_index;
 
             wire [INDEX_BITS-1:0] oldest_index = {oldest_port[2:GROUP_BITS], oldest_vc};
 
@@ -94,6 +110,7 @@ module port_select #(
             wire [PER_CHANNEL-1:0]   has_credit;
             wire [PER_CHANNEL-1:0]   has_cells;
             wire [PER_CHANNEL-1:0]   open_cells;
+            wire [PER_CHANNEL-1:0]   ready;
             wire [PER_CHANNEL-1:0]   unblocked;
             wire [PER_CHANNEL-1:0]   eligible;
             wire [2*PER_CHANNEL-1:0] queue_vc;
@@ -111,6 +128,7 @@ module port_select #(
                 assign has_credit[j] = credit[{CHANNEL, GROUP_PORT[2:0] | (port & LOW_PORT[2:0]), VC[1:0]}];
                 assign has_cells[j] = (count != 9'd0);
                 assign open_cells[j] = has_cells[j] & ~closed[VC];
+                assign ready[j] = open_cells[j] & has_credit[j];
                 assign queue_vc[j] = VC[0];
                 assign queue_vc[PER_CHANNEL+j] = VC[1];
                 assign port_bits[j] = port[0];
@@ -187,29 +205,48 @@ module port_select #(
                 .grant(pick_target)
             );
 
+            // The turn is recorded from queues with cells and east credit, in normal slots only.
+            wire [PER_CHANNEL-1:0] pick_turn;
+
+            port_rr_pick #(
+                .WIDTH(PER_CHANNEL),
+                .INDEX_BITS(INDEX_BITS)
+            ) u_pick_turn (
+                .request(ready),
+                .last(last_turn),
+                .grant(pick_turn)
+            );
+
             wire [INDEX_BITS-1:0] pick_target_index;
+            wire [INDEX_BITS-1:0] pick_turn_index;
 
             for (b = 0; b < INDEX_BITS; b = b + 1) begin : gen_target_index
                 wire [PER_CHANNEL-1:0] with_bit;
+                wire [PER_CHANNEL-1:0] turn_bit;
 
                 for (j = 0; j < PER_CHANNEL; j = j + 1) begin : gen_queue
                     assign with_bit[j] = ((j >> b) % 2 == 1) ? pick_target[j] : 1'b0;
+                    assign turn_bit[j] = ((j >> b) % 2 == 1) ? pick_turn[j] : 1'b0;
                 end
 
                 assign pick_target_index[b] = |with_bit;
+                assign pick_turn_index[b] = |turn_bit;
             end
 
-            // window request
-            // A target of a VC whose east limit is 0 could never be granted, so it is skipped as
-            // one without cells is.
+            // window requests
+            // The turn goes first and is skipped once it has no credit. A target of a VC whose east
+            // limit is 0 could never be granted, so it is skipped as one without cells is.
+            wire turn_unblocked = |(turn & unblocked & ready);
+            wire turn_lost = (|turn) & ~(|(turn & ready));
+            wire turn_request = fair & turn_unblocked;
             wire target_unblocked = |(target & unblocked & open_cells);
             wire target_lost = (|target) & ~(|(target & open_cells));
-            wire fair_request = fair & target_unblocked;
+            wire fair_request = fair & target_unblocked & !turn_request;
             wire skip = load & fair & target_lost;
 
             wire any_eligible = |eligible;
             wire any_high = |(eligible & high);
-            wire [PER_CHANNEL-1:0] pick = fair_request ? target : any_high ? pick_high : pick_low;
+            wire [PER_CHANNEL-1:0] pick = turn_request ? turn : fair_request ? target : any_high ? pick_high : pick_low;
             wire pick_class = fair_request ? |(target & high) : any_high;
             wire [1:0] pick_vc;
             wire [2:0] pick_port;
@@ -244,14 +281,20 @@ module port_select #(
             always @(posedge clk_core) begin
                 if (load) begin
                     recent_window <= fair;
+                    recent_first <= fair & (first == CHANNEL);
+                    recent_turn <= turn_request;
                     recent_fair <= fair_request;
                     recent_high <= pick_class;
                     recent_vc <= pick_vc;
                     recent_port <= pick_port;
+                    older_first <= recent_first;
+                    older_turn <= recent_turn;
                     older_fair <= recent_fair;
                     older_high <= recent_high;
                     older_vc <= recent_vc;
                     older_port <= recent_port;
+                    oldest_first <= older_first;
+                    oldest_turn <= older_turn;
                     oldest_fair <= older_fair;
                     oldest_high <= older_high;
                     oldest_vc <= older_vc;
@@ -278,13 +321,35 @@ module port_select #(
                 end
             end
 
-            // pointers move on grants, and the fair pointer also on a skipped target
+            // turn
+            // The turn stands until a request made for it as the turn is granted, until a window
+            // evaluation finds it without cells or credit, or until its request is refused in the
+            // window in which its port and this channel rank each other first, which only a want of
+            // credit can do. Either way the turn pointer moves to it, so a queue whose credit is
+            // there is never passed and one whose credit is not holds up the others for one such
+            // window at most.
+            wire refused = answer & oldest_valid & oldest_turn & oldest_first & !grant_channel[c] & (|(oldest_queue & turn));
+            wire turn_skip = (load & fair & turn_lost) | refused;
+
+            always @(posedge clk_core) begin
+                if (!rst_n) begin
+                    turn <= {PER_CHANNEL{1'b0}};
+                    turn_index <= LAST_INDEX;
+                end else if ((granted && oldest_turn) || turn_skip) begin
+                    turn <= {PER_CHANNEL{1'b0}};
+                end else if (load && !fair && !(|turn)) begin
+                    turn <= pick_turn;
+                    turn_index <= pick_turn_index;
+                end
+            end
+
+            // pointers move on grants, and the fair and turn pointers also on a skip
 
             always @(posedge clk_core) begin
                 if (!rst_n) begin
                     last_high <= LAST_INDEX;
                     last_low <= LAST_INDEX;
-                end else if (granted && !oldest_fair) begin
+                end else if (granted && !oldest_fair && !oldest_turn) begin
                     if (oldest_high) begin
                         last_high <= oldest_index;
                     end else begin
@@ -300,6 +365,16 @@ module port_select #(
                     last_fair <= oldest_index;
                 end else if (skip) begin
                     last_fair <= target_index;
+                end
+            end
+
+            always @(posedge clk_core) begin
+                if (!rst_n) begin
+                    last_turn <= LAST_INDEX;
+                end else if (granted && oldest_turn) begin
+                    last_turn <= oldest_index;
+                end else if (turn_skip) begin
+                    last_turn <= turn_index;
                 end
             end
 

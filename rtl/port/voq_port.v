@@ -26,6 +26,7 @@ module voq_port #(
 
     input  wire         al_phase,
     input  wire         al_fair,
+    input  wire [2:0]   al_first,
     output wire [55:0]  al_req,
     input  wire         al_grant_valid,
     input  wire [2:0]   al_grant_chan,
@@ -299,6 +300,7 @@ module voq_port #(
         .rst_n          (reset_n),
         .al_phase       (al_phase),
         .al_fair        (al_fair),
+        .al_first       (al_first),
         .east_closed    (cfg_east_closed),
         .credit_ok      (credit_ok),
         .queue_count    (queue_count),

@@ -134,6 +134,7 @@ module voq_quad (
     wire          slot_first;
     wire          slot_second;
     wire          fair_ahead;
+    wire [11:0]   first_ahead;
 
     // Route lookups
     wire [3:0]    rt_req_valid;
@@ -198,15 +199,16 @@ module voq_quad (
     assign scan_out[20:16] = 5'd0;
 
     quad_resets u_resets (
-        .clk_core   (clk_core),
-        .clk_reg    (clk_reg),
-        .rst_core_n (rst_core_n),
-        .rst_reg_n  (rst_reg_n),
-        .core_rst_n (core_rst_n),
-        .port_rst_n (port_rst_n),
-        .reg_rst_n  (reg_rst_n),
-        .slot_first (slot_first),
-        .fair_ahead (fair_ahead)
+        .clk_core    (clk_core),
+        .clk_reg     (clk_reg),
+        .rst_core_n  (rst_core_n),
+        .rst_reg_n   (rst_reg_n),
+        .core_rst_n  (core_rst_n),
+        .port_rst_n  (port_rst_n),
+        .reg_rst_n   (reg_rst_n),
+        .slot_first  (slot_first),
+        .fair_ahead  (fair_ahead),
+        .first_ahead (first_ahead)
     );
 
     voq_port u_port0 (
@@ -230,6 +232,7 @@ module voq_quad (
 
         .al_phase          (slot_first),
         .al_fair           (fair_ahead),
+        .al_first          (first_ahead[2:0]),
         .al_req            (al_req[55:0]),
         .al_grant_valid    (al_grant_valid[0]),
         .al_grant_chan     (al_grant_chan[2:0]),
@@ -278,6 +281,7 @@ module voq_quad (
 
         .al_phase          (slot_first),
         .al_fair           (fair_ahead),
+        .al_first          (first_ahead[5:3]),
         .al_req            (al_req[111:56]),
         .al_grant_valid    (al_grant_valid[1]),
         .al_grant_chan     (al_grant_chan[5:3]),
@@ -326,6 +330,7 @@ module voq_quad (
 
         .al_phase          (slot_first),
         .al_fair           (fair_ahead),
+        .al_first          (first_ahead[8:6]),
         .al_req            (al_req[167:112]),
         .al_grant_valid    (al_grant_valid[2]),
         .al_grant_chan     (al_grant_chan[8:6]),
@@ -374,6 +379,7 @@ module voq_quad (
 
         .al_phase          (slot_first),
         .al_fair           (fair_ahead),
+        .al_first          (first_ahead[11:9]),
         .al_req            (al_req[223:168]),
         .al_grant_valid    (al_grant_valid[3]),
         .al_grant_chan     (al_grant_chan[11:9]),

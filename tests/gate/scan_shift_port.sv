@@ -32,6 +32,7 @@ module tb;
         .rt_rsp_valid      (1'b0),
         .al_phase          (1'b0),
         .al_fair           (1'b0),
+        .al_first          (3'd0),
         .al_req            (),
         .al_grant_valid    (1'b0),
         .al_grant_chan     (3'd0),

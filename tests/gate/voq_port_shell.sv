@@ -17,6 +17,7 @@ module voq_port (
     input  wire         rt_rsp_valid,
     input  wire         al_phase,
     input  wire         al_fair,
+    input  wire [2:0]   al_first,
     output wire [55:0]  al_req,
     input  wire         al_grant_valid,
     input  wire [2:0]   al_grant_chan,
