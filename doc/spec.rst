@@ -325,9 +325,30 @@ normal slot ``select`` takes high-class queues first, with one round-robin
 pointer per class per channel.
 
 In the slots of a fair window (see `Slot phase and fair windows`_) each
-channel asks for its window target instead, whenever no request of the target
-itself blocks it (the first and third conditions above), and otherwise makes
-the normal pick. The target is asked for with or without east credit. At an
+channel keeps two queues of its own, its turn and its window target. It asks
+for its turn whenever the turn is eligible, for its target otherwise, whenever
+no request of the target itself blocks it (the first and third conditions
+above), and makes the normal pick when it asks for neither. The turn serves
+the queues whose credit is there, and the target holds the place of a queue
+whose credit other ports take, so that its port's wish can be made (see
+`Allocator`_).
+
+At an evaluation for a normal slot at which the channel has no turn, it
+records as its turn the first queue after its turn pointer that has cells and
+east credit, in a VC whose east limit is not 0. The turn stands until a
+request made for it as the turn is granted, until a window evaluation finds
+it without cells or credit, or until its request is refused in the window in
+which its port and the channel rank each other first. Only a want of credit
+can refuse that request, because the channel then ranks the port first. In
+each case the turn pointer moves to it and the turn is dropped for the rest of
+the window. The partition learns which channel that is from ``al_first``,
+which names the channel that the port ranks first in the window that
+``al_fair`` announces, and tags each request that goes out in that window to
+that channel. A refusal drops the turn only when the refused request named
+the queue that is the turn, so a request still in flight for an earlier turn
+never drops a new one.
+
+The target is asked for with or without east credit. At an
 evaluation for a normal slot at which the channel has no target, it records
 as its target the first queue after its fair pointer that has cells, whether
 or not requests for it are in flight and whether or not its credit is there.
@@ -347,19 +368,21 @@ again from the moved pointer.
 
 In a normal slot the request's class bit is the class of the picked queue. In
 a window slot the allocator ignores the class, and the bit is 1 for the
-target's request and 0 for a normal pick, so that the allocator can tell the
-target's request from the others (see `Allocator`_). The fair pointer
-moves when a target's request is granted and the class pointers when a normal
-request is granted, each to the granted queue, so that the next search starts
-one past it.
+target's request and 0 for the turn's request and a normal pick, so that the
+allocator can tell the target's request from the others (see `Allocator`_).
+The fair pointer moves when a target's request is granted, the turn pointer
+when a turn's request is granted and the class pointers when a normal request
+is granted, each to the granted queue, so that the next search starts one past
+it. A grant of the target's or the turn's queue by another kind of request
+moves only that kind's pointer.
 
 Because the grant comes five cycles after the pick, a backlogged queue is
 picked again in the next two slots with its pointer still in place. A channel
 with several deep queues therefore serves them in runs of up to three cells in
-normal slots, round-robin among the queues. A window asks for a deep target in
-its first three slots, since the grant of the first drops the target before
-the fourth evaluation, so a run that ends at a window on its target can reach
-six cells.
+normal slots, round-robin among the queues. A window asks for a deep turn in
+its first three slots, since the grant of the first drops the turn before the
+fourth evaluation, so a run that ends at a window on its turn can reach six
+cells. The fourth slot then goes to the target, or to the normal pick.
 
 Dequeue
 -------
@@ -469,8 +492,12 @@ A slot counter counts quad slots modulo 16, and slots 0 to 3 of every sixteen
 form a fair window. ``al_fair`` is high when the quad slot two after the
 current one is in a window, so the partition's registered copy is right in the
 cycle in which ``select`` evaluates the request for that slot. The allocator
-numbers the windows modulo 8. The phase, the counter and the window number
-start from the synchronized reset, so they are the same after every reset.
+numbers the windows modulo 8. ``u_resets`` also drives ``al_first`` of port p
+with (p + m) mod 8, the channel that port p and the allocator rank first in
+the window m that ``al_fair`` announces, and steps it on as ``al_fair`` falls.
+The phase, the counter, the window number and ``al_first`` start from the
+synchronized reset, so they are the same after every reset and agree with
+the allocator's count.
 The first window after a reset is one and a half slots long, because the
 allocator's copy of the window starts in the second cycle of slot 2. No cell
 can be queued that early.
