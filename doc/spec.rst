@@ -595,25 +595,29 @@ channel j grants i in iteration 1 and i accepts. Port i is granted j within 8
 windows, which is 128 quad slots or 256 cycles (182 ns), whatever the other
 ports ask for.
 
-*In select.* Suppose queue q of channel j in port i has cells, and that the
-east credit of every queue of the channel in that port is there whenever it is
-asked for. The channel has K = ``DESTS``/2 queues (32 at 64). The target is
-recorded when none stands as the first queue after the fair pointer with
-cells, so it is q or lies between the pointer and q, and it stands until it is
-granted or has lost its cells. Its own requests in flight block a target for
-at most three evaluations in a row (two for an unanswered request, three for a
-granted request of a shared queue), and a window has four, so the target is
+*In select.* Suppose queue q of channel j in port i has cells, and that its
+east credit is there for port i whenever it is asked for, that is, its
+destination and VC have a free credit that no other port's wish holds. The
+credit of the other queues does not matter. The channel has K = ``DESTS``/2
+queues (32 at 64). The turn is recorded when none stands as the first queue
+after the turn pointer with cells and credit, so it is q or lies between the
+pointer and q. Its own requests in flight block a turn for at most three
+evaluations in a row (two for an unanswered request, three for a granted
+request of a shared queue), and a window has four. A turn that has lost its
+credit or cells at a window evaluation is dropped there, so a standing turn is
 asked for in at least one slot of every window. In the window in which port i
-and channel j rank each other first the target's request is granted, or the
-target has lost its cells and is skipped, and either way the fair pointer
-reaches it. The pointer never passes q, so q is granted within K such
-windows, that is K x 256 cycles: 8,192 cycles (5.8 us) at ``DESTS`` = 64,
-4,096 at 32 and 2,048 at 16.
+and channel j rank each other first, a request of i for j is refused only for
+want of credit, so the turn's request is granted or the turn is dropped on
+its refusal, and either way the turn pointer reaches it. Neither can happen
+to q short of its grant, so the pointer never passes q, and q is granted
+within K such windows, that is K x 256 cycles: 8,192 cycles (5.8 us) at
+``DESTS`` = 64, 4,096 at 32 and 2,048 at 16.
 
-With the wait for the first recorded target and the pipeline added, a cell
+With the wait for the first recorded turn and the pipeline added, a cell
 whose queue keeps its credit leaves the east edge within (K + 1) x 256 cycles
-of its first beat. When its queue is the only one of its channel in its port
-with cells, it is the first target, and the cell leaves within 512 cycles.
+of its first beat, however long the other queues of its port and channel wait
+for theirs. When its queue is the only one of its channel in its port with
+cells and credit, it is the first turn, and the cell leaves within 512 cycles.
 
 The windows cost no throughput, since a window slot matches as many cells as a
 normal slot, but in a quarter of the slots the class does not count.
@@ -635,9 +639,12 @@ within H = R + 320 cycles. The wish was made by x's target on the channel,
 which stands until it is granted, so the target is that queue. If no credit
 of d and v is free, all of them were granted before the reservation and one
 returns within R cycles. A free credit is then held for x, since the channel
-refuses every other port the last one. From then on x's target is eligible in
-every window, and in the window in which x and the channel rank each other
-first, within 10 windows (320 cycles), it is granted, which ends the wish.
+refuses every other port the last one. From then on x's target is eligible,
+and in the window in which x and the channel rank each other first, within 10
+windows (320 cycles), it is asked for and granted, which ends the wish. The
+target gets at least one slot of that window, because x's turn on the channel
+takes the first slot only if the answer to that request, a grant or a
+refusal, drops the turn before the fourth.
 
 Next, take any target T of port i on channel j. Within 9 windows comes the
 window in which i and j rank each other first, and T is asked for in it. If
@@ -650,19 +657,21 @@ for want of cells, within P = 288 + 4H = 4R + 1,568 cycles.
 
 Last, the fair pointer passes at most K - 1 other targets before q, so a
 lone cell in a queue with scarce credit leaves within K x P cycles plus the
-pipeline: 128R + 50,176 cycles at ``DESTS`` = 64, half that at 32 and a
-quarter at 16. With a 32-cycle loop (R about 32) that is 54,272 cycles
-(38.6 us) at 64. The bound is far above what the testbench measures, because
+19 of the pipeline: 128R + 50,195 cycles at ``DESTS`` = 64, 64R + 25,107 at 32
+and 32R + 12,563 at 16. With a 32-cycle loop (R about 32) that is 54,291
+cycles (38.6 us) at 64. The bound is far above what the testbench measures, because
 it assumes that every earlier target and every other wish waits its longest.
 
 The reserved credit is idle while its port serves other queues, for at most H
 cycles, and other ports can still take every credit but the last. A VC whose
 limit is written to 0 has no wishes and no targets, and its cells wait until
 it is raised. A destination that keeps its credits longer than R holds the
-reservation of its channel for as long, and it holds the window turn of every
-queue of that port on the channel that comes after its own as a target, so the
-bounds of those queues grow by as much. The testbench measures the waits under hotspot traffic at every
-relative phase of the sources, and the FW-1 case at every phase of loops of
+reservation of its channel for as long. As a target it also holds back the
+queues of its port on the channel that come after it among the targets, so
+the scarce-credit bounds of those queues grow by as much. A queue whose credit
+is there keeps the bound above, because the turn serves it. The testbench
+measures the waits under hotspot traffic at every relative phase of the
+sources, and the FW-1 case at every phase of loops of
 32, 64, 66 and 128 cycles, with the waiting port's own traffic on the channel
 in either class, at east limits of 1 to 8, and with two more ports streaming
 to other destinations of the channel.
