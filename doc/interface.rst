@@ -152,11 +152,15 @@ cycles after it is on ``rx``. The odd ports (1 and 3) take 15 or 16 cycles and
 the even ports (0 and 2) 16 or 17, depending on the arrival phase. The bound
 is 19.
 
-A cell that contends for its channel or for the last east credit of its
-destination waits longer, but not without bound while the central stage
-returns every east credit within R cycles of its grant. The specification
-(Waiting bound for a low-class request) gives the bound, 128R + 50,176 cycles
-at ``DESTS`` = 64, half that at 32 and a quarter at 16. A cell of a VC whose
+A cell that contends for its channel waits longer, but not without bound. A
+cell whose destination and VC have a free east credit that no other port's
+wish holds leaves within (K + 1) x 256 cycles of its beat 0 on ``rx``, with
+K = ``DESTS``/2 (8,448 cycles at 64), however long the credits of other
+destinations stay out. A cell that contends for the last east credit of its
+destination leaves within 128R + 50,195 cycles at ``DESTS`` = 64,
+64R + 25,107 at 32 and 32R + 12,563 at 16, while the central stage returns
+every east credit within R cycles of its grant. The specification (Waiting
+bound for a low-class request) derives both. A cell of a VC whose
 ``EAST_LIMIT`` is 0 waits until the limit is raised.
 
 The row-1 read of a cell is 4 cycles before its beat 1 is on ``tx``. The
