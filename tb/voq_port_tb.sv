@@ -8,6 +8,7 @@ module voq_port_tb;
   localparam int QUEUES = 256;
   localparam int PER_CHANNEL = 32;
   localparam int ROUNDS = 4;
+  localparam int TURN_ROUNDS = 4;
   localparam int UP_LIMIT = 95;
 
   // Fair windows: quad slots 0 to 3 of every 16
@@ -38,6 +39,7 @@ module voq_port_tb;
   logic rt_rsp_valid;
   logic al_phase;
   logic al_fair;
+  logic [2:0] al_first;
   logic [55:0] al_req;
   logic al_grant_valid;
   logic [2:0] al_grant_chan;
@@ -77,6 +79,7 @@ module voq_port_tb;
     .rt_rsp_valid      (rt_rsp_valid),
     .al_phase          (al_phase),
     .al_fair           (al_fair),
+    .al_first          (al_first),
     .al_req            (al_req),
     .al_grant_valid    (al_grant_valid),
     .al_grant_chan     (al_grant_chan),
@@ -151,8 +154,11 @@ module voq_port_tb;
   // what the bench drove, by cycle modulo 8
   bit phase_at [8];
   bit fair_at [8];
+  logic [2:0] first_at [8];
   logic [255:0] credit_at [8];
   bit credit_random;
+  int credit_odds;
+  bit normal_held;
   int threshold [VCS];
   int threshold_at [8][VCS];
   bit closed_random;
@@ -166,8 +172,27 @@ module voq_port_tb;
   // requests seen, by evaluation cycle modulo 8 and channel, as queue in channel or -1
   int request_at [8][CHANNELS];
 
-  // pointers of each channel (high, low, fair): the queue in channel last granted, -1 while unknown
-  int pointer [CHANNELS][3];
+  // pointers of each channel (high, low, fair, turn): the queue in channel last granted, -1 while unknown
+  int pointer [CHANNELS][4];
+
+  // The quad's port number behind al_first. A new one takes effect only
+  // while al_fair is low, so that a window keeps its first channel.
+  int port_number;
+  int port_next;
+
+  // Turn of each channel as queue in channel, -1 for none, and the
+  // evaluation that recorded it. The period and cause of the last drop go
+  // into the messages.
+  int turn [CHANNELS];
+  longint turn_recorded [CHANNELS];
+  longint turn_dropped_period [CHANNELS];
+  string turn_dropped_by [CHANNELS];
+
+  // Turn requests that the bench refused, by the cycle of their answer
+  // modulo 8 and channel, as queue in channel or -1, and whether they went
+  // out in the window that ranks their channel first
+  int refused_at [8][CHANNELS];
+  bit refused_first_at [8][CHANNELS];
 
   // Window target of each channel as queue in channel, -1 for none, with the
   // evaluation and period that recorded it and its place in the picker's
@@ -196,6 +221,7 @@ module voq_port_tb;
   int normal_requests [CHANNELS][2];
   int target_requests [CHANNELS][2];
   int window_picks [CHANNELS][2];
+  int turn_requests [CHANNELS];
 
   // what the run reached
   int checked_requests;
@@ -209,6 +235,18 @@ module voq_port_tb;
   int late_grants;
   int after_drop [2];
   int cells_out;
+
+  // turns
+  int turn_records;
+  int turns_kept;
+  int turns_ahead;
+  int turns_blocked;
+  int turn_other_grants;
+  int turn_late_grants;
+  int turn_drops [5];
+  int refusals_kept;
+  int refusals_earlier;
+  int credit_taken;
 
   // closed VCs
   int closed_skips;
@@ -247,6 +285,9 @@ module voq_port_tb;
     rt_rsp_valid = 1'b0;
     al_phase = 1'b1;
     al_fair = 1'b0;
+    port_number = 0;
+    port_next = 0;
+    al_first = 3'd0;
     al_grant_valid = 1'b0;
     al_grant_chan = '0;
     credit_ok = '0;
@@ -265,11 +306,14 @@ module voq_port_tb;
     answer_due = 0;
     answer_id = '0;
     credit_random = 0;
+    credit_odds = 4;
+    normal_held = 0;
     closed_random = 0;
     window_closed = '0;
     for (int i = 0; i < 8; i++) begin
       phase_at[i] = 1;
       fair_at[i] = 0;
+      first_at[i] = '0;
       credit_at[i] = '0;
       closed_at[i] = '0;
       grant_at[i] = -1;
@@ -280,6 +324,8 @@ module voq_port_tb;
       threshold_at[i] = THRESHOLDS;
       for (int c = 0; c < CHANNELS; c++) begin
         request_at[i][c] = -1;
+        refused_at[i][c] = -1;
+        refused_first_at[i][c] = 0;
       end
     end
     for (int i = 0; i < 4; i++) begin
@@ -288,9 +334,14 @@ module voq_port_tb;
       end
     end
     for (int c = 0; c < CHANNELS; c++) begin
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 4; k++) begin
         pointer[c][k] = -1;
       end
+      turn[c] = -1;
+      turn_recorded[c] = 0;
+      turn_dropped_period[c] = -1;
+      turn_dropped_by[c] = "";
+      turn_requests[c] = 0;
       target[c] = -1;
       target_recorded[c] = 0;
       target_period[c] = 0;
@@ -316,6 +367,16 @@ module voq_port_tb;
     late_grants = 0;
     after_drop = '{0, 0};
     cells_out = 0;
+    turn_records = 0;
+    turns_kept = 0;
+    turns_ahead = 0;
+    turns_blocked = 0;
+    turn_other_grants = 0;
+    turn_late_grants = 0;
+    turn_drops = '{0, 0, 0, 0, 0};
+    refusals_kept = 0;
+    refusals_earlier = 0;
+    credit_taken = 0;
     closed_skips = 0;
     closed_skip_picks = 0;
     closed_records = 0;
@@ -349,6 +410,17 @@ module voq_port_tb;
     return running && slot_ahead(at) % WINDOW_PERIOD < WINDOW_SLOTS;
   endfunction
 
+  // Channel that port p ranks first in the window that al_fair names, or in
+  // the next one between windows. Window m counts from the reset, and
+  // channel (p + m) mod 8 is first in it.
+  function automatic logic [2:0] first_ahead(longint at);
+    longint slot = slot_ahead(at);
+    if (!running) begin
+      return 3'(port_number);
+    end
+    return 3'(port_number + slot / WINDOW_PERIOD + (slot % WINDOW_PERIOD < WINDOW_SLOTS ? 0 : 1));
+  endfunction
+
   always @(negedge clk_core) begin
     longint now;
     now = cycle;
@@ -364,6 +436,10 @@ module voq_port_tb;
     al_phase = slot_first(now);
     rt_turn = slot_first(now);
     al_fair = fair_ahead(now);
+    if (!al_fair) begin
+      port_number = port_next;
+    end
+    al_first = first_ahead(now);
     drive_upstream(now);
     drive_route();
     if (sweep_on) begin
@@ -372,10 +448,13 @@ module voq_port_tb;
       threshold = THRESHOLDS;
       if (credit_random && now % 4 == 0) begin
         for (int i = 0; i < 256; i++) begin
-          credit_ok[i] = ($urandom % 4) != 0;
+          credit_ok[i] = ($urandom % credit_odds) != 0;
         end
       end else if (!credit_random) begin
         credit_ok = '0;
+      end
+      if (credit_random && al_fair) begin
+        take_credit();
       end
     end
     for (int v = 0; v < VCS; v++) begin
@@ -392,10 +471,22 @@ module voq_port_tb;
 
     phase_at[now % 8] = al_phase;
     fair_at[now % 8] = al_fair;
+    first_at[now % 8] = al_first;
     credit_at[now % 8] = credit_ok;
     threshold_at[now % 8] = threshold;
     closed_at[now % 8] = cfg_east_closed;
   end
+
+  // Ahead of window evaluations the bench now and then takes the credit of a
+  // standing turn that still has it, so that the window finds it without.
+  task automatic take_credit();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (turn[c] >= 0 && credit_ok[c * PER_CHANNEL + turn[c]] && $urandom % 32 == 0) begin
+        credit_ok[c * PER_CHANNEL + turn[c]] = 1'b0;
+        credit_taken++;
+      end
+    end
+  endtask
 
   // Closures start about once in 24 cycles and last about 8, changing at
   // any cycle, so they fall inside windows, across window edges and in the
@@ -472,7 +563,8 @@ module voq_port_tb;
   endtask
 
   // A grant to a request evaluated in cycle E drops its queue's count and
-  // moves its pointer at the end of cycle E + 5.
+  // moves its pointer at the end of cycle E + 5. So does a refusal of a turn
+  // request to the turn, and the evaluation in E + 6 sees both.
   task automatic count_step(longint now);
     int q;
     count_at[now % 4] = count_at[(now + 3) % 4];
@@ -502,10 +594,46 @@ module voq_port_tb;
         end
         target[c] = -1;
         fair_moved[c][dequeue_high_at[now % 8] ? 0 : 1] = j;
+      end else if (kind == 3) begin
+        // Like a target grant, the grant of a turn request drops whatever
+        // turn stands.
+        if (turn[c] >= 0) begin
+          if (turn_recorded[c] > dequeue_evaluated_at[now % 8]) begin
+            turn_late_grants++;
+          end
+          turn_drops[0]++;
+          turn_dropped_period[c] = slot_ahead(now - 1) / WINDOW_PERIOD;
+          turn_dropped_by[c] = "a grant";
+        end
+        turn[c] = -1;
       end else begin
         fair_moved[c][kind] = -1;
       end
+      if (kind != 3 && turn[c] == j) begin
+        turn_other_grants++;
+      end
       dequeue_queue_at[now % 8] = -1;
+    end
+
+    // Refusals drop the turn only in the window that ranks the channel first,
+    // and only when they name it.
+    for (int c = 0; c < CHANNELS; c++) begin
+      int j = refused_at[now % 8][c];
+      if (j < 0) begin
+        continue;
+      end
+      if (refused_first_at[now % 8][c] && turn[c] == j) begin
+        turn_drops[4]++;
+        turn_dropped_period[c] = slot_ahead(now - 1) / WINDOW_PERIOD;
+        turn_dropped_by[c] = "a refusal";
+        pointer[c][3] = j;
+        turn[c] = -1;
+      end else if (refused_first_at[now % 8][c] && turn[c] >= 0) begin
+        refusals_earlier++;
+      end else if (turn[c] == j) begin
+        refusals_kept++;
+      end
+      refused_at[now % 8][c] = -1;
     end
   endtask
 
@@ -563,17 +691,39 @@ module voq_port_tb;
     end
   endtask
 
+  // A turn is recorded the same way from the queues with cells and credit
+  // in an open VC, and its pointer is unknown until the first turn is
+  // granted, refused or skipped.
+  task automatic record_turn(int c, logic [PER_CHANNEL-1:0] ready, longint evaluated);
+    int last = pointer[c][3];
+    if (ready == 0) begin
+      return;
+    end
+    if (last < 0 && $countones(ready) > 1) begin
+      mismatch($sformatf("cycle %0d channel %0d: the bench cannot tell the turn among %0d queues before the turn pointer is known",
+                         evaluated, c, $countones(ready)));
+      return;
+    end
+    turn[c] = round_robin(ready, last < 0 ? 0 : last);
+    turn_recorded[c] = evaluated;
+    turn_records++;
+  endtask
+
   // The request evaluated in cycle E is on al_req in cycle E + 1. It sees
   // the count of cycle E, the class bit of the count in E - 1 against the
-  // threshold driven in E - 2, the credit, closed VCs and fair flag driven in
-  // E - 1, and the two requests before it in flight.
+  // threshold driven in E - 2, the credit, closed VCs, fair flag and first
+  // channel driven in E - 1, and the two requests before it in flight.
   task automatic check_requests(longint evaluated);
     int grantable [$];
     bit grantable_high [$];
     int pick = -1;
+    int first_turn = -1;
+    int asked_turn [CHANNELS];
+    bit asked_first [CHANNELS];
     int index = int'(evaluated % 8);
     longint period = slot_ahead(evaluated - 1) / WINDOW_PERIOD;
     bit fair = fair_at[(evaluated - 1) % 8];
+    int first = int'(first_at[(evaluated - 1) % 8]);
     logic [255:0] credit = credit_at[(evaluated - 1) % 8];
     logic [3:0] closed = closed_at[(evaluated - 1) % 8];
 
@@ -591,6 +741,7 @@ module voq_port_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       logic [PER_CHANNEL-1:0] stocked;
       logic [PER_CHANNEL-1:0] unblocked;
+      logic [PER_CHANNEL-1:0] ready;
       logic [PER_CHANNEL-1:0] eligible;
       logic [PER_CHANNEL-1:0] high;
       logic [PER_CHANNEL-1:0] chosen_from;
@@ -598,7 +749,9 @@ module voq_port_tb;
       int kind;
       int expected;
       int goal = target[c];
+      int standing = turn[c];
       int seen = int'(field[2:0]) * 4 + int'(field[4:3]);
+      bit ask_turn = 0;
       bit ask_target = 0;
       bit closed_skip = 0;
       bit class_bit;
@@ -611,6 +764,7 @@ module voq_port_tb;
         stocked[j] = count_at[evaluated % 4][q] > 0;
         unblocked[j] = count_at[evaluated % 4][q] > in_flight;
         eligible[j] = credit[q] && unblocked[j];
+        ready[j] = stocked[j] && !closed[j % 4] && credit[q];
         high[j] = count_at[(evaluated + 3) % 4][q] > threshold_at[(evaluated - 2) % 8][j % 4];
       end
       where = $sformatf("cycle %0d channel %0d", evaluated, c);
@@ -637,6 +791,50 @@ module voq_port_tb;
         end
       end
 
+      // turn
+      asked_turn[c] = -1;
+      asked_first[c] = fair && first == c;
+      if (fair && standing < 0) begin
+        if (turn_dropped_period[c] == period) begin
+          where = {where, $sformatf(" (window, turn dropped by %s)", turn_dropped_by[c])};
+        end else begin
+          where = {where, " (window, no turn)"};
+        end
+      end else if (fair && !ready[standing]) begin
+        int cause;
+        if (!stocked[standing]) begin
+          cause = 1;
+          turn_dropped_by[c] = "a skip without cells";
+        end else if (closed[standing % 4]) begin
+          cause = 2;
+          turn_dropped_by[c] = "a skip in a closed VC";
+        end else begin
+          cause = 3;
+          turn_dropped_by[c] = "a skip without credit";
+        end
+        where = {where, $sformatf(" (window, turn %0d dropped by %s)", standing, turn_dropped_by[c])};
+        turn_drops[cause]++;
+        turn_dropped_period[c] = period;
+        pointer[c][3] = standing;
+        turn[c] = -1;
+      end else if (fair && !unblocked[standing]) begin
+        where = {where, $sformatf(" (window, turn %0d blocked by its own requests)", standing)};
+        turns_blocked++;
+      end else if (fair) begin
+        if (asked_first[c]) begin
+          where = {where, $sformatf(" (window, turn %0d, first channel)", standing)};
+        end else begin
+          where = {where, $sformatf(" (window, turn %0d)", standing)};
+        end
+        ask_turn = 1;
+      end else if (standing >= 0) begin
+        if (pointer[c][3] >= 0 && round_robin(ready, pointer[c][3]) != standing) begin
+          turns_kept++;
+        end
+      end else begin
+        record_turn(c, ready, evaluated);
+      end
+
       // window target
       if (fair && goal < 0) begin
         if (dropped_period[c] == period) begin
@@ -660,7 +858,12 @@ module voq_port_tb;
         dropped_by[c] = 1;
       end else if (fair && !unblocked[goal]) begin
         where = {where, $sformatf(" (window, target %0d blocked by its own requests)", goal)};
-        fallbacks++;
+        if (!ask_turn) begin
+          fallbacks++;
+        end
+      end else if (fair && ask_turn) begin
+        where = {where, $sformatf(" (window, target %0d behind the turn)", goal)};
+        turns_ahead++;
       end else if (fair) begin
         where = {where, $sformatf(" (window, target %0d)", goal)};
         ask_target = 1;
@@ -672,8 +875,10 @@ module voq_port_tb;
       end
 
       request_at[index][c] = field[6] ? seen : -1;
-      if (field[6] != (ask_target || eligible != 0)) begin
-        if (ask_target) begin
+      if (field[6] != (ask_turn || ask_target || eligible != 0)) begin
+        if (ask_turn) begin
+          where = {where, ", turn asked for"};
+        end else if (ask_target) begin
           where = {where, ", target asked for"};
         end
         mismatch($sformatf("%s: request valid %b, but %0d queues are eligible", where, field[6], $countones(eligible)));
@@ -684,8 +889,20 @@ module voq_port_tb;
       end
       checked_requests++;
 
+      // turn request, ahead of the target and with class bit 0
+      if (ask_turn) begin
+        kind = 3;
+        pointed_requests++;
+        if (seen != standing) begin
+          mismatch($sformatf("%s: request names %s, the turn is %s", where, queue_name(seen), queue_name(standing)));
+        end else if (field[5]) begin
+          mismatch($sformatf("%s: request for the turn %s has class bit 1", where, queue_name(seen)));
+        end
+        turn_requests[c]++;
+        asked_turn[c] = seen;
+
       // target request, with or without credit
-      if (ask_target) begin
+      end else if (ask_target) begin
         kind = 2;
         pointed_requests++;
         if (seen != goal) begin
@@ -745,6 +962,9 @@ module voq_port_tb;
 
       // The allocator grants only requests whose east credit is there.
       if (credit[c * PER_CHANNEL + seen]) begin
+        if (ask_turn && asked_first[c]) begin
+          first_turn = grantable.size();
+        end
         grantable.push_back(c * 4 + kind);
         grantable_high.push_back(high[seen]);
       end
@@ -754,21 +974,42 @@ module voq_port_tb;
     // allocator's grant register would hold it. Half the window slots go to
     // a target request where one can be granted, so that one target often
     // has several of its requests granted.
+    //
+    // In its first window a channel grants the turn request, which has its
+    // credit, ahead of every other. The bench still refuses half of them, as
+    // a credit lost on the way to the allocator would, so that turns are
+    // dropped by refusals as well as by grants.
     if (sweep_on) begin
       pick = sweep_grant(evaluated, grantable);
-    end else if (grantable.size() > 0 && $urandom % 4 != 0) begin
+    end else if (first_turn >= 0 && $urandom % 2 == 0) begin
+      pick = first_turn;
+    end else if (grantable.size() > 0 && $urandom % 4 < (fair || !normal_held ? 3 : 1)) begin
       int targets [$];
+      int others [$];
       foreach (grantable[k]) begin
+        if (k == first_turn) begin
+          continue;
+        end
+        others.push_back(k);
         if (grantable[k] % 4 == 2) begin
           targets.push_back(k);
         end
       end
       if (fair && targets.size() > 0 && $urandom % 2 == 0) begin
         pick = targets[$urandom % targets.size()];
-      end else begin
-        pick = $urandom % grantable.size();
+      end else if (others.size() > 0) begin
+        pick = others[$urandom % others.size()];
       end
     end
+
+    // turn requests left without a grant
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (asked_turn[c] >= 0 && (pick < 0 || grantable[pick] / 4 != c)) begin
+        refused_at[(evaluated + 6) % 8][c] = asked_turn[c];
+        refused_first_at[(evaluated + 6) % 8][c] = asked_first[c];
+      end
+    end
+
     if (pick >= 0) begin
       int c = grantable[pick] / 4;
       int q = c * PER_CHANNEL + request_at[index][c];
@@ -925,10 +1166,10 @@ module voq_port_tb;
   endtask
 
   // Up to five queues of every channel, one of them on VC0 (always high
-  // class) and one on VC1 (always low), one to six cells each, sent with no
-  // east credit. Targets are recorded and asked for as the cells arrive, but
-  // nothing is granted until all are linked.
-  task automatic fill(output int total);
+  // class) and one on VC1 (always low), least to most cells each, sent with
+  // no east credit. Targets are recorded and asked for as the cells arrive,
+  // but nothing is granted until all are linked.
+  task automatic fill(output int total, input int least, input int most);
     int per_vc [VCS] = '{0, 0, 0, 0};
     total = 0;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -936,7 +1177,7 @@ module voq_port_tb;
       for (int k = 0; k < queues; k++) begin
         int j = k < 2 ? 4 * ($urandom % 8) + k : $urandom % PER_CHANNEL;
         int q = c * PER_CHANNEL + j;
-        int cells_in = 1 + $urandom % 6;
+        int cells_in = least + $urandom % (most - least + 1);
         if (queued[q].size() > 0 || per_vc[j % 4] + cells_in > UP_LIMIT - 10) begin
           continue;
         end
@@ -973,19 +1214,32 @@ module voq_port_tb;
     end
   endtask
 
-  // One cell in one queue of every channel, so that the first target is
-  // known wherever the fair pointer stands. Two periods after the drain
-  // every emptied target has been skipped.
+  // One cell in one queue of every channel, so that the first target and
+  // the first turn are known wherever the fair and turn pointers stand. Two
+  // periods after the drain every emptied target and turn has been skipped.
+  // A cell granted in a window before any normal slot saw its credit never
+  // became a turn, so its channel gets another.
   task automatic settle();
-    for (int c = 0; c < CHANNELS; c++) begin
-      send_cell(c * PER_CHANNEL + $urandom % PER_CHANNEL);
+    bit unknown [CHANNELS] = '{default: 1};
+    for (int tries = 0; tries < 4 && unknown.or() != 0; tries++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (unknown[c]) begin
+          send_cell(c * PER_CHANNEL + $urandom % PER_CHANNEL);
+        end
+      end
+      wait_sent();
+      serve(2000);
+      wait_cycles(4 * WINDOW_PERIOD);
+      for (int c = 0; c < CHANNELS; c++) begin
+        unknown[c] = pointer[c][2] < 0 || pointer[c][3] < 0;
+      end
     end
-    wait_sent();
-    serve(2000);
-    wait_cycles(4 * WINDOW_PERIOD);
     for (int c = 0; c < CHANNELS; c++) begin
       if (pointer[c][2] < 0) begin
         mismatch($sformatf("channel %0d: fair pointer still unknown after its first target", c));
+      end
+      if (pointer[c][3] < 0) begin
+        mismatch($sformatf("channel %0d: turn pointer still unknown after its first turn", c));
       end
     end
   endtask
@@ -1047,12 +1301,26 @@ module voq_port_tb;
     end
     settle();
     closed_random = 1;
-    for (int round = 0; round < ROUNDS; round++) begin
+    // Each round runs as another port of the quad. In the turn rounds deep
+    // queues keep their credit most of the time and normal slots are seldom
+    // granted, so that turns stand into their channel's first window.
+    for (int round = 0; round < ROUNDS + TURN_ROUNDS; round++) begin
       int total;
-      fill(total);
+      bit deep = round >= ROUNDS;
+      port_next = (round + 1) % 4;
+      credit_odds = deep ? 16 : 4;
+      normal_held = deep;
+      fill(total, deep ? 3 : 1, deep ? 8 : 6);
       serve(4000);
-      $display("round %0d: %0d cells", round, total);
+      if (deep) begin
+        $display("round %0d: %0d cells in deep queues", round, total);
+      end else begin
+        $display("round %0d: %0d cells", round, total);
+      end
     end
+    port_next = 0;
+    credit_odds = 4;
+    normal_held = 0;
     closed_random = 0;
 
     // Lone sweeps: from pointer 31, queues 31 down to 0 each hold the only
@@ -1090,11 +1358,11 @@ module voq_port_tb;
     // requests by kind and class
     $display("%0d requests checked, %0d of them with their pick known", checked_requests, pointed_requests);
     for (int c = 0; c < CHANNELS; c++) begin
-      $display("channel %0d: normal slots %0d low and %0d high, window targets %0d low and %0d high, window normal picks %0d low and %0d high",
+      $display("channel %0d: normal slots %0d low and %0d high, window targets %0d low and %0d high, window normal picks %0d low and %0d high, turns %0d",
                c, normal_requests[c][0], normal_requests[c][1], target_requests[c][0], target_requests[c][1],
-               window_picks[c][0], window_picks[c][1]);
+               window_picks[c][0], window_picks[c][1], turn_requests[c]);
       if (normal_requests[c][0] == 0 || normal_requests[c][1] == 0 || target_requests[c][0] == 0 ||
-          target_requests[c][1] == 0 || window_picks[c][0] == 0 || window_picks[c][1] == 0) begin
+          target_requests[c][1] == 0 || window_picks[c][0] == 0 || window_picks[c][1] == 0 || turn_requests[c] == 0) begin
         mismatch($sformatf("channel %0d did not make every kind of request in both classes", c));
       end
     end
@@ -1118,6 +1386,32 @@ module voq_port_tb;
     if (creditless_targets == 0 || standing_targets == 0 || passed_over == 0 || fallbacks == 0 || skips == 0 ||
         target_grants == 0 || late_grants == 0 || after_drop[0] == 0 || after_drop[1] == 0) begin
       mismatch("the run missed a window target situation");
+    end
+
+    // turns
+    $display("turns: %0d recorded, %0d standing at a normal evaluation that would record another, %0d asked for ahead of the target, %0d blocked by their own requests",
+             turn_records, turns_kept, turns_ahead, turns_blocked);
+    $display("turns dropped: %0d by a grant (%0d of them late), %0d without cells, %0d in a closed VC, %0d without credit (%0d credits taken by the bench), %0d by a refusal in the first window",
+             turn_drops[0], turn_late_grants, turn_drops[1], turn_drops[2], turn_drops[3], credit_taken, turn_drops[4]);
+    $display("turns kept: %0d through a refusal in another window, %0d through a refusal for an earlier turn, %0d through a grant of their queue by another kind of request",
+             refusals_kept, refusals_earlier, turn_other_grants);
+    $display("FIGURE turns_recorded %0d", turn_records);
+    $display("FIGURE turns_standing_past_normal %0d", turns_kept);
+    $display("FIGURE turns_ahead_of_target %0d", turns_ahead);
+    $display("FIGURE turns_blocked %0d", turns_blocked);
+    $display("FIGURE turn_drops_grant %0d", turn_drops[0]);
+    $display("FIGURE turn_drops_grant_late %0d", turn_late_grants);
+    $display("FIGURE turn_drops_no_cells %0d", turn_drops[1]);
+    $display("FIGURE turn_drops_closed %0d", turn_drops[2]);
+    $display("FIGURE turn_drops_no_credit %0d", turn_drops[3]);
+    $display("FIGURE turn_drops_refusal %0d", turn_drops[4]);
+    $display("FIGURE turn_refusals_other_window %0d", refusals_kept);
+    $display("FIGURE turn_refusals_earlier_turn %0d", refusals_earlier);
+    $display("FIGURE turn_queue_granted_otherwise %0d", turn_other_grants);
+    if (turn_records == 0 || turns_kept == 0 || turns_ahead == 0 || turns_blocked == 0 || turn_drops[0] == 0 ||
+        turn_drops[1] == 0 || turn_drops[2] == 0 || turn_drops[3] == 0 || turn_drops[4] == 0 || refusals_kept == 0 ||
+        refusals_earlier == 0 || turn_other_grants == 0) begin
+      mismatch("the run missed a turn situation");
     end
 
     // closed VCs
@@ -1170,7 +1464,7 @@ module voq_port_tb;
     void'($urandom(seed));
     fork
       begin
-        wait_cycles(16000);
+        wait_cycles(20000);
         $display("watchdog: run %s still going after %0d cycles", test_name, cycle);
         $display("BENCH FAIL");
         $finish;
