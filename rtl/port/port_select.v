@@ -103,6 +103,7 @@ module port_select #(
             reg [INDEX_BITS-1:0]  target_index;
             reg [PER_CHANNEL-1:0] turn;
             reg [INDEX_BITS-1:0]  turn_index;
+            reg                   turn_asked_first;
 
             wire [INDEX_BITS-1:0] oldest_index = {oldest_port[2:GROUP_BITS], oldest_vc};
 
@@ -234,13 +235,17 @@ module port_select #(
             end
 
             // window requests
-            // The turn goes first and is skipped once it has no credit. A target of a VC whose east
-            // limit is 0 could never be granted, so it is skipped as one without cells is.
+            // The turn goes first and is skipped once it has no credit. In the window in which the port
+            // and this channel rank each other first it goes first only until it has been asked once,
+            // so that the target gets a slot of that window too. A target of a VC whose east limit is 0
+            // could never be granted, so it is skipped as one without cells is.
+            wire first_window = fair & (first == CHANNEL);
             wire turn_unblocked = |(turn & unblocked & ready);
             wire turn_lost = (|turn) & ~(|(turn & ready));
-            wire turn_request = fair & turn_unblocked;
             wire target_unblocked = |(target & unblocked & open_cells);
             wire target_lost = (|target) & ~(|(target & open_cells));
+            wire turn_yields = first_window & turn_asked_first & target_unblocked;
+            wire turn_request = fair & turn_unblocked & !turn_yields;
             wire fair_request = fair & target_unblocked & !turn_request;
             wire skip = load & fair & target_lost;
 
@@ -281,7 +286,7 @@ module port_select #(
             always @(posedge clk_core) begin
                 if (load) begin
                     recent_window <= fair;
-                    recent_first <= fair & (first == CHANNEL);
+                    recent_first <= first_window;
                     recent_turn <= turn_request;
                     recent_fair <= fair_request;
                     recent_high <= pick_class;
@@ -303,6 +308,14 @@ module port_select #(
             end
 
             wire granted = grant_channel[c] & oldest_valid;
+
+            always @(posedge clk_core) begin
+                if (!rst_n) begin
+                    turn_asked_first <= 1'b0;
+                end else if (load) begin
+                    turn_asked_first <= first_window & (turn_asked_first | turn_request);
+                end
+            end
 
             // window target
             // A target stands until its request is granted, or it has lost its cells or its VC is
