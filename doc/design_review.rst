@@ -509,7 +509,8 @@ the quad's testbench at ``DESTS`` = 64.
      - low
      - The specification states it. ``credit_two`` cannot tell whether a
        second credit is free beyond the one granted, and a third credit bit
-       would cost 256 more compares.
+       would cost 256 more compares. Since the turn this also bears on the
+       select bound (T-1 below).
      - none (stated)
    * - W-5
      - The specification claimed runs that did not yet exist (own traffic in
@@ -527,6 +528,71 @@ reset with the core, and the reservation pointer passes over at most three
 other wishes. The arithmetic of the bound checks out once its premises hold.
 The review did not look at ``DESTS`` = 32 and 16, gate level, or a core reset
 while a wish stands.
+
+Turn
+----
+
+A window target whose destination's credit the central stage kept out took
+every window slot of its port and channel, so a low-class queue whose own
+credit was there waited as long as the other destination's credit stayed out
+(case C-1 below). Each channel now also keeps a turn, a queue with cells and
+credit that is asked for ahead of the target and dropped once it has no
+credit or is refused in the window in which its port and the channel rank
+each other first. The change was reviewed against the specification alone,
+by hand, slot by slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C-1
+     - Port 3 holds one VC1 cell for destination 9, whose only credit the
+       central stage keeps, then high-class VC0 and VC3 streams for
+       destinations 8 and 12 and one VC2 cell for destination 10 with its
+       credit free. The VC2 cell was still waiting after 26,343 cycles at
+       ``DESTS`` = 64 (14,055 at 32, 7,911 at 16), against 8,448.
+     - high
+     - The turn.
+     - ``test=credit_held`` at ``DESTS`` = 64, 32 and 16
+   * - T-1
+     - Another port's wish holds the reservation of a destination whose
+       credit is ample, and the grant register holds a grant of it. A turn
+       for it is then refused in its port's first-ranked window, since the
+       allocator counted the credit as the last (W-4), and the refusal
+       drops the turn, which passes a queue whose credit is there.
+     - high
+     - None. The premise of the select bound excludes another port's wish
+       for the queue's destination, and the specification states what such a
+       wish costs. An exact count (a third credit bit for the granted
+       destination, from a counter multiplexer per channel) took about 2,200
+       of the top's cells in a trial layout, where the top's ceiling left
+       about 4,000, and missed timing by 51 ps on the allocator's first
+       iteration.
+     - none (stated)
+   * - T-2
+     - The turn, blocked in the first slot of the window in which its port
+       and channel rank each other first, takes the other three, so the
+       target gets no slot there and the reservation bound H does not hold.
+     - high
+     - In that window the turn goes first only until its first request.
+     - ``test=requests``
+   * - T-3
+     - The select bound held for the head cell of a queue only, since a turn
+       serves up to three cells and moves on.
+     - medium
+     - The specification states the bound for the head cell and for a cell
+       with n cells ahead of it.
+     - none (stated)
+
+Found sound: the bound arithmetic, the timing of ``al_first`` against the
+allocator's window count after reset, the turn pointer never passing a queue
+with cells and credit, late refusals and grants of an earlier turn, closed
+VCs, throughput and the fixed latencies.
 
 Resets
 ------

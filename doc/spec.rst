@@ -328,7 +328,11 @@ In the slots of a fair window (see `Slot phase and fair windows`_) each
 channel keeps two queues of its own, its turn and its window target. It asks
 for its turn whenever the turn is eligible, for its target otherwise, whenever
 no request of the target itself blocks it (the first and third conditions
-above), and makes the normal pick when it asks for neither. The turn serves
+above), and makes the normal pick when it asks for neither. In the window in
+which its port and the channel rank each other first, the turn goes first
+only until it has been asked for once, and after that the target goes first
+whenever no request of its own blocks it, so that the target gets a slot of
+that window too. The turn serves
 the queues whose credit is there, and the target holds the place of a queue
 whose credit other ports take, so that its port's wish can be made (see
 `Allocator`_).
@@ -346,7 +350,8 @@ which names the channel that the port ranks first in the window that
 ``al_fair`` announces, and tags each request that goes out in that window to
 that channel. A refusal drops the turn only when the refused request named
 the queue that is the turn, so a request still in flight for an earlier turn
-never drops a new one.
+never drops a new one. A grant of such a request does, as for the target, and
+the next normal evaluation records a turn again from the moved pointer.
 
 The target is asked for with or without east credit. At an
 evaluation for a normal slot at which the channel has no target, it records
@@ -382,7 +387,9 @@ with several deep queues therefore serves them in runs of up to three cells in
 normal slots, round-robin among the queues. A window asks for a deep turn in
 its first three slots, since the grant of the first drops the turn before the
 fourth evaluation, so a run that ends at a window on its turn can reach six
-cells. The fourth slot then goes to the target, or to the normal pick.
+cells. The fourth slot goes to the target, or to the normal pick. In the
+window in which the port and the channel rank each other first, a standing
+target takes the slots after the turn's first request.
 
 Dequeue
 -------
@@ -535,10 +542,9 @@ channel do so in one window of eight. The pointers do not move in a window.
 
 A window target that is not granted for want of east credit becomes a wish of
 its port. That is a target request (class bit 1 in a fair slot) that is not
-granted while fewer than two credits of its destination and VC are free, that
-is, while its ``credit_two`` is clear or its channel's grant register holds a
-grant for the same destination and VC. Such a request was refused or lost a
-contest for the last credit. The two requests that a port sends after a
+granted while fewer than two credits of its destination and VC are free,
+counting the grant that the channel's grant register holds as taken. Such a
+request was refused or lost a contest for the last credit. The two requests that a port sends after a
 granted target request of a channel are left out, because they were picked
 before the grant reached the partition and name the target that the grant
 dropped. Each port keeps one wish per channel, the
@@ -597,8 +603,9 @@ ports ask for.
 
 *In select.* Suppose queue q of channel j in port i has cells, and that its
 east credit is there for port i whenever it is asked for, that is, its
-destination and VC have a free credit that no other port's wish holds. The
-credit of the other queues does not matter. The channel has K = ``DESTS``/2
+destination and VC have a free credit and no other port holds a wish for
+them. The credit of the other queues does not matter. We follow the cell at
+the head of q. The channel has K = ``DESTS``/2
 queues (32 at 64). The turn is recorded when none stands as the first queue
 after the turn pointer with cells and credit, so it is q or lies between the
 pointer and q. Its own requests in flight block a turn for at most three
@@ -606,18 +613,33 @@ evaluations in a row (two for an unanswered request, three for a granted
 request of a shared queue), and a window has four. A turn that has lost its
 credit or cells at a window evaluation is dropped there, so a standing turn is
 asked for in at least one slot of every window. In the window in which port i
-and channel j rank each other first, a request of i for j is refused only for
-want of credit, so the turn's request is granted or the turn is dropped on
-its refusal, and either way the turn pointer reaches it. Neither can happen
-to q short of its grant, so the pointer never passes q, and q is granted
-within K such windows, that is K x 256 cycles: 8,192 cycles (5.8 us) at
-``DESTS`` = 64, 4,096 at 32 and 2,048 at 16.
+and channel j rank each other first, a request of i for j is refused only
+when no credit is free or another port's wish holds the one that would be
+taken, counted as described under `Allocator`_. The turn's request is
+therefore granted there, or the turn is dropped on its refusal, and either way
+the turn pointer reaches it. Neither can happen to q short of its grant, so
+the pointer never passes q, and q is granted within K such windows, that is
+K x 256 cycles: 8,192 cycles (5.8 us) at ``DESTS`` = 64, 4,096 at 32 and
+2,048 at 16.
 
-With the wait for the first recorded turn and the pipeline added, a cell
-whose queue keeps its credit leaves the east edge within (K + 1) x 256 cycles
-of its first beat, however long the other queues of its port and channel wait
-for theirs. When its queue is the only one of its channel in its port with
-cells and credit, it is the first turn, and the cell leaves within 512 cycles.
+With the wait for the first recorded turn and the pipeline added, the cell at
+the head of a queue that keeps its credit leaves the east edge within
+(K + 1) x 256 cycles of its first beat, however long the other queues of its
+port and channel wait for theirs. A turn serves at least one cell of its
+queue, so a cell with n cells ahead of it in its queue leaves within
+(n + 1) x K x 256 + 256 cycles. When its queue is the only one of its channel
+in its port with cells and credit, it is the first turn, and the head cell
+leaves within 512 cycles.
+
+Another port's wish for the same destination and VC breaks the premise even
+when the credit is ample, because the allocator counts the credit as the last
+in the slot after a grant of that destination. A refusal of that kind in the
+window in which the port and channel rank each other first drops the turn,
+and the queue then waits for the turn to come round again, up to K x 256
+cycles more each time the two line up. An exact count needs a third credit
+bit for the granted destination, which costs a 6-bit counter multiplexer per
+channel. In a trial layout that took about 2,200 of the top's cells and
+missed timing by 51 ps on the allocator's first iteration.
 
 The windows cost no throughput, since a window slot matches as many cells as a
 normal slot, but in a quarter of the slots the class does not count.
@@ -642,9 +664,10 @@ returns within R cycles. A free credit is then held for x, since the channel
 refuses every other port the last one. From then on x's target is eligible,
 and in the window in which x and the channel rank each other first, within 10
 windows (320 cycles), it is asked for and granted, which ends the wish. The
-target gets at least one slot of that window, because x's turn on the channel
-takes the first slot only if the answer to that request, a grant or a
-refusal, drops the turn before the fourth.
+target gets at least one slot of that window, because the turn goes first
+there only until its first request. A normal request of the target's queue
+made before the window is answered by the window's third evaluation, or its
+fourth for a shared queue, so the target is asked for by then.
 
 Next, take any target T of port i on channel j. Within 9 windows comes the
 window in which i and j rank each other first, and T is asked for in it. If
