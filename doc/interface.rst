@@ -153,10 +153,10 @@ the even ports (0 and 2) 16 or 17, depending on the arrival phase. The bound
 is 19.
 
 A cell that contends for its channel waits longer, but not without bound. A
-cell whose destination and VC have a free east credit that no other port's
-wish holds leaves within (K + 1) x 256 cycles of its beat 0 on ``rx``, with
-K = ``DESTS``/2 (8,448 cycles at 64), however long the credits of other
-destinations stay out. A cell that contends for the last east credit of its
+cell at the head of its queue leaves within (K + 1) x 256 cycles of its
+beat 0 on ``rx``, with K = ``DESTS``/2 (8,448 cycles at 64), however long the
+credits of other destinations stay out, while its destination and VC have a
+free east credit and no cell of another port waits for their last one. A cell that contends for the last east credit of its
 destination leaves within 128R + 50,195 cycles at ``DESTS`` = 64,
 64R + 25,107 at 32 and 32R + 12,563 at 16, while the central stage returns
 every east credit within R cycles of its grant. The specification (Waiting
