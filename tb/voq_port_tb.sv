@@ -158,6 +158,7 @@ module voq_port_tb;
   logic [255:0] credit_at [8];
   bit credit_random;
   int credit_odds;
+  logic [255:0] credit_withheld;
   bit normal_held;
   int threshold [VCS];
   int threshold_at [8][VCS];
@@ -187,6 +188,10 @@ module voq_port_tb;
   longint turn_recorded [CHANNELS];
   longint turn_dropped_period [CHANNELS];
   string turn_dropped_by [CHANNELS];
+
+  // Whether the turn has been asked for in the window that ranks its
+  // channel first. Cleared by any evaluation outside that window.
+  bit turn_asked_first [CHANNELS];
 
   // Turn requests that the bench refused, by the cycle of their answer
   // modulo 8 and channel, as queue in channel or -1, and whether they went
@@ -240,6 +245,7 @@ module voq_port_tb;
   int turn_records;
   int turns_kept;
   int turns_ahead;
+  int turns_yielded;
   int turns_blocked;
   int turn_other_grants;
   int turn_late_grants;
@@ -307,6 +313,7 @@ module voq_port_tb;
     answer_id = '0;
     credit_random = 0;
     credit_odds = 4;
+    credit_withheld = '0;
     normal_held = 0;
     closed_random = 0;
     window_closed = '0;
@@ -341,6 +348,7 @@ module voq_port_tb;
       turn_recorded[c] = 0;
       turn_dropped_period[c] = -1;
       turn_dropped_by[c] = "";
+      turn_asked_first[c] = 0;
       turn_requests[c] = 0;
       target[c] = -1;
       target_recorded[c] = 0;
@@ -370,6 +378,7 @@ module voq_port_tb;
     turn_records = 0;
     turns_kept = 0;
     turns_ahead = 0;
+    turns_yielded = 0;
     turns_blocked = 0;
     turn_other_grants = 0;
     turn_late_grants = 0;
@@ -453,6 +462,7 @@ module voq_port_tb;
       end else if (!credit_random) begin
         credit_ok = '0;
       end
+      credit_ok &= ~credit_withheld;
       if (credit_random && al_fair) begin
         take_credit();
       end
@@ -753,6 +763,8 @@ module voq_port_tb;
       int seen = int'(field[2:0]) * 4 + int'(field[4:3]);
       bit ask_turn = 0;
       bit ask_target = 0;
+      bit yields;
+      bit turn_passed = 0;
       bit closed_skip = 0;
       bit class_bit;
       string where;
@@ -792,8 +804,12 @@ module voq_port_tb;
       end
 
       // turn
+      // In the window that ranks the channel first, a turn asked for once
+      // there gives way to an unblocked target, so the target gets a slot of
+      // that window while the turn's first answer is still on its way.
       asked_turn[c] = -1;
       asked_first[c] = fair && first == c;
+      yields = asked_first[c] && turn_asked_first[c] && goal >= 0 && stocked[goal] && !closed[goal % 4] && unblocked[goal];
       if (fair && standing < 0) begin
         if (turn_dropped_period[c] == period) begin
           where = {where, $sformatf(" (window, turn dropped by %s)", turn_dropped_by[c])};
@@ -820,6 +836,10 @@ module voq_port_tb;
       end else if (fair && !unblocked[standing]) begin
         where = {where, $sformatf(" (window, turn %0d blocked by its own requests)", standing)};
         turns_blocked++;
+      end else if (yields) begin
+        where = {where, $sformatf(" (window, turn %0d asked for already, first channel)", standing)};
+        turns_yielded++;
+        turn_passed = 1;
       end else if (fair) begin
         if (asked_first[c]) begin
           where = {where, $sformatf(" (window, turn %0d, first channel)", standing)};
@@ -834,6 +854,7 @@ module voq_port_tb;
       end else begin
         record_turn(c, ready, evaluated);
       end
+      turn_asked_first[c] = asked_first[c] && (turn_asked_first[c] || ask_turn);
 
       // window target
       if (fair && goal < 0) begin
@@ -864,6 +885,9 @@ module voq_port_tb;
       end else if (fair && ask_turn) begin
         where = {where, $sformatf(" (window, target %0d behind the turn)", goal)};
         turns_ahead++;
+      end else if (turn_passed) begin
+        where = {where, $sformatf(" (window, target %0d ahead of the turn)", goal)};
+        ask_target = 1;
       end else if (fair) begin
         where = {where, $sformatf(" (window, target %0d)", goal)};
         ask_target = 1;
@@ -1244,6 +1268,39 @@ module voq_port_tb;
     end
   endtask
 
+  // Each channel gets a target of one cell just past its fair pointer, with
+  // its credit withheld so that it is neither granted nor made the turn, and
+  // two deep queues with credit, one of which is the turn. In the channel's first
+  // window the turn is asked for once, the target then goes ahead of it,
+  // and while the target's request is in flight the turn is asked again.
+  // Half of those are refused, often after the next normal slot has made
+  // the other deep queue the turn, which such a refusal must not drop.
+  task automatic first_windows();
+    // Two periods skip the emptied targets, so the fair pointers are final.
+    wait_cycles(4 * WINDOW_PERIOD);
+    for (int c = 0; c < CHANNELS; c++) begin
+      int q = c * PER_CHANNEL + (pointer[c][2] + 1) % PER_CHANNEL;
+      credit_withheld[q] = 1'b1;
+      send_cell(q);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < 2; k++) begin
+        int q;
+        do begin
+          q = c * PER_CHANNEL + 4 * ($urandom % 8) + (c + 2 * k) % 4;
+        end while (credit_withheld[q] || queued[q].size() > 0);
+        for (int n = 0; n < 8; n++) begin
+          send_cell(q);
+        end
+      end
+    end
+    wait_sent();
+    credit_random = 1;
+    wait_cycles(9 * 2 * WINDOW_PERIOD);
+    credit_withheld = '0;
+    serve(4000);
+  endtask
+
   // one sweep, two periods a step from two periods ahead
   task automatic sweep(int order [$], bit lone, bit high_class);
     sweep_order = order;
@@ -1318,10 +1375,20 @@ module voq_port_tb;
         $display("round %0d: %0d cells", round, total);
       end
     end
+    closed_random = 0;
+
+    // every channel's first window, twice
+    for (int round = 0; round < 2; round++) begin
+      int yielded = turns_yielded;
+      int earlier = refusals_earlier;
+      port_next = 2 * round + 1;
+      first_windows();
+      $display("first windows %0d: %0d targets ahead of an asked turn, %0d refusals for an earlier turn, done at cycle %0d",
+               round, turns_yielded - yielded, refusals_earlier - earlier, cycle);
+    end
     port_next = 0;
     credit_odds = 4;
     normal_held = 0;
-    closed_random = 0;
 
     // Lone sweeps: from pointer 31, queues 31 down to 0 each hold the only
     // cell of their channel and are targets at span positions 63 down to 32.
@@ -1391,6 +1458,7 @@ module voq_port_tb;
     // turns
     $display("turns: %0d recorded, %0d standing at a normal evaluation that would record another, %0d asked for ahead of the target, %0d blocked by their own requests",
              turn_records, turns_kept, turns_ahead, turns_blocked);
+    $display("turns: %0d passed over for the target in their first window after their first request there", turns_yielded);
     $display("turns dropped: %0d by a grant (%0d of them late), %0d without cells, %0d in a closed VC, %0d without credit (%0d credits taken by the bench), %0d by a refusal in the first window",
              turn_drops[0], turn_late_grants, turn_drops[1], turn_drops[2], turn_drops[3], credit_taken, turn_drops[4]);
     $display("turns kept: %0d through a refusal in another window, %0d through a refusal for an earlier turn, %0d through a grant of their queue by another kind of request",
@@ -1398,6 +1466,7 @@ module voq_port_tb;
     $display("FIGURE turns_recorded %0d", turn_records);
     $display("FIGURE turns_standing_past_normal %0d", turns_kept);
     $display("FIGURE turns_ahead_of_target %0d", turns_ahead);
+    $display("FIGURE targets_ahead_of_asked_turn %0d", turns_yielded);
     $display("FIGURE turns_blocked %0d", turns_blocked);
     $display("FIGURE turn_drops_grant %0d", turn_drops[0]);
     $display("FIGURE turn_drops_grant_late %0d", turn_late_grants);
@@ -1408,7 +1477,7 @@ module voq_port_tb;
     $display("FIGURE turn_refusals_other_window %0d", refusals_kept);
     $display("FIGURE turn_refusals_earlier_turn %0d", refusals_earlier);
     $display("FIGURE turn_queue_granted_otherwise %0d", turn_other_grants);
-    if (turn_records == 0 || turns_kept == 0 || turns_ahead == 0 || turns_blocked == 0 || turn_drops[0] == 0 ||
+    if (turn_records == 0 || turns_kept == 0 || turns_ahead == 0 || turns_yielded == 0 || turns_blocked == 0 || turn_drops[0] == 0 ||
         turn_drops[1] == 0 || turn_drops[2] == 0 || turn_drops[3] == 0 || turn_drops[4] == 0 || refusals_kept == 0 ||
         refusals_earlier == 0 || turn_other_grants == 0) begin
       mismatch("the run missed a turn situation");
