@@ -247,6 +247,13 @@ module port_select #(
             wire turn_yields = first_window & turn_asked_first & target_unblocked;
             wire turn_request = fair & turn_unblocked & !turn_yields;
             wire fair_request = fair & target_unblocked & !turn_request;
+
+            // A queue that is both the turn and the target is asked for as both, so that its request
+            // carries the target's mark and can make its port's wish, and a grant or a refusal
+            // counts for the turn too.
+            wire both = |(turn & target);
+            wire turn_tag = turn_request | (fair_request & both);
+            wire target_tag = fair_request | (turn_request & both);
             wire skip = load & fair & target_lost;
 
             wire any_eligible = |eligible;
@@ -287,8 +294,8 @@ module port_select #(
                 if (load) begin
                     recent_window <= fair;
                     recent_first <= first_window;
-                    recent_turn <= turn_request;
-                    recent_fair <= fair_request;
+                    recent_turn <= turn_tag;
+                    recent_fair <= target_tag;
                     recent_high <= pick_class;
                     recent_vc <= pick_vc;
                     recent_port <= pick_port;
