@@ -332,7 +332,12 @@ above), and makes the normal pick when it asks for neither. In the window in
 which its port and the channel rank each other first, the turn goes first
 only until it has been asked for once, and after that the target goes first
 whenever no request of its own blocks it, so that the target gets a slot of
-that window too. The turn serves
+that window too. A queue that is both the turn and the target is asked for as
+both. Its request carries the target's mark, so that a refusal can make its
+port's wish, and its grant, or its refusal in the first window, counts for the
+turn as well. Without that, a lone cell whose credit shows only now and then
+would be asked for only as the turn, and its port would never wish for the
+credit that another port's wish holds. The turn serves
 the queues whose credit is there, and the target holds the place of a queue
 whose credit other ports take, so that its port's wish can be made (see
 `Allocator`_).
@@ -373,7 +378,8 @@ again from the moved pointer.
 
 In a normal slot the request's class bit is the class of the picked queue. In
 a window slot the allocator ignores the class, and the bit is 1 for the
-target's request and 0 for the turn's request and a normal pick, so that the
+target's request and 0 for the turn's request, unless the turn is the target,
+and for a normal pick, so that the
 allocator can tell the target's request from the others (see `Allocator`_).
 The fair pointer moves when a target's request is granted, the turn pointer
 when a turn's request is granted and the class pointers when a normal request
@@ -1587,10 +1593,20 @@ the testbenches reach them another way.
   each evaluation. It checks every request, the target asked for without
   credit, the standing target, the skip of a target without cells or of a
   closed VC, the fallback to the normal pick and the class bit in every
-  window slot. The run fails unless each of these was seen, unless every
-  channel's target was asked for at each of the 63 places of its picker's
-  doubled span, and unless normal requests showed both class pointers left
-  in place by a fair grant. It is an extra bench of the partition's
+  window slot. Four deep rounds follow, with 3 to 8 cells a queue and credit
+  15 times in 16, so that turns last until their channel's first window, and
+  a directed step that gives every channel a turn and a standing target in
+  its first window. The bench drives ``al_first`` as the quad does, grants
+  half of the turn requests of a channel's first window and refuses the
+  others, and sometimes takes a standing turn's credit away before a window
+  evaluation. It checks every turn as recorded, asked ahead of the target,
+  yielding to the target in its first window after its first request there,
+  and dropped on a grant, for want of cells, credit or an open VC, and on a
+  refusal in its first window but not in another or for an earlier turn. The
+  run fails unless each of these was seen, unless every channel's target was
+  asked for at each of the 63 places of its picker's doubled span, and
+  unless normal requests showed both class pointers left in place by a fair
+  grant. It is an extra bench of the partition's
   sign-off configuration, so it counts in the mutants check but not at a
   release.
 
