@@ -581,6 +581,17 @@ by hand, slot by slot.
      - high
      - In that window the turn goes first only until its first request.
      - ``test=requests``
+   * - T-4
+     - Found by ``scarce_mixed`` (case F, ``EAST_LIMIT[0]`` of 2, 32-cycle
+       loop, phase 12) on the first commit of the turn. Port 1's lone cell
+       saw its credit before every window, so it was recorded as the turn and
+       asked for only as the turn, with class bit 0. It never made a wish,
+       port 0's wish held the last credit, and the cell was still waiting
+       past the bound of 54,291 cycles.
+     - high
+     - A queue that is both the turn and the target is asked for as both,
+       with the target's mark.
+     - ``test=scarce_mixed``, ``test=requests``
    * - T-3
      - The select bound held for the head cell of a queue only, since a turn
        serves up to three cells and moves on.
