@@ -250,8 +250,8 @@ module port_select #(
 
             // A queue that is both the turn and the target is asked for as both, so that its request
             // carries the target's mark and can make its port's wish, and a grant or a refusal
-            // counts for the turn too.
-            wire both = |(turn & target);
+            // counts for the turn too. A turn dropped at this evaluation is no longer the turn.
+            wire both = |(turn & target) & !turn_lost;
             wire turn_tag = turn_request | (fair_request & both);
             wire target_tag = fair_request | (turn_request & both);
             wire skip = load & fair & target_lost;
