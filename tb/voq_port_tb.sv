@@ -198,6 +198,7 @@ module voq_port_tb;
   // out in the window that ranks their channel first
   int refused_at [8][CHANNELS];
   bit refused_first_at [8][CHANNELS];
+  bit refused_both_at [8][CHANNELS];
 
   // Window target of each channel as queue in channel, -1 for none, with the
   // evaluation and period that recorded it and its place in the picker's
@@ -212,7 +213,9 @@ module voq_port_tb;
   longint dropped_period [CHANNELS];
   int dropped_by [CHANNELS];
 
-  // grants the bench gives as the allocator, and their effects in the partition
+  // Grants the bench gives as the allocator, and their effects in the
+  // partition. A request's kind is 0 high, 1 low, 2 target, 3 turn, or 4 for
+  // a queue asked for as both the turn and the target.
   int grant_at [8];
   int dequeue_queue_at [8];
   int dequeue_kind_at [8];
@@ -253,6 +256,12 @@ module voq_port_tb;
   int refusals_kept;
   int refusals_earlier;
   int credit_taken;
+
+  // queues that were both turn and target
+  int both_requests;
+  int both_grants;
+  int both_refusals;
+  int both_late_grants;
 
   // closed VCs
   int closed_skips;
@@ -333,6 +342,7 @@ module voq_port_tb;
         request_at[i][c] = -1;
         refused_at[i][c] = -1;
         refused_first_at[i][c] = 0;
+        refused_both_at[i][c] = 0;
       end
     end
     for (int i = 0; i < 4; i++) begin
@@ -386,6 +396,10 @@ module voq_port_tb;
     refusals_kept = 0;
     refusals_earlier = 0;
     credit_taken = 0;
+    both_requests = 0;
+    both_grants = 0;
+    both_refusals = 0;
+    both_late_grants = 0;
     closed_skips = 0;
     closed_skip_picks = 0;
     closed_records = 0;
@@ -463,6 +477,7 @@ module voq_port_tb;
         credit_ok = '0;
       end
       credit_ok &= ~credit_withheld;
+      hide_late_turn(now);
       if (credit_random && al_fair) begin
         take_credit();
       end
@@ -495,6 +510,24 @@ module voq_port_tb;
         credit_ok[c * PER_CHANNEL + turn[c]] = 1'b0;
         credit_taken++;
       end
+    end
+  endtask
+
+  // The grant of a queue asked for as both turn and target also drops a turn
+  // recorded after its request. That turn is mostly recorded again at the
+  // next normal evaluation from the same pointer, so a turn left standing in
+  // error would not show. The bench therefore takes its credit from the
+  // evaluation that sees the grant, and the turn recorded there is another.
+  task automatic hide_late_turn(longint now);
+    int q = dequeue_queue_at[(now + 1) % 8];
+    int c;
+    if (q < 0 || dequeue_kind_at[(now + 1) % 8] != 4) begin
+      return;
+    end
+    c = q / PER_CHANNEL;
+    if (turn[c] >= 0 && turn_recorded[c] > dequeue_evaluated_at[(now + 1) % 8]) begin
+      credit_ok[c * PER_CHANNEL + turn[c]] = 1'b0;
+      both_late_grants++;
     end
   endtask
 
@@ -589,11 +622,16 @@ module voq_port_tb;
       int c = q / PER_CHANNEL;
       int j = q % PER_CHANNEL;
       int kind = dequeue_kind_at[now % 8];
+      bit as_target = kind == 2 || kind == 4;
+      bit as_turn = kind == 3 || kind == 4;
       count_at[now % 4][q]--;
-      pointer[c][kind] = j;
-      if (kind == 2) begin
+      if (kind == 4) begin
+        both_grants++;
+      end
+      if (as_target) begin
         // The grant of a target request drops whatever target stands, also
         // one recorded after that request.
+        pointer[c][2] = j;
         target_grants++;
         if (target[c] >= 0) begin
           if (target_recorded[c] > dequeue_evaluated_at[now % 8]) begin
@@ -604,9 +642,11 @@ module voq_port_tb;
         end
         target[c] = -1;
         fair_moved[c][dequeue_high_at[now % 8] ? 0 : 1] = j;
-      end else if (kind == 3) begin
+      end
+      if (as_turn) begin
         // Like a target grant, the grant of a turn request drops whatever
         // turn stands.
+        pointer[c][3] = j;
         if (turn[c] >= 0) begin
           if (turn_recorded[c] > dequeue_evaluated_at[now % 8]) begin
             turn_late_grants++;
@@ -616,23 +656,29 @@ module voq_port_tb;
           turn_dropped_by[c] = "a grant";
         end
         turn[c] = -1;
-      end else begin
+      end
+      if (kind < 2) begin
+        pointer[c][kind] = j;
         fair_moved[c][kind] = -1;
       end
-      if (kind != 3 && turn[c] == j) begin
+      if (!as_turn && turn[c] == j) begin
         turn_other_grants++;
       end
       dequeue_queue_at[now % 8] = -1;
     end
 
     // Refusals drop the turn only in the window that ranks the channel first,
-    // and only when they name it.
+    // and only when they name it. The refusal of a queue that was also the
+    // target leaves the target standing.
     for (int c = 0; c < CHANNELS; c++) begin
       int j = refused_at[now % 8][c];
       if (j < 0) begin
         continue;
       end
       if (refused_first_at[now % 8][c] && turn[c] == j) begin
+        if (refused_both_at[now % 8][c]) begin
+          both_refusals++;
+        end
         turn_drops[4]++;
         turn_dropped_period[c] = slot_ahead(now - 1) / WINDOW_PERIOD;
         turn_dropped_by[c] = "a refusal";
@@ -730,6 +776,7 @@ module voq_port_tb;
     int first_turn = -1;
     int asked_turn [CHANNELS];
     bit asked_first [CHANNELS];
+    bit asked_both [CHANNELS];
     int index = int'(evaluated % 8);
     longint period = slot_ahead(evaluated - 1) / WINDOW_PERIOD;
     bit fair = fair_at[(evaluated - 1) % 8];
@@ -763,6 +810,7 @@ module voq_port_tb;
       int seen = int'(field[2:0]) * 4 + int'(field[4:3]);
       bit ask_turn = 0;
       bit ask_target = 0;
+      bit both;
       bit yields;
       bit turn_passed = 0;
       bit closed_skip = 0;
@@ -882,6 +930,9 @@ module voq_port_tb;
         if (!ask_turn) begin
           fallbacks++;
         end
+      end else if (fair && ask_turn && goal == standing) begin
+        where = {where, $sformatf(" (window, target %0d is the turn)", goal)};
+        ask_target = 1;
       end else if (fair && ask_turn) begin
         where = {where, $sformatf(" (window, target %0d behind the turn)", goal)};
         turns_ahead++;
@@ -898,6 +949,12 @@ module voq_port_tb;
         end
       end
 
+      // A queue is both where the turn is asked for and is the target, or
+      // yields in its first window to a target that is itself. A turn that
+      // this evaluation dropped for want of credit no longer counts.
+      both = ask_target && turn[c] >= 0 && turn[c] == goal;
+      asked_both[c] = both;
+
       request_at[index][c] = field[6] ? seen : -1;
       if (field[6] != (ask_turn || ask_target || eligible != 0)) begin
         if (ask_turn) begin
@@ -913,8 +970,22 @@ module voq_port_tb;
       end
       checked_requests++;
 
+      // turn that is also the target, with class bit 1
+      if (both) begin
+        kind = 4;
+        pointed_requests++;
+        if (seen != goal) begin
+          mismatch($sformatf("%s: request names %s, the turn and window target is %s", where, queue_name(seen),
+                             queue_name(goal)));
+        end else if (!field[5]) begin
+          mismatch($sformatf("%s: request for %s, both the turn and the window target, has class bit 0", where,
+                             queue_name(seen)));
+        end
+        both_requests++;
+        asked_turn[c] = seen;
+
       // turn request, ahead of the target and with class bit 0
-      if (ask_turn) begin
+      end else if (ask_turn) begin
         kind = 3;
         pointed_requests++;
         if (seen != standing) begin
@@ -989,7 +1060,7 @@ module voq_port_tb;
         if (ask_turn && asked_first[c]) begin
           first_turn = grantable.size();
         end
-        grantable.push_back(c * 4 + kind);
+        grantable.push_back(c * 8 + kind);
         grantable_high.push_back(high[seen]);
       end
     end
@@ -1015,7 +1086,7 @@ module voq_port_tb;
           continue;
         end
         others.push_back(k);
-        if (grantable[k] % 4 == 2) begin
+        if (grantable[k] % 8 == 2 || grantable[k] % 8 == 4) begin
           targets.push_back(k);
         end
       end
@@ -1028,18 +1099,19 @@ module voq_port_tb;
 
     // turn requests left without a grant
     for (int c = 0; c < CHANNELS; c++) begin
-      if (asked_turn[c] >= 0 && (pick < 0 || grantable[pick] / 4 != c)) begin
+      if (asked_turn[c] >= 0 && (pick < 0 || grantable[pick] / 8 != c)) begin
         refused_at[(evaluated + 6) % 8][c] = asked_turn[c];
         refused_first_at[(evaluated + 6) % 8][c] = asked_first[c];
+        refused_both_at[(evaluated + 6) % 8][c] = asked_both[c];
       end
     end
 
     if (pick >= 0) begin
-      int c = grantable[pick] / 4;
+      int c = grantable[pick] / 8;
       int q = c * PER_CHANNEL + request_at[index][c];
       grant_at[(evaluated + 4) % 8] = c;
       dequeue_queue_at[(evaluated + 6) % 8] = q;
-      dequeue_kind_at[(evaluated + 6) % 8] = grantable[pick] % 4;
+      dequeue_kind_at[(evaluated + 6) % 8] = grantable[pick] % 8;
       dequeue_high_at[(evaluated + 6) % 8] = grantable_high[pick];
       dequeue_evaluated_at[(evaluated + 6) % 8] = evaluated;
       if (queued[q].size() == 0) begin
@@ -1065,8 +1137,8 @@ module voq_port_tb;
     j = sweep_order[step / 2];
     favoured = sweep_lone ? -1 : int'((step / 2) % CHANNELS);
     foreach (grantable[k]) begin
-      int c = grantable[k] / 4;
-      if (grantable[k] % 4 == 2) begin
+      int c = grantable[k] / 8;
+      if (grantable[k] % 8 == 2 || grantable[k] % 8 == 4) begin
         if ((place == 0 || place == 2) && c == favoured) begin
           return k;
         end
@@ -1481,6 +1553,18 @@ module voq_port_tb;
         turn_drops[1] == 0 || turn_drops[2] == 0 || turn_drops[3] == 0 || turn_drops[4] == 0 || refusals_kept == 0 ||
         refusals_earlier == 0 || turn_other_grants == 0) begin
       mismatch("the run missed a turn situation");
+    end
+
+    // turns that were also the target
+    $display("turns that were also the target: %0d asked for, %0d granted, %0d refused in the first window",
+             both_requests, both_grants, both_refusals);
+    $display("turns that were also the target: %0d grants over a later turn, whose credit the bench then took", both_late_grants);
+    $display("FIGURE turn_target_requests %0d", both_requests);
+    $display("FIGURE turn_target_grants %0d", both_grants);
+    $display("FIGURE turn_target_grants_late %0d", both_late_grants);
+    $display("FIGURE turn_target_refusals_first %0d", both_refusals);
+    if (both_requests == 0 || both_grants == 0 || both_late_grants == 0 || both_refusals == 0) begin
+      mismatch("the run missed a turn that was also the target");
     end
 
     // closed VCs
