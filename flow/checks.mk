@@ -105,7 +105,7 @@ check-cell-counts: flow/check/routed_cell_counts.tcl flow/report/cell_counts.tcl
 # own cell ceiling in added buffers, every cell swapped to SLVT, and u_port1
 # moved 13 um south
 check-targets-case: $(ROUTED_PORT_DB) $(ROUTED_QUAD_DB)
-	$(call routed_case,routed_cells_added,routed_utilization,$(ROUTED_PORT_DB),utilization,CASE_MASTER=BUFx16f_ASAP7_75t_L CASE_COUNT=10000)
+	$(call routed_case,routed_cells_added,routed_utilization,$(ROUTED_PORT_DB),utilization,CASE_MASTER=BUFx16f_ASAP7_75t_L CASE_COUNT=10000 CHECK_PENDING=/dev/null)
 	grep -q "^utilization voq_port: FAIL" $(TARGETS_DIR)/case_utilization.log
 	$(call routed_case,routed_cells_added,routed_cell_counts,$(ROUTED_QUAD_DB),cell_counts,CASE_MASTER=BUFx2_ASAP7_75t_R CASE_COUNT=72000)
 	grep -q "^cell counts voq_quad: FAIL .* over the ceiling" $(TARGETS_DIR)/case_cell_counts.log

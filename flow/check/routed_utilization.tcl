@@ -22,9 +22,33 @@ set units [[ord::get_db_tech] getDbUnitsPerMicron]
 puts [format "utilization %s: cells and macros %.1f um2 in a core of %.1f um2" $level \
     [expr {$area / $units / $units}] [expr {$core_area / $units / $units}]]
 
+# Verdict
+# A miss passes only while signoff/pending has a row keyed utilization_LEVEL,
+# and such a row with nothing missed fails, as in the routed checks. The
+# bad-input case names another list, so that its miss is never a listed one.
+set pending {}
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+set channel [open $pending_file r]
+while {[gets $channel row] >= 0} {
+    if {[regexp {^(\S+)\s} $row -> key]} {
+        lappend pending $key
+    }
+}
+close $channel
+
+set key utilization_$level
+set listed [expr {$key in $pending}]
 set line [format "%.1f%% against %.1f%% +- %.1f points" $utilization $target $tolerance]
 if {abs($utilization - $target) > $tolerance} {
+    if {$listed} {
+        puts "utilization $level: pending $key: $line"
+        return
+    }
     puts "utilization $level: FAIL $line"
     error "utilization $level: FAIL $line"
+}
+if {$listed} {
+    puts "utilization $level: FAIL nothing fails under the pending row $key: remove the row"
+    error "utilization $level: stale pending row $key"
 }
 puts "utilization $level: PASS $line"
