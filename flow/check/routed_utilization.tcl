@@ -39,16 +39,15 @@ close $channel
 set key utilization_$level
 set listed [expr {$key in $pending}]
 set line [format "%.1f%% against %.1f%% +- %.1f points" $utilization $target $tolerance]
-if {abs($utilization - $target) > $tolerance} {
-    if {$listed} {
-        puts "utilization $level: pending $key: $line"
-        return
-    }
+set missed [expr {abs($utilization - $target) > $tolerance}]
+if {$missed && $listed} {
+    puts "utilization $level: pending $key: $line"
+} elseif {$missed} {
     puts "utilization $level: FAIL $line"
     error "utilization $level: FAIL $line"
-}
-if {$listed} {
+} elseif {$listed} {
     puts "utilization $level: FAIL nothing fails under the pending row $key: remove the row"
     error "utilization $level: stale pending row $key"
+} else {
+    puts "utilization $level: PASS $line"
 }
-puts "utilization $level: PASS $line"
