@@ -11,7 +11,7 @@
     "defines": ["BENCH_UPSETS"],
     "instance": "dut.u_port0",
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=errors", "+test=registers", "+test=resets", "+test=link_dequeue", "+test=line_rate", "+test=fill", "+test=fairness", "+test=protocol", "+test=reset_transfer", "+test=window_order"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=errors", "+test=registers", "+test=resets", "+test=link_dequeue,credit_held", "+test=line_rate", "+test=fill", "+test=fairness", "+test=protocol", "+test=reset_transfer", "+test=window_order"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/voq_model_pkg.sv",

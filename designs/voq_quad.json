@@ -14,7 +14,7 @@
     "inc": [],
     "defines": ["BENCH_UPSETS"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=errors", "+test=registers", "+test=resets", "+test=link_dequeue", "+test=line_rate", "+test=fill", "+test=fairness", "+test=protocol", "+test=reset_transfer", "+test=window_order,reserve_channels"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=errors", "+test=registers", "+test=resets", "+test=link_dequeue,credit_held", "+test=line_rate", "+test=fill", "+test=fairness", "+test=protocol", "+test=reset_transfer", "+test=window_order,reserve_channels"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/voq_model_pkg.sv",

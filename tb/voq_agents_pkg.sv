@@ -168,6 +168,7 @@ package voq_agents_pkg;
     int vc;
     bit counts;              // 0 for a return that the quad ignores in reset
     longint granted;         // grant register cycle of its cell, or -1
+    bit released;            // goes out at its due cycle even while its kind is kept
   } credit_return_t;
 
   class voq_central;
@@ -188,6 +189,8 @@ package voq_agents_pkg;
     int let_out;             // held returns that go out all the same
     int let_out_port = -1;   // held returns that go out only for this port in channel, or any
     int let_out_vc = -1;
+    int keep_port = -1;      // returns of this port in channel and VC stay until keep_port is -1 again
+    int keep_vc = -1;
     bit forced_returns;      // returns go out even in reset, for boundary cases
     bit lenient;             // while a core reset takes hold, partial and old cells pass
     bit quiet;               // in reset after it took hold, when no beat may appear
@@ -225,6 +228,8 @@ package voq_agents_pkg;
       let_out = 0;
       let_out_port = -1;
       let_out_vc = -1;
+      keep_port = -1;
+      keep_vc = -1;
     endfunction
 
     function void add_return(int port_in_channel, int vc, longint due, bit counts = 1, longint granted = -1);
@@ -234,7 +239,35 @@ package voq_agents_pkg;
       entry.vc = vc;
       entry.counts = counts;
       entry.granted = granted;
+      entry.released = 0;
       returns.push_back(entry);
+    endfunction
+
+    function bit kept(credit_return_t entry);
+      return keep_port >= 0 && entry.port_in_channel == keep_port && entry.vc == keep_vc && !entry.released;
+    endfunction
+
+    // The returns kept so far go out from cycle at on, in their order. Later
+    // ones of the kind are kept as well with keep_later.
+    function void release_kept(longint at, bit keep_later = 0);
+      foreach (returns[i]) begin
+        if (kept(returns[i])) begin
+          returns[i].due = at;
+          returns[i].released = 1;
+        end
+      end
+      if (!keep_later) begin
+        keep_port = -1;
+        keep_vc = -1;
+      end
+    endfunction
+
+    function int kept_returns();
+      int count = 0;
+      foreach (returns[i]) begin
+        count += kept(returns[i]) ? 1 : 0;
+      end
+      return count;
     endfunction
 
     function bit may_let_out(credit_return_t entry);
@@ -295,7 +328,8 @@ package voq_agents_pkg;
 
       if ((!quiet && (!hold_returns || let_out > 0)) || forced_returns) begin
         foreach (returns[i]) begin
-          if (returns[i].due <= cycle && (!hold_returns || forced_returns || may_let_out(returns[i]))) begin
+          if (returns[i].due <= cycle && (!hold_returns || forced_returns || may_let_out(returns[i]))
+              && (forced_returns || !kept(returns[i]))) begin
             if (hold_returns && let_out > 0) begin
               let_out--;
             end
@@ -315,9 +349,9 @@ package voq_agents_pkg;
       end
     endfunction
 
-    // returns held on purpose do not count
+    // returns held or kept on purpose do not count
     function bit idle();
-      return (returns.size() == 0 || (hold_returns && let_out == 0)) && !tail_due;
+      return (returns.size() == kept_returns() || (hold_returns && let_out == 0)) && !tail_due;
     endfunction
   endclass
 

@@ -1,11 +1,39 @@
-// Wishes and last-credit reservations of the allocator, checked every slot against a model of their rules
+// Wishes and last-credit reservations of the allocator, checked every slot against a model of their rules,
+// and each partition's registered al_first against the allocator's window number in every fair slot
 `timescale 1ns/1ps
+
+// The partition's copy of al_first as select registers it, bound into select.
+// RTL from before the turn has neither the pin nor the register, and the
+// connections then make one-bit nets of their own. The widths tell the watch
+// which is the case, so the same bench builds on both.
+module voq_first_tap #(
+  parameter int FIRST_BITS = 0,
+  parameter int PIN_BITS = 0
+) (
+  input logic [2:0] first,
+  input logic [2:0] al_first
+);
+  localparam bit REGISTERED = FIRST_BITS == 3;
+  localparam bit PIN = PIN_BITS == 3;
+  bit registered;
+  bit pin;
+  initial begin
+    registered = REGISTERED;
+    pin = PIN;
+  end
+endmodule
+
+bind port_select voq_first_tap #(.FIRST_BITS($bits(first)), .PIN_BITS($bits(al_first))) u_first_tap (
+  .first    (first),
+  .al_first (al_first)
+);
 
 module voq_alloc_watch (
   input logic        clk,
   input logic        reset_n,
   input logic        slot_first,
   input logic        fair_slot,
+  input logic [2:0]  window,
   input logic [3:0]  east_closed,
   input logic [31:0] request_valid,
   input logic [31:0] request_high,
@@ -277,6 +305,65 @@ module voq_alloc_watch (
     end
   end
 
+  // al_first
+  // select evaluates a request two cycles before the slot in which the
+  // allocator's request register holds it, and tags it with the channel
+  // that its registered al_first names in that cycle. In a fair slot that
+  // must be the channel that the allocator ranks first for the port,
+  // (p + window) mod 8 in window number window.
+  logic [2:0] first_now [PORTS];
+  bit         first_registered [PORTS];
+  bit         first_pin [PORTS];
+  logic [2:0] first_seen [PORTS][3];   // in this cycle and the two before
+  bit         first_failed;
+
+  assign first_now[0] = voq_quad_tb.dut.u_port0.u_select.u_first_tap.first;
+  assign first_now[1] = voq_quad_tb.dut.u_port1.u_select.u_first_tap.first;
+  assign first_now[2] = voq_quad_tb.dut.u_port2.u_select.u_first_tap.first;
+  assign first_now[3] = voq_quad_tb.dut.u_port3.u_select.u_first_tap.first;
+  assign first_registered[0] = voq_quad_tb.dut.u_port0.u_select.u_first_tap.registered;
+  assign first_registered[1] = voq_quad_tb.dut.u_port1.u_select.u_first_tap.registered;
+  assign first_registered[2] = voq_quad_tb.dut.u_port2.u_select.u_first_tap.registered;
+  assign first_registered[3] = voq_quad_tb.dut.u_port3.u_select.u_first_tap.registered;
+  assign first_pin[0] = voq_quad_tb.dut.u_port0.u_select.u_first_tap.pin;
+  assign first_pin[1] = voq_quad_tb.dut.u_port1.u_select.u_first_tap.pin;
+  assign first_pin[2] = voq_quad_tb.dut.u_port2.u_select.u_first_tap.pin;
+  assign first_pin[3] = voq_quad_tb.dut.u_port3.u_select.u_first_tap.pin;
+
+  initial begin
+    first_failed = 0;
+    #1;
+    voq_quad_tb.harness.watch_first_live = first_registered[0];
+    for (int p = 0; p < PORTS; p++) begin
+      if (first_registered[p] != first_registered[0] || (first_pin[p] && !first_registered[p])) begin
+        first_failed = 1;
+        mismatch($sformatf("allocator watch: partition %0d %s al_first but the watch finds %s register of it in select", p,
+                           first_pin[p] ? string'("takes") : string'("does not take"),
+                           first_registered[p] ? string'("a") : string'("no")));
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      first_seen[p][2] = first_seen[p][1];
+      first_seen[p][1] = first_seen[p][0];
+      first_seen[p][0] = first_now[p];
+    end
+    if (reset_n && slot_first && fair_slot && first_registered[0] && !first_failed) begin
+      for (int p = 0; p < PORTS; p++) begin
+        logic [2:0] expected;
+        expected = 3'(p + int'(window));
+        if (first_seen[p][2] !== expected) begin
+          first_failed = 1;
+          mismatch($sformatf("allocator watch, cycle %0d: in the fair slot of window %0d the allocator ranks channel %0d first for port %0d, but the partition's registered al_first named channel %0d when select evaluated the request",
+                             voq_quad_tb.harness.cycle, window, expected, p, first_seen[p][2]));
+        end
+      end
+      voq_quad_tb.harness.watch_first_checks++;
+    end
+  end
+
 endmodule
 
 bind quad_alloc voq_alloc_watch u_watch (
@@ -284,6 +371,7 @@ bind quad_alloc voq_alloc_watch u_watch (
   .reset_n        (reset_n),
   .slot_first     (slot_first),
   .fair_slot      (fair_slot),
+  .window         (window),
   .east_closed    (east_closed),
   .request_valid  (request_valid),
   .request_high   (request_high),

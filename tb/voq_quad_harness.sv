@@ -47,7 +47,6 @@ module voq_quad_harness (
   string test_name;
   bit test_done;
   bit run_go;
-  bit window_done;
   longint watchdog_cycles;
 
   // ------------------------------------------------------------------
@@ -2911,42 +2910,83 @@ module voq_quad_harness (
 
   // Queues of one channel in one port, with every request granted. Normal
   // slots take the queues round-robin in runs of up to three, because a
-  // pick sees its pointer move only with its grant five cycles later. A
-  // window asks for its target in its first three slots, and the grant of
-  // the first drops the target before the fourth, which makes a normal
-  // pick. The targets follow the queue order one queue a window.
-  task automatic check_window_targets(int channel, int first, int last, string what);
+  // pick sees its pointer move only with its grant five cycles later. Every
+  // queue has cells and credit, so a window asks for its turn in its first
+  // three slots, and the grant of the first drops the turn before the
+  // fourth, which goes to the window target when that is another queue. In
+  // the window in which the port and the channel rank each other first the
+  // turn goes first only until its first request, and such a target takes
+  // the other three slots. A queue that is both the turn and the target is
+  // asked for as both, and its grant drops both, so the fourth slot then
+  // makes a normal pick in every window (specification, Select). The
+  // turns follow the queue order one queue a window, and so do the targets.
+  // Grants of turns and targets leave the class pointers in place. The
+  // window numbers need the phase over the frame of eight windows, which
+  // allocator_rotation finds.
+  task automatic check_window_targets(int port, int channel, int first, int last, string what);
+    if (window_phase < 0) begin
+      mismatch($sformatf("%s: the window phase is not known, so the windows cannot be numbered", what));
+      return;
+    end
     for (int step = 0; step < WINDOW_PERIOD; step++) begin
-      int phase = ((window_phase < 0 ? 0 : window_phase) + step) % WINDOW_PERIOD;
+      int phase = (window_phase + step) % WINDOW_PERIOD;
       int normal [$];
+      int turns [$];
       int targets [$];
+      int together [$];      // normal picks with the fourth slots, when turn and target are one queue
       int window_cells = 0;
+      int firsts = 0;
       int previous = -1;
-      bit single = 1;
+      bit cut = 0;
+      bit single = 1;        // apart: the turn's three slots, or the target's in a first-ranked window
+      bit single_together = 1;
+      bit apart;
+      bit joint;
       for (int i = first; i < last && i < order_key[channel].size(); i++) begin
         int window = window_of(order_cycle[channel][i], phase);
         int key = order_key[channel][i];
-        if (window < 0 || period_slot(order_cycle[channel][i], phase) == WINDOW_SLOTS - 1) begin
+        int slot = period_slot(order_cycle[channel][i], phase);
+        // window_of counts from the phase taken modulo 16, so the frame's phase corrects the number
+        int number = (window - window_phase / WINDOW_PERIOD + WINDOW_NUMBERS) % WINDOW_NUMBERS;
+        bit ranked_first = (port + number) % CHANNELS == channel;
+        if (window < 0) begin
           normal.push_back(key);
-        end else begin
+          together.push_back(key);
+        end else if (window != previous) begin
+          // a window that the start of the range cuts does not count
+          previous = window;
+          cut = slot != 0;
+          if (!cut) begin
+            window_cells++;
+            turns.push_back(key);
+            firsts += ranked_first ? 1 : 0;
+          end
+        end else if (!cut) begin
           window_cells++;
-          if (window != previous) begin
+          if (slot == WINDOW_SLOTS - 1) begin
+            together.push_back(key);
+          end else if (key != turns[$]) begin
+            single_together = 0;
+          end
+          if (ranked_first ? slot == 1 : slot == WINDOW_SLOTS - 1) begin
             targets.push_back(key);
-            previous = window;
-          end else if (key != targets[$]) begin
+          end else if (key != (ranked_first ? targets[$] : turns[$])) begin
             single = 0;
           end
         end
       end
-      if (normal.size() < 24 || targets.size() < 3) begin
+      if (normal.size() < 24 || turns.size() < 3) begin
         mismatch($sformatf("%s: only %0d cells in normal slots and %0d windows on channel %0d to check the rotation", what,
-                           normal.size(), targets.size(), channel));
+                           normal.size(), turns.size(), channel));
         return;
       end
-      if (single && follows_rotation(normal, 3) && follows_rotation(targets, 1)) begin
+      apart = single && follows_rotation(normal, 3) && follows_rotation(turns, 1) && follows_rotation(targets, 1);
+      joint = single_together && follows_rotation(together, 3) && follows_rotation(turns, 1);
+      if (apart || joint) begin
         if (window_phase_held(phase, channel, what)) begin
-          $display("%s: channel %0d rotates over %0d cells, %0d of them targets of %0d windows, one target each", what, channel,
-                   normal.size() + window_cells, window_cells, targets.size());
+          $display("%s: channel %0d rotates over %0d cells, %0d of them in %0d windows (%0d that rank port %0d first), %s",
+                   what, channel, normal.size() + window_cells, window_cells, turns.size(), firsts, port,
+                   apart ? string'("one turn and one target each") : string'("the turn also the target, the fourth slot a normal pick"));
         end
         return;
       end
@@ -2995,10 +3035,10 @@ module voq_quad_harness (
   // takes part, drained together. A queue's pointer moves only at its
   // grant, so each queue leaves in runs of up to three cells, and the runs
   // rotate by VC. Each port asks for one channel only, so every request is
-  // granted, a window gives all its slots to its target, and the targets
-  // rotate one queue a window. With a threshold of 0 the queues are high
-  // class, and with 0x1FF low class, which moves the other pointer of each
-  // channel.
+  // granted, a window gives its first three slots to its turn and the
+  // fourth to its target, and both rotate one queue a window. With a
+  // threshold of 0 the queues are high class, and with 0x1FF low class,
+  // which moves the other pointer of each channel.
   task automatic select_rotation(int dests [PORTS], int threshold, int cells);
     int sram [PORTS];
     string kind;
@@ -3046,7 +3086,7 @@ module voq_quad_harness (
     watch_order = 0;
     for (int p = 0; p < PORTS; p++) begin
       if (dests[p] >= 0) begin
-        check_window_targets(dests[p] / 8, 24, order_key[dests[p] / 8].size() - 40,
+        check_window_targets(p, dests[p] / 8, 24, order_key[dests[p] / 8].size() - 40,
                              $sformatf("%s-class queues of destination %0d from port %0d", kind, dests[p], p));
       end
     end
@@ -3074,8 +3114,8 @@ module voq_quad_harness (
   //
   // Channel 6: port 3 then holds four high-class queues, numbered 1, 27, 28
   // and 29 in the channel (destination 48 VC1, 54 VC3, 55 VC0 and 55 VC1).
-  // Windows must take them in queue order, one target a window, and normal
-  // slots in runs of up to three.
+  // Windows must take them in queue order, one turn and one target a window,
+  // and normal slots in runs of up to three.
   task automatic channel_three_and_six();
     int high_id;
     int side_id;
@@ -3170,7 +3210,7 @@ module voq_quad_harness (
     watch_order = 0;
     order_by_queue = 0;
     rotation_order = '{1, 27, 28, 29};
-    check_window_targets(6, 24, order_key[6].size() - 24, "four high-class queues of port 3 on channel 6");
+    check_window_targets(3, 6, 24, order_key[6].size() - 24, "four high-class queues of port 3 on channel 6");
     rotation_order = '{0, 1, 2, 3};
     finish_traffic(4000);
   endtask
@@ -3397,6 +3437,8 @@ module voq_quad_harness (
   longint watch_spared [CHANNELS];
   longint watch_left_out [CHANNELS];
   int watch_longest;
+  bit watch_first_live;      // the partitions register al_first, so the watch checks it
+  longint watch_first_checks;
 
   // port 1's own VC1 cells for destination 1, one every scarce_own cycles
   int scarce_own;
@@ -3407,6 +3449,7 @@ module voq_quad_harness (
     scarce_own = 0;
     watch_slots = 0;
     watch_longest = 0;
+    watch_first_checks = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       watch_wishes[c] = 0;
       watch_overwritten[c] = 0;
@@ -3619,8 +3662,8 @@ module voq_quad_harness (
   // dropped in every phase.
   task automatic scarce_sweep(string key, int others, bit one_dest, int threshold, int target, int phases, bit counted,
                               int limit, int own, int lone_ports, bit zero, output int longest);
-    string name = $sformatf("%s case %s, %0d-cycle loop, DESTS = %0d", test_name, key, target, DEST_PORTS / model.group);
-    string tag = $sformatf("%s_%s_loop%0d_dests%0d", test_name, key, target, DEST_PORTS / model.group);
+    string name = $sformatf("%s case %s, %0d-cycle loop, DESTS = %0d", run_name, key, target, DEST_PORTS / model.group);
+    string tag = $sformatf("%s_%s_loop%0d_dests%0d", run_name, key, target, DEST_PORTS / model.group);
     bit seen [8 * WINDOW_PERIOD];
     int phases_seen = 0;
     int worst_phase = -1;
@@ -4194,55 +4237,51 @@ module voq_quad_harness (
 
   // One port on the channel with a deep high-class queue and one low-class
   // cell in each of three other queues. Normal slots always pick the deep
-  // queue, so the lone cells can only leave as window targets, each in the
-  // first slot of its window. Once all of them are queued, the targets must
-  // step through the four queues in queue order, one a window. Only windows
-  // that start 64 cycles after the last lone cell arrived count as targets,
-  // since an earlier target may have been recorded before it was linked.
+  // queue, so the lone cells can only leave in windows. A window asks for
+  // its turn first, the first queue after the turn pointer with cells and
+  // credit, and for its target, the first queue after the fair pointer with
+  // cells, when the turn is not eligible (specification, Select), so a lone
+  // cell leaves in the first slot of a window as the turn or in a later slot
+  // as the target, and within the select bound of its arrival. The turn is
+  // recorded from the queue's count, so a turn whose last cell is granted
+  // as the target is skipped at the next window, and the order of the first
+  // slots is not fixed as the order of the targets was before the turn.
   task automatic check_lone_targets(int channel, voq_cell lone [3], string what);
-    longint arrived = 0;
-    foreach (lone[i]) begin
-      if (lone[i].rx_cycle > arrived) begin
-        arrived = lone[i].rx_cycle;
-      end
-    end
+    string places = "";
     for (int step = 0; step < WINDOW_PERIOD; step++) begin
       int phase = ((window_phase < 0 ? 0 : window_phase) + step) % WINDOW_PERIOD;
-      int targets [$];
       int left = 0;
-      int previous = -1;
       bit fits = 1;
+      places = "";
       for (int i = 0; i < order_key[channel].size() && left < 3; i++) begin
         int window = window_of(order_cycle[channel][i], phase);
-        int key = order_key[channel][i];
-        bit opens = window >= 0 && window != previous;
-        bit is_lone = key != DEEP_QUEUE;
-        if (window >= 0) begin
-          previous = window;
-        end
-        if (is_lone) begin
+        if (order_key[channel][i] != DEEP_QUEUE) begin
           left++;
-          if (!opens) begin
+          if (window < 0) begin
             fits = 0;
+          end else begin
+            places = {places, $sformatf(" %0d in slot %0d", order_key[channel][i], period_slot(order_cycle[channel][i], phase) + 1)};
           end
-        end
-        if (opens && order_cycle[channel][i] > arrived + 64) begin
-          targets.push_back(key);
         end
       end
       if (left < 3) begin
         mismatch($sformatf("%s: only %0d of the 3 lone cells left on channel %0d", what, left, channel));
         return;
       end
-      if (fits && follows_rotation(targets, 1)) begin
+      if (fits) begin
         if (window_phase_held(phase, channel, what)) begin
-          $display("%s: lone cells left as window targets, targets after the last arrival:%s", what,
-                   targets.size() == 0 ? " none" : $sformatf("%p", targets));
+          $display("%s: lone cells left in windows, queue and window slot:%s", what, places);
+        end
+        foreach (lone[i]) begin
+          if (lone[i].tx_cycle - lone[i].rx_cycle > select_bound()) begin
+            mismatch($sformatf("%s: the lone cell of queue %0d waited %0d cycles, bound %0d", what, LONE_QUEUES[i],
+                               lone[i].tx_cycle - lone[i].rx_cycle, select_bound()));
+          end
         end
         return;
       end
     end
-    mismatch($sformatf("%s: the lone cells did not leave as window targets in queue order:%s", what,
+    mismatch($sformatf("%s: the lone cells did not all leave in windows:%s", what,
                        order_listing(channel, 0, order_key[channel].size())));
   endtask
 
@@ -4579,6 +4618,14 @@ module voq_quad_harness (
 
   task automatic run_window_order();
     power_on();
+    // The lone cells may leave in any slot of a window, so the window phase
+    // comes from the fixed order of the allocator's grants first. Below
+    // DESTS = 64 that rotation cannot run (see run_reserve_channels), and
+    // the phase is searched as before.
+    if (window_phase < 0 && model.group == 1) begin
+      allocator_rotation();
+      core_reset_pulse();
+    end
     set_plan(0, 16);
     for (int v = 0; v < VCS; v++) begin
       bring_threshold[v] = 4;
@@ -4741,10 +4788,381 @@ module voq_quad_harness (
   endtask
 
   // ------------------------------------------------------------------
+  // an east credit that the central stage keeps
+
+  // Port 3's stream of credit_held, at one beat a cycle: VC0 and VC3 cells
+  // in turn for destinations 8 and 12, so four queues of channel 1.
+  bit held_stream;
+  int held_stream_next;
+  voq_cell held_stream_cells [$];
+
+  initial begin
+    held_stream = 0;
+    held_stream_next = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (held_stream && upstream[3].queue.size() < 2) begin
+      int k;
+      int dest;
+      k = held_stream_next;
+      dest = (k / 2) % 2 == 0 ? 8 : 12;
+      held_stream_cells.push_back(queue_cell(3, k % 2 == 0 ? 0 : 3, id_of(dest, dest % 4), 0));
+      held_stream_next++;
+    end
+  end
+
+  // returns of destination 9 on VC1, as the quad samples them
+  longint held_returned [$];
+
+  always @(posedge clk_core) begin
+    if (tx_credit_valid[1] && tx_credit_port[1] == 1 && tx_credit_vc[1] == 1) begin
+      held_returned.push_back(cycle);
+    end
+  end
+
+  // stream cells of one destination and VC sent before cycle at and still in the quad then
+  function automatic int held_backlog(int dest, int vc, longint at);
+    int count = 0;
+    foreach (held_stream_cells[i]) begin
+      voq_cell record = held_stream_cells[i];
+      if (record.rx_cycle != 0 && record.rx_cycle < at && record.vc == vc && record.id == id_of(dest, dest % 4)
+          && (record.tx_cycle == 0 || record.tx_cycle > at)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // The fault that the turn of select repairs. Every destination is routed,
+  // UP_LIMIT is 100, 20, 20 and 100 for VC0 to VC3 on every port,
+  // EAST_LIMIT[1] is 1 and the others 63, each credit comes back 3 cycles
+  // after the cell's last beat, and a VC0 or VC3 queue with a cell is high
+  // class.
+  //
+  // 1. Port 0 sends one VC1 cell to destination 9 (channel 1), which leaves,
+  //    and the central stage keeps its credit.
+  // 2. Port 3 sends one VC1 cell to destination 9, which waits for it. That
+  //    queue is port 3's window target on channel 1 and has no credit.
+  // 3. 200 cycles later port 3 streams at one beat a cycle, VC0 and VC3
+  //    cells in turn for destinations 8 and 12. The first 40 go while
+  //    EAST_LIMIT[0] and EAST_LIMIT[3] are 0, then both are written to 63,
+  //    and the four queues keep a backlog in high class.
+  // 4. 400 cycles later port 3 sends one VC2 cell to destination 10, whose
+  //    credit is free throughout. Normal slots go to the high class, so it
+  //    can only leave in a window, as port 3's turn on channel 1, and must
+  //    leave within (DESTS/2 + 1) x 256 cycles of its first beat while
+  //    destination 9's credit is still out. Before the turn the target took
+  //    every window slot of the channel and the cell waited without bound.
+  //    More VC2 cells follow, one at a time, each sent at another phase of
+  //    the 256-cycle frame of eight windows.
+  // 5. Destination 9's credit goes back, and port 3's VC1 cell must leave
+  //    within the same bound of it.
+  localparam int HELD_PHASES = 6;
+
+  task automatic run_credit_held();
+    string name = $sformatf("credit_held at DESTS = %0d", DEST_PORTS / model.group);
+    int sizes = DEST_PORTS / model.group;
+    int bound = select_bound();
+    int longest = 0;
+    int late = 0;
+    int sent = 0;
+    int frame_at [HELD_PHASES];
+    int waits [HELD_PHASES];
+    voq_cell first_cell;
+    voq_cell waiting;
+    voq_cell lone;
+    longint stream_start;
+    longint released;
+    int dests [4] = '{8, 8, 12, 12};
+    int vcs [4] = '{0, 3, 0, 3};
+    int after;
+    string failures [$];   // reported after the figures, since the first failure ends the simulation
+
+    power_on();
+    set_plan(0, 63);
+    bring_east_limit[0] = 0;
+    bring_east_limit[1] = 1;
+    bring_east_limit[3] = 0;
+    bring_threshold[0] = 0;
+    bring_threshold[3] = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      bring_up_limit[p][0] = 100;
+      bring_up_limit[p][1] = 20;
+      bring_up_limit[p][2] = 20;
+      bring_up_limit[p][3] = 100;
+    end
+    plan_uniform();
+    set_return_delay(3, 3);
+    bring_up();
+    for (int p = 0; p < PORTS; p++) begin
+      upstream[p].frame_pacing = 0;
+    end
+    held_stream_cells.delete();
+    held_stream_next = 0;
+    held_returned.delete();
+
+    // 1
+    central[1].keep_port = 1;
+    central[1].keep_vc = 1;
+    first_cell = queue_cell(0, 1, id_of(9, 1), 0);
+    while (first_cell.tx_cycle == 0 && cycle < core_release_cycle + 20000) begin
+      wait_cycles(1);
+    end
+    if (first_cell.tx_cycle == 0) begin
+      mismatch($sformatf("%s: port 0's VC1 cell for destination 9 did not leave with the credit free", name));
+      return;
+    end
+    wait_cycles(8);
+    if (central[1].kept_returns() != 1) begin
+      mismatch($sformatf("%s: the central stage keeps %0d returns of destination 9, expected 1", name, central[1].kept_returns()));
+    end
+
+    // 2
+    waiting = queue_cell(3, 1, id_of(9, 1), 0);
+    wait_received(waiting);
+
+    // 3
+    while (cycle < waiting.rx_cycle + 200) begin
+      wait_cycles(1);
+    end
+    stream_start = cycle;
+    held_stream = 1;
+    while (held_stream_cells.size() < 40 || held_stream_cells[39].rx_cycle == 0) begin
+      wait_cycles(1);
+    end
+    write_east_limit(0, 63);
+    write_east_limit(3, 63);
+
+    // 4
+    while (cycle < stream_start + 400) begin
+      wait_cycles(1);
+    end
+    for (int k = 0; k < HELD_PHASES; k++) begin
+      if (k > 0) begin
+        // the next phase, 83 cycles on in the frame from the last cell's arrival
+        int target = int'((frame_at[k - 1] + 83) % 256);
+        wait_cycles(16);
+        while ((cycle + 1 - core_release_cycle) % 256 != target) begin
+          wait_cycles(1);
+        end
+      end
+      // ahead of the stream's cells, which may be waiting for upstream credit
+      @(posedge clk_core);
+      lone = model.new_cell(3, 2, id_of(10, 2));
+      upstream[3].queue.push_front(lone);
+      while (lone.tx_cycle == 0 && (lone.rx_cycle == 0 || cycle - lone.rx_cycle <= bound + 2)) begin
+        wait_cycles(1);
+      end
+      waits[k] = lone.tx_cycle == 0 ? -1 : int'(lone.tx_cycle - lone.rx_cycle);
+      sent++;
+      frame_at[k] = int'((lone.rx_cycle - core_release_cycle) % 256);
+      if (waits[k] < 0 || waits[k] > bound) begin
+        late++;
+        failures.push_back($sformatf("%s, phase %0d: port 3's VC2 cell for destination 10, which arrived in cycle %0d (%0d in the frame of eight windows), %s, bound %0d, while destination 9's credit was out",
+                                     name, k, lone.rx_cycle, frame_at[k], waits[k] < 0 ? $sformatf("was still waiting after %0d cycles", cycle - lone.rx_cycle)
+                                     : $sformatf("left after %0d cycles", waits[k]), bound));
+        $display("%s", failures[$]);
+        break;
+      end
+      $display("%s, phase %0d: port 3's VC2 cell for destination 10, which arrived at %0d in the frame of eight windows, left after %0d cycles",
+               name, k, frame_at[k], waits[k]);
+      longest = waits[k] > longest ? waits[k] : longest;
+      // the case must still stand when the cell leaves
+      if (waiting.tx_cycle != 0 || central[1].kept_returns() != 1) begin
+        failures.push_back($sformatf("%s, phase %0d: destination 9's credit was not out while the VC2 cell waited", name, k));
+      end
+      foreach (dests[i]) begin
+        if (held_backlog(dests[i], vcs[i], lone.tx_cycle) == 0) begin
+          failures.push_back($sformatf("%s, phase %0d: port 3's queue of destination %0d VC%0d had no cells when the VC2 cell left, so it was not held back by high class",
+                                       name, k, dests[i], vcs[i]));
+        end
+      end
+    end
+
+    // 5
+    released = cycle;
+    central[1].release_kept(cycle);
+    while (waiting.tx_cycle == 0 && cycle < released + bound + 2) begin
+      wait_cycles(1);
+    end
+    after = waiting.tx_cycle == 0 ? -1 : int'(waiting.tx_cycle - released);
+    if (after < 0) begin
+      failures.push_back($sformatf("%s: port 3's VC1 cell for destination 9 had not left %0d cycles after its credit went back", name, bound + 2));
+    end
+    // A cell still waiting at the bound leaves now, once the target has
+    // its credit, and its wait is measured to there.
+    while (lone.tx_cycle == 0 && cycle < released + 20000) begin
+      wait_cycles(1);
+    end
+    if (late > 0) begin
+      longest = lone.tx_cycle == 0 ? -1 : int'(lone.tx_cycle - lone.rx_cycle);
+    end
+    held_stream = 0;
+    stop_traffic();
+    finish_traffic(6000);
+
+    $display("%s: %0d VC2 cells, %0d late; the longest wait %0d cycles, bound %0d; port 3's VC1 cell left %0d cycles after destination 9's credit went back",
+             name, sent, late, longest, bound, after);
+    $display("FIGURE credit_held_wait_%0d_cycles %0d", sizes, longest);
+    $display("FIGURE credit_held_bound_%0d_cycles %0d", sizes, bound);
+    $display("FIGURE credit_held_after_return_%0d_cycles %0d", sizes, after);
+    foreach (failures[i]) begin
+      mismatch(failures[i]);
+    end
+  endtask
+
+  // A lone cell held back at an east limit of 1 by its destination's
+  // credit, which the central stage keeps and then drives back in a cycle
+  // t that the run chooses. The cell's beat 0 leaves the east edge in
+  // cycle t + d, and the run counts d. The channel and the port are
+  // otherwise idle. Return k falls at 161k cycles from a start in the
+  // 256-cycle frame of eight windows, so that the returns step through
+  // every cycle of the 32-cycle window period, six times each at the
+  // default of 192 returns, each time in another window number. The cells
+  // come from ports 0 to 3 in turn, one VC1 cell for destination 9 each,
+  // 80 cycles or more before their return. +returns=N changes the count.
+  localparam int HELD_STEP = 161;
+
+  task automatic run_held_return();
+    string name = $sformatf("held_return at DESTS = %0d", DEST_PORTS / model.group);
+    int sizes = DEST_PORTS / model.group;
+    int returns = 192;
+    int counts [int];
+    int lowest = 1000;
+    int highest = -1;
+    voq_cell waiter;
+    longint base;
+    string listing = "";
+    void'($value$plusargs("returns=%d", returns));
+
+    power_on();
+    set_plan(0, 63);
+    bring_east_limit[1] = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      bring_up_limit[p][1] = 4;
+    end
+    void'(use_id(9, 1));
+    set_return_delay(3, 3);
+    bring_up();
+    for (int p = 0; p < PORTS; p++) begin
+      upstream[p].frame_pacing = 0;
+    end
+    if (watchdog_cycles < cycle + returns * HELD_STEP + 20000) begin
+      watchdog_cycles = cycle + returns * HELD_STEP + 20000;
+    end
+
+    // the first cell takes the credit, whose return is kept
+    central[1].keep_port = 1;
+    central[1].keep_vc = 1;
+    waiter = queue_cell(0, 1, id_of(9, 1), 0);
+    while (waiter.tx_cycle == 0 && cycle < core_release_cycle + 20000) begin
+      wait_cycles(1);
+    end
+    base = core_release_cycle + 256 * ((cycle + 512 - core_release_cycle) / 256);
+
+    for (int k = 0; k < returns; k++) begin
+      longint t = base + longint'(k) * HELD_STEP;
+      int d;
+      waiter = queue_cell(k % PORTS, 1, id_of(9, 1), 0);
+      wait_received(waiter);
+      if (waiter.rx_cycle + 80 > t) begin
+        mismatch($sformatf("%s, return %0d: the cell arrived in cycle %0d, too late for a return in cycle %0d", name, k, waiter.rx_cycle, t));
+        return;
+      end
+      while (cycle + 2 < t) begin
+        wait_cycles(1);
+      end
+      if (central[1].kept_returns() != 1 || waiter.tx_cycle != 0) begin
+        mismatch($sformatf("%s, return %0d: %0d returns kept and the cell %s before the return", name, k, central[1].kept_returns(),
+                           waiter.tx_cycle != 0 ? string'("left") : string'("waiting")));
+        return;
+      end
+      held_returned.delete();
+      central[1].release_kept(t, 1);
+      while (waiter.tx_cycle == 0 && cycle < t + 400) begin
+        wait_cycles(1);
+      end
+      if (held_returned.size() != 1 || held_returned[0] != t) begin
+        mismatch($sformatf("%s, return %0d: the return was to be driven in cycle %0d, the quad took %0d returns, the first in cycle %0d",
+                           name, k, t, held_returned.size(), held_returned.size() > 0 ? held_returned[0] : -1));
+        return;
+      end
+      if (waiter.tx_cycle == 0) begin
+        mismatch($sformatf("%s, return %0d: port %0d's cell had not left 400 cycles after its credit came back in cycle %0d", name, k,
+                           waiter.source, t));
+        return;
+      end
+      d = int'(waiter.tx_cycle - t);
+      // The grant register is at least three cycles after the return and
+      // beat 0 six after that, and with the port and the channel idle the
+      // cell is the only one that asks, so it goes within a window period.
+      if (d < 9 || d > 48) begin
+        mismatch($sformatf("%s, return %0d: port %0d's cell left %0d cycles after its credit came back in cycle %0d (%0d in the frame of eight windows)",
+                           name, k, waiter.source, d, t, (t - core_release_cycle) % 256));
+      end
+      counts[d] = counts.exists(d) ? counts[d] + 1 : 1;
+      lowest = d < lowest ? d : lowest;
+      highest = d > highest ? d : highest;
+      if (model.trace) begin
+        $display("%s, return %0d in cycle %0d (%0d in the frame): port %0d's beat 0 at t + %0d", name, k, t, (t - core_release_cycle) % 256,
+                 waiter.source, d);
+      end
+    end
+    central[1].release_kept(cycle);
+    finish_traffic(4000);
+
+    foreach (counts[d]) begin
+      listing = {listing, $sformatf(" t+%0d: %0d,", d, counts[d])};
+    end
+    $display("%s: beat 0 of the held cell left the east edge, over %0d returns:%s", name, returns,
+             listing.substr(0, listing.len() - 2));
+    foreach (counts[d]) begin
+      $display("FIGURE held_return_%0d_t_plus_%0d %0d", sizes, d, counts[d]);
+    end
+    $display("FIGURE held_return_%0d_earliest_cycles %0d", sizes, lowest);
+    $display("FIGURE held_return_%0d_latest_cycles %0d", sizes, highest);
+  endtask
+
+  // ------------------------------------------------------------------
   // run selection
+
+  // +test takes one run or several joined by commas, which then run one
+  // after another in one simulation, so that the sign-off bench, which
+  // allows twelve runs, can hold more. run_name is the run under way.
+  string run_names [$];
+  string run_name;
+  int run_index;
+
+  // about three times what each run takes on a working design, or 0 for an unknown run
+  function automatic longint run_watchdog(string name);
+    case (name)
+      "workload": return 40000;
+      "latency": return 30000;
+      "errors": return 55000;
+      "registers": return 70000;
+      "resets": return 100000;
+      "reset_transfer": return 65000;
+      "link_dequeue", "line_rate", "protocol", "starvation": return 25000;
+      "fairness": return 60000;
+      "fill": return 70000;
+      "dests": return 200000;
+      "scarce": return 300000;
+      "window_order": return 60000;
+      "reserve_channels": return 200000;
+      "scarce_loops": return 6000000;
+      "scarce_mixed": return 6000000;
+      "credit_held": return 60000;
+      "held_return": return 150000;
+      default: return 0;
+    endcase
+  endfunction
 
   initial begin
     int unsigned seed;
+    string rest;
+    bit known;
+    known = 1;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -4752,86 +5170,104 @@ module voq_quad_harness (
       seed = 1;
     end
     void'($urandom(seed));
+    rest = test_name;
+    while (1) begin
+      int comma;
+      comma = -1;
+      for (int i = 0; i < rest.len() && comma < 0; i++) begin
+        if (rest[i] == ",") begin
+          comma = i;
+        end
+      end
+      if (comma < 0) begin
+        run_names.push_back(rest);
+        break;
+      end
+      run_names.push_back(rest.substr(0, comma - 1));
+      rest = rest.substr(comma + 1, rest.len() - 1);
+    end
+    watchdog_cycles = 0;
+    foreach (run_names[i]) begin
+      watchdog_cycles += run_watchdog(run_names[i]);
+      for (int j = 0; j < i; j++) begin
+        if (run_names[j] == run_names[i]) begin
+          known = 0;
+        end
+      end
+      if (run_watchdog(run_names[i]) == 0) begin
+        known = 0;
+      end
+    end
+    run_index = 0;
+    run_name = run_names[0];
     wait (agents_on);
-    // about three times what each run takes on a working design
-    case (test_name)
-      "workload": watchdog_cycles = 40000;
-      "latency": watchdog_cycles = 30000;
-      "errors": watchdog_cycles = 55000;
-      "registers": watchdog_cycles = 70000;
-      "resets": watchdog_cycles = 100000;
-      "reset_transfer": watchdog_cycles = 65000;
-      "fairness": watchdog_cycles = 60000;
-      "fill": watchdog_cycles = 70000;
-      "dests": watchdog_cycles = 200000;
-      "scarce": watchdog_cycles = 300000;
-      "window_order": watchdog_cycles = 60000;
-      "reserve_channels": watchdog_cycles = 200000;
-      "window_order,reserve_channels": watchdog_cycles = 260000;
-      "scarce_loops": watchdog_cycles = 6000000;
-      "scarce_mixed": watchdog_cycles = 6000000;
-      default: watchdog_cycles = 25000;
-    endcase
     fork
       watchdog();
     join_none
-    case (test_name)
-      "workload", "latency", "errors", "registers", "resets", "reset_transfer", "link_dequeue",
-      "line_rate", "fill", "fairness", "protocol", "dests", "starvation", "scarce", "window_order",
-      "reserve_channels", "window_order,reserve_channels", "scarce_loops", "scarce_mixed": begin
-        run_go = 1;
-      end
-      default: begin
-        mismatch($sformatf("unknown run %s", test_name));
-        end_run();
-      end
-    endcase
+    if (known) begin
+      run_go = 1;
+    end else begin
+      mismatch($sformatf("unknown run %s", test_name));
+      end_run();
+    end
   end
+
+  function automatic bit run_chosen(string name);
+    foreach (run_names[i]) begin
+      if (run_names[i] == name) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic run_starts(string name);
+    wait (run_go && run_name == name);
+  endtask
+
+  task automatic run_ends();
+    run_index++;
+    if (run_index == run_names.size()) begin
+      end_run();
+    end else begin
+      run_name = run_names[run_index];
+    end
+  endtask
 
   // Each run is a process of its own and each run task has one call, since
   // the simulator compiles every call in full and one process holding every
   // run compiles as one function far slower than several small ones.
-  initial begin wait (run_go); if (test_name == "workload") begin run_workload(); end_run(); end end
-  initial begin wait (run_go); if (test_name == "latency") begin run_latency(); end_run(); end end
-  initial begin wait (run_go); if (test_name == "errors") begin run_errors(); end_run(); end end
-  initial begin wait (run_go); if (test_name == "registers") begin run_registers(); end_run(); end end
-  initial begin wait (run_go); if (test_name == "resets") begin run_resets(); end_run(); end end
-  initial begin wait (run_go); if (test_name == "reset_transfer") begin run_reset_transfer(); end_run(); end end
-  initial begin wait (run_go); if (test_name == "link_dequeue") begin run_link_dequeue(); end_run(); end end
-  initial begin wait (run_go); if (test_name == "line_rate") begin run_line_rate(); end_run(); end end
-  initial begin wait (run_go); if (test_name == "fill") begin run_fill(); end_run(); end end
-  initial begin wait (run_go); if (test_name == "fairness") begin run_fairness(); end_run(); end end
-  initial begin wait (run_go); if (test_name == "protocol") begin run_protocol(); end_run(); end end
-  initial begin wait (run_go); if (test_name == "dests") begin run_dests(); end_run(); end end
-  initial begin wait (run_go); if (test_name == "starvation") begin run_starvation(); end_run(); end end
-  initial begin wait (run_go); if (test_name == "scarce") begin run_scarce(); end_run(); end end
-  // The sign-off bench allows twelve runs, so these two share one.
-  initial begin
-    wait (run_go);
-    if (test_name inside {"window_order", "window_order,reserve_channels"}) begin
-      run_window_order();
-      if (test_name == "window_order") begin
-        end_run();
-      end else begin
-        window_done = 1;
-      end
-    end
-  end
-  initial begin
-    wait (run_go);
-    if (test_name inside {"reserve_channels", "window_order,reserve_channels"}) begin
-      if (test_name != "reserve_channels") begin
-        wait (window_done);
-      end
-      run_reserve_channels();
-      end_run();
-    end
-  end
-  initial begin wait (run_go); if (test_name == "scarce_loops") begin run_scarce_loops(); end_run(); end end
-  initial begin wait (run_go); if (test_name == "scarce_mixed") begin run_scarce_mixed(); end_run(); end end
+  initial begin wait (run_go); if (run_chosen("workload")) begin run_starts("workload"); run_workload(); run_ends(); end end
+  initial begin wait (run_go); if (run_chosen("latency")) begin run_starts("latency"); run_latency(); run_ends(); end end
+  initial begin wait (run_go); if (run_chosen("errors")) begin run_starts("errors"); run_errors(); run_ends(); end end
+  initial begin wait (run_go); if (run_chosen("registers")) begin run_starts("registers"); run_registers(); run_ends(); end end
+  initial begin wait (run_go); if (run_chosen("resets")) begin run_starts("resets"); run_resets(); run_ends(); end end
+  initial begin wait (run_go); if (run_chosen("reset_transfer")) begin run_starts("reset_transfer"); run_reset_transfer(); run_ends(); end end
+  initial begin wait (run_go); if (run_chosen("link_dequeue")) begin run_starts("link_dequeue"); run_link_dequeue(); run_ends(); end end
+  initial begin wait (run_go); if (run_chosen("line_rate")) begin run_starts("line_rate"); run_line_rate(); run_ends(); end end
+  initial begin wait (run_go); if (run_chosen("fill")) begin run_starts("fill"); run_fill(); run_ends(); end end
+  initial begin wait (run_go); if (run_chosen("fairness")) begin run_starts("fairness"); run_fairness(); run_ends(); end end
+  initial begin wait (run_go); if (run_chosen("protocol")) begin run_starts("protocol"); run_protocol(); run_ends(); end end
+  initial begin wait (run_go); if (run_chosen("dests")) begin run_starts("dests"); run_dests(); run_ends(); end end
+  initial begin wait (run_go); if (run_chosen("starvation")) begin run_starts("starvation"); run_starvation(); run_ends(); end end
+  initial begin wait (run_go); if (run_chosen("scarce")) begin run_starts("scarce"); run_scarce(); run_ends(); end end
+  initial begin wait (run_go); if (run_chosen("window_order")) begin run_starts("window_order"); run_window_order(); run_ends(); end end
+  initial begin wait (run_go); if (run_chosen("reserve_channels")) begin run_starts("reserve_channels"); run_reserve_channels(); run_ends(); end end
+  initial begin wait (run_go); if (run_chosen("scarce_loops")) begin run_starts("scarce_loops"); run_scarce_loops(); run_ends(); end end
+  initial begin wait (run_go); if (run_chosen("scarce_mixed")) begin run_starts("scarce_mixed"); run_scarce_mixed(); run_ends(); end end
+  initial begin wait (run_go); if (run_chosen("credit_held")) begin run_starts("credit_held"); run_credit_held(); run_ends(); end end
+  initial begin wait (run_go); if (run_chosen("held_return")) begin run_starts("held_return"); run_held_return(); run_ends(); end end
 
   task automatic end_run();
     test_done = 1;
+    if (watch_bound) begin
+      if (watch_first_live) begin
+        $display("allocator watch: every partition's registered al_first named the channel the allocator ranks first, in %0d fair slots",
+                 watch_first_checks);
+      end else begin
+        $display("allocator watch: the partitions take no al_first, so it was not checked");
+      end
+    end
     if (mismatches == 0 && model.checked > 0) begin
       $display("%0d cells checked, %0d core cycles", model.checked, cycle);
       $display("BENCH PASS");

@@ -13,11 +13,13 @@ cd "$(dirname "$0")/.."
 # contending ports, with two streams to one other destination and with a
 # limit written to 0, adds a closed VC ahead of another VC's cell, and needs
 # the allocator watch. BENCH_JOBS sets the build's threads.
+# credit_held: with one destination's east credit kept out, a queue with credit leaves within the select bound.
+# held_return: when a cell held at an east limit of 1 leaves after its credit returns, at every window phase.
 out=${BENCH_OUT:-build/bench}
 rtl=${BENCH_RTL:-rtl}
 jobs=${BENCH_JOBS:-4}
 mkdir -p "$out"
-runs=(${BENCH_RUNS:-workload latency errors registers resets reset_transfer link_dequeue line_rate fill fairness protocol window_order reserve_channels starvation scarce scarce_loops scarce_mixed requests})
+runs=(${BENCH_RUNS:-workload latency errors registers resets reset_transfer link_dequeue line_rate fill fairness protocol window_order reserve_channels credit_held held_return starvation scarce scarce_loops scarce_mixed requests})
 period=0.7111
 
 quad_runs=()
