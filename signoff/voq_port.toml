@@ -134,3 +134,10 @@ says = "written and read in one cycle"
 patch = "tests/faults/target_needs_credit.patch"
 command = "env BENCH_RUNS=requests bash tests/run_bench.sh"
 says = "requests       FAIL"
+
+# A turn refused in its first window must give way, or a queue whose credit is
+# there waits behind one whose credit is not.
+[[fault]]
+patch = "tests/faults/turn_kept_on_refusal.patch"
+command = "env BENCH_RUNS=requests bash tests/run_bench.sh"
+says = "requests       FAIL"

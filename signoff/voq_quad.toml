@@ -184,3 +184,16 @@ fails = "bench:run/test=resets"
 [[fault]]
 patch = "tests/faults/reset_zero_return_wraps.patch"
 fails = "bench:run/test=errors"
+
+# A queue whose credit is there must not wait for another destination's credit
+# that the central stage keeps.
+[[fault]]
+patch = "tests/faults/turn_never_asked.patch"
+fails = "bench:run/test=link_dequeue,credit_held"
+
+# The partitions must tag the window in which the allocator ranks them first.
+# The allocator watch of the bench scripts compares the two.
+[[fault]]
+patch = "tests/faults/first_channel_frozen.patch"
+command = "env BENCH_RUNS=window_order bash tests/run_bench.sh"
+says = "window_order   FAIL"
