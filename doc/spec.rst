@@ -1354,9 +1354,11 @@ north edge.
 
 In the partition the tree builder makes the whole tree, with a skew bound of
 25 ps, and reaches the port registers 229 to 250 ps after the clock pin at SS.
-The partition holds its receive inputs for data that arrives up to 40 ps
-before its mean clock, which the top's earlier tree from the builder needed at
-FF, where it clocked the partitions about 40 ps after the top's registers.
+The partition holds its receive inputs for data that arrives up to 20 ps
+before its mean clock. The top's earlier tree from the builder clocked the
+partitions about 40 ps after the top's registers at FF and needed 40 ps, and
+on the hand-placed trunk flat timing at FF found 40 ps or more to spare on
+these inputs at that allowance, so it was halved.
 
 In the top the trunk and spine are placed by hand before the tree builder
 runs. The trunk is a BUFx24 under the pin and three BUFx16f repeaters about
@@ -1471,7 +1473,7 @@ buffer in the west column, so the top's west budgets pass straight through to
 the partition.
 
 The minimum of an input is 0, except on the receive inputs, which the
-partition holds for data that comes 40 ps early, and on the route response. The
+partition holds for data that comes 20 ps early, and on the route response. The
 response comes from the route SRAM, whose clock-to-output alone is 196 ps at the early derate, so its
 minimum is 60 ps in both modes. With 0 the partition's hold buffers on these
 inputs left only 1 to 2 ps of their setup budget.

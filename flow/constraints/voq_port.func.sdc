@@ -29,11 +29,12 @@ set core [at_mean_arrival clk_core]
 # West edge: beats in, credits out
 set west_inputs [get_ports {rx_valid rx_sop rx_vc* rx_data*}]
 set_input_delay {*}$core -max 300 $west_inputs
-# The top's clock reaches this partition's registers up to about 40 ps after the
-# top's own at FF, because its branch to the partition pins is mostly wire. The
-# receive pins run straight from the top's edge with no cell of the top to pad, so
-# the partition holds its receive inputs for data that comes 40 ps early.
-set_input_delay {*}$core -min -40 $west_inputs
+# The receive pins run straight from the top's edge with no cell of the top to
+# pad, so the partition holds its receive inputs for data that comes early. Flat
+# timing at FF on the top's hand-placed trunk found these inputs holding with 40
+# ps or more to spare at an allowance of 40 ps, so the allowance is now 20 ps,
+# which gives back a hold buffer's setup on most of them.
+set_input_delay {*}$core -min -20 $west_inputs
 set_output_delay {*}$core -max 325 [get_ports rx_credit*]
 set_output_delay {*}$core -min 0 [get_ports rx_credit*]
 
