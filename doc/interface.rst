@@ -138,9 +138,11 @@ not yet returned. It grants a cell only while that count is below
 destination port 8c + ``tx{c}_credit_port`` and VC ``tx{c}_credit_vc``. It is
 registered at the input. A return on the pins in cycle t counts for a cell
 whose beat 0 is on ``tx`` in cycle t + 11 or later. A cell that was held back
-for want of that credit is requested only once the partitions see the return,
-so its beat 0 comes in cycle t + 13 or t + 14 at the earliest, depending on
-the slot phase. A return to a count of zero is a protocol error, leaves the
+for want of that credit leaves in cycle t + 13 or t + 14, depending on the
+slot phase, when it is requested once the partitions see the return. In a
+fair window it is asked for without credit, so there it can leave from cycle
+t + 11, and as late as t + 16 while its refused request from the window is
+still in flight. A return to a count of zero is a protocol error, leaves the
 count at zero and adds one to ``ERR_EAST``.
 
 Latency
