@@ -1674,7 +1674,18 @@ The quad testbench's runs are:
   with the limit written to 0 and raised, and with a closed VC ahead of
   another VC's cell. It runs from the project's scripts, which also bind an
   allocator watch that checks every wish and reservation register and the
-  eligibility of every request in every slot,
+  eligibility of every request in every slot, and in every fair slot each
+  partition's registered ``al_first`` against the allocator's window number,
+* ``credit_held``, a low-class VC2 cell of port 3 behind a VC1 cell whose
+  destination's credit the bench keeps, with VC0 and VC3 streams of the same
+  port and channel: the VC2 cell must leave within the select bound while
+  that credit is still out, and the VC1 cell after its return, at every
+  accepted ``DESTS``. It shares the sign-off bench's ``link_dequeue`` entry,
+* ``held_return``, one cell held at an east limit of 1 with the channel and
+  port otherwise idle, its credit returned in every phase against the
+  windows. It counts the cycles from the return to the cell's beat 0 (the
+  interface gives their range) and fails on fewer than 9 or more than 48. It
+  runs from the project's scripts,
 * ``dests``, uniform traffic at an east limit of 2 and the two destinations
   of a group alternating in one queue, run only with shared queues.
 
