@@ -321,3 +321,50 @@ R2, R4 and R6, F2, the two-stream case of the ``alloc-hold`` review and the
 review findings W-1 and W-2 are covered by ``test=scarce_mixed``, which the
 bench scripts now run by default at ``DESTS`` = 64 and ``tests/run_dests.sh``
 runs at 32 and 16 when named. Every one passes on the RTL laid out as R31.
+
+The turn
+--------
+
+Case C-1 of the review table (Gelada-VOQ design review, section Turn) is
+``test=credit_held``. Port 3's VC2 cell for destination 10 waits behind a VC1
+cell whose destination's credit the bench keeps, while VC0 and VC3 streams of
+the same port keep four high-class queues of channel 1 full. Six cells arrive
+at six points of the cycle of eight windows. The run holds each to the select
+bound while destination 9's credit is still out, then returns it and needs
+the VC1 cell to leave.
+
+========  ==========================  ========================  ======
+``DESTS``  longest wait, before the    longest wait, turn        bound
+           turn (04dc9c1)              (48171cb)
+========  ==========================  ========================  ======
+64        8,505 (still waiting at      153                       8,448
+          8,451, fail)
+32        4,441 (fail)                 153                       4,352
+16        2,361 (fail)                 145                       2,304
+========  ==========================  ========================  ======
+
+Before the turn the run fails at each size, and the wait shown is the one
+measured after the bench gave the credit back. The sign-off bench runs it in
+its ``link_dequeue,credit_held`` entry, and the fault ``turn_never_asked``,
+which asks for no turn, is named for that entry.
+
+Case T-4 came from ``test=scarce_mixed`` (case F, ``EAST_LIMIT[0]`` of 2,
+phase 12, and case E at ``DESTS`` = 32 and 16, phase 3), where the lone cell
+was asked for only as the turn and never made a wish. It waited past 54,291
+cycles at 64, 27,155 at 32 and 13,587 at 16 on the first commits of the turn,
+and every case of the run passes on 48171cb at each size. Case T-2 is checked
+by the partition's ``requests``, which fails on a copy of the RTL in which the
+turn never gives way in its first window, and the fault
+``turn_kept_on_refusal`` (partition) by the same run. The allocator watch of
+the bench scripts checks every partition's ``al_first`` against the
+allocator's window number in every fair slot, and failed on a copy whose
+``al_first`` stepped as ``al_fair`` rose: "in the fair slot of window 0 the
+allocator ranks channel 0 first for port 0, but the partition's registered
+al_first named channel 1". The fault ``first_channel_frozen`` (top) runs it
+through ``test=window_order``.
+
+The rotation checks of ``fairness`` and ``window_order`` follow the turn. A
+window gives its first three slots to the turn and the fourth to the target,
+or a normal pick where one queue is both. Their check of a lone cell now
+needs it to leave in a window slot within the select bound, not in a fixed
+order of windows, and the partition's ``requests`` checks the exact slots.
