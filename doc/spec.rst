@@ -328,27 +328,30 @@ In the slots of a fair window (see `Slot phase and fair windows`_) each
 channel keeps two queues of its own, its turn and its window target. It asks
 for its turn whenever the turn is eligible, for its target otherwise, whenever
 no request of the target itself blocks it (the first and third conditions
-above), and makes the normal pick when it asks for neither. In the window in
-which its port and the channel rank each other first, the turn goes first
-only until it has been asked for once, and after that the target goes first
-whenever no request of its own blocks it, so that the target gets a slot of
-that window too. A queue that is both the turn and the target is asked for as
-both. Its request carries the target's mark, so that a refusal can make its
-port's wish, and its grant, or its refusal in the first window, counts for the
-turn as well. Without that, a lone cell whose credit shows only now and then
-would be asked for only as the turn, and its port would never wish for the
-credit that another port's wish holds. The turn serves
+above), and makes the normal pick when it asks for neither. The turn serves
 the queues whose credit is there, and the target holds the place of a queue
 whose credit other ports take, so that its port's wish can be made (see
-`Allocator`_).
+`Allocator`_). In the window in which its port and the channel rank each
+other first, the turn goes first only until it has been asked for once, and
+after that the target goes first whenever no request of its own blocks it, so
+that the target gets a slot of that window too.
+
+A queue that is both the turn and the target is asked for as both. Its
+request carries the target's mark, so that a refusal can make its port's
+wish, and its grant, or its refusal in the first window, counts for the turn
+as well. Without that, a lone cell whose credit shows only now and then would
+be asked for only as the turn, and its port would never wish for the credit
+that another port's wish holds. A turn that a window evaluation drops is no
+longer the turn at that evaluation.
 
 At an evaluation for a normal slot at which the channel has no turn, it
 records as its turn the first queue after its turn pointer that has cells and
 east credit, in a VC whose east limit is not 0. The turn stands until a
 request made for it as the turn is granted, until a window evaluation finds
 it without cells or credit, or until its request is refused in the window in
-which its port and the channel rank each other first. Only a want of credit
-can refuse that request, because the channel then ranks the port first. In
+which its port and the channel rank each other first. Only a want of credit,
+as the allocator counts it, can refuse that request, because the channel then
+ranks the port first. In
 each case the turn pointer moves to it and the turn is dropped for the rest of
 the window. The partition learns which channel that is from ``al_first``,
 which names the channel that the port ranks first in the window that
@@ -371,7 +374,7 @@ evaluation records a new one. A target is recorded from a closed VC like any
 other and skipped at the next window evaluation. A normal grant of the
 target's queue moves only the class pointer. A
 queue blocked by its own unanswered requests, or whose credit other ports
-take, therefore keeps its turn, and a queue that fills up between the pointer
+take, therefore keeps its place, and a queue that fills up between the pointer
 and the target does not pass it. A grant of a target request that arrives
 after a new target was recorded drops that one as well, and it is recorded
 again from the moved pointer.
