@@ -602,3 +602,47 @@ quad's sign-off runs did not show either change at the pins. Whether the
 partition's ``requests`` run sees them was not tried, and it is not part of
 the top's draw in any case. 94 did not come up in earlier draws. No test was
 added for the three in this run.
+
+R36 draws
+---------
+
+The sign-off runs on R36 drew from the RTL of the turn. The partition's run
+caught 26 of 30 and 18 of 20, and 24 of 30 and 12 of 20 by the quad's
+testbench alone, which is what binds at a release. Its survivors are the
+changes argued above, renumbered by the new lines of select: 15, 16, 18 and
+29 of the whole draw (29 is the free list's ``taken_group[39]`` stuck at 1,
+28 in the R31 draws), and 101 and 110 of the control draw. 101 holds channel
+1's ``older_valid`` at 1, and 110 loads channel 0's ``oldest_valid`` on the
+inverted phase. Every use of ``oldest_valid`` is qualified by a grant or by
+the answer cycle of the slot, in which both values agree, and the new uses of
+the turn (``refused``, the grant of a turn request) are too, so neither change
+shows at a pin.
+
+The top's run caught 28 of 30 and 16 of 20, with 92, 94 and
+112 proved equivalent and 90 set aside by rule. The survivors are 26 and 29
+of the whole draw, the changes of the R30 and R31 draws, and four of the
+control draw, all in the new logic of select in one partition and channel:
+
+======  ======================================================  ==================================
+number  change                                                  standing
+======  ======================================================  ==================================
+95      port 0, channel 7: a request for the target that is     caught by the partition's
+        also the turn not tagged as the turn's                  ``requests`` (below); the quad's
+                                                                sign-off runs need a better test
+101     port 3, channel 6: ``both`` held at 0, the case T-4     the same
+102     port 1, channel 0: ``oldest_fair`` stuck at 1 in the    the same
+        class pointer's update, so a normal grant never moves
+        ``last_high`` (100 in the R31 draws)
+109     port 2, channel 6: ``turn_asked_first`` inverted, the   the same
+        case T-2
+======  ======================================================  ==================================
+
+Each change was made by hand in a copy of ``rtl/port/port_select.v``, for
+every channel of the partition rather than one, and the partition's
+``requests`` failed on each copy, for example "request for queue 21 (port 5
+VC 1), both the turn and the window target, has class bit 0" for 101. The
+partition's own draws include such changes and its extra bench catches
+them. The quad's sign-off runs do not show the change of one channel at the
+pins, and the scarce runs, which found case T-4 across the partition, use
+other ports and channels. No test was added to the quad's sign-off bench for
+them in this run.
