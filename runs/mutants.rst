@@ -621,7 +621,7 @@ shows at a pin.
 The top's run caught 28 of 30 and 16 of 20, with 92, 94 and
 112 proved equivalent and 90 set aside by rule. The survivors are 26 and 29
 of the whole draw, the changes of the R30 and R31 draws, and four of the
-control draw, all in the new logic of select in one partition and channel:
+control draw, all in the window logic of select in one partition and channel:
 
 ======  ======================================================  ==================================
 number  change                                                  standing
