@@ -333,15 +333,15 @@ at six points of the cycle of eight windows. The run holds each to the select
 bound while destination 9's credit is still out, then returns it and needs
 the VC1 cell to leave.
 
-========  ==========================  ========================  ======
+=========  ==========================  ========================  ======
 ``DESTS``  longest wait, before the    longest wait, turn        bound
            turn (04dc9c1)              (48171cb)
-========  ==========================  ========================  ======
-64        8,505 (still waiting at      153                       8,448
-          8,451, fail)
-32        4,441 (fail)                 153                       4,352
-16        2,361 (fail)                 145                       2,304
-========  ==========================  ========================  ======
+=========  ==========================  ========================  ======
+64         8,505 (still waiting at     153                       8,448
+           8,451, fail)
+32         4,441 (fail)                153                       4,352
+16         2,361 (fail)                145                       2,304
+=========  ==========================  ========================  ======
 
 Before the turn the run fails at each size, and the wait shown is the one
 measured after the bench gave the credit back. The sign-off bench runs it in
